@@ -1,0 +1,112 @@
+Kippen-PCD design review
+========================
+
+The architecture plan was reviewed before design work against the
+requirements, by working concrete cases through it. Each fault below was shown
+with a failing case, and the plan was changed as the fix column says. The last
+column names the bench run (``+test=NAME`` of the top-level testbench) or the
+flow run that covers the fault. The status of each run is in the README's
+results table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the minimum pulse interval the next CPI's ``tbi_cpi`` arrives 352
+       cycles after the CPI's last sample, while its Doppler pass runs from
+       about 4,700 to 6,800 and its CFAR to 8,900. With one parameter set loaded
+       at ``tbi_cpi``, the CPI is windowed and thresholded with the next CPI's
+       values and its reports carry the next CPI's count. At intervals from
+       about 6,700 to 10,900 the switch lands inside a pass.
+     - serious
+     - Wave select, CPI count, window and threshold are copied at ``tbi_cpi``
+       into the parameter set of the corner-turn half that the CPI fills. The
+       Doppler engine, the CFAR detector and the report formatter read the set
+       of the half that they process.
+     - ``workload`` (values change at every CPI), ``pri8000``
+   * - R2
+     - Pulse n is multiplied about 4,200 cycles and written to the corner turn
+       about 6,600 cycles after its strobe. A replica select, slot or half
+       taken from the live pulse counter uses the wrong code in pair mode,
+       stores line n as n+2 and puts the last two pulses of a CPI into the wrong
+       half.
+     - serious
+     - The loader tags each work buffer at framing with pulse index, replica
+       select, pair role and half, and the multiplier and the corner-turn
+       writer use only the tag.
+     - ``pair`` (pair CPIs followed by a single-replica CPI)
+   * - R3
+     - With a plain level handshake, a register-port reset while the compute
+       side waits for the replica RAM lets the next request take the old
+       write's acknowledge and return stale data. An acknowledge already in
+       the synchronizer when the compute reset asserts completes the transfer
+       with cleared read data.
+     - serious
+     - Four-phase handshake that survives a reset of either side, with holding
+       registers that have no reset, the request raised only while the
+       synchronized acknowledge is low, the acknowledge withheld if the
+       request fell, and status cleared by writing 1.
+     - ``resets``
+   * - R4
+     - Each copy delays the timing bus by one cycle. A strobe that reaches the
+       top copy 2 cycles before a sample makes the upper copies frame that
+       sample and the lower ones the next, which breaks alignment by count.
+     - serious
+     - The loader frames the first valid sample after the strobe, and the
+       chip drives ``tbi_pulse`` into the top copy at least 4 cycles before the
+       window's first sample and after the previous sample.
+     - ``framing``
+   * - R5
+     - A timing-bus stage on the compute reset holds ``tbo_*`` at 0 while one
+       copy is reset, so the copies below it lose every strobe.
+     - minor
+     - The four timing-bus flip-flops have no reset.
+     - ``resets``
+   * - R6
+     - With a sample every 9 cycles and a pulse interval of 2,400, windows
+       complete 2,394 or 2,403 cycles apart, so range unit 0 can still be busy
+       at the CPI's last sample and that CPI's reports move by a few cycles.
+     - minor
+     - The last pulse's forward transform starts 32 cycles after the CPI's
+       last sample, and unit 0 holds a buffer for at most 2,376 cycles. An
+       early window sets ``WINDOW_LATE``.
+     - ``jitter``
+   * - R7
+     - In forward stage 1 with a = 32,767 and b = -32,768, (a - b) / 2 rounds
+       to 32,768 and wraps to -32,768 in 16 bits.
+     - minor
+     - Every stage saturates its halved outputs, in the RTL and in the model.
+     - ``saturation``
+   * - R8
+     - A window load through the handshake takes hundreds of cycles, so a
+       ``tbi_cpi`` inside it copies a mix of old and new values. A replica load
+       takes several pulse intervals, and in pair mode both replicas are in
+       use.
+     - minor
+     - An ``APPLY`` bit: only the first ``tbi_cpi`` after it copies the new
+       window and threshold. The host reloads only a replica that the current
+       wave select does not use.
+     - ``regs``
+   * - R9
+     - With an even read-to-write latency in the pair add, the write of gate g
+       meets the read of gate g+4 on the single port, and the B pulse takes
+       272 cycles.
+     - minor
+     - The read-to-write latency is 3 cycles, and an assertion in each
+       single-port wrapper checks that no macro sees a read and a write in one
+       cycle.
+     - the wrapper assertion in every run, ``pair``
+   * - R10
+     - The plan's allowance for trees and repair leaves out hold buffers on
+       about 640 SRAM input nets and ties for 1,150 BIST and delay pins, so the
+       placed count is about 35,000, not 33,000.
+     - minor
+     - The plan counts about 29,850 cells after synthesis and about 35,000
+       placed, and sets ``RANGE_UNITS`` from the count of the first synthesis.
+     - first synthesis and placement, recorded in runs/

@@ -1,0 +1,358 @@
+Kippen-PCD interface
+====================
+
+This is what you see at the ports and registers of ``kippen_pcd``. The
+function and arithmetic behind them are in the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+Every input is sampled, and every output changes, on the rising edge of its
+clock. Ports are driven by ``sg13g2_buf_4`` and loaded with 10 fF. Budgets count
+from the mean clock arrival at the registers, and the minimum input and output
+delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget (func)
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+     -
+     - compute clock, 8.51 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     -
+     -
+     - compute reset, active low, asynchronous assert
+   * - ``smp_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - input 3.8 ns
+     - sample strobe, at most one every 8 cycles
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 16 each
+     - west
+     - ``clk``
+     - input 3.8 ns
+     - sample I and Q, two's complement
+   * - ``rpt_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - output 4.2 ns
+     - report strobe
+   * - ``rpt_data``
+     - out
+     - 32
+     - east
+     - ``clk``
+     - output 4.2 ns
+     - report word
+   * - ``tbi_pulse``, ``tbi_cpi``
+     - in
+     - 1 each
+     - north
+     - ``clk``
+     - input 3.0 ns
+     - pulse and CPI strobes
+   * - ``tbi_wave``
+     - in
+     - 2
+     - north
+     - ``clk``
+     - input 3.0 ns
+     - wave select, sampled with ``tbi_cpi``
+   * - ``tbo_pulse``, ``tbo_cpi``, ``tbo_wave``
+     - out
+     - 1, 1, 2
+     - south
+     - ``clk``
+     - output 3.0 ns
+     - ``tbi_*`` delayed by one cycle, for the copy below
+   * - ``reg_clk``
+     - in
+     - 1
+     - north
+     -
+     -
+     - register-port clock, 40 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - north
+     -
+     -
+     - register-port reset, active low, asynchronous assert
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1 each
+     - north
+     - ``reg_clk``
+     - input 16 ns
+     - request level and write select
+   * - ``reg_addr``
+     - in
+     - 10
+     - north
+     - ``reg_clk``
+     - input 16 ns
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - north
+     - ``reg_clk``
+     - input 16 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - north
+     - ``reg_clk``
+     - output 16 ns
+     - acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - north
+     - ``reg_clk``
+     - output 16 ns
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     -
+     - 1 bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     -
+     - 1 shifts the scan chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - south
+     -
+     -
+     - chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
+
+Timing bus
+----------
+
+``tbo_pulse``, ``tbo_cpi`` and ``tbo_wave`` repeat ``tbi_pulse``, ``tbi_cpi``
+and ``tbi_wave`` one ``clk`` cycle later. The four flip-flops of this stage have
+no reset, so a reset of one copy never stops the strobes to the copies below.
+
+A window starts with the first sample whose ``smp_valid`` is high in a cycle
+after the cycle in which ``tbi_pulse`` is high. Because each copy delays the
+strobe by one cycle, the chip must drive ``tbi_pulse`` into the top copy at
+least 4 cycles before the window's first sample and after the previous sample.
+All four copies then frame the same sample, and their reports leave in the
+same cycle.
+
+``tbi_cpi`` is high in the same cycle as the ``tbi_pulse`` of the first pulse of
+a CPI, and ``tbi_wave`` is sampled in that cycle.
+
+Reports
+-------
+
+A report is one cycle of ``rpt_valid`` with ``rpt_data`` as below. Reports are
+never stalled, and the receiver must take one every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - CPI count modulo 16
+   * - 27:24
+     - Doppler bin
+   * - 23:17
+     - range gate
+   * - 16
+     - pair flag (1 in complementary mode)
+   * - 15:0
+     - cell magnitude
+
+The report of bin b and gate g leaves exactly 6,832 + R + 129 b + g cycles after
+the CPI's last sample, with R = 22 (the CFAR window lookahead and the report
+register).
+
+Register port
+-------------
+
+The port is a four-phase level handshake on ``reg_clk``.
+
+1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds all four until it sees ``reg_ack`` high.
+2. The port performs the access in the compute domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid from that edge while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The port lowers ``reg_ack``. The host may raise ``reg_req`` again in the
+   cycle after it sees ``reg_ack`` low.
+
+An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and
+up to about 60 more when it reaches the replica RAM during a replica multiply.
+
+Resets
+~~~~~~
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored. While
+the compute domain is in reset, a request is held and not acknowledged, and it
+is performed once that reset has ended. If a reset of either side catches a
+transfer, the transfer is either completed whole or dropped whole. A dropped
+write may still have landed. After either reset the host must start again from
+step 1 with ``reg_req`` low, and it never receives an acknowledge or read data
+that belongs to an earlier request. Repeating an access has no side effect,
+because no register changes when it is read.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Unused addresses read 0 and ignore writes, and
+every access is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000 + k
+     - ``REPLICA_A[k]``
+     - read, write
+     - none (RAM)
+     - bits 23:12 I and bits 11:0 Q of H_A(k), k = 0 .. 255
+   * - 0x100 + k
+     - ``REPLICA_B[k]``
+     - read, write
+     - none (RAM)
+     - bits 23:12 I and bits 11:0 Q of H_B(k)
+   * - 0x200 + p
+     - ``WINDOW[p]``
+     - read, write
+     - 0x7FFF
+     - bits 15:0 window coefficient of position p, Q1.15, p = 0 .. 15
+   * - 0x210
+     - ``THRESHOLD``
+     - read, write
+     - 0x0C0
+     - bits 11:0 CFAR factor T in units of 1/16
+   * - 0x211
+     - ``CONTROL``
+     - read, write
+     - 0
+     - bit 0 ``APPLY``: write 1 to commit the window and threshold at the
+       next ``tbi_cpi``; reads 1 until that copy
+   * - 0x212
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - sticky flags, below
+   * - 0x213
+     - ``CPI_STATE``
+     - read
+     - 0
+     - bits 3:0 CPI count, bits 8:4 windows framed in the CPI, bit 12 the
+       corner-turn half being filled, bit 13 a CPI is being framed
+   * - 0x214
+     - ``IDENT``
+     - read
+     - 0x4B500001
+     - block identifier and revision
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - Flag
+     - Set when
+   * - 0
+     - ``STROBE_IGNORED``
+     - ``tbi_pulse`` arrives while a window is open
+   * - 1
+     - ``OVERRUN``
+     - ``tbi_pulse`` finds no free work buffer
+   * - 2
+     - ``PULSE_EXTRA``
+     - a 17th ``tbi_pulse`` arrives without ``tbi_cpi``
+   * - 3
+     - ``CPI_EARLY``
+     - ``tbi_cpi`` arrives before 16 windows of the CPI completed
+   * - 4
+     - ``WAVE_RESERVED``
+     - ``tbi_cpi`` arrives with ``tbi_wave`` = 3
+   * - 5
+     - ``WINDOW_LATE``
+     - a forward transform cannot start 32 cycles after its window completed
+
+Window, threshold and ``APPLY``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes to ``WINDOW`` and ``THRESHOLD`` go to staging registers. Writing 1 to
+``APPLY`` marks them for use. At the next ``tbi_cpi`` the staging values are
+copied into the committed set and ``APPLY`` clears, and at every ``tbi_cpi`` the
+committed set is copied into the parameter set of the corner-turn half that
+the new CPI fills. A CPI therefore never uses a half-written window. Writing 0
+to ``APPLY`` has no effect.
+
+Replica RAM
+~~~~~~~~~~~
+
+The replica RAM is not shadowed. Reload only a replica that the current wave
+select does not use, and in pair mode switch to a single-replica CPI first.
+Writing ``REPLICA_A[k]`` leaves ``REPLICA_B[k]`` unchanged, and the other way
+round.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register access to the replica RAM during a replica multiply
+     - the multiply keeps the RAM, and the access waits until the multiply
+       ends (at most 264 ``clk`` cycles); the multiply is never delayed
+   * - write to ``WINDOW`` or ``THRESHOLD`` in the cycle of a ``tbi_cpi`` copy
+     - the copy takes the committed set, which the write does not change; the
+       write lands in staging
+   * - write of 1 to ``APPLY`` in the cycle of a ``tbi_cpi`` copy
+     - the copy uses the committed set from before, and ``APPLY`` stays set for
+       the next ``tbi_cpi``
+   * - a status flag set and cleared in the same cycle
+     - the flag stays set
+   * - ``tbi_pulse`` while a window is open
+     - ignored, ``STROBE_IGNORED`` is set, framing continues
+   * - ``tbi_pulse`` and ``tbi_cpi`` while the last window of the previous CPI
+       is open
+     - both are ignored and ``STROBE_IGNORED`` is set, so the new CPI starts at
+       the next ``tbi_cpi``
+   * - a window that completes less than 2,368 cycles after the previous one
+     - it waits for range unit 0 if that is busy, and ``WINDOW_LATE`` is set when
+       the wait passes 32 cycles

@@ -1,0 +1,445 @@
+Kippen-PCD specification
+========================
+
+Kippen-PCD is the pulse-compression and Doppler macro of one receive channel
+of a four-channel coastal surveillance radar processor. It is hardened in IHP
+SG13G2 as one flat level, ``kippen_pcd``, with eight SRAM macros and about
+33,000 standard cells as placed. The compute clock ``clk`` runs at 117.5 MHz
+(8.51 ns). The chip stacks four copies in a column, so the timing bus enters
+on the north edge and leaves on the south edge at the same offsets.
+
+Complex samples from the digital downconverter enter on the west edge. Each
+pulse fills a 256-point window, which is transformed, multiplied by the
+conjugate spectrum of a replica and transformed back. This is the matched
+filter of Simić (Design, implementation and performance evaluation of radar
+compression filters on an FPGA platform, section 3.2), computed by
+overlap-save fast convolution as in the article Designing FPGA systems for
+high-resolution radar signal processing (section Stage 2). The complementary
+pair follows Simić, section 4.2. The first 128 outputs
+of the inverse transform are the range gates of that pulse. Sixteen range
+lines fill one half of the corner-turn buffer. After the last pulse of a
+coherent processing interval (CPI), the Doppler engine windows and transforms
+each gate across the pulses and writes magnitudes back in place. The CFAR
+detector then scans range in each Doppler bin and sends reports out of the
+east edge.
+
+The ports, the register map and the rules for requests that meet on one
+resource are given in the interface description (doc/interface.rst). This
+document gives the function, the arithmetic and the cycle budgets that the
+reference model (``model/``) and the RTL both follow bit for bit.
+
+Normal operation
+----------------
+
+The chip strobes ``tbi_cpi`` together with ``tbi_pulse`` at the first pulse of
+every CPI and samples ``tbi_wave`` with it. A CPI is 16 pulses in every mode.
+For each pulse the sample loader frames 256 samples into a free work buffer.
+The work buffer then passes through the following steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Cycles
+   * - window load
+     - sample loader
+     - 256 samples, at least 2,048 at one sample every 8 cycles
+   * - forward transform
+     - range transform unit 0
+     - at most 2,112
+   * - replica multiply
+     - replica multiplier, on the same buffer
+     - at most 264
+   * - inverse transform
+     - range transform unit 1
+     - at most 2,112
+   * - corner-turn output
+     - corner-turn writer
+     - at most 144
+   * - Doppler, 128 gates of 16 cycles
+     - Doppler engine
+     - at most 2,080
+   * - CFAR, 16 bins of 129 cycles
+     - CFAR detector
+     - 2,064
+
+A work buffer moves from loading to unit 0 when its window is complete, from
+unit 0 to unit 1 after the multiply, and back to loading after the corner-turn
+output. A pulse is still in the range units up to two strobes after its own,
+so every per-pulse control travels with the buffer as a tag written at
+framing: the pulse index, the replica select, the pair role (store or add) and
+the corner-turn half. The replica multiplier and the corner-turn writer use
+only the tag.
+
+The forward transform of each window starts 32 cycles after the window
+completes, or later if unit 0 is still busy. Unit 0 holds a buffer for at most
+2,376 cycles (transform and multiply), so with windows completing 2,400 cycles
+apart, or jittering around that by a few cycles because the sample spacing
+does not divide the pulse interval, unit 0 is always free at that moment. One
+range line therefore leaves every 2,400 cycles with two range units. With one
+unit, the same unit runs all four steps and the interval is 4,700 cycles.
+
+The operating condition is that consecutive windows complete at least 2,400
+cycles apart, less 32 cycles of jitter. A window whose forward transform cannot
+start 32 cycles after it completed sets the status flag ``WINDOW_LATE`` and
+waits.
+
+Post-CPI timeline
+~~~~~~~~~~~~~~~~~
+
+All times below count from the CPI's last sample, the cycle in which
+``smp_valid`` is high for the 256th sample of the CPI's 16th window. Nothing on
+this timeline waits for the register port or for data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 32
+     - forward transform of the last pulse starts
+   * - at most 4,680
+     - corner-turn output of the last pulse ends
+   * - 4,736
+     - Doppler pass starts on the CPI's corner-turn half
+   * - 6,832
+     - CFAR pass starts on the same half
+   * - 6,832 + R + 129 b + g
+     - report slot of Doppler bin b and range gate g
+
+R is the fixed pipeline delay of the CFAR and the report register, given in
+the interface description. The last slot (bin 15, gate 127) falls about 8,900
+cycles after the CPI's last sample, against the required 12,000. Every report
+of a CPI therefore leaves at the same cycle count after that CPI's last sample,
+and the track processor can align the four channels by count.
+
+The next CPI fills the other corner-turn half while the Doppler engine and
+the CFAR detector work on this one. At ``tbi_cpi`` the wave select, the CPI
+count and the committed window and threshold are copied into the parameter set
+of the half that the new CPI will fill. The Doppler engine, the CFAR detector
+and the report formatter read only the set of the half that they process.
+
+Arithmetic
+----------
+
+All data values are two's complement. ``rne(x / 2^n)`` divides by a power of
+two and rounds to the nearest integer, with ties to the even integer.
+``sat16(x)`` clamps to -32,768 .. 32,767. A complex value is written (re, im),
+with I as the real part.
+
+Samples and work buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A work-buffer word holds one complex sample, I in bits 31:16 and Q in bits
+15:0. The loader writes sample n of a window (n = 0 .. 255, in arrival order)
+to address n.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+For k = 0 .. 127 and angle 2 pi k / 256::
+
+    c(k) = clamp(round_half_even(2048 cos(2 pi k / 256)), -2047, 2047)
+    s(k) = clamp(round_half_even(2048 sin(2 pi k / 256)), -2047, 2047)
+
+The clamp is symmetric, so that negating a twiddle never overflows 12 bits.
+The forward factor is W(k) = (c(k), -s(k)) and the inverse factor is
+V(k) = (c(k), s(k)). A 16-point transform uses k = 16 m and an 8-point
+transform k = 32 m.
+
+Complex product with rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a 16-bit complex value d and a 12-bit complex factor f::
+
+    cmul(d, f) = ( sat16(rne((d.re f.re - d.im f.im) / 2^11)),
+                   sat16(rne((d.re f.im + d.im f.re) / 2^11)) )
+
+Forward transform (decimation in frequency)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Natural order in, bit-reversed order out, in place::
+
+    for stage s = 0 .. 7:
+        h = 128 >> s
+        for each base j = 0, 2h, 4h, .. < 256 and i = 0 .. h-1:
+            a = x[j+i];  b = x[j+i+h]
+            x[j+i]   = sat16(rne((a + b) / 2))             (each part)
+            d        = sat16(rne((a - b) / 2))             (each part)
+            x[j+i+h] = cmul(d, W(i << s))
+
+After the last stage, address n holds frequency bin bitrev8(n).
+
+Replica multiply
+~~~~~~~~~~~~~~~~
+
+The replica RAM holds the spectra of replica A and replica B as 12-bit I and
+Q, H_A(k) and H_B(k) for bins k = 0 .. 255, as the host wrote them. The
+multiplier applies the conjugate, at every work-buffer address n::
+
+    k = bitrev8(n)
+    x[n] = ( sat16(rne((x.re H.re + x.im H.im) / 2^11)),
+             sat16(rne((x.im H.re - x.re H.im) / 2^11)) )
+
+H is H_A or H_B as the buffer's tag selects.
+
+Inverse transform (decimation in time)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit-reversed order in, natural order out, in place::
+
+    for stage s = 0 .. 7:
+        h = 1 << s
+        for each base j = 0, 2h, 4h, .. < 256 and i = 0 .. h-1:
+            a = x[j+i]
+            t = cmul(x[j+i+h], V(i << (7 - s)))
+            x[j+i]   = sat16(rne((a + t) / 2))             (each part)
+            x[j+i+h] = sat16(rne((a - t) / 2))             (each part)
+
+Range gate g (g = 0 .. 127) of the pulse is x[g] after the last stage. Every
+stage halves its outputs and saturates them, because (32,767 + 32,768) / 2
+rounds to 32,768. Both transforms together scale the result by 1/256, and the
+host scales the replica spectrum to suit its waveform.
+
+Corner turn and pair sums
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner-turn half holds 128 gates by 16 pulse positions in two macros.
+Gate g of position p lives in macro g[0] of the half, at word address
+{g[6:1], p[3:1]}, in bits 31:0 for p[0] = 0 and bits 63:32 for p[0] = 1.
+
+The wave select of the CPI sets the replica and the position of each pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tbi_wave``
+     - Replica of pulse n
+     - Position
+     - Doppler points
+   * - 0
+     - A
+     - n, stored
+     - 16
+   * - 1
+     - B
+     - n, stored
+     - 16
+   * - 2 (complementary pair)
+     - A for even n, B for odd n
+     - n / 2 (rounded down), stored for even n, added for odd n
+     - 8
+   * - 3
+     - reserved: the CPI is not framed and ``WAVE_RESERVED`` is set
+     -
+     -
+
+A pair add reads the stored A result of the gate and writes
+sat16(A + B) for each part. The pair flag of a report is 1 in mode 2.
+
+Doppler engine
+~~~~~~~~~~~~~~
+
+For each gate, the engine reads the N positions (N = 16, or 8 in pair mode),
+multiplies each by its window coefficient w(p) (16-bit, Q1.15, from the
+parameter set of the half), and transforms them::
+
+    y(p) = ( sat16(rne(x(p).re w(p) / 2^15)), sat16(rne(x(p).im w(p) / 2^15)) )
+
+The transform is the forward decimation-in-frequency algorithm above with N
+points: log2 N stages, h = N/2 >> s, and factor W((i << s) * 256 / N). Position
+n then holds bin bitrev(n) over log2 N bits. The magnitude of each bin is::
+
+    m = max(|re|, |im|) + rne(min(|re|, |im|) / 2)
+
+with |-32,768| = 32,768, so m is at most 49,152 and fits 16 unsigned bits.
+Bin b is written back to position b of the gate as the 32-bit slot value m
+(bits 31:16 zero).
+
+CFAR detector
+~~~~~~~~~~~~~
+
+For each Doppler bin b = 0 .. N-1 the detector scans gates g = 0 .. 127 of
+the magnitudes m(g). The guard cells are g-2 .. g+2. The leading reference
+sum L(g) = m(g-10) + .. + m(g-3) exists for g >= 10 and the lagging sum
+G(g) = m(g+3) + .. + m(g+10) for g <= 117. The noise sum is::
+
+    S(g) = max(L(g), G(g))   where both exist
+    S(g) = L(g) or G(g)      where only one exists (the range edges)
+
+Gate g is a detection when 128 m(g) > T S(g), with T the 12-bit unsigned
+threshold of the half's parameter set in units of 1/16. This is m(g) greater
+than T/16 times the mean of the chosen side.
+
+Report format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rpt_data``
+     - Field
+   * - 31:28
+     - CPI count modulo 16, counted from 0 after reset
+   * - 27:24
+     - Doppler bin b
+   * - 23:17
+     - range gate g
+   * - 16
+     - pair flag
+   * - 15:0
+     - cell magnitude m(g)
+
+``rpt_valid`` is high for one cycle with each report. Reports of one CPI leave
+in bin order, and within a bin in gate order.
+
+Error cases
+-----------
+
+Every error case sets a sticky flag in the status register (doc/interface.rst)
+and has the outcome below. None of them stops the post-CPI timeline of a CPI
+that has already completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Flag
+   * - ``tbi_pulse`` while a window is open (a short window)
+     - the strobe is ignored and framing continues
+     - ``STROBE_IGNORED``
+   * - ``tbi_pulse`` with no free work buffer
+     - the pulse is not framed and does not count
+     - ``OVERRUN``
+   * - a 17th ``tbi_pulse`` without ``tbi_cpi``
+     - the pulse is not framed
+     - ``PULSE_EXTRA``
+   * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset
+     - the pulse is not framed
+     - none
+   * - ``tbi_cpi`` before 16 windows of the CPI completed
+     - the incomplete CPI is dropped without reports, and the new CPI refills
+       the same half
+     - ``CPI_EARLY``
+   * - ``tbi_wave`` = 3
+     - the CPI is not framed
+     - ``WAVE_RESERVED``
+   * - a forward transform that cannot start 32 cycles after its window
+       completed
+     - it starts when unit 0 is free, and the reports of that CPI may move
+     - ``WINDOW_LATE``
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``reg_rst_n`` the register-port
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
+
+A reset of the compute domain alone stops all processing and returns every
+register of that domain to its reset value, including the window, threshold
+and status registers. Pulses and CPIs in flight are lost, and no report
+leaves until a new CPI has completed. The replica RAM keeps its content. The
+timing-bus stage has no reset, so ``tbo_*`` keeps following ``tbi_*``. While
+the compute domain is in reset, a register request is held and not
+acknowledged, and no sample is framed.
+
+A reset of the register-port domain alone clears ``reg_ack`` and the request
+state on that side, and the port ignores ``reg_req`` until the reset has ended.
+The compute domain keeps running. A transfer caught by either reset completes
+whole or is dropped whole: a dropped write may still have landed, and the host
+never receives an acknowledge or read data that belongs to another request.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 8.51 ns
+     - 40 ns
+     - all data processing and the register file
+   * - ``reg_clk``
+     - 40 ns
+     - 40 ns
+     - the register-port interface
+
+The two clocks are asynchronous. The only crossings are the register-port
+handshake, whose request and acknowledge levels each pass a two-stage
+synchronizer while the request fields and read data are held stable, and the
+compute-reset status level into ``reg_clk``.
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1. Every flip-flop is on a scan chain: eight chains in the ``clk`` domain
+and one in the ``reg_clk`` domain, so no chain crosses a clock. Clock gates
+(``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at every unit that idles
+and at the window and threshold registers.
+
+Sizes and budgets
+-----------------
+
+Transform time
+~~~~~~~~~~~~~~
+
+A butterfly reads two words and writes two words, and each two-port work
+buffer gives one read and one write a cycle, so a stage takes 256 cycles. The
+path from the first read of a butterfly to the registered write of its second
+result is at most 8 cycles (the requirement allows 10), and the pipeline
+drains between stages, so a transform takes at most 8 x (256 + 8) = 2,112
+cycles, within the required 2,128.
+
+Line interval and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unit 0 holds a buffer for at most 2,112 + 264 = 2,376 cycles, and unit 1 for
+at most 2,112 + 144 = 2,256. One range line therefore leaves every 2,400 cycles
+at most, and the 24 spare cycles absorb the window jitter. The last pulse of a
+CPI leaves unit 0 by cycle 32 + 2,376 = 2,408 and the corner turn by
+2,408 + 2,256 = 4,664, so the Doppler pass starts at 4,736. It ends by
+4,736 + 2,080 = 6,816, the CFAR pass starts at 6,832 and its last slot falls
+at 6,832 + 15 x 129 + 127 + R = 8,894 + R cycles.
+
+Size
+~~~~
+
+``RANGE_UNITS`` in ``kp_pkg`` sets the number of range transform units (1 or
+2). Two units are built, because the estimate of about 35,000 placed cells
+with two units lies nearer the target of 33,000 than about 30,000 with one,
+and because only two units meet the line interval of 2,400 cycles.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Role
+   * - W0, W1, W2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - work buffers
+   * - R
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - replica spectra, A in bits 47:24 and B in bits 23:0
+   * - C0, C1 (half 0), C2, C3 (half 1)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - corner turn
+
+Each macro sits behind a wrapper that ties its BIST pins inactive and A_DLY and
+B_DLY high. Read access at the slow corner is 5.3 ns for the work buffers and
+the replica RAM and 6.4 ns for the corner-turn macros, so every read-data
+output goes straight into a register, and muxing starts in the next cycle.
+Data and bit-mask hold at the slow corner is about 1 ns, so each bit mask is
+driven by one register per written field.
