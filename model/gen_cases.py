@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+"""Kippen-PCD test case generator"""
+
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kp_model as model  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+SEED = 20240611
+
+
+# Waveforms
+
+def chirp(length=64, bandwidth=0.8):
+    n = np.arange(length)
+    return np.exp(1j * np.pi * bandwidth * (n * n / length - n))
+
+
+BARKER13 = [1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1]
+
+
+def barker(oversample=4):
+    return np.repeat(np.array(BARKER13, dtype=complex), oversample)
+
+
+def golay_pair(length=32, oversample=2):
+    first = np.array([1.0])
+    second = np.array([1.0])
+    while len(first) < length:
+        first, second = np.concatenate([first, second]), np.concatenate([first, -second])
+    return (np.repeat(first, oversample).astype(complex),
+            np.repeat(second, oversample).astype(complex))
+
+
+def replica_spectrum(waveform, peak=2000):
+    spectrum = np.fft.fft(waveform, model.POINTS)
+    largest = np.max(np.abs(np.concatenate([spectrum.real, spectrum.imag])))
+    scaled = spectrum * peak / largest
+    re = np.clip(np.rint(scaled.real), -2048, 2047)
+    im = np.clip(np.rint(scaled.imag), -2048, 2047)
+    return np.stack([re, im], axis=1).astype(np.int64)
+
+
+# Doppler windows in Q1.15
+
+def window_coefficients(shape, points=16):
+    n = np.arange(points)
+    if shape == "rectangular":
+        values = np.ones(points)
+    elif shape == "hann":
+        values = 0.5 - 0.5 * np.cos(2 * np.pi * (n + 0.5) / points)
+    elif shape == "hamming":
+        values = 0.54 - 0.46 * np.cos(2 * np.pi * (n + 0.5) / points)
+    elif shape == "blackman":
+        phase = 2 * np.pi * (n + 0.5) / points
+        values = 0.42 - 0.5 * np.cos(phase) + 0.08 * np.cos(2 * phase)
+    else:
+        raise ValueError(shape)
+    coefficients = [int(v) for v in np.clip(np.rint(values * 32767), 0, 32767)]
+    # Pad an 8-point window with a ramp so that a wrong point count shows up.
+    return coefficients + [0x1000 * (p + 1) for p in range(16 - points)]
+
+
+# Scene
+
+@dataclass
+class Target:
+    gate: int
+    bin: int
+    amplitude: float
+    detected: bool = True
+
+
+@dataclass
+class Cpi:
+    wave: int
+    targets: list
+    apply: bool = True
+    window: list = None
+    threshold: int = model.RESET_THRESHOLD
+    noise: float = 3000.0
+    clutter: list = None
+    pulses: np.ndarray = None
+
+
+def doppler_points(wave):
+    return 8 if wave == 2 else 16
+
+
+def delayed(waveform, gate):
+    line = np.zeros(model.POINTS, dtype=complex)
+    line[gate:gate + len(waveform)] = waveform
+    return line
+
+
+def cpi_samples(rng, cpi, waveforms):
+    points = doppler_points(cpi.wave)
+    phases = rng.uniform(0, 2 * np.pi, len(cpi.targets))
+    reflectivity = np.zeros(model.POINTS, dtype=complex)
+    for first, last, level in cpi.clutter or []:
+        count = last - first + 1
+        reflectivity[first:last + 1] = level * (rng.normal(size=count) + 1j * rng.normal(size=count))
+    pulses = np.zeros((model.PULSES, model.POINTS, 2), dtype=np.int64)
+    for pulse in range(model.PULSES):
+        select, position, _ = model.pulse_tag(pulse, cpi.wave)
+        waveform = waveforms[select]
+        line = np.zeros(model.POINTS, dtype=complex)
+        for target, phase in zip(cpi.targets, phases):
+            rotation = np.exp(1j * (phase + 2 * np.pi * target.bin * position / points))
+            line += target.amplitude * rotation * delayed(waveform, target.gate)
+        if cpi.clutter:
+            line += np.convolve(reflectivity, waveform)[:model.POINTS]
+        line += cpi.noise * (rng.normal(size=model.POINTS) + 1j * rng.normal(size=model.POINTS))
+        pulses[pulse, :, 0] = np.clip(np.rint(line.real), -32768, 32767)
+        pulses[pulse, :, 1] = np.clip(np.rint(line.imag), -32768, 32767)
+    return pulses
+
+
+# Saturating pulses
+
+def full_scale_pulses(rng, replicas, waveforms):
+    pulses = np.zeros((model.PULSES, model.POINTS, 2), dtype=np.int64)
+    n = np.arange(model.POINTS)
+
+    # Write opposite full-scale values 128 apart so that the first stage halves 65,535.
+    pulses[0, :128] = (32767, -32768)
+    pulses[0, 128:] = (-32768, 32767)
+
+    # Write alternating corners, which put all energy into bin 128.
+    pulses[1, :, 0] = np.where(n % 2 == 0, 32767, -32768)
+    pulses[1, :, 1] = pulses[1, :, 0]
+
+    # Place full-scale tones on the largest replica bins, in phase with the replica.
+    for pulse in range(2, 8):
+        replica = replicas[pulse & 1]
+        spectrum = replica[:, 0] + 1j * replica[:, 1]
+        ranked = np.argsort(-np.abs(spectrum), kind="stable")
+        k = int(ranked[pulse // 2])
+        tone = np.exp(1j * (2 * np.pi * k * n / model.POINTS + np.angle(spectrum[k])))
+        pulses[pulse, :, 0] = np.clip(np.rint(32767 * tone.real), -32768, 32767)
+        pulses[pulse, :, 1] = np.clip(np.rint(32767 * tone.imag), -32768, 32767)
+
+    # Overdrive two moving targets so that most samples clip.
+    for pulse in range(8, 16):
+        waveform = waveforms[pulse & 1]
+        position = pulse >> 1
+        line = 40000 * np.exp(2j * np.pi * 3 * position / 8) * delayed(waveform, 40)
+        line += 40000 * np.exp(2j * np.pi * 6 * position / 8) * delayed(waveform, 90)
+        line += 8000 * (rng.normal(size=model.POINTS) + 1j * rng.normal(size=model.POINTS))
+        pulses[pulse, :, 0] = np.clip(np.rint(line.real), -32768, 32767)
+        pulses[pulse, :, 1] = np.clip(np.rint(line.imag), -32768, 32767)
+    return pulses
+
+
+# Case definitions
+
+# Raise the noise for Barker CPIs because that replica has less gain, so that the
+# CFAR reference cells stay above the rounding floor.
+BARKER_NOISE = 7500.0
+
+
+def chirp_case():
+    replicas = (replica_spectrum(chirp()), replica_spectrum(barker()))
+    waveforms = (chirp(), barker())
+    cpis = [
+        Cpi(wave=0, apply=False,
+            targets=[Target(20, 3, 6000), Target(45, 0, 5000), Target(77, 9, 4000),
+                     Target(110, 14, 8000)]),
+        Cpi(wave=0, window=window_coefficients("hamming"), threshold=0x0A0,
+            targets=[Target(21, 3, 6000), Target(45, 0, 5000), Target(76, 9, 4000),
+                     Target(108, 14, 8000), Target(60, 6, 5000)]),
+    ]
+    return replicas, waveforms, cpis
+
+
+def barker_case():
+    replicas = (replica_spectrum(chirp()), replica_spectrum(barker()))
+    waveforms = (chirp(), barker())
+    cpis = [
+        Cpi(wave=1, window=window_coefficients("blackman"), threshold=0x0B0, noise=BARKER_NOISE,
+            targets=[Target(12, 7, 14000), Target(50, 1, 12000), Target(93, 12, 16000)]),
+        Cpi(wave=1, window=window_coefficients("hann"), threshold=0x090, noise=BARKER_NOISE,
+            targets=[Target(13, 7, 14000), Target(50, 1, 12000), Target(92, 12, 16000),
+                     Target(117, 4, 10000)]),
+    ]
+    return replicas, waveforms, cpis
+
+
+def pair_case():
+    first, second = golay_pair()
+    replicas = (replica_spectrum(first), replica_spectrum(second))
+    waveforms = (first, second)
+    cpis = [
+        Cpi(wave=2, window=window_coefficients("hamming", 8), threshold=0x0B0,
+            targets=[Target(30, 2, 6000), Target(64, 5, 5000), Target(100, 7, 7000)]),
+        Cpi(wave=2, apply=False,
+            targets=[Target(31, 2, 6000), Target(64, 5, 5000), Target(99, 7, 7000),
+                     Target(15, 0, 4000)]),
+        Cpi(wave=0, window=window_coefficients("hann"), threshold=0x0C0,
+            targets=[Target(32, 4, 7000), Target(70, 11, 6000), Target(98, 15, 7000)]),
+    ]
+    return replicas, waveforms, cpis
+
+
+def workload_case():
+    replicas = (replica_spectrum(chirp()), replica_spectrum(barker()))
+    waveforms = (chirp(), barker())
+    cpis = [
+        Cpi(wave=0, window=window_coefficients("hann"), threshold=0x0B0,
+            targets=[Target(8, 2, 6000), Target(70, 9, 5000), Target(127, 15, 8000)]),
+        Cpi(wave=2, window=window_coefficients("hamming", 8), threshold=0x0C0,
+            targets=[Target(40, 3, 6000), Target(90, 0, 5000), Target(126, 7, 8000)]),
+        Cpi(wave=1, window=window_coefficients("blackman"), threshold=0x090, noise=BARKER_NOISE,
+            targets=[Target(25, 6, 14000), Target(60, 12, 12000), Target(127, 15, 16000)]),
+        Cpi(wave=0, window=window_coefficients("rectangular"), threshold=0x0A0,
+            targets=[Target(16, 4, 5000), Target(83, 10, 6000), Target(125, 15, 8000)]),
+    ]
+    return replicas, waveforms, cpis
+
+
+def saturation_case():
+    replicas = (replica_spectrum(chirp(), 2600), replica_spectrum(barker(), 2600))
+    waveforms = (chirp(), barker())
+    rng = np.random.default_rng([SEED, 7])
+
+    # List the two overdriven targets of the last eight pulses for the detection check only.
+    cpis = [Cpi(wave=2, window=window_coefficients("rectangular"), threshold=0x060,
+                targets=[Target(40, 3, 0), Target(90, 6, 0)],
+                pulses=full_scale_pulses(rng, replicas, waveforms))]
+    return replicas, waveforms, cpis
+
+
+def cfar_edges_case():
+    replicas = (replica_spectrum(chirp()), replica_spectrum(barker()))
+    waveforms = (chirp(), barker())
+    targets = [Target(0, 2, 6000), Target(1, 5, 6000), Target(2, 8, 6000), Target(3, 11, 6000),
+               Target(124, 3, 6000), Target(125, 6, 6000), Target(126, 9, 6000),
+               Target(127, 13, 6000), Target(58, 0, 5000, detected=False)]
+    cpis = [Cpi(wave=0, window=window_coefficients("hann"), threshold=0x050, targets=targets,
+                clutter=[(64, 100, 1500)])]
+    return replicas, waveforms, cpis
+
+
+CASE_BUILDERS = {
+    "chirp": chirp_case,
+    "barker": barker_case,
+    "pair": pair_case,
+    "workload": workload_case,
+    "saturation": saturation_case,
+    "cfar_edges": cfar_edges_case,
+}
+
+
+def run_case(name):
+    rng = np.random.default_rng([SEED, sum(map(ord, name))])
+    replicas, waveforms, cpis = CASE_BUILDERS[name]()
+    channel = model.Channel(*replicas)
+    results = []
+    for index, cpi in enumerate(cpis):
+        pulses = cpi.pulses if cpi.pulses is not None else cpi_samples(rng, cpi, waveforms)
+        model.saturations.clear()
+        reports = channel.run_cpi(pulses, cpi.wave, cpi.apply, cpi.window, cpi.threshold)
+        results.append({
+            "cpi": cpi,
+            "pulses": pulses,
+            "window": list(channel.window),
+            "threshold": channel.threshold,
+            "reports": reports,
+            "replicas": replicas,
+            "saturations": dict(model.saturations),
+        })
+        cells = [(model.unpack_report(r)["bin"], model.unpack_report(r)["gate"]) for r in reports]
+        missed = [(t.bin, t.gate) for t in cpi.targets if t.detected and (t.bin, t.gate) not in cells]
+        unmasked = [(t.bin, t.gate) for t in cpi.targets if not t.detected and (t.bin, t.gate) in cells]
+        print(f"  CPI {index}: wave {cpi.wave}, apply {int(cpi.apply)},"
+              f" threshold 0x{channel.threshold:03x}, {len(reports)} reports")
+        if missed:
+            raise SystemExit(f"case {name} CPI {index}: targets (bin, gate) not detected: {missed}")
+        if unmasked:
+            raise SystemExit(f"case {name} CPI {index}: masked targets (bin, gate) detected: {unmasked}")
+        if not 1 <= len(reports) <= 60:
+            raise SystemExit(f"case {name} CPI {index}: {len(reports)} reports, expected 1 to 60")
+    return replicas, results
+
+
+# Case checks
+
+def check_last_bin(results):
+    for index, result in enumerate(results):
+        last = doppler_points(result["cpi"].wave) - 1
+        gates = [model.unpack_report(r)["gate"] for r in result["reports"]
+                 if model.unpack_report(r)["bin"] == last]
+        if not any(gate >= 120 for gate in gates):
+            raise SystemExit(f"CPI {index}: no report in bin {last} at gate 120 or above")
+        print(f"  CPI {index}: last report at bin {last} gate {max(gates)}")
+
+
+CFAR_VARIANTS = {
+    "two-sided average": lambda lead, lag: (lead + lag) // 2,
+    "smallest-of": min,
+    "leading only": lambda lead, lag: lead,
+    "lagging only": lambda lead, lag: lag,
+}
+
+
+def check_greatest_of(results):
+    result = results[0]
+    magnitudes = model.cpi_magnitudes(result["pulses"], result["cpi"].wave, result["window"],
+                                      *result["replicas"])
+    greatest = set(model.cfar(magnitudes, result["threshold"]))
+    for variant, combine in CFAR_VARIANTS.items():
+        other = set(model.cfar(magnitudes, result["threshold"], combine))
+        changed = sorted((b, g) for b, g, _ in greatest ^ other)
+        if not changed:
+            raise SystemExit(f"{variant} CFAR gives the same reports as greatest-of")
+        print(f"  {variant} differs from greatest-of at (bin, gate) {changed[:6]}")
+
+
+def check_saturation(results):
+    counts = results[0]["saturations"]
+    print("  clamped values per step: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
+    for step in ("forward", "forward_product", "replica"):
+        if counts.get(step, 0) == 0:
+            raise SystemExit(f"no saturation in step {step}")
+
+
+CASE_CHECKS = {
+    "workload": check_last_bin,
+    "cfar_edges": check_greatest_of,
+    "saturation": check_saturation,
+}
+
+
+# Files
+
+def write_hex(folder, name, content, values, digits):
+    lines = [
+        "// Generated by model/gen_cases.py from the reference model. Do not edit.",
+        "// Regenerate with: python3 model/gen_cases.py",
+        f"// Case {folder.name}, {name}: {content}",
+    ]
+    mask = (1 << (4 * digits)) - 1
+    lines += [f"{int(v) & mask:0{digits}x}" for v in values]
+    (folder / name).write_text("\n".join(lines) + "\n")
+
+
+def cpi_word(wave, apply, threshold, pulses=model.PULSES):
+    return wave | (int(apply) << 2) | (threshold << 4) | (pulses << 16)
+
+
+def write_case(name, replicas, results):
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    replica_words = [((int(re) & 0xFFF) << 12) | (int(im) & 0xFFF)
+                     for replica in replicas for re, im in replica]
+    write_hex(folder, "replica.hex", "H_A(k) then H_B(k), {I[11:0], Q[11:0]}",
+              replica_words, 6)
+
+    words = [cpi_word(r["cpi"].wave, r["cpi"].apply, r["threshold"]) for r in results]
+    write_hex(folder, "cpis.hex", "per CPI {pulses[20:16], threshold[15:4], apply[2], wave[1:0]}",
+              words, 8)
+
+    windows = [w for r in results for w in r["window"]]
+    write_hex(folder, "window.hex", "16 window coefficients per CPI, Q1.15", windows, 4)
+
+    samples = [((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF)
+               for r in results for i, q in r["pulses"].reshape(-1, 2)]
+    write_hex(folder, "samples.hex", "256 samples per pulse, {I[15:0], Q[15:0]}", samples, 8)
+
+    reports = [word for r in results for word in r["reports"]]
+    write_hex(folder, "reports.hex", "expected reports in order", reports, 8)
+
+    counts = [len(r["reports"]) for r in results]
+    write_hex(folder, "counts.hex", "expected reports per CPI", counts, 4)
+
+    write_hex(folder, "meta.hex", "number of CPIs", [len(results)], 4)
+
+
+def main():
+    names = sys.argv[1:] or list(CASE_BUILDERS)
+    for name in names:
+        print(f"case {name}")
+        replicas, results = run_case(name)
+        if name in CASE_CHECKS:
+            CASE_CHECKS[name](results)
+        write_case(name, replicas, results)
+        print(f"  wrote {CASES / name}")
+
+
+if __name__ == "__main__":
+    main()
