@@ -1,0 +1,211 @@
+// Range transform unit
+
+module kp_rtu (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        inverse,
+  output logic        busy,
+  output logic        done,
+  output logic        rd_en,
+  output logic [7:0]  rd_addr,
+  input  logic [31:0] rd_data,
+  output logic        wr_en,
+  output logic [7:0]  wr_addr,
+  output logic [31:0] wr_data
+);
+
+  // A stage issues 256 reads and then drains for 8 cycles. The write of the
+  // top result leaves 8 cycles after the first read of its butterfly.
+  localparam logic [8:0] LAST_COUNT = 9'd263;
+  localparam logic [8:0] WRITE_DELAY = 9'd8;
+
+  logic        inverse_q;
+  logic [2:0]  stage;
+  logic [8:0]  count;
+  logic        active;
+  logic        mode;
+  logic [2:0]  position;
+  logic [2:0]  shift;
+  logic        reading;
+  logic        writing;
+  logic [7:0]  write_count;
+  logic [7:0]  read_address;
+  logic [7:0]  write_address;
+  logic [6:0]  twiddle_index;
+  logic [6:0]  k_q;
+  logic signed [11:0] c;
+  logic signed [11:0] s;
+
+  logic [31:0] read_q;
+  logic [31:0] top_q;
+  logic [31:0] top_sum_q;
+  logic [31:0] bottom_q;
+  logic [31:0] other;
+  logic [31:0] top_sum;
+  logic [31:0] bottom_difference;
+  logic [31:0] factor_input;
+  logic signed [15:0] product_re;
+  logic signed [15:0] product_im;
+  logic [31:0] write_word;
+
+  // sequence the stages
+  assign active = start | (busy & ~done);
+  assign mode = start ? inverse : inverse_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_q <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      count <= '0;
+      stage <= '0;
+    end else begin
+      if (start) begin
+        inverse_q <= inverse;
+      end
+      busy <= start | (busy & ~done);
+      done <= busy & (stage == 3'd7) & (count == LAST_COUNT);
+      if (active) begin
+        count <= (count == LAST_COUNT) ? 9'd0 : count + 9'd1;
+      end
+      if (active && count == LAST_COUNT) begin
+        stage <= stage + 3'd1;
+      end
+    end
+  end
+
+  // The two words of a butterfly differ in address bit `position`: 7 - stage
+  // for decimation in frequency and stage for decimation in time.
+  assign position = mode ? stage : ~stage;
+  assign shift = mode ? ~stage : stage;
+
+  // address the butterflies
+  // The forward transform reads the top word first and the inverse reads the
+  // bottom word first, so that its twiddle multiply can start a cycle earlier.
+  // Both write the top result first.
+  assign reading = active & ~count[8];
+  assign writing = busy & ~done & (count >= WRITE_DELAY);
+  assign write_count = 8'(count - WRITE_DELAY);
+  assign read_address = insert_bit(count[7:1], position, count[0] ^ mode);
+  assign write_address = insert_bit(write_count[7:1], position, write_count[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+      rd_addr <= '0;
+      wr_en <= 1'b0;
+      wr_addr <= '0;
+      wr_data <= '0;
+    end else begin
+      rd_en <= reading;
+      rd_addr <= reading ? read_address : 8'd0;
+      wr_en <= writing;
+      wr_addr <= writing ? write_address : 8'd0;
+      wr_data <= write_word;
+    end
+  end
+
+  // look up the twiddle
+  // The factor reaches the multiplier 2 cycles after k_q is loaded, in the
+  // cycle that the butterfly's multiplier operand arrives.
+  assign twiddle_index = count[7:1] - (mode ? 7'd1 : 7'd2);
+
+  always_ff @(posedge clk) begin
+    k_q <= twiddle_index << shift;
+  end
+
+  kp_twiddle_rom u_twiddle_rom (
+    .clk (clk),
+    .k   (k_q),
+    .c   (c),
+    .s   (s)
+  );
+
+  // capture the words
+  // top_q keeps the top word until the butterfly adder takes it: one cycle
+  // later in the forward transform, three in the inverse.
+  always_ff @(posedge clk) begin
+    read_q <= rd_data;
+    if (count[0] ^ inverse_q) begin
+      top_q <= read_q;
+    end
+  end
+
+  // add and subtract
+  assign other = inverse_q ? bottom_q : read_q;
+  assign top_sum = {half_sum(top_q[31:16], other[31:16]), half_sum(top_q[15:0], other[15:0])};
+  assign bottom_difference = {half_difference(top_q[31:16], other[31:16]), half_difference(top_q[15:0], other[15:0])};
+
+  // bottom_q alternates between the butterfly difference (even counts) and
+  // the twiddle product (odd counts), which the inverse adds in the cycle
+  // between.
+  always_ff @(posedge clk) begin
+    if (!count[0]) begin
+      top_sum_q <= top_sum;
+    end
+    bottom_q <= count[0] ? {product_re, product_im} : bottom_difference;
+  end
+
+  // multiply by the twiddle
+  assign factor_input = inverse_q ? read_q : bottom_q;
+
+  kp_cmul u_cmul (
+    .clk  (clk),
+    .conj (~inverse_q),
+    .d_re (factor_input[31:16]),
+    .d_im (factor_input[15:0]),
+    .f_re (c),
+    .f_im (s),
+    .p_re (product_re),
+    .p_im (product_im)
+  );
+
+  // select the result to write
+  always_comb begin
+    if (!writing) begin
+      write_word = '0;
+    end else if (!count[0]) begin
+      write_word = inverse_q ? top_sum : top_sum_q;
+    end else begin
+      write_word = inverse_q ? bottom_q : {product_re, product_im};
+    end
+  end
+
+  // check the handshake
+  always_ff @(posedge clk) begin
+    assert (!(start && busy));
+  end
+
+  function automatic logic [7:0] insert_bit(input logic [6:0] index, input logic [2:0] bit_position, input logic value);
+    logic [7:0] low_mask;
+    logic [7:0] high_mask;
+    low_mask = (8'd1 << bit_position) - 8'd1;
+    high_mask = ~((8'd2 << bit_position) - 8'd1);
+    return ({index, 1'b0} & high_mask) | ({1'b0, index} & low_mask) | (8'(value) << bit_position);
+  endfunction
+
+  // The sum of two 16-bit words halved with rounding to even stays within
+  // -32768 .. 32767, so only the difference saturates.
+  function automatic logic [15:0] half_sum(input logic signed [15:0] x, input logic signed [15:0] y);
+    logic signed [16:0] total;
+    logic signed [16:0] round_up;
+    total = 17'(x) + 17'(y);
+    round_up = {16'd0, total[0] & total[1]};
+    return 16'((total >>> 1) + round_up);
+  endfunction
+
+  function automatic logic [15:0] half_difference(input logic signed [15:0] x, input logic signed [15:0] y);
+    logic signed [16:0] total;
+    logic signed [16:0] round_up;
+    logic signed [16:0] rounded;
+    total = 17'(x) - 17'(y);
+    round_up = {16'd0, total[0] & total[1]};
+    rounded = (total >>> 1) + round_up;
+    if (rounded > 17'sd32767) begin
+      return 16'h7FFF;
+    end
+    return rounded[15:0];
+  endfunction
+
+endmodule
