@@ -98,9 +98,10 @@ results table.
        meets the read of gate g+4 on the single port, and the B pulse takes
        272 cycles.
      - minor
-     - The read-to-write latency is 3 cycles, and an assertion in each
-       single-port wrapper checks that no macro sees a read and a write in one
-       cycle.
+     - The read-to-write latency is odd. It is 5 cycles, because the writer's
+       port registers its outputs and the read data arrives 3 cycles after the
+       read. An assertion in each single-port wrapper checks that no macro sees
+       a read and a write in one cycle.
      - the wrapper assertion in every run, ``pair``
    * - R10
      - The plan's allowance for trees and repair leaves out hold buffers on
@@ -110,3 +111,13 @@ results table.
      - The plan counts about 29,850 cells after synthesis and about 35,000
        placed, and sets ``RANGE_UNITS`` from the count of the first synthesis.
      - first synthesis and placement, recorded in runs/
+   * - R11
+     - At the first unit synthesis the streaming Doppler engine (16 cycles a
+       gate, four butterflies) took about 10,500 cells against a plan of
+       5,000, which puts the block near 40,000 cells as placed against the
+       specification's 33,000.
+     - minor
+     - The Doppler engine takes 32 cycles a gate with one butterfly. The
+       CFAR pass moves from 6,832 to 8,896 cycles after the CPI's last sample,
+       and the last report slot from about 8,900 to 10,980, within 12,000.
+     - ``workload`` (``report_latency_cycles``), ``jitter``

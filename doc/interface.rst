@@ -196,7 +196,7 @@ never stalled, and the receiver must take one every cycle.
    * - 15:0
      - cell magnitude
 
-The report of bin b and gate g leaves exactly 6,832 + R + 129 b + g cycles after
+The report of bin b and gate g leaves exactly 8,896 + R + 129 b + g cycles after
 the CPI's last sample, with R = 22 (the CFAR window lookahead and the report
 register).
 
@@ -213,15 +213,18 @@ The port is a four-phase level handshake on ``reg_clk``.
 4. The port lowers ``reg_ack``. The host may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.
 
-An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and
-up to about 60 more when it reaches the replica RAM during a replica multiply.
+An access takes 4 to 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and
+up to about 10 more when it reaches the replica RAM during a replica multiply.
+The handshake needs 3 ``clk`` periods to be shorter than 2 ``reg_clk`` periods,
+which the clock periods of both modes meet with a wide margin.
 
 Resets
 ~~~~~~
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored. While
 the compute domain is in reset, a request is held and not acknowledged, and it
-is performed once that reset has ended. If a reset of either side catches a
+is performed once that reset has ended, so a read then returns the values
+after the reset. If a reset of either side catches a
 transfer, the transfer is either completed whole or dropped whole. A dropped
 write may still have landed. After either reset the host must start again from
 step 1 with ``reg_req`` low, and it never receives an acknowledge or read data
@@ -313,7 +316,8 @@ every access is acknowledged.
 Window, threshold and ``APPLY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to ``WINDOW`` and ``THRESHOLD`` go to staging registers. Writing 1 to
+Writes to ``WINDOW`` and ``THRESHOLD`` go to staging registers, and reads
+return the staging values. Writing 1 to
 ``APPLY`` marks them for use. At the next ``tbi_cpi`` the staging values are
 copied into the committed set and ``APPLY`` clears, and at every ``tbi_cpi`` the
 committed set is copied into the parameter set of the corner-turn half that
@@ -340,11 +344,13 @@ Requests that meet
      - the multiply keeps the RAM, and the access waits until the multiply
        ends (at most 264 ``clk`` cycles); the multiply is never delayed
    * - write to ``WINDOW`` or ``THRESHOLD`` in the cycle of a ``tbi_cpi`` copy
-     - the copy takes the committed set, which the write does not change; the
-       write lands in staging
+     - the copy takes the values from before the write (the committed set, or
+       the staging values if ``APPLY`` was set). The write lands in staging and
+       needs a new ``APPLY``
    * - write of 1 to ``APPLY`` in the cycle of a ``tbi_cpi`` copy
-     - the copy uses the committed set from before, and ``APPLY`` stays set for
-       the next ``tbi_cpi``
+     - if ``APPLY`` was clear, the copy uses the committed set and ``APPLY`` is
+       set for the next ``tbi_cpi``. If it was set, the copy uses the staging
+       values and ``APPLY`` stays set
    * - a status flag set and cleared in the same cycle
      - the flag stays set
    * - ``tbi_pulse`` while a window is open

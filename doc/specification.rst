@@ -57,9 +57,9 @@ The work buffer then passes through the following steps.
    * - corner-turn output
      - corner-turn writer
      - at most 144
-   * - Doppler, 128 gates of 16 cycles
+   * - Doppler, 128 gates of 32 cycles
      - Doppler engine
-     - at most 2,080
+     - at most 4,128
    * - CFAR, 16 bins of 129 cycles
      - CFAR detector
      - 2,064
@@ -103,13 +103,13 @@ this timeline waits for the register port or for data.
      - corner-turn output of the last pulse ends
    * - 4,736
      - Doppler pass starts on the CPI's corner-turn half
-   * - 6,832
+   * - 8,896
      - CFAR pass starts on the same half
-   * - 6,832 + R + 129 b + g
+   * - 8,896 + R + 129 b + g
      - report slot of Doppler bin b and range gate g
 
 R is the fixed pipeline delay of the CFAR and the report register, given in
-the interface description. The last slot (bin 15, gate 127) falls about 8,900
+the interface description. The last slot (bin 15, gate 127) falls 10,980
 cycles after the CPI's last sample, against the required 12,000. Every report
 of a CPI therefore leaves at the same cycle count after that CPI's last sample,
 and the track processor can align the four channels by count.
@@ -403,8 +403,15 @@ at most 2,112 + 144 = 2,256. One range line therefore leaves every 2,400 cycles
 at most, and the 24 spare cycles absorb the window jitter. The last pulse of a
 CPI leaves unit 0 by cycle 32 + 2,376 = 2,408 and the corner turn by
 2,408 + 2,256 = 4,664, so the Doppler pass starts at 4,736. It ends by
-4,736 + 2,080 = 6,816, the CFAR pass starts at 6,832 and its last slot falls
-at 6,832 + 15 x 129 + 127 + R = 8,894 + R cycles.
+4,736 + 4,128 = 8,864, the CFAR pass starts at 8,896 and its last slot falls
+at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
+which leaves 1,020 cycles of the required 12,000.
+
+The Doppler engine takes 32 cycles a gate with one butterfly, not 16 with a
+streaming pipeline of four. The streaming engine took about 10,500 cells
+against a plan of 5,000, and the design must come near 33,000 cells as
+placed. The longer pass costs 2,048 cycles of latency, which the budget above
+absorbs.
 
 Size
 ~~~~
