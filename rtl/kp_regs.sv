@@ -1,0 +1,268 @@
+// Register file
+
+module kp_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         acc_req,
+  input  logic         acc_we,
+  input  logic [9:0]   acc_addr,
+  input  logic [31:0]  acc_wdata,
+  output logic         acc_done,
+  output logic [31:0]  acc_rdata,
+  output logic         host_req,
+  output logic         host_we,
+  output logic [8:0]   host_addr,
+  output logic [23:0]  host_wdata,
+  input  logic         host_ack,
+  input  logic [23:0]  host_rdata,
+  input  logic         cpi_load,
+  input  logic         cpi_half,
+  input  logic [1:0]   cpi_wave,
+  input  logic [3:0]   cpi_count,
+  input  logic [5:0]   status_set,
+  input  logic [13:0]  cpi_state,
+  output logic [255:0] set0_window,
+  output logic [255:0] set1_window,
+  output logic [11:0]  set0_threshold,
+  output logic [11:0]  set1_threshold,
+  output logic [1:0]   set0_wave,
+  output logic [1:0]   set1_wave,
+  output logic [3:0]   set0_cpi,
+  output logic [3:0]   set1_cpi
+);
+
+  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0001;
+  localparam logic [255:0] WINDOW_RESET = {16{16'h7FFF}};
+  localparam logic [11:0]  THRESHOLD_RESET = 12'h0C0;
+
+  logic [255:0] staged_window;
+  logic [11:0]  staged_threshold;
+  logic [255:0] committed_window;
+  logic [11:0]  committed_threshold;
+  logic         apply_pending;
+  logic [5:0]   status;
+
+  logic         in_replica;
+  logic         in_window;
+  logic         at_threshold;
+  logic         at_control;
+  logic         at_status;
+  logic         at_cpi_state;
+  logic         at_ident;
+  logic         local_write;
+  logic         window_write;
+  logic         threshold_write;
+  logic         apply_write;
+  logic [5:0]   status_clear;
+  logic [15:0]  window_word;
+  logic [31:0]  read_value;
+  logic [255:0] load_window;
+  logic [11:0]  load_threshold;
+
+  logic         staged_enable;
+  logic         committed_enable;
+  logic         set0_enable;
+  logic         set1_enable;
+  logic         staged_clk;
+  logic         committed_clk;
+  logic         set0_clk;
+  logic         set1_clk;
+
+  // decode the access
+  assign in_replica = !acc_addr[9];
+  assign in_window = acc_addr[9:4] == 6'b10_0000;
+  assign at_threshold = acc_addr == 10'h210;
+  assign at_control = acc_addr == 10'h211;
+  assign at_status = acc_addr == 10'h212;
+  assign at_cpi_state = acc_addr == 10'h213;
+  assign at_ident = acc_addr == 10'h214;
+
+  assign local_write = acc_req && acc_we;
+  assign window_write = local_write && in_window;
+  assign threshold_write = local_write && at_threshold;
+  assign apply_write = local_write && at_control && acc_wdata[0];
+  assign status_clear = (local_write && at_status) ? acc_wdata[5:0] : 6'd0;
+
+  // select the read value
+  assign window_word = staged_window[acc_addr[3:0] * 16 +: 16];
+
+  always_comb begin
+    read_value = 32'd0;
+    if (in_window) begin
+      read_value = {16'd0, window_word};
+    end
+    if (at_threshold) begin
+      read_value = {20'd0, staged_threshold};
+    end
+    if (at_control) begin
+      read_value = {31'd0, apply_pending};
+    end
+    if (at_status) begin
+      read_value = {26'd0, status};
+    end
+    if (at_cpi_state) begin
+      read_value = {18'd0, cpi_state};
+    end
+    if (at_ident) begin
+      read_value = IDENT_VALUE;
+    end
+  end
+
+  // complete local accesses in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+      acc_rdata <= 32'd0;
+    end else begin
+      acc_done <= 1'b0;
+      if (acc_req && !in_replica) begin
+        acc_done <= 1'b1;
+        acc_rdata <= read_value;
+      end
+      if (host_req && host_ack) begin
+        acc_done <= 1'b1;
+        acc_rdata <= {8'd0, host_rdata};
+      end
+    end
+  end
+
+  // pass replica accesses to the multiplier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_req <= 1'b0;
+      host_we <= 1'b0;
+      host_addr <= 9'd0;
+      host_wdata <= 24'd0;
+    end else if (acc_req && in_replica) begin
+      host_req <= 1'b1;
+      host_we <= acc_we;
+      host_addr <= acc_addr[8:0];
+      host_wdata <= acc_wdata[23:0];
+    end else if (host_ack) begin
+      host_req <= 1'b0;
+      host_we <= 1'b0;
+      host_addr <= 9'd0;
+      host_wdata <= 24'd0;
+    end
+  end
+
+  // track APPLY
+  // A write of 1 in the cycle of a copy keeps APPLY set for the next copy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_pending <= 1'b0;
+    end else if (apply_write) begin
+      apply_pending <= 1'b1;
+    end else if (cpi_load) begin
+      apply_pending <= 1'b0;
+    end
+  end
+
+  // update the sticky flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 6'd0;
+    end else begin
+      status <= (status & ~status_clear) | status_set;
+    end
+  end
+
+  // gate the window and threshold clocks
+  assign staged_enable = window_write || threshold_write;
+  assign committed_enable = cpi_load && apply_pending;
+  assign set0_enable = cpi_load && !cpi_half;
+  assign set1_enable = cpi_load && cpi_half;
+
+  kp_clock_gate u_staged_gate (
+    .clk     (clk),
+    .en      (staged_enable),
+    .test_en (scan_en),
+    .gclk    (staged_clk)
+  );
+
+  kp_clock_gate u_committed_gate (
+    .clk     (clk),
+    .en      (committed_enable),
+    .test_en (scan_en),
+    .gclk    (committed_clk)
+  );
+
+  kp_clock_gate u_set0_gate (
+    .clk     (clk),
+    .en      (set0_enable),
+    .test_en (scan_en),
+    .gclk    (set0_clk)
+  );
+
+  kp_clock_gate u_set1_gate (
+    .clk     (clk),
+    .en      (set1_enable),
+    .test_en (scan_en),
+    .gclk    (set1_clk)
+  );
+
+  // write the staging registers
+  always_ff @(posedge staged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_window <= WINDOW_RESET;
+      staged_threshold <= THRESHOLD_RESET;
+    end else begin
+      for (int p = 0; p < 16; p++) begin
+        if (window_write && acc_addr[3:0] == p[3:0]) begin
+          staged_window[p * 16 +: 16] <= acc_wdata[15:0];
+        end
+      end
+      if (threshold_write) begin
+        staged_threshold <= acc_wdata[11:0];
+      end
+    end
+  end
+
+  // commit the staging registers at an applied copy
+  always_ff @(posedge committed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_window <= WINDOW_RESET;
+      committed_threshold <= THRESHOLD_RESET;
+    end else begin
+      committed_window <= staged_window;
+      committed_threshold <= staged_threshold;
+    end
+  end
+
+  // choose the values for the new CPI
+  // An applied copy hands the staging values to the new CPI directly, in the
+  // same cycle that it commits them.
+  assign load_window = apply_pending ? staged_window : committed_window;
+  assign load_threshold = apply_pending ? staged_threshold : committed_threshold;
+
+  // load the parameter set of the half being filled
+  always_ff @(posedge set0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set0_window <= WINDOW_RESET;
+      set0_threshold <= THRESHOLD_RESET;
+      set0_wave <= 2'd0;
+      set0_cpi <= 4'd0;
+    end else begin
+      set0_window <= load_window;
+      set0_threshold <= load_threshold;
+      set0_wave <= cpi_wave;
+      set0_cpi <= cpi_count;
+    end
+  end
+
+  always_ff @(posedge set1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set1_window <= WINDOW_RESET;
+      set1_threshold <= THRESHOLD_RESET;
+      set1_wave <= 2'd0;
+      set1_cpi <= 4'd0;
+    end else begin
+      set1_window <= load_window;
+      set1_threshold <= load_threshold;
+      set1_wave <= cpi_wave;
+      set1_cpi <= cpi_count;
+    end
+  end
+
+endmodule

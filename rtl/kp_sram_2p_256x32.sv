@@ -1,0 +1,73 @@
+// Work buffer SRAM wrapper
+
+module kp_sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data
+);
+
+  logic        rd_en_q;
+  logic [7:0]  rd_addr_q;
+  logic        wr_en_q;
+  logic [7:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
+  logic [31:0] dout;
+
+  // register the pins
+  always_ff @(posedge clk) begin
+    rd_en_q <= rd_en;
+    rd_addr_q <= rd_addr;
+    wr_en_q <= wr_en;
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+  end
+
+  // register the read data
+  always_ff @(posedge clk) begin
+    rd_data <= dout;
+  end
+
+  // Port A reads and port B writes whole words, so neither mask needs a
+  // register.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (rd_en_q),
+    .A_WEN       (1'b0),
+    .A_REN       (rd_en_q),
+    .A_ADDR      (rd_addr_q),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (32'd0),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (wr_en_q),
+    .B_WEN       (wr_en_q),
+    .B_REN       (1'b0),
+    .B_ADDR      (wr_addr_q),
+    .B_DIN       (wr_data_q),
+    .B_DLY       (1'b1),
+    .B_DOUT      (),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule

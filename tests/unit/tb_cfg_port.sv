@@ -1,0 +1,418 @@
+// Register port handshake testbench
+
+`timescale 1ns / 1ps
+
+module tb_cfg_port;
+
+  realtime      clk_half = 4.255;
+  realtime      reg_half = 20.0;
+
+  logic         clk = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         rst_pin_n = 1'b1;
+  logic         reg_rst_pin_n = 1'b1;
+  logic         rst_n;
+  logic         reg_rst_n;
+
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         acc_req;
+  logic         acc_we;
+  logic [9:0]   acc_addr;
+  logic [31:0]  acc_wdata;
+  logic         acc_done;
+  logic [31:0]  acc_rdata;
+  logic         host_req;
+  logic         host_we;
+  logic [8:0]   host_addr;
+  logic [23:0]  host_wdata;
+  logic         host_ack;
+  logic [23:0]  host_rdata;
+  logic [255:0] set0_window;
+  logic [255:0] set1_window;
+  logic [11:0]  set0_threshold;
+  logic [11:0]  set1_threshold;
+  logic [1:0]   set0_wave;
+  logic [1:0]   set1_wave;
+  logic [3:0]   set0_cpi;
+  logic [3:0]   set1_cpi;
+
+  int           errors = 0;
+  int           host_delay = 2;
+  int           host_count;
+  logic         host_served;
+  logic [23:0]  replica [512];
+  logic         ack_seen = 1'b0;
+  logic         req_before = 1'b0;
+  logic         open_access = 1'b0;
+  int           latency_min;
+  int           latency_max;
+
+  always #(clk_half) clk = ~clk;
+  always #(reg_half) reg_clk = ~reg_clk;
+
+  kp_reset_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_pin_n),
+    .test_mode (1'b0),
+    .rst_n_out (rst_n)
+  );
+
+  kp_reset_sync u_reg_rst_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_pin_n),
+    .test_mode (1'b0),
+    .rst_n_out (reg_rst_n)
+  );
+
+  kp_cfg_port dut_port (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .acc_req   (acc_req),
+    .acc_we    (acc_we),
+    .acc_addr  (acc_addr),
+    .acc_wdata (acc_wdata),
+    .acc_done  (acc_done),
+    .acc_rdata (acc_rdata)
+  );
+
+  kp_regs dut_regs (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .acc_req        (acc_req),
+    .acc_we         (acc_we),
+    .acc_addr       (acc_addr),
+    .acc_wdata      (acc_wdata),
+    .acc_done       (acc_done),
+    .acc_rdata      (acc_rdata),
+    .host_req       (host_req),
+    .host_we        (host_we),
+    .host_addr      (host_addr),
+    .host_wdata     (host_wdata),
+    .host_ack       (host_ack),
+    .host_rdata     (host_rdata),
+    .cpi_load       (1'b0),
+    .cpi_half       (1'b0),
+    .cpi_wave       (2'd0),
+    .cpi_count      (4'd0),
+    .status_set     (6'd0),
+    .cpi_state      (14'h1234),
+    .set0_window    (set0_window),
+    .set1_window    (set1_window),
+    .set0_threshold (set0_threshold),
+    .set1_threshold (set1_threshold),
+    .set0_wave      (set0_wave),
+    .set1_wave      (set1_wave),
+    .set0_cpi       (set0_cpi),
+    .set1_cpi       (set1_cpi)
+  );
+
+  // serve the replica RAM after a wait, as the multiplier does
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_ack <= 1'b0;
+      host_count <= 0;
+      host_served <= 1'b0;
+    end else begin
+      host_ack <= 1'b0;
+      if (!host_req) begin
+        host_served <= 1'b0;
+        host_count <= 0;
+      end else if (!host_served) begin
+        if (host_count >= host_delay) begin
+          host_ack <= 1'b1;
+          host_rdata <= replica[host_addr];
+          if (host_we) begin
+            replica[host_addr] <= host_wdata;
+          end
+          host_served <= 1'b1;
+        end else begin
+          host_count <= host_count + 1;
+        end
+      end
+    end
+  end
+
+  // flag an acknowledge that no request asked for
+  always @(posedge reg_clk) begin
+    if (reg_ack && !ack_seen && !req_before) begin
+      $display("ERROR %t: reg_ack rose while reg_req was low", $realtime);
+      errors++;
+    end
+    ack_seen <= reg_ack;
+    req_before <= reg_req;
+  end
+
+  // flag a second access while one is open
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_access <= 1'b0;
+    end else begin
+      if (acc_req && open_access) begin
+        $display("ERROR %t: access issued while another was open", $realtime);
+        errors++;
+      end
+      if (acc_req) begin
+        open_access <= 1'b1;
+      end else if (acc_done) begin
+        open_access <= 1'b0;
+      end
+    end
+  end
+
+  // flag request fields that change while the compute side may capture them
+  // A compute side in reset, or one not yet armed by a low request, takes
+  // nothing from the synchronizer.
+  always @(posedge reg_clk) begin
+    if (dut_port.issue && rst_n
+        && (dut_port.armed || !dut_port.req_sync)
+        && (dut_port.u_req_sync.stage1 || dut_port.req_sync)) begin
+      $display("ERROR %t: request fields changed while the request was crossing", $realtime);
+      errors++;
+    end
+  end
+
+  // flag read data that changes while the acknowledge is crossing
+  always @(posedge clk) begin
+    if (dut_port.finish && dut_port.req_sync && !dut_port.armed && dut_port.req_level
+        && (dut_port.u_ack_sync.stage1 || dut_port.ack_sync)) begin
+      $display("ERROR %t: read data changed while the acknowledge was crossing", $realtime);
+      errors++;
+    end
+  end
+
+  task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
+    if (got !== want) begin
+      $display("ERROR %t %s: got %h, expected %h", $realtime, what, got, want);
+      errors++;
+    end
+  endtask
+
+  // raise a request on the next reg_clk edge
+  task automatic raise(input logic we, input logic [9:0] addr, input logic [31:0] wdata);
+    @(posedge reg_clk);
+    #1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+  endtask
+
+  // wait for the acknowledge, then finish the handshake
+  task automatic finish(output logic [31:0] rdata, output int cycles);
+    cycles = 0;
+    while (reg_ack !== 1'b1) begin
+      @(posedge reg_clk);
+      #1;
+      cycles++;
+      if (cycles > 2000) begin
+        $display("ERROR %t: no acknowledge for %h", $realtime, reg_addr);
+        errors++;
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack === 1'b1) begin
+      @(posedge reg_clk);
+      #1;
+    end
+  endtask
+
+  task automatic access(input logic we, input logic [9:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata);
+    int cycles;
+    raise(we, addr, wdata);
+    finish(rdata, cycles);
+  endtask
+
+  task automatic expect_reg(input logic [9:0] addr, input logic [31:0] want);
+    logic [31:0] rdata;
+    access(1'b0, addr, 32'd0, rdata);
+    check($sformatf("read %h", addr), rdata, want);
+  endtask
+
+  task automatic write_reg(input logic [9:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    access(1'b1, addr, wdata, unused);
+  endtask
+
+  function automatic logic [31:0] window_value(input int p);
+    return 32'h0000_1100 + 32'(p * 7);
+  endfunction
+
+  // load distinct window values
+  task automatic fill_window();
+    for (int p = 0; p < 16; p++) begin
+      write_reg(10'h200 + 10'(p), window_value(p));
+    end
+  endtask
+
+  // reset the register side while an access is open
+  task automatic reg_reset_case(input int phase_ps, input int kind);
+    logic [31:0] rdata;
+    logic [9:0]  first_addr;
+    logic [9:0]  next_addr;
+    int          cycles;
+    first_addr = (kind == 0) ? 10'h203 : ((kind == 1) ? 10'h0A0 + 10'(phase_ps % 64) : 10'h214);
+    next_addr = (kind == 0) ? 10'h10C : ((kind == 1) ? 10'h20B : 10'h0C3);
+    host_delay = (kind == 1) ? 60 : 3;
+    raise(1'b0, first_addr, 32'd0);
+    #(phase_ps * 1ps);
+    reg_rst_pin_n = 1'b0;
+    reg_req = 1'b0;
+    #(reg_half * 3);
+    reg_rst_pin_n = 1'b1;
+    raise(1'b0, next_addr, 32'd0);
+    finish(rdata, cycles);
+    if (next_addr[9]) begin
+      check($sformatf("after register reset, phase %0d ps", phase_ps), rdata, window_value(int'(next_addr[3:0])));
+    end else begin
+      check($sformatf("after register reset, phase %0d ps", phase_ps), rdata, {8'd0, replica[next_addr[8:0]]});
+    end
+  endtask
+
+  // reset the compute side while an access is open
+  task automatic compute_reset_case(input int phase_ps, input int length_ps, input int kind);
+    logic [31:0] rdata;
+    logic [31:0] want;
+    logic [9:0]  addr;
+    int          cycles;
+    addr = 10'h040 + 10'(phase_ps % 200);
+    host_delay = (kind == 0) ? 2 : 40;
+    if (kind == 2) begin
+      want = 32'h00C0_FFEE ^ 32'(phase_ps);
+      want[31:24] = 8'd0;
+      raise(1'b1, addr, want);
+    end else begin
+      want = {8'd0, replica[addr[8:0]]};
+      raise(1'b0, addr, 32'd0);
+    end
+    #(phase_ps * 1ps);
+    rst_pin_n = 1'b0;
+    #(length_ps * 1ps);
+    rst_pin_n = 1'b1;
+    finish(rdata, cycles);
+    if (kind == 2) begin
+      access(1'b0, addr, 32'd0, rdata);
+    end
+    check($sformatf("across compute reset, phase %0d ps, length %0d ps", phase_ps, length_ps), rdata, want);
+  endtask
+
+  // reset the compute side with the port idle and access it at once
+  task automatic compute_reset_idle(input int length_ps);
+    logic [31:0] rdata;
+    int          cycles;
+    @(posedge reg_clk);
+    #(length_ps * 1ps % 7000 * 1ps);
+    rst_pin_n = 1'b0;
+    #(length_ps * 1ps);
+    rst_pin_n = 1'b1;
+    raise(1'b0, 10'h1F0, 32'd0);
+    finish(rdata, cycles);
+    check("first access after compute reset", rdata, {8'd0, replica[9'h1F0]});
+    expect_reg(10'h20A, 32'h0000_7FFF);
+  endtask
+
+  // measure the handshake latency of local reads
+  task automatic measure();
+    logic [31:0] rdata;
+    int cycles;
+    latency_min = 1000;
+    latency_max = 0;
+    for (int i = 0; i < 40; i++) begin
+      raise(1'b0, 10'h214, 32'd0);
+      finish(rdata, cycles);
+      check("IDENT", rdata, 32'h4B50_0001);
+      latency_min = (cycles < latency_min) ? cycles : latency_min;
+      latency_max = (cycles > latency_max) ? cycles : latency_max;
+      #(i * 1.37ns);
+    end
+  endtask
+
+  task automatic run_all(input realtime clk_period, input realtime reg_period);
+    logic [31:0] rdata;
+    clk_half = clk_period / 2;
+    reg_half = reg_period / 2;
+    $display("port: clk %0.3f ns, reg_clk %0.3f ns", clk_period, reg_period);
+
+    // reset both sides
+    rst_pin_n = 1'b0;
+    reg_rst_pin_n = 1'b0;
+    #(reg_period * 3);
+    rst_pin_n = 1'b1;
+    reg_rst_pin_n = 1'b1;
+
+    $display("port: latency");
+    measure();
+    $display("port: reg_req to reg_ack %0d to %0d reg_clk cycles", latency_min, latency_max);
+
+    $display("port: every register");
+    expect_reg(10'h213, 32'h0000_1234);
+    expect_reg(10'h211, 32'd0);
+    expect_reg(10'h212, 32'd0);
+    fill_window();
+    write_reg(10'h210, 32'h0000_0ABC);
+    for (int p = 0; p < 16; p++) begin
+      expect_reg(10'h200 + 10'(p), window_value(p));
+    end
+    expect_reg(10'h210, 32'h0000_0ABC);
+    write_reg(10'h211, 32'd1);
+    expect_reg(10'h211, 32'd1);
+    expect_reg(10'h215, 32'd0);
+    for (int k = 0; k < 512; k += 17) begin
+      host_delay = k % 70;
+      write_reg(10'(k), 32'h00A5_0000 + 32'(k));
+      expect_reg(10'(k), 32'h00A5_0000 + 32'(k));
+    end
+
+    $display("port: register reset in flight");
+    for (int phase = 0; phase < 700_000; phase += 13_100) begin
+      reg_reset_case(phase, (phase / 13_100) % 3);
+    end
+    fill_window();
+
+    $display("port: compute reset in flight");
+    for (int phase = 0; phase < 700_000; phase += 11_900) begin
+      compute_reset_case(phase, (phase % 3 == 0) ? 2_000 : 95_000, (phase / 11_900) % 3);
+    end
+
+    $display("port: compute reset while idle");
+    for (int length = 1_000; length < 200_000; length += 23_000) begin
+      compute_reset_idle(length);
+    end
+  endtask
+
+  initial begin
+    for (int k = 0; k < 512; k++) begin
+      replica[k] = 24'(k * 24'h2F3B1 + 24'h51);
+    end
+    #1;
+    run_all(8.51, 40.0);
+    run_all(8.51, 37.3);
+    run_all(10.7, 41.9);
+    run_all(7.3, 23.1);
+    run_all(12.0, 25.0);
+    if (errors == 0) begin
+      $display("port: PASS");
+    end else begin
+      $error("port: FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
