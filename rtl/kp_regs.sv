@@ -38,9 +38,8 @@ module kp_regs (
 
   logic [255:0] staged_window;
   logic [11:0]  staged_threshold;
-  logic [255:0] committed_window;
-  logic [11:0]  committed_threshold;
   logic         apply_pending;
+  logic         last_half;
   logic [5:0]   status;
 
   logic         in_replica;
@@ -61,11 +60,9 @@ module kp_regs (
   logic [11:0]  load_threshold;
 
   logic         staged_enable;
-  logic         committed_enable;
   logic         set0_enable;
   logic         set1_enable;
   logic         staged_clk;
-  logic         committed_clk;
   logic         set0_clk;
   logic         set1_clk;
 
@@ -120,7 +117,11 @@ module kp_regs (
         acc_done <= 1'b1;
         acc_rdata <= read_value;
       end
-      if (host_req && host_ack) begin
+      if (host_req && host_ack && host_we) begin
+        acc_done <= 1'b1;
+        acc_rdata <= 32'd0;
+      end
+      if (host_req && host_ack && !host_we) begin
         acc_done <= 1'b1;
         acc_rdata <= {8'd0, host_rdata};
       end
@@ -170,7 +171,6 @@ module kp_regs (
 
   // gate the window and threshold clocks
   assign staged_enable = window_write || threshold_write;
-  assign committed_enable = cpi_load && apply_pending;
   assign set0_enable = cpi_load && !cpi_half;
   assign set1_enable = cpi_load && cpi_half;
 
@@ -179,13 +179,6 @@ module kp_regs (
     .en      (staged_enable),
     .test_en (scan_en),
     .gclk    (staged_clk)
-  );
-
-  kp_clock_gate u_committed_gate (
-    .clk     (clk),
-    .en      (committed_enable),
-    .test_en (scan_en),
-    .gclk    (committed_clk)
   );
 
   kp_clock_gate u_set0_gate (
@@ -219,22 +212,31 @@ module kp_regs (
     end
   end
 
-  // commit the staging registers at an applied copy
-  always_ff @(posedge committed_clk or negedge rst_n) begin
+  // remember the half loaded last
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      committed_window <= WINDOW_RESET;
-      committed_threshold <= THRESHOLD_RESET;
-    end else begin
-      committed_window <= staged_window;
-      committed_threshold <= staged_threshold;
+      last_half <= 1'b0;
+    end else if (cpi_load) begin
+      last_half <= cpi_half;
     end
   end
 
   // choose the values for the new CPI
-  // An applied copy hands the staging values to the new CPI directly, in the
-  // same cycle that it commits them.
-  assign load_window = apply_pending ? staged_window : committed_window;
-  assign load_threshold = apply_pending ? staged_threshold : committed_threshold;
+  // The committed window and threshold are not stored on their own. Every copy
+  // leaves them in the half it loads, so the half loaded last holds them. An
+  // early CPI that refills that same half keeps its values.
+  always_comb begin
+    if (apply_pending) begin
+      load_window = staged_window;
+      load_threshold = staged_threshold;
+    end else if (last_half) begin
+      load_window = set1_window;
+      load_threshold = set1_threshold;
+    end else begin
+      load_window = set0_window;
+      load_threshold = set0_threshold;
+    end
+  end
 
   // load the parameter set of the half being filled
   always_ff @(posedge set0_clk or negedge rst_n) begin

@@ -238,6 +238,52 @@ module tb_regs;
     expect_reg(10'h20F, 32'h0000_7777);
     expect_reg(10'h211, 32'd0);
 
+    staged[255:240] = 16'h7777;
+    committed = staged;
+
+    $display("regs: early CPI refills the same half");
+    write_reg(10'h200, 32'h0000_1111);
+    write_reg(10'h211, 32'd1);
+    staged[15:0] = 16'h1111;
+    load_cpi(1'b1, 2'd1, 4'd14, 1'b0, 10'd0, 32'd0);
+    check("set1 applied", set1_window[15:0], 32'h1111);
+    load_cpi(1'b1, 2'd2, 4'd15, 1'b0, 10'd0, 32'd0);
+    check("set1 refilled keeps its window", set1_window[15:0], 32'h1111);
+    check("set1 refilled keeps its window high", set1_window[255:240], 32'h7777);
+    check("set1 refilled wave", set1_wave, 32'd2);
+    check("set1 refilled cpi", set1_cpi, 32'd15);
+    check("set0 untouched by refill", set0_window[15:0], committed[15:0]);
+    load_cpi(1'b0, 2'd0, 4'd0, 1'b0, 10'd0, 32'd0);
+    check("set0 takes the refilled set", set0_window[15:0], 32'h1111);
+    check("set0 takes the refilled set high", set0_window[255:240], 32'h7777);
+
+    write_reg(10'h200, 32'h0000_2222);
+    write_reg(10'h210, 32'h0000_0456);
+    write_reg(10'h211, 32'd1);
+    staged[15:0] = 16'h2222;
+    load_cpi(1'b0, 2'd1, 4'd1, 1'b0, 10'd0, 32'd0);
+    check("set0 applied on refill", set0_window[15:0], 32'h2222);
+    check("set0 threshold applied on refill", set0_threshold, 32'h456);
+    check("set1 keeps the older set", set1_window[15:0], 32'h1111);
+    load_cpi(1'b0, 2'd1, 4'd2, 1'b0, 10'd0, 32'd0);
+    check("set0 refilled again", set0_window[15:0], 32'h2222);
+    check("set0 threshold refilled again", set0_threshold, 32'h456);
+    load_cpi(1'b1, 2'd1, 4'd3, 1'b0, 10'd0, 32'd0);
+    check("set1 takes the set of half 0", set1_window[15:0], 32'h2222);
+    check("set1 threshold of half 0", set1_threshold, 32'h456);
+
+    $display("regs: APPLY written again in an applied copy");
+    write_reg(10'h201, 32'h0000_3333);
+    write_reg(10'h211, 32'd1);
+    load_cpi(1'b0, 2'd0, 4'd4, 1'b1, 10'h211, 32'd1);
+    check("applied copy with APPLY write", set0_window[31:16], 32'h3333);
+    expect_reg(10'h211, 32'd1);
+    write_reg(10'h201, 32'h0000_4444);
+    load_cpi(1'b1, 2'd0, 4'd5, 1'b0, 10'd0, 32'd0);
+    check("APPLY kept for the next copy", set1_window[31:16], 32'h4444);
+    check("half 0 keeps its copy", set0_window[31:16], 32'h3333);
+    expect_reg(10'h211, 32'd0);
+
     $display("regs: status");
     @(posedge clk);
     #1;
@@ -280,6 +326,11 @@ module tb_regs;
     expect_reg(10'h211, 32'd0);
     expect_reg(10'h20F, 32'h7FFF);
     expect_reg(10'h005, 32'h0065_4321);
+    load_cpi(1'b1, 2'd1, 4'd0, 1'b0, 10'd0, 32'd0);
+    check("copy after reset", set1_window[31:16], 32'h7FFF);
+    check("threshold copy after reset", set1_threshold, 32'h0C0);
+    load_cpi(1'b0, 2'd1, 4'd1, 1'b0, 10'd0, 32'd0);
+    check("second copy after reset", set0_window[255:240], 32'h7FFF);
 
     if (errors == 0) begin
       $display("regs: PASS");
