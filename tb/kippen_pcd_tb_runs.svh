@@ -1,0 +1,701 @@
+// Runs
+
+function automatic string default_case(input string test);
+  case (test)
+    "regs", "resets", "framing", "jitter", "pri8000": return "chirp";
+    default: return test;
+  endcase
+endfunction
+
+function automatic logic [5:0] case_flags();
+  logic [5:0] flags;
+
+  flags = '0;
+  for (int c = 0; c < case_cpis; c++) begin
+    if (cpi_pulses(c) > 16)
+      flags |= PULSE_EXTRA;
+    if (cpi_wave(c) == 2'd3)
+      flags |= WAVE_RESERVED;
+    if (c + 1 < case_cpis && cpi_pulses(c) < 16 && cpi_wave(c) != 2'd3)
+      flags |= CPI_EARLY;
+  end
+  if (extra_pulse)
+    flags |= PULSE_EXTRA;
+  return flags;
+endfunction
+
+// replica that no CPI of the case uses, or -1
+function automatic int free_replica();
+  if (!replica_used(0))
+    return 0;
+  if (!replica_used(1))
+    return 1;
+  return -1;
+endfunction
+
+function automatic logic [23:0] replica_value(input int which, input int k);
+  return case_replica[256 * which + k][23:0];
+endfunction
+
+function automatic logic [9:0] replica_address(input int which, input int k);
+  return (which == 1 ? ADDR_REPLICA_B : ADDR_REPLICA_A) + 10'(k);
+endfunction
+
+// Budget for the watchdog: replica load, every CPI and the last reports.
+function automatic longint case_budget(input int extra_cycles);
+  return cycle + 80000 + 45000 * case_cpis + extra_cycles;
+endfunction
+
+// A case that cannot show what its run is for fails the run.
+function automatic void check_case_shape();
+  bit found;
+
+  if ((test_name == "workload" || test_name == "jitter" || test_name == "pri8000") && case_cpis < 2)
+    fail($sformatf("case %s: %s needs at least 2 CPIs", case_name, test_name));
+  if (test_name == "workload") begin
+    for (int c = 0; c < case_cpis; c++) begin
+      if (!cpi_apply(c))
+        fail($sformatf("case %s: CPI %0d does not change window and threshold", case_name, c));
+      if (c > 0 && (cpi_wave(c) == cpi_wave(c - 1) || cpi_threshold(c) == cpi_threshold(c - 1)))
+        fail($sformatf("case %s: CPI %0d keeps the wave select or threshold of the CPI before", case_name, c));
+    end
+  end
+  if (test_name == "pair") begin
+    found = 1'b0;
+    for (int c = 1; c < case_cpis; c++) begin
+      if (cpi_wave(c - 1) == 2'd2 && cpi_wave(c) < 2'd2)
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("case %s: no pair CPI followed by a single-replica CPI", case_name));
+  end
+endfunction
+
+// Cases played back to back
+task automatic run_case_test(input int spacing, input bit aligned);
+  logic [5:0] flags;
+  longint latency;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  check_case_shape();
+  pulse_interval = 2400;
+  strobe_aligned = aligned;
+  foreach (cpi_gap[c]) cpi_gap[c] = pulse_interval;
+
+  // The next tbi_cpi lands inside the Doppler pass, then inside the CFAR pass.
+  if (test_name == "pri8000") begin
+    foreach (cpi_gap[c]) cpi_gap[c] = c % 2 == 1 ? 8000 : 9800;
+  end
+  cycle_limit = case_budget(test_name == "pri8000" ? 8000 * case_cpis : 0);
+  start_stream(spacing);
+
+  fork
+    begin
+      load_replicas(replica_used(0), replica_used(1));
+      host_cpi_jobs(1'b0);
+    end
+    begin
+      play_case(drive_cycle + 64);
+      wait_reports();
+    end
+  join
+
+  flags = case_flags();
+  expect_status(flags, "STATUS after the last CPI");
+
+  if (test_name == "pri8000") begin
+    for (int c = 1; c < case_cpis; c++) begin
+      if (c % 2 == 1 && (cpi_landing[c] < 4736 || cpi_landing[c] > 8864))
+        fail($sformatf("CPI %0d: tbi_cpi %0d cycles after the last sample, outside the Doppler pass", c, cpi_landing[c]));
+      if (c % 2 == 0 && (cpi_landing[c] < 8896 || cpi_landing[c] > 8896 + 22 + 129 * 15 + 127))
+        fail($sformatf("CPI %0d: tbi_cpi %0d cycles after the last sample, outside the CFAR pass", c, cpi_landing[c]));
+    end
+  end
+
+  if (test_name == "workload") begin
+    latency = largest_latency();
+    if (shortest_interval <= 0 || latency < 0)
+      fail("workload: no pulse interval or no report latency measured");
+    $display("FIGURE range_line_cycles %0d", shortest_interval);
+    $display("FIGURE report_latency_cycles %0d", latency);
+  end
+endtask
+
+// Register map, replica RAM during processing and APPLY across tbi_cpi
+int  traffic_accesses = 0;
+bit  traffic_pause = 1'b0;
+bit  traffic_stop = 1'b0;
+
+task automatic replica_traffic();
+  logic [31:0] data;
+  logic [23:0] written;
+  int free;
+  int round;
+
+  free = free_replica();
+  round = 0;
+  while (!traffic_stop || round == 0) begin
+    for (int k = 0; k < 256; k++) begin
+      if (traffic_stop && round > 0)
+        break;
+      while (traffic_pause)
+        @(posedge reg_clk);
+      for (int which = 0; which < 2; which++) begin
+        if (which == free) begin
+          written = replica_value(which, k) ^ 24'(32'h9E3779B9 * (round + 1));
+          reg_write(replica_address(which, k), {8'hA5, written});
+          reg_read(replica_address(which, k), data);
+          if (data[23:0] !== written)
+            fail($sformatf("replica %0d word %0d reads %06h during processing, written %06h", which, k, data[23:0], written));
+          traffic_accesses += 2;
+        end else begin
+          reg_read(replica_address(which, k), data);
+          if (data[23:0] !== replica_value(which, k))
+            fail($sformatf("replica %0d word %0d reads %06h during processing, loaded %06h", which, k, data[23:0], replica_value(which, k)));
+          traffic_accesses++;
+        end
+        // let a waiting CPI job take the port
+        repeat (2) @(posedge reg_clk);
+      end
+      if (k % 32 == 31)
+        reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT during processing");
+    end
+    round++;
+    $display("[%0d] host: replica RAM pass %0d done, %0d accesses", cycle, round, traffic_accesses);
+  end
+endtask
+
+task automatic regs_map();
+  logic [31:0] data;
+  logic [15:0] pattern;
+
+  // reset values
+  for (int p = 0; p < 16; p++)
+    reg_expect(ADDR_WINDOW + 10'(p), {16'h0, WINDOW_RESET}, 32'hFFFF, "WINDOW reset value");
+  reg_expect(ADDR_THRESHOLD, {20'h0, THRESHOLD_RESET}, 32'hFFF, "THRESHOLD reset value");
+  reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL reset value");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h3F, "STATUS reset value");
+  reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE reset value");
+  reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT");
+
+  // unused addresses read 0 and ignore writes
+  for (int i = 0; i < 7; i++) begin
+    logic [9:0] unused;
+    unused = i == 0 ? 10'h215 : i == 1 ? 10'h216 : i == 2 ? 10'h21F : i == 3 ? 10'h220
+           : i == 4 ? 10'h2FF : i == 5 ? 10'h300 : 10'h3FF;
+    reg_write(unused, 32'hFFFF_FFFF);
+    reg_expect(unused, 32'h0, 32'hFFFF_FFFF, $sformatf("unused address %03h", unused));
+  end
+
+  // read-only registers
+  reg_write(ADDR_IDENT, 32'h0);
+  reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT after a write");
+  reg_write(ADDR_CPI_STATE, 32'hFFFF_FFFF);
+  reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after a write");
+  reg_expect(ADDR_STATUS, 32'h0, 32'h3F, "STATUS after writes elsewhere");
+
+  // window and threshold patterns, all written before any is read back
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int p = 0; p < 16; p++) begin
+      pattern = {4'(p), ~4'(p), 4'(p) ^ 4'hA, 4'h5};
+      if (pass == 1)
+        pattern = ~pattern;
+      reg_write(ADDR_WINDOW + 10'(p), {16'hDEAD, pattern});
+    end
+    for (int p = 0; p < 16; p++)
+      reg_expect(ADDR_WINDOW + 10'(p), {16'h0, staged_window[p]}, 32'hFFFF, $sformatf("WINDOW[%0d] read back", p));
+  end
+  for (int i = 0; i < 4; i++) begin
+    logic [11:0] value;
+    value = i == 0 ? 12'hFFF : i == 1 ? 12'hA5A : i == 2 ? 12'h5A5 : 12'h000;
+    reg_write(ADDR_THRESHOLD, {20'hBEEF0, value});
+    reg_expect(ADDR_THRESHOLD, {20'h0, value}, 32'hFFF, "THRESHOLD read back");
+  end
+  reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "APPLY after window writes");
+
+  // replica RAM, with the upper byte written as ones
+  $display("[%0d] host: loading both replicas", cycle);
+  for (int k = 0; k < 256; k++) begin
+    reg_write(replica_address(0, k), {8'hFF, replica_value(0, k)});
+    reg_write(replica_address(1, k), {8'hFF, replica_value(1, k)});
+  end
+  for (int k = 0; k < 256; k += 51) begin
+    reg_read(replica_address(0, k), data);
+    if (data[23:0] !== replica_value(0, k))
+      fail($sformatf("REPLICA_A[%0d] reads %06h, written %06h", k, data[23:0], replica_value(0, k)));
+  end
+endtask
+
+task automatic regs_flags_and_state();
+  logic [31:0] data;
+  logic half [2];
+
+  // STATUS write 1 to clear, one flag at a time
+  while (stray_sent == 0)
+    @(posedge reg_clk);
+  repeat (4) @(posedge reg_clk);
+  expect_status(STROBE_IGNORED, "STROBE_IGNORED after a strobe inside a window");
+  expect_status(STROBE_IGNORED, "STATUS read a second time");
+  clear_status(6'h00);
+  expect_status(STROBE_IGNORED, "STATUS after writing 0");
+  clear_status(~STROBE_IGNORED);
+  expect_status(STROBE_IGNORED, "STATUS after writing 1 to the other flags");
+  clear_status(STROBE_IGNORED);
+  expect_status(6'h00, "STATUS after writing 1 to STROBE_IGNORED");
+
+  // CPI_STATE between the 5th and 6th window of the first two CPIs
+  for (int c = 0; c < 2 && c < case_cpis; c++) begin
+    while (windows_completed < 16 * c + 4)
+      @(posedge reg_clk);
+    traffic_pause = 1'b1;
+    while (windows_completed < 16 * c + 5)
+      @(posedge reg_clk);
+    reg_read(ADDR_CPI_STATE, data);
+    traffic_pause = 1'b0;
+    half[c] = data[12];
+    if (data[3:0] !== 4'(c) || data[8:4] !== 5'd5 || data[13] !== 1'b1)
+      fail($sformatf("CPI_STATE in CPI %0d after 5 windows reads %08h, expected count %0d, 5 windows, framing", c, data, c));
+    if (c == 1 && half[1] === half[0])
+      fail("CPI_STATE: two CPIs in a row fill the same corner-turn half");
+  end
+
+  // PULSE_EXTRA after the 17th pulse
+  while (extra_sent == 0)
+    @(posedge reg_clk);
+  repeat (4) @(posedge reg_clk);
+  expect_status(PULSE_EXTRA, "PULSE_EXTRA after a 17th pulse");
+  clear_status(~PULSE_EXTRA);
+  expect_status(PULSE_EXTRA, "STATUS after writing 1 to the other flags");
+  clear_status(PULSE_EXTRA);
+  expect_status(6'h00, "STATUS after writing 1 to PULSE_EXTRA");
+endtask
+
+task automatic run_regs();
+  bit staged_then_applied;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  staged_then_applied = 1'b0;
+  for (int c = 1; c < case_cpis; c++) begin
+    if (cpi_apply(c) && !cpi_apply(c - 1))
+      staged_then_applied = 1'b1;
+  end
+  if (!staged_then_applied)
+    fail($sformatf("case %s has no CPI with APPLY after one without, so APPLY across tbi_cpi is not tested", case_name));
+  cycle_limit = case_budget(60000);
+  pulse_interval = 2400;
+  strobe_aligned = 1'b1;
+  foreach (cpi_gap[c]) cpi_gap[c] = pulse_interval;
+  stray_cpi = 0;
+  stray_pulse = 3;
+  extra_pulse = 1'b1;
+  start_stream(8);
+
+  regs_map();
+  fork
+    host_cpi_jobs(1'b1);
+    replica_traffic();
+    regs_flags_and_state();
+    begin
+      play_case(drive_cycle + 64);
+      traffic_stop = 1'b1;
+      wait_reports();
+    end
+  join
+  expect_status(6'h00, "STATUS at the end");
+endtask
+
+// Resets of each domain alone
+int reset_index = 0;
+
+// Raise a compute reset during a transfer started phase reg_clk cycles
+// earlier (none for a negative phase), hold it, release it just after a
+// reg_clk edge and access the port in the first cycle after that.
+task automatic compute_reset_case(input int phase, input int kind);
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [9:0]  addr;
+  bit          write;
+  int          waited;
+  int          free;
+  int          k;
+  realtime     released_at;
+  realtime     started_at;
+
+  free = free_replica();
+  k = 17 + 23 * reset_index;
+  k = k % 256;
+  value = {8'h00, 24'h3C0000 + 24'(reset_index)};
+
+  // kind 0 writes the free replica, 1 reads IDENT, 2 reads a loaded replica,
+  // 3 writes THRESHOLD, 4 writes a WINDOW coefficient
+  if (kind == 0 && free < 0)
+    kind = 4;
+  write = kind == 0 || kind == 3 || kind == 4;
+  case (kind)
+    0: addr = replica_address(free, k);
+    1: addr = ADDR_IDENT;
+    2: addr = replica_address(free == 0 ? 1 : 0, k);
+    3: addr = ADDR_THRESHOLD;
+    default: addr = ADDR_WINDOW + 10'(reset_index % 16);
+  endcase
+  if (kind == 3)
+    value = 32'h0000_05A5;
+  if (kind == 4)
+    value = 32'h0000_1357;
+
+  host_acquire();
+  fork
+    begin
+      if (phase >= 0) begin
+        reg_transfer(write, addr, value, data, waited);
+        if (kind == 1 && data !== IDENT_VALUE)
+          fail($sformatf("compute reset %0d: IDENT read across the reset returns %08h", reset_index, data));
+        if (kind == 2 && data[23:0] !== replica_value(free == 0 ? 1 : 0, k))
+          fail($sformatf("compute reset %0d: replica read across the reset returns %06h, expected %06h",
+                         reset_index, data[23:0], replica_value(free == 0 ? 1 : 0, k)));
+      end
+    end
+    begin
+      if (phase > 0)
+        repeat (phase) @(posedge reg_clk);
+      #(3.0 + 5.5 * (reset_index % 6));
+      noise_on = 1'b1;
+      rst_n = 1'b0;
+      repeat (20 + 9 * reset_index) @(posedge clk);
+      noise_on = 1'b0;
+      repeat (3) @(posedge clk);
+      @(posedge reg_clk);
+      #1.0;
+      rst_n = 1'b1;
+      released_at = $realtime;
+    end
+  join
+
+  // access in the first reg_clk cycle after the reset, when the host is free
+  started_at = $realtime;
+  reg_transfer(1'b0, ADDR_WINDOW + 10'((reset_index + 5) % 16), 32'h0, data, waited);
+  if (data[15:0] !== WINDOW_RESET)
+    fail($sformatf("compute reset %0d: WINDOW read after the reset returns %04h, expected %04h",
+                   reset_index, data[15:0], WINDOW_RESET));
+  $display("[%0d] compute reset %0d: transfer phase %0d kind %0d, next access raised %.1f ns after the release",
+           cycle, reset_index, phase, kind, started_at - released_at);
+
+  // a write caught by the reset completes whole
+  if (kind == 0) begin
+    reg_transfer(1'b0, addr, 32'h0, data, waited);
+    if (data[23:0] !== value[23:0])
+      fail($sformatf("compute reset %0d: replica word written across the reset reads %06h, written %06h",
+                     reset_index, data[23:0], value[23:0]));
+  end
+  if (kind == 3 || kind == 4) begin
+    reg_transfer(1'b0, addr, 32'h0, data, waited);
+    if (kind == 3 && data[11:0] !== value[11:0] && data[11:0] !== THRESHOLD_RESET)
+      fail($sformatf("compute reset %0d: THRESHOLD reads %03h, neither written nor reset value", reset_index, data[11:0]));
+    if (kind == 4 && data[15:0] !== value[15:0] && data[15:0] !== WINDOW_RESET)
+      fail($sformatf("compute reset %0d: WINDOW reads %04h, neither written nor reset value", reset_index, data[15:0]));
+  end
+  host_release();
+  reset_index++;
+endtask
+
+// Raise a register-port reset during a transfer started phase reg_clk cycles
+// earlier, drop the request, and raise a new one in the first cycle after.
+task automatic register_reset_case(input int index, input int phase);
+  logic [31:0] data;
+  int          waited;
+  int          used;
+  int          first;
+  int          second;
+  bit          old_write;
+
+  used = free_replica() == 0 ? 1 : 0;
+  first = (37 * index) % 256;
+  second = first;
+  for (int k = 0; k < 256; k++) begin
+    if (second == first && replica_value(used, k) != replica_value(used, first))
+      second = k;
+  end
+  old_write = index % 3 == 2;
+
+  host_acquire();
+  reg_we <= old_write;
+  reg_addr <= old_write ? ADDR_WINDOW + 10'(index % 16) : replica_address(used, first);
+  reg_wdata <= 32'h0000_2468;
+  reg_req <= 1'b1;
+  if (phase > 0)
+    repeat (phase) @(posedge reg_clk);
+  #(2.0 + 4.0 * (index % 9));
+  reg_rst_n = 1'b0;
+  reg_req <= 1'b0;
+  repeat (2 + index % 3) @(posedge reg_clk);
+  #1.5;
+  reg_rst_n = 1'b1;
+
+  if (second != first) begin
+    reg_transfer(1'b0, replica_address(used, second), 32'h0, data, waited);
+    if (data[23:0] !== replica_value(used, second))
+      fail($sformatf("register reset %0d phase %0d: read after the reset returns %06h, expected %06h (old request read %06h)",
+                     index, phase, data[23:0], replica_value(used, second), replica_value(used, first)));
+  end else begin
+    reg_transfer(1'b0, ADDR_IDENT, 32'h0, data, waited);
+    if (data !== IDENT_VALUE)
+      fail($sformatf("register reset %0d phase %0d: IDENT read after the reset returns %08h", index, phase, data));
+  end
+
+  // a dropped write may still have landed
+  if (old_write) begin
+    reg_transfer(1'b0, ADDR_WINDOW + 10'(index % 16), 32'h0, data, waited);
+    if (data[15:0] !== 16'h2468 && data[15:0] !== staged_window[index % 16])
+      fail($sformatf("register reset %0d: WINDOW[%0d] reads %04h, neither old %04h nor written 2468",
+                     index, index % 16, data[15:0], staged_window[index % 16]));
+    staged_window[index % 16] = data[15:0];
+  end
+  host_release();
+endtask
+
+task automatic run_resets();
+  longint planned;
+  int run_cpi;
+  int index;
+  int phases [9] = '{0, 1, 3, 5, 7, 8, 9, 10, 12};
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  cycle_limit = cycle + 80000 + 3 * 45000;
+  pulse_interval = 2400;
+  strobe_aligned = 1'b1;
+  start_stream(8);
+  planned = drive_cycle + 64;
+
+  fork
+    // register side
+    begin
+      load_replicas(replica_used(0), replica_used(1));
+      write_params(0);
+      if (cpi_apply(0))
+        reg_write(ADDR_CONTROL, 32'h1);
+      host_stage = 1;
+
+      // compute reset in the Doppler pass of a complete CPI
+      host_wait_clk(1);
+      while (cycle < rc_last_sample[0] + 4900)
+        @(posedge reg_clk);
+      compute_reset_case(3, 0);
+      write_params(0);
+      if (cpi_apply(0))
+        reg_write(ADDR_CONTROL, 32'h1);
+      host_stage = 2;
+
+      // compute resets while a CPI is framed, at several transfer phases
+      host_wait_clk(2);
+      compute_reset_case(0, 1);
+      compute_reset_case(2, 0);
+      compute_reset_case(5, 2);
+      compute_reset_case(7, 3);
+      compute_reset_case(9, 4);
+      compute_reset_case(-1, 1);
+      for (int p = 0; p < 16; p++)
+        reg_expect(ADDR_WINDOW + 10'(p), {16'h0, WINDOW_RESET}, 32'hFFFF, "WINDOW after compute resets");
+      reg_expect(ADDR_THRESHOLD, {20'h0, THRESHOLD_RESET}, 32'hFFF, "THRESHOLD after compute resets");
+      reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after compute resets");
+      expect_status(6'h00, "STATUS after compute resets and strobes without tbi_cpi");
+      reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after compute resets and strobes without tbi_cpi");
+      write_params(0);
+      foreach (staged_window[p]) staged_window[p] = case_window[p][15:0];
+      if (cpi_apply(0))
+        reg_write(ADDR_CONTROL, 32'h1);
+      host_stage = 3;
+
+      // register-port resets while the compute domain works
+      host_wait_clk(3);
+      index = 0;
+      while (clk_stage < 4) begin
+        register_reset_case(index, phases[index % 9]);
+        index++;
+        repeat (30 + (index * 7) % 23) @(posedge reg_clk);
+      end
+      $display("[%0d] host: %0d register-port resets done", cycle, index);
+      expect_status(6'h00, "STATUS at the end");
+    end
+
+    // compute side
+    begin
+      // a complete CPI, reset before its reports
+      clk_wait_host(1);
+      play_cpi(0, 1'b0, 16, planned, run_cpi);
+      while (rc_last_sample[run_cpi] < 0)
+        step();
+      clk_stage = 1;
+      unframed_pulses(2, planned);
+
+      // a CPI cut by compute resets
+      play_cpi(0, 1'b0, 7, planned, run_cpi);
+      clk_stage = 2;
+      unframed_pulses(3, planned);
+
+      // a CPI after the resets, checked bit for bit
+      play_cpi(0, 1'b1, 16, planned, run_cpi);
+      clk_stage = 3;
+      wait_reports();
+      clk_stage = 4;
+    end
+  join
+endtask
+
+// Framing rule and error cases
+task automatic run_framing();
+  longint planned;
+  longint first_sample;
+  longint at;
+  int run_cpi;
+  int lead;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  cycle_limit = case_budget(70000);
+  pulse_interval = 2400;
+  strobe_aligned = 1'b1;
+  strobe_lead = 4;
+  start_stream(8);
+  planned = drive_cycle + 64;
+
+  fork
+    // register side
+    begin
+      load_replicas(replica_used(0), 1'b0);
+      host_wait_clk(1);
+      expect_status(6'h00, "STATUS after strobes before the first tbi_cpi");
+      reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after strobes before the first tbi_cpi");
+      write_params(0);
+      if (cpi_apply(0))
+        reg_write(ADDR_CONTROL, 32'h1);
+      host_stage = 1;
+
+      host_wait_clk(2);
+      expect_status(STROBE_IGNORED, "strobe inside a window");
+      clear_status(STROBE_IGNORED);
+      host_wait_clk(3);
+      expect_status(STROBE_IGNORED, "tbi_pulse and tbi_cpi inside the last window of a CPI");
+      clear_status(STROBE_IGNORED);
+      host_wait_clk(4);
+      expect_status(PULSE_EXTRA, "17th pulse");
+      clear_status(PULSE_EXTRA);
+      host_wait_clk(5);
+      expect_status(WAVE_RESERVED, "tbi_cpi with tbi_wave = 3");
+      clear_status(WAVE_RESERVED);
+
+      // The interface does not say whether a tbi_cpi after a reserved one is
+      // early, so CPI_EARLY is left out here.
+      host_wait_clk(6);
+      reg_expect(ADDR_STATUS, 32'h0, 32'h37, "tbi_cpi after a reserved one");
+      clear_status(6'h3F);
+      host_wait_clk(7);
+      expect_status(CPI_EARLY, "tbi_cpi after 3 windows");
+      clear_status(CPI_EARLY);
+      host_wait_clk(8);
+      expect_status(WINDOW_LATE, "window 2,104 cycles after the previous one");
+      clear_status(WINDOW_LATE);
+      host_wait_clk(9);
+      expect_status(WINDOW_LATE | OVERRUN, "4th pulse 2,104 cycles apart");
+      clear_status(WINDOW_LATE | OVERRUN);
+      host_wait_clk(10);
+      expect_status(6'h00, "STATUS at the end");
+      host_stage = 10;
+    end
+
+    // compute side
+    begin
+      // strobes before the first tbi_cpi are not framed
+      for (int p = 0; p < 2; p++) begin
+        at = aligned_strobe(planned, strobe_lead);
+        strobe_at(at, 1'b0, 2'd0, -1, -1);
+        planned = at + pulse_interval;
+      end
+      idle(400);
+      clk_stage = 1;
+      clk_wait_host(1);
+
+      // Strobe 8 down to 1 cycles before the sample that starts each window.
+      // Offset 8 puts the strobe in the cycle of the sample before, which
+      // must not be framed.
+      first_sample = next_grid(drive_cycle + 64);
+      for (int p = 0; p < 16; p++) begin
+        lead = 8 - p % 8;
+        at = first_sample + pulse_interval * p - lead;
+        run_cpi = p == 15 ? expect_cpi(0, 1'b1) : -1;
+        strobe_at(at, p == 0, cpi_wave(0), 256 * (case_pulse_first[0] + p), run_cpi);
+        if (p == 0)
+          $display("[%0d] case CPI 0: tbi_cpi, strobes 8 to 1 cycles before the first sample", drive_cycle);
+
+        // strobe inside window 5, framing goes on
+        if (p == 5) begin
+          strobe_at(at + 1000, 1'b0, 2'd0, -1, -1);
+          idle(20);
+          clk_stage = 2;
+        end
+
+        // tbi_pulse with tbi_cpi inside the last window
+        if (p == 15) begin
+          strobe_at(at + 1200, 1'b1, 2'd0, -1, -1);
+          idle(20);
+          clk_stage = 3;
+        end
+      end
+
+      // 17th pulse, then a reserved wave select
+      planned = first_sample + pulse_interval * 16 - strobe_lead;
+      strobe_at(planned, 1'b0, 2'd0, -1, -1);
+      idle(300);
+      clk_stage = 4;
+      planned += pulse_interval;
+      strobe_at(planned, 1'b1, 2'd3, -1, -1);
+      idle(300);
+      clk_stage = 5;
+
+      // three windows, then an early tbi_cpi
+      planned += pulse_interval;
+      for (int p = 0; p < 3; p++) begin
+        strobe_at(planned, p == 0, 2'd0, 256 * (case_pulse_first[0] + p), -1);
+        if (p == 0) begin
+          idle(20);
+          clk_stage = 6;
+        end
+        planned += pulse_interval;
+      end
+
+      // Windows 2,104 cycles apart: the second waits for range unit 0, and
+      // the fourth strobe finds all three work buffers taken, because a
+      // buffer is held for at least 2,048 + 2,304 + 2,176 cycles.
+      planned += 7000;
+      for (int p = 0; p < 4; p++) begin
+        strobe_at(planned, p == 0, 2'd0, p < 3 ? 256 * (case_pulse_first[0] + p) : -1, -1);
+        if (p == 0) begin
+          idle(20);
+          clk_stage = 7;
+        end
+        if (p == 3) begin
+          idle(20);
+          clk_stage = 9;
+        end
+        at = planned;
+        planned = next_grid(planned + 2104 + strobe_lead) - strobe_lead;
+
+        // WINDOW_LATE is set 32 cycles after window 1 completes
+        if (p == 1) begin
+          step_until(at + 2044 + 46);
+          clk_stage = 8;
+        end
+      end
+      idle(3000);
+      wait_reports();
+      clk_stage = 10;
+      clk_wait_host(10);
+    end
+  join
+endtask
