@@ -1,0 +1,90 @@
+# Kippen-PCD layout settings
+
+# Design
+export DESIGN_NAME = kippen_pcd
+export DESIGN_NICKNAME = kippen_pcd
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# The RTL list names its files from the project's root.
+RTL_LIST := $(PROJECT_DIR)/rtl/files.f
+export VERILOG_FILES = $(if $(wildcard $(RTL_LIST)),$(addprefix $(PROJECT_DIR)/,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST))))
+
+# Constraints
+# The layout is built in mode func; sign-off reads the same file once for
+# each mode.
+export SDC_FILE = $(PROJECT_DIR)/constraints/kippen_pcd.sdc
+export SIGNOFF_MODE = func
+
+# SRAM macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Setup is repaired at slow and hold at fast, each with the macros' own
+# views.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Cells
+# Scan flip-flops enter only by the scan swap, so synthesis maps plain ones.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                        sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Synthesis buffers are removed at the floorplan, and placement buffers
+# the nets anew from the cells' places.
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The core holds the synthesized cells and the macros at 53%, and is 1.6
+# times as wide as it is tall. With 0.58 mm2 of cells and 0.96 mm2 of
+# macros from synthesis, that is 1.54 / 0.53 = 2.91 mm2, or about
+# sqrt(2.91 x 1.6) = 2.16 mm by 1.35 mm. The scan swap then adds about
+# 15 um2 a flip-flop. The margin leaves room for the pins only, since the
+# block has no supply ring.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 4
+export MACRO_PLACE_HALO = 5 5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/kippen_pcd.pins
+
+# Scan swap and power grid
+# The flip-flops are swapped before the grid is built, so that its global
+# connections reach the new cells.
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Placement is timing-driven: the flip-flops are already scan twins, and
+# the chains are stitched only after global placement, so the placer sees
+# no scan paths. Cells pack to a quarter of the way from the even spread to
+# full rows.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.25
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree and repair
+# The kit's fan-out limit of 8 binds the tree too. Hold is repaired with
+# 0.1 ns to spare, which the SRAM data and mask inputs need.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,17 @@
+# Picture of a placed design
+
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_def $::env(DEF_FILE)
+
+# Show the cells, macros and blockages without wires
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+
+# Draw the whole die, 1600 pixels wide
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+               [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -width 1600 $::env(IMAGE_FILE)
