@@ -15,7 +15,7 @@
     "rtl/kp_twiddle_rom.sv",
     "rtl/kp_cmul.sv",
     "rtl/kp_rtu.sv",
-    "rtl/kp_replica_mult.sv",
+    "rtl/kp_replica_ram.sv",
     "rtl/kp_ct_writer.sv",
     "rtl/kp_ct_banks.sv",
     "rtl/kp_doppler.sv",

@@ -121,3 +121,14 @@ results table.
        CFAR pass moves from 6,832 to 8,896 cycles after the CPI's last sample,
        and the last report slot from about 8,900 to 10,980, within 12,000.
      - ``workload`` (``report_latency_cycles``), ``jitter``
+   * - R12
+     - At the first synthesis the replica multiplier had four multipliers of
+       its own (about 5,300 cells against a plan of 2,200), although range
+       unit 0's multiplier is idle while the multiply runs on its buffer.
+     - minor
+     - Range unit 0 runs the replica multiply on its own complex multiplier,
+       reading the replica RAM through ``kp_replica_ram``, which keeps the
+       RAM, the host port and the rule that a multiply is never delayed. The
+       multiply still takes 263 cycles, and the design saves about 4,800
+       cells.
+     - every bit-exact run, ``regs`` (host access during processing)

@@ -49,7 +49,7 @@ The work buffer then passes through the following steps.
      - range transform unit 0
      - at most 2,112
    * - replica multiply
-     - replica multiplier, on the same buffer
+     - range transform unit 0, on the same buffer
      - at most 264
    * - inverse transform
      - range transform unit 1
@@ -69,7 +69,7 @@ unit 0 to unit 1 after the multiply, and back to loading after the corner-turn
 output. A pulse is still in the range units up to two strobes after its own,
 so every per-pulse control travels with the buffer as a tag written at
 framing: the pulse index, the replica select, the pair role (store or add) and
-the corner-turn half. The replica multiplier and the corner-turn writer use
+the corner-turn half. The replica multiply and the corner-turn writer use
 only the tag.
 
 The forward transform of each window starts 32 cycles after the window
@@ -176,7 +176,7 @@ Replica multiply
 
 The replica RAM holds the spectra of replica A and replica B as 12-bit I and
 Q, H_A(k) and H_B(k) for bins k = 0 .. 255, as the host wrote them. The
-multiplier applies the conjugate, at every work-buffer address n::
+multiply applies the conjugate, at every work-buffer address n::
 
     k = bitrev8(n)
     x[n] = ( sat16(rne((x.re H.re + x.im H.im) / 2^11)),

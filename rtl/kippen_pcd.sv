@@ -52,28 +52,25 @@ module kippen_pcd
   logic [2:0]   role_unit0;
   logic [2:0]   role_unit1;
 
-  // unit 0 clients
+  // unit 0 and the replica RAM
   logic         rtu0_start;
   logic         rtu0_inverse;
+  logic         rtu0_multiply;
+  logic         rtu0_use_b;
   logic         rtu0_busy;
   logic         rtu0_done;
+  logic         rtu0_multiplying;
   logic         rtu0_clk;
   logic         rtu0_rd_en;
   logic [7:0]   rtu0_rd_addr;
   logic         rtu0_wr_en;
   logic [7:0]   rtu0_wr_addr;
   logic [31:0]  rtu0_wr_data;
-  logic         mult_start;
-  logic         mult_use_b;
-  logic         mult_busy;
-  logic         mult_done;
-  logic         mult_clk;
-  logic         mult_rd_en;
-  logic [7:0]   mult_rd_addr;
-  logic         mult_wr_en;
-  logic [7:0]   mult_wr_addr;
-  logic [31:0]  mult_wr_data;
   logic [31:0]  unit0_rd_data;
+  logic         replica_clk;
+  logic         replica_rd_en;
+  logic [7:0]   replica_rd_addr;
+  logic [47:0]  replica_rd_data;
 
   // unit 1 clients
   logic         rtu1_start;
@@ -231,12 +228,10 @@ module kippen_pcd
     .role_unit1     (role_unit1),
     .rtu0_start     (rtu0_start),
     .rtu0_inverse   (rtu0_inverse),
+    .rtu0_multiply  (rtu0_multiply),
+    .rtu0_use_b     (rtu0_use_b),
     .rtu0_busy      (rtu0_busy),
     .rtu0_done      (rtu0_done),
-    .mult_start     (mult_start),
-    .mult_use_b     (mult_use_b),
-    .mult_busy      (mult_busy),
-    .mult_done      (mult_done),
     .rtu1_start     (rtu1_start),
     .rtu1_busy      (rtu1_busy),
     .rtu1_done      (rtu1_done),
@@ -283,11 +278,6 @@ module kippen_pcd
     .rtu0_wr_en    (rtu0_wr_en),
     .rtu0_wr_addr  (rtu0_wr_addr),
     .rtu0_wr_data  (rtu0_wr_data),
-    .mult_rd_en    (mult_rd_en),
-    .mult_rd_addr  (mult_rd_addr),
-    .mult_wr_en    (mult_wr_en),
-    .mult_wr_addr  (mult_wr_addr),
-    .mult_wr_data  (mult_wr_data),
     .rtu1_rd_en    (rtu1_rd_en),
     .rtu1_rd_addr  (rtu1_rd_addr),
     .rtu1_wr_en    (rtu1_wr_en),
@@ -310,50 +300,52 @@ module kippen_pcd
     .gclk    (rtu0_clk)
   );
 
-  kp_rtu u_rtu0 (
-    .clk     (rtu0_clk),
-    .rst_n   (core_rst_n),
-    .start   (rtu0_start),
-    .inverse (rtu0_inverse),
-    .busy    (rtu0_busy),
-    .done    (rtu0_done),
-    .rd_en   (rtu0_rd_en),
-    .rd_addr (rtu0_rd_addr),
-    .rd_data (unit0_rd_data),
-    .wr_en   (rtu0_wr_en),
-    .wr_addr (rtu0_wr_addr),
-    .wr_data (rtu0_wr_data)
+  kp_rtu #(
+    .REPLICA (1'b1)
+  ) u_rtu0 (
+    .clk             (rtu0_clk),
+    .rst_n           (core_rst_n),
+    .start           (rtu0_start),
+    .inverse         (rtu0_inverse),
+    .multiply        (rtu0_multiply),
+    .use_b           (rtu0_use_b),
+    .busy            (rtu0_busy),
+    .done            (rtu0_done),
+    .multiplying     (rtu0_multiplying),
+    .rd_en           (rtu0_rd_en),
+    .rd_addr         (rtu0_rd_addr),
+    .rd_data         (unit0_rd_data),
+    .wr_en           (rtu0_wr_en),
+    .wr_addr         (rtu0_wr_addr),
+    .wr_data         (rtu0_wr_data),
+    .replica_rd_en   (replica_rd_en),
+    .replica_rd_addr (replica_rd_addr),
+    .replica_rd_data (replica_rd_data)
   );
 
-  // replica multiplier
-  // The register port reaches the replica RAM through this unit, so its
-  // clock also runs while a host request is pending.
-  kp_clock_gate u_cg_mult (
+  // replica RAM
+  // The register port reaches the RAM through this unit, so its clock also
+  // runs while a host request is pending.
+  kp_clock_gate u_cg_replica (
     .clk     (clk),
-    .en      (mult_start | mult_busy | host_req),
+    .en      (rtu0_multiplying | host_req),
     .test_en (scan_en),
-    .gclk    (mult_clk)
+    .gclk    (replica_clk)
   );
 
-  kp_replica_mult u_mult (
-    .clk        (mult_clk),
-    .rst_n      (core_rst_n),
-    .start      (mult_start),
-    .use_b      (mult_use_b),
-    .busy       (mult_busy),
-    .done       (mult_done),
-    .rd_en      (mult_rd_en),
-    .rd_addr    (mult_rd_addr),
-    .rd_data    (unit0_rd_data),
-    .wr_en      (mult_wr_en),
-    .wr_addr    (mult_wr_addr),
-    .wr_data    (mult_wr_data),
-    .host_req   (host_req),
-    .host_we    (host_we),
-    .host_addr  (host_addr),
-    .host_wdata (host_wdata),
-    .host_ack   (host_ack),
-    .host_rdata (host_rdata)
+  kp_replica_ram u_replica_ram (
+    .clk           (replica_clk),
+    .rst_n         (core_rst_n),
+    .reader_active (rtu0_multiplying),
+    .rd_en         (replica_rd_en),
+    .rd_addr       (replica_rd_addr),
+    .rd_data       (replica_rd_data),
+    .host_req      (host_req),
+    .host_we       (host_we),
+    .host_addr     (host_addr),
+    .host_wdata    (host_wdata),
+    .host_ack      (host_ack),
+    .host_rdata    (host_rdata)
   );
 
   // range unit 1
@@ -367,19 +359,27 @@ module kippen_pcd
       .gclk    (rtu1_clk)
     );
 
-    kp_rtu u_rtu1 (
-      .clk     (rtu1_clk),
-      .rst_n   (core_rst_n),
-      .start   (rtu1_start),
-      .inverse (1'b1),
-      .busy    (rtu1_busy),
-      .done    (rtu1_done),
-      .rd_en   (rtu1_rd_en),
-      .rd_addr (rtu1_rd_addr),
-      .rd_data (unit1_rd_data),
-      .wr_en   (rtu1_wr_en),
-      .wr_addr (rtu1_wr_addr),
-      .wr_data (rtu1_wr_data)
+    kp_rtu #(
+      .REPLICA (1'b0)
+    ) u_rtu1 (
+      .clk             (rtu1_clk),
+      .rst_n           (core_rst_n),
+      .start           (rtu1_start),
+      .inverse         (1'b1),
+      .multiply        (1'b0),
+      .use_b           (1'b0),
+      .busy            (rtu1_busy),
+      .done            (rtu1_done),
+      .multiplying     (),
+      .rd_en           (rtu1_rd_en),
+      .rd_addr         (rtu1_rd_addr),
+      .rd_data         (unit1_rd_data),
+      .wr_en           (rtu1_wr_en),
+      .wr_addr         (rtu1_wr_addr),
+      .wr_data         (rtu1_wr_data),
+      .replica_rd_en   (),
+      .replica_rd_addr (),
+      .replica_rd_data (48'd0)
     );
   end else begin : g_no_unit1
     assign rtu1_busy = 1'b0;

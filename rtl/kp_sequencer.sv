@@ -21,15 +21,13 @@ module kp_sequencer
   output logic [WORK_BUFFERS-1:0] role_unit0,
   output logic [WORK_BUFFERS-1:0] role_unit1,
 
-  // range unit 0 and replica multiplier
+  // range unit 0, which also runs the replica multiply
   output logic         rtu0_start,
   output logic         rtu0_inverse,
+  output logic         rtu0_multiply,
+  output logic         rtu0_use_b,
   input  logic         rtu0_busy,
   input  logic         rtu0_done,
-  output logic         mult_start,
-  output logic         mult_use_b,
-  input  logic         mult_busy,
-  input  logic         mult_done,
 
   // range unit 1 and corner-turn writer
   output logic         rtu1_start,
@@ -251,13 +249,9 @@ module kp_sequencer
     unit0_busy = 1'b0;
     unit0_done = 1'b0;
     case (unit0_step)
-      S_FWD, S_INV: begin
+      S_FWD, S_MULT, S_INV: begin
         unit0_busy = rtu0_busy;
         unit0_done = rtu0_done;
-      end
-      S_MULT: begin
-        unit0_busy = mult_busy;
-        unit0_done = mult_done;
       end
       S_CT: begin
         unit0_busy = ct_busy;
@@ -274,6 +268,7 @@ module kp_sequencer
   assign unit0_release = unit0_end & (SINGLE ? (unit0_step == S_CT) : (unit0_step == S_MULT));
   assign ct_start_unit0 = SINGLE & unit0_end & (unit0_step == S_INV);
   assign rtu0_inverse = unit0_step == S_INV;
+  assign rtu0_multiply = unit0_step == S_MULT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,10 +276,8 @@ module kp_sequencer
       unit0_ending <= 1'b0;
       unit0_ptr <= FIRST_BUFFER;
       rtu0_start <= 1'b0;
-      mult_start <= 1'b0;
     end else begin
-      rtu0_start <= fwd_go | (SINGLE & unit0_end & (unit0_step == S_MULT));
-      mult_start <= unit0_end & (unit0_step == S_FWD);
+      rtu0_start <= fwd_go | (unit0_end & (unit0_step == S_FWD)) | (SINGLE & unit0_end & (unit0_step == S_MULT));
       if (unit0_done) begin
         unit0_ending <= 1'b1;
       end else if (unit0_end) begin
@@ -364,13 +357,13 @@ module kp_sequencer
   end
 
   always_comb begin
-    mult_use_b = 1'b0;
+    rtu0_use_b = 1'b0;
     ct_position = '0;
     ct_pair_add = 1'b0;
     ct_half = 1'b0;
     for (int b = 0; b < WORK_BUFFERS; b++) begin
       if (unit0_ptr[b]) begin
-        mult_use_b = buffer_tag[b].use_b;
+        rtu0_use_b = buffer_tag[b].use_b;
       end
       if (ct_ptr[b]) begin
         ct_position = buffer_tag[b].position;

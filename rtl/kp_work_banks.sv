@@ -19,13 +19,6 @@ module kp_work_banks (
   input  logic [7:0]  rtu0_wr_addr,
   input  logic [31:0] rtu0_wr_data,
 
-  // replica multiplier
-  input  logic        mult_rd_en,
-  input  logic [7:0]  mult_rd_addr,
-  input  logic        mult_wr_en,
-  input  logic [7:0]  mult_wr_addr,
-  input  logic [31:0] mult_wr_data,
-
   // range unit 1
   input  logic        rtu1_rd_en,
   input  logic [7:0]  rtu1_rd_addr,
@@ -45,11 +38,6 @@ module kp_work_banks (
   output logic [31:0] unit1_rd_data
 );
 
-  logic        unit0_rd_en;
-  logic [7:0]  unit0_rd_addr;
-  logic        unit0_wr_en;
-  logic [7:0]  unit0_wr_addr;
-  logic [31:0] unit0_wr_data;
   logic        unit1_rd_en;
   logic [7:0]  unit1_rd_addr;
   logic        unit1_wr_en;
@@ -63,13 +51,9 @@ module kp_work_banks (
   logic [7:0]  bank_wr_addr [3];
   logic [31:0] bank_wr_data [3];
 
-  // merge the clients of each role
-  // Clients of one role never run together and drive zeros while idle.
-  assign unit0_rd_en = rtu0_rd_en | mult_rd_en;
-  assign unit0_rd_addr = rtu0_rd_addr | mult_rd_addr;
-  assign unit0_wr_en = rtu0_wr_en | mult_wr_en;
-  assign unit0_wr_addr = rtu0_wr_addr | mult_wr_addr;
-  assign unit0_wr_data = rtu0_wr_data | mult_wr_data;
+  // merge the clients of unit 1
+  // The inverse transform and the corner-turn writer never run together and
+  // drive zeros while idle.
   assign unit1_rd_en = rtu1_rd_en | ctw_rd_en;
   assign unit1_rd_addr = rtu1_rd_addr | ctw_rd_addr;
   assign unit1_wr_en = rtu1_wr_en | ctw_wr_en;
@@ -79,11 +63,11 @@ module kp_work_banks (
   // steer each bank by its role
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      bank_rd_en[b] = (role_unit0[b] & unit0_rd_en) | (role_unit1[b] & unit1_rd_en);
-      bank_rd_addr[b] = ({8{role_unit0[b]}} & unit0_rd_addr) | ({8{role_unit1[b]}} & unit1_rd_addr);
-      bank_wr_en[b] = (role_load[b] & load_wr_en) | (role_unit0[b] & unit0_wr_en) | (role_unit1[b] & unit1_wr_en);
-      bank_wr_addr[b] = ({8{role_load[b]}} & load_wr_addr) | ({8{role_unit0[b]}} & unit0_wr_addr) | ({8{role_unit1[b]}} & unit1_wr_addr);
-      bank_wr_data[b] = ({32{role_load[b]}} & load_wr_data) | ({32{role_unit0[b]}} & unit0_wr_data) | ({32{role_unit1[b]}} & unit1_wr_data);
+      bank_rd_en[b] = (role_unit0[b] & rtu0_rd_en) | (role_unit1[b] & unit1_rd_en);
+      bank_rd_addr[b] = ({8{role_unit0[b]}} & rtu0_rd_addr) | ({8{role_unit1[b]}} & unit1_rd_addr);
+      bank_wr_en[b] = (role_load[b] & load_wr_en) | (role_unit0[b] & rtu0_wr_en) | (role_unit1[b] & unit1_wr_en);
+      bank_wr_addr[b] = ({8{role_load[b]}} & load_wr_addr) | ({8{role_unit0[b]}} & rtu0_wr_addr) | ({8{role_unit1[b]}} & unit1_wr_addr);
+      bank_wr_data[b] = ({32{role_load[b]}} & load_wr_data) | ({32{role_unit0[b]}} & rtu0_wr_data) | ({32{role_unit1[b]}} & unit1_wr_data);
     end
   end
 

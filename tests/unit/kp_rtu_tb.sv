@@ -1,6 +1,8 @@
 // Range transform unit testbench
 
-module kp_rtu_tb;
+module kp_rtu_tb #(
+  parameter bit REPLICA = 1'b0
+);
 
   localparam int MAX_CASES = 8;
   localparam int TRANSFORM_CYCLES = 2112;
@@ -17,6 +19,9 @@ module kp_rtu_tb;
   logic        wr_en;
   logic [7:0]  wr_addr;
   logic [31:0] wr_data;
+  logic        multiplying;
+  logic        replica_rd_en;
+  logic [7:0]  replica_rd_addr;
 
   logic        gate_enable;
   logic        gclk;
@@ -57,19 +62,27 @@ module kp_rtu_tb;
 
   assign gclk = clk & gate_enable;
 
-  kp_rtu dut (
-    .clk     (gclk),
-    .rst_n   (rst_n),
-    .start   (start),
-    .inverse (inverse),
-    .busy    (busy),
-    .done    (done),
-    .rd_en   (rd_en),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data),
-    .wr_en   (wr_en),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data)
+  kp_rtu #(
+    .REPLICA (REPLICA)
+  ) dut (
+    .clk             (gclk),
+    .rst_n           (rst_n),
+    .start           (start),
+    .inverse         (inverse),
+    .multiply        (1'b0),
+    .use_b           (1'b0),
+    .busy            (busy),
+    .done            (done),
+    .multiplying     (multiplying),
+    .rd_en           (rd_en),
+    .rd_addr         (rd_addr),
+    .rd_data         (rd_data),
+    .wr_en           (wr_en),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .replica_rd_en   (replica_rd_en),
+    .replica_rd_addr (replica_rd_addr),
+    .replica_rd_data (48'hDEAD_BEEF_0BAD)
   );
 
   kp_work_ram_model u_memory (
@@ -83,7 +96,12 @@ module kp_rtu_tb;
   );
 
   // check the idle outputs
+  // A transform never reads the replica.
   always @(posedge clk) begin
+    if (rst_n && (multiplying !== 1'b0 || replica_rd_en !== 1'b0 || replica_rd_addr !== 8'd0)) begin
+      $error("replica port active in a transform (cycle %0d)", cycle);
+      failures++;
+    end
     if (rst_n && !busy && (rd_en !== 1'b0 || wr_en !== 1'b0 || rd_addr !== 8'd0 || wr_addr !== 8'd0 || wr_data !== 32'd0 || done !== 1'b0)) begin
       $error("outputs not idle while busy is low (cycle %0d)", cycle);
       failures++;
@@ -139,7 +157,7 @@ module kp_rtu_tb;
     if (cases == 0) begin
       $fatal(1, "no cases read from %s", folder);
     end
-    $display("running %0d transform cases from %s", cases, folder);
+    $display("running %0d transform cases from %s on a unit with REPLICA = %0d", cases, folder, REPLICA);
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

@@ -124,6 +124,12 @@ def extreme_window(generator):
     return [(generator.choice((-32768, 32767)), generator.choice((-32768, 32767))) for _ in range(POINTS)]
 
 
+def small_window(generator):
+    # Products stay far from saturation, so a replica part of -2048 that is
+    # negated in 12 bits shows as a sign error.
+    return [(generator.randint(-16, 16), generator.randint(-16, 16)) for _ in range(POINTS)]
+
+
 # Files
 
 def word32(value):
@@ -171,18 +177,24 @@ def main():
         inputs += [word32(v) for v in x]
         outputs += [word32(v) for v in y]
 
-    # replica cases: replica select, input
+    # replica cases: select (bit 0 replica B, bit 1 forward transform first), input
     replica_a = random_replica(generator)
     replica_b = extreme_replica(generator)
+    lowest = sum(part == -2048 for h in replica_b for part in h)
+    print(f"replica B: {lowest} parts of -2048")
     replica_cases = [
         ("replica A, random full scale", 0, random_window(generator)),
         ("replica B with extremes, random full scale", 1, random_window(generator)),
         ("replica B with extremes, extreme input", 1, extreme_window(generator)),
+        ("replica B with extremes, small input", 1, small_window(generator)),
+        ("forward transform, then replica A", 2, random_window(generator)),
+        ("forward transform, then replica B with extremes", 3, saturating_window(generator)),
     ]
     selects, replica_inputs, replica_outputs = [], [], []
     for name, select, x in replica_cases:
         before = Counter(saturations)
-        y = replica_multiply(x, replica_b if select else replica_a)
+        spectrum = forward(x) if select & 2 else x
+        y = replica_multiply(spectrum, replica_b if select & 1 else replica_a)
         counts = saturations - before
         print(f"replica case {len(selects)}: {name}; saturated: {dict(counts) or 'none'}")
         selects.append(f"{select:X}")

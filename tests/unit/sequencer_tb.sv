@@ -34,12 +34,10 @@ module sequencer_tb;
   logic [2:0]  role_unit1;
   logic        rtu0_start;
   logic        rtu0_inverse;
+  logic        rtu0_multiply;
+  logic        rtu0_use_b;
   logic        rtu0_busy;
   logic        rtu0_done;
-  logic        mult_start;
-  logic        mult_use_b;
-  logic        mult_busy;
-  logic        mult_done;
   logic        rtu1_start;
   logic        rtu1_busy;
   logic        rtu1_done;
@@ -113,26 +111,22 @@ module sequencer_tb;
   // model each unit by its fixed duration: busy from the cycle after start,
   // done in its last busy cycle
   int rtu0_left = 0;
-  int mult_left = 0;
   int rtu1_left = 0;
   int ct_left = 0;
 
   assign rtu0_busy = rtu0_left > 0;
   assign rtu0_done = rtu0_left == 1;
-  assign mult_busy = mult_left > 0;
-  assign mult_done = mult_left == 1;
   assign rtu1_busy = rtu1_left > 0;
   assign rtu1_done = rtu1_left == 1;
   assign ct_busy = ct_left > 0;
   assign ct_done = ct_left == 1;
 
   always @(posedge clk) begin
-    if ((rtu0_start && rtu0_busy) || (mult_start && mult_busy) || (rtu1_start && rtu1_busy) || (ct_start && ct_busy)) begin
+    if ((rtu0_start && rtu0_busy) || (rtu1_start && rtu1_busy) || (ct_start && ct_busy)) begin
       $error("cycle %0d: a unit started while busy", cycle);
       errors++;
     end
-    rtu0_left <= rtu0_start ? RTU_CYCLES : (rtu0_left > 0 ? rtu0_left - 1 : 0);
-    mult_left <= mult_start ? MULT_CYCLES : (mult_left > 0 ? mult_left - 1 : 0);
+    rtu0_left <= rtu0_start ? (rtu0_multiply ? MULT_CYCLES : RTU_CYCLES) : (rtu0_left > 0 ? rtu0_left - 1 : 0);
     rtu1_left <= rtu1_start ? RTU_CYCLES : (rtu1_left > 0 ? rtu1_left - 1 : 0);
     ct_left <= ct_start ? CT_CYCLES : (ct_left > 0 ? ct_left - 1 : 0);
   end
@@ -149,7 +143,11 @@ module sequencer_tb;
     if (status_set != 0) begin
       $display("sequencer: cycle %0d, status set %06b", cycle, status_set);
     end
-    if (rtu0_start) begin
+    if (RANGE_UNITS > 1 && rtu0_start && rtu0_inverse) begin
+      $error("cycle %0d: inverse transform started on unit 0 with two units", cycle);
+      errors++;
+    end
+    if (rtu0_start && !rtu0_inverse && !rtu0_multiply) begin
       fwd_starts.push_back(cycle);
     end
     if (doppler_start) begin
@@ -165,8 +163,8 @@ module sequencer_tb;
     if (cpi_load) begin
       cpi_loads.push_back({cpi_half, cpi_wave, cpi_count});
     end
-    if (mult_start) begin
-      mult_selects.push_back(int'(mult_use_b));
+    if (rtu0_start && rtu0_multiply) begin
+      mult_selects.push_back(int'(rtu0_use_b));
     end
     if (ct_start) begin
       ct_tags.push_back({ct_half, ct_pair_add, ct_position});

@@ -134,10 +134,8 @@ module smoke_tb #(
 
   // record unit starts and reports
   always @(negedge clk) begin
-    if (dut.u_rtu0.start && !dut.u_rtu0.inverse) begin
+    if (dut.u_rtu0.start && !dut.u_rtu0.inverse && !dut.u_rtu0.multiply) begin
       fwd_starts.push_back(cycle);
-    end
-    if (dut.u_sequencer.rtu0_start) begin
       unit0_start = cycle;
     end
     if (dut.u_sequencer.rtu1_start) begin

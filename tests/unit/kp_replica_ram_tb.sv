@@ -1,23 +1,29 @@
-// Replica multiplier testbench
+// Replica multiply testbench
 
-module kp_replica_mult_tb;
+module kp_replica_ram_tb;
 
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 8;
   localparam int MULTIPLY_CYCLES = 263;
   localparam int HOST_CYCLES = 3;
 
   logic        clk;
   logic        rst_n = 1'b0;
   logic        start = 1'b0;
+  logic        inverse = 1'b0;
+  logic        multiply = 1'b0;
   logic        use_b = 1'b0;
   logic        busy;
   logic        done;
+  logic        multiplying;
   logic        rd_en;
   logic [7:0]  rd_addr;
   logic [31:0] rd_data;
   logic        wr_en;
   logic [7:0]  wr_addr;
   logic [31:0] wr_data;
+  logic        replica_rd_en;
+  logic [7:0]  replica_rd_addr;
+  logic [47:0] replica_rd_data;
   logic        host_req = 1'b0;
   logic        host_we = 1'b0;
   logic [8:0]  host_addr = '0;
@@ -25,8 +31,10 @@ module kp_replica_mult_tb;
   logic        host_ack;
   logic [23:0] host_rdata;
 
-  logic        gate_enable;
-  logic        gclk;
+  logic        unit_enable;
+  logic        ram_enable;
+  logic        unit_clk;
+  logic        ram_clk;
 
   logic [3:0]  selects [MAX_CASES];
   logic [23:0] table_words [512];
@@ -38,6 +46,9 @@ module kp_replica_mult_tb;
   int          passes = 0;
   int          cycle = 0;
   int          done_cycle = 0;
+  int          work_reads = 0;
+  int          replica_reads = 0;
+  int          writes = 0;
   string       folder;
 
   initial begin
@@ -49,34 +60,53 @@ module kp_replica_mult_tb;
     cycle <= cycle + 1;
   end
 
-  // gate the clock as the top does
+  // gate the clocks as the top does
   always_latch begin
     if (!clk) begin
-      gate_enable = start | busy | host_req;
+      unit_enable = start | busy;
+      ram_enable = multiplying | host_req;
     end
   end
 
-  assign gclk = clk & gate_enable;
+  assign unit_clk = clk & unit_enable;
+  assign ram_clk = clk & ram_enable;
 
-  kp_replica_mult dut (
-    .clk        (gclk),
-    .rst_n      (rst_n),
-    .start      (start),
-    .use_b      (use_b),
-    .busy       (busy),
-    .done       (done),
-    .rd_en      (rd_en),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .wr_en      (wr_en),
-    .wr_addr    (wr_addr),
-    .wr_data    (wr_data),
-    .host_req   (host_req),
-    .host_we    (host_we),
-    .host_addr  (host_addr),
-    .host_wdata (host_wdata),
-    .host_ack   (host_ack),
-    .host_rdata (host_rdata)
+  kp_rtu #(
+    .REPLICA (1'b1)
+  ) u_unit (
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .start           (start),
+    .inverse         (inverse),
+    .multiply        (multiply),
+    .use_b           (use_b),
+    .busy            (busy),
+    .done            (done),
+    .multiplying     (multiplying),
+    .rd_en           (rd_en),
+    .rd_addr         (rd_addr),
+    .rd_data         (rd_data),
+    .wr_en           (wr_en),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .replica_rd_en   (replica_rd_en),
+    .replica_rd_addr (replica_rd_addr),
+    .replica_rd_data (replica_rd_data)
+  );
+
+  kp_replica_ram u_ram (
+    .clk           (ram_clk),
+    .rst_n         (rst_n),
+    .reader_active (multiplying),
+    .rd_en         (replica_rd_en),
+    .rd_addr       (replica_rd_addr),
+    .rd_data       (replica_rd_data),
+    .host_req      (host_req),
+    .host_we       (host_we),
+    .host_addr     (host_addr),
+    .host_wdata    (host_wdata),
+    .host_ack      (host_ack),
+    .host_rdata    (host_rdata)
   );
 
   kp_work_ram_model u_memory (
@@ -89,15 +119,32 @@ module kp_replica_mult_tb;
     .wr_data (wr_data)
   );
 
-  // check the idle outputs
+  // check the idle outputs and the replica stream
   // Inputs change 1 ns after the rising edge, like register outputs, and
   // outputs are sampled at the falling edge.
   always @(negedge clk) begin
     if (done) begin
       done_cycle = cycle;
     end
+    if (rd_en) begin
+      work_reads++;
+    end
+    if (replica_rd_en) begin
+      replica_reads++;
+    end
+    if (wr_en) begin
+      writes++;
+    end
     if (rst_n && !busy && (rd_en !== 1'b0 || wr_en !== 1'b0 || rd_addr !== 8'd0 || wr_addr !== 8'd0 || wr_data !== 32'd0 || done !== 1'b0)) begin
       $error("work-buffer outputs not idle while busy is low (cycle %0d)", cycle);
+      failures++;
+    end
+    if (rst_n && !multiplying && (replica_rd_en !== 1'b0 || replica_rd_addr !== 8'd0)) begin
+      $error("replica port not idle outside a multiply (cycle %0d)", cycle);
+      failures++;
+    end
+    if (replica_rd_en && (!rd_en || replica_rd_addr !== rd_addr)) begin
+      $error("replica address %0d without the same work address (cycle %0d)", replica_rd_addr, cycle);
       failures++;
     end
     if (rst_n && host_ack !== 1'b0 && !host_req) begin
@@ -161,23 +208,49 @@ module kp_replica_mult_tb;
     end
   endtask
 
-  task automatic start_case(input int index, output int started);
-    for (int n = 0; n < 256; n++) begin
-      u_memory.memory[n] = inputs[index * 256 + n];
-    end
+  // pulse start for one cycle
+  task automatic pulse_start(input logic multiply_pass, input logic replica_b, output int started);
     @(posedge clk);
     #1;
     start = 1'b1;
-    use_b = selects[index][0];
+    multiply = multiply_pass;
+    use_b = replica_b;
     started = cycle;
     @(posedge clk);
     #1;
     start = 1'b0;
+    multiply = 1'b0;
     use_b = 1'b0;
+  endtask
+
+  // Cases with select bit 1 run the forward transform first and start the
+  // multiply 2 cycles after its done, as the sequencer does.
+  task automatic start_case(input int index, output int started);
+    int forward_started;
+    for (int n = 0; n < 256; n++) begin
+      u_memory.memory[n] = inputs[index * 256 + n];
+    end
+    replica_reads = 0;
+    if (selects[index][1]) begin
+      pulse_start(1'b0, 1'b0, forward_started);
+      while (!(busy == 1'b0 && done_cycle > forward_started)) begin
+        @(negedge clk);
+      end
+      if (replica_reads != 0) begin
+        $display("  case %0d: the forward transform read the replica %0d times", index, replica_reads);
+        failures++;
+      end
+    end
+    work_reads = 0;
+    replica_reads = 0;
+    writes = 0;
+    pulse_start(1'b1, selects[index][0], started);
   endtask
 
   task automatic finish_case(input int index, input int started, input string note);
     int mismatches = 0;
+    string steps;
+    steps = selects[index][1] ? "forward, then " : "";
     while (!(busy == 1'b0 && done_cycle > started)) begin
       @(negedge clk);
     end
@@ -191,11 +264,20 @@ module kp_replica_mult_tb;
         mismatches++;
       end
     end
-    $display("case %0d (replica %s%s): %0d cycles from start to done, %0d mismatches",
-             index, selects[index][0] ? "B" : "A", note, done_cycle - started, mismatches);
-    if (mismatches == 0 && done_cycle - started == MULTIPLY_CYCLES) begin
+    $display("case %0d (%sreplica %s%s): %0d cycles from start to done, %0d work reads, %0d replica reads, %0d writes, %0d mismatches",
+             index, steps, selects[index][0] ? "B" : "A", note,
+             done_cycle - started, work_reads, replica_reads, writes, mismatches);
+    if (mismatches == 0 && done_cycle - started == MULTIPLY_CYCLES && work_reads == 256 && replica_reads == 256 && writes == 256) begin
       passes++;
     end else begin
+      failures++;
+    end
+  endtask
+
+  task automatic check_access(input string what, input logic [23:0] data, input logic [23:0] expected_data,
+                              input int ack_cycle, input int expected_cycle);
+    if (data !== expected_data || ack_cycle != expected_cycle) begin
+      $display("  %s: %06h in cycle %0d, expected %06h in cycle %0d", what, data, ack_cycle, expected_data, expected_cycle);
       failures++;
     end
   endtask
@@ -205,6 +287,7 @@ module kp_replica_mult_tb;
     int started;
     int latency;
     int ack_cycle;
+    int raised;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "no +vectors=FOLDER given");
     end
@@ -219,15 +302,15 @@ module kp_replica_mult_tb;
     while (cases < MAX_CASES && selects[cases] != 4'hF) begin
       cases++;
     end
-    if (cases < 3) begin
-      $fatal(1, "expected 3 replica cases in %s, read %0d", folder, cases);
+    if (cases < 6) begin
+      $fatal(1, "expected 6 replica cases in %s, read %0d", folder, cases);
     end
     $display("running %0d replica cases from %s", cases, folder);
 
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    if ($isunknown({busy, done, rd_en, rd_addr, wr_en, wr_addr, wr_data, host_ack})) begin
+    if ($isunknown({busy, done, multiplying, rd_en, rd_addr, wr_en, wr_addr, wr_data, replica_rd_en, replica_rd_addr, host_ack})) begin
       $display("  control outputs unknown after reset");
       failures++;
     end
@@ -235,7 +318,7 @@ module kp_replica_mult_tb;
 
     load_table();
 
-    // plain multiply
+    // multiply alone
     start_case(0, started);
     finish_case(0, started, "");
 
@@ -249,20 +332,31 @@ module kp_replica_mult_tb;
         start_case(1, started);
       end
     join
-    if (data !== table_words[9'h105] || latency != HOST_CYCLES) begin
-      $display("  host read across start: %06h after %0d cycles, expected %06h after %0d", data, latency, table_words[9'h105], HOST_CYCLES);
-      failures++;
-    end
+    check_access("host read begun before start", data, table_words[9'h105], ack_cycle, started - 1 + HOST_CYCLES);
     finish_case(1, started, ", host read in flight at start");
+
+    // raise a host read in the cycle of start
+    // It must wait for the whole multiply, and begins when busy falls.
+    fork
+      begin
+        host_access(1'b0, 9'h0C7, 24'd0, data, latency, ack_cycle);
+      end
+      begin
+        start_case(2, started);
+      end
+    join
+    finish_case(2, started, ", host read raised at start");
+    check_access("host read raised at start", data, table_words[9'h0C7], ack_cycle, done_cycle + 1 + HOST_CYCLES);
 
     // raise a host write to the idle replica during the multiply
     // It rewrites the word it holds, so the table stays the same.
-    start_case(2, started);
+    start_case(3, started);
     repeat (20) @(posedge clk);
+    raised = cycle + 1;
     host_access(1'b1, 9'h033, table_words[9'h033], data, latency, ack_cycle);
-    finish_case(2, started, ", host write waiting");
-    if (ack_cycle <= done_cycle) begin
-      $display("  host write acknowledged in cycle %0d, before the multiply ended in cycle %0d", ack_cycle, done_cycle);
+    finish_case(3, started, ", host write waiting");
+    if (ack_cycle != done_cycle + 1 + HOST_CYCLES) begin
+      $display("  waiting host write raised in cycle %0d acknowledged in cycle %0d, expected %0d", raised, ack_cycle, done_cycle + 1 + HOST_CYCLES);
       failures++;
     end
     host_access(1'b0, 9'h033, 24'd0, data, latency, ack_cycle);
@@ -271,9 +365,15 @@ module kp_replica_mult_tb;
       failures++;
     end
 
+    // run the forward transform and the multiply on one buffer
+    for (int i = 4; i < cases; i++) begin
+      start_case(i, started);
+      finish_case(i, started, "");
+    end
+
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0) begin
-      $fatal(1, "kp_replica_mult unit test failed");
+      $fatal(1, "replica multiply unit test failed");
     end
     $finish;
   end
