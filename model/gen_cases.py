@@ -2,7 +2,7 @@
 """Kippen-PCD test case generator"""
 
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -68,6 +68,7 @@ def window_coefficients(shape, points=16):
 
 # Scene
 
+# A target with detected None sits near the threshold and may go either way.
 @dataclass
 class Target:
     gate: int
@@ -86,6 +87,7 @@ class Cpi:
     noise: float = 3000.0
     clutter: list = None
     pulses: np.ndarray = None
+    faint: int = 8
 
 
 def doppler_points(wave):
@@ -119,6 +121,19 @@ def cpi_samples(rng, cpi, waveforms):
         pulses[pulse, :, 0] = np.clip(np.rint(line.real), -32768, 32767)
         pulses[pulse, :, 1] = np.clip(np.rint(line.imag), -32768, 32767)
     return pulses
+
+
+# Faint targets near the threshold, so that every bit of T decides some cell
+
+FAINT_LEVEL = 0.5
+
+
+def faint_targets(rng, cpi, threshold):
+    points = doppler_points(cpi.wave)
+    level = FAINT_LEVEL * cpi.noise * threshold / 192
+    return [Target(int(rng.integers(4, 124)), int(rng.integers(0, points)),
+                   level * float(rng.uniform(0.6, 1.6)), None)
+            for _ in range(cpi.faint)]
 
 
 # Saturating pulses
@@ -242,7 +257,7 @@ def cfar_edges_case():
                Target(124, 3, 6000), Target(125, 6, 6000), Target(126, 9, 6000),
                Target(127, 13, 6000), Target(58, 0, 5000, detected=False)]
     cpis = [Cpi(wave=0, window=window_coefficients("hann"), threshold=0x050, targets=targets,
-                clutter=[(64, 100, 1500)])]
+                clutter=[(64, 100, 1500)], faint=0)]
     return replicas, waveforms, cpis
 
 
@@ -256,13 +271,107 @@ CASE_BUILDERS = {
 }
 
 
+# Threshold choice
+# Flipping any bit of T must change the reports, so that a stuck threshold bit
+# cannot pass. A new draw of noise and faint targets is taken when no T fits.
+
+THRESHOLD_SPAN = 40
+DRAWS = 12
+
+
+def cell_terms(magnitudes):
+    scaled = np.concatenate([128 * np.asarray(cells, dtype=np.int64) for cells in magnitudes])
+    sums = np.concatenate([model.noise_sums(cells) for cells in magnitudes])
+    return scaled, sums
+
+
+def dead_bits(terms, threshold):
+    scaled, sums = terms
+    detected = scaled > threshold * sums
+    return [bit for bit in range(12)
+            if np.array_equal(scaled > (threshold ^ (1 << bit)) * sums, detected)]
+
+
+def scene_fits(terms, threshold, cpi):
+    scaled, sums = terms
+    detected = scaled > threshold * sums
+    for target in cpi.targets:
+        if target.detected is not None and detected[target.bin * model.GATES + target.gate] != target.detected:
+            return False
+    return 1 <= int(detected.sum()) <= 60
+
+
+def candidates(nominal):
+    for distance in range(THRESHOLD_SPAN + 1):
+        for value in (nominal - distance, nominal + distance):
+            if 0 < value < 4096 and (distance > 0 or value == nominal):
+                yield value
+
+
+def draw_group(name, group, cpis, waveforms, replicas, windows, draw):
+    drawn = []
+    for index in group:
+        cpi = cpis[index]
+        if cpi.pulses is not None:
+            drawn.append((cpi, cpi.pulses))
+            continue
+        rng = np.random.default_rng([SEED, sum(map(ord, name)), index, draw])
+        scene = replace(cpi, targets=cpi.targets + faint_targets(rng, cpi, cpis[group[0]].threshold))
+        drawn.append((scene, cpi_samples(rng, scene, waveforms)))
+    terms = [cell_terms(model.cpi_magnitudes(pulses, scene.wave, windows[index], *replicas))
+             for (scene, pulses), index in zip(drawn, group)]
+    return drawn, terms
+
+
+def pick_group(name, group, cpis, waveforms, replicas, windows, before):
+    leader = cpis[group[0]]
+    for draw in range(DRAWS):
+        drawn, terms = draw_group(name, group, cpis, waveforms, replicas, windows, draw)
+        if not leader.apply:
+            if all(scene_fits(t, before, scene) for t, (scene, _) in zip(terms, drawn)):
+                return drawn, before, draw
+            continue
+        for threshold in candidates(leader.threshold):
+            if threshold == before:
+                continue
+            if all(scene_fits(t, threshold, scene) and not dead_bits(t, threshold)
+                   for t, (scene, _) in zip(terms, drawn)):
+                return drawn, threshold, draw
+    raise SystemExit(f"case {name} CPI {group[0]}: no threshold within {THRESHOLD_SPAN} of"
+                     f" 0x{leader.threshold:03x} in {DRAWS} draws makes every bit count")
+
+
 def run_case(name):
-    rng = np.random.default_rng([SEED, sum(map(ord, name))])
     replicas, waveforms, cpis = CASE_BUILDERS[name]()
+
+    # group each CPI with APPLY and the CPIs that keep its set
+    groups = []
+    for index, cpi in enumerate(cpis):
+        if cpi.apply or not groups:
+            groups.append([index])
+        else:
+            groups[-1].append(index)
+    windows = []
+    window = model.RESET_WINDOW
+    for cpi in cpis:
+        window = cpi.window if cpi.apply else window
+        windows.append(window)
+
+    # pick the scene and threshold of each group
+    scenes = []
+    threshold = model.RESET_THRESHOLD
+    for group in groups:
+        drawn, threshold, draw = pick_group(name, group, cpis, waveforms, replicas, windows, threshold)
+        for (scene, pulses), index in zip(drawn, group):
+            scene.threshold = threshold
+            scenes.append((scene, pulses))
+            print(f"  CPI {index}: draw {draw}, threshold 0x{threshold:03x}")
+
     channel = model.Channel(*replicas)
     results = []
-    for index, cpi in enumerate(cpis):
-        pulses = cpi.pulses if cpi.pulses is not None else cpi_samples(rng, cpi, waveforms)
+    applied = False
+    for index, (cpi, pulses) in enumerate(scenes):
+        applied = applied or cpi.apply
         model.saturations.clear()
         reports = channel.run_cpi(pulses, cpi.wave, cpi.apply, cpi.window, cpi.threshold)
         results.append({
@@ -276,7 +385,9 @@ def run_case(name):
         })
         cells = [(model.unpack_report(r)["bin"], model.unpack_report(r)["gate"]) for r in reports]
         missed = [(t.bin, t.gate) for t in cpi.targets if t.detected and (t.bin, t.gate) not in cells]
-        unmasked = [(t.bin, t.gate) for t in cpi.targets if not t.detected and (t.bin, t.gate) in cells]
+        unmasked = [(t.bin, t.gate) for t in cpi.targets if t.detected is False and (t.bin, t.gate) in cells]
+        magnitudes = model.cpi_magnitudes(pulses, cpi.wave, channel.window, *replicas)
+        dead = dead_bits(cell_terms(magnitudes), channel.threshold)
         print(f"  CPI {index}: wave {cpi.wave}, apply {int(cpi.apply)},"
               f" threshold 0x{channel.threshold:03x}, {len(reports)} reports")
         if missed:
@@ -285,6 +396,10 @@ def run_case(name):
             raise SystemExit(f"case {name} CPI {index}: masked targets (bin, gate) detected: {unmasked}")
         if not 1 <= len(reports) <= 60:
             raise SystemExit(f"case {name} CPI {index}: {len(reports)} reports, expected 1 to 60")
+        if dead and applied:
+            raise SystemExit(f"case {name} CPI {index}: flipping threshold bits {dead} changes no report")
+        if dead:
+            print(f"  CPI {index}: runs on the reset threshold, bits {dead} change no report")
     return replicas, results
 
 
@@ -382,13 +497,36 @@ def write_case(name, replicas, results):
     write_hex(folder, "meta.hex", "number of CPIs", [len(results)], 4)
 
 
+# Threshold bits across the cases
+
+def committed_thresholds(name):
+    lines = (CASES / name / "cpis.hex").read_text().splitlines()
+    words = [int(line, 16) for line in lines if line and not line.startswith("//")]
+    return [(word >> 4) & 0xFFF for word in words if word & 4]
+
+
+def check_threshold_bits(picked):
+    thresholds = [t for name in CASE_BUILDERS
+                  for t in (picked[name] if name in picked else committed_thresholds(name))]
+    for bit in range(4):
+        values = {(t >> bit) & 1 for t in thresholds}
+        if values != {0, 1}:
+            raise SystemExit(f"threshold bit {bit} is {values.pop()} in every CPI with APPLY")
+    print("threshold bits 0 to 3 take both values: " + ", ".join(f"0x{t:03x}" for t in thresholds))
+
+
 def main():
     names = sys.argv[1:] or list(CASE_BUILDERS)
+    generated = {}
     for name in names:
         print(f"case {name}")
         replicas, results = run_case(name)
         if name in CASE_CHECKS:
             CASE_CHECKS[name](results)
+        generated[name] = (replicas, results)
+    check_threshold_bits({name: [r["threshold"] for r in results if r["cpi"].apply]
+                          for name, (_, results) in generated.items()})
+    for name, (replicas, results) in generated.items():
         write_case(name, replicas, results)
         print(f"  wrote {CASES / name}")
 

@@ -25,6 +25,7 @@ int     rc_next [MAX_RUN_CPIS];
 int     rc_matched [MAX_RUN_CPIS];
 bit     rc_closed [MAX_RUN_CPIS];
 longint rc_last_delta [MAX_RUN_CPIS];
+longint rc_cut [MAX_RUN_CPIS];
 
 int case_cpis = 0;
 int case_pulse_first [MAX_CASE_CPIS];

@@ -24,10 +24,11 @@ localparam logic [5:0] WINDOW_LATE = 6'h20;
 // replica multiply. Cycles spent in either reset do not count.
 localparam int ACK_LIMIT = 150;
 
-bit   host_lock = 1'b0;
-bit   reg_checks_on = 1'b0;
-int   host_accesses = 0;
-int   host_slowest = 0;
+bit          host_lock = 1'b0;
+realtime     host_ack_at = 0.0;
+bit          reg_checks_on = 1'b0;
+int          host_accesses = 0;
+int          host_slowest = 0;
 logic [15:0] staged_window [16];
 logic [11:0] staged_threshold = THRESHOLD_RESET;
 
@@ -64,8 +65,13 @@ task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic
   waited = 0;
   reg_we <= write;
   reg_addr <= addr;
-  reg_wdata <= wdata;
   reg_req <= 1'b1;
+
+  // reg_wdata is don't-care on a read, so drive noise to catch a read that writes
+  if (write)
+    reg_wdata <= wdata;
+  else
+    reg_wdata <= $urandom;
 
   // wait for the acknowledge
   counted = 0;
@@ -80,6 +86,7 @@ task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic
     reg_req <= 1'b0;
     return;
   end
+  host_ack_at = $realtime;
   rdata = reg_rdata;
   if (!write && $isunknown(rdata))
     fail($sformatf("register read of %03h: reg_rdata unknown with reg_ack", addr));
@@ -122,15 +129,18 @@ task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
 endtask
 
 // Compare only the bits in mask, because the interface does not say what the
-// unused bits of a register read.
+// unused bits of a register read. Read twice, because a read must not change
+// any register.
 task automatic reg_expect(input logic [9:0] addr, input logic [31:0] expected, input logic [31:0] mask,
                           input string what);
   logic [31:0] data;
 
-  reg_read(addr, data);
-  if ((data & mask) !== (expected & mask))
-    fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
-                   what, addr, data, expected, mask));
+  for (int read_index = 0; read_index < 2; read_index++) begin
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h on read %0d, expected %08h under mask %08h",
+                     what, addr, data, read_index + 1, expected, mask));
+  end
 endtask
 
 task automatic expect_status(input logic [5:0] flags, input string what);

@@ -29,12 +29,27 @@ function automatic int expect_cpi(input int case_index, input bit expect_reports
   rc_matched[r] = 0;
   rc_closed[r] = 1'b0;
   rc_last_delta[r] = -1;
+  rc_cut[r] = -1;
   run_cpis++;
   return r;
 endfunction
 
 function automatic longint last_slot(input int r);
   return rc_last_sample[r] + REPORT_OFFSET + 129 * (rc_bins[r] - 1) + 127;
+endfunction
+
+function automatic longint report_slot(input int r, input logic [31:0] data);
+  return rc_last_sample[r] + REPORT_OFFSET + 129 * int'(data[27:24]) + int'(data[23:17]);
+endfunction
+
+// A compute reset cuts the reports of every open CPI. The report register may
+// or may not load in the cycle of the assertion, so slots within one cycle of
+// the cut are free either way.
+function automatic void cut_reports(input longint at);
+  for (int r = 0; r < run_cpis; r++) begin
+    if (!rc_closed[r] && rc_cut[r] < 0)
+      rc_cut[r] = at;
+  end
 endfunction
 
 function automatic string report_text(input logic [31:0] data);
@@ -72,6 +87,12 @@ function automatic void check_report(input logic [31:0] data, input longint at);
   if (!rc_expect[r]) begin
     reports_unexpected++;
     fail($sformatf("report %s at cycle %0d from CPI %0d, which must not report", report_text(data), at, r));
+    return;
+  end
+  if (rc_cut[r] >= 0 && at > rc_cut[r]) begin
+    reports_unexpected++;
+    fail($sformatf("report %s at cycle %0d from CPI %0d, after the compute reset at %0d",
+                   report_text(data), at, r, rc_cut[r]));
     return;
   end
 
@@ -117,8 +138,12 @@ function automatic void close_cpi(input int r);
     return;
   end
   first = case_report_first[rc_case[r]];
-  for (int j = rc_next[r]; j < cpi_reports(rc_case[r]); j++)
-    fail($sformatf("CPI %0d: missing report %s", r, report_text(case_report[first + j][31:0])));
+  for (int j = rc_next[r]; j < cpi_reports(rc_case[r]); j++) begin
+    if (rc_cut[r] < 0 || report_slot(r, case_report[first + j][31:0]) < rc_cut[r] - 1)
+      fail($sformatf("CPI %0d: missing report %s", r, report_text(case_report[first + j][31:0])));
+  end
+  if (rc_cut[r] >= 0)
+    $display("[%0d] run CPI %0d: reports cut by the compute reset at cycle %0d", cycle, r, rc_cut[r]);
   $display("[%0d] run CPI %0d (case CPI %0d): %0d of %0d reports matched, last %0d cycles after the last sample",
            cycle, r, rc_case[r], rc_matched[r], cpi_reports(rc_case[r]), rc_last_delta[r]);
 endfunction

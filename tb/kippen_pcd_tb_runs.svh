@@ -310,6 +310,8 @@ endtask
 
 // Resets of each domain alone
 int reset_index = 0;
+int point_windows = 0;
+int point_runs = 0;
 
 // Raise a compute reset during a transfer started phase reg_clk cycles
 // earlier (none for a negative phase), hold it, release it just after a
@@ -324,6 +326,7 @@ task automatic compute_reset_case(input int phase, input int kind);
   int          k;
   realtime     released_at;
   realtime     started_at;
+  realtime     held_ack_at;
 
   free = free_replica();
   k = 17 + 23 * reset_index;
@@ -365,6 +368,7 @@ task automatic compute_reset_case(input int phase, input int kind);
       #(3.0 + 5.5 * (reset_index % 6));
       noise_on = 1'b1;
       rst_n = 1'b0;
+      cut_reports(cycle);
       repeat (20 + 9 * reset_index) @(posedge clk);
       noise_on = 1'b0;
       repeat (3) @(posedge clk);
@@ -375,14 +379,25 @@ task automatic compute_reset_case(input int phase, input int kind);
     end
   join
 
+  // A request held by the reset is performed once it ends and takes at most
+  // 8 reg_clk cycles, because the reset also stopped any replica multiply.
+  held_ack_at = host_ack_at;
+  if (phase >= 0 && held_ack_at > released_at && held_ack_at - released_at > 8 * 40.0 + 2.0)
+    fail($sformatf("compute reset %0d: transfer held by the reset acknowledged %.1f ns after the release",
+                   reset_index, held_ack_at - released_at));
+
   // access in the first reg_clk cycle after the reset, when the host is free
   started_at = $realtime;
   reg_transfer(1'b0, ADDR_WINDOW + 10'((reset_index + 5) % 16), 32'h0, data, waited);
   if (data[15:0] !== WINDOW_RESET)
     fail($sformatf("compute reset %0d: WINDOW read after the reset returns %04h, expected %04h",
                    reset_index, data[15:0], WINDOW_RESET));
-  $display("[%0d] compute reset %0d: transfer phase %0d kind %0d, next access raised %.1f ns after the release",
-           cycle, reset_index, phase, kind, started_at - released_at);
+  if (phase >= 0)
+    $display("[%0d] compute reset %0d: transfer phase %0d kind %0d acknowledged %.1f ns, next access raised %.1f ns after the release",
+             cycle, reset_index, phase, kind, held_ack_at - released_at, started_at - released_at);
+  else
+    $display("[%0d] compute reset %0d: no transfer, next access raised %.1f ns after the release",
+             cycle, reset_index, started_at - released_at);
 
   // a write caught by the reset completes whole
   if (kind == 0) begin
@@ -457,6 +472,62 @@ task automatic register_reset_case(input int index, input int phase);
   host_release();
 endtask
 
+// Points of the processing where a compute reset lands, each counted from a
+// window completion or a CPI's last sample. The replica multiply starts about
+// 32 + 2,112 cycles after its window completes and runs for about 263.
+localparam int POINT_MULTIPLY = 0;
+localparam int POINT_FORWARD_WAIT = 1;
+localparam int POINT_CFAR = 2;
+localparam int RESET_POINTS = 3;
+localparam int MULTIPLY_OFFSET = 32 + 2112 + 90;
+localparam int FORWARD_WAIT_OFFSET = 6;
+localparam int CFAR_OFFSET = 8896 + 22 + 129 * 5;
+
+// The CPI cut in its CFAR pass is the second after a reset, so it plays the
+// case's second CPI, whose reports carry CPI count 1.
+function automatic int cut_case(input int point);
+  return point == POINT_CFAR && case_cpis > 1 ? 1 : 0;
+endfunction
+
+// Wait for the point, then reset. The clk side has just started a CPI whose
+// first windows come from the base counts.
+task automatic reset_at_point(input int point, input int window_base, input int run_base);
+  logic [31:0] data;
+  int          waited;
+  int          used;
+  longint      at;
+
+  used = free_replica() == 0 ? 1 : 0;
+  if (point == POINT_CFAR) begin
+    while (run_cpis <= run_base || rc_last_sample[run_base] < 0)
+      @(posedge reg_clk);
+    at = rc_last_sample[run_base] + CFAR_OFFSET;
+  end else begin
+    while (windows_completed <= window_base + point)
+      @(posedge reg_clk);
+    at = window_done_cycle + (point == POINT_MULTIPLY ? MULTIPLY_OFFSET : FORWARD_WAIT_OFFSET);
+  end
+  while (cycle < at)
+    @(posedge reg_clk);
+  if (point == POINT_CFAR)
+    $display("[%0d] host: compute reset in the CFAR pass, %0d cycles after the last sample",
+             cycle, cycle - rc_last_sample[run_base]);
+  else
+    $display("[%0d] host: compute reset %0d cycles after window %0d completed", cycle, cycle - window_done_cycle,
+             windows_completed);
+  compute_reset_case(point == POINT_MULTIPLY ? 0 : -1, point == POINT_MULTIPLY ? 2 : 1);
+
+  // No multiply runs after a reset, so a replica access takes the plain 4 to 8 cycles.
+  host_acquire();
+  reg_transfer(1'b0, replica_address(used, 5), 32'h0, data, waited);
+  host_release();
+  if (waited > 8)
+    fail($sformatf("compute reset at point %0d: replica read after the reset took %0d reg_clk cycles, over 8",
+                   point, waited));
+  if (data[23:0] !== replica_value(used, 5))
+    fail($sformatf("compute reset at point %0d: replica read after the reset returns %06h", point, data[23:0]));
+endtask
+
 task automatic run_resets();
   longint planned;
   int run_cpi;
@@ -466,7 +537,7 @@ task automatic run_resets();
   load_case(case_name);
   if (case_cpis == 0)
     return;
-  cycle_limit = cycle + 80000 + 3 * 45000;
+  cycle_limit = cycle + 80000 + 3 * 45000 + RESET_POINTS * 75000;
   pulse_interval = 2400;
   strobe_aligned = 1'b1;
   start_stream(8);
@@ -520,6 +591,23 @@ task automatic run_resets();
         repeat (30 + (index * 7) % 23) @(posedge reg_clk);
       end
       $display("[%0d] host: %0d register-port resets done", cycle, index);
+      expect_status(6'h00, "STATUS after register-port resets");
+
+      // compute resets in a multiply, before a forward start and in a CFAR pass
+      for (int point = 0; point < RESET_POINTS; point++) begin
+        host_wait_clk(5 + 2 * point);
+        if (cut_case(point) > 0 && cpi_apply(cut_case(point))) begin
+          write_params(cut_case(point));
+          reg_write(ADDR_CONTROL, 32'h1);
+        end
+        host_stage = 5 + 2 * point;
+        reset_at_point(point, point_windows, point_runs);
+        write_params(0);
+        if (cpi_apply(0))
+          reg_write(ADDR_CONTROL, 32'h1);
+        host_stage = 6 + 2 * point;
+        host_wait_clk(6 + 2 * point);
+      end
       expect_status(6'h00, "STATUS at the end");
     end
 
@@ -543,6 +631,19 @@ task automatic run_resets();
       clk_stage = 3;
       wait_reports();
       clk_stage = 4;
+
+      // a CPI cut at each reset point, then a CPI checked bit for bit
+      for (int point = 0; point < RESET_POINTS; point++) begin
+        point_windows = windows_completed;
+        point_runs = run_cpis;
+        clk_stage = 5 + 2 * point;
+        clk_wait_host(5 + 2 * point);
+        play_cpi(cut_case(point), point == POINT_CFAR, point == POINT_CFAR ? 16 : 3, planned, run_cpi);
+        unframed_pulses(6 + 2 * point, planned);
+        play_cpi(0, 1'b1, 16, planned, run_cpi);
+        wait_reports();
+        clk_stage = 6 + 2 * point;
+      end
     end
   join
 endtask

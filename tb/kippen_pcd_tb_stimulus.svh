@@ -15,6 +15,7 @@ int     feed_base = 0;
 int     feed_count = 0;
 int     feed_tag = -1;
 int     windows_completed = 0;
+longint window_done_cycle = -1;
 
 // travels with the sample, read by the report checker
 int     sample_tag = -1;
@@ -74,6 +75,7 @@ always @(posedge clk) begin : driver
         feed_open = 1'b0;
         tag_now = feed_tag;
         windows_completed++;
+        window_done_cycle = drive_cycle;
       end
     end
     smp_valid <= 1'b1;
