@@ -450,3 +450,71 @@ the replica RAM and 6.4 ns for the corner-turn macros, so every read-data
 output goes straight into a register, and muxing starts in the next cycle.
 Data and bit-mask hold at the slow corner is about 1 ns, so each bit mask is
 driven by one register per written field.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that
+the macros and the synthesized cells fill 53% of the core. It is fixed at RTL
+freeze from the cell area measured then, and the README gives its size.
+
+Every macro keeps the orientation R0 or MX, so its supply pins stay upright
+on Metal4 and its signal pins lie on a long edge that faces a channel.
+Metal1 to Metal4 are blocked over a macro and Metal5 runs horizontally, so no
+signal can cross a macro from north to south. All traffic therefore runs in
+horizontal channels that open onto a central spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North to south
+     - Channel contents
+   * - west
+     - W0 (R0, flush north), channel A, W1 (MX), W2 (R0), channel B, R (MX,
+       flush south)
+     - A: sample loader at the west edge, W0 and W1 bank muxes. B: W2 bank
+       muxes, replica RAM port
+   * - spine
+     -
+     - range units, corner-turn writer, sequencer, register port and
+       register file at the north edge, timing-bus stage, Doppler engine and
+       CFAR detector
+   * - east
+     - C0 (R0, flush north), channel C, C1 (MX), C2 (R0), channel D, C3
+       (MX, flush south)
+     - C: half 0 bank muxes, report pins at the east edge. D: half 1 bank
+       muxes
+
+The channels of a column share the height that its macros leave free,
+apart from a 10 um gap where two macros stand back to back. Samples enter
+channel A from the west edge, reports leave channel C at the east edge, and
+the register port, the compute clock and reset and the timing-bus inputs sit
+on the north edge over the spine. The timing-bus outputs and the test ports
+sit on the south edge. The timing-bus pins use Metal2 and the same x offsets
+on both edges, so that stacked copies abut with straight connections.
+
+Soft placement blockages, 40 um wide, keep the placer from packing the
+channel mouths next to the spine, where the bank-mux traffic turns into the
+spine.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails under the rows, Metal5 stripes over each macro
+across its Metal4 supply pins (VDDARRAY! joins VDD), TopMetal1 stripes over
+the whole core and TopMetal2 straps, which are the block's supply pins and to
+which the chip straps. Static drop must stay within 3% on each rail (36 mV at
+1.2 V), and every segment within the kit's DC current density.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin is on the north edge over the spine. The tree runs down the
+spine and out through the channels to leaf clusters of at most 8 sinks,
+because the kit's fan-out limit of 8 binds the tree too. SRAM clock pins are
+balanced with their registers. The insertion delay must stay within 2.7 ns
+and the skew within 0.6 ns at every corner, so that the four copies and the
+timing bus stay aligned. The plan keeps them under 2.2 ns and 0.4 ns at the
+slow corner. ``reg_clk`` clocks 75 registers of the register port, near
+the north edge.
