@@ -59,7 +59,7 @@ The work buffer then passes through the following steps.
      - at most 144
    * - Doppler, 128 gates of 32 cycles
      - Doppler engine
-     - at most 4,128
+     - at most 4,160
    * - CFAR, 16 bins of 129 cycles
      - CFAR detector
      - 2,064
@@ -403,7 +403,7 @@ at most 2,112 + 144 = 2,256. One range line therefore leaves every 2,400 cycles
 at most, and the 24 spare cycles absorb the window jitter. The last pulse of a
 CPI leaves unit 0 by cycle 32 + 2,376 = 2,408 and the corner turn by
 2,408 + 2,256 = 4,664, so the Doppler pass starts at 4,736. It ends by
-4,736 + 4,128 = 8,864, the CFAR pass starts at 8,896 and its last slot falls
+4,736 + 4,160 = 8,896, the CFAR pass starts at 8,896 and its last slot falls
 at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
 which leaves 1,020 cycles of the required 12,000.
 

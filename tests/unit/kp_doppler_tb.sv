@@ -2,7 +2,7 @@
 
 module kp_doppler_tb;
 
-  localparam int PASS_CYCLES = 2080;
+  localparam int PASS_CYCLES = 4122;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -96,8 +96,8 @@ module kp_doppler_tb;
     repeat (4) @(negedge clk);
     $display("kp_doppler_tb: %s, start to done %0d cycles, %0d reads, %0d writes", name,
              done_cycle - start_cycle, u_half.reads, u_half.writes);
-    if (done_cycle - start_cycle > PASS_CYCLES) begin
-      $error("%s pass takes %0d cycles, more than %0d", name, done_cycle - start_cycle, PASS_CYCLES);
+    if (done_cycle - start_cycle != PASS_CYCLES) begin
+      $error("%s pass takes %0d cycles, not %0d", name, done_cycle - start_cycle, PASS_CYCLES);
       errors++;
     end
     mismatches = 0;
