@@ -117,9 +117,13 @@ results table.
        5,000, which puts the block near 40,000 cells as placed against the
        specification's 33,000.
      - minor
-     - The Doppler engine takes 32 cycles a gate with one butterfly. The
-       CFAR pass moves from 6,832 to 8,896 cycles after the CPI's last sample,
-       and the last report slot from about 8,900 to 10,980, within 12,000.
+     - The Doppler engine runs at half rate, 32 cycles a gate, as a
+       single-path delay-feedback pipeline with one window multiplier and two
+       shift-and-add twiddle units (5,722 cells). An engine with one
+       butterfly and a register file was tried first and saved nothing,
+       because the register file took about 4,000 cells. The CFAR pass moves
+       from 6,832 to 8,896 cycles after the CPI's last sample, and the last
+       report slot from about 8,900 to 10,980, within 12,000.
      - ``workload`` (``report_latency_cycles``), ``jitter``
    * - R12
      - At the first synthesis the replica multiplier had four multipliers of

@@ -407,11 +407,14 @@ CPI leaves unit 0 by cycle 32 + 2,376 = 2,408 and the corner turn by
 at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
 which leaves 1,020 cycles of the required 12,000.
 
-The Doppler engine takes 32 cycles a gate with one butterfly, not 16 with a
-streaming pipeline of four. The streaming engine took about 10,500 cells
+The Doppler engine is a radix-2 single-path delay-feedback pipeline that
+takes one 16-bit part a cycle, so a gate takes 32 cycles (4,142 cycles a
+pass). A full-rate pipeline at 16 cycles a gate took about 10,500 cells
 against a plan of 5,000, and the design must come near 33,000 cells as
-placed. The longer pass costs 2,048 cycles of latency, which the budget above
-absorbs.
+placed. At half rate the window multiply needs one multiplier, and the
+twiddles of the first two stages (W(16), W(32), W(48) and their mirrors)
+become two shift-and-add units. The longer pass costs about 2,060 cycles of
+latency, which the budget above absorbs.
 
 Size
 ~~~~

@@ -18,654 +18,230 @@ module kp_doppler (
   input  logic [63:0]  ct_rdata
 );
 
-  // Every gate owns a frame of 32 slots, in which the butterfly runs the
-  // stages of that gate back to back. The next gate is read and windowed in
-  // the second half of the frame, and the magnitudes leave in the first
-  // slots of the following frame. A frame ahead of gate 0 reads it, and a
-  // frame after gate 127 drains the writes.
-  localparam logic [4:0] FIRST_SLOT = 5'd14;
-  localparam logic [7:0] LAST_FRAME = 8'd128;
-  localparam logic [4:0] LAST_SLOT = 5'd7;
+  // The datapath carries one 16-bit part a cycle, the real part of a sample
+  // and then its imaginary part, so a gate of 16 samples takes 32 cycles.
+  // Ticks count from the cycle after start. Gate g is read at ticks
+  // 32 g + 4 w + 1 (word w), sample p enters stage 0 at tick 32 g + 8 + 2 p,
+  // and its magnitudes are written at ticks 32 g + 46 + 2 m (output m).
+  // Reads fall on odd ticks and writes on even ticks.
+  localparam int READ_TICKS = 4096;
+  localparam int WRITE_DECODE = 45;
+  localparam int LAST_TICK = 4141;
 
-  typedef struct packed {
-    logic signed [15:0] re;
-    logic signed [15:0] im;
-  } sample_t;
+  // stage input offsets within a gate
+  localparam int COEF_BASE = 4;
+  localparam int STAGE0_BASE = 8;
+  localparam int STAGE1_BASE = 25;
+  localparam int STAGE2_BASE = 34;
+  localparam int STAGE3_BASE = 39;
 
-  typedef struct packed {
-    logic       valid;
-    logic       last_stage;
-    logic       second;
-    logic [2:0] word;
-    logic [4:0] read_a;
-    logic [4:0] read_b;
-    logic [3:0] top;
-    logic [3:0] bottom;
-    logic [2:0] twiddle;
-  } issue_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic [4:0] entry;
-    logic [3:0] position;
-  } window_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] word;
-  } read_t;
+  // unit items, first part at the unit tap
+  localparam int LANE_BASE = STAGE0_BASE + 3;
+  localparam int SCALE0_BASE = STAGE0_BASE + 3;
+  localparam int SCALE1_BASE = STAGE1_BASE + 2;
 
   // position in the pass
   logic         pair_q;
-  logic [4:0]   slot;
-  logic [7:0]   frame;
-  logic [4:0]   next_slot;
-  logic [7:0]   next_frame;
-  logic [7:0]   next_read_frame;
-  logic         next_active;
+  logic [12:0]  tick;
+  logic [12:0]  write_tick;
+  logic         read_next;
+  logic         write_next;
+  logic [3:0]   write_item;
+  logic [3:0]   write_bin;
 
-  // register file, entries 16 and 17 stage positions 7 and 15
-  sample_t      entry [18];
-
-  // butterfly
-  issue_t       issue;
-  issue_t       tag1;
-  issue_t       tag2;
-  issue_t       tag3;
-  sample_t      operand_a;
-  sample_t      operand_b;
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
-  logic signed [16:0] diff_re;
-  logic signed [16:0] diff_im;
-  sample_t      top_value;
-  sample_t      bottom_value;
-  sample_t      bottom_q;
-  sample_t      short_value;
-  logic         top_write;
-  logic         short_write;
-
-  // twiddle factor W(16 j) = (c, -s)
-  logic signed [11:0] factor_c;
-  logic signed [11:0] factor_s;
-  logic signed [11:0] factor_ns;
-
-  // reads and window multiplies
-  read_t        next_read;
-  window_t      next_window;
-  logic         next_window_valid;
+  // input and window
+  logic [63:0]  stream_word;
+  logic [4:0]   coef_phase;
   logic signed [15:0] coefficient;
-  logic [2:0]   read_valid_q;
-  logic [63:0]  read_word;
-  logic [63:0]  source_word;
-  sample_t      sample;
+  logic signed [23:0] window_high;
+  logic signed [23:0] window_low;
+  logic signed [31:0] window_total;
+  logic signed [17:0] window_product;
+  logic         window_sticky;
+  logic signed [15:0] windowed;
 
-  // complex multiplier
-  logic         twiddle_next;
-  logic signed [15:0] mult_x [4];
-  logic signed [11:0] mult_f [4];
-  logic signed [21:0] part_high [4];
-  logic signed [22:0] part_low [4];
-  logic signed [31:0] product [4];
-  logic signed [32:0] mult_sum_re;
-  logic signed [32:0] mult_sum_im;
-  logic [1:0]   mult_twiddle;
-  logic [3:0]   mult_valid;
-  logic [4:0]   mult_entry [4];
-  sample_t      mult_value;
+  // stage controls, decoded a tick ahead
+  logic [4:0]   ahead0;
+  logic [4:0]   ahead1;
+  logic [4:0]   ahead2;
+  logic [4:0]   ahead3;
+  logic         second0;
+  logic         second1;
+  logic         second2;
+  logic         second3;
+  logic         scale0;
+  logic         scale1;
+  logic         swap_real0;
+  logic         swap_real1;
+  logic         swap_real2;
+  logic         swap_imag0;
+  logic         swap_imag1;
+  logic         swap_imag2;
 
-  // magnitudes and write-back
-  sample_t      final_top;
-  sample_t      final_bottom;
-  issue_t       final_top_tag;
-  issue_t       final_bottom_tag;
-  logic [15:0]  abs_top_re;
-  logic [15:0]  abs_top_im;
-  logic [15:0]  abs_bottom_re;
-  logic [15:0]  abs_bottom_im;
-  logic         top_re_larger;
-  logic         bottom_re_larger;
-  issue_t       abs_top_tag;
-  issue_t       abs_bottom_tag;
-  logic [15:0]  magnitude_top;
-  logic [15:0]  magnitude_bottom;
-  issue_t       magnitude_top_tag;
-  issue_t       magnitude_bottom_tag;
-  logic [15:0]  held_top;
-  logic [15:0]  held_bottom;
-  logic [6:0]   write_gate;
-  logic         write_top;
-  logic         write_bottom;
+  // stages
+  logic signed [16:0] raw0;
+  logic signed [16:0] raw1;
+  logic signed [16:0] raw2;
+  logic signed [16:0] raw3;
+  logic signed [15:0] delay0 [1:16];
+  logic signed [15:0] delay1 [1:8];
+  logic signed [15:0] delay2 [1:4];
+  logic signed [15:0] delay3;
+  logic signed [15:0] tap0;
+  logic signed [15:0] tap1;
+  logic signed [15:0] tap2;
+  logic signed [15:0] stage0;
+  logic signed [15:0] stage1;
+  logic signed [15:0] stage2;
+  logic signed [15:0] stage3;
 
-  // arithmetic helpers
-  // rne(value / 2^shift) with ties to even, then clamped to 16 bits
-  function automatic logic signed [15:0] round_sat(input logic signed [33:0] value, input int shift);
-    logic signed [33:0] quotient;
-    logic               round_up;
-    quotient = value >>> shift;
-    round_up = value[shift - 1] & ((value & ((34'sd1 <<< (shift - 1)) - 34'sd1)) != '0 | quotient[0]);
-    quotient = quotient + {33'd0, round_up};
-    if (quotient[33:15] != {19{quotient[33]}}) begin
-      return quotient[33] ? 16'sh8000 : 16'sh7FFF;
+  // lane unit, factors 1892 and 784
+  logic [4:0]   lane_select_ahead;
+  logic [4:0]   lane_add_ahead;
+  logic [4:0]   lane_round_ahead;
+  logic         lane_a_first;
+  logic         lane_subtract;
+  logic         lane_imag;
+  logic         lane_write;
+  logic         lane_negate;
+  logic signed [20:0] lane_fifteen;
+  logic signed [19:0] lane_seven;
+  logic signed [24:0] lane_a;
+  logic signed [21:0] lane_b;
+  logic signed [24:0] lane_x;
+  logic signed [24:0] lane_y;
+  logic signed [24:0] lane_x1;
+  logic signed [24:0] lane_y1;
+  logic signed [24:0] lane_y2;
+  logic signed [24:0] lane_operand;
+  logic signed [25:0] lane_total;
+  logic signed [17:0] lane_sum;
+  logic         lane_sticky;
+  logic signed [15:0] lane_result;
+
+  // scale unit, factor 1448
+  logic [4:0]   scale0_ahead [3];
+  logic [4:0]   scale1_ahead [3];
+  logic [2:0]   scale0_item;
+  logic [2:0]   scale1_item;
+  logic [2:0]   scale_w96;
+  logic [2:0]   scale_part;
+  logic         scale_take0;
+  logic         scale_first;
+  logic         scale_subtract;
+  logic         scale_negate;
+  logic         scale_write0;
+  logic         scale_write1;
+  logic signed [15:0] scale_tap;
+  logic signed [15:0] scale_hold0;
+  logic signed [15:0] scale_hold1;
+  logic signed [16:0] scale_left;
+  logic signed [16:0] scale_right;
+  logic signed [16:0] scale_pre;
+  logic signed [16:0] scale_pre1;
+  logic signed [20:0] scale_nine;
+  logic signed [24:0] scale_total;
+  logic signed [17:0] scale_sum;
+  logic         scale_sticky;
+  logic signed [15:0] scale_result;
+
+  // magnitude
+  logic [15:0]  magnitude_abs;
+  logic [15:0]  magnitude_prev;
+  logic [15:0]  larger;
+  logic [15:0]  smaller;
+  logic [15:0]  magnitude_next;
+  logic [15:0]  write_magnitude;
+
+  // rne((a + b) / 2), with the round bit fed in as the carry
+  // The sum a + b + bit 1 of (a + b) never leaves 17 bits, so no clamp.
+  function automatic logic signed [15:0] half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic               carry;
+    logic signed [16:0] total;
+    carry = a[1] ^ b[1] ^ (a[0] & b[0]);
+    total = 17'(a) + 17'(b) + 17'(carry);
+    return total[16:1];
+  endfunction
+
+  // sat16(rne(value / 2))
+  // The shift stands in a statement of its own, because next to the
+  // unsigned round bit it would turn into a logical shift.
+  function automatic logic signed [15:0] halve(input logic signed [16:0] value);
+    logic signed [16:0] rounded;
+    rounded = value >>> 1;
+    rounded = rounded + 17'(value[0] & value[1]);
+    if (rounded[16] != rounded[15]) begin
+      return 16'sh7FFF;
     end
-    return quotient[15:0];
+    return rounded[15:0];
   endfunction
 
-  // rne(x * 2047 / 2048) is x - rne(x / 2048) exactly, and never overflows
-  function automatic logic signed [15:0] rne2048(input logic signed [15:0] value);
-    logic signed [15:0] scaled;
-    logic               round_up;
-    scaled = value >>> 11;
-    round_up = value[10] & ((value[9:0] != '0) | scaled[0]);
-    return scaled + {15'd0, round_up};
+  // twiddle by W(0) or W(64), or pass a value through
+  // value - rne(value / 2048) is exactly rne(value * 2047 / 2048). The
+  // negated form uses ~(value + ~r) = r - value, so one adder serves both.
+  function automatic logic signed [15:0] exit_value(input logic signed [15:0] value, input logic scale,
+                                                     input logic negate);
+    logic               up;
+    logic signed [5:0]  shrink;
+    logic signed [16:0] total;
+    up = value[10] & (value[11] | (value[9:0] != '0));
+    shrink = 6'($signed(value[15:11])) + 6'(up);
+    if (!scale) begin
+      shrink = '0;
+    end
+    total = 17'(value) + 17'(~shrink) + 17'(!negate);
+    return negate ? ~total[15:0] : total[15:0];
   endfunction
 
-  function automatic logic [15:0] abs16(input logic signed [15:0] value);
+  // sat16 of rne, given floor, round bit and sticky bit, negated on request
+  // ~f + ~up is -(f + up), so negation costs no second carry chain.
+  function automatic logic signed [15:0] round_part(input logic signed [17:0] floor_value, input logic guard,
+                                                    input logic sticky, input logic negate);
+    logic               up;
+    logic signed [17:0] total;
+    up = guard & (sticky | floor_value[0]);
+    total = (negate ? ~floor_value : floor_value) + 18'(negate ^ up);
+    if (total[17:15] != {3{total[17]}}) begin
+      return total[17] ? 16'sh8000 : 16'sh7FFF;
+    end
+    return total[15:0];
+  endfunction
+
+  function automatic logic [15:0] magnitude_of(input logic signed [15:0] value);
     return value[15] ? 16'(-value) : 16'(value);
   endfunction
 
-  // max plus half the min, rounded half to even
-  function automatic logic [15:0] magnitude(input logic [15:0] a, input logic [15:0] b, input logic a_larger);
-    logic [15:0] larger;
-    logic [15:0] smaller;
-    larger = a_larger ? a : b;
-    smaller = a_larger ? b : a;
-    return larger + (smaller >> 1) + {15'd0, smaller[0] & smaller[1]};
-  endfunction
-
-  // twiddles W(0) and W(64) take the shortcut, the others the multiplier
-  function automatic logic uses_multiplier(input logic [2:0] twiddle);
-    return twiddle[1:0] != 2'd0;
-  endfunction
-
-  function automatic issue_t butterfly(input logic [4:0] read_a, input logic [4:0] read_b,
-                                       input logic [3:0] top, input logic [3:0] bottom,
-                                       input logic [2:0] twiddle);
-    issue_t result;
-    result = '0;
-    result.valid = 1'b1;
-    result.read_a = read_a;
-    result.read_b = read_b;
-    result.top = top;
-    result.bottom = bottom;
-    result.twiddle = twiddle;
-    return result;
-  endfunction
-
-  // The last stage pairs butterflies (q, q+1) and (q+N/2, q+N/2+1), whose
-  // tops fill one word of bins and whose bottoms fill another.
-  function automatic issue_t last_butterfly(input logic [3:0] top, input logic second, input logic [2:0] word);
-    issue_t result;
-    result = butterfly({1'b0, top}, {1'b0, top + 4'd1}, top, top + 4'd1, 3'd0);
-    result.last_stage = 1'b1;
-    result.second = second;
-    result.word = word;
-    return result;
-  endfunction
-
-  // butterfly schedule, by slot of the gate's frame
-  function automatic issue_t butterfly_at(input logic pair_mode, input logic [4:0] at);
-    issue_t result;
-    result = '0;
-    if (pair_mode) begin
-      case (at)
-        5'd0: result = butterfly(5'd0, 5'd4, 4'd0, 4'd4, 3'd0);
-        5'd1: result = butterfly(5'd1, 5'd5, 4'd1, 4'd5, 3'd2);
-        5'd2: result = butterfly(5'd2, 5'd6, 4'd2, 4'd6, 3'd4);
-        5'd3: result = butterfly(5'd3, 5'd7, 4'd3, 4'd7, 3'd6);
-        5'd8: result = butterfly(5'd0, 5'd2, 4'd0, 4'd2, 3'd0);
-        5'd9: result = butterfly(5'd1, 5'd3, 4'd1, 4'd3, 3'd4);
-        5'd10: result = butterfly(5'd4, 5'd6, 4'd4, 4'd6, 3'd0);
-        5'd11: result = butterfly(5'd5, 5'd7, 4'd5, 4'd7, 3'd4);
-        5'd24: result = last_butterfly(4'd0, 1'b0, 3'd0);
-        5'd25: result = last_butterfly(4'd4, 1'b1, 3'd0);
-        5'd26: result = last_butterfly(4'd2, 1'b0, 3'd0);
-        5'd27: result = last_butterfly(4'd6, 1'b1, 3'd1);
-        default: result = '0;
-      endcase
-    end else begin
-      case (at)
-        5'd0: result = butterfly(5'd0, 5'd8, 4'd0, 4'd8, 3'd0);
-        5'd1: result = butterfly(5'd1, 5'd9, 4'd1, 4'd9, 3'd1);
-        5'd2: result = butterfly(5'd2, 5'd10, 4'd2, 4'd10, 3'd2);
-        5'd3: result = butterfly(5'd3, 5'd11, 4'd3, 4'd11, 3'd3);
-        5'd4: result = butterfly(5'd4, 5'd12, 4'd4, 4'd12, 3'd4);
-        5'd5: result = butterfly(5'd5, 5'd13, 4'd5, 4'd13, 3'd5);
-        5'd6: result = butterfly(5'd6, 5'd14, 4'd6, 4'd14, 3'd6);
-        5'd7: result = butterfly(5'd16, 5'd17, 4'd7, 4'd15, 3'd7);
-        5'd8: result = butterfly(5'd0, 5'd4, 4'd0, 4'd4, 3'd0);
-        5'd9: result = butterfly(5'd8, 5'd12, 4'd8, 4'd12, 3'd0);
-        5'd10: result = butterfly(5'd1, 5'd5, 4'd1, 4'd5, 3'd2);
-        5'd11: result = butterfly(5'd2, 5'd6, 4'd2, 4'd6, 3'd4);
-        5'd12: result = butterfly(5'd3, 5'd7, 4'd3, 4'd7, 3'd6);
-        5'd13: result = butterfly(5'd9, 5'd13, 4'd9, 4'd13, 3'd2);
-        5'd14: result = butterfly(5'd10, 5'd14, 4'd10, 4'd14, 3'd4);
-        5'd15: result = butterfly(5'd11, 5'd15, 4'd11, 4'd15, 3'd6);
-        5'd16: result = butterfly(5'd0, 5'd2, 4'd0, 4'd2, 3'd0);
-        5'd17: result = butterfly(5'd1, 5'd3, 4'd1, 4'd3, 3'd4);
-        5'd18: result = butterfly(5'd8, 5'd10, 4'd8, 4'd10, 3'd0);
-        5'd19: result = butterfly(5'd9, 5'd11, 4'd9, 4'd11, 3'd4);
-        5'd20: result = butterfly(5'd4, 5'd6, 4'd4, 4'd6, 3'd0);
-        5'd21: result = butterfly(5'd5, 5'd7, 4'd5, 4'd7, 3'd4);
-        5'd22: result = butterfly(5'd12, 5'd14, 4'd12, 4'd14, 3'd0);
-        5'd23: result = butterfly(5'd13, 5'd15, 4'd13, 4'd15, 3'd4);
-        5'd24: result = last_butterfly(4'd0, 1'b0, 3'd0);
-        5'd25: result = last_butterfly(4'd8, 1'b1, 3'd0);
-        5'd26: result = last_butterfly(4'd2, 1'b0, 3'd0);
-        5'd27: result = last_butterfly(4'd10, 1'b1, 3'd2);
-        5'd28: result = last_butterfly(4'd4, 1'b0, 3'd0);
-        5'd29: result = last_butterfly(4'd12, 1'b1, 3'd1);
-        5'd30: result = last_butterfly(4'd6, 1'b0, 3'd0);
-        5'd31: result = last_butterfly(4'd14, 1'b1, 3'd3);
-        default: result = '0;
-      endcase
-    end
-    return result;
-  endfunction
-
-  // window schedule for the next gate, by multiplier slot
-  // Positions 7 and 15 are windowed into the staging entries before the
-  // last stage frees the register file, because only 15 multiplier slots
-  // fall between that stage and the next gate's first stage.
-  function automatic window_t window_at(input logic pair_mode, input logic [4:0] at);
-    window_t result;
-    result = '0;
-    result.valid = 1'b1;
-    if (pair_mode) begin
-      case (at)
-        5'd21: result.position = 4'd0;
-        5'd22: result.position = 4'd1;
-        5'd23: result.position = 4'd4;
-        5'd24: result.position = 4'd5;
-        5'd25: result.position = 4'd2;
-        5'd26: result.position = 4'd3;
-        5'd27: result.position = 4'd6;
-        5'd28: result.position = 4'd7;
-        default: result.valid = 1'b0;
-      endcase
-    end else begin
-      case (at)
-        5'd19: result.position = 4'd7;
-        5'd20: result.position = 4'd15;
-        5'd21: result.position = 4'd0;
-        5'd22: result.position = 4'd1;
-        5'd23: result.position = 4'd8;
-        5'd24: result.position = 4'd9;
-        5'd25: result.position = 4'd2;
-        5'd26: result.position = 4'd3;
-        5'd27: result.position = 4'd10;
-        5'd28: result.position = 4'd11;
-        5'd29: result.position = 4'd4;
-        5'd30: result.position = 4'd5;
-        5'd31: result.position = 4'd12;
-        5'd0: result.position = 4'd13;
-        5'd1: result.position = 4'd6;
-        5'd2: result.position = 4'd14;
-        default: result.valid = 1'b0;
-      endcase
-    end
-    result.entry = {1'b0, result.position};
-    if (!pair_mode && at == 5'd19) begin
-      result.entry = 5'd16;
-    end
-    if (!pair_mode && at == 5'd20) begin
-      result.entry = 5'd17;
-    end
-    return result;
-  endfunction
-
-  // read schedule for the next gate, by port slot
-  // Each read comes four slots ahead of the first window multiply of its
-  // word, and the read data register holds the word until the next read.
-  function automatic read_t read_at(input logic pair_mode, input logic [4:0] at);
-    read_t result;
-    result = '0;
-    result.valid = 1'b1;
-    if (pair_mode) begin
-      case (at)
-        5'd17: result.word = 3'd0;
-        5'd19: result.word = 3'd2;
-        5'd21: result.word = 3'd1;
-        5'd23: result.word = 3'd3;
-        default: result.valid = 1'b0;
-      endcase
-    end else begin
-      case (at)
-        5'd15: result.word = 3'd3;
-        5'd16: result.word = 3'd7;
-        5'd17: result.word = 3'd0;
-        5'd19: result.word = 3'd4;
-        5'd21: result.word = 3'd1;
-        5'd23: result.word = 3'd5;
-        5'd25: result.word = 3'd2;
-        5'd27: result.word = 3'd6;
-        5'd29: result.word = 3'd3;
-        5'd30: result.word = 3'd7;
-        default: result.valid = 1'b0;
-      endcase
-    end
-    return result;
-  endfunction
-
-  // count slots and frames
-  always_comb begin
-    next_active = 1'b0;
-    next_slot = '0;
-    next_frame = '0;
-    if (start) begin
-      next_active = 1'b1;
-      next_slot = FIRST_SLOT;
-      next_frame = 8'hFF;
-    end else if (busy && !((frame == LAST_FRAME) && (slot == LAST_SLOT))) begin
-      next_active = 1'b1;
-      next_slot = slot + 5'd1;
-      next_frame = frame + {7'd0, slot == 5'd31};
-    end
-  end
-
+  // count ticks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_q <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      slot <= '0;
-      frame <= '0;
+      tick <= '0;
     end else begin
+      done <= busy && (tick == 13'(LAST_TICK - 1));
       if (start) begin
         pair_q <= pair;
-      end
-      busy <= next_active;
-      done <= next_active && (next_frame == LAST_FRAME) && (next_slot == LAST_SLOT);
-      slot <= next_slot;
-      frame <= next_frame;
-    end
-  end
-
-  // issue the butterfly of this slot
-  // Frames before gate 0 and after gate 127 issue nothing.
-  always_comb begin
-    issue = butterfly_at(pair_q, slot);
-    issue.valid = issue.valid & busy & ~frame[7];
-  end
-
-  always_ff @(posedge clk) begin
-    operand_a <= entry[issue.read_a];
-    operand_b <= entry[issue.read_b];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag1 <= '0;
-      tag2 <= '0;
-      tag3 <= '0;
-    end else begin
-      tag1 <= issue;
-      tag2 <= tag1;
-      tag3 <= tag2;
-    end
-  end
-
-  // add and subtract
-  always_ff @(posedge clk) begin
-    sum_re <= 17'(operand_a.re) + 17'(operand_b.re);
-    sum_im <= 17'(operand_a.im) + 17'(operand_b.im);
-    diff_re <= 17'(operand_a.re) - 17'(operand_b.re);
-    diff_im <= 17'(operand_a.im) - 17'(operand_b.im);
-  end
-
-  // halve, round and saturate
-  assign top_value.re = round_sat(34'(sum_re), 1);
-  assign top_value.im = round_sat(34'(sum_im), 1);
-  assign bottom_value.re = round_sat(34'(diff_re), 1);
-  assign bottom_value.im = round_sat(34'(diff_im), 1);
-  assign top_write = tag2.valid & ~tag2.last_stage;
-
-  always_ff @(posedge clk) begin
-    bottom_q <= bottom_value;
-  end
-
-  // look up the twiddle factor
-  always_comb begin
-    case (tag2.twiddle)
-      3'd1: begin
-        factor_c = 12'sd1892;
-        factor_s = 12'sd784;
-      end
-      3'd2: begin
-        factor_c = 12'sd1448;
-        factor_s = 12'sd1448;
-      end
-      3'd3: begin
-        factor_c = 12'sd784;
-        factor_s = 12'sd1892;
-      end
-      3'd5: begin
-        factor_c = -12'sd784;
-        factor_s = 12'sd1892;
-      end
-      3'd6: begin
-        factor_c = -12'sd1448;
-        factor_s = 12'sd1448;
-      end
-      3'd7: begin
-        factor_c = -12'sd1892;
-        factor_s = 12'sd784;
-      end
-      default: begin
-        factor_c = 12'sd2047;
-        factor_s = 12'sd0;
-      end
-    endcase
-    factor_ns = -factor_s;
-  end
-
-  // apply W(0) = (2047, 0) or W(64) = (0, -2047) without the multiplier
-  // The negated part of W(64) is formed as rne(x / 2048) - x, so that each
-  // part takes a single subtraction.
-  always_comb begin
-    if (tag3.twiddle[2]) begin
-      short_value.re = bottom_q.im - rne2048(bottom_q.im);
-      short_value.im = rne2048(bottom_q.re) - bottom_q.re;
-    end else begin
-      short_value.re = bottom_q.re - rne2048(bottom_q.re);
-      short_value.im = bottom_q.im - rne2048(bottom_q.im);
-    end
-  end
-
-  assign short_write = tag3.valid & ~tag3.last_stage & ~uses_multiplier(tag3.twiddle);
-
-  // schedule reads and windows one slot ahead
-  assign next_read_frame = next_frame + 8'd1;
-
-  always_comb begin
-    next_read = read_at(pair_q, next_slot);
-    if (start) begin
-      next_read = read_at(pair, next_slot);
-    end
-    next_read.valid = next_read.valid & next_active & ~next_read_frame[7];
-    next_window = window_at(pair_q, next_slot);
-    next_window_valid = next_window.valid & next_active;
-    // slots 0 to 2 window the gate of their own frame
-    if (next_slot <= 5'd2) begin
-      next_window_valid = next_window_valid & ~next_frame[7];
-    end else begin
-      next_window_valid = next_window_valid & ~next_read_frame[7];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid_q <= '0;
-    end else begin
-      read_valid_q <= {read_valid_q[1:0], ct_rd_en};
-    end
-  end
-
-  // register the read data
-  always_ff @(posedge clk) begin
-    if (read_valid_q[2]) begin
-      read_word <= ct_rdata;
-    end
-  end
-
-  // The first window multiply of a word takes it in the slot in which it
-  // arrives, straight into the operand register.
-  assign source_word = read_valid_q[2] ? ct_rdata : read_word;
-  assign sample = next_window.position[0] ? source_word[63:32] : source_word[31:0];
-  assign coefficient = window[next_window.position * 16 +: 16];
-
-  // select the multiplier operands one slot ahead
-  // The window coefficient w is split into w[15:4] and w[3:0], so that the
-  // same four 16x12 multipliers form x.re w and x.im w.
-  assign twiddle_next = tag2.valid & ~tag2.last_stage & uses_multiplier(tag2.twiddle);
-
-  always_ff @(posedge clk) begin
-    if (twiddle_next) begin
-      mult_x[0] <= bottom_value.re;
-      mult_x[1] <= bottom_value.im;
-      mult_x[2] <= bottom_value.re;
-      mult_x[3] <= bottom_value.im;
-      mult_f[0] <= factor_c;
-      mult_f[1] <= factor_s;
-      mult_f[2] <= factor_ns;
-      mult_f[3] <= factor_c;
-    end else begin
-      mult_x[0] <= sample.re;
-      mult_x[1] <= sample.re;
-      mult_x[2] <= sample.im;
-      mult_x[3] <= sample.im;
-      mult_f[0] <= coefficient[15:4];
-      mult_f[1] <= {8'd0, coefficient[3:0]};
-      mult_f[2] <= {8'd0, coefficient[3:0]};
-      mult_f[3] <= coefficient[15:4];
-    end
-  end
-
-  // multiply, first stage
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      part_high[index] <= mult_x[index] * $signed(mult_f[index][11:6]);
-      part_low[index] <= mult_x[index] * $signed({1'b0, mult_f[index][5:0]});
-    end
-  end
-
-  // multiply, second stage
-  // Twiddle products are scaled by 16 so that both kinds round by 2^15.
-  always_ff @(posedge clk) begin
-    product[0] <= 32'((28'(part_high[0]) <<< 6) + 28'(part_low[0])) <<< 4;
-    product[3] <= 32'((28'(part_high[3]) <<< 6) + 28'(part_low[3])) <<< 4;
-    if (mult_twiddle[1]) begin
-      product[1] <= 32'((28'(part_high[1]) <<< 6) + 28'(part_low[1])) <<< 4;
-      product[2] <= 32'((28'(part_high[2]) <<< 6) + 28'(part_low[2])) <<< 4;
-    end else begin
-      product[1] <= 32'((28'(part_high[1]) <<< 6) + 28'(part_low[1]));
-      product[2] <= 32'((28'(part_high[2]) <<< 6) + 28'(part_low[2]));
-    end
-  end
-
-  // add the products
-  always_ff @(posedge clk) begin
-    mult_sum_re <= 33'(product[0]) + 33'(product[1]);
-    mult_sum_im <= 33'(product[3]) + 33'(product[2]);
-  end
-
-  // track the multiplier destination
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mult_valid <= '0;
-      mult_twiddle <= '0;
-      for (int stage = 0; stage < 4; stage++) begin
-        mult_entry[stage] <= '0;
-      end
-    end else begin
-      mult_valid <= {mult_valid[2:0], twiddle_next | next_window_valid};
-      mult_twiddle <= {mult_twiddle[0], twiddle_next};
-      mult_entry[0] <= twiddle_next ? {1'b0, tag2.bottom} : next_window.entry;
-      for (int stage = 1; stage < 4; stage++) begin
-        mult_entry[stage] <= mult_entry[stage - 1];
+        busy <= 1'b1;
+        tick <= '0;
+      end else if (busy) begin
+        tick <= tick + 13'd1;
+        if (tick == 13'(LAST_TICK)) begin
+          busy <= 1'b0;
+        end
       end
     end
   end
 
-  // round and saturate the product
-  assign mult_value.re = round_sat(34'(mult_sum_re), 15);
-  assign mult_value.im = round_sat(34'(mult_sum_im), 15);
-
-  // write the register file
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 18; index++) begin
-      if (top_write && index < 16 && tag2.top == 4'(index)) begin
-        entry[index] <= top_value;
-      end else if (short_write && index < 16 && tag3.bottom == 4'(index)) begin
-        entry[index] <= short_value;
-      end else if (mult_valid[3] && mult_entry[3] == 5'(index)) begin
-        entry[index] <= mult_value;
-      end
-    end
-  end
-
-  // check the schedule
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(twiddle_next && next_window_valid));
-      assert (!(top_write && short_write && tag2.top == tag3.bottom));
-      assert (!(top_write && mult_valid[3] && {1'b0, tag2.top} == mult_entry[3]));
-      assert (!(short_write && mult_valid[3] && {1'b0, tag3.bottom} == mult_entry[3]));
-    end
-  end
-
-  // take the last stage to the magnitudes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      final_top_tag <= '0;
-      final_bottom_tag <= '0;
-      abs_top_tag <= '0;
-      abs_bottom_tag <= '0;
-      magnitude_top_tag <= '0;
-      magnitude_bottom_tag <= '0;
-    end else begin
-      final_top_tag <= (tag2.valid && tag2.last_stage) ? tag2 : '0;
-      final_bottom_tag <= (tag3.valid && tag3.last_stage) ? tag3 : '0;
-      abs_top_tag <= final_top_tag;
-      abs_bottom_tag <= final_bottom_tag;
-      magnitude_top_tag <= abs_top_tag;
-      magnitude_bottom_tag <= abs_bottom_tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    final_top <= top_value;
-    final_bottom <= short_value;
-    abs_top_re <= abs16(final_top.re);
-    abs_top_im <= abs16(final_top.im);
-    abs_bottom_re <= abs16(final_bottom.re);
-    abs_bottom_im <= abs16(final_bottom.im);
-    top_re_larger <= abs16(final_top.re) >= abs16(final_top.im);
-    bottom_re_larger <= abs16(final_bottom.re) >= abs16(final_bottom.im);
-    magnitude_top <= magnitude(abs_top_re, abs_top_im, top_re_larger);
-    magnitude_bottom <= magnitude(abs_bottom_re, abs_bottom_im, bottom_re_larger);
-    if (magnitude_top_tag.valid && !magnitude_top_tag.second) begin
-      held_top <= magnitude_top;
-    end
-    if (magnitude_bottom_tag.valid && !magnitude_bottom_tag.second) begin
-      held_bottom <= magnitude_bottom;
-    end
-  end
-
-  // latch the gate of the last stage, which writes into the next frame
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_gate <= '0;
-    end else if (issue.valid && slot == 5'd24) begin
-      write_gate <= frame[6:0];
-    end
-  end
-
-  // drive the corner turn
-  // The tops of a pair leave one slot before its bottoms. Both bins of a
-  // word are written at once, the lower bin into bits 31:0.
-  assign write_top = magnitude_top_tag.valid & magnitude_top_tag.second;
-  assign write_bottom = magnitude_bottom_tag.valid & magnitude_bottom_tag.second;
+  // schedule reads and writes
+  // Pair mode reads words 0 to 3 of a gate and writes outputs 0 to 7 only.
+  assign read_next = busy && (tick < 13'(READ_TICKS)) && (tick[1:0] == 2'd0) && !(pair_q && tick[4]);
+  assign write_tick = tick - 13'(WRITE_DECODE);
+  assign write_next = busy && (tick >= 13'(WRITE_DECODE)) && (write_tick < 13'(READ_TICKS)) && !write_tick[0]
+                      && !(pair_q && write_tick[4]);
+  assign write_item = write_tick[4:1];
+  assign write_bin = pair_q ? {1'b0, write_item[0], write_item[1], write_item[2]}
+                            : {write_item[0], write_item[1], write_item[2], write_item[3]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -673,40 +249,292 @@ module kp_doppler (
       ct_wr_en <= 1'b0;
       ct_macro <= 1'b0;
       ct_addr <= '0;
-      ct_wdata <= '0;
       ct_slot_we <= '0;
+      write_magnitude <= '0;
     end else begin
-      ct_rd_en <= next_read.valid;
-      ct_wr_en <= write_top | write_bottom;
-      ct_slot_we <= {2{write_top | write_bottom}};
-      if (next_read.valid) begin
-        ct_macro <= next_read_frame[0];
-        ct_addr <= {next_read_frame[6:1], next_read.word};
-      end else if (write_top) begin
-        ct_macro <= write_gate[0];
-        ct_addr <= {write_gate[6:1], magnitude_top_tag.word};
-      end else if (write_bottom) begin
-        ct_macro <= write_gate[0];
-        ct_addr <= {write_gate[6:1], magnitude_bottom_tag.word + (pair_q ? 3'd2 : 3'd4)};
+      ct_rd_en <= read_next;
+      ct_wr_en <= write_next;
+      ct_macro <= (read_next & tick[5]) | (write_next & write_tick[5]);
+      if (read_next) begin
+        ct_addr <= {tick[11:6], tick[4:2]};
+      end else if (write_next) begin
+        ct_addr <= {write_tick[11:6], write_bin[3:1]};
       end else begin
-        ct_macro <= 1'b0;
         ct_addr <= '0;
       end
-      if (write_top) begin
-        ct_wdata <= {16'd0, magnitude_top, 16'd0, held_top};
-      end else if (write_bottom) begin
-        ct_wdata <= {16'd0, magnitude_bottom, 16'd0, held_bottom};
+      if (write_next) begin
+        ct_slot_we <= write_bin[0] ? 2'b10 : 2'b01;
+        write_magnitude <= magnitude_next;
       end else begin
-        ct_wdata <= '0;
+        ct_slot_we <= '0;
+        write_magnitude <= '0;
       end
     end
   end
 
+  assign ct_wdata = {16'd0, write_magnitude, 16'd0, write_magnitude};
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(next_read.valid && (write_top || write_bottom)));
-      assert (!(write_top && write_bottom));
+      assert (!(ct_rd_en && ct_wr_en));
     end
   end
+
+  // serialize the read words
+  // A word arrives three ticks after its read, at a tick divisible by 4,
+  // and leaves as re, im of the lower slot, then re, im of the upper slot.
+  always_ff @(posedge clk) begin
+    if (tick[1:0] == 2'd0) begin
+      stream_word <= {ct_rdata[31:0], ct_rdata[63:32]};
+    end else begin
+      stream_word <= {stream_word[47:0], 16'd0};
+    end
+  end
+
+  // pick the window coefficient
+  assign coef_phase = tick[4:0] - 5'(COEF_BASE);
+
+  always_ff @(posedge clk) begin
+    coefficient <= window[coef_phase[4:1] * 16 +: 16];
+  end
+
+  // multiply by the window
+  always_ff @(posedge clk) begin
+    window_high <= $signed(stream_word[63:48]) * $signed(coefficient[15:8]);
+    window_low <= $signed(stream_word[63:48]) * $signed({1'b0, coefficient[7:0]});
+  end
+
+  assign window_total = (32'(window_high) <<< 8) + 32'(window_low);
+
+  always_ff @(posedge clk) begin
+    window_product <= window_total[31:14];
+    window_sticky <= window_total[13:0] != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    windowed <= round_part(window_product >>> 1, window_product[0], window_sticky, 1'b0);
+  end
+
+  // decode the stage controls
+  // A stage is in the second half of its butterfly span when the bit of
+  // the sample index that the stage pairs on is set. Stage 0 only delays
+  // in pair mode, so that stages 1 to 3 form the 8-point transform. The
+  // controls are registered from the phase of the next tick to keep the
+  // tick counter off the datapath.
+  assign ahead0 = tick[4:0] - 5'(STAGE0_BASE - 1);
+  assign ahead1 = tick[4:0] - 5'(STAGE1_BASE - 1);
+  assign ahead2 = tick[4:0] - 5'(STAGE2_BASE - 1);
+  assign ahead3 = tick[4:0] - 5'(STAGE3_BASE - 1);
+
+  always_ff @(posedge clk) begin
+    second0 <= ahead0[4] && !pair_q;
+    second1 <= ahead1[3];
+    second2 <= ahead2[2];
+    second3 <= ahead3[1];
+    scale0 <= !pair_q && ahead0[2:1] == 2'd0;
+    scale1 <= !ahead1[1];
+    swap_real0 <= !pair_q && ahead0[3:1] == 3'd4 && !ahead0[0];
+    swap_imag0 <= !pair_q && ahead0[3:1] == 3'd4 && ahead0[0];
+    swap_real1 <= ahead1[2:1] == 2'd2 && !ahead1[0];
+    swap_imag1 <= ahead1[2:1] == 2'd2 && ahead1[0];
+    swap_real2 <= ahead2[1] && !ahead2[0];
+    swap_imag2 <= ahead2[1] && ahead2[0];
+  end
+
+  // W(64) takes the imaginary part for the real slot and the negated real
+  // part for the imaginary slot, one tap either side of the normal one.
+  always_comb begin
+    tap0 = delay0[15];
+    tap1 = delay1[7];
+    tap2 = delay2[3];
+    if (swap_real0) begin
+      tap0 = delay0[14];
+    end
+    if (swap_imag0) begin
+      tap0 = delay0[16];
+    end
+    if (swap_real1) begin
+      tap1 = delay1[6];
+    end
+    if (swap_imag1) begin
+      tap1 = delay1[8];
+    end
+    if (swap_real2) begin
+      tap2 = delay2[2];
+    end
+    if (swap_imag2) begin
+      tap2 = delay2[4];
+    end
+  end
+
+  // stage 0, span 8
+  // Inputs enter the delay line doubled, so that its halving stage passes
+  // them unchanged. Twiddled differences come back in at position 7.
+  always_ff @(posedge clk) begin
+    raw0 <= second0 ? 17'(delay0[15]) - 17'(windowed) : {windowed, 1'b0};
+    delay0[1] <= halve(raw0);
+    for (int step = 2; step < 7; step++) begin
+      delay0[step] <= delay0[step - 1];
+    end
+    if (lane_write) begin
+      delay0[7] <= lane_result;
+    end else if (scale_write0) begin
+      delay0[7] <= scale_result;
+    end else begin
+      delay0[7] <= delay0[6];
+    end
+    for (int step = 8; step < 17; step++) begin
+      delay0[step] <= delay0[step - 1];
+    end
+    stage0 <= second0 ? half_sum(delay0[15], windowed) : exit_value(tap0, scale0, swap_imag0);
+  end
+
+  // stage 1, span 4
+  always_ff @(posedge clk) begin
+    raw1 <= second1 ? 17'(delay1[7]) - 17'(stage0) : {stage0, 1'b0};
+    delay1[1] <= halve(raw1);
+    for (int step = 2; step < 6; step++) begin
+      delay1[step] <= delay1[step - 1];
+    end
+    delay1[6] <= scale_write1 ? scale_result : delay1[5];
+    delay1[7] <= delay1[6];
+    delay1[8] <= delay1[7];
+    stage1 <= second1 ? half_sum(delay1[7], stage0) : exit_value(tap1, scale1, swap_imag1);
+  end
+
+  // stage 2, span 2
+  always_ff @(posedge clk) begin
+    raw2 <= second2 ? 17'(delay2[3]) - 17'(stage1) : {stage1, 1'b0};
+    delay2[1] <= halve(raw2);
+    for (int step = 2; step < 5; step++) begin
+      delay2[step] <= delay2[step - 1];
+    end
+    stage2 <= second2 ? half_sum(delay2[3], stage1) : exit_value(tap2, 1'b1, swap_imag2);
+  end
+
+  // stage 3, span 1
+  always_ff @(posedge clk) begin
+    raw3 <= second3 ? 17'(delay3) - 17'(stage2) : {stage2, 1'b0};
+    delay3 <= halve(raw3);
+    stage3 <= second3 ? half_sum(delay3, stage2) : exit_value(delay3, 1'b1, 1'b0);
+  end
+
+  // lane unit for W(16), W(48), W(80) and W(112) of stage 0
+  // Both lanes run on every part at tap 2. For a difference d and factor
+  // (c, -s), re = c d.re + s d.im and im = c d.im - s d.re, where one lane
+  // gives 1892 x and the other 784 x. W(80) and W(112) negate in the round.
+  assign lane_select_ahead = tick[4:0] - 5'(LANE_BASE + 1);
+  assign lane_add_ahead = tick[4:0] - 5'(LANE_BASE + 2);
+  assign lane_round_ahead = tick[4:0] - 5'(LANE_BASE + 3);
+
+  always_ff @(posedge clk) begin
+    lane_a_first <= lane_select_ahead[2] == lane_select_ahead[3];
+    lane_subtract <= lane_add_ahead[3] ^ lane_add_ahead[0];
+    lane_imag <= lane_add_ahead[0];
+    lane_write <= !pair_q && lane_round_ahead[4] && lane_round_ahead[1];
+    lane_negate <= lane_round_ahead[3];
+  end
+
+  // form 473 x = 32 (15 x) - 7 x and 49 x = 8 (7 x) - 7 x
+  always_ff @(posedge clk) begin
+    lane_fifteen <= (21'(delay0[2]) <<< 4) - 21'(delay0[2]);
+    lane_seven <= (20'(delay0[2]) <<< 3) - 20'(delay0[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    lane_a <= (25'(lane_fifteen) <<< 5) - 25'(lane_seven);
+    lane_b <= (22'(lane_seven) <<< 3) - 22'(lane_seven);
+  end
+
+  // combine in quarters, so the result is rounded by 2^9
+  assign lane_x = lane_a_first ? lane_a : (25'(lane_b) <<< 2);
+  assign lane_y = lane_a_first ? (25'(lane_b) <<< 2) : lane_a;
+
+  always_ff @(posedge clk) begin
+    lane_x1 <= lane_x;
+    lane_y1 <= lane_y;
+    lane_y2 <= lane_y1;
+  end
+
+  assign lane_operand = lane_imag ? lane_y2 : lane_y;
+  assign lane_total = lane_subtract ? 26'(lane_x1) - 26'(lane_operand) : 26'(lane_x1) + 26'(lane_operand);
+
+  always_ff @(posedge clk) begin
+    lane_sum <= lane_total[25:8];
+    lane_sticky <= lane_total[7:0] != '0;
+  end
+
+  assign lane_result = round_part(lane_sum >>> 1, lane_sum[0], lane_sticky, lane_negate);
+
+  // scale unit for W(32) and W(96) of stages 0 and 1
+  // With c = s = 1448, W(32) gives 1448 (d.re + d.im), 1448 (d.im - d.re)
+  // and W(96) gives 1448 (d.im - d.re), -1448 (d.re + d.im); 1448 x is
+  // 8 (16 (9 x) + 4 (9 x) + x). Stage 0 items enter at tap 2 and stage 1 items at
+  // tap 1, so that the two never meet in the unit.
+  // Item controls are needed at unit steps 0, 1 and 4, each for two ticks.
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      scale0_ahead[index] = tick[4:0] - 5'(SCALE0_BASE - 1 + (index == 2 ? 4 : index));
+      scale1_ahead[index] = tick[4:0] - 5'(SCALE1_BASE - 1 + (index == 2 ? 4 : index));
+      scale0_item[index] = !pair_q && scale0_ahead[index][4] && scale0_ahead[index][2] && !scale0_ahead[index][1];
+      scale1_item[index] = scale1_ahead[index][3] && scale1_ahead[index][1];
+      scale_w96[index] = scale0_item[index] ? scale0_ahead[index][3] : scale1_ahead[index][2];
+      scale_part[index] = scale0_item[index] ? scale0_ahead[index][0] : scale1_ahead[index][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_take0 <= scale0_item[0];
+    scale_first <= !scale_part[1];
+    scale_subtract <= scale_part[1] ^ scale_w96[1];
+    scale_negate <= scale_w96[2] && scale_part[2];
+    scale_write0 <= scale0_item[2];
+    scale_write1 <= scale1_item[2];
+  end
+
+  assign scale_tap = scale_take0 ? delay0[2] : delay1[1];
+  assign scale_left = scale_first ? 17'(scale_tap) : 17'(scale_hold0);
+  assign scale_right = scale_first ? 17'(scale_hold0) : 17'(scale_hold1);
+
+  always_ff @(posedge clk) begin
+    scale_hold0 <= scale_tap;
+    scale_hold1 <= scale_hold0;
+    scale_pre <= scale_subtract ? scale_left - scale_right : scale_left + scale_right;
+  end
+
+  always_ff @(posedge clk) begin
+    scale_nine <= (21'(scale_pre) <<< 3) + 21'(scale_pre);
+    scale_pre1 <= scale_pre;
+  end
+
+  assign scale_total = (25'(scale_nine) <<< 4) + (25'(scale_nine) <<< 2) + 25'(scale_pre1);
+
+  always_ff @(posedge clk) begin
+    scale_sum <= scale_total[24:7];
+    scale_sticky <= scale_total[6:0] != '0;
+  end
+
+  assign scale_result = round_part(scale_sum >>> 1, scale_sum[0], scale_sticky, scale_negate);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(scale0_item[0] && scale1_item[0]));
+    end
+  end
+
+  // magnitude, max plus half the min
+  always_ff @(posedge clk) begin
+    magnitude_abs <= magnitude_of(stage3);
+    magnitude_prev <= magnitude_abs;
+    if (magnitude_abs >= magnitude_prev) begin
+      larger <= magnitude_abs;
+      smaller <= magnitude_prev;
+    end else begin
+      larger <= magnitude_prev;
+      smaller <= magnitude_abs;
+    end
+  end
+
+  assign magnitude_next = larger + (smaller >> 1) + 16'(smaller[0] & smaller[1]);
 
 endmodule

@@ -56,6 +56,9 @@ def bitrev(index, bits):
     return result
 
 
+TWIDDLE_CLAMPS = {"count": 0}
+
+
 def forward_transform(re, im):
     points = len(re)
     stages = points.bit_length() - 1
@@ -75,8 +78,11 @@ def forward_transform(re, im):
                 d_re = sat16(rne(a_re - b_re, 1))
                 d_im = sat16(rne(a_im - b_im, 1))
                 # factor W(k) = (c, -s)
-                re[bottom] = sat16(rne(d_re * c + d_im * s, 11))
-                im[bottom] = sat16(rne(d_im * c - d_re * s, 11))
+                product_re = rne(d_re * c + d_im * s, 11)
+                product_im = rne(d_im * c - d_re * s, 11)
+                TWIDDLE_CLAMPS["count"] += (sat16(product_re) != product_re) + (sat16(product_im) != product_im)
+                re[bottom] = sat16(product_re)
+                im[bottom] = sat16(product_im)
     return re, im
 
 
@@ -169,8 +175,11 @@ def random_sample(rng):
     return rng.randint(-32768, 32767), rng.randint(-32768, 32767)
 
 
-def doppler_case(rng, points):
+def doppler_case(rng, points, full_window):
     window = [rng.randint(0, 0xFFFF) for _ in range(16)]
+    if full_window:
+        window = [0x7FFF] * 16
+        window[12] = 0x8000
     window[0] = 0x7FFF
     window[1] = 0x8000
     signed_window = [w - 0x10000 if w & 0x8000 else w for w in window]
@@ -181,6 +190,12 @@ def doppler_case(rng, points):
             samples = [(-32768, -32768)] * 16
         elif gate == 6:
             samples = [(32767, -32768) if p % 2 == 0 else (-32768, 32767) for p in range(16)]
+        elif full_window and gate in (7, 8, 9, 10):
+            # full-scale halves that clamp the twiddled differences of stage 0
+            # (gates 7, 9) and stage 1 or the first 8-point stage (gates 8, 10)
+            span = 8 if gate in (7, 9) else 4
+            high, low = ((32767, 32767), (-32768, -32768)) if gate in (7, 8) else ((32767, -32768), (-32768, 32767))
+            samples = [high if p % (2 * span) < span else low for p in range(16)]
         else:
             samples = [random_sample(rng) for _ in range(16)]
         slots.append([pack_sample(re, im) for re, im in samples])
@@ -249,7 +264,7 @@ def writer_case(rng):
 
 # Cross-check with the reference model
 
-def model_check(columns16, columns8, window16, window8, cfar_runs):
+def model_check(checks, cfar_runs):
     sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
     try:
         import numpy as np
@@ -257,7 +272,8 @@ def model_check(columns16, columns8, window16, window8, cfar_runs):
     except ImportError as error:
         print(f"ct_vectors: reference model not importable ({error}), cross-check skipped")
         return
-    for points, columns, window, wave in ((16, columns16, window16, 0), (8, columns8, window8, 2)):
+    for name, (points, columns, window) in checks.items():
+        wave = 0 if points == 16 else 2
         re = np.zeros((16, GATES), dtype=np.int64)
         im = np.zeros((16, GATES), dtype=np.int64)
         for gate, (samples) in enumerate(columns["samples"]):
@@ -267,7 +283,7 @@ def model_check(columns16, columns8, window16, window8, cfar_runs):
         expected = kp_model.doppler(re, im, [w & 0xFFFF for w in window], wave)
         for gate in range(GATES):
             if [int(v) for v in expected[:, gate]] != columns["magnitudes"][gate]:
-                raise SystemExit(f"ct_vectors: {points}-point gate {gate} differs from the reference model")
+                raise SystemExit(f"ct_vectors: {name} gate {gate} differs from the reference model")
     for magnitudes, threshold, reports in cfar_runs:
         detections = kp_model.cfar(np.asarray(magnitudes), threshold)
         words = [(b, g, m) for b, g, m in detections]
@@ -281,16 +297,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--corrupt", choices=["doppler16", "doppler8", "cfar16", "writer"])
+    parser.add_argument("--corrupt", choices=["doppler16", "doppler8", "doppler16full", "doppler8full", "cfar16",
+                                              "writer"])
     args = parser.parse_args()
     out = Path(args.outdir)
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
+    full_rng = random.Random(args.seed + 1000)
 
     print("ct_vectors: Doppler, 16 and 8 points")
     checks = {}
-    for points, name in ((16, "doppler16"), (8, "doppler8")):
-        window, before, after, magnitudes, signed_window = doppler_case(rng, points)
+    for points, name, full_window in ((16, "doppler16", False), (8, "doppler8", False),
+                                      (16, "doppler16full", True), (8, "doppler8full", True)):
+        TWIDDLE_CLAMPS["count"] = 0
+        # the full-window cases draw from their own generator, so the other cases keep their data
+        window, before, after, magnitudes, signed_window = doppler_case(full_rng if full_window else rng, points,
+                                                                        full_window)
+        print(f"ct_vectors: {name} clamps {TWIDDLE_CLAMPS['count']} twiddled parts")
+        if full_window and TWIDDLE_CLAMPS["count"] == 0:
+            raise SystemExit(f"ct_vectors: {name} clamps no twiddled part")
         samples = []
         for gate in range(GATES):
             column = []
@@ -298,7 +323,7 @@ def main():
                 index, upper = location(gate, position)
                 column.append(unpack_sample((before[index] >> (32 * upper)) & 0xFFFFFFFF))
             samples.append(column)
-        checks[points] = ({"samples": samples, "magnitudes": magnitudes}, signed_window)
+        checks[name] = (points, {"samples": samples, "magnitudes": magnitudes}, signed_window)
         if args.corrupt == name:
             after[17] ^= 1
             print(f"ct_vectors: {name} expected word 17 corrupted on request")
@@ -339,7 +364,7 @@ def main():
     write_hex(out / "writer_final.hex", final, 16)
     write_hex(out / "writer_setup.hex", [store_position, pair_position], 1)
 
-    model_check(checks[16][0], checks[8][0], checks[16][1], checks[8][1], cfar_runs)
+    model_check(checks, cfar_runs)
     print(f"ct_vectors: written to {out}")
 
 

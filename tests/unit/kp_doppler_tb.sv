@@ -2,7 +2,7 @@
 
 module kp_doppler_tb;
 
-  localparam int PASS_CYCLES = 4122;
+  localparam int PASS_CYCLES = 4142;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -68,6 +68,68 @@ module kp_doppler_tb;
     end
   end
 
+  function automatic longint rne(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    if (remainder > (longint'(1) <<< (shift - 1)) || (remainder == (longint'(1) <<< (shift - 1)) && quotient[0])) begin
+      quotient++;
+    end
+    return quotient;
+  endfunction
+
+  function automatic longint sat16(input longint value);
+    return value > 32767 ? 32767 : (value < -32768 ? -32768 : value);
+  endfunction
+
+  // compare the engine's arithmetic shortcuts with the plain formulas
+  // W(0) = (2047, 0) and W(64) = (0, -2047) are checked for every 16-bit
+  // part, the halving of a difference for every 17-bit value and the
+  // halving of a sum for every part against 64 others.
+  task automatic check_shortcuts();
+    int failures;
+    longint others [64];
+    failures = 0;
+    $display("kp_doppler_tb: shortcuts, W(0) and W(64) for every part");
+    for (longint x = -32768; x < 32768; x++) begin
+      if (u_dut.exit_value(16'(x), 1'b1, 1'b0) != 16'(sat16(rne(x * 2047 - 12345 * 0, 11)))) failures++;
+      if (u_dut.exit_value(16'(x), 1'b1, 1'b1) != 16'(sat16(rne(x * -2047 + 12345 * 0, 11)))) failures++;
+      if (u_dut.exit_value(16'(x), 1'b0, 1'b0) != 16'(x)) failures++;
+    end
+    $display("kp_doppler_tb: shortcuts, halving every difference");
+    for (longint v = -65535; v < 65536; v++) begin
+      if (u_dut.halve(17'(v)) != 16'(sat16(rne(v, 1)))) failures++;
+    end
+    $display("kp_doppler_tb: shortcuts, halving sums");
+    for (int index = 0; index < 64; index++) begin
+      others[index] = index < 8 ? longint'(index) - 4 : longint'($urandom_range(65535)) - 32768;
+    end
+    others[8] = 32767;
+    others[9] = -32768;
+    others[10] = 32766;
+    others[11] = -32767;
+    for (longint a = -32768; a < 32768; a++) begin
+      foreach (others[index]) begin
+        if (u_dut.half_sum(16'(a), 16'(others[index])) != 16'(sat16(rne(a + others[index], 1)))) failures++;
+      end
+    end
+    $display("kp_doppler_tb: shortcuts, rounding with and without negation");
+    for (longint f = -70000; f < 70000; f++) begin
+      for (int bits = 0; bits < 4; bits++) begin
+        // a value of f + bits[1] / 2 + bits[0] / 4, so bits[0] stands for any remainder below a half
+        if (u_dut.round_part(18'(f), bits[1], bits[0], 1'b0) != 16'(sat16(rne(4 * f + 2 * bits[1] + bits[0], 2)))) failures++;
+        if (u_dut.round_part(18'(f), bits[1], bits[0], 1'b1) != 16'(sat16(rne(-(4 * f + 2 * bits[1] + bits[0]), 2)))) failures++;
+      end
+    end
+    if (failures != 0) begin
+      $error("shortcuts: %0d results differ", failures);
+      errors++;
+    end else begin
+      $display("kp_doppler_tb: shortcuts, all results match");
+    end
+  endtask
+
   task automatic run_pass(input string name, input logic pair_mode);
     longint start_cycle;
     longint done_cycle;
@@ -126,8 +188,11 @@ module kp_doppler_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+    check_shortcuts();
     run_pass("doppler16", 1'b0);
     run_pass("doppler8", 1'b1);
+    run_pass("doppler16full", 1'b0);
+    run_pass("doppler8full", 1'b1);
     if (errors != 0) begin
       $fatal(1, "kp_doppler_tb: FAIL, %0d checks failed", errors);
     end
