@@ -79,11 +79,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Tie cells
+# Each tie serves up to eight nearby pins once the cells have places.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/ties.tcl
+
 # Clock tree and repair
-# The kit's fan-out limit of 8 binds the tree too. Hold is repaired with
-# 0.1 ns to spare, which the SRAM data and mask inputs need.
+# The kit's fan-out limit of 8 binds the tree too. Port budgets count from
+# the registers' mean clock arrival, which exists only once the tree is
+# built, so timing is repaired after the constraints are read again. The
+# flow unsets SDC_FILE in this step, hence the second name. Hold is
+# repaired with 0.1 ns to spare, which the SRAM data and mask inputs need.
 export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+
+# The specification's limits on the tree, at every corner
+export CLOCK_MAX_INSERTION_NS = 2.7
+export CLOCK_MAX_SKEW_NS = 0.6
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -100,10 +100,15 @@ proc block_box {x0 y0 x1 y1 {soft 0}} {
   }
 }
 
+# The pin edge (south in R0, north in MX) gets a wider ring, so that the
+# wires leaving the pins can turn along the edge before the first row.
+set pin_edge 12.0
 foreach inst [list $w0 $w1 $w2 $replica $c0 $c1 $c2 $c3] {
   set bounds [$inst getBBox]
-  block_box [expr {double([$bounds xMin]) / $dbu - $halo}] [expr {double([$bounds yMin]) / $dbu - $halo}] \
-            [expr {double([$bounds xMax]) / $dbu + $halo}] [expr {double([$bounds yMax]) / $dbu + $halo}]
+  set south [expr {[$inst getOrient] eq "R0" ? $pin_edge : $halo}]
+  set north [expr {[$inst getOrient] eq "MX" ? $pin_edge : $halo}]
+  block_box [expr {double([$bounds xMin]) / $dbu - $halo}] [expr {double([$bounds yMin]) / $dbu - $south}] \
+            [expr {double([$bounds xMax]) / $dbu + $halo}] [expr {double([$bounds yMax]) / $dbu + $north}]
 }
 
 # Keep the channel mouths clear
@@ -122,4 +127,21 @@ foreach {upper lower} [list $c0 $c1 $c2 $c3] {
   set top [expr {double([[$upper getBBox] yMin]) / $dbu - $halo}]
   set bottom [expr {double([[$lower getBBox] yMax]) / $dbu + $halo}]
   block_box $east_edge $bottom [expr {$east_edge + $mouth}] $top 1
+}
+
+# Keep a wiring strip beside the middle macros
+# Every wire between channels C and D passes the spine beside C1 and C2,
+# and every wire between channels A and B passes beside W1 and W2, since
+# the macros block Metal1 to Metal4. The first global route overflowed
+# there, so cells stay off a strip along those edges.
+set strip 40.0
+foreach {upper lower} [list $w1 $w2] {
+  set top [expr {double([[$upper getBBox] yMax]) / $dbu + $halo}]
+  set bottom [expr {double([[$lower getBBox] yMin]) / $dbu - $halo}]
+  block_box [expr {$west_edge + $halo}] $bottom [expr {$west_edge + $halo + $strip}] $top 1
+}
+foreach {upper lower} [list $c1 $c2] {
+  set top [expr {double([[$upper getBBox] yMax]) / $dbu + $halo}]
+  set bottom [expr {double([[$lower getBBox] yMin]) / $dbu - $halo}]
+  block_box [expr {$east_edge - $halo - $strip}] $bottom [expr {$east_edge - $halo}] $top 1
 }

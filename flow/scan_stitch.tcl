@@ -215,5 +215,9 @@ foreach net $tie_nets {
     odb::dbNet_destroy $net
   }
 }
+
+# Connect the supplies of the port buffers
+global_connect
+
 foreach line $report { puts $line }
 puts "scan_stitch: removed $removed tie cells"

@@ -1,0 +1,115 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. WNS and TNS
+are setup at the slow corner and hold is the worst hold slack. They are
+taken after the repair that follows the clock tree, on estimated wires,
+except in the last row, which gives the final extraction and the hold of
+the fast corner. Overflow counts gcell edges over the global route's
+reserved capacity after the repair at global route. DRC is the detailed
+router's count. Area is cells and macros over the core. A blank was not
+measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist (cells)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ties split again by repair
+     - 32,330
+     - global route
+     - +1.024
+     - 0
+     - +0.100
+     - 24
+     -
+     - 58%
+     - Tie cells shared by place
+   * - shared ties kept
+     - 32,330
+     - global route
+     - +0.965
+     - 0
+     - +0.100
+     - 13
+     -
+     - 58%
+     - Tie cells shared by place; Global route congestion
+   * - wiring strips
+     - 32,330
+     - global route
+     -
+     -
+     -
+     - 4
+     -
+     - 58%
+     - Global route congestion
+   * - wiring strips
+     - 33,293
+     - global route
+     - +0.854
+     - 0
+     - +0.100
+     - 1
+     -
+     - 58%
+     - Global route congestion
+   * - strips past the corners
+     - 33,293
+     - global route
+     -
+     -
+     -
+     - 6
+     -
+     - 58%
+     - Global route congestion
+   * - 12 um pin ring
+     - 27,419
+     - global route
+     - +1.165
+     - 0
+     - +0.100
+     - 0
+     -
+     - 58%
+     - Global route congestion
+   * - 12 um pin ring
+     - 27,281
+     - detailed route
+     -
+     -
+     -
+     - 1
+     - 0
+     - 58%
+     - Global route congestion
+   * - pin edges on the grid
+     - 27,220
+     - final GDS
+     - +0.878
+     - 0
+     - +0.048 (fast)
+     - 5
+     - 0
+     - 58.3%
+     - First routed layout and GDS
+   * - pin ring without the grid
+     - 27,220
+     - final GDS
+     - +1.230
+     - 0
+     - +0.071 (fast)
+     - 3
+     - 0
+     - 58.2%
+     - First routed layout and GDS
