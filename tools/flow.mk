@@ -27,9 +27,31 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/synth.v \
+  CTS_ARGS="$(LAYPNR_CTS_ARGS)" PRE_FLOORPLAN_TCL=$(LAYPNR_FLOORPLAN_TCL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan global-place place place-def place-report place-picture
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it.
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+LAYPNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.3
+
+# Hook before the floorplan, written into the build folder. laypnr's repair
+# buffers nets into SRAMs and reset pins against crosstalk, which no limit
+# asks for, so those cures are turned off. The database keeps the setting
+# for the later steps.
+define LAYPNR_FLOORPLAN_HOOK
+# Written by tools/flow.mk
+set_signoff_parts -noise_cures 0
+puts "flow: laypnr settings [get_signoff_parts]"
+endef
+LAYPNR_FLOORPLAN_TCL := $(FLOW_BUILD)/laypnr_floorplan.tcl
+$(LAYPNR_FLOORPLAN_TCL): $(TOOLS_DIR)/flow.mk
+	@mkdir -p $(dir $@)
+	$(file >$@,$(LAYPNR_FLOORPLAN_HOOK))
+	@echo "flow: wrote $@"
+
+.PHONY: synth floorplan global-place place place-def place-report place-picture cts grt \
+  grt-picture route final final-def route-picture clock-report timing-report check-placed check-layout
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -58,15 +80,15 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
 	cp $< $@
 
 # Floorplan, macros, pins, scan swap and power grid
-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
 	$(ORFS) floorplan
 
 # Global placement, with the scan chains stitched after it
-global-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+global-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 # Repair and detailed placement
-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
 	$(ORFS) place
 
 # DEF of the placed design, for the early sign-off run and for pictures
@@ -89,3 +111,97 @@ place-picture: place-def
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	$(OPENROAD) -gui -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
 	@echo "flow: wrote $(REPORTS)/placed.png"
+
+# Clock tree and the timing repair after it
+cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+	$(ORFS) cts
+
+# Global route, with the timing repair on its wires
+grt: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+	$(ORFS) grt
+
+# Congestion map of the global route, drawn from its guides
+grt-picture: grt
+	rm -f $(RESULTS)/5_1_grt.odb.def
+	$(ORFS) 5_1_grt.odb.def
+	@mkdir -p $(REPORTS)
+	python3 $(PROJECT_DIR)/flow/congestion_map.py --guides $(RESULTS)/route.guide \
+	  --def $(RESULTS)/5_1_grt.odb.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --macro-lefs $(ADDITIONAL_LEFS) --png $(REPORTS)/congestion.png --report $(REPORTS)/congestion_map.rpt
+
+# Detailed route, antenna repair and fill cells
+route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+	$(ORFS) route
+
+# Final database, netlist, reports and the GDS, merged by KLayout
+final: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+	$(ORFS) finish
+	@echo "flow: wrote $(RESULTS)/6_final.gds"
+
+# DEF of the final layout, which sign-off reads
+final-def: final
+	@test -s $(RESULTS)/6_final.def || { echo "flow: $(RESULTS)/6_final.def is missing"; exit 1; }
+	@echo "flow: wrote $(RESULTS)/6_final.def"
+
+# Picture of the routed design, drawn by OpenROAD from the DEF
+route-picture: final-def
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(REPORTS)/routed.png PICTURE_WIRES=1 \
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	$(OPENROAD) -gui -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+	@echo "flow: wrote $(REPORTS)/routed.png"
+
+# Insertion delay and skew at each corner, on extracted wires once routed.
+# CLOCK_LAYOUT=$(RESULTS)/4_cts.odb measures the tree before routing.
+CLOCK_LAYOUT ?= $(RESULTS)/6_final.odb
+CORNER_LIBS_slow = $(SLOW_LIB_FILES)
+CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+CORNER_LIBS_fast = $(FAST_LIB_FILES)
+clock-report:
+	@mkdir -p $(REPORTS)
+	@test -s $(CLOCK_LAYOUT) || { echo "flow: $(CLOCK_LAYOUT) is missing"; exit 1; }
+	status=0; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	  rm -f $(REPORTS)/clock_$$corner.rpt; \
+	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(CLOCK_LAYOUT) SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=func \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  REPORT_FILE=$(REPORTS)/clock_$$corner.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/clock_report.tcl \
+	    > $(REPORTS)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -v '^#   ' $(REPORTS)/clock_$$corner.rpt 2>/dev/null || { echo "flow: no clock report at $$corner"; status=1; }; \
+	done; \
+	cat $(REPORTS)/clock_slow.rpt $(REPORTS)/clock_typ.rpt $(REPORTS)/clock_fast.rpt > $(REPORTS)/clock.rpt 2>/dev/null; \
+	exit $$status
+
+# Setup and hold of the routed design in each mode and corner, on the
+# final extraction
+timing-report:
+	@mkdir -p $(REPORTS)
+	@test -s $(RESULTS)/6_final.spef || { echo "flow: $(RESULTS)/6_final.spef is missing"; exit 1; }
+	status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	  rm -f $(REPORTS)/timing_$${mode}_$$corner.rpt; \
+	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$$mode REPORT_FILE=$(REPORTS)/timing_$${mode}_$$corner.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/report_corner.tcl \
+	    > $(REPORTS)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  head -1 $(REPORTS)/timing_$${mode}_$$corner.rpt 2>/dev/null || { echo "flow: no timing at $$mode $$corner"; status=1; }; \
+	done; done; exit $$status
+
+# Gate after global placement: constraints, endpoints, macros and supplies
+# in both modes
+check-placed: global-place
+	@mkdir -p $(REPORTS)
+	status=0; for mode in func shift; do \
+	  ODB_FILE=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$$mode \
+	  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/check_placed.tcl \
+	    > $(REPORTS)/check_placed_$$mode.log 2>&1 || status=1; \
+	  grep '^check_placed' $(REPORTS)/check_placed_$$mode.log; \
+	done; exit $$status
+
+# Floorplan and scan targets on the DEF after global placement
+CHECK_DEF ?= $(RESULTS)/3_3_place_gp.odb.def
+check-layout: global-place
+	rm -f $(RESULTS)/3_3_place_gp.odb.def
+	$(ORFS) 3_3_place_gp.odb.def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 $(PROJECT_DIR)/flow/check_layout.py $(CHECK_DEF) --platform-dir $(PLATFORM_DIR)

@@ -1,0 +1,42 @@
+# Kippen-PCD build
+
+CONFIG := signoff/kippen_pcd.toml
+SIGNOFF_CORES ?= 4
+
+include tools/flow.mk
+include tools/equivalence.mk
+
+.PHONY: test ci model cases unit function early placed-gate layout-check
+
+# Everything that CI runs, with one summary line at the end
+test: ci
+
+ci:
+	sh scripts/ci.sh
+
+# Reference model and its generated cases
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# Unit testbenches of the RTL
+unit:
+	sh tests/unit/run_rtu_units.sh
+	sh tests/unit/run_ct_units.sh
+	sh tests/unit/run_regs.sh
+
+# Sign-off checks that need only the sources
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Constraints and taps on the placed layout
+early: place-def
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# Gates on the placed design: constraints, macros and supplies, then the
+# floorplan and scan targets
+placed-gate: check-placed
+
+layout-check: check-layout
