@@ -195,7 +195,7 @@ def main():
 
     print(f"check_layout: settings from {args.config}")
     settings = make_variables(args.config, [
-        "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER",
+        "START_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER",
         "MAX_ROUTING_LAYER", "PIN_ORDER_FILE", "ADDITIONAL_LEFS"], args.platform_dir)
     lefs = [os.path.join(args.platform_dir, "lef", "sg13g2_stdcell.lef")] + settings["ADDITIONAL_LEFS"].split()
     for lef in lefs:
@@ -212,8 +212,8 @@ def main():
     core_height = core[3] - core[1]
 
     print("check_layout: outline and utilization")
-    check(abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION_START) < 0.5,
-          f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}% (start {UTILIZATION_START}%)")
+    check(abs(float(settings["START_UTILIZATION"]) - UTILIZATION_START) < 0.5,
+          f"START_UTILIZATION is {settings['START_UTILIZATION']}% (start {UTILIZATION_START}%)")
     ratio = core_width / core_height
     check(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
           f"core {core_width:.1f} x {core_height:.1f} um, width over height {ratio:.3f} (about {ASPECT_RATIO})")

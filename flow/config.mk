@@ -47,15 +47,17 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core holds the synthesized cells and the macros at 53%, and is 1.6
-# times as wide as it is tall. With 0.58 mm2 of cells and 0.96 mm2 of
-# macros from synthesis, that is 1.54 / 0.53 = 2.91 mm2, or about
-# sqrt(2.91 x 1.6) = 2.16 mm by 1.35 mm. The scan swap then adds about
-# 15 um2 a flip-flop. The margin leaves room for the pins only, since the
-# block has no supply ring.
-export CORE_UTILIZATION = 53
+# The outline was fixed at RTL freeze. Synthesis then gave 27,220 cells, and
+# with the macros they took 1,415,014 um2. At 53% utilization and 1.6 times
+# as wide as tall, the core is sqrt(1.415 / 0.53 x 1.6) = 2.067 mm by
+# 1.285 mm, snapped to whole sites and rows (4,305 sites of 0.48 um, 340
+# rows of 3.78 um). The margin leaves room for the pins only, since the
+# block has no supply ring. The scan swap later adds about 15 um2 a
+# flip-flop.
+export DIE_AREA = 0 0 2074.92 1299.825
+export CORE_AREA = 4.32 7.56 2070.72 1292.76
+export START_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 4
 export MACRO_PLACE_HALO = 5 5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
