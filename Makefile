@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/scan.mk
 
 .PHONY: test ci model cases unit function early placed-gate layout-check
 
