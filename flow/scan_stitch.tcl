@@ -64,6 +64,16 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Tell whether a flip-flop has a reset: its RESET_B is not tied high
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 # Order one chain's flip-flops as a loop that starts and ends at the south:
 # up the western half of its strip and down the eastern half, row band by
 # row band, so that each link is short.
@@ -135,10 +145,11 @@ dict for {clock chains} $plan {
     incr start $length
     set number [lindex $chains $k]
 
-    # Move a synchronizer first stage off the end of the chain
+    # End the chain on a flip-flop with a reset that is no synchronizer
+    # first stage, so that the scan output is known after reset in mode func.
     set last [expr {[llength $chain] - 1}]
     set step $last
-    while {$step > 0 && [[lindex $chain $step] getName] in $first_stages} { incr step -1 }
+    while {$step > 0 && ([[lindex $chain $step] getName] in $first_stages || ![has_reset [lindex $chain $step]])} { incr step -1 }
     if {$step != $last} {
       set keep [lindex $chain $step]
       set chain [linsert [lreplace $chain $step $step] end $keep]
