@@ -51,12 +51,34 @@ $(LAYPNR_FLOORPLAN_TCL): $(TOOLS_DIR)/flow.mk
 	@echo "flow: wrote $@"
 
 .PHONY: synth floorplan global-place place place-def place-report place-picture cts grt \
-  grt-picture route final final-def route-picture clock-report timing-report check-placed check-layout
+  grt-picture route final final-def route-picture clock-report timing-report check-placed check-layout FORCE
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone when the content of its inputs changes,
+# not their dates. A new layout stamp clears every layout result.
+STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
+SYNTH_INPUTS = $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
+LAYOUT_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl kippen_pcd.pins tracks.tcl \
+  fastroute.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl ties.tcl cts_repair.tcl) $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(SYNTH_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: synthesis inputs changed"; fi
+
+$(STAMPS)/layout.sha: FORCE
+	@mkdir -p $(@D) $(RESULTS)
+	@cat $(LAYOUT_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; \
+	  echo "flow: layout inputs changed, layout results cleared"; fi
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
+$(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "flow: synthesis of $(SYNTH_FILE_LIST) into $(SYNTH_DIR)"
 	cd $(PROJECT_DIR) && DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) \
@@ -74,21 +96,21 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/synth.v
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/synth.sha
 	@mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
-	cp $< $@
+	cp $(SDC_FILE) $@
 
 # Floorplan, macros, pins, scan swap and power grid
-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) floorplan
 
 # Global placement, with the scan chains stitched after it
-global-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+global-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 # Repair and detailed placement
-place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) place
 
 # DEF of the placed design, for the early sign-off run and for pictures
@@ -113,11 +135,11 @@ place-picture: place-def
 	@echo "flow: wrote $(REPORTS)/placed.png"
 
 # Clock tree and the timing repair after it
-cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+cts: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) cts
 
 # Global route, with the timing repair on its wires
-grt: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+grt: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) grt
 
 # Congestion map of the global route, drawn from its guides
@@ -130,11 +152,11 @@ grt-picture: grt
 	  --macro-lefs $(ADDITIONAL_LEFS) --png $(REPORTS)/congestion.png --report $(REPORTS)/congestion_map.rpt
 
 # Detailed route, antenna repair and fill cells
-route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) route
 
 # Final database, netlist, reports and the GDS, merged by KLayout
-final: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL)
+final: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) finish
 	@echo "flow: wrote $(RESULTS)/6_final.gds"
 
