@@ -6,8 +6,9 @@ SIGNOFF_CORES ?= 4
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan.mk
+include tools/views.mk
 
-.PHONY: test ci model cases unit function early placed-gate layout-check
+.PHONY: test ci model cases unit function early placed-gate layout-check readme-picture
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -41,3 +42,10 @@ early: place-def
 placed-gate: check-placed
 
 layout-check: check-layout
+
+# Small picture of the routed layout for the README, drawn by OpenROAD
+readme-picture: final-def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/runs/layout.png \
+	PICTURE_WIRES=1 PICTURE_WIDTH=640 \
+	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	$(OPENROAD) -gui -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl

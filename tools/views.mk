@@ -1,0 +1,179 @@
+# Hand-off views and their checks, written by the router
+
+VIEWS_TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+include $(VIEWS_TOOLS_DIR)/../flow/config.mk
+
+LAYPNR ?= /usr/local/bin/laypnr
+PYTHON ?= python3
+
+# Four threads, the share of the machine that the view steps may take
+VIEW_THREADS := 4
+
+VIEW_FLOW_VARIANT ?= base
+VIEW_RESULTS := $(PROJECT_DIR)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VIEW_FLOW_VARIANT)
+VIEWS_DIR := $(PROJECT_DIR)/build/views
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_ODB := $(VIEW_RESULTS)/6_final.odb
+VIEW_SPEF := $(VIEW_RESULTS)/6_final.spef
+
+# Corners: cells and SRAMs at each corner's own conditions
+VIEW_CORNERS := slow typ fast
+VIEW_PVT_slow := slow_1p08V_125C
+VIEW_PVT_typ := typ_1p20V_25C
+VIEW_PVT_fast := fast_1p32V_m40C
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_LIBERTY = $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_PVT_$(1)).lib
+
+# The specification's limit on every arc of the Liberty views
+VIEW_LIMIT_PS := 20
+VIEW_LIMIT_PERCENT := 2
+
+# Strap layer of the block's supply pins
+VIEW_SUPPLY_LAYER := TopMetal2
+
+VIEW_SDC := $(VIEWS_DIR)/$(DESIGN_NAME)_view.sdc
+VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+  $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).pins
+
+.PHONY: views views-liberty views-lef check-views check-views-negative check-em check-em-negative \
+  $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
+
+views: views-liberty views-lef $(VIEW_COPIES)
+	@echo "views: hand-off views in $(VIEWS_DIR)"
+	@ls -l $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner))) $(VIEW_LEF) $(VIEW_COPIES)
+
+views-liberty: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
+
+views-lef: $(VIEW_LEF)
+
+# View constraints: the SDC without its input drivers, which the model would
+# count into every arc from an input, the clock ports included
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(dir $@)
+	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; exit 1; fi
+	@if cmp -s $< $@; then echo "views: $< has no set_driving_cell to remove"; exit 1; fi
+	@echo "views: wrote $@"
+
+# Liberty at each corner, one session each, since a session with several
+# corners gives every view the slow corner's clock-to-output
+define VIEW_LIBERTY_RULE
+$(call VIEW_LIBERTY,$(1)): $(VIEW_SDC) $(VIEW_ODB) $(VIEW_SPEF) $(PROJECT_DIR)/flow/views_liberty.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	rm -f $$@
+	CORNER=$(1) LIB_FILES="$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEW_SPEF) \
+	SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=func LIBERTY_FILE=$$@ \
+	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/views_liberty.tcl \
+	  > $(VIEWS_DIR)/logs/liberty_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/liberty_$(1).log; rm -f $$@; exit 1; }
+	@grep '^views_liberty' $(VIEWS_DIR)/logs/liberty_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_LIBERTY_RULE,$(corner))))
+
+# Abstract LEF with the pins, the supply straps and the obstructions
+$(VIEW_LEF): $(VIEW_ODB) $(PROJECT_DIR)/flow/views_lef.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	rm -f $@
+	ODB_FILE=$(VIEW_ODB) LEF_FILE=$@ SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) \
+	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/views_lef.tcl \
+	  > $(VIEWS_DIR)/logs/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/lef.log; rm -f $@; exit 1; }
+	@grep '^views_lef' $(VIEWS_DIR)/logs/lef.log
+
+# Netlist with scan, extraction, constraints, layout and pin order
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEW_RESULTS)/6_final.v
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEW_RESULTS)/6_final.spef
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEW_RESULTS)/6_final.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/$(DESIGN_NAME).pins: $(PIN_ORDER_FILE)
+$(VIEW_COPIES):
+	@mkdir -p $(dir $@)
+	@test -s $< || { echo "views: $< is missing or empty"; exit 1; }
+	cp $< $@
+
+# Each Liberty view against the routed design at its corner. Stage slews
+# reads the drivers' slews at the inputs with the full constraints, stage
+# timing times every port with the view constraints and those slews. The
+# router times it by default; VIEW_CHECK_TIMER=openroad has OpenROAD time the
+# DEF instead, as a second opinion.
+VIEW_CHECK_TIMER ?= laypnr
+ifeq ($(VIEW_CHECK_TIMER),openroad)
+VIEW_CHECK_COMMAND = $(OPENROAD)
+VIEW_CHECK_LAYOUT = DEF_FILE=$(VIEW_RESULTS)/6_final.def \
+  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check_openroad
+else
+VIEW_CHECK_COMMAND = $(LAYPNR)
+VIEW_CHECK_LAYOUT = ODB_FILE=$(VIEW_ODB)
+endif
+OPENROAD ?= openroad
+
+define VIEW_CHECK_RULE
+check-views-$(1): $(call VIEW_LIBERTY,$(1)) $(VIEW_SDC)
+	@mkdir -p $(VIEW_CHECK_DIR)/$(1)
+	rm -f $(VIEW_CHECK_DIR)/$(1)/*
+	for stage in slews timing; do \
+	  sdc=$(SDC_FILE); [ $$$$stage = timing ] && sdc=$(VIEW_SDC); \
+	  CORNER=$(1) CHECK_STAGE=$$$$stage LIB_FILES="$(VIEW_LIBS_$(1))" $(VIEW_CHECK_LAYOUT) \
+	  SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$$$$sdc SIGNOFF_MODE=func CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) \
+	  $(VIEW_CHECK_COMMAND) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/check_views.tcl \
+	    > $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log; exit 1; }; \
+	  grep '^check_views' $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log; \
+	done
+	$(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(call VIEW_LIBERTY,$(1)) \
+	  --reference $(VIEW_CHECK_DIR)/$(1) --sdc $(SDC_FILE) --corner $(1) --cell $(DESIGN_NAME) \
+	  --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) \
+	  --report $(VIEW_CHECK_DIR)/views_$(1).rpt > $(VIEW_CHECK_DIR)/views_$(1).log; \
+	status=$$$$?; grep '^#' $(VIEW_CHECK_DIR)/views_$(1).rpt; grep -h 'FAIL' $(VIEW_CHECK_DIR)/views_$(1).log | head -20; exit $$$$status
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CHECK_RULE,$(corner))))
+
+check-views:
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-$$corner \
+	    VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; exit $$status
+
+# A slow view with one setup arc 50 ps late must fail the check
+VIEW_BAD_DIR := $(VIEWS_DIR)/check_bad
+check-views-negative: check-views-slow
+	@mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_LIBERTY,slow) \
+	  --pin smp_valid --timing-type setup_rising --add-ns 0.050 --output $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_edited.lib
+	if $(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_edited.lib \
+	  --reference $(VIEW_CHECK_DIR)/slow --sdc $(SDC_FILE) --corner slow --cell $(DESIGN_NAME) \
+	  --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) \
+	  --report $(VIEW_BAD_DIR)/views_slow_edited.rpt > $(VIEW_BAD_DIR)/views_slow_edited.log; then \
+	  echo "check-views-negative: FAIL, the edited view passed"; exit 1; \
+	fi
+	@grep 'FAIL' $(VIEW_BAD_DIR)/views_slow_edited.rpt
+	@echo "check-views-negative: PASS, the edited view failed"
+
+# Current density of the power grid from a sign-off run's IR analysis
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/whole1
+EM_DEF ?= $(SIGNOFF_DIR)/layout/final.def
+EM_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+EM_ARGS = --def $(EM_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(EM_CELL_LEFS)
+check-em:
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_em.py --signoff-dir $(SIGNOFF_DIR) $(EM_ARGS) --report $(VIEWS_DIR)/em.rpt
+
+# A copy of the VDD currents with its largest current 1,000 times as large
+# must fail the check
+EM_BAD_DIR := $(VIEWS_DIR)/em_bad
+check-em-negative:
+	@mkdir -p $(EM_BAD_DIR)/ir
+	awk -F, -v OFS=, 'NR == FNR { size = $$7 < 0 ? -$$7 : $$7; if (FNR > 1 && size > largest) { largest = size; row = FNR }; next } \
+	  FNR == row { $$7 = $$7 * 1000 } { print }' $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VDD.current.csv \
+	  > $(EM_BAD_DIR)/ir/VDD.current.csv
+	@diff $(SIGNOFF_DIR)/ir/VDD.current.csv $(EM_BAD_DIR)/ir/VDD.current.csv || true
+	cp $(SIGNOFF_DIR)/ir/VSS.current.csv $(EM_BAD_DIR)/ir/VSS.current.csv
+	if $(PYTHON) $(PROJECT_DIR)/scripts/check_em.py --signoff-dir $(EM_BAD_DIR) $(EM_ARGS) \
+	  --report $(EM_BAD_DIR)/em.rpt > $(EM_BAD_DIR)/em.log; then \
+	  echo "check-em-negative: FAIL, the edited currents passed"; exit 1; \
+	fi
+	@grep 'FAIL' $(EM_BAD_DIR)/em.rpt
+	@echo "check-em-negative: PASS, the edited currents failed"
