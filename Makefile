@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/count.mk
 
 .PHONY: test ci model cases unit function early placed-gate layout-check readme-picture
 
