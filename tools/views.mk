@@ -153,7 +153,7 @@ check-views-negative: check-views-slow
 	@echo "check-views-negative: PASS, the edited view failed"
 
 # Current density of the power grid from a sign-off run's IR analysis
-SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/whole1
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/kippen_pcd
 EM_DEF ?= $(SIGNOFF_DIR)/layout/final.def
 EM_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 EM_ARGS = --def $(EM_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(EM_CELL_LEFS)
