@@ -9,7 +9,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit function early placed-gate layout-check readme-picture
+.PHONY: test ci model cases unit function early placed-gate layout-check readme-picture signoff
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -50,3 +50,7 @@ readme-picture: final-def
 	PICTURE_WIRES=1 PICTURE_WIDTH=640 \
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	$(OPENROAD) -gui -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+
+# Layout, views, the whole sign-off run and the project's own checks
+signoff:
+	sh scripts/signoff.sh

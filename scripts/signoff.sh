@@ -1,0 +1,56 @@
+#!/bin/sh
+# Whole sign-off from the sources
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff/logs
+logs=build/signoff/logs
+out=build/signoff/kippen_pcd
+passed=0
+failed=0
+failures=""
+
+# run one named step, logging to build/signoff/logs/NAME.log
+step() {
+  name=$1
+  shift
+  echo "signoff: $name: $*"
+  start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED in $(( $(date +%s) - start )) s; last lines of $logs/$name.log:"
+    tail -n 20 "$logs/$name.log"
+  fi
+}
+
+# build the layout and the views
+step layout make --no-print-directory final-def
+step views make --no-print-directory views
+
+# run the sign-off command, whose last line is its verdict
+step signoff-run signoff run signoff/kippen_pcd.toml --out "$out" -j 8
+grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|figures:' "$logs/signoff-run.log"
+if ! tail -n 1 "$logs/signoff-run.log" | grep -q '^SIGNOFF PASS'; then
+  echo "signoff: the sign-off command did not give SIGNOFF PASS"
+  case " $failures " in *" signoff-run "*) ;; *) failed=$((failed + 1)); passed=$((passed - 1)); failures="$failures signoff-run";; esac
+fi
+
+# run the project's own checks
+step clock-tree make --no-print-directory clock-report
+step placed-gate make --no-print-directory check-placed
+step layout-check make --no-print-directory check-layout
+step scan-shift make --no-print-directory scan-shift
+step scan-shift-negative make --no-print-directory scan-shift-negative
+step reset-check make --no-print-directory reset-check-netlists
+step views-match make --no-print-directory check-views
+step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
+step equivalence make --no-print-directory equivalence
+
+if [ -n "$failures" ]; then
+  echo "signoff: failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
