@@ -97,6 +97,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repair margins
+# Sign-off extracts the slow corner with 1.12 times the nominal wire
+# capacitance that the flow estimates, and routed wires run longer than
+# their estimate. Without a margin one routed flip-flop output in range
+# unit 0 reached 337 fF against the library's 300 fF.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # The specification's limits on the tree, at every corner
 export CLOCK_MAX_INSERTION_NS = 2.7
 export CLOCK_MAX_SKEW_NS = 0.6

@@ -9,7 +9,7 @@ every one of them, so only the 30% reserve for detailed routing was short.
 The tightest area was at (1281.6, 676.8) um, at 93% of what detailed
 routing can fill.
 
-The congestion map of that route (``congestion_first.png``, drawn by
+The congestion map of that route (``runs/congestion_first_global_route.png``, drawn by
 ``flow/congestion_map.py`` from the route guides) shows a vertical band in
 the spine beside C1 and C2 and a narrower one beside W1 and W2. The nets
 there are the bank read and write data of the corner turn and the Doppler
