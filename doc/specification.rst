@@ -458,8 +458,11 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as wide as it is tall, sized so that
-the macros and the synthesized cells fill 53% of the core. It is fixed at RTL
-freeze from the cell area measured then, and the README gives its size.
+the macros and the synthesized cells fill 53% of the core. It was fixed at
+RTL freeze from the area measured then: 27,220 cells and the eight macros
+took 1,415,014 um2 after synthesis, so the core is 2,066.4 um by 1,285.2 um
+(whole sites and rows) and the die 2,074.92 um by 1,299.825 um
+(2.697 mm2).
 
 Every macro keeps the orientation R0 or MX, so its supply pins stay upright
 on Metal4 and its signal pins lie on a long edge that faces a channel.
@@ -521,3 +524,11 @@ and the skew within 0.6 ns at every corner, so that the four copies and the
 timing bus stay aligned. The plan keeps them under 2.2 ns and 0.4 ns at the
 slow corner. ``reg_clk`` clocks 75 registers of the register port, near
 the north edge.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The
+outline above joins the limits as a goal. Every later RTL change needs a
+reason from a report, a review or a failing test, and a change of the
+architecture gets a row in the design review.

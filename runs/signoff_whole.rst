@@ -1,0 +1,76 @@
+Whole sign-off runs
+===================
+
+Each run is ``signoff run signoff/kippen_pcd.toml`` on the routed layout, in
+both modes at the slow, typical and fast corners, with the kit's extra DRC
+rules left out (``[decks] extra_rules = false``).
+
+First run
+---------
+
+The first run read a layout of the 27,220-cell netlist taken from the flow
+before the outline was frozen. It failed three checks:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[24], ...
+   FAIL  crossings    3 of 4 items passed
+         fail unlisted/func: 70 crossings with no [[crossing]] entry: u_cfg_port.ack_level (clk) to u_cfg_port.u_ack_sync.stage1 (reg_clk), ...
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for kippen_pcd: run once with --record, and commit it
+
+No register holds more than 24 bits, so write-data bits 31:24 are ignored by
+design and are now listed as allowed unread inputs. The crossings are the
+handshake's request, acknowledge and ready levels, each through a two-stage
+synchronizer, and the request fields and read data that those levels
+qualify. They are now listed with their schemes, and the check verifies
+their structure. The record needs a run with ``--record``.
+
+Second run
+----------
+
+The second run read the layout with the frozen outline and the chains
+ending on flip-flops with a reset, and recorded its figures in
+``runs/signoff.csv``. Every check passed but one:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_rtu0.bottom_q[3]$_DFF_P_/Q 337.3 fF (at most 300)
+         fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_rtu0.bottom_q[3]$_DFF_P_/Q 303.2 fF (at most 300)
+   SIGNOFF FAIL kippen_pcd (not signed off): 28 passed; failed: electrical
+
+The flow repairs capacitance against its own estimate with nominal wire
+capacitance. Sign-off extracts the slow corner with 1.12 times that, and
+the routed wire of this net ran longer than its estimate, so the flow saw
+the pin just under 300 fF. The flow now repairs with 20% margins on
+capacitance and slew (``CAP_MARGIN``, ``SLEW_MARGIN``).
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup slack (ns)
+     - +0.746
+     - +0.377
+   * - hold slack (ns)
+     - +0.013
+     - +0.059
+   * - cells placed
+     - 33,280
+     - 33,003
+   * - utilization
+     - 58.3%
+     - 58.2%
+   * - power (mW)
+     - 30.20
+     - 30.62
+   * - static drop
+     - 0.058%
+     - 0.046%
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
