@@ -372,7 +372,8 @@ def design_arcs(directory, load, pin_capacitance):
 
         # Timers differ in the sign that they give a hold margin, so the hold
         # time is taken from the required time, which holds no uncertainty
-        # here, and the margin only tells which sign is meant.
+        # here, and the margin only tells which sign is meant. Both come
+        # rounded to 1 ps, so they may differ by up to 1 ps plus rounding.
         if late:
             value = data - latency + margin
             key = ("setup", path["startpoint"], clock_port, edge, data_edge, "-")
@@ -380,7 +381,7 @@ def design_arcs(directory, load, pin_capacitance):
             if path.get("crpr"):
                 raise CheckError(f"hold from {path['startpoint']}: a reconvergence credit on a path from a port")
             hold = (path["required_time"] - target[-1]["arrival"]) * NS
-            if min(abs(hold - margin), abs(hold + margin)) > 0.001:
+            if min(abs(hold - margin), abs(hold + margin)) > 0.0015:
                 raise CheckError(f"hold from {path['startpoint']} to {path['endpoint']}: required time "
                                  f"and margin disagree ({hold:.4f} against {margin:.4f} ns)")
             value = latency - data + hold
