@@ -1,0 +1,57 @@
+#!/bin/sh
+# Continuous-integration run
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# run one named step, logging to build/ci/NAME.log
+step() {
+  name=$1
+  shift
+  echo "ci: $name: $*"
+  start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s; last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+# start the source-only sign-off checks beside the flow
+echo "ci: function checks start in the background"
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
+function_job=$!
+
+step model make --no-print-directory model
+step reset-check sh tools/xcheck.sh rtl/files.f 1
+step place make --no-print-directory place-def
+step placed-gate make --no-print-directory placed-gate
+step layout-check make --no-print-directory layout-check
+step equivalence make --no-print-directory equivalence
+step early make --no-print-directory early
+
+# collect the function checks
+wait $function_job
+if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "ci: function passed"
+else
+  failed=$((failed + 1))
+  failures="$failures function"
+  echo "ci: function FAILED; last lines of build/ci/function.log:"
+  tail -n 30 build/ci/function.log
+fi
+grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/function.log || true
+
+if [ -n "$failures" ]; then
+  echo "ci: failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
