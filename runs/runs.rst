@@ -113,3 +113,23 @@ measured in that run.
      - 0
      - 58.2%
      - First routed layout and GDS
+   * - frozen outline, chains end on a reset flip-flop
+     - 27,220
+     - whole sign-off
+     - +0.377 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 58.2%
+     - Whole sign-off runs (second run)
+   * - 20% cap and slew margins
+     - 27,220
+     - whole sign-off, SIGNOFF PASS
+     - +0.863 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - 58.1%
+     - Whole sign-off runs; ``runs/signoff.csv``

@@ -74,3 +74,49 @@ capacitance and slew (``CAP_MARGIN``, ``SLEW_MARGIN``).
    * - router violations, DRC markers
      - 0, 0
      - 0, 0
+
+Third run
+---------
+
+The layout with the repair margins, rebuilt from synthesis by the flow, ends
+in SIGNOFF PASS, and its figures are recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs
+   SIGNOFF PASS
+
+.. list-table:: Before and after the margins
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - worst pin capacitance over its limit
+     - 1 pin, 337.3 fF
+     - none
+   * - setup slack (ns)
+     - +0.377
+     - +0.863
+   * - hold slack (ns)
+     - +0.059
+     - +0.066
+   * - cells placed
+     - 33,003
+     - 32,563
+   * - power (mW)
+     - 30.62
+     - 30.48
+   * - static drop
+     - 0.046%
+     - 0.040%
+
+The project's own checks were then run one by one on the same layout, as
+``make signoff`` chains them: the clock tree report, the placed-design gate,
+the floorplan and scan check, the scan shift simulation and its negative
+test, the reset check on both netlists, the view check, the current-density
+check on this run's drop analysis and the equivalence of both netlists. All
+passed. The extra DRC rules were not run.
