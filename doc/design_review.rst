@@ -74,7 +74,7 @@ results table.
        at the CPI's last sample and that CPI's reports move by a few cycles.
      - minor
      - The last pulse's forward transform starts 32 cycles after the CPI's
-       last sample, and unit 0 holds a buffer for at most 2,376 cycles. An
+       last sample, and unit 0 holds a buffer for 2,378 cycles. An
        early window sets ``WINDOW_LATE``.
      - ``jitter``
    * - R7

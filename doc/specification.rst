@@ -73,8 +73,8 @@ the corner-turn half. The replica multiply and the corner-turn writer use
 only the tag.
 
 The forward transform of each window starts 32 cycles after the window
-completes, or later if unit 0 is still busy. Unit 0 holds a buffer for at most
-2,376 cycles (transform and multiply), so with windows completing 2,400 cycles
+completes, or later if unit 0 is still busy. Unit 0 holds a buffer for 2,378
+cycles (transform, multiply and hand-over), so with windows completing 2,400 cycles
 apart, or jittering around that by a few cycles because the sample spacing
 does not divide the pulse interval, unit 0 is always free at that moment. One
 range line therefore leaves every 2,400 cycles with two range units. With one
@@ -398,11 +398,12 @@ cycles, within the required 2,128.
 Line interval and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Unit 0 holds a buffer for at most 2,112 + 264 = 2,376 cycles, and unit 1 for
-at most 2,112 + 144 = 2,256. One range line therefore leaves every 2,400 cycles
-at most, and the 24 spare cycles absorb the window jitter. The last pulse of a
-CPI leaves unit 0 by cycle 32 + 2,376 = 2,408 and the corner turn by
-2,408 + 2,256 = 4,664, so the Doppler pass starts at 4,736. It ends by
+Unit 0 holds a buffer for 2,378 cycles (2,112 for the transform, 263 for the
+multiply and 3 for the hand-over), and unit 1 for 2,248 (transform and
+corner-turn output). One range line therefore leaves every 2,400 cycles at
+most, and the 22 spare cycles absorb the window jitter. The last pulse of a
+CPI leaves unit 0 by cycle 32 + 2,378 = 2,410 and the corner turn by
+2,410 + 2,248 = 4,658, so the Doppler pass starts at 4,736. It ends by
 4,736 + 4,160 = 8,896, the CFAR pass starts at 8,896 and its last slot falls
 at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
 which leaves 1,020 cycles of the required 12,000.
@@ -420,9 +421,10 @@ Size
 ~~~~
 
 ``RANGE_UNITS`` in ``kp_pkg`` sets the number of range transform units (1 or
-2). Two units are built, because the estimate of about 35,000 placed cells
-with two units lies nearer the target of 33,000 than about 30,000 with one,
-and because only two units meet the line interval of 2,400 cycles.
+2). Two units are built. With two units the block has 27,220 cells after
+synthesis and 32,563 as placed, against about 26,000 as placed with one, so
+two units lie nearer the target of 33,000, and only two units meet the line
+interval of 2,400 cycles.
 
 Memories
 ~~~~~~~~
