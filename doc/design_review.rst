@@ -136,3 +136,33 @@ results table.
        multiply still takes 263 cycles, and the design saves about 4,800
        cells.
      - every bit-exact run, ``regs`` (host access during processing)
+   * - R13
+     - The second review worked the replica multiply on unit 0's transform
+       multiplier with x = (0, 1000) and H = (0, -2048). Negating the 12-bit
+       factor to form conj(H) wraps -2048 back to -2048 and gives re = +1000
+       against -1000. Conjugating x and the result instead is one step off at
+       x = (32767, -32768), H = (2047, 2047).
+     - serious
+     - The multiplier has a conjugate mode that changes the signs of the cross
+       terms before rounding, and never negates the replica. The
+       specification states it.
+     - unit test of ``kp_rtu`` (replica parts of -2048, small and full-scale
+       inputs); every bit-exact bench run
+   * - R14
+     - A register access that reaches the replica RAM in the first cycle of a
+       replica multiply waits 263 ``clk`` cycles, 56 ``reg_clk`` cycles, where
+       the interface said about 10.
+     - minor
+     - The interface gives up to 57 ``reg_clk`` cycles more.
+     - ``regs`` (replica words read throughout the processing), the unit test
+       of ``kp_replica_ram``
+   * - R15
+     - Unit 0 holds a buffer for 2,378 cycles, so windows 2,368 cycles apart,
+       which the stated operating condition allowed, start late, and the
+       specification and the interface defined ``WINDOW_LATE`` differently.
+       With one range unit, windows 2,400 apart overrun.
+     - minor
+     - The operating condition is 2,380 cycles with two units and about 4,640
+       with one, ``WINDOW_LATE`` has one definition, and a late last window
+       of up to 56 cycles moves no report.
+     - ``jitter``, ``framing`` (windows 2,104 apart set ``WINDOW_LATE``)

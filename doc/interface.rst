@@ -215,7 +215,8 @@ The port is a four-phase level handshake on ``reg_clk``.
    cycle after it sees ``reg_ack`` low.
 
 An access takes 4 to 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and
-up to about 10 more when it reaches the replica RAM during a replica multiply.
+up to 57 more when it reaches the replica RAM at the start of a replica
+multiply, which holds the RAM for 263 ``clk`` cycles.
 The handshake needs 3 ``clk`` periods to be shorter than 2 ``reg_clk`` periods,
 which the clock periods of both modes meet with a wide margin.
 
@@ -360,6 +361,7 @@ Requests that meet
        is open
      - both are ignored and ``STROBE_IGNORED`` is set, so the new CPI starts at
        the next ``tbi_cpi``
-   * - a window that completes less than 2,368 cycles after the previous one
-     - it waits for range unit 0 if that is busy, and ``WINDOW_LATE`` is set when
-       the wait passes 32 cycles
+   * - a window that completes less than 2,380 cycles after the previous one
+       (two range units)
+     - its forward transform cannot start 32 cycles after it completed, so
+       ``WINDOW_LATE`` is set and the transform starts when unit 0 is free

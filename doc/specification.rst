@@ -50,7 +50,7 @@ The work buffer then passes through the following steps.
      - at most 2,112
    * - replica multiply
      - range transform unit 0, on the same buffer
-     - at most 264
+     - 263
    * - inverse transform
      - range transform unit 1
      - at most 2,112
@@ -80,10 +80,14 @@ does not divide the pulse interval, unit 0 is always free at that moment. One
 range line therefore leaves every 2,400 cycles with two range units. With one
 unit, the same unit runs all four steps and the interval is 4,700 cycles.
 
-The operating condition is that consecutive windows complete at least 2,400
-cycles apart, less 32 cycles of jitter. A window whose forward transform cannot
-start 32 cycles after it completed sets the status flag ``WINDOW_LATE`` and
-waits.
+The operating condition is that consecutive windows complete at least 2,380
+cycles apart with two units, that is 2,400 less 20 cycles of jitter (the
+2,378 cycles of unit 0 and 2 cycles of start-up). With one unit it is about
+4,640 cycles, and 4,700 was simulated. A window whose forward transform
+cannot start 32 cycles after it completed sets the status flag
+``WINDOW_LATE`` and starts when unit 0 is free. The post-CPI timeline still
+holds for a last window that starts up to 56 cycles late, because the corner
+turn of the last pulse ends by 4,680 and the Doppler pass starts at 4,736.
 
 Post-CPI timeline
 ~~~~~~~~~~~~~~~~~
@@ -182,7 +186,10 @@ multiply applies the conjugate, at every work-buffer address n::
     x[n] = ( sat16(rne((x.re H.re + x.im H.im) / 2^11)),
              sat16(rne((x.im H.re - x.re H.im) / 2^11)) )
 
-H is H_A or H_B as the buffer's tag selects.
+H is H_A or H_B as the buffer's tag selects. Range unit 0 runs the multiply
+on its transform multiplier in a conjugate mode that changes the signs of the
+cross terms before rounding, so a replica part of -2048 stays exact and the
+result equals the formula above for every input.
 
 Inverse transform (decimation in time)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,6 +414,11 @@ CPI leaves unit 0 by cycle 32 + 2,378 = 2,410 and the corner turn by
 4,736 + 4,160 = 8,896, the CFAR pass starts at 8,896 and its last slot falls
 at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
 which leaves 1,020 cycles of the required 12,000.
+
+The Doppler engine reads a gate's words on odd cycles of its 32-cycle
+schedule and writes the magnitudes on even cycles, and consecutive gates
+alternate macros, so no macro sees a read and a write in one cycle. An
+assertion in the engine and in each single-port wrapper checks it.
 
 The Doppler engine is a radix-2 single-path delay-feedback pipeline that
 takes one 16-bit part a cycle, so a gate takes 32 cycles (4,142 cycles a
