@@ -146,8 +146,8 @@ results table.
      - The multiplier has a conjugate mode that changes the signs of the cross
        terms before rounding, and never negates the replica. The
        specification states it.
-     - unit test of ``kp_rtu`` (replica parts of -2048, small and full-scale
-       inputs); every bit-exact bench run
+     - ``saturation`` (32 replica parts of -2048), unit test of ``kp_rtu``
+       (replica parts of -2048 with small and full-scale inputs)
    * - R14
      - A register access that reaches the replica RAM in the first cycle of a
        replica multiply waits 263 ``clk`` cycles, 56 ``reg_clk`` cycles, where
