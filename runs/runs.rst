@@ -133,3 +133,13 @@ measured in that run.
      - 0
      - 58.1%
      - Whole sign-off runs; ``runs/signoff.csv``
+   * - ``make signoff`` in a fresh clone
+     - 27,220
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +0.863 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - 58.1%
+     - Whole sign-off runs (from a clean checkout)

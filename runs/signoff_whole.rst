@@ -120,3 +120,21 @@ the floorplan and scan check, the scan shift simulation and its negative
 test, the reset check on both netlists, the view check, the current-density
 check on this run's drop analysis and the equivalence of both netlists. All
 passed. The extra DRC rules were not run.
+
+From a clean checkout
+---------------------
+
+``make signoff`` then ran in a fresh clone of commit 9d6aae7 with an empty
+build folder. The clone rebuilt the layout from synthesis in 362 s and ran
+the sign-off command and the project's own checks:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS kippen_pcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   ...
+   12 passed, 0 failed
+
+Its figures equal the third run's (setup +0.863 ns, hold +0.066 ns, 32,563
+cells placed, 0.040% drop), so the flow repeats exactly from the committed
+files.
