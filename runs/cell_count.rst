@@ -82,10 +82,11 @@ row:
      - 22,555
 
 The flow's flat synthesis of the design with two units gives 27,220 cells.
-Placement, the clock tree, hold repair and the shared ties bring it to about
-33,100 cells as placed (see ``routed_final.rst``). One unit would give about
-26,000 as placed, 7,000 under the target against 100 over with two, and would
-lengthen the line interval from 2,400 to about 4,700 cycles. ``RANGE_UNITS``
+Placement, the clock tree, hold repair and the shared ties bring it to
+32,563 cells as placed in the signed-off layout (``signoff_whole.rst``). One
+unit would give about 26,000 as placed, 7,000 under the target against 437
+under with two, and would lengthen the line interval from 2,400 to about 4,700
+cycles. ``RANGE_UNITS``
 therefore stays at 2.
 
 The register file stays above its plan of 1,600 cells because it holds the
