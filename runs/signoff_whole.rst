@@ -138,3 +138,25 @@ the sign-off command and the project's own checks:
 Its figures equal the third run's (setup +0.863 ns, hold +0.066 ns, 32,563
 cells placed, 0.040% drop), so the flow repeats exactly from the committed
 files.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules, which every run above leaves out, were run once on
+the signed-off GDS (``--only drc`` with ``extra_rules = true``, 12 cores).
+After 80 minutes the main deck (front end, back end and wells) and four of
+the six extra-rule groups had finished with no marker. The other two groups,
+each on one core, had not finished after 73 minutes and were stopped, so the
+extra rules are not fully checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+   * - front end, back end, wells
+     - 0, 0, 0
+   * - extra groups 1, 2, 3 and 5
+     - 0 each
+   * - extra groups 0 and 4
+     - not finished
