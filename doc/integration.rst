@@ -49,9 +49,10 @@ bus by one ``clk`` cycle, and its four flip-flops have no reset, so a reset
 of one copy never stops the strobes to the copies below it.
 
 A window starts with the first sample whose ``smp_valid`` is high in a cycle
-after the cycle in which ``tbi_pulse`` is high. Drive ``tbi_pulse`` into the
-top copy at least 4 cycles before the window's first sample and after the
-previous sample. All four copies then frame the same sample, and their
+after the cycle in which ``tbi_pulse`` is high at that copy's input. Drive
+``tbi_pulse`` into the top copy at least 4 cycles before the window's first
+sample and in or after the cycle of the previous sample. The bottom copy then
+sees the strobe at least one cycle before the sample. All four copies then frame the same sample, and their
 reports leave in the same cycle, exactly 8,896 + 22 + 129 b + g cycles
 after the CPI's last sample for bin b and gate g.
 

@@ -1,0 +1,686 @@
+// Four chained copies of kippen_pcd
+
+module kippen_pcd_chain_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int COPIES = 4;
+  localparam int SPACING = 8;
+  localparam int PULSE_INTERVAL = 2400;
+  localparam int REPORT_OFFSET = 8896 + 22;
+  localparam int ACK_LIMIT = 150;
+  localparam int ERROR_LIMIT = 20;
+
+  localparam logic [9:0] ADDR_REPLICA_A = 10'h000;
+  localparam logic [9:0] ADDR_REPLICA_B = 10'h100;
+  localparam logic [9:0] ADDR_WINDOW = 10'h200;
+  localparam logic [9:0] ADDR_THRESHOLD = 10'h210;
+  localparam logic [9:0] ADDR_CONTROL = 10'h211;
+  localparam logic [9:0] ADDR_STATUS = 10'h212;
+  localparam logic [9:0] ADDR_CPI_STATE = 10'h213;
+
+  // shared inputs
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic [15:0] smp_i = '0;
+  logic [15:0] smp_q = '0;
+  logic        tbi_pulse = 1'b0;
+  logic        tbi_cpi = 1'b0;
+  logic [1:0]  tbi_wave = 2'd0;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [9:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+
+  // Element n of the bus is the tbi_* of copy n, and element COPIES is the
+  // tbo_* of the bottom copy.
+  wire         bus_pulse [COPIES + 1];
+  wire         bus_cpi [COPIES + 1];
+  wire [1:0]   bus_wave [COPIES + 1];
+
+  wire         rpt_valid [COPIES];
+  wire [31:0]  rpt_data [COPIES];
+  wire         reg_ack [COPIES];
+  wire [31:0]  reg_rdata [COPIES];
+  wire [8:0]   scan_out [COPIES];
+
+  assign bus_pulse[0] = tbi_pulse;
+  assign bus_cpi[0] = tbi_cpi;
+  assign bus_wave[0] = tbi_wave;
+
+  for (genvar n = 0; n < COPIES; n++) begin : copy
+    kippen_pcd dut (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .smp_valid (smp_valid),
+      .smp_i     (smp_i),
+      .smp_q     (smp_q),
+      .rpt_valid (rpt_valid[n]),
+      .rpt_data  (rpt_data[n]),
+      .tbi_pulse (bus_pulse[n]),
+      .tbi_cpi   (bus_cpi[n]),
+      .tbi_wave  (bus_wave[n]),
+      .tbo_pulse (bus_pulse[n + 1]),
+      .tbo_cpi   (bus_cpi[n + 1]),
+      .tbo_wave  (bus_wave[n + 1]),
+      .reg_clk   (reg_clk),
+      .reg_rst_n (reg_rst_n),
+      .reg_req   (reg_req),
+      .reg_we    (reg_we),
+      .reg_addr  (reg_addr),
+      .reg_wdata (reg_wdata),
+      .reg_ack   (reg_ack[n]),
+      .reg_rdata (reg_rdata[n]),
+      .test_mode (1'b0),
+      .scan_en   (1'b0),
+      .scan_in   (9'h000),
+      .scan_out  (scan_out[n])
+    );
+  end
+
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  int     errors = 0;
+  bit     finished = 1'b0;
+  bit     checks_on = 1'b0;
+  bit     reg_reset_done = 1'b0;
+  string  case_name = "workload";
+  int     strobe_lead = 4;
+  real    period_ns = 8.51;
+
+  `include "kippen_pcd_tb_case.svh"
+
+  // Count errors and raise a single $error at the end. Verilator stops at its
+  // first $error, and the later messages often tell more.
+  function automatic void fail(input string message);
+    errors++;
+    $display("[%0d] ERROR: %s", cycle, message);
+    if (errors == ERROR_LIMIT) begin
+      $display("[%0d] too many errors, stopping", cycle);
+      finish_run();
+    end
+  endfunction
+
+  // sample stream and window feed
+  bit     stream_on = 1'b0;
+  longint grid_origin = 0;
+  bit     window_armed = 1'b0;
+  longint window_start = 0;
+  int     window_base = 0;
+  int     window_first_of = -1;
+  int     window_last_of = -1;
+  bit     feed_open = 1'b0;
+  int     feed_base = 0;
+  int     feed_count = 0;
+  int     feed_last_of = -1;
+  longint opened_cycle = -1;
+  int     opened_first_of = -1;
+
+  // strobe request from the player to the driver
+  bit         strobe_armed = 1'b0;
+  longint     strobe_cycle = 0;
+  bit         strobe_cpi = 1'b0;
+  logic [1:0] strobe_wave = 2'd0;
+  longint     strobe_start = 0;
+  int         strobe_base = 0;
+  int         strobe_first_of = -1;
+  int         strobe_last_of = -1;
+
+  // progress shared between the clk and reg_clk sides
+  int cpis_sent = 0;
+  int jobs_done = 0;
+  bit replicas_loaded = 1'b0;
+
+  // report checking, one set of counters for each copy
+  longint last_sample [MAX_CASE_CPIS];
+  bit     cpi_closed [MAX_CASE_CPIS];
+  int     next_report [COPIES][MAX_CASE_CPIS];
+  int     matched [COPIES][MAX_CASE_CPIS];
+  longint last_delta [COPIES][MAX_CASE_CPIS];
+  int     reports_seen [COPIES];
+  longint differing_cycles = 0;
+  longint first_difference = -1;
+
+  // timing bus history
+  logic [3:0] bus_last [COPIES + 1];
+  longint     strobe_seen [COPIES];
+
+  // host counters
+  int host_accesses = 0;
+  int host_slowest = 0;
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("[%0d] chain, lead %0d: %0d register accesses, slowest %0d reg_clk cycles, reports %0d %0d %0d %0d, %0d cycles with copies apart",
+             cycle, strobe_lead, host_accesses, host_slowest,
+             reports_seen[0], reports_seen[1], reports_seen[2], reports_seen[3], differing_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("chain, lead %0d: %0d errors", strobe_lead, errors);
+    end
+    $finish(0);
+  endfunction
+
+  function automatic longint next_grid(input longint at);
+    if (at <= grid_origin)
+      return grid_origin;
+    return grid_origin + ((at - grid_origin + SPACING - 1) / SPACING) * SPACING;
+  endfunction
+
+  function automatic int cpi_bins(input int c);
+    return cpi_wave(c) == 2'd2 ? 8 : 16;
+  endfunction
+
+  function automatic longint last_slot(input int c);
+    return last_sample[c] + REPORT_OFFSET + 129 * (cpi_bins(c) - 1) + 127;
+  endfunction
+
+  function automatic string report_text(input logic [31:0] data);
+    return $sformatf("%08h (cpi %0d bin %0d gate %0d pair %0d magnitude %0d)",
+                     data, data[31:28], data[27:24], data[23:17], data[16], data[15:0]);
+  endfunction
+
+  function automatic string port_text(input int n);
+    if (rpt_valid[n] === 1'b1)
+      return $sformatf("copy %0d %s", n, report_text(rpt_data[n]));
+    return $sformatf("copy %0d rpt_valid %b rpt_data %h", n, rpt_valid[n], rpt_data[n]);
+  endfunction
+
+  // Check one copy's report against its slot and the expected list.
+  function automatic void check_report(input int n, input logic [31:0] data, input longint at);
+    int c;
+    int first;
+    int found;
+    longint delta;
+    longint slot;
+
+    reports_seen[n]++;
+
+    // find the CPI whose slots hold this cycle
+    c = -1;
+    for (int i = 0; i < case_cpis; i++) begin
+      if (c < 0 && last_sample[i] >= 0 && !cpi_closed[i]
+          && at >= last_sample[i] + REPORT_OFFSET && at <= last_slot(i))
+        c = i;
+    end
+    if (c < 0) begin
+      fail($sformatf("copy %0d: report %s outside the slots of every CPI", n, report_text(data)));
+      return;
+    end
+
+    // slot of bin b and gate g
+    delta = at - last_sample[c];
+    slot = REPORT_OFFSET + 129 * int'(data[27:24]) + int'(data[23:17]);
+    if (delta != slot)
+      fail($sformatf("copy %0d: report %s of CPI %0d left %0d cycles after the last sample, slot is %0d",
+                     n, report_text(data), c, delta, slot));
+    last_delta[n][c] = delta;
+
+    // match the expected reports in order
+    first = case_report_first[c];
+    found = -1;
+    for (int j = next_report[n][c]; j < cpi_reports(c); j++) begin
+      if (found < 0 && case_report[first + j][31:0] == data)
+        found = j;
+    end
+    if (found < 0) begin
+      fail($sformatf("copy %0d: report %s of CPI %0d matches no expected report", n, report_text(data), c));
+      return;
+    end
+    for (int j = next_report[n][c]; j < found; j++)
+      fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(case_report[first + j][31:0])));
+    next_report[n][c] = found + 1;
+    matched[n][c]++;
+  endfunction
+
+  function automatic void close_cpi(input int c);
+    int first;
+
+    cpi_closed[c] = 1'b1;
+    first = case_report_first[c];
+    for (int n = 0; n < COPIES; n++) begin
+      for (int j = next_report[n][c]; j < cpi_reports(c); j++)
+        fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(case_report[first + j][31:0])));
+      $display("[%0d] copy %0d, CPI %0d: %0d of %0d reports matched, last %0d cycles after the last sample",
+               cycle, n, c, matched[n][c], cpi_reports(c), last_delta[n][c]);
+    end
+  endfunction
+
+  // A strobe older than a pulse interval belongs to the pulse before.
+  function automatic string lead_text(input int n);
+    if (strobe_seen[n] < 0 || cycle - strobe_seen[n] >= PULSE_INTERVAL)
+      return "no";
+    return $sformatf("%0d", cycle - strobe_seen[n]);
+  endfunction
+
+  // Check the ports of the cycle that ends at this edge.
+  function automatic void check_cycle();
+    bit apart;
+    string text;
+
+    // note each copy's strobe
+    for (int n = 0; n < COPIES; n++) begin
+      if (bus_pulse[n] === 1'b1)
+        strobe_seen[n] = cycle;
+    end
+
+    // first sample of each CPI's first window
+    if (cycle == opened_cycle && opened_first_of >= 0)
+      $display("[%0d] CPI %0d: first sample; copies 0 to 3 saw tbi_pulse %s, %s, %s and %s cycles before it",
+               cycle, opened_first_of, lead_text(0), lead_text(1), lead_text(2), lead_text(3));
+
+    if (checks_on) begin
+      // each copy's tbo_* repeats its tbi_* one cycle later
+      for (int n = 0; n < COPIES; n++) begin
+        if ({bus_pulse[n + 1], bus_cpi[n + 1], bus_wave[n + 1]} !== bus_last[n])
+          fail($sformatf("copy %0d: tbo_* = %b, tbi_* of the cycle before was %b",
+                         n, {bus_pulse[n + 1], bus_cpi[n + 1], bus_wave[n + 1]}, bus_last[n]));
+      end
+
+      // all copies report alike
+      apart = 1'b0;
+      for (int n = 0; n < COPIES; n++) begin
+        if ($isunknown(rpt_valid[n]))
+          fail($sformatf("copy %0d: rpt_valid is unknown", n));
+        if (rpt_valid[n] === 1'b1 && $isunknown(rpt_data[n]))
+          fail($sformatf("copy %0d: rpt_data is unknown while rpt_valid is high", n));
+        if (rpt_valid[n] !== rpt_valid[0] || rpt_data[n] !== rpt_data[0])
+          apart = 1'b1;
+      end
+      if (apart) begin
+        differing_cycles++;
+        if (first_difference < 0)
+          first_difference = cycle;
+        text = port_text(0);
+        for (int n = 1; n < COPIES; n++)
+          text = {text, ", ", port_text(n)};
+        fail($sformatf("copies report apart: %s", text));
+      end
+
+      // each copy against the expected reports
+      for (int n = 0; n < COPIES; n++) begin
+        if (rpt_valid[n] === 1'b1)
+          check_report(n, rpt_data[n], cycle);
+      end
+    end
+
+    // close CPIs whose last slot has passed
+    for (int c = 0; c < case_cpis; c++) begin
+      if (!cpi_closed[c] && last_sample[c] >= 0 && cycle > last_slot(c))
+        close_cpi(c);
+    end
+
+    for (int n = 0; n <= COPIES; n++)
+      bus_last[n] = {bus_pulse[n], bus_cpi[n], bus_wave[n]};
+  endfunction
+
+  // One edge: check the cycle that ends, then drive the next one.
+  always @(posedge clk) begin : clock_step
+    logic [31:0] word;
+    bit valid;
+
+    check_cycle();
+    cycle++;
+    if (cycle == cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+      finish_run();
+    end
+
+    // drive the sample stream
+    word = $urandom;
+    valid = 1'b0;
+    if (stream_on && cycle >= grid_origin && (cycle - grid_origin) % SPACING == 0) begin
+      valid = 1'b1;
+      if (window_armed && cycle > window_start) begin
+        fail($sformatf("bench: window planned for cycle %0d, missed", window_start));
+        window_armed = 1'b0;
+      end
+      if (window_armed && cycle == window_start) begin
+        feed_open = 1'b1;
+        feed_base = window_base;
+        feed_count = 0;
+        feed_last_of = window_last_of;
+        window_armed = 1'b0;
+        opened_cycle = cycle;
+        opened_first_of = window_first_of;
+      end
+      if (feed_open) begin
+        word = case_sample[feed_base + feed_count][31:0];
+        feed_count++;
+        if (feed_count == 256) begin
+          feed_open = 1'b0;
+          if (feed_last_of >= 0) begin
+            last_sample[feed_last_of] = cycle;
+            $display("[%0d] CPI %0d: last sample, reports due from cycle %0d to %0d",
+                     cycle, feed_last_of, cycle + REPORT_OFFSET, last_slot(feed_last_of));
+          end
+        end
+      end
+    end
+    smp_valid <= valid;
+    smp_i <= word[31:16];
+    smp_q <= word[15:0];
+
+    // drive the top copy's timing bus, with noise on tbi_wave outside tbi_cpi
+    word = $urandom;
+    if (strobe_armed && cycle > strobe_cycle) begin
+      fail($sformatf("bench: strobe planned for cycle %0d, missed", strobe_cycle));
+      strobe_armed = 1'b0;
+    end
+    if (strobe_armed && cycle == strobe_cycle) begin
+      tbi_pulse <= 1'b1;
+      tbi_cpi <= strobe_cpi;
+      tbi_wave <= strobe_cpi ? strobe_wave : word[1:0];
+      if (feed_open || window_armed)
+        fail("bench: a window was armed while another one is open");
+      window_armed = 1'b1;
+      window_start = strobe_start;
+      window_base = strobe_base;
+      window_first_of = strobe_first_of;
+      window_last_of = strobe_last_of;
+      strobe_armed = 1'b0;
+    end else begin
+      tbi_pulse <= 1'b0;
+      tbi_cpi <= 1'b0;
+      tbi_wave <= word[1:0];
+    end
+  end
+
+  task automatic step();
+    @(posedge clk);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // Plan one pulse whose window starts with the sample of cycle start, with
+  // the strobe into the top copy strobe_lead cycles earlier.
+  task automatic send_pulse(input longint start, input bit first, input logic [1:0] wave,
+                            input int base, input int first_of, input int last_of);
+    if (start - strobe_lead < cycle + 3)
+      fail($sformatf("bench: pulse for cycle %0d planned too late, at %0d", start, cycle));
+    strobe_cycle = start - strobe_lead;
+    strobe_cpi = first;
+    strobe_wave = wave;
+    strobe_start = start;
+    strobe_base = base;
+    strobe_first_of = first_of;
+    strobe_last_of = last_of;
+    strobe_armed = 1'b1;
+    while (strobe_armed)
+      step();
+  endtask
+
+  // Send 16 pulses for each CPI of the case, 2,400 cycles apart. A CPI's
+  // first pulse waits for the host to finish that CPI's register writes.
+  task automatic play_case();
+    longint start;
+
+    while (!replicas_loaded)
+      step();
+    start = next_grid(cycle + 64);
+    for (int c = 0; c < case_cpis; c++) begin
+      while (jobs_done <= c)
+        step();
+      if (start - strobe_lead < cycle + 16)
+        start = next_grid(cycle + 16 + strobe_lead);
+      for (int p = 0; p < 16; p++) begin
+        send_pulse(start, p == 0, cpi_wave(c), 256 * (case_pulse_first[c] + p),
+                   p == 0 ? c : -1, p == 15 ? c : -1);
+        if (p == 0) begin
+          cpis_sent++;
+          $display("[%0d] CPI %0d: tbi_cpi into the top copy, wave %0d, window from cycle %0d",
+                   cycle, c, cpi_wave(c), start);
+        end
+        start += PULSE_INTERVAL;
+      end
+    end
+  endtask
+
+  // Wait until every CPI has passed its last report slot.
+  task automatic wait_reports();
+    bit open;
+
+    while (feed_open || window_armed)
+      step();
+    open = 1'b1;
+    while (open) begin
+      open = 1'b0;
+      for (int c = 0; c < case_cpis; c++) begin
+        if (!cpi_closed[c])
+          open = 1'b1;
+      end
+      if (open)
+        step();
+    end
+  endtask
+
+  // Read the port 1 ns after each edge. Simulators differ in whether a thread
+  // woken by the edge sees the outputs from before or after it.
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #1.0;
+  endtask
+
+  function automatic bit all_acks(input logic level);
+    for (int n = 0; n < COPIES; n++) begin
+      if (reg_ack[n] !== level)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string ack_text();
+    return $sformatf("%b%b%b%b", reg_ack[0], reg_ack[1], reg_ack[2], reg_ack[3]);
+  endfunction
+
+  // One four-phase transfer into all copies at once. Returns the top copy's
+  // read data, after checking that every copy returned the same.
+  task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    int waited;
+
+    rdata = 'x;
+    reg_we <= write;
+    reg_addr <= addr;
+    reg_wdata <= write ? wdata : $urandom;
+    reg_req <= 1'b1;
+
+    // wait for every acknowledge
+    waited = 0;
+    do begin
+      reg_edge();
+      waited++;
+    end while (!all_acks(1'b1) && waited < ACK_LIMIT);
+    if (!all_acks(1'b1)) begin
+      fail($sformatf("register %s of %03h: reg_ack of copies 0 to 3 is %s after %0d cycles",
+                     write ? "write" : "read", addr, ack_text(), waited));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata[0];
+    if (!write) begin
+      for (int n = 0; n < COPIES; n++) begin
+        if ($isunknown(reg_rdata[n]) || reg_rdata[n] !== reg_rdata[0])
+          fail($sformatf("register read of %03h: copy %0d returns %08h, copy 0 %08h",
+                         addr, n, reg_rdata[n], reg_rdata[0]));
+      end
+    end
+    reg_req <= 1'b0;
+
+    // wait for every acknowledge to fall
+    do begin
+      reg_edge();
+      waited++;
+    end while (!all_acks(1'b0) && waited < 2 * ACK_LIMIT);
+    if (!all_acks(1'b0))
+      fail($sformatf("register %s of %03h: reg_ack of copies 0 to 3 is %s after reg_req fell",
+                     write ? "write" : "read", addr, ack_text()));
+    host_accesses++;
+    if (waited > host_slowest)
+      host_slowest = waited;
+  endtask
+
+  task automatic reg_write(input logic [9:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+
+    reg_transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
+    reg_transfer(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic load_replicas();
+    bit load_a;
+    bit load_b;
+    string names;
+
+    load_a = replica_used(0);
+    load_b = replica_used(1);
+    names = "";
+    if (load_a)
+      names = {names, " A"};
+    if (load_b)
+      names = {names, " B"};
+    $display("[%0d] host: loading replica%s into all copies", cycle, names);
+    for (int k = 0; k < 256; k++) begin
+      if (load_a)
+        reg_write(ADDR_REPLICA_A + 10'(k), {8'h0, case_replica[k][23:0]});
+      if (load_b)
+        reg_write(ADDR_REPLICA_B + 10'(k), {8'h0, case_replica[256 + k][23:0]});
+    end
+    $display("[%0d] host: replicas loaded", cycle);
+    replicas_loaded = 1'b1;
+  endtask
+
+  // Window and threshold of each CPI with apply, written after the tbi_cpi
+  // of the CPI before so that copy does not take them.
+  task automatic host_cpi_jobs();
+    for (int c = 0; c < case_cpis; c++) begin
+      while (cpis_sent < c)
+        @(posedge reg_clk);
+      if (cpi_apply(c)) begin
+        for (int p = 0; p < 16; p++)
+          reg_write(ADDR_WINDOW + 10'(p), {16'h0, case_window[16 * c + p][15:0]});
+        reg_write(ADDR_THRESHOLD, {20'h0, cpi_threshold(c)});
+        reg_write(ADDR_CONTROL, 32'h1);
+        $display("[%0d] host: window, threshold and APPLY written for CPI %0d", cycle, c);
+      end
+      jobs_done = c + 1;
+    end
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk at 40 ns, started at an unrelated phase
+  initial begin
+    #13.7;
+    forever #20.0 reg_clk = ~reg_clk;
+  end
+
+  // Pulse each reset twice. A two-state simulator starts the reset
+  // synchronizers at 0, so only the second pulse gives a falling edge inside,
+  // which registers behind a closed clock gate need.
+  initial begin
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      #(pulse == 0 ? 1.0 : 7.0);
+      reg_rst_n = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      #7.0;
+      reg_rst_n = 1'b1;
+      repeat (3) @(posedge reg_clk);
+    end
+    reg_reset_done = 1'b1;
+  end
+
+  initial begin : main
+    logic [31:0] data;
+
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("lead=%d", strobe_lead));
+    $display("kippen_pcd_chain_tb: %0d copies, case %s, strobe lead %0d cycles, clk %.3f ns",
+             COPIES, case_name, strobe_lead, period_ns);
+    foreach (last_sample[c]) last_sample[c] = -1;
+    foreach (cpi_closed[c]) cpi_closed[c] = 1'b0;
+    foreach (strobe_seen[n]) strobe_seen[n] = -1;
+    foreach (reports_seen[n]) reports_seen[n] = 0;
+    foreach (next_report[n, c]) begin
+      next_report[n][c] = 0;
+      matched[n][c] = 0;
+      last_delta[n][c] = -1;
+    end
+
+    // compute reset
+    #1.0;
+    rst_n = 1'b0;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse == 1) begin
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+      end
+      idle(12);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+      idle(4);
+    end
+    while (!reg_reset_done)
+      step();
+    idle(8);
+    checks_on = 1'b1;
+
+    // case and plan
+    load_case(case_name);
+    if (case_cpis == 0)
+      finish_run();
+    if (case_cpis < 2)
+      fail($sformatf("case %s: the run needs at least 2 CPIs", case_name));
+    for (int c = 0; c < case_cpis; c++) begin
+      if (cpi_pulses(c) != 16 || cpi_wave(c) == 2'd3)
+        fail($sformatf("case %s: CPI %0d is not 16 pulses with a valid wave select", case_name, c));
+      if (cpi_reports(c) == 0)
+        fail($sformatf("case %s: CPI %0d expects no report, so it cannot show the copies aligned", case_name, c));
+    end
+    if (strobe_lead < 1 || strobe_lead > 3 * SPACING)
+      fail($sformatf("bench: strobe lead %0d out of range", strobe_lead));
+    cycle_limit = cycle + 60000 + 45000 * case_cpis;
+    grid_origin = cycle + 8;
+    stream_on = 1'b1;
+
+    fork
+      begin
+        load_replicas();
+        host_cpi_jobs();
+      end
+      begin
+        play_case();
+        wait_reports();
+      end
+    join
+
+    // no flag in any copy
+    reg_read(ADDR_STATUS, data);
+    if (data[6:0] !== 7'h00)
+      fail($sformatf("STATUS reads %08h after the last CPI, expected no flag", data));
+    reg_read(ADDR_CPI_STATE, data);
+    $display("[%0d] host: STATUS and CPI_STATE (%08h) alike in every copy", cycle, data);
+
+    if (first_difference >= 0)
+      $display("[%0d] copies first reported apart in cycle %0d, %0d cycles apart in all",
+               cycle, first_difference, differing_cycles);
+    finish_run();
+  end
+endmodule
