@@ -165,11 +165,16 @@ and ``tbi_wave`` one ``clk`` cycle later. The four flip-flops of this stage have
 no reset, so a reset of one copy never stops the strobes to the copies below.
 
 A window starts with the first sample whose ``smp_valid`` is high in a cycle
-after the cycle in which ``tbi_pulse`` is high. Because each copy delays the
-strobe by one cycle, the chip must drive ``tbi_pulse`` into the top copy at
-least 4 cycles before the window's first sample and after the previous sample.
-All four copies then frame the same sample, and their reports leave in the
-same cycle.
+after the cycle in which ``tbi_pulse`` is high at this copy's own input. A
+sample in the same cycle as that ``tbi_pulse`` is not framed. Because each
+copy delays the strobe by one cycle, the chip must drive ``tbi_pulse`` into
+the top copy at least 4 cycles before the window's first sample and in or
+after the cycle of the previous sample. With the top copy's ``tbi_pulse`` in
+cycle 0 and the first sample in cycle 4, copies 1 to 4 see ``tbi_pulse`` in
+cycles 0, 1, 2 and 3, and each frames the sample of cycle 4, which is after
+its own strobe cycle. A previous sample in cycle 0 or earlier is framed by
+none. All four copies then frame the same sample, and their reports leave in
+the same cycle.
 
 ``tbi_cpi`` is high in the same cycle as the ``tbi_pulse`` of the first pulse of
 a CPI, and ``tbi_wave`` is sampled in that cycle.
@@ -230,8 +235,12 @@ after the reset. If a reset of either side catches a
 transfer, the transfer is either completed whole or dropped whole. A dropped
 write may still have landed. After either reset the host must start again from
 step 1 with ``reg_req`` low, and it never receives an acknowledge or read data
-that belongs to an earlier request. Repeating an access has no side effect,
-because no register changes when it is read.
+that belongs to an earlier request. This also holds when a reset of the
+register side catches an access that waits behind a replica multiply, and the
+host's next request rises while that access is still waiting: the waiting
+access completes unacknowledged, and the new request is then performed with
+its own fields and acknowledged with its own read data. Repeating an access
+has no side effect, because no register changes when it is read.
 
 Register map
 ~~~~~~~~~~~~
@@ -283,7 +292,8 @@ every access is acknowledged.
      - read
      - 0
      - bits 3:0 CPI count, bits 8:4 windows framed in the CPI, bit 12 the
-       corner-turn half being filled, bit 13 a CPI is being framed
+       corner-turn half being filled, bit 13 a CPI is being framed, bit 14
+       ``REPLICA_A_BUSY`` and bit 15 ``REPLICA_B_BUSY`` (below)
    * - 0x214
      - ``IDENT``
      - read
@@ -314,6 +324,10 @@ every access is acknowledged.
    * - 5
      - ``WINDOW_LATE``
      - a forward transform cannot start 32 cycles after its window completed
+   * - 6
+     - ``REPLICA_CLASH``
+     - a register write to ``REPLICA_A`` or ``REPLICA_B`` completes while that
+       replica's busy bit in ``CPI_STATE`` is set
 
 Window, threshold and ``APPLY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,10 +343,21 @@ to ``APPLY`` has no effect.
 Replica RAM
 ~~~~~~~~~~~
 
-The replica RAM is not shadowed. Reload only a replica that the current wave
-select does not use, and in pair mode switch to a single-replica CPI first.
-Writing ``REPLICA_A[k]`` leaves ``REPLICA_B[k]`` unchanged, and the other way
-round.
+The replica RAM is not shadowed. A replica is busy while the CPI being framed
+selects it (``tbi_wave`` A or pair for replica A, B or pair for replica B), and
+while any framed window that selects it has not ended its replica multiply.
+``CPI_STATE`` bit 14 (``REPLICA_A_BUSY``) and bit 15 (``REPLICA_B_BUSY``) show
+this live. The last window of a CPI ends its multiply at most
+32 + 2,378 = 2,410 cycles after the CPI's last sample, later only if it was
+late (``WINDOW_LATE``), so a replica can stay busy for about 2,400 cycles
+after the next CPI's ``tbi_cpi`` has switched the wave select away from it.
+
+To reload a replica, the host waits until its busy bit reads 0, writes the
+words, and sends no ``tbi_cpi`` that selects that replica until the last write
+has been acknowledged. A write that completes while the replica is busy still
+lands, and sets ``REPLICA_CLASH``: the CPIs that use the replica at that time
+may be filtered with a mix of old and new words. Writing ``REPLICA_A[k]``
+leaves ``REPLICA_B[k]`` unchanged, and the other way round.
 
 Requests that meet
 ------------------

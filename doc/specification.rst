@@ -178,6 +178,17 @@ After the last stage, address n holds frequency bin bitrev8(n).
 Replica multiply
 ~~~~~~~~~~~~~~~~
 
+The replica RAM is not shadowed, so the sequencer reports which replica is
+still needed. Replica A is busy while the CPI being framed has wave select A
+or pair, or while a work buffer whose tag selects A is loading, waits for
+unit 0, or is in unit 0 before the end of its multiply; replica B likewise.
+The two busy bits read live in the CPI state register. The host reloads a
+replica only while its bit is 0 and starts no CPI that selects it until the
+reload is done. The bits are needed because the last window of a CPI is
+multiplied up to 2,410 cycles after the CPI's last sample, while the next
+CPI's ``tbi_cpi``, and with it the new wave select, can come about 350 cycles
+after that sample.
+
 The replica RAM holds the spectra of replica A and replica B as 12-bit I and
 Q, H_A(k) and H_B(k) for bins k = 0 .. 255, as the host wrote them. The
 multiply applies the conjugate, at every work-buffer address n::
@@ -337,6 +348,10 @@ that has already completed.
        completed
      - it starts when unit 0 is free, and the reports of that CPI may move
      - ``WINDOW_LATE``
+   * - a register write to a replica while that replica is busy
+     - the write lands, and the CPIs that use the replica at that time may be
+       filtered with a mix of old and new words
+     - ``REPLICA_CLASH``
 
 Resets
 ------
@@ -358,6 +373,18 @@ state on that side, and the port ignores ``reg_req`` until the reset has ended.
 The compute domain keeps running. A transfer caught by either reset completes
 whole or is dropped whole: a dropped write may still have landed, and the host
 never receives an acknowledge or read data that belongs to another request.
+
+The compute side of the handshake works on levels, not edges. It captures the
+request fields and starts an access only while it is idle, has seen the
+synchronized request low since its last access started (the port is armed),
+and sees it high now. Seeing the request low during an access arms the port
+again and withholds that access's acknowledge. An access that waits behind a
+replica multiply when a reset of the register side drops the request
+therefore ends unacknowledged, and the next request, which may already be
+high by then, starts once the port is idle, with the fields that the register
+side captured for it. The register side raises a request only while the
+synchronized acknowledge is low and the compute side reports ready, and holds
+the fields from that edge until the access is acknowledged or withdrawn.
 
 Clocks and modes
 ----------------

@@ -158,7 +158,8 @@ module kippen_pcd
   logic [1:0]   cpi_wave;
   logic [3:0]   cpi_count;
   logic [5:0]   status_set;
-  logic [13:0]  cpi_state;
+  logic [1:0]   replica_busy;
+  logic [15:0]  cpi_state;
   logic [255:0] set0_window;
   logic [255:0] set1_window;
   logic [11:0]  set0_threshold;
@@ -261,6 +262,7 @@ module kippen_pcd
     .cpi_wave       (cpi_wave),
     .cpi_count      (cpi_count),
     .status_set     (status_set),
+    .replica_busy   (replica_busy),
     .cpi_state      (cpi_state)
   );
 
@@ -562,6 +564,7 @@ module kippen_pcd
     .cpi_wave       (cpi_wave),
     .cpi_count      (cpi_count),
     .status_set     (status_set),
+    .replica_busy   (replica_busy),
     .cpi_state      (cpi_state),
     .set0_window    (set0_window),
     .set1_window    (set1_window),

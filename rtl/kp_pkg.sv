@@ -30,5 +30,6 @@ package kp_pkg;
   parameter int ST_CPI_EARLY = 3;
   parameter int ST_WAVE_RESERVED = 4;
   parameter int ST_WINDOW_LATE = 5;
+  parameter int ST_REPLICA_CLASH = 6;
 
 endpackage

@@ -21,7 +21,8 @@ module kp_regs (
   input  logic [1:0]   cpi_wave,
   input  logic [3:0]   cpi_count,
   input  logic [5:0]   status_set,
-  input  logic [13:0]  cpi_state,
+  input  logic [1:0]   replica_busy,
+  input  logic [15:0]  cpi_state,
   output logic [255:0] set0_window,
   output logic [255:0] set1_window,
   output logic [11:0]  set0_threshold,
@@ -40,7 +41,9 @@ module kp_regs (
   logic [11:0]  staged_threshold;
   logic         apply_pending;
   logic         last_half;
-  logic [5:0]   status;
+  logic [6:0]   status;
+  logic         replica_write;
+  logic         replica_clash;
 
   logic         in_replica;
   logic         in_window;
@@ -53,7 +56,7 @@ module kp_regs (
   logic         window_write;
   logic         threshold_write;
   logic         apply_write;
-  logic [5:0]   status_clear;
+  logic [6:0]   status_clear;
   logic [15:0]  window_word;
   logic [31:0]  read_value;
   logic [255:0] load_window;
@@ -79,7 +82,12 @@ module kp_regs (
   assign window_write = local_write && in_window;
   assign threshold_write = local_write && at_threshold;
   assign apply_write = local_write && at_control && acc_wdata[0];
-  assign status_clear = (local_write && at_status) ? acc_wdata[5:0] : 6'd0;
+  assign status_clear = (local_write && at_status) ? acc_wdata[6:0] : 7'd0;
+
+  // A replica write that lands while that replica is in use is flagged; it
+  // still lands, as the interface states.
+  assign replica_write = host_req && host_ack && host_we;
+  assign replica_clash = replica_write && replica_busy[host_addr[8]];
 
   // select the read value
   assign window_word = staged_window[acc_addr[3:0] * 16 +: 16];
@@ -96,10 +104,10 @@ module kp_regs (
       read_value = {31'd0, apply_pending};
     end
     if (at_status) begin
-      read_value = {26'd0, status};
+      read_value = {25'd0, status};
     end
     if (at_cpi_state) begin
-      read_value = {18'd0, cpi_state};
+      read_value = {16'd0, cpi_state};
     end
     if (at_ident) begin
       read_value = IDENT_VALUE;
@@ -163,9 +171,9 @@ module kp_regs (
   // update the sticky flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= 6'd0;
+      status <= 7'd0;
     end else begin
-      status <= (status & ~status_clear) | status_set;
+      status <= (status & ~status_clear) | {replica_clash, status_set};
     end
   end
 

@@ -65,7 +65,8 @@ module kp_sequencer
   output logic [1:0]   cpi_wave,
   output logic [3:0]   cpi_count,
   output logic [5:0]   status_set,
-  output logic [13:0]  cpi_state
+  output logic [1:0]   replica_busy,
+  output logic [15:0]  cpi_state
 );
 
   localparam bit SINGLE = RANGE_UNITS == 1;
@@ -219,7 +220,7 @@ module kp_sequencer
   end
 
   assign cpi_half = fill_half;
-  assign cpi_state = {framing, fill_half, 3'd0, window_count, cpi_count};
+  assign cpi_state = {replica_busy, framing, fill_half, 3'd0, window_count, cpi_count};
 
   // time the forward start of each completed window
   // Windows complete at least 2,048 cycles apart, so one timer serves them all.
@@ -437,6 +438,22 @@ module kp_sequencer
       is_free[b] = buffer_state[b] == B_FREE;
       is_ready[b] = buffer_state[b] == B_READY;
       is_waiting[b] = buffer_state[b] == B_WAIT1;
+    end
+  end
+
+  // mark the replicas still in use
+  // A replica is in use while the CPI being framed selects it, and while a
+  // framed window that selects it has not ended its replica multiply: loading,
+  // waiting for unit 0, or in unit 0 up to the end of the multiply.
+  always_comb begin
+    logic needs;
+    replica_busy[0] = framing & ((cpi_wave == WAVE_A) | (cpi_wave == WAVE_PAIR));
+    replica_busy[1] = framing & ((cpi_wave == WAVE_B) | (cpi_wave == WAVE_PAIR));
+    for (int b = 0; b < WORK_BUFFERS; b++) begin
+      needs = (buffer_state[b] == B_LOAD) | (buffer_state[b] == B_READY)
+            | ((buffer_state[b] == B_UNIT0) & ((unit0_step == S_FWD) | (unit0_step == S_MULT)));
+      replica_busy[0] = replica_busy[0] | (needs & ~buffer_tag[b].use_b);
+      replica_busy[1] = replica_busy[1] | (needs & buffer_tag[b].use_b);
     end
   end
 
