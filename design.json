@@ -73,7 +73,9 @@
       "+test=pri8000",
       "+test=regs",
       "+test=resets",
-      "+test=framing"
+      "+test=framing",
+      "+test=port_reset",
+      "+test=replica_busy"
     ]
   },
   "spec": "doc/specification.rst",

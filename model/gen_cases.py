@@ -261,6 +261,23 @@ def cfar_edges_case():
     return replicas, waveforms, cpis
 
 
+def replica_busy_case():
+    replicas = (replica_spectrum(chirp()), replica_spectrum(barker()))
+    waveforms = (chirp(), barker())
+
+    # A rectangular window weights the last pulse fully, so a replica that
+    # changed under that pulse shows in the reports.
+    cpis = [
+        Cpi(wave=0, window=window_coefficients("rectangular"), threshold=0x0B0,
+            targets=[Target(18, 2, 6000), Target(66, 9, 5000), Target(104, 13, 8000)]),
+        Cpi(wave=1, window=window_coefficients("rectangular"), threshold=0x090, noise=BARKER_NOISE,
+            targets=[Target(30, 5, 14000), Target(72, 11, 12000), Target(115, 1, 16000)]),
+        Cpi(wave=0, window=window_coefficients("hamming"), threshold=0x0A0,
+            targets=[Target(19, 2, 6000), Target(65, 9, 5000), Target(50, 6, 5000)]),
+    ]
+    return replicas, waveforms, cpis
+
+
 CASE_BUILDERS = {
     "chirp": chirp_case,
     "barker": barker_case,
@@ -268,6 +285,7 @@ CASE_BUILDERS = {
     "workload": workload_case,
     "saturation": saturation_case,
     "cfar_edges": cfar_edges_case,
+    "replica_busy": replica_busy_case,
 }
 
 

@@ -174,6 +174,10 @@ module kippen_pcd_tb;
         run_resets();
       "framing":
         run_framing();
+      "port_reset":
+        run_port_reset();
+      "replica_busy":
+        run_replica_busy();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -13,12 +13,20 @@ localparam logic [31:0] IDENT_VALUE = 32'h4B50_0001;
 localparam logic [15:0] WINDOW_RESET = 16'h7FFF;
 localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
 
-localparam logic [5:0] STROBE_IGNORED = 6'h01;
-localparam logic [5:0] OVERRUN = 6'h02;
-localparam logic [5:0] PULSE_EXTRA = 6'h04;
-localparam logic [5:0] CPI_EARLY = 6'h08;
-localparam logic [5:0] WAVE_RESERVED = 6'h10;
-localparam logic [5:0] WINDOW_LATE = 6'h20;
+localparam logic [6:0] STROBE_IGNORED = 7'h01;
+localparam logic [6:0] OVERRUN = 7'h02;
+localparam logic [6:0] PULSE_EXTRA = 7'h04;
+localparam logic [6:0] CPI_EARLY = 7'h08;
+localparam logic [6:0] WAVE_RESERVED = 7'h10;
+localparam logic [6:0] WINDOW_LATE = 7'h20;
+localparam logic [6:0] REPLICA_CLASH = 7'h40;
+localparam logic [31:0] STATUS_MASK = 32'h7F;
+
+// CPI_STATE fields
+localparam logic [31:0] CPI_STATE_MASK = 32'hF1FF;
+localparam int FRAMING_BIT = 13;
+localparam int REPLICA_A_BUSY_BIT = 14;
+localparam int REPLICA_B_BUSY_BIT = 15;
 
 // An access takes about 8 reg_clk cycles, and up to about 60 more behind a
 // replica multiply. Cycles spent in either reset do not count.
@@ -26,6 +34,8 @@ localparam int ACK_LIMIT = 150;
 
 bit          host_lock = 1'b0;
 realtime     host_ack_at = 0.0;
+longint      host_req_cycle = 0;
+longint      host_ack_cycle = 0;
 bit          reg_checks_on = 1'b0;
 int          host_accesses = 0;
 int          host_slowest = 0;
@@ -63,6 +73,7 @@ task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic
 
   rdata = 'x;
   waited = 0;
+  host_req_cycle = cycle;
   reg_we <= write;
   reg_addr <= addr;
   reg_req <= 1'b1;
@@ -87,6 +98,7 @@ task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic
     return;
   end
   host_ack_at = $realtime;
+  host_ack_cycle = cycle;
   rdata = reg_rdata;
   if (!write && $isunknown(rdata))
     fail($sformatf("register read of %03h: reg_rdata unknown with reg_ack", addr));
@@ -143,14 +155,28 @@ task automatic reg_expect(input logic [9:0] addr, input logic [31:0] expected, i
   end
 endtask
 
-task automatic expect_status(input logic [5:0] flags, input string what);
-  reg_expect(ADDR_STATUS, {26'h0, flags}, 32'h3F, what);
+task automatic expect_status(input logic [6:0] flags, input string what);
+  reg_expect(ADDR_STATUS, {25'h0, flags}, STATUS_MASK, what);
   $display("[%0d] host: STATUS %02h checked, %s", cycle, flags, what);
 endtask
 
-task automatic clear_status(input logic [5:0] flags);
-  reg_write(ADDR_STATUS, {26'h0, flags});
+task automatic clear_status(input logic [6:0] flags);
+  reg_write(ADDR_STATUS, {25'h0, flags});
 endtask
+
+// busy bits that a CPI with this wave select sets while it is framed
+function automatic logic [1:0] busy_of_wave(input logic [1:0] wave);
+  case (wave)
+    2'd0: return 2'b01;
+    2'd1: return 2'b10;
+    2'd2: return 2'b11;
+    default: return 2'b00;
+  endcase
+endfunction
+
+function automatic logic [1:0] busy_bits(input logic [31:0] state);
+  return {state[REPLICA_B_BUSY_BIT], state[REPLICA_A_BUSY_BIT]};
+endfunction
 
 task automatic host_wait_clk(input int stage);
   while (clk_stage < stage)

@@ -13,6 +13,15 @@ logic [3:0] tbi_last = '0;
 longint last_strobe = -1;
 longint shortest_interval = 0;
 
+// Windows framed at the ports, by the framing rule alone. The model knows no
+// CPI state, so only runs that frame every strobe read it.
+bit     port_armed = 1'b0;
+bit     port_open = 1'b0;
+int     port_count = 0;
+longint port_strobe = -1;
+longint port_window_strobe [$];
+longint port_window_done [$];
+
 function automatic int expect_cpi(input int case_index, input bit expect_reports);
   int r;
 
@@ -214,6 +223,25 @@ always @(posedge clk) begin
   for (int r = 0; r < run_cpis; r++) begin
     if (!rc_closed[r] && rc_last_sample[r] >= 0 && cycle > last_slot(r))
       close_cpi(r);
+  end
+
+  // frame windows from the port signals
+  if (smp_valid === 1'b1 && (port_open || port_armed)) begin
+    if (port_armed) begin
+      port_open = 1'b1;
+      port_armed = 1'b0;
+      port_count = 0;
+      port_window_strobe.push_back(port_strobe);
+    end
+    port_count++;
+    if (port_count == 256) begin
+      port_open = 1'b0;
+      port_window_done.push_back(cycle);
+    end
+  end
+  if (tbi_pulse === 1'b1 && !port_open) begin
+    port_armed = 1'b1;
+    port_strobe = cycle;
   end
 
   // pulse interval at the port

@@ -2,13 +2,13 @@
 
 function automatic string default_case(input string test);
   case (test)
-    "regs", "resets", "framing", "jitter", "pri8000": return "chirp";
+    "regs", "resets", "framing", "jitter", "pri8000", "port_reset": return "chirp";
     default: return test;
   endcase
 endfunction
 
-function automatic logic [5:0] case_flags();
-  logic [5:0] flags;
+function automatic logic [6:0] case_flags();
+  logic [6:0] flags;
 
   flags = '0;
   for (int c = 0; c < case_cpis; c++) begin
@@ -71,9 +71,76 @@ function automatic void check_case_shape();
   end
 endfunction
 
+// Jitter: with 9-cycle samples and 2,400-cycle strobes, windows complete
+// 2,403, 2,403 and 2,394 cycles apart.
+localparam int JITTER_SHORT = 2394;
+
+// Read STATUS once the last window of each CPI has passed the cycle at which
+// its forward transform must start.
+task automatic window_late_polls();
+  logic [31:0] data;
+
+  for (int r = 0; r < case_cpis; r++) begin
+    while (run_cpis <= r || rc_last_sample[r] < 0)
+      @(posedge reg_clk);
+    while (cycle < rc_last_sample[r] + 64)
+      @(posedge reg_clk);
+    reg_read(ADDR_STATUS, data);
+    if (data[5] !== 1'b0)
+      fail($sformatf("STATUS reads %02h %0d cycles after the last sample of run CPI %0d: WINDOW_LATE set",
+                     data[6:0], cycle - rc_last_sample[r], r));
+    else if ((data & STATUS_MASK) !== 32'h0)
+      fail($sformatf("STATUS reads %02h after the last sample of run CPI %0d, expected 00", data[6:0], r));
+    else
+      $display("[%0d] host: STATUS 00 %0d cycles after the last sample of run CPI %0d", cycle,
+               cycle - rc_last_sample[r], r);
+  end
+endtask
+
+// Print the completion interval of every checked CPI's last window and the
+// grid offsets of its windows, all taken from the ports. The offset of a
+// window is its completion less its own tbi_pulse, less the smallest such
+// lead of the run.
+function automatic void jitter_report();
+  longint least;
+  longint interval;
+  int found;
+  int shown;
+  string offsets;
+
+  least = -1;
+  for (int i = 0; i < port_window_done.size(); i++) begin
+    if (least < 0 || port_window_done[i] - port_window_strobe[i] < least)
+      least = port_window_done[i] - port_window_strobe[i];
+  end
+  shown = 0;
+  for (int r = 0; r < run_cpis; r++) begin
+    found = -1;
+    for (int i = 0; i < port_window_done.size(); i++) begin
+      if (port_window_done[i] == rc_last_sample[r])
+        found = i;
+    end
+    if (found < 15) begin
+      fail($sformatf("jitter: the last sample of run CPI %0d ends no 16th window framed at the ports", r));
+      continue;
+    end
+    interval = port_window_done[found] - port_window_done[found - 1];
+    offsets = "";
+    for (int i = found - 15; i <= found; i++)
+      offsets = {offsets, $sformatf(" %0d", port_window_done[i] - port_window_strobe[i] - least)};
+    $display("jitter: run CPI %0d: last window completes %0d cycles after window 15, grid offsets of windows 1 to 16:%s",
+             r, interval, offsets);
+    if (rc_expect[r] && interval == JITTER_SHORT)
+      shown++;
+  end
+  if (shown == 0)
+    fail($sformatf("jitter: no checked CPI has a last window that completes %0d cycles after the one before",
+                   JITTER_SHORT));
+endfunction
+
 // Cases played back to back
 task automatic run_case_test(input int spacing, input bit aligned);
-  logic [5:0] flags;
+  logic [6:0] flags;
   longint latency;
 
   load_case(case_name);
@@ -89,6 +156,8 @@ task automatic run_case_test(input int spacing, input bit aligned);
     foreach (cpi_gap[c]) cpi_gap[c] = c % 2 == 1 ? 8000 : 9800;
   end
   cycle_limit = case_budget(test_name == "pri8000" ? 8000 * case_cpis : 0);
+  if (test_name == "jitter")
+    jitter_interval = JITTER_SHORT;
   start_stream(spacing);
 
   fork
@@ -99,6 +168,10 @@ task automatic run_case_test(input int spacing, input bit aligned);
     begin
       play_case(drive_cycle + 64);
       wait_reports();
+    end
+    begin
+      if (test_name == "jitter")
+        window_late_polls();
     end
   join
 
@@ -113,6 +186,9 @@ task automatic run_case_test(input int spacing, input bit aligned);
         fail($sformatf("CPI %0d: tbi_cpi %0d cycles after the last sample, outside the CFAR pass", c, cpi_landing[c]));
     end
   end
+
+  if (test_name == "jitter")
+    jitter_report();
 
   if (test_name == "workload") begin
     latency = largest_latency();
@@ -176,8 +252,8 @@ task automatic regs_map();
     reg_expect(ADDR_WINDOW + 10'(p), {16'h0, WINDOW_RESET}, 32'hFFFF, "WINDOW reset value");
   reg_expect(ADDR_THRESHOLD, {20'h0, THRESHOLD_RESET}, 32'hFFF, "THRESHOLD reset value");
   reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL reset value");
-  reg_expect(ADDR_STATUS, 32'h0, 32'h3F, "STATUS reset value");
-  reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE reset value");
+  reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS reset value");
+  reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE reset value");
   reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT");
 
   // unused addresses read 0 and ignore writes
@@ -193,8 +269,8 @@ task automatic regs_map();
   reg_write(ADDR_IDENT, 32'h0);
   reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT after a write");
   reg_write(ADDR_CPI_STATE, 32'hFFFF_FFFF);
-  reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after a write");
-  reg_expect(ADDR_STATUS, 32'h0, 32'h3F, "STATUS after writes elsewhere");
+  reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after a write");
+  reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS after writes elsewhere");
 
   // window and threshold patterns, all written before any is read back
   for (int pass = 0; pass < 2; pass++) begin
@@ -238,12 +314,12 @@ task automatic regs_flags_and_state();
   repeat (4) @(posedge reg_clk);
   expect_status(STROBE_IGNORED, "STROBE_IGNORED after a strobe inside a window");
   expect_status(STROBE_IGNORED, "STATUS read a second time");
-  clear_status(6'h00);
+  clear_status(7'h00);
   expect_status(STROBE_IGNORED, "STATUS after writing 0");
   clear_status(~STROBE_IGNORED);
   expect_status(STROBE_IGNORED, "STATUS after writing 1 to the other flags");
   clear_status(STROBE_IGNORED);
-  expect_status(6'h00, "STATUS after writing 1 to STROBE_IGNORED");
+  expect_status(7'h00, "STATUS after writing 1 to STROBE_IGNORED");
 
   // CPI_STATE between the 5th and 6th window of the first two CPIs
   for (int c = 0; c < 2 && c < case_cpis; c++) begin
@@ -257,6 +333,9 @@ task automatic regs_flags_and_state();
     half[c] = data[12];
     if (data[3:0] !== 4'(c) || data[8:4] !== 5'd5 || data[13] !== 1'b1)
       fail($sformatf("CPI_STATE in CPI %0d after 5 windows reads %08h, expected count %0d, 5 windows, framing", c, data, c));
+    if (busy_bits(data) !== busy_of_wave(cpi_wave(c)))
+      fail($sformatf("CPI_STATE in CPI %0d (wave %0d) after 5 windows reads %08h, busy bits B, A %b, expected %b",
+                     c, cpi_wave(c), data, busy_bits(data), busy_of_wave(cpi_wave(c))));
     if (c == 1 && half[1] === half[0])
       fail("CPI_STATE: two CPIs in a row fill the same corner-turn half");
   end
@@ -269,7 +348,7 @@ task automatic regs_flags_and_state();
   clear_status(~PULSE_EXTRA);
   expect_status(PULSE_EXTRA, "STATUS after writing 1 to the other flags");
   clear_status(PULSE_EXTRA);
-  expect_status(6'h00, "STATUS after writing 1 to PULSE_EXTRA");
+  expect_status(7'h00, "STATUS after writing 1 to PULSE_EXTRA");
 endtask
 
 task automatic run_regs();
@@ -305,7 +384,7 @@ task automatic run_regs();
       wait_reports();
     end
   join
-  expect_status(6'h00, "STATUS at the end");
+  expect_status(7'h00, "STATUS at the end");
 endtask
 
 // Resets of each domain alone
@@ -574,8 +653,8 @@ task automatic run_resets();
         reg_expect(ADDR_WINDOW + 10'(p), {16'h0, WINDOW_RESET}, 32'hFFFF, "WINDOW after compute resets");
       reg_expect(ADDR_THRESHOLD, {20'h0, THRESHOLD_RESET}, 32'hFFF, "THRESHOLD after compute resets");
       reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after compute resets");
-      expect_status(6'h00, "STATUS after compute resets and strobes without tbi_cpi");
-      reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after compute resets and strobes without tbi_cpi");
+      expect_status(7'h00, "STATUS after compute resets and strobes without tbi_cpi");
+      reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after compute resets and strobes without tbi_cpi");
       write_params(0);
       foreach (staged_window[p]) staged_window[p] = case_window[p][15:0];
       if (cpi_apply(0))
@@ -591,7 +670,7 @@ task automatic run_resets();
         repeat (30 + (index * 7) % 23) @(posedge reg_clk);
       end
       $display("[%0d] host: %0d register-port resets done", cycle, index);
-      expect_status(6'h00, "STATUS after register-port resets");
+      expect_status(7'h00, "STATUS after register-port resets");
 
       // compute resets in a multiply, before a forward start and in a CFAR pass
       for (int point = 0; point < RESET_POINTS; point++) begin
@@ -608,7 +687,7 @@ task automatic run_resets();
         host_stage = 6 + 2 * point;
         host_wait_clk(6 + 2 * point);
       end
-      expect_status(6'h00, "STATUS at the end");
+      expect_status(7'h00, "STATUS at the end");
     end
 
     // compute side
@@ -671,8 +750,8 @@ task automatic run_framing();
     begin
       load_replicas(replica_used(0), 1'b0);
       host_wait_clk(1);
-      expect_status(6'h00, "STATUS after strobes before the first tbi_cpi");
-      reg_expect(ADDR_CPI_STATE, 32'h0, 32'h31FF, "CPI_STATE after strobes before the first tbi_cpi");
+      expect_status(7'h00, "STATUS after strobes before the first tbi_cpi");
+      reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after strobes before the first tbi_cpi");
       write_params(0);
       if (cpi_apply(0))
         reg_write(ADDR_CONTROL, 32'h1);
@@ -694,8 +773,8 @@ task automatic run_framing();
       // The interface does not say whether a tbi_cpi after a reserved one is
       // early, so CPI_EARLY is left out here.
       host_wait_clk(6);
-      reg_expect(ADDR_STATUS, 32'h0, 32'h37, "tbi_cpi after a reserved one");
-      clear_status(6'h3F);
+      reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK & ~32'(CPI_EARLY), "tbi_cpi after a reserved one");
+      clear_status(7'h7F);
       host_wait_clk(7);
       expect_status(CPI_EARLY, "tbi_cpi after 3 windows");
       clear_status(CPI_EARLY);
@@ -706,7 +785,7 @@ task automatic run_framing();
       expect_status(WINDOW_LATE | OVERRUN, "4th pulse 2,104 cycles apart");
       clear_status(WINDOW_LATE | OVERRUN);
       host_wait_clk(10);
-      expect_status(6'h00, "STATUS at the end");
+      expect_status(7'h00, "STATUS at the end");
       host_stage = 10;
     end
 
@@ -797,6 +876,561 @@ task automatic run_framing();
       wait_reports();
       clk_stage = 10;
       clk_wait_host(10);
+    end
+  join
+endtask
+
+// Register-port resets while a replica write waits behind a multiply
+
+// A window's replica multiply starts when its forward transform ends, 32 +
+// 2,112 cycles after the window completes, and holds the RAM for 263.
+localparam int MULTIPLY_START = 32 + 2112;
+localparam int MULTIPLY_CYCLES = 263;
+localparam int PLACED_WAIT_LEAST = 20;
+localparam int PLACED_WAIT_NOMINAL = 56;
+
+logic [23:0] free_word [256];
+int          placed_wait = 0;
+longint      placed_ack = 0;
+int          port_resets = 0;
+int          writes_landed = 0;
+
+// Take the port and wait until the multiply of a window (counted from the
+// start of the run at the ports) has started.
+task automatic wait_multiply(input int window, output longint done);
+  while (port_window_done.size() <= window)
+    @(posedge reg_clk);
+  done = port_window_done[window];
+  host_acquire();
+  while (cycle < done + MULTIPLY_START + 4)
+    @(posedge reg_clk);
+  #1.0;
+endtask
+
+// Measure how long a replica write placed in a multiply waits, without a reset.
+task automatic placed_calibration(input int window, input int free);
+  logic [31:0] data;
+  logic [23:0] value;
+  longint      done;
+  int          waited;
+  int          k;
+
+  k = (11 + 64 * window) % 256;
+  value = ~free_word[k];
+  wait_multiply(window, done);
+  reg_transfer(1'b1, replica_address(free, k), {8'h00, value}, data, waited);
+  host_release();
+  free_word[k] = value;
+  placed_wait = waited;
+  placed_ack = host_ack_cycle - done;
+  $display("[%0d] host: replica write raised %0d cycles after window %0d completed, acknowledged after %0d reg_clk cycles, %0d cycles after the window",
+           cycle, host_req_cycle - done, window, waited, placed_ack);
+  if (waited < PLACED_WAIT_LEAST) begin
+    fail($sformatf("replica write placed in the multiply of window %0d took %0d reg_clk cycles, so it did not wait",
+                   window, waited));
+    placed_wait = PLACED_WAIT_NOMINAL;
+  end
+  reg_read(replica_address(free, k), data);
+  if (data[23:0] !== value)
+    fail($sformatf("replica %0d word %0d reads %06h after a write placed in a multiply, written %06h",
+                   free, k, data[23:0], value));
+endtask
+
+// Accesses of every kind after a register-port reset
+task automatic port_series(input int free);
+  logic [31:0] data;
+  logic [23:0] value;
+  int          k;
+
+  for (int i = 0; i < 4; i++) begin
+    k = (200 + 5 * port_resets + i) % 256;
+    value = free_word[k] ^ 24'(32'h9E3779B9 * (4 * port_resets + i + 1));
+    reg_write(replica_address(free, k), {8'h5A, value});
+    free_word[k] = value;
+    reg_read(replica_address(free, k), data);
+    if (data[23:0] !== value)
+      fail($sformatf("port reset %0d: replica %0d word %0d reads %06h, written %06h", port_resets, free, k,
+                     data[23:0], value));
+    reg_read(replica_address(1 - free, k), data);
+    if (data[23:0] !== replica_value(1 - free, k))
+      fail($sformatf("port reset %0d: replica %0d word %0d reads %06h, loaded %06h", port_resets, 1 - free, k,
+                     data[23:0], replica_value(1 - free, k)));
+    reg_read(ADDR_IDENT, data);
+    if (data !== IDENT_VALUE)
+      fail($sformatf("port reset %0d: IDENT reads %08h in the accesses after the reset", port_resets, data));
+    reg_read(ADDR_WINDOW + 10'(i + 4 * (port_resets % 4)), data);
+    if (data[15:0] !== staged_window[i + 4 * (port_resets % 4)])
+      fail($sformatf("port reset %0d: WINDOW[%0d] reads %04h, staged %04h", port_resets, i + 4 * (port_resets % 4),
+                     data[15:0], staged_window[i + 4 * (port_resets % 4)]));
+  end
+endtask
+
+// Raise a replica write in a multiply, pulse reg_rst_n delay reg_clk cycles
+// later for hold cycles, and read IDENT, STATUS and the word in the first
+// cycles after. With write_first set, a write to another word of the same
+// replica comes first, so that a port that gave the waiting write new fields
+// shows it. With in_wait set, the first request must rise while the write
+// still waits, going by the calibrated acknowledge.
+task automatic placed_port_reset(input int window, input int free, input int delay, input int hold,
+                                 input bit in_wait, input bit write_first);
+  logic [31:0] data;
+  logic [23:0] old_value;
+  logic [23:0] new_value;
+  logic [23:0] next_value;
+  longint      done;
+  longint      raised;
+  longint      reset_at;
+  longint      ident_raised;
+  longint      ident_acked;
+  int          ident_waited;
+  int          waited;
+  int          k;
+  int          next_k;
+  string       landed;
+
+  k = (40 + 37 * port_resets) % 256;
+  next_k = (k + 128) % 256;
+  old_value = free_word[k];
+  new_value = ~old_value;
+  next_value = free_word[next_k] ^ 24'h3C_5A96;
+  wait_multiply(window, done);
+  raised = cycle;
+
+  // write that waits behind the multiply
+  reg_we <= 1'b1;
+  reg_addr <= replica_address(free, k);
+  reg_wdata <= {8'h00, new_value};
+  reg_req <= 1'b1;
+  repeat (delay) @(posedge reg_clk);
+  #(2.0 + 7.0 * (port_resets % 5));
+  if (reg_ack === 1'b1)
+    fail($sformatf("port reset %0d: the write was acknowledged before the reset, so the reset missed the wait",
+                   port_resets));
+
+  // reset, dropping the request
+  reg_rst_n = 1'b0;
+  reg_req <= 1'b0;
+  reset_at = cycle;
+  repeat (hold) @(posedge reg_clk);
+  #1.5;
+  reg_rst_n = 1'b1;
+
+  // a write to another word in the first cycle after the reset
+  if (write_first) begin
+    reg_transfer(1'b1, replica_address(free, next_k), {8'h00, next_value}, data, ident_waited);
+    ident_raised = host_req_cycle;
+    ident_acked = host_ack_cycle;
+  end
+
+  // IDENT and STATUS in the first cycles after the reset
+  reg_transfer(1'b0, ADDR_IDENT, 32'h0, data, waited);
+  if (!write_first) begin
+    ident_raised = host_req_cycle;
+    ident_acked = host_ack_cycle;
+    ident_waited = waited;
+  end
+  if (data !== IDENT_VALUE)
+    fail($sformatf("port reset %0d: IDENT read after the reset returns %08h%s", port_resets, data,
+                   data === 32'h0 ? ", the waiting write's read data" : ""));
+  reg_transfer(1'b0, ADDR_STATUS, 32'h0, data, waited);
+  if ((data & STATUS_MASK) !== 32'h0)
+    fail($sformatf("port reset %0d: STATUS reads %02h after the reset, expected 00", port_resets, data[6:0]));
+
+  // the waiting write lands whole or not at all
+  reg_transfer(1'b0, replica_address(free, k), 32'h0, data, waited);
+  if (data[23:0] === new_value) begin
+    landed = "landed";
+    free_word[k] = new_value;
+    writes_landed++;
+  end else if (data[23:0] === old_value) begin
+    landed = "dropped";
+  end else begin
+    landed = "mixed";
+    fail($sformatf("port reset %0d: replica %0d word %0d reads %06h, neither old %06h nor new %06h",
+                   port_resets, free, k, data[23:0], old_value, new_value));
+  end
+  if (write_first) begin
+    reg_transfer(1'b0, replica_address(free, next_k), 32'h0, data, waited);
+    if (data[23:0] !== next_value)
+      fail($sformatf("port reset %0d: replica %0d word %0d reads %06h, written %06h after the reset",
+                     port_resets, free, next_k, data[23:0], next_value));
+    free_word[next_k] = next_value;
+  end
+  host_release();
+
+  $display("[%0d] host: port reset %0d in window %0d: write raised +%0d, reset +%0d for %0d edges, %s raised +%0d and acknowledged +%0d after %0d reg_clk cycles, waiting write %s",
+           cycle, port_resets, window, raised - done, reset_at - done, hold, write_first ? "write" : "IDENT",
+           ident_raised - done, ident_acked - done, ident_waited, landed);
+
+  // The calibrated write was acknowledged placed_ack cycles after its window,
+  // two synchronizer stages after it ended. The next request must rise a
+  // reg_clk cycle before that end to meet the waiting write.
+  if (in_wait && ident_raised - done + 5 > placed_ack - 10)
+    fail($sformatf("port reset %0d: next request raised %0d cycles after the window, the waiting write ends near %0d, so the case is not shown",
+                   port_resets, ident_raised - done, placed_ack - 10));
+
+  port_series(free);
+  port_resets++;
+endtask
+
+task automatic run_port_reset();
+  int free;
+  int delays [7];
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  free = free_replica();
+  if (free < 0) begin
+    fail($sformatf("case %s: port_reset needs a replica that no CPI uses", case_name));
+    return;
+  end
+  cycle_limit = case_budget(20000);
+  pulse_interval = 2400;
+  strobe_aligned = 1'b1;
+  foreach (cpi_gap[c]) cpi_gap[c] = pulse_interval;
+  foreach (free_word[k]) free_word[k] = replica_value(free, k);
+  start_stream(8);
+
+  fork
+    begin
+      load_replicas(1'b1, 1'b1);
+      host_cpi_jobs(1'b0);
+    end
+
+    // one calibration and seven resets in each of the first two CPIs, the
+    // second CPI with a write as the first request after each reset
+    begin
+      for (int c = 0; c < case_cpis && c < 2; c++) begin
+        placed_calibration(16 * c + 1, free);
+        delays = '{2, 3, placed_wait / 4, placed_wait / 2, 3 * placed_wait / 4, placed_wait - 9, placed_wait - 6};
+        for (int i = 0; i < 7; i++)
+          placed_port_reset(16 * c + 3 + 2 * i, free, delays[i], c == 0 ? 2 : 1, i < 6, c == 1);
+      end
+      $display("[%0d] host: %0d register-port resets in a replica wait, %0d waiting writes landed", cycle,
+               port_resets, writes_landed);
+    end
+
+    begin
+      play_case(drive_cycle + 64);
+      wait_reports();
+    end
+  join
+
+  if (port_resets < 7)
+    fail($sformatf("only %0d register-port resets placed in a replica wait", port_resets));
+  expect_status(7'h00, "STATUS at the end");
+endtask
+
+// Replica busy bits, the reload rule and REPLICA_CLASH
+
+// The last window's multiply cannot end before 32 + 8 x 256 + 263 cycles
+// after the CPI's last sample, because each of the 8 stages takes at least
+// 256 cycles. It ends at most 2,410 cycles after, by the interface.
+localparam int BUSY_HELD_LEAST = 32 + 8 * 256 + MULTIPLY_CYCLES;
+localparam int BUSY_CLEAR_MOST = 32 + 2378;
+localparam int BUSY_STILL_AT = 1000;
+localparam int BUSY_POLL_END = BUSY_CLEAR_MOST + 500;
+
+function automatic bit stale_pair(input int c);
+  return c + 1 < case_cpis && cpi_wave(c) < 2'd2 && cpi_wave(c + 1) < 2'd2 && cpi_wave(c) != cpi_wave(c + 1);
+endfunction
+
+function automatic string replica_name(input int which);
+  return which == 0 ? "A" : "B";
+endfunction
+
+// Poll CPI_STATE from the tbi_cpi of CPI c + 1 until well past the latest end
+// of CPI c's last multiply. A read samples between its request and its
+// acknowledge.
+task automatic poll_stale_replica(input int c);
+  logic [31:0] data;
+  longint      last;
+  longint      raised;
+  longint      acked;
+  longint      set_last;
+  longint      clear_first;
+  int          stale;
+  int          fresh;
+  int          waited;
+  int          reads;
+  int          still;
+  int          cleared;
+
+  stale = int'(cpi_wave(c));
+  fresh = int'(cpi_wave(c + 1));
+  while (cpis_sent < c + 2)
+    @(posedge reg_clk);
+  last = rc_last_sample[c];
+  $display("[%0d] host: CPI %0d on replica %s started %0d cycles after the last sample of CPI %0d on replica %s, polling CPI_STATE",
+           cycle, c + 1, replica_name(fresh), cpi_landing[c + 1], c, replica_name(stale));
+
+  reads = 0;
+  still = 0;
+  cleared = 0;
+  set_last = -1;
+  clear_first = -1;
+  while (cycle < last + BUSY_POLL_END) begin
+    host_acquire();
+    reg_transfer(1'b0, ADDR_CPI_STATE, 32'h0, data, waited);
+    host_release();
+    raised = host_req_cycle - last;
+    acked = host_ack_cycle - last;
+    reads++;
+
+    if (data[REPLICA_A_BUSY_BIT + stale] === 1'b1) begin
+      if (clear_first >= 0)
+        fail($sformatf("REPLICA_%s_BUSY set again %0d cycles after CPI %0d's last sample", replica_name(stale), raised, c));
+      set_last = raised;
+      if (raised >= BUSY_STILL_AT)
+        still++;
+    end else if (clear_first < 0) begin
+      clear_first = acked;
+    end
+    if (acked <= BUSY_HELD_LEAST && data[REPLICA_A_BUSY_BIT + stale] !== 1'b1)
+      fail($sformatf("CPI_STATE reads %08h %0d to %0d cycles after CPI %0d's last sample: REPLICA_%s_BUSY clear before its last multiply can end (%0d)",
+                     data, raised, acked, c, replica_name(stale), BUSY_HELD_LEAST));
+    if (raised >= BUSY_CLEAR_MOST) begin
+      cleared++;
+      if (data[REPLICA_A_BUSY_BIT + stale] !== 1'b0)
+        fail($sformatf("CPI_STATE reads %08h %0d cycles after CPI %0d's last sample: REPLICA_%s_BUSY still set after %0d",
+                       data, raised, c, replica_name(stale), BUSY_CLEAR_MOST));
+    end
+    if (data[REPLICA_A_BUSY_BIT + fresh] !== 1'b1 || data[FRAMING_BIT] !== 1'b1)
+      fail($sformatf("CPI_STATE reads %08h while CPI %0d on replica %s is framed: REPLICA_%s_BUSY or framing clear",
+                     data, c + 1, replica_name(fresh), replica_name(fresh)));
+
+    // leave the port free for one cycle
+    @(posedge reg_clk);
+  end
+
+  if (still == 0)
+    fail($sformatf("no CPI_STATE read showed REPLICA_%s_BUSY set %0d cycles or more after CPI %0d's last sample",
+                   replica_name(stale), BUSY_STILL_AT, c));
+  if (cleared == 0)
+    fail($sformatf("no CPI_STATE read was raised %0d cycles or more after CPI %0d's last sample", BUSY_CLEAR_MOST, c));
+  $display("[%0d] host: %0d CPI_STATE reads, REPLICA_%s_BUSY last seen set in a read raised %0d cycles after CPI %0d's last sample, first seen clear in a read acknowledged at %0d",
+           cycle, reads, replica_name(stale), set_last, c, clear_first);
+endtask
+
+// Reload a replica with the other replica's words, as the host would load a
+// new waveform, and restore it if a later CPI uses it.
+task automatic reload_replica(input int which, input bit restore);
+  logic [31:0] data;
+
+  $display("[%0d] host: reloading replica %s", cycle, replica_name(which));
+  for (int k = 0; k < 256; k++) begin
+    reg_write(replica_address(which, k), {8'h00, replica_value(1 - which, k)});
+    if (k % 8 == 7)
+      @(posedge reg_clk);
+  end
+  for (int k = 0; k < 256; k += 15) begin
+    reg_read(replica_address(which, k), data);
+    if (data[23:0] !== replica_value(1 - which, k))
+      fail($sformatf("replica %s word %0d reads %06h after the reload, written %06h", replica_name(which), k,
+                     data[23:0], replica_value(1 - which, k)));
+  end
+  expect_status(7'h00, $sformatf("STATUS after reloading replica %s while it is not busy", replica_name(which)));
+  if (!restore)
+    return;
+  for (int k = 0; k < 256; k++) begin
+    reg_write(replica_address(which, k), {8'h00, replica_value(which, k)});
+    if (k % 8 == 7)
+      @(posedge reg_clk);
+  end
+  for (int k = 3; k < 256; k += 15) begin
+    reg_read(replica_address(which, k), data);
+    if (data[23:0] !== replica_value(which, k))
+      fail($sformatf("replica %s word %0d reads %06h after the restore, written %06h", replica_name(which), k,
+                     data[23:0], replica_value(which, k)));
+  end
+  expect_status(7'h00, $sformatf("STATUS after restoring replica %s", replica_name(which)));
+endtask
+
+// Busy bits of every CPI after its 8th window, long after the CPI before
+// ended its last multiply
+task automatic busy_mid_cpi_checks();
+  logic [31:0] data;
+
+  for (int c = 0; c < case_cpis; c++) begin
+    while (port_window_done.size() <= 16 * c + 7)
+      @(posedge reg_clk);
+    reg_read(ADDR_CPI_STATE, data);
+    if (data[FRAMING_BIT] !== 1'b1 || data[3:0] !== 4'(c) || busy_bits(data) !== busy_of_wave(cpi_wave(c)))
+      fail($sformatf("CPI_STATE reads %08h after 8 windows of CPI %0d (wave %0d), expected count %0d, framing and busy bits B, A %b",
+                     data, c, cpi_wave(c), c, busy_of_wave(cpi_wave(c))));
+    else
+      $display("[%0d] host: CPI_STATE %08h after 8 windows of CPI %0d, busy bits B, A %b", cycle, data, c,
+               busy_bits(data));
+  end
+endtask
+
+// Write a word of the replica that CPI c uses while it is framed, between two
+// multiplies so that no report changes, and restore it.
+task automatic clash_phase(input int c);
+  logic [31:0] data;
+  logic [23:0] value;
+  longint      done;
+  longint      restored;
+  int          which;
+  int          window;
+  int          k;
+
+  which = cpi_wave(c) == 2'd1 ? 1 : 0;
+  window = 16 * c + 9;
+  k = 77;
+  value = replica_value(which, k);
+  while (port_window_done.size() <= window)
+    @(posedge reg_clk);
+  done = port_window_done[window];
+  while (cycle < done + MULTIPLY_START + MULTIPLY_CYCLES + 40)
+    @(posedge reg_clk);
+
+  // a read of a busy replica sets nothing
+  reg_read(ADDR_CPI_STATE, data);
+  if (data[REPLICA_A_BUSY_BIT + which] !== 1'b1)
+    fail($sformatf("CPI_STATE reads %08h in CPI %0d: REPLICA_%s_BUSY clear, so no clash can be shown",
+                   data, c, replica_name(which)));
+  reg_read(replica_address(which, k), data);
+  if (data[23:0] !== value)
+    fail($sformatf("replica %s word %0d reads %06h, loaded %06h", replica_name(which), k, data[23:0], value));
+  expect_status(7'h00, $sformatf("STATUS after a read of busy replica %s", replica_name(which)));
+
+  // write a busy replica
+  $display("[%0d] host: writing replica %s word %0d while it is busy, %0d cycles after window %0d completed",
+           cycle, replica_name(which), k, cycle - done, window);
+  reg_write(replica_address(which, k), {8'h00, ~value});
+  reg_read(replica_address(which, k), data);
+  if (data[23:0] !== ~value)
+    fail($sformatf("replica %s word %0d reads %06h after a write while busy, written %06h", replica_name(which), k,
+                   data[23:0], ~value));
+  expect_status(REPLICA_CLASH, "REPLICA_CLASH after a write to a busy replica");
+  clear_status(7'h00);
+  expect_status(REPLICA_CLASH, "STATUS after writing 0");
+  clear_status(~REPLICA_CLASH);
+  expect_status(REPLICA_CLASH, "STATUS after writing 1 to the other flags");
+
+  // restore the word before the next multiply
+  reg_write(replica_address(which, k), {8'h00, value});
+  restored = host_ack_cycle;
+  reg_read(replica_address(which, k), data);
+  if (data[23:0] !== value)
+    fail($sformatf("replica %s word %0d reads %06h after the restore, written %06h", replica_name(which), k,
+                   data[23:0], value));
+  if (restored >= done + pulse_interval + MULTIPLY_START)
+    fail($sformatf("bench: replica word restored %0d cycles after window %0d, inside the next multiply",
+                   restored - done, window));
+  clear_status(REPLICA_CLASH);
+  expect_status(7'h00, "STATUS after writing 1 to REPLICA_CLASH");
+endtask
+
+task automatic run_replica_busy();
+  logic [31:0] data;
+  longint      planned;
+  int          pairs [$];
+  int          stale;
+  int          run_cpi;
+  int          base;
+  bit          restore;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  for (int c = 0; c < case_cpis; c++) begin
+    if (stale_pair(c))
+      pairs.push_back(c);
+  end
+  if (pairs.size() == 0) begin
+    fail($sformatf("case %s has no CPI on one replica followed by a CPI on the other", case_name));
+    return;
+  end
+
+  // A reload too early changes only the last pulse, so that pulse must carry
+  // weight in the Doppler window for the reports to show it.
+  foreach (pairs[i]) begin
+    if (case_window[16 * pairs[i] + 15][15:0] < 16'h4000)
+      fail($sformatf("case %s: CPI %0d weights its last pulse by %04h, so an early reload would not show in its reports",
+                     case_name, pairs[i], case_window[16 * pairs[i] + 15][15:0]));
+  end
+  cycle_limit = case_budget(40000);
+  pulse_interval = 2400;
+  strobe_aligned = 1'b1;
+  foreach (cpi_gap[c]) cpi_gap[c] = pulse_interval;
+  cpi_gate = pairs[0] + 2;
+  start_stream(8);
+
+  fork
+    // register writes of each CPI
+    begin
+      reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after reset");
+      expect_status(7'h00, "STATUS after reset");
+      load_replicas(replica_used(0), replica_used(1));
+      host_cpi_jobs(1'b0);
+    end
+
+    // busy bits, the reload rule, a clash and a compute reset
+    begin
+      foreach (pairs[i]) begin
+        stale = int'(cpi_wave(pairs[i]));
+        poll_stale_replica(pairs[i]);
+        restore = 1'b0;
+        for (int c = pairs[i] + 2; c < case_cpis; c++) begin
+          if (cpi_wave(c) == 2'd2 || int'(cpi_wave(c)) == stale)
+            restore = 1'b1;
+        end
+        reload_replica(stale, restore);
+        cpi_gate = i + 1 < pairs.size() ? pairs[i + 1] + 2 : MAX_CASE_CPIS;
+      end
+      clash_phase(case_cpis - 1);
+
+      // no replica is busy once every CPI has ended its multiplies
+      host_wait_clk(1);
+      reg_read(ADDR_CPI_STATE, data);
+      if (busy_bits(data) !== 2'b00)
+        fail($sformatf("CPI_STATE reads %08h after the last CPI, with no window left: busy bits B, A %b",
+                       data, busy_bits(data)));
+      else
+        $display("[%0d] host: CPI_STATE %08h after the last CPI", cycle, data);
+      host_stage = 1;
+
+      host_wait_clk(2);
+      while (cycle < window_done_cycle + 600)
+        @(posedge reg_clk);
+      reg_read(ADDR_CPI_STATE, data);
+      if (busy_bits(data) !== busy_of_wave(cpi_wave(0)) || data[FRAMING_BIT] !== 1'b1)
+        fail($sformatf("CPI_STATE reads %08h with 3 windows of a CPI on wave %0d framed, expected busy bits B, A %b",
+                       data, cpi_wave(0), busy_of_wave(cpi_wave(0))));
+      $display("[%0d] host: compute reset with CPI_STATE %08h", cycle, data);
+      host_acquire();
+      rst_n = 1'b0;
+      cut_reports(cycle);
+      repeat (30) @(posedge clk);
+      @(posedge reg_clk);
+      #1.0;
+      rst_n = 1'b1;
+      host_release();
+      reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after a compute reset with a replica busy");
+      expect_status(7'h00, "STATUS after the compute reset");
+      host_stage = 2;
+    end
+
+    begin
+      busy_mid_cpi_checks();
+    end
+
+    // compute side
+    begin
+      play_case(drive_cycle + 64);
+      wait_reports();
+      clk_stage = 1;
+      clk_wait_host(1);
+      base = windows_completed;
+      planned = drive_cycle + 64;
+      play_cpi(0, 1'b0, 3, planned, run_cpi);
+      while (windows_completed < base + 3)
+        step();
+      clk_stage = 2;
+      clk_wait_host(2);
     end
   join
 endtask

@@ -38,6 +38,8 @@ int     stray_sent = 0;
 longint cpi_landing [MAX_CASE_CPIS];
 int     extra_sent = 0;
 bit     case_played = 1'b0;
+int     cpi_gate = MAX_CASE_CPIS;
+int     jitter_interval = -1;
 
 // strobe request for the driver
 bit         strobe_pending = 1'b0;
@@ -174,8 +176,33 @@ task automatic clk_wait_host(input int stage);
     step();
 endtask
 
+// Cycles from a strobe to the end of its window, with the first sample
+// strictly after the strobe cycle
+function automatic longint strobe_to_done(input longint at);
+  return next_grid(at + 1) + 255 * sample_spacing - at;
+endfunction
+
+// First unaligned strobe at or after planned whose 16th window completes
+// interval cycles after its 15th. A 15th strobe in the cycle of a sample is
+// skipped, which with 9-cycle samples and 2,400-cycle strobes keeps every
+// strobe off a sample cycle.
+function automatic longint phased_strobe(input longint planned, input int interval);
+  longint at;
+  longint lead;
+
+  for (int shift = 0; shift < 2 * sample_spacing; shift++) begin
+    at = planned + shift;
+    lead = next_grid(at + 14 * pulse_interval + 1) - (at + 14 * pulse_interval);
+    if (lead < sample_spacing
+        && pulse_interval + strobe_to_done(at + 15 * pulse_interval) - strobe_to_done(at + 14 * pulse_interval) == interval)
+      return at;
+  end
+  fail($sformatf("bench: no strobe phase gives a last window %0d cycles after the one before", interval));
+  return planned;
+endfunction
+
 // Play every CPI of the loaded case. A CPI's first strobe waits for the host
-// to finish that CPI's register writes.
+// to finish that CPI's register writes, and for cpi_gate to pass it.
 task automatic play_case(input longint first_strobe);
   longint planned;
   longint at;
@@ -186,12 +213,14 @@ task automatic play_case(input longint first_strobe);
   planned = first_strobe;
   pulse_index = 0;
   for (int c = 0; c < case_cpis; c++) begin
-    while (jobs_done <= c)
+    while (jobs_done <= c || c >= cpi_gate)
       step();
     for (int p = 0; p < cpi_pulses(c); p++) begin
       if (planned <= drive_cycle)
         planned = drive_cycle + 16;
       at = strobe_aligned ? aligned_strobe(planned, strobe_lead) : planned;
+      if (c == 0 && p == 0 && !strobe_aligned && jitter_interval > 0)
+        at = phased_strobe(planned, jitter_interval);
       framed = p < 16 && cpi_wave(c) != 2'd3;
       run_cpi = -1;
       if (framed && p == 15)
