@@ -3,9 +3,11 @@ Kippen-PCD design review
 
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. Each fault below was shown
-with a failing case, and the plan was changed as the fix column says. The last
-column names the bench run (``+test=NAME`` of the top-level testbench) or the
-flow run that covers the fault. The status of each run is in the README's
+with a failing case, and the plan was changed as the fix column says. Rows
+R16 to R19 were found later by reading the plan, after the design was built.
+Where the design already handled such a case, the fix column says so and the
+case got a directed test. The last column names the bench run (``+test=NAME``
+of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
 results table.
 
 .. list-table::
@@ -166,3 +168,54 @@ results table.
        with one, ``WINDOW_LATE`` has one definition, and a late last window
        of up to 56 cycles moves no report.
      - ``jitter``, ``framing`` (windows 2,104 apart set ``WINDOW_LATE``)
+   * - R16
+     - Samples 9 cycles apart and a 2,400-cycle interval make windows complete
+       2,403, 2,403 and 2,394 cycles apart. With unit 0 held 2,400 cycles a
+       pulse, as the plan had it, a CPI whose last window completes 2,394
+       cycles after the one before finds unit 0 busy at the fixed start 32
+       cycles after its last sample, so the multiply is cut short or the
+       report latency moves.
+     - serious
+     - None needed in the design: unit 0 holds a buffer for 2,378 cycles, and
+       the last window may start up to 56 cycles late without moving a report
+       (R15). The bench now shows that the jitter run reaches this case.
+     - ``jitter`` (a CPI that ends with a 2,394-cycle interval), unit test of
+       the sequencer (starts at exactly 32 cycles)
+   * - R17
+     - A register-port reset drops the request of a replica write that waits
+       behind a replica multiply, and the host's next request rises while the
+       write still waits. A compute side that starts on the request's edge
+       hangs, one that recaptures the fields alters the waiting write, and one
+       that tests only the present level acknowledges the new read with the
+       old write's data.
+     - serious
+     - None needed in the design: the compute side captures fields only when
+       idle, starts on the request level once armed, and an armed port
+       withholds the acknowledge of the access in progress. The specification
+       now describes this.
+     - ``port_reset``, unit test of ``kp_cfg_port`` (reset during a delayed
+       access)
+   * - R18
+     - The plan let the host reload a replica that the current wave select
+       no longer uses. The next CPI's ``tbi_cpi`` switches the wave select
+       about 350 cycles after the last sample, but the last window of the old
+       CPI is multiplied until about 2,410 cycles after it, so a host that
+       follows the rule can filter that pulse with a mix of two replicas
+       without any flag.
+     - serious
+     - Busy bits for replica A and B in ``CPI_STATE``, set while the CPI
+       being framed or any window before the end of its multiply selects the
+       replica, a rule to reload only a replica whose bit is clear, and a
+       sticky flag ``REPLICA_CLASH`` for a write to a busy replica.
+     - ``replica_busy``, unit tests of the sequencer and the register file
+   * - R19
+     - The plan framed the first sample after the registered strobe. With
+       the top copy's ``tbi_pulse`` 4 cycles ahead of the sample, the bottom
+       copy's registered strobe falls in the sample's own cycle, so that copy
+       frames the next sample and its reports leave 8 cycles late.
+     - serious
+     - None needed in the design: a window starts with the first sample in a
+       cycle after the copy's own ``tbi_pulse`` input, which the interface
+       description now states in port cycles for all four copies.
+     - chained four-copy bench (strobe lead 4, and 3 as the case that must
+       fail)
