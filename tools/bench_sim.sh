@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=build/bench_sim
 mkdir -p "$build"
 seed=${SEED:-1}
-runs=${*:-workload chirp barker pair saturation cfar_edges jitter pri8000 regs resets framing}
+runs=${*:-workload chirp barker pair saturation cfar_edges jitter pri8000 regs resets framing port_reset replica_busy}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # write the file list
