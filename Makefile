@@ -9,7 +9,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit function early placed-gate layout-check readme-picture signoff
+.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -29,6 +29,13 @@ unit:
 	sh tests/unit/run_rtu_units.sh
 	sh tests/unit/run_ct_units.sh
 	sh tests/unit/run_regs.sh
+
+# Four copies chained on the timing bus
+chain:
+	sh tests/chain/run_chain.sh
+
+chain-sim:
+	sh tools/chain_sim.sh
 
 # Sign-off checks that need only the sources
 function:

@@ -31,6 +31,8 @@ function_job=$!
 
 step model make --no-print-directory model
 step reset-check sh tools/xcheck.sh rtl/files.f 1
+step chain sh tests/chain/run_chain.sh
+step chain-four-state sh tools/chain_sim.sh
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
