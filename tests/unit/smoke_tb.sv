@@ -228,11 +228,29 @@ module smoke_tb #(
 
     $display("smoke: one CPI of %0d pulses, wave %0d, PRI %0d, from cycle %0d", CPI_PULSES, WAVE, PRI, cycle);
     first_pulse = cycle + 16;
-    for (int pulse = 0; pulse < CPI_PULSES; pulse++) begin
-      send_pulse(pulse, first_pulse + PRI * pulse);
-    end
+    fork
+      for (int pulse = 0; pulse < CPI_PULSES; pulse++) begin
+        send_pulse(pulse, first_pulse + PRI * pulse);
+      end
+      begin
+        wait_cycle(first_pulse + PRI * 8 + 100);
+        reg_access(1'b0, 10'h213, 32'd0, value);
+        if (value != {16'd0, (WAVE == WAVE_A) ? 2'b01 : ((WAVE == WAVE_B) ? 2'b10 : 2'b11), 14'h2090}) begin
+          $error("CPI_STATE reads 0x%08h in the ninth window", value);
+          errors++;
+        end
+      end
+    join
     last_sample_cycle = window_end[CPI_PULSES - 1];
     $display("smoke: last sample in cycle %0d", last_sample_cycle);
+
+    // The last window's replica stays busy until its multiply ends.
+    wait_cycle(last_sample_cycle + 1000);
+    reg_access(1'b0, 10'h213, 32'd0, value);
+    if (value != {16'd0, (WAVE == WAVE_A) ? 2'b01 : 2'b10, 14'h1100}) begin
+      $error("CPI_STATE reads 0x%08h 1,000 cycles after the last sample", value);
+      errors++;
+    end
 
     wait_cycle(last_sample_cycle + T_CFAR + CFAR_REPORT_DELAY + 129 * 16 + 8);
 

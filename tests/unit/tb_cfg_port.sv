@@ -52,6 +52,29 @@ module tb_cfg_port;
   logic         open_access = 1'b0;
   int           latency_min;
   int           latency_max;
+  logic [1:0]   replica_busy = 2'b00;
+  logic [5:0]   status_set = 6'd0;
+
+  typedef struct {
+    logic        we;
+    logic [9:0]  addr;
+    logic [31:0] wdata;
+    realtime     at;
+  } access_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    realtime     at;
+  } ack_t;
+
+  access_t      issued [$];
+  access_t      landed [$];
+  ack_t         acks [$];
+  logic         ack_before = 1'b0;
+  int           raised_before = 0;
+  int           raised_after = 0;
+  int           waited_min;
+  int           waited_max;
 
   always #(clk_half) clk = ~clk;
   always #(reg_half) reg_clk = ~reg_clk;
@@ -109,8 +132,9 @@ module tb_cfg_port;
     .cpi_half       (1'b0),
     .cpi_wave       (2'd0),
     .cpi_count      (4'd0),
-    .status_set     (6'd0),
-    .cpi_state      (14'h1234),
+    .status_set     (status_set),
+    .replica_busy   (replica_busy),
+    .cpi_state      ({replica_busy, 14'h1234}),
     .set0_window    (set0_window),
     .set1_window    (set1_window),
     .set0_threshold (set0_threshold),
@@ -138,6 +162,7 @@ module tb_cfg_port;
           host_rdata <= replica[host_addr];
           if (host_we) begin
             replica[host_addr] <= host_wdata;
+            landed.push_back('{1'b1, {1'b0, host_addr}, {8'd0, host_wdata}, $realtime});
           end
           host_served <= 1'b1;
         end else begin
@@ -145,6 +170,21 @@ module tb_cfg_port;
         end
       end
     end
+  end
+
+  // log the accesses that reach the register file
+  always @(posedge clk) begin
+    if (rst_n && acc_req) begin
+      issued.push_back('{acc_we, acc_addr, acc_wdata, $realtime});
+    end
+  end
+
+  // log every acknowledge that the host sees
+  always @(posedge reg_clk) begin
+    if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
+      acks.push_back('{reg_rdata, $realtime});
+    end
+    ack_before <= reg_ack;
   end
 
   // flag an acknowledge that no request asked for
@@ -344,6 +384,160 @@ module tb_cfg_port;
     end
   endtask
 
+  // set status flags from the compute side
+  task automatic pulse_status(input logic [5:0] flags);
+    @(posedge clk);
+    #1;
+    status_set = flags;
+    @(posedge clk);
+    #1;
+    status_set = 6'd0;
+  endtask
+
+  // reset the register side while a replica write waits behind a multiply
+  // The write reaches the RAM about 260 clk cycles after the compute side
+  // takes it. The register side is reset wait_clk cycles into that wait, and
+  // the next request, a read of IDENT or STATUS, rises raise_reg reg_clk
+  // cycles after the reset ends, or after the write has landed if
+  // after_landing is set.
+  task automatic waiting_write_case(input int wait_clk, input int raise_reg, input bit after_landing,
+                                    input bit read_status, input bit write_b);
+    logic [31:0] rdata;
+    logic [31:0] want;
+    logic [9:0]  old_addr;
+    logic [31:0] old_wdata;
+    logic [9:0]  new_addr;
+    logic [5:0]  flags;
+    int          cycles;
+    int          waited;
+    string       name;
+
+    name = $sformatf("waiting write, reset %0d clk in, next %s %0d reg_clk %s", wait_clk,
+                     read_status ? "STATUS" : "IDENT", raise_reg, after_landing ? "after it lands" : "after the reset");
+    old_addr = {1'b0, write_b, 8'(wait_clk * 3 + raise_reg)};
+    old_wdata = {8'd0, 24'(24'h5A0000 + wait_clk * 97 + raise_reg)};
+    new_addr = read_status ? 10'h212 : 10'h214;
+    flags = 6'(wait_clk + raise_reg) | 6'd1;
+
+    // start from a known STATUS
+    host_delay = 2;
+    replica_busy = 2'b01;
+    write_reg(10'h212, 32'h7F);
+    pulse_status(flags);
+    want = read_status ? {25'd0, !write_b, flags} : 32'h4B50_0001;
+    issued.delete();
+    landed.delete();
+    acks.delete();
+
+    // start the write and reset the register side during its wait
+    host_delay = 258;
+    raise(1'b1, old_addr, old_wdata);
+    cycles = 0;
+    while (issued.size() == 0 && cycles < 100) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (wait_clk) @(posedge clk);
+    #1;
+    reg_rst_pin_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 10'h3FF;
+    reg_wdata = 32'hFFFF_FFFF;
+    #(reg_half * 4);
+    reg_rst_pin_n = 1'b1;
+
+    // raise the next request
+    if (after_landing) begin
+      cycles = 0;
+      while (landed.size() == 0 && cycles < 400) begin
+        @(posedge clk);
+        cycles++;
+      end
+    end
+    repeat (raise_reg) @(posedge reg_clk);
+    raise(1'b0, new_addr, 32'd0);
+    if (landed.size() == 0) begin
+      raised_before++;
+    end else begin
+      raised_after++;
+    end
+    finish(rdata, cycles);
+
+    // check what each side saw
+    check({name, ": read data"}, rdata, want);
+    if (issued.size() != 2) begin
+      $display("ERROR %s: %0d accesses reached the register file, expected 2", name, issued.size());
+      errors++;
+    end else begin
+      check({name, ": waiting write, write select"}, issued[0].we, 1'b1);
+      check({name, ": waiting write, address"}, issued[0].addr, old_addr);
+      check({name, ": waiting write, data"}, issued[0].wdata, old_wdata);
+      check({name, ": next access, write select"}, issued[1].we, 1'b0);
+      check({name, ": next access, address"}, issued[1].addr, new_addr);
+    end
+    if (landed.size() != 1) begin
+      $display("ERROR %s: %0d replica writes, expected 1", name, landed.size());
+      errors++;
+    end else begin
+      waited = int'((landed[0].at - issued[0].at) / (2 * clk_half));
+      waited_min = (waited < waited_min) ? waited : waited_min;
+      waited_max = (waited > waited_max) ? waited : waited_max;
+      check({name, ": replica write, address"}, landed[0].addr, old_addr);
+      check({name, ": replica write, data"}, landed[0].wdata, old_wdata);
+      if (issued.size() == 2 && issued[1].at < landed[0].at) begin
+        $display("ERROR %s: the next access started before the waiting write landed", name);
+        errors++;
+      end
+    end
+    if (acks.size() != 1) begin
+      $display("ERROR %s: the host saw %0d acknowledges, expected 1", name, acks.size());
+      errors++;
+    end else begin
+      check({name, ": acknowledged data"}, acks[0].rdata, want);
+      if (issued.size() == 2 && acks[0].at < issued[1].at) begin
+        $display("ERROR %s: acknowledge before the next access reached the register file", name);
+        errors++;
+      end
+    end
+
+    // check the write landed and the port still works
+    host_delay = 2;
+    expect_reg(old_addr, old_wdata);
+    write_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
+    expect_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
+    expect_reg(10'h214, 32'h4B50_0001);
+    write_reg(10'h20E, window_value(14));
+    replica_busy = 2'b00;
+  endtask
+
+  task automatic waiting_write_all();
+    int points [7] = '{2, 30, 90, 150, 210, 245, 256};
+    $display("port: register reset while a replica write waits");
+    raised_before = 0;
+    raised_after = 0;
+    waited_min = 1000;
+    waited_max = 0;
+    foreach (points[i]) begin
+      for (int raise_reg = 0; raise_reg < 8; raise_reg += 3) begin
+        waiting_write_case(points[i], raise_reg, 1'b0, (i + raise_reg) % 2 == 1, raise_reg == 3);
+      end
+      waiting_write_case(points[i], 0, 1'b1, i % 2 == 0, 1'b0);
+      waiting_write_case(points[i], 2, 1'b1, i % 2 == 1, 1'b1);
+    end
+    write_reg(10'h212, 32'h7F);
+    $display("port: the write waited %0d to %0d clk cycles, the next request rose before it landed in %0d cases and after in %0d",
+             waited_min, waited_max, raised_before, raised_after);
+    if (raised_before < 10 || raised_after < 10) begin
+      $display("ERROR the waiting-write cases did not cover both orders");
+      errors++;
+    end
+    if (waited_min < 255 || waited_max > 265) begin
+      $display("ERROR the waiting write did not wait about 260 clk cycles");
+      errors++;
+    end
+  endtask
+
   task automatic run_all(input realtime clk_period, input realtime reg_period);
     logic [31:0] rdata;
     clk_half = clk_period / 2;
@@ -379,6 +573,8 @@ module tb_cfg_port;
       write_reg(10'(k), 32'h00A5_0000 + 32'(k));
       expect_reg(10'(k), 32'h00A5_0000 + 32'(k));
     end
+
+    waiting_write_all();
 
     $display("port: register reset in flight");
     for (int phase = 0; phase < 700_000; phase += 13_100) begin

@@ -24,7 +24,9 @@ module tb_regs;
   logic [1:0]   cpi_wave = '0;
   logic [3:0]   cpi_count = '0;
   logic [5:0]   status_set = '0;
-  logic [13:0]  cpi_state = '0;
+  logic [1:0]   replica_busy = '0;
+  logic [13:0]  cpi_fields = '0;
+  logic [15:0]  cpi_state;
   logic [255:0] set0_window;
   logic [255:0] set1_window;
   logic [11:0]  set0_threshold;
@@ -35,7 +37,12 @@ module tb_regs;
   logic [3:0]   set1_cpi;
 
   int errors = 0;
+  int host_delay = 3;
+  int replica_writes = 0;
   logic [23:0] replica [512];
+
+  // The sequencer drives the busy bits into both ports.
+  assign cpi_state = {replica_busy, cpi_fields};
 
   kp_regs dut (.*);
 
@@ -53,12 +60,13 @@ module tb_regs;
     forever begin
       @(posedge clk);
       if (host_req && !host_ack) begin
-        repeat (3) @(posedge clk);
+        repeat (host_delay) @(posedge clk);
         #1;
         host_ack = 1'b1;
         host_rdata = replica[host_addr];
         if (host_we) begin
           replica[host_addr] = host_wdata;
+          replica_writes++;
         end
         @(posedge clk);
         #1;
@@ -85,7 +93,7 @@ module tb_regs;
       @(posedge clk);
       #1;
       cycles++;
-      if (cycles > 100) begin
+      if (cycles > 100 + host_delay) begin
         $display("ERROR access to %h never completed", addr);
         errors++;
         break;
@@ -126,6 +134,34 @@ module tb_regs;
     #1;
   endtask
 
+  // write a replica word while the busy bits change partway through the wait
+  task automatic write_during(input logic [9:0] addr, input logic [31:0] wdata,
+                              input logic [1:0] busy_first, input logic [1:0] busy_then);
+    $display("regs: write %h while the busy bits go from %b to %b", addr, busy_first, busy_then);
+    replica_busy = busy_first;
+    fork
+      write_reg(addr, wdata);
+      begin
+        repeat (host_delay / 2) @(posedge clk);
+        #1;
+        replica_busy = busy_then;
+      end
+    join
+  endtask
+
+  // check one replica write against the busy bits and the clash rule
+  task automatic clash_case(input string what, input logic [9:0] addr, input logic [1:0] busy,
+                            input logic clash);
+    logic [31:0] word;
+    word = {8'd0, 24'(addr) * 24'h0123_45 ^ 24'h5A_A5A5};
+    replica_busy = busy;
+    write_reg(addr, word);
+    expect_reg(addr, word);
+    $display("regs: %s", what);
+    expect_reg(10'h212, clash ? 32'h40 : 32'h00);
+    write_reg(10'h212, 32'h40);
+  endtask
+
   function automatic logic [255:0] window_of(input logic [15:0] base);
     logic [255:0] value;
     for (int p = 0; p < 16; p++) begin
@@ -142,7 +178,7 @@ module tb_regs;
     for (int k = 0; k < 512; k++) begin
       replica[k] = 24'(k * 24'h3011);
     end
-    cpi_state = 14'h2A5C;
+    cpi_fields = 14'h2A5C;
     #1;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
@@ -312,6 +348,82 @@ module tb_regs;
     write_reg(10'h212, 32'hFFFF_FFFF);
     expect_reg(10'h212, 32'h00);
 
+    $display("regs: CPI_STATE busy bits");
+    for (int busy = 0; busy < 4; busy++) begin
+      replica_busy = 2'(busy);
+      expect_reg(10'h213, {16'd0, 2'(busy), 14'h2A5C});
+    end
+    replica_busy = 2'b00;
+
+    $display("regs: REPLICA_CLASH by each replica and busy bit");
+    write_reg(10'h212, 32'h7F);
+    expect_reg(10'h212, 32'h00);
+    clash_case("A while nothing is busy", 10'h010, 2'b00, 1'b0);
+    clash_case("B while nothing is busy", 10'h110, 2'b00, 1'b0);
+    clash_case("B while only A is busy", 10'h107, 2'b01, 1'b0);
+    clash_case("A while only B is busy", 10'h009, 2'b10, 1'b0);
+    clash_case("A while A is busy", 10'h0FF, 2'b01, 1'b1);
+    clash_case("B while B is busy", 10'h100, 2'b10, 1'b1);
+    clash_case("A while both are busy", 10'h000, 2'b11, 1'b1);
+    clash_case("B while both are busy", 10'h1FF, 2'b11, 1'b1);
+
+    $display("regs: reads and other writes never set REPLICA_CLASH");
+    replica_busy = 2'b11;
+    expect_reg(10'h044, {8'd0, replica[9'h044]});
+    expect_reg(10'h144, {8'd0, replica[9'h144]});
+    write_reg(10'h20C, 32'h0000_0C0C);
+    write_reg(10'h210, 32'h0000_0123);
+    write_reg(10'h213, 32'hFFFF_FFFF);
+    write_reg(10'h3FF, 32'hFFFF_FFFF);
+    expect_reg(10'h212, 32'h00);
+    replica_busy = 2'b00;
+
+    $display("regs: REPLICA_CLASH clears only by writing 1");
+    replica_busy = 2'b01;
+    write_reg(10'h033, 32'h00AB_0033);
+    replica_busy = 2'b00;
+    expect_reg(10'h212, 32'h40);
+    expect_reg(10'h212, 32'h40);
+    write_reg(10'h212, 32'hFFFF_FFBF);
+    expect_reg(10'h212, 32'h40);
+    @(posedge clk);
+    #1;
+    status_set = 6'b10_0001;
+    @(posedge clk);
+    #1;
+    status_set = 6'd0;
+    expect_reg(10'h212, 32'h61);
+    write_reg(10'h212, 32'h0000_0040);
+    expect_reg(10'h212, 32'h21);
+    write_reg(10'h212, 32'h0000_007F);
+    expect_reg(10'h212, 32'h00);
+
+    $display("regs: busy bits that change while a replica write waits");
+    host_delay = 40;
+    write_during(10'h021, 32'h0012_0021, 2'b00, 2'b01);
+    expect_reg(10'h212, 32'h40);
+    write_reg(10'h212, 32'h40);
+    write_during(10'h022, 32'h0012_0022, 2'b01, 2'b00);
+    expect_reg(10'h212, 32'h00);
+    write_during(10'h123, 32'h0012_0123, 2'b01, 2'b11);
+    expect_reg(10'h212, 32'h40);
+    write_reg(10'h212, 32'h40);
+    write_during(10'h124, 32'h0012_0124, 2'b10, 2'b01);
+    expect_reg(10'h212, 32'h00);
+    replica_busy = 2'b00;
+    write_reg(10'h212, 32'h7F);
+    expect_reg(10'h021, 32'h0012_0021);
+    expect_reg(10'h022, 32'h0012_0022);
+    expect_reg(10'h123, 32'h0012_0123);
+    expect_reg(10'h124, 32'h0012_0124);
+    host_delay = 3;
+
+    $display("regs: REPLICA_CLASH set before a compute reset");
+    replica_busy = 2'b10;
+    write_reg(10'h1A0, 32'h0000_01A0);
+    replica_busy = 2'b00;
+    expect_reg(10'h212, 32'h40);
+
     $display("regs: reset in use");
     write_reg(10'h211, 32'd1);
     @(posedge clk);
@@ -324,6 +436,7 @@ module tb_regs;
     #1;
     rst_n = 1'b1;
     expect_reg(10'h211, 32'd0);
+    expect_reg(10'h212, 32'h00);
     expect_reg(10'h20F, 32'h7FFF);
     expect_reg(10'h005, 32'h0065_4321);
     load_cpi(1'b1, 2'd1, 4'd0, 1'b0, 10'd0, 32'd0);

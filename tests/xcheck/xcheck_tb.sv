@@ -196,6 +196,8 @@ module xcheck_tb;
     $display("xcheck: write REPLICA_A[3]");
     register_access(1'b1, 10'h003, 32'h0012_3456, unused);
     expect_register("REPLICA_A[3]", 10'h003, 32'h0012_3456);
+    expect_register("STATUS after an idle replica write", 10'h212, 32'd0);
+    expect_register("CPI_STATE after an idle replica write", 10'h213, 32'd0);
 
     repeat (100) @(negedge clk);
 
