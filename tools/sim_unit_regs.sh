@@ -1,5 +1,5 @@
 #!/bin/sh
-# Run the register-port and wrapper unit testbenches in Poppy.
+# Run the register-port, wrapper, sequencer and smoke unit testbenches in Poppy.
 set -e
 cd "$(dirname "$0")/.."
 build=build/regs
@@ -7,7 +7,7 @@ mkdir -p "$build"
 seed=${1:-1}
 status=0
 
-for bench in regs:tb_regs cfg_port:tb_cfg_port sram_wrappers:tb_sram_wrappers; do
+for bench in regs:tb_regs cfg_port:tb_cfg_port sram_wrappers:tb_sram_wrappers sequencer:sequencer_tb smoke:smoke_tb; do
   list=${bench%%:*}
   top=${bench##*:}
   echo "unit: running $top, seed $seed"
