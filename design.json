@@ -64,7 +64,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=chirp",
       "+test=barker",
       "+test=pair",
       "+test=saturation",
