@@ -54,7 +54,7 @@ results table.
        registers that have no reset, the request raised only while the
        synchronized acknowledge is low, the acknowledge withheld if the
        request fell, and status cleared by writing 1.
-     - ``resets``
+     - ``resets``, ``port_reset``
    * - R4
      - Each copy delays the timing bus by one cycle. A strobe that reaches the
        top copy 2 cycles before a sample makes the upper copies frame that
@@ -62,8 +62,9 @@ results table.
      - serious
      - The loader frames the first valid sample after the strobe, and the
        chip drives ``tbi_pulse`` into the top copy at least 4 cycles before the
-       window's first sample and after the previous sample.
-     - ``framing``
+       window's first sample and in or after the cycle of the previous
+       sample.
+     - ``framing``, chained four-copy bench
    * - R5
      - A timing-bus stage on the compute reset holds ``tbo_*`` at 0 while one
        copy is reset, so the copies below it lose every strobe.

@@ -460,8 +460,8 @@ Size
 ~~~~
 
 ``RANGE_UNITS`` in ``kp_pkg`` sets the number of range transform units (1 or
-2). Two units are built. With two units the block has 27,220 cells after
-synthesis and 32,563 as placed, against about 26,000 as placed with one, so
+2). Two units are built. With two units the block has 27,216 cells after
+synthesis and 32,422 as placed, against about 26,000 as placed with one, so
 two units lie nearer the target of 33,000, and only two units meet the line
 interval of 2,400 cycles.
 

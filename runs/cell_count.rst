@@ -30,64 +30,64 @@ row:
      - Now, one unit
    * - ``u_rtu0`` (with the replica multiply now)
      - 5,716
-     - 5,848
-     - 5,806
+     - 5,839
+     - 5,801
    * - ``g_unit1`` (range unit 1)
      - 5,634
-     - 5,615
+     - 5,601
      -
    * - ``u_mult`` / ``u_replica_ram``
      - 5,325
      - 201
-     - 200
+     - 202
    * - ``u_doppler``
      - 10,737
-     - 5,835
-     - 5,834
+     - 5,832
+     - 5,850
    * - ``u_regs``
      - 3,762
-     - 3,763
-     - 3,237
+     - 3,775
+     - 3,231
    * - ``u_cfar``
      - 2,533
-     - 2,482
-     - 2,518
+     - 2,486
+     - 2,524
    * - ``u_ct_banks``
      - 1,574
-     - 1,483
-     - 1,489
+     - 1,488
+     - 1,490
    * - ``u_sequencer``
      - 1,153
-     - 1,151
-     - 1,107
+     - 1,160
+     - 1,120
    * - ``u_work_banks``
      - 1,055
-     - 1,068
-     - 912
+     - 1,066
+     - 915
    * - ``u_ct_writer``
      - 675
-     - 667
-     - 665
+     - 663
+     - 673
    * - ``u_cfg_port``
      - 569
+     - 559
      - 569
-     - 567
    * - other (loader, timing bus, resets, clock gates, top)
      - 247
-     - 236
-     - 218
+     - 254
+     - 226
    * - total
      - 38,980
-     - 28,938
-     - 22,555
+     - 28,924
+     - 22,601
 
-The flow's flat synthesis of the design with two units gives 27,220 cells.
-Placement, the clock tree, hold repair and the shared ties bring it to
-32,563 cells as placed in the signed-off layout (``signoff_whole.rst``). One
-unit would give about 26,000 as placed, 7,000 under the target against 437
-under with two, and would lengthen the line interval from 2,400 to about 4,700
-cycles. ``RANGE_UNITS``
-therefore stays at 2.
+The flow's flat synthesis of the design with two units gives 27,216 cells
+by the sign-off's count. Placement, the clock tree, hold repair and the
+shared ties bring it to 32,422 cells as placed in the signed-off layout
+(``signoff_whole.rst``, fourth run). One unit would give about 26,000 as
+placed, 7,000 under the target against 578 under with two, and would
+lengthen the line interval from 2,400 to about 4,700 cycles.
+``RANGE_UNITS`` therefore stays at 2.
 
 The register file stays above its plan of 1,600 cells because it holds the
 staging window and the window of each corner-turn half, 768 flip-flops with

@@ -143,3 +143,13 @@ measured in that run.
      - 0
      - 58.1%
      - Whole sign-off runs (from a clean checkout)
+   * - replica busy bits in the RTL
+     - 27,224
+     - whole sign-off, SIGNOFF PASS
+     - +1.176 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 1
+     - 0
+     - 57.8%
+     - Whole sign-off runs (fourth run); ``runs/signoff.csv``

@@ -139,6 +139,80 @@ Its figures equal the third run's (setup +0.863 ns, hold +0.066 ns, 32,563
 cells placed, 0.040% drop), so the flow repeats exactly from the committed
 files.
 
+Fourth run: replica busy bits
+-----------------------------
+
+The RTL then gained the replica busy bits in ``CPI_STATE`` and the flag
+``REPLICA_CLASH`` (design review R18), and the bench gained the runs
+``port_reset`` and ``replica_busy``. The flow rebuilt the layout from
+synthesis with no other change, in 151 s. A first whole run stopped at the
+design check, because the sign-off bench takes at most 12 runs:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+         fail bench/runs: 13 runs (at most 12)
+
+The ``chirp`` run left the design configuration, since its case is checked
+report for report by six other runs (``tb/README.rst``). The second whole
+run, with ``--record``, passed every check and wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 958 s
+         note: survivor 0 (all): rtl/kp_sequencer.sv:230: u_sequencer.due_buffer is never reset
+   PASS  lvs          12 of 12 items passed, 1223 s
+   PASS  drc          3 of 3 items passed, 1350 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fourth run
+   * - cells from synthesis (sign-off count)
+     - 27,212
+     - 27,216
+   * - cells placed
+     - 32,563
+     - 32,422
+   * - setup slack at slow (ns)
+     - +0.863
+     - +1.176
+   * - hold slack (ns), worst corner
+     - +0.066 (fast)
+     - +0.069 (slow)
+   * - power (mW)
+     - 30.48
+     - 29.97
+   * - static drop
+     - 0.040%
+     - 0.038%
+   * - clk insertion at slow, latest pin (ns)
+     - 1.516
+     - 1.823
+   * - clk skew at slow (ns)
+     - 0.302
+     - 0.334
+   * - line coverage, branch coverage
+     - 99%, 98%
+     - 99.3%, 98.0%
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+The tree came out with 885 clock buffers against 932, and its latest pin
+arrives 0.3 ns later at slow, still well inside the specification's 2.7 ns
+and 0.6 ns of skew. The global route's final report counts one Metal4 edge
+over its reserve, and the detailed router finished with no violation. The
+project's own checks then passed one by one on the same layout: clock
+report, placed-design gate, floorplan and scan check, scan shift through all
+nine chains and its negative test, the reset check on both netlists, the
+view check (worst 13.5 ps at fast), current density (8.8% of the limit at
+worst, on this run's drop analysis) and the equivalence of both netlists.
+
 Extra DRC rules
 ---------------
 
