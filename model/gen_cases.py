@@ -266,14 +266,17 @@ def replica_busy_case():
     waveforms = (chirp(), barker())
 
     # A rectangular window weights the last pulse fully, so a replica that
-    # changed under that pulse shows in the reports.
+    # changed under that pulse shows in the reports. Three replica changes put
+    # the last window of a CPI in each of the three work buffers once.
     cpis = [
         Cpi(wave=0, window=window_coefficients("rectangular"), threshold=0x0B0,
             targets=[Target(18, 2, 6000), Target(66, 9, 5000), Target(104, 13, 8000)]),
         Cpi(wave=1, window=window_coefficients("rectangular"), threshold=0x090, noise=BARKER_NOISE,
             targets=[Target(30, 5, 14000), Target(72, 11, 12000), Target(115, 1, 16000)]),
-        Cpi(wave=0, window=window_coefficients("hamming"), threshold=0x0A0,
+        Cpi(wave=0, window=window_coefficients("rectangular"), threshold=0x0A0,
             targets=[Target(19, 2, 6000), Target(65, 9, 5000), Target(50, 6, 5000)]),
+        Cpi(wave=1, window=window_coefficients("hamming"), threshold=0x0A0, noise=BARKER_NOISE,
+            targets=[Target(28, 4, 14000), Target(81, 10, 12000), Target(110, 14, 16000)]),
     ]
     return replicas, waveforms, cpis
 

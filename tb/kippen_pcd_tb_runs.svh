@@ -1131,6 +1131,7 @@ localparam int BUSY_HELD_LEAST = 32 + 8 * 256 + MULTIPLY_CYCLES;
 localparam int BUSY_CLEAR_MOST = 32 + 2378;
 localparam int BUSY_STILL_AT = 1000;
 localparam int BUSY_POLL_END = BUSY_CLEAR_MOST + 500;
+localparam int BUSY_FIRST_READ = 64;
 
 function automatic bit stale_pair(input int c);
   return c + 1 < case_cpis && cpi_wave(c) < 2'd2 && cpi_wave(c + 1) < 2'd2 && cpi_wave(c) != cpi_wave(c + 1);
@@ -1150,6 +1151,7 @@ task automatic poll_stale_replica(input int c);
   longint      acked;
   longint      set_last;
   longint      clear_first;
+  longint      first_raised;
   int          stale;
   int          fresh;
   int          waited;
@@ -1159,6 +1161,13 @@ task automatic poll_stale_replica(input int c);
 
   stale = int'(cpi_wave(c));
   fresh = int'(cpi_wave(c + 1));
+
+  // Take the port from CPI c's last sample to the end of the poll. The writes
+  // for CPI c + 2 start at the tbi_cpi and would otherwise hold the port for
+  // about 550 cycles of the forward transform.
+  while (run_cpis <= c || rc_last_sample[c] < 0 || jobs_done < c + 2)
+    @(posedge reg_clk);
+  host_acquire();
   while (cpis_sent < c + 2)
     @(posedge reg_clk);
   last = rc_last_sample[c];
@@ -1171,12 +1180,15 @@ task automatic poll_stale_replica(input int c);
   set_last = -1;
   clear_first = -1;
   while (cycle < last + BUSY_POLL_END) begin
-    host_acquire();
     reg_transfer(1'b0, ADDR_CPI_STATE, 32'h0, data, waited);
-    host_release();
     raised = host_req_cycle - last;
     acked = host_ack_cycle - last;
     reads++;
+    if (reads == 1)
+      first_raised = raised;
+    if (reads == 1 && raised > cpi_landing[c + 1] + BUSY_FIRST_READ)
+      fail($sformatf("bench: first CPI_STATE read raised %0d cycles after the tbi_cpi of CPI %0d, more than %0d",
+                     raised - cpi_landing[c + 1], c + 1, BUSY_FIRST_READ));
 
     if (data[REPLICA_A_BUSY_BIT + stale] === 1'b1) begin
       if (clear_first >= 0)
@@ -1200,17 +1212,17 @@ task automatic poll_stale_replica(input int c);
       fail($sformatf("CPI_STATE reads %08h while CPI %0d on replica %s is framed: REPLICA_%s_BUSY or framing clear",
                      data, c + 1, replica_name(fresh), replica_name(fresh)));
 
-    // leave the port free for one cycle
     @(posedge reg_clk);
   end
+  host_release();
 
   if (still == 0)
     fail($sformatf("no CPI_STATE read showed REPLICA_%s_BUSY set %0d cycles or more after CPI %0d's last sample",
                    replica_name(stale), BUSY_STILL_AT, c));
   if (cleared == 0)
     fail($sformatf("no CPI_STATE read was raised %0d cycles or more after CPI %0d's last sample", BUSY_CLEAR_MOST, c));
-  $display("[%0d] host: %0d CPI_STATE reads, REPLICA_%s_BUSY last seen set in a read raised %0d cycles after CPI %0d's last sample, first seen clear in a read acknowledged at %0d",
-           cycle, reads, replica_name(stale), set_last, c, clear_first);
+  $display("[%0d] host: %0d CPI_STATE reads raised from %0d cycles after CPI %0d's last sample, REPLICA_%s_BUSY last seen set in a read raised at %0d, first seen clear in a read acknowledged at %0d",
+           cycle, reads, first_raised, c, replica_name(stale), set_last, clear_first);
 endtask
 
 // Reload a replica with the other replica's words, as the host would load a
@@ -1328,6 +1340,7 @@ task automatic run_replica_busy();
   logic [31:0] data;
   longint      planned;
   int          pairs [$];
+  logic [2:0]  last_buffers;
   int          stale;
   int          run_cpi;
   int          base;
@@ -1344,6 +1357,17 @@ task automatic run_replica_busy();
     fail($sformatf("case %s has no CPI on one replica followed by a CPI on the other", case_name));
     return;
   end
+
+  // A work buffer is free again three windows after its own, so window n
+  // shares its buffer with window n + 3. The last windows of the earlier CPIs
+  // must fill each of the three buffers once, because every buffer's tag
+  // feeds the busy bits on its own.
+  last_buffers = '0;
+  foreach (pairs[i])
+    last_buffers[(16 * pairs[i] + 15) % 3] = 1'b1;
+  if (last_buffers !== 3'b111)
+    fail($sformatf("case %s: the last windows of CPIs followed by a replica change reach work buffers %b only",
+                   case_name, last_buffers));
 
   // A reload too early changes only the last pulse, so that pulse must carry
   // weight in the Doppler window for the reports to show it.
