@@ -213,6 +213,44 @@ nine chains and its negative test, the reset check on both netlists, the
 view check (worst 13.5 ps at fast), current density (8.8% of the limit at
 worst, on this run's drop analysis) and the equivalence of both netlists.
 
+Fifth run: busy bits across all work buffers
+--------------------------------------------
+
+The fourth run's mutant check left one survivor in the new code, a constant
+of the busy term of one buffer's forward transform. The last windows of the
+CPIs followed by a replica change sat in buffers 0 and 1 only, so buffer 2
+was never watched. The ``replica_busy`` case now has four CPIs (A, B, A, B)
+and the run fails unless those last windows fill all three buffers. A fifth
+whole run with ``--record``, on the same layout, passed with the same
+figures, and the mutant is caught:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 945 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Mutants
+   :header-rows: 1
+
+   * - Draw
+     - Fourth run
+     - Fifth run
+   * - all modules (at least 26 of 30)
+     - 26 of 30
+     - 27 of 30
+   * - control logic (at least 14 of 20)
+     - 17 of 20
+     - 17 of 20
+
+The six survivors are listed in the README. ``make signoff`` in a fresh
+clone of commit 8f4faf3, which has the fourth run's bench, rebuilt the
+layout from synthesis in 293 s and gave SIGNOFF PASS with the record check
+passed (17 of 17 figures as recorded) and 12 of 12 own checks passed, so the
+layout repeats exactly from the committed files. In that clone the ``lock``
+check was not applicable, since the locked files are not found outside the
+project's own checkout.
+
 Extra DRC rules
 ---------------
 
