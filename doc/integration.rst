@@ -4,7 +4,7 @@ Kippen-PCD integration notes
 The chip places four copies of ``kippen_pcd`` in a column, one for each
 receive channel. This note gives what you need to place, connect, time and
 power the copies. Ports, registers and the handshake are in the interface
-description (doc/interface.rst).
+description.
 
 Views
 -----

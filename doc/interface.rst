@@ -2,8 +2,7 @@ Kippen-PCD interface
 ====================
 
 This is what you see at the ports and registers of ``kippen_pcd``. The
-function and arithmetic behind them are in the specification
-(doc/specification.rst).
+function and arithmetic behind them are in the specification.
 
 Ports
 -----

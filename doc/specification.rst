@@ -24,7 +24,7 @@ detector then scans range in each Doppler bin and sends reports out of the
 east edge.
 
 The ports, the register map and the rules for requests that meet on one
-resource are given in the interface description (doc/interface.rst). This
+resource are given in the interface description. This
 document gives the function, the arithmetic and the cycle budgets that the
 reference model (``model/``) and the RTL both follow bit for bit.
 
@@ -315,9 +315,9 @@ in bin order, and within a bin in gate order.
 Error cases
 -----------
 
-Every error case sets a sticky flag in the status register (doc/interface.rst)
-and has the outcome below. None of them stops the post-CPI timeline of a CPI
-that has already completed.
+Every error case sets a sticky flag in the status register (see Register
+map in the interface description) and has the outcome below. None of them
+stops the post-CPI timeline of a CPI that has already completed.
 
 .. list-table::
    :header-rows: 1
