@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kp_model as model  # noqa: E402
+import doppler_tie_mutant  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEED = 20240611
@@ -172,6 +173,49 @@ def full_scale_pulses(rng, replicas, waveforms):
     return pulses
 
 
+# Doppler rounding tie
+
+TIE_GATE = 70
+TIE_PULSE = 7
+TIE_STEP = 60.0
+TIE_LIMIT = 30000.0
+
+
+def gate_magnitudes(column, window):
+    coefficients = model.to_signed(np.asarray(window[:model.PULSES]), 16)
+    re = model.sat16(model.rne(column[:, 0] * coefficients, 15))
+    im = model.sat16(model.rne(column[:, 1] * coefficients, 15))
+    re, im = model.forward_transform(re, im, "doppler")
+    order = [model.bitrev(b, 4) for b in range(model.PULSES)]
+    return model.magnitude(re[order], im[order])
+
+
+def tie_pulses(pulses, replica, waveform, window):
+    """Add an echo to one pulse at TIE_GATE, raised until a W(32) or W(96)
+    product of that gate's Doppler transform ties and the tie reaches a bin."""
+    lines = [model.range_line(pulses[p], replica) for p in range(model.PULSES)]
+    column = np.array([[re[TIE_GATE], im[TIE_GATE]] for re, im in lines])
+    echo = delayed(waveform, TIE_GATE)
+    amplitude = TIE_STEP
+    while amplitude <= TIE_LIMIT:
+        line = pulses[TIE_PULSE, :, 0] + 1j * pulses[TIE_PULSE, :, 1] + amplitude * echo
+        samples = np.stack([np.clip(np.rint(line.real), -32768, 32767),
+                            np.clip(np.rint(line.imag), -32768, 32767)], axis=1).astype(np.int64)
+        re, im = model.range_line(samples, replica)
+        column[TIE_PULSE] = re[TIE_GATE], im[TIE_GATE]
+        exact = gate_magnitudes(column, window)
+        with doppler_tie_mutant.active():
+            rounded_up = gate_magnitudes(column, window)
+        changed = np.nonzero(exact != rounded_up)[0]
+        if len(changed):
+            tied = pulses.copy()
+            tied[TIE_PULSE] = samples
+            print(f"  echo {amplitude:.0f} in pulse {TIE_PULSE} at gate {TIE_GATE} ties in bins {[int(b) for b in changed]}")
+            return tied
+        amplitude += TIE_STEP
+    raise SystemExit(f"no echo up to {TIE_LIMIT:.0f} in pulse {TIE_PULSE} makes a Doppler tie at gate {TIE_GATE}")
+
+
 # Case definitions
 
 # Raise the noise for Barker CPIs because that replica has less gain, so that the
@@ -247,6 +291,14 @@ def saturation_case():
     cpis = [Cpi(wave=2, window=window_coefficients("rectangular"), threshold=0x060,
                 targets=[Target(40, 3, 0), Target(90, 6, 0)],
                 pulses=full_scale_pulses(rng, replicas, waveforms))]
+
+    # Draw a plain CPI, then add the echo that makes a Doppler tie at the tie gate.
+    rng = np.random.default_rng([SEED, 7, 1])
+    plain = Cpi(wave=0, window=window_coefficients("hamming"), threshold=0x070,
+                targets=[Target(TIE_GATE, 7, 8000), Target(22, 2, 6000), Target(104, 12, 7000)])
+    scene = replace(plain, targets=plain.targets + faint_targets(rng, plain, plain.threshold))
+    pulses = tie_pulses(cpi_samples(rng, scene, waveforms), replicas[0], waveforms[0], plain.window)
+    cpis.append(replace(plain, pulses=pulses))
     return replicas, waveforms, cpis
 
 
@@ -465,10 +517,26 @@ def check_saturation(results):
             raise SystemExit(f"no saturation in step {step}")
 
 
+def check_doppler_tie(results):
+    changed = 0
+    for index, result in enumerate(results):
+        cpi = result["cpi"]
+        with doppler_tie_mutant.active():
+            rounded_up = model.process_cpi(result["pulses"], cpi.wave, result["window"], result["threshold"],
+                                           *result["replicas"], index)
+        differ = sorted(set(rounded_up) ^ set(result["reports"]))
+        if differ:
+            changed += 1
+            cells = sorted({(model.unpack_report(r)["bin"], model.unpack_report(r)["gate"]) for r in differ})
+            print(f"  CPI {index}: round-half-up in the Doppler scale unit changes the reports at (bin, gate) {cells}")
+    if not changed:
+        raise SystemExit("round-half-up in the Doppler scale unit gives the same reports")
+
+
 CASE_CHECKS = {
-    "workload": check_last_bin,
-    "cfar_edges": check_greatest_of,
-    "saturation": check_saturation,
+    "workload": [check_last_bin],
+    "cfar_edges": [check_greatest_of],
+    "saturation": [check_saturation, check_doppler_tie],
 }
 
 
@@ -542,8 +610,8 @@ def main():
     for name in names:
         print(f"case {name}")
         replicas, results = run_case(name)
-        if name in CASE_CHECKS:
-            CASE_CHECKS[name](results)
+        for check in CASE_CHECKS.get(name, []):
+            check(results)
         generated[name] = (replicas, results)
     check_threshold_bits({name: [r["threshold"] for r in results if r["cpi"].apply]
                           for name, (_, results) in generated.items()})
