@@ -163,3 +163,13 @@ measured in that run.
      - 0
      - 57.8%
      - Whole sign-off runs (fifth run)
+   * - Doppler rounding tie in ``saturation`` (bench only)
+     - 27,224
+     - whole sign-off, SIGNOFF PASS
+     - +1.176 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 1
+     - 0
+     - 57.8%
+     - Whole sign-off runs (sixth run)

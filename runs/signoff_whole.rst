@@ -243,13 +243,47 @@ figures, and the mutant is caught:
      - 17 of 20
      - 17 of 20
 
-The six survivors are listed in the README. ``make signoff`` in a fresh
-clone of commit 8f4faf3, which has the fourth run's bench, rebuilt the
-layout from synthesis in 293 s and gave SIGNOFF PASS with the record check
-passed (17 of 17 figures as recorded) and 12 of 12 own checks passed, so the
-layout repeats exactly from the committed files. In that clone the ``lock``
+``make signoff`` in a fresh clone of commit 8f4faf3, which has the fourth
+run's bench, rebuilt the layout from synthesis in 293 s and gave SIGNOFF
+PASS with the record check passed (17 of 17 figures as recorded) and 12 of
+12 own checks passed, so the layout repeats exactly from the committed
+files. In that clone the ``lock``
 check was not applicable, since the locked files are not found outside the
 project's own checkout.
+
+Sixth run: a Doppler rounding tie
+---------------------------------
+
+The fifth run still left a mutant that turns the Doppler scale unit's
+round-half-to-even into round-half-up. It shows only at an exact tie, and
+no committed case put one into a reported cell. The ``saturation`` case now
+has a second CPI whose generator raises an echo in one pulse until the
+model and a one-mutant copy of it disagree on a reported magnitude (79
+against 80 in bin 6 of gate 70). A sixth whole run with ``--record``, on
+the same layout, passed with the same figures:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 847 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Mutants
+   :header-rows: 1
+
+   * - Draw
+     - Fifth run
+     - Sixth run
+   * - all modules (at least 26 of 30)
+     - 27 of 30
+     - 28 of 30
+   * - control logic (at least 14 of 20)
+     - 17 of 20
+     - 17 of 20
+
+``make signoff`` in a fresh clone of commit 6941997, with the fifth run's
+bench, rebuilt the layout in 288 s and gave SIGNOFF PASS with 17 of 17
+recorded figures matched, and 12 of 12 own checks passed. The sixth run
+changed only test data, so that clone's layout is the signed-off one.
 
 Extra DRC rules
 ---------------
