@@ -173,3 +173,13 @@ measured in that run.
      - 0
      - 57.8%
      - Whole sign-off runs (sixth run)
+   * - ``make signoff`` in a fresh clone of d26e44c
+     - 27,224
+     - whole sign-off and own checks, SIGNOFF PASS
+     - +1.176 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 1
+     - 0
+     - 57.8%
+     - Whole sign-off runs (sixth run)

@@ -280,10 +280,20 @@ the same layout, passed with the same figures:
      - 17 of 20
      - 17 of 20
 
-``make signoff`` in a fresh clone of commit 6941997, with the fifth run's
-bench, rebuilt the layout in 288 s and gave SIGNOFF PASS with 17 of 17
-recorded figures matched, and 12 of 12 own checks passed. The sixth run
-changed only test data, so that clone's layout is the signed-off one.
+``make signoff`` then ran in a fresh clone of commit d26e44c, which holds
+the sixth run's bench and record. It rebuilt the layout from synthesis in
+317 s and gave SIGNOFF PASS, with 17 of 17 recorded figures matched and 28
+of 30 mutants caught, and its 12 own checks passed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   12 passed, 0 failed
+
+An earlier clone, of commit 6941997 with the fifth run's bench, gave the
+same layout figures and passed as well.
 
 Extra DRC rules
 ---------------
