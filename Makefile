@@ -9,7 +9,7 @@ include tools/scan.mk
 include tools/views.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff
+.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -61,3 +61,15 @@ readme-picture: final-def
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:
 	sh scripts/signoff.sh
+
+# The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
+# They take about three hours here, so the copy of the configuration raises
+# every time-out fourfold.
+EXTRA_CONFIG := build/signoff/kippen_pcd_extra.toml
+
+drc-extra: final-def
+	@mkdir -p $(dir $(EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' $(CONFIG) > $(EXTRA_CONFIG)
+	@grep -q '^extra_rules = true' $(EXTRA_CONFIG) || { echo "drc-extra: extra_rules not found in $(CONFIG)"; exit 1; }
+	@grep -q '^patience = 4' $(EXTRA_CONFIG) || { echo "drc-extra: design key not found in $(CONFIG)"; exit 1; }
+	signoff run $(EXTRA_CONFIG) --only drc --out build/signoff/drc-extra -j 3

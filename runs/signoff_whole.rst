@@ -298,21 +298,44 @@ same layout figures and passed as well.
 Extra DRC rules
 ---------------
 
-The kit's extra rules, which every run above leaves out, were run once on
-the signed-off GDS (``--only drc`` with ``extra_rules = true``, 12 cores).
+The kit's extra rules, which every whole run leaves out, were first run on
+the third run's GDS (``--only drc`` with ``extra_rules = true``, 12 cores).
 After 80 minutes the main deck (front end, back end and wells) and four of
 the six extra-rule groups had finished with no marker. The other two groups,
-each on one core, had not finished after 73 minutes and were stopped, so the
-extra rules are not fully checked.
+each on one core, had not finished after 73 minutes and were stopped.
+
+They were then run to the end on the signed-off GDS of the fourth to sixth
+runs, by ``make drc-extra``: a copy of the configuration with
+``extra_rules = true`` and every time-out raised fourfold (``patience = 4``),
+on three cores. The check passed after 11,200 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11200 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, ...
+         note: density was not checked
 
 .. list-table::
    :header-rows: 1
 
    * - Deck
      - Markers
+     - Run time
    * - front end, back end, wells
      - 0, 0, 0
+     - 8, 6 and 10 minutes
    * - extra groups 1, 2, 3 and 5
      - 0 each
-   * - extra groups 0 and 4
-     - not finished
+     - 10 to 21 minutes
+   * - extra group 0
+     - 0
+     - 112 minutes
+   * - extra group 4
+     - 0
+     - 176 minutes
+
+The run times are the decks' own, on one core each. The decks waited for a
+free core, so the run took longer than its longest deck.
+
+Density and metal fill were not checked, and the SRAM macros are black boxes
+to the decks.
