@@ -1,6 +1,8 @@
 # Kippen-PCD sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on the synthesized size: twice the planned 33,000 cells as placed,
+# since synthesis settings alone move the count by half
 cells = 66000
 
 [limits]
@@ -115,3 +117,9 @@ max = 2400
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 12000
+
+# Outline fixed at RTL freeze: 2,074.92 um by 1,299.825 um, from 53%
+# starting utilization at about 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 2697033
