@@ -51,12 +51,11 @@ placed-gate: check-placed
 
 layout-check: check-layout
 
-# Small picture of the routed layout for the README, drawn by OpenROAD
+# Small picture of the routed layout for the README, drawn by KLayout from
+# the DEF: macros labelled, cells as boxes, signal wiring left out
 readme-picture: final-def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/runs/layout.png \
-	PICTURE_WIRES=1 PICTURE_WIDTH=640 \
-	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	$(OPENROAD) -gui -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+	python3 $(PROJECT_DIR)/flow/picture_layout.py --def $(RESULTS)/6_final.def --png $(PROJECT_DIR)/runs/layout.png --width 640 \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:
