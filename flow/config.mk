@@ -112,3 +112,18 @@ export CLOCK_MAX_SKEW_NS = 0.6
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Post-route repair
+# The routed design is extracted with the kit's own rules and timed with the
+# sign-off's 5% on-chip variation at slow, typical and fast. Hold is held to
+# the same 0.1 ns as before routing, now on extracted wires and at every
+# corner. The stage's timing read setup 40 ps above the sign-off's and hold
+# within 30 ps of it on the same layout, which the 0.1 ns setup margin
+# covers.
+export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_DERATE_PERCENT = 5
+export ECO_SETUP_MARGIN_NS = 0.1
+export ECO_HOLD_MARGIN_NS = 0.1
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_ROUTE_ARGS = -droute_end_iter 64
