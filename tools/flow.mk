@@ -51,7 +51,7 @@ $(LAYPNR_FLOORPLAN_TCL): $(TOOLS_DIR)/flow.mk
 	@echo "flow: wrote $@"
 
 .PHONY: synth floorplan global-place place place-def place-report place-picture cts grt \
-  grt-picture route final final-def route-picture clock-report timing-report check-placed check-layout FORCE
+  grt-picture route eco final final-def route-picture clock-report timing-report check-placed check-layout FORCE
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -155,8 +155,33 @@ grt-picture: grt
 route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
 	$(ORFS) route
 
+# Post-route repair on extracted wires
+# The stage reads the filled, routed database and its result takes the
+# place of 5_route.odb, which the final stages read. A change to its own
+# inputs redoes only this stage and the final ones.
+ECO_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/config.mk $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+
+$(STAMPS)/eco.sha: FORCE
+	@mkdir -p $(@D) $(RESULTS)
+	@cat $(ECO_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(RESULTS)/5_4_eco* $(RESULTS)/6_*; \
+	  echo "flow: ECO inputs changed, ECO and final results cleared"; fi
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  CORNERS="slow typ fast" TYP_LIB_FILES="$(CORNER_LIBS_typ)"
+	@test -s $@ || { echo "flow: $@ was not written"; exit 1; }
+	cp $@ $(RESULTS)/5_route.odb
+	@grep '^#' $(REPORTS)/5_4_eco.rpt
+
+eco: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
+	$(ORFS) route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RESULTS)/5_4_eco.odb
+
 # Final database, netlist, reports and the GDS, merged by KLayout
 final: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $(STAMPS)/layout.sha
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
 	$(ORFS) finish
 	@echo "flow: wrote $(RESULTS)/6_final.gds"
 
