@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/handoff.mk
 include tools/count.mk
 
 .PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff drc-extra
@@ -56,6 +57,10 @@ layout-check: check-layout
 readme-picture: final-def
 	python3 $(PROJECT_DIR)/flow/picture_layout.py --def $(RESULTS)/6_final.def --png $(PROJECT_DIR)/runs/layout.png --width 640 \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+# The views include the constraints of each mode, the parasitics of each
+# corner and the scan chains
+views: handoff
 
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:

@@ -44,8 +44,12 @@ step placed-gate make --no-print-directory check-placed
 step layout-check make --no-print-directory check-layout
 step scan-shift make --no-print-directory scan-shift
 step scan-shift-negative make --no-print-directory scan-shift-negative
+step scan-chains-negative make --no-print-directory scan-shift-negative-chains
+step handoff-sdc-negative make --no-print-directory check-handoff-sdc-negative
+step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF_DIR=$out
 step reset-check make --no-print-directory reset-check-netlists
 step views-match make --no-print-directory check-views
+step views-negative make --no-print-directory check-views-negative
 step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
 step equivalence make --no-print-directory equivalence
 
