@@ -241,6 +241,48 @@ access completes unacknowledged, and the new request is then performed with
 its own fields and acknowledged with its own read data. Repeating an access
 has no side effect, because no register changes when it is read.
 
+Each reset is asserted at once and released through a two-stage synchronizer,
+so the logic behind it stays in reset until the second rising edge of its own
+clock after the pin rises. The table gives what you see at the ports of one
+copy when you reset one of its domains while the other copies of the column
+run. Edges are counted from the moment the pin rises or falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - ``rpt_valid``, ``rpt_data``
+     - ``rpt_valid`` falls with ``rst_n``. The reports whose slots come earlier
+       have left, and no later report of that CPI leaves
+     - unchanged
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
+     - no sample is framed, also not at the first ``clk`` edge after the
+       release
+     - unchanged
+   * - ``tbi_*``, ``tbo_*``
+     - ``tbo_*`` keeps following ``tbi_*``. A ``tbi_cpi`` that the copy samples
+       at the first ``clk`` edge after ``rst_n`` rises is lost, and one at the
+       third edge or later is taken. At the second edge the outcome depends on
+       where in the cycle ``rst_n`` rose
+     - unchanged
+   * - ``reg_ack``, ``reg_rdata``
+     - an access that the compute domain performed before the reset can still
+       be acknowledged up to the second ``reg_clk`` edge after ``rst_n`` falls.
+       After that no acknowledge rises until ``rst_n`` rises. A request held by
+       the reset is acknowledged at most 10 ``reg_clk`` cycles after ``rst_n``
+       rises, with the read data after the reset
+     - ``reg_ack`` stays low up to the second ``reg_clk`` edge after
+       ``reg_rst_n`` rises. A request that you raise in the first cycle after
+       the release is acknowledged within the usual 4 to 8 cycles, at most 9
+       cycles after the release
+
+To release ``rst_n`` in time for a CPI, let at least 3 ``clk`` edges pass
+between the release and the edge at which the copy samples that CPI's
+``tbi_cpi``. The copy samples the top copy's ``tbi_cpi`` n + 1 edges after it
+is driven, where n counts the copies above it.
+
 Register map
 ~~~~~~~~~~~~
 

@@ -271,7 +271,7 @@ n then holds bin bitrev(n) over log2 N bits. The magnitude of each bin is::
 
     m = max(|re|, |im|) + rne(min(|re|, |im|) / 2)
 
-with |-32,768| = 32,768, so m is at most 49,152 and fits 16 unsigned bits.
+with \|-32,768\| = 32,768, so m is at most 49,152 and fits 16 unsigned bits.
 Bin b is written back to position b of the gate as the 32-bit slot value m
 (bits 31:16 zero).
 
@@ -362,8 +362,9 @@ synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
 
 A reset of the compute domain alone stops all processing and returns every
 register of that domain to its reset value, including the window, threshold
-and status registers. Pulses and CPIs in flight are lost, and no report
-leaves until a new CPI has completed. The replica RAM keeps its content. The
+and status registers. Pulses and CPIs in flight are lost, a CPI whose reports
+are leaving loses the rest of them, and no report leaves until a new CPI has
+completed. The replica RAM keeps its content. The
 timing-bus stage has no reset, so ``tbo_*`` keeps following ``tbi_*``. While
 the compute domain is in reset, a register request is held and not
 acknowledged, and no sample is framed.
@@ -373,6 +374,21 @@ state on that side, and the port ignores ``reg_req`` until the reset has ended.
 The compute domain keeps running. A transfer caught by either reset completes
 whole or is dropped whole: a dropped write may still have landed, and the host
 never receives an acknowledge or read data that belongs to another request.
+
+When you reset the compute domain of one copy while the others run, that copy
+rejoins the column at the first ``tbi_cpi`` that it takes after the reset. The
+interface description (section Resets) gives the edge from which a
+``tbi_cpi`` is taken. The copy frames no pulse before it, and the CPI that
+this ``tbi_cpi`` starts is the first one that it reports. Every copy sees the
+same samples and strobes, so these reports leave in the same slots as those
+of the other copies. Two things still differ. The CPI count of the copy
+restarts at 0 with that CPI, and its reports keep that offset from the other
+copies' counts until all copies are reset together. That CPI also runs on the
+reset values of the window and threshold, unless you write the window, the
+threshold and ``APPLY`` again after the reset. The replica RAM needs no
+reload. A reset of the register-port domain alone never takes a copy out of
+the column, and only the transfer that it catches must be repeated. The
+reference model applies the same rules.
 
 The compute side of the handshake works on levels, not edges. It captures the
 request fields and starts an access only while it is idle, has seen the

@@ -262,20 +262,43 @@ RESET_THRESHOLD = 0x0C0
 
 
 class Channel:
-    """Committed window and threshold and the CPI count of one channel."""
+    """Register state and CPI count of one channel's compute domain."""
 
     def __init__(self, replica_a, replica_b):
         self.replica_a = replica_a
         self.replica_b = replica_b
+        self.reset()
+
+    def reset(self):
+        # A compute reset returns the staging and committed sets, APPLY and the
+        # CPI count to their reset values and keeps the replica RAM. Reports of
+        # the CPIs in flight are lost, which the caller accounts for, because
+        # this model has no notion of time.
         self.window = list(RESET_WINDOW)
         self.threshold = RESET_THRESHOLD
+        self.staged_window = list(RESET_WINDOW)
+        self.staged_threshold = RESET_THRESHOLD
+        self.apply = False
         self.cpi_count = 0
 
-    def run_cpi(self, pulses, wave, apply=False, window=None, threshold=None):
-        if apply:
-            self.window = list(window)
-            self.threshold = threshold
+    def write(self, window=None, threshold=None, apply=False):
+        if window is not None:
+            self.staged_window = list(window)
+        if threshold is not None:
+            self.staged_threshold = threshold
+        self.apply = self.apply or apply
+
+    def start_cpi(self, pulses, wave):
+        if self.apply:
+            self.window = list(self.staged_window)
+            self.threshold = self.staged_threshold
+            self.apply = False
         reports = process_cpi(pulses, wave, self.window, self.threshold,
                               self.replica_a, self.replica_b, self.cpi_count)
         self.cpi_count = (self.cpi_count + 1) & 15
         return reports
+
+    def run_cpi(self, pulses, wave, apply=False, window=None, threshold=None):
+        if apply:
+            self.write(window, threshold, True)
+        return self.start_cpi(pulses, wave)

@@ -18,6 +18,27 @@ module kippen_pcd_chain_tb;
   localparam logic [9:0] ADDR_CONTROL = 10'h211;
   localparam logic [9:0] ADDR_STATUS = 10'h212;
   localparam logic [9:0] ADDR_CPI_STATE = 10'h213;
+  localparam logic [9:0] ADDR_IDENT = 10'h214;
+
+  localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
+  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0001;
+
+  // reset runs
+  localparam int RESET_COPY = 2;
+  localparam int CPI_KEPT = 0;
+  localparam int CPI_CUT = 1;
+  localparam int CPI_LOST = 2;
+  localparam int RESET_CPI = 1;
+  localparam int HELD_ACK_LIMIT = 10;
+  localparam int FIRST_ACK_LIMIT = 9;
+  localparam int PORT_RESETS = 6;
+
+  // Short compute resets in the middle of CPI 1, each delay ns after a
+  // request and held for hold cycles. A reset of 1 to 8 cycles, 40 to 110 ns
+  // into a request, takes longest to acknowledge the held request.
+  localparam int SHORT_RESETS = 12;
+  localparam real SHORT_DELAY [SHORT_RESETS] = '{40.0, 60.0, 80.0, 90.0, 100.0, 110.0, 120.0, 200.0, 280.0, 5.0, 20.0, 45.0};
+  localparam int SHORT_HOLD [SHORT_RESETS] = '{1, 2, 8, 6, 3, 4, 1, 12, 3, 24, 40, 5};
 
   // shared inputs
   logic        clk = 1'b0;
@@ -34,6 +55,10 @@ module kippen_pcd_chain_tb;
   logic        reg_we = 1'b0;
   logic [9:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
+
+  // resets of one copy alone
+  logic [COPIES-1:0] copy_rst_n = '1;
+  logic [COPIES-1:0] copy_reg_rst_n = '1;
 
   // Element n of the bus is the tbi_* of copy n, and element COPIES is the
   // tbo_* of the bottom copy.
@@ -54,7 +79,7 @@ module kippen_pcd_chain_tb;
   for (genvar n = 0; n < COPIES; n++) begin : copy
     kippen_pcd dut (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (rst_n & copy_rst_n[n]),
       .smp_valid (smp_valid),
       .smp_i     (smp_i),
       .smp_q     (smp_q),
@@ -67,7 +92,7 @@ module kippen_pcd_chain_tb;
       .tbo_cpi   (bus_cpi[n + 1]),
       .tbo_wave  (bus_wave[n + 1]),
       .reg_clk   (reg_clk),
-      .reg_rst_n (reg_rst_n),
+      .reg_rst_n (reg_rst_n & copy_reg_rst_n[n]),
       .reg_req   (reg_req),
       .reg_we    (reg_we),
       .reg_addr  (reg_addr),
@@ -151,6 +176,38 @@ module kippen_pcd_chain_tb;
   // host counters
   int host_accesses = 0;
   int host_slowest = 0;
+  logic [11:0] shadow_threshold [COPIES];
+
+  // reset runs and the reset copy's own expected reports
+  string  reset_kind = "";
+  string  expect_file = "";
+  string  wrong = "";
+  logic [32:0] copy_expect [2 + MAX_CASE_CPIS + MAX_CASE_REPORTS];
+  bit     copy_listed = 1'b0;
+  bit     copy_apart = 1'b0;
+  int     copy_state [MAX_CASE_CPIS];
+  int     copy_reports [MAX_CASE_CPIS];
+  int     copy_first [MAX_CASE_CPIS];
+  logic [15:0] copy_final_state = 16'd0;
+  longint cut_cycle = -1;
+  int     resets_done = 0;
+  int     traffic_count = 0;
+  bit     port_reset_due = 1'b0;
+  int     port_reset_phase = 0;
+  int     strobe_edge = 3;
+
+  // monitors of the reset copy
+  bit     compute_blocked = 1'b0;
+  bit     port_blocked = 1'b0;
+  longint reg_edges = 0;
+  longint compute_assert_edge = 0;
+  longint port_release_edge = -1;
+  bit     release_watch = 1'b0;
+  longint release_edge = 0;
+  int     release_limit = 0;
+  string  release_text = "";
+  logic   ack_before = 1'b0;
+  int     blocked_hits [4];
 
   function automatic void finish_run();
     if (finished)
@@ -159,6 +216,9 @@ module kippen_pcd_chain_tb;
     $display("[%0d] chain, lead %0d: %0d register accesses, slowest %0d reg_clk cycles, reports %0d %0d %0d %0d, %0d cycles with copies apart",
              cycle, strobe_lead, host_accesses, host_slowest,
              reports_seen[0], reports_seen[1], reports_seen[2], reports_seen[3], differing_cycles);
+    if (reset_kind != "")
+      $display("[%0d] copy %0d: %0d %s resets, blocked-port hits %0d %0d %0d %0d (reports, samples, compute acknowledge, port acknowledge)",
+               cycle, RESET_COPY, resets_done, reset_kind, blocked_hits[0], blocked_hits[1], blocked_hits[2], blocked_hits[3]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -193,10 +253,50 @@ module kippen_pcd_chain_tb;
     return $sformatf("copy %0d rpt_valid %b rpt_data %h", n, rpt_valid[n], rpt_data[n]);
   endfunction
 
+  // The reset copy may have its own list of expected reports.
+  function automatic bit listed(input int n);
+    return copy_listed && n == RESET_COPY;
+  endfunction
+
+  function automatic int expected_reports(input int n, input int c);
+    return listed(n) ? copy_reports[c] : cpi_reports(c);
+  endfunction
+
+  function automatic logic [31:0] expected_report(input int n, input int c, input int j);
+    if (listed(n))
+      return copy_expect[copy_first[c] + j][31:0];
+    return case_report[case_report_first[c] + j][31:0];
+  endfunction
+
+  function automatic longint report_slot(input int c, input logic [31:0] data);
+    return last_sample[c] + REPORT_OFFSET + 129 * int'(data[27:24]) + int'(data[23:17]);
+  endfunction
+
+  // A report of a cut CPI is due only when its slot comes before the reset.
+  function automatic bit report_due(input int n, input int c, input int j);
+    if (!listed(n) || copy_state[c] == CPI_KEPT)
+      return 1'b1;
+    if (copy_state[c] == CPI_LOST)
+      return 1'b0;
+    return cut_cycle < 0 || report_slot(c, expected_report(n, c, j)) < cut_cycle;
+  endfunction
+
+  // A copy that its expected reports treat as reset leaves the comparison
+  // with the others from its first reset on.
+  function automatic bit compared(input int n);
+    return !(copy_apart && n == RESET_COPY && cut_cycle >= 0 && cycle >= cut_cycle);
+  endfunction
+
+  // Report each kind of blocked-port error once and count the rest.
+  function automatic void blocked_hit(input int kind, input string message);
+    if (blocked_hits[kind] == 0)
+      fail(message);
+    blocked_hits[kind]++;
+  endfunction
+
   // Check one copy's report against its slot and the expected list.
   function automatic void check_report(input int n, input logic [31:0] data, input longint at);
     int c;
-    int first;
     int found;
     longint delta;
     longint slot;
@@ -215,6 +315,16 @@ module kippen_pcd_chain_tb;
       return;
     end
 
+    // nothing of a CPI that the reset dropped, or of a cut one after the reset
+    if (listed(n) && copy_state[c] == CPI_LOST) begin
+      fail($sformatf("copy %0d: report %s in the slots of CPI %0d, which its reset dropped", n, report_text(data), c));
+      return;
+    end
+    if (listed(n) && copy_state[c] == CPI_CUT && cut_cycle >= 0 && at >= cut_cycle) begin
+      fail($sformatf("copy %0d: report %s of CPI %0d after its reset in cycle %0d", n, report_text(data), c, cut_cycle));
+      return;
+    end
+
     // slot of bin b and gate g
     delta = at - last_sample[c];
     slot = REPORT_OFFSET + 129 * int'(data[27:24]) + int'(data[23:17]);
@@ -224,32 +334,39 @@ module kippen_pcd_chain_tb;
     last_delta[n][c] = delta;
 
     // match the expected reports in order
-    first = case_report_first[c];
     found = -1;
-    for (int j = next_report[n][c]; j < cpi_reports(c); j++) begin
-      if (found < 0 && case_report[first + j][31:0] == data)
+    for (int j = next_report[n][c]; j < expected_reports(n, c); j++) begin
+      if (found < 0 && expected_report(n, c, j) == data)
         found = j;
     end
     if (found < 0) begin
       fail($sformatf("copy %0d: report %s of CPI %0d matches no expected report", n, report_text(data), c));
       return;
     end
-    for (int j = next_report[n][c]; j < found; j++)
-      fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(case_report[first + j][31:0])));
+    for (int j = next_report[n][c]; j < found; j++) begin
+      if (report_due(n, c, j))
+        fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(expected_report(n, c, j))));
+    end
     next_report[n][c] = found + 1;
     matched[n][c]++;
   endfunction
 
   function automatic void close_cpi(input int c);
-    int first;
+    int due;
 
     cpi_closed[c] = 1'b1;
-    first = case_report_first[c];
     for (int n = 0; n < COPIES; n++) begin
-      for (int j = next_report[n][c]; j < cpi_reports(c); j++)
-        fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(case_report[first + j][31:0])));
+      due = 0;
+      for (int j = 0; j < expected_reports(n, c); j++) begin
+        if (report_due(n, c, j))
+          due++;
+      end
+      for (int j = next_report[n][c]; j < expected_reports(n, c); j++) begin
+        if (report_due(n, c, j))
+          fail($sformatf("copy %0d: CPI %0d misses report %s", n, c, report_text(expected_report(n, c, j))));
+      end
       $display("[%0d] copy %0d, CPI %0d: %0d of %0d reports matched, last %0d cycles after the last sample",
-               cycle, n, c, matched[n][c], cpi_reports(c), last_delta[n][c]);
+               cycle, n, c, matched[n][c], due, last_delta[n][c]);
     end
   endfunction
 
@@ -291,7 +408,7 @@ module kippen_pcd_chain_tb;
           fail($sformatf("copy %0d: rpt_valid is unknown", n));
         if (rpt_valid[n] === 1'b1 && $isunknown(rpt_data[n]))
           fail($sformatf("copy %0d: rpt_data is unknown while rpt_valid is high", n));
-        if (rpt_valid[n] !== rpt_valid[0] || rpt_data[n] !== rpt_data[0])
+        if (compared(n) && (rpt_valid[n] !== rpt_valid[0] || rpt_data[n] !== rpt_data[0]))
           apart = 1'b1;
       end
       if (apart) begin
@@ -308,6 +425,16 @@ module kippen_pcd_chain_tb;
       for (int n = 0; n < COPIES; n++) begin
         if (rpt_valid[n] === 1'b1)
           check_report(n, rpt_data[n], cycle);
+      end
+
+      // The sample port is checked at the loader's write enable, because no
+      // output shows a framed sample until its CPI reports.
+      if (compute_blocked) begin
+        if (rpt_valid[RESET_COPY] !== 1'b0)
+          blocked_hit(0, $sformatf("copy %0d: rpt_valid is %b, reported while its compute domain is in reset",
+                                   RESET_COPY, rpt_valid[RESET_COPY]));
+        if (copy[RESET_COPY].dut.load_wr_en !== 1'b0)
+          blocked_hit(1, $sformatf("copy %0d framed a sample while its compute domain is in reset", RESET_COPY));
       end
     end
 
@@ -470,12 +597,24 @@ module kippen_pcd_chain_tb;
     #1.0;
   endtask
 
-  function automatic bit all_acks(input logic level);
+  function automatic bit all_acks(input logic level, input logic [COPIES-1:0] mask = '1);
     for (int n = 0; n < COPIES; n++) begin
-      if (reg_ack[n] !== level)
+      if (mask[n] && reg_ack[n] !== level)
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // Read data that each copy must return. THRESHOLD reads the staging value,
+  // which a compute reset of that copy alone returns to its reset value.
+  function automatic logic [31:0] expected_read(input int n, input logic [9:0] addr);
+    if (addr == ADDR_THRESHOLD)
+      return {20'h0, shadow_threshold[n]};
+    if (addr == ADDR_IDENT)
+      return IDENT_VALUE;
+    if (addr == ADDR_CPI_STATE && listed(n))
+      return {reg_rdata[0][31:13], copy_final_state[12], reg_rdata[0][11:4], copy_final_state[3:0]};
+    return reg_rdata[0];
   endfunction
 
   function automatic string ack_text();
@@ -483,7 +622,7 @@ module kippen_pcd_chain_tb;
   endfunction
 
   // One four-phase transfer into all copies at once. Returns the top copy's
-  // read data, after checking that every copy returned the same.
+  // read data, after checking each copy's read data.
   task automatic reg_transfer(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata);
     int waited;
@@ -509,10 +648,14 @@ module kippen_pcd_chain_tb;
     rdata = reg_rdata[0];
     if (!write) begin
       for (int n = 0; n < COPIES; n++) begin
-        if ($isunknown(reg_rdata[n]) || reg_rdata[n] !== reg_rdata[0])
-          fail($sformatf("register read of %03h: copy %0d returns %08h, copy 0 %08h",
-                         addr, n, reg_rdata[n], reg_rdata[0]));
+        if ($isunknown(reg_rdata[n]) || reg_rdata[n] !== expected_read(n, addr))
+          fail($sformatf("register read of %03h: copy %0d returns %08h, expected %08h",
+                         addr, n, reg_rdata[n], expected_read(n, addr)));
       end
+    end
+    if (write && addr == ADDR_THRESHOLD) begin
+      foreach (shadow_threshold[n])
+        shadow_threshold[n] = wdata[11:0];
     end
     reg_req <= 1'b0;
 
@@ -566,8 +709,12 @@ module kippen_pcd_chain_tb;
   // of the CPI before so that copy does not take them.
   task automatic host_cpi_jobs();
     for (int c = 0; c < case_cpis; c++) begin
-      while (cpis_sent < c)
-        @(posedge reg_clk);
+      while (cpis_sent < c) begin
+        if (reset_kind != "")
+          host_traffic();
+        else
+          @(posedge reg_clk);
+      end
       if (cpi_apply(c)) begin
         for (int p = 0; p < 16; p++)
           reg_write(ADDR_WINDOW + 10'(p), {16'h0, case_window[16 * c + p][15:0]});
@@ -577,6 +724,274 @@ module kippen_pcd_chain_tb;
       end
       jobs_done = c + 1;
     end
+  endtask
+
+  // Keep a transfer going in the reset runs, so that every reset catches one.
+  task automatic host_traffic();
+    logic [31:0] data;
+
+    if (port_reset_due) begin
+      port_reset_transfer();
+      return;
+    end
+    reg_read(traffic_count % 2 == 0 ? ADDR_THRESHOLD : ADDR_IDENT, data);
+    traffic_count++;
+  endtask
+
+  // Reset the register port of the reset copy port_reset_phase reg_clk
+  // cycles into a THRESHOLD write of the staged value, finish the transfer in
+  // the other copies, and read THRESHOLD from the first cycle after the
+  // release.
+  task automatic port_reset_transfer();
+    logic [31:0] data;
+    logic [COPIES-1:0] others;
+    int waited;
+    int held;
+
+    others = '1;
+    others[RESET_COPY] = 1'b0;
+    reg_we <= 1'b1;
+    reg_addr <= ADDR_THRESHOLD;
+    reg_wdata <= {20'h0, shadow_threshold[0]};
+    reg_req <= 1'b1;
+    repeat (port_reset_phase) reg_edge();
+    #2.0;
+    copy_reg_rst_n[RESET_COPY] = 1'b0;
+    port_blocked = 1'b1;
+    port_release_edge = -1;
+    if (cut_cycle < 0)
+      cut_cycle = cycle;
+    if (wrong == "first")
+      shadow_threshold[RESET_COPY] = THRESHOLD_RESET;
+    $display("[%0d] copy %0d: reg_rst_n asserted %0d reg_clk cycles into a THRESHOLD write, reg_ack %b",
+             cycle, RESET_COPY, port_reset_phase, reg_ack[RESET_COPY]);
+
+    // finish the transfer in the other copies
+    waited = 0;
+    do begin
+      reg_edge();
+      waited++;
+    end while (!all_acks(1'b1, others) && waited < ACK_LIMIT);
+    if (!all_acks(1'b1, others))
+      fail($sformatf("register write of %03h: reg_ack of copies 0 to 3 is %s during the port reset", ADDR_THRESHOLD, ack_text()));
+    reg_req <= 1'b0;
+    do begin
+      reg_edge();
+      waited++;
+    end while (!all_acks(1'b0, others) && waited < 2 * ACK_LIMIT);
+    if (!all_acks(1'b0, others))
+      fail($sformatf("register write of %03h: reg_ack of copies 0 to 3 is %s after reg_req fell", ADDR_THRESHOLD, ack_text()));
+
+    // hold the reset for 6 reg_clk cycles at least, and release it just after an edge
+    held = waited;
+    while (held < 6) begin
+      reg_edge();
+      held++;
+    end
+    reg_edge();
+    #0.5;
+    copy_reg_rst_n[RESET_COPY] = 1'b1;
+    port_release_edge = reg_edges;
+    release_edge = reg_edges;
+    release_limit = wrong == "first" ? 2 : FIRST_ACK_LIMIT;
+    release_text = "read raised in the first cycle after reg_rst_n rose";
+    release_watch = 1'b1;
+    $display("[%0d] copy %0d: reg_rst_n released after %0d reg_clk cycles", cycle, RESET_COPY, held + 1);
+
+    // read from the first cycle after the release
+    reg_edge();
+    reg_read(ADDR_THRESHOLD, data);
+    resets_done++;
+    port_reset_due = 1'b0;
+  endtask
+
+  // Hand one register-port reset to the host at cycle at.
+  task automatic port_reset_at(input longint at, input int phase);
+    while (cycle < at)
+      step();
+    port_reset_phase = phase;
+    port_reset_due = 1'b1;
+    while (port_reset_due)
+      step();
+  endtask
+
+  // Reset the compute domain of the reset copy delay ns after the host raises
+  // a request for addr, hold it for hold cycles, and release it. With
+  // to_sample the release falls in a cycle with smp_valid high, so the first
+  // edge after it samples a sample.
+  task automatic compute_reset(input longint at, input logic [9:0] addr, input real delay,
+                               input int hold, input bit to_sample);
+    logic was_low;
+
+    while (cycle < at)
+      step();
+
+    // wait for a new request for addr
+    was_low = 1'b0;
+    forever begin
+      @(posedge reg_clk);
+      #1.5;
+      if (was_low && reg_req === 1'b1 && reg_we === 1'b0 && reg_addr === addr)
+        break;
+      was_low = reg_req === 1'b0;
+    end
+    #(delay);
+    assert_compute($sformatf("%.1f ns after a request for %03h", delay, addr));
+
+    // Hold, then release mid-cycle. Reading the bench's signals a quarter
+    // period after each edge keeps the wait clear of their update at the edge.
+    idle(hold);
+    #(period_ns * 0.25);
+    while (to_sample && smp_valid !== 1'b1) begin
+      step();
+      #(period_ns * 0.25);
+    end
+    #(period_ns * 0.25);
+    release_compute($sformatf("smp_valid %b", smp_valid));
+  endtask
+
+  // Assert the reset copy's rst_n and watch its ports.
+  task automatic assert_compute(input string when);
+    copy_rst_n[RESET_COPY] = 1'b0;
+    compute_blocked = 1'b1;
+    compute_assert_edge = reg_edges;
+    if (cut_cycle < 0)
+      cut_cycle = cycle;
+    if (wrong != "first")
+      shadow_threshold[RESET_COPY] = THRESHOLD_RESET;
+    $display("[%0d] copy %0d: rst_n asserted %s, reg_ack %b", cycle, RESET_COPY, when, reg_ack[RESET_COPY]);
+  endtask
+
+  // Release the reset copy's rst_n and time the acknowledge of a request that
+  // the reset held.
+  task automatic release_compute(input string when);
+    bit held;
+
+    copy_rst_n[RESET_COPY] = 1'b1;
+    held = reg_req === 1'b1 && reg_ack[RESET_COPY] !== 1'b1;
+    release_edge = reg_edges;
+    release_limit = wrong == "first" ? 2 : HELD_ACK_LIMIT;
+    release_text = "request held by the compute reset";
+    release_watch = held;
+    $display("[%0d] copy %0d: rst_n released, %s, request %s", cycle, RESET_COPY, when, held ? "held" : "none");
+
+    // The synchronizer holds the domain in reset for 2 more edges.
+    idle(2);
+    #1.0;
+    if (wrong != "blocked")
+      compute_blocked = 1'b0;
+    resets_done++;
+  endtask
+
+  // Reset the reset copy shortly before the tbi_cpi of CPI c reaches it, and
+  // release it so that the edge_count-th clk edge after the release samples
+  // that tbi_cpi.
+  task automatic strobe_reset(input int c, input int edge_count);
+    longint reach;
+
+    while (!(strobe_armed && strobe_cpi && strobe_first_of == c))
+      step();
+
+    // Copy n samples the top copy's tbi_cpi n + 1 edges after the bench drives it.
+    reach = strobe_cycle + RESET_COPY + 1;
+    while (cycle < reach - edge_count - 30)
+      step();
+    #(period_ns * 0.3);
+    assert_compute($sformatf("before the tbi_cpi of CPI %0d", c));
+
+    // release mid-cycle
+    while (cycle < reach - edge_count) begin
+      step();
+      #(period_ns * 0.25);
+    end
+    #(period_ns * 0.25);
+    release_compute($sformatf("clk edge %0d after it samples the tbi_cpi of CPI %0d", edge_count, c));
+  endtask
+
+  // Resets of the reset copy, counted from CPI 0's last sample. CPI 1's
+  // windows start about 360 cycles after it, and CPI 0's reports leave from
+  // 8,918 to 10,980.
+  task automatic reset_plan();
+    longint base;
+
+    while (last_sample[0] < 0)
+      step();
+    base = last_sample[0];
+    if (reset_kind == "compute") begin
+      compute_reset(base + REPORT_OFFSET + 129 * 7 + 50, ADDR_THRESHOLD, 3.5, 40, 1'b1);
+      for (int k = 0; k < SHORT_RESETS; k++)
+        compute_reset(base + 14000 + 1200 * k, k % 2 == 0 ? ADDR_IDENT : ADDR_THRESHOLD, SHORT_DELAY[k],
+                      SHORT_HOLD[k], 1'b0);
+      strobe_reset(RESET_CPI + 1, strobe_edge);
+    end else begin
+      for (int k = 0; k < PORT_RESETS; k++)
+        port_reset_at(base + 14000 + 2000 * k, k);
+    end
+  endtask
+
+  // Watch the reset copy's register port one ns after each reg_clk edge.
+  always @(posedge reg_clk) begin : port_monitor
+    longint latency;
+
+    #1.0;
+    reg_edges++;
+
+    // no acknowledge from a port in reset
+    if (port_blocked && reg_ack[RESET_COPY] !== 1'b0)
+      blocked_hit(3, $sformatf("copy %0d: reg_ack is %b while its register port is in reset",
+                               RESET_COPY, reg_ack[RESET_COPY]));
+    if (port_blocked && port_release_edge >= 0 && reg_edges >= port_release_edge + 2 && wrong != "blocked")
+      port_blocked = 1'b0;
+
+    // An access performed before a compute reset may still be acknowledged
+    // in the first 2 edges after it, while the acknowledge crosses.
+    if (compute_blocked && reg_edges > compute_assert_edge + 2 && reg_ack[RESET_COPY] === 1'b1 && ack_before !== 1'b1)
+      blocked_hit(2, $sformatf("copy %0d raised reg_ack while its compute domain is in reset", RESET_COPY));
+
+    // first acknowledge after a release
+    if (release_watch && reg_ack[RESET_COPY] === 1'b1 && ack_before !== 1'b1) begin
+      latency = reg_edges - release_edge;
+      $display("[%0d] copy %0d: %s acknowledged %0d reg_clk cycles after the release", cycle, RESET_COPY,
+               release_text, latency);
+      if (latency > release_limit)
+        fail($sformatf("copy %0d: %s acknowledged %0d reg_clk cycles after the release, over the limit of %0d",
+                       RESET_COPY, release_text, latency, release_limit));
+      release_watch = 1'b0;
+    end
+    ack_before = reg_ack[RESET_COPY];
+  end
+
+  // Read the reset copy's own expected reports, written by the model.
+  task automatic load_expectation(input string path);
+    int total;
+
+    foreach (copy_expect[i]) copy_expect[i] = 33'h1_0000_0000;
+    $readmemh(path, copy_expect);
+    if (copy_expect[0][32] || int'(copy_expect[0][31:0]) != case_cpis) begin
+      fail($sformatf("expectation %s does not hold the %0d CPIs of case %s", path, case_cpis, case_name));
+      return;
+    end
+    copy_final_state = copy_expect[1][15:0];
+    total = 2 + case_cpis;
+    for (int c = 0; c < case_cpis; c++) begin
+      copy_state[c] = int'(copy_expect[2 + c][17:16]);
+      copy_reports[c] = int'(copy_expect[2 + c][15:0]);
+      copy_first[c] = total;
+      total += copy_reports[c];
+      if (copy_state[c] != CPI_KEPT)
+        copy_apart = 1'b1;
+      if (copy_state[c] == CPI_KEPT)
+        $display("copy %0d, CPI %0d: kept, %0d reports expected", RESET_COPY, c, copy_reports[c]);
+      else if (copy_state[c] == CPI_CUT)
+        $display("copy %0d, CPI %0d: cut by the reset, %0d reports expected before it", RESET_COPY, c, copy_reports[c]);
+      else
+        $display("copy %0d, CPI %0d: dropped by the reset", RESET_COPY, c);
+    end
+    if (total > $size(copy_expect) || copy_expect[total - 1][32] || (total < $size(copy_expect) && !copy_expect[total][32])) begin
+      fail($sformatf("expectation %s does not hold %0d words", path, total));
+      return;
+    end
+    copy_listed = 1'b1;
   endtask
 
   // clocks
@@ -612,11 +1027,17 @@ module kippen_pcd_chain_tb;
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("lead=%d", strobe_lead));
+    void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("expect=%s", expect_file));
+    void'($value$plusargs("wrong=%s", wrong));
+    void'($value$plusargs("strobe_edge=%d", strobe_edge));
     $display("kippen_pcd_chain_tb: %0d copies, case %s, strobe lead %0d cycles, clk %.3f ns",
              COPIES, case_name, strobe_lead, period_ns);
     foreach (last_sample[c]) last_sample[c] = -1;
     foreach (cpi_closed[c]) cpi_closed[c] = 1'b0;
     foreach (strobe_seen[n]) strobe_seen[n] = -1;
+    foreach (shadow_threshold[n]) shadow_threshold[n] = THRESHOLD_RESET;
+    foreach (blocked_hits[k]) blocked_hits[k] = 0;
     foreach (reports_seen[n]) reports_seen[n] = 0;
     foreach (next_report[n, c]) begin
       next_report[n][c] = 0;
@@ -656,6 +1077,18 @@ module kippen_pcd_chain_tb;
     end
     if (strobe_lead < 1 || strobe_lead > 3 * SPACING)
       fail($sformatf("bench: strobe lead %0d out of range", strobe_lead));
+    if (reset_kind != "") begin
+      if (reset_kind != "compute" && reset_kind != "port")
+        fail($sformatf("bench: +reset=%s, expected compute or port", reset_kind));
+      if (wrong != "" && wrong != "blocked" && wrong != "first")
+        fail($sformatf("bench: +wrong=%s, expected blocked or first", wrong));
+      if (expect_file == "")
+        fail("bench: +reset needs +expect with the reset copy's expected reports");
+      else
+        load_expectation(expect_file);
+      $display("copy %0d: %s resets in CPI %0d%s", RESET_COPY, reset_kind, RESET_CPI,
+               wrong != "" ? {", wrong expectation: ", wrong} : "");
+    end
     cycle_limit = cycle + 60000 + 45000 * case_cpis;
     grid_origin = cycle + 8;
     stream_on = 1'b1;
@@ -669,14 +1102,21 @@ module kippen_pcd_chain_tb;
         play_case();
         wait_reports();
       end
+      begin
+        if (reset_kind != "")
+          reset_plan();
+      end
     join
+    if (reset_kind != "" && resets_done != (reset_kind == "compute" ? SHORT_RESETS + 2 : PORT_RESETS))
+      fail($sformatf("bench: %0d %s resets of copy %0d done, planned %0d", resets_done, reset_kind, RESET_COPY,
+                     reset_kind == "compute" ? SHORT_RESETS + 2 : PORT_RESETS));
 
     // no flag in any copy
     reg_read(ADDR_STATUS, data);
     if (data[6:0] !== 7'h00)
       fail($sformatf("STATUS reads %08h after the last CPI, expected no flag", data));
     reg_read(ADDR_CPI_STATE, data);
-    $display("[%0d] host: STATUS and CPI_STATE (%08h) alike in every copy", cycle, data);
+    $display("[%0d] host: STATUS and CPI_STATE (%08h) as expected in every copy", cycle, data);
 
     if (first_difference >= 0)
       $display("[%0d] copies first reported apart in cycle %0d, %0d cycles apart in all",
