@@ -2,7 +2,7 @@
 # Chained-copy testbench in Poppy
 set -e
 cd "$(dirname "$0")/.."
-build=build/chain/four_state
+build=${CHAIN_BUILD:-build/chain}/four_state
 mkdir -p "$build"
 seed=${SEED:-1}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,37 +19,62 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   echo "tb/cells/sg13g2_slgcp_1.sv"
 } > "$build/files.f"
 
-# Leads 4 and 8 are the ends of the permitted range and must pass. Leads 3
-# and 9 break the rule, so one copy frames another sample and the run must
-# fail on copies that report apart.
+# Write copy 2's expected reports for each reset from the reference model,
+# and a wrong rejoin for a run that must fail.
+echo "chain: expected reports of copy 2 from the reference model, log in $build/expect.log"
+if ! { python3 tests/chain/reset_reports.py workload compute "$build/compute.hex" &&
+       python3 tests/chain/reset_reports.py workload compute "$build/compute_strobe_lost.hex" --strobe-lost &&
+       python3 tests/chain/reset_reports.py workload port "$build/port.hex" &&
+       python3 tests/chain/reset_reports.py workload compute "$build/compute_wrong_rejoin.hex" --wrong-rejoin; } \
+     > "$build/expect.log" 2>&1; then
+  echo "chain: model FAILED, see $build/expect.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Run the list. A run that must fail counts as passed only when it ends in
+# BENCH FAIL with a non-zero exit and shows every error named for it.
 passed=0
 failed=0
-for run in 4:pass 8:pass 3:fail 9:fail; do
-  lead=${run%%:*}
-  expect=${run##*:}
-  log=$build/lead$lead.log
-  echo "chain: lead $lead in the four-state simulator, seed $seed, expected to $expect"
+while IFS='|' read -r name plusargs expectation expect errors; do
+  name=$(echo $name)
+  case "$name" in
+    ''|'#'*) continue ;;
+  esac
+  expect=$(echo $expect)
+  expectation=$(echo $expectation)
+  extra=""
+  if [ -n "$expectation" ]; then
+    extra="+expect=$build/$expectation.hex"
+  fi
+  log=$build/$name.log
+  echo "chain: $name in the four-state simulator, seed $seed, expected to $expect"
   status=0
   poppy sim -f "$build/files.f" --top kippen_pcd_chain_tb --seed "$seed" --threads 1 -nospecify \
-    +lead=$lead +period_ns=8.51 > "$log" 2>&1 || status=$?
+    $plusargs $extra +period_ns=8.51 < /dev/null > "$log" 2>&1 || status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
   if [ "$expect" = pass ]; then
     if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
-      echo "chain: lead $lead passed"
+      echo "chain: $name passed"
       passed=$((passed + 1))
     else
-      echo "chain: lead $lead FAILED (exit $status, ${verdict:-no verdict}), see $log"
+      echo "chain: $name FAILED (exit $status, ${verdict:-no verdict}), see $log"
       failed=$((failed + 1))
     fi
   else
-    if [ $status -ne 0 ] && [ "$verdict" = "BENCH FAIL" ] && grep -q "ERROR: copies report apart" "$log"; then
-      echo "chain: lead $lead failed as it must: $(grep -m 1 'ERROR: copies report apart' "$log")"
+    missing=$(echo "$errors" | tr ';' '\n' | while read -r message; do
+      if [ -n "$message" ] && ! grep "ERROR: " "$log" | grep -qF -- "$message"; then
+        echo "$message"
+      fi
+    done)
+    if [ $status -ne 0 ] && [ "$verdict" = "BENCH FAIL" ] && [ -z "$missing" ]; then
+      echo "chain: $name failed as it must: $(grep -m 1 'ERROR: ' "$log")"
       passed=$((passed + 1))
     else
-      echo "chain: lead $lead was not caught (exit $status, ${verdict:-no verdict}), see $log"
+      echo "chain: $name was not caught (exit $status, ${verdict:-no verdict}, missing: ${missing:-none}), see $log"
       failed=$((failed + 1))
     fi
   fi
-done
+done < tests/chain/runs.txt
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
