@@ -113,14 +113,20 @@ export CLOCK_MAX_SKEW_NS = 0.6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# RC corners
+# Routed wires are extracted once with the kit's rules and the technology's
+# via resistances. The sign-off times the slow corner with 1.12 times that
+# capacitance and the fast corner with 0.88 times, at the same resistance,
+# and the post-route repair and the hand-off parasitics do the same.
+export RCX_CORNER_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RC_CAP_SCALE_slow = 1.12
+export RC_CAP_SCALE_typ = 1.0
+export RC_CAP_SCALE_fast = 0.88
+
 # Post-route repair
-# The routed design is extracted with the kit's own rules and timed with the
-# sign-off's 5% on-chip variation at slow, typical and fast. Hold is held to
-# the same 0.1 ns as before routing, now on extracted wires and at every
-# corner. The stage's timing read setup 40 ps above the sign-off's and hold
-# within 30 ps of it on the same layout, which the 0.1 ns setup margin
-# covers.
-export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The routed design is timed on those corners with the sign-off's 5%
+# on-chip variation. Hold is held to the same 0.1 ns as before routing, now
+# on extracted wires and at every corner.
 export ECO_DERATE_PERCENT = 5
 export ECO_SETUP_MARGIN_NS = 0.1
 export ECO_HOLD_MARGIN_NS = 0.1

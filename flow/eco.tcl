@@ -17,12 +17,19 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early [expr {1.0 - $::env(ECO_DERATE_PERCENT) / 100.0}]
 set_timing_derate -late [expr {1.0 + $::env(ECO_DERATE_PERCENT) / 100.0}]
 
-# Extract the routed wires with the kit's rules
-proc extract_wires {spef} {
+# Extract the routed wires, and read them at each corner's capacitance
+source [file join $::env(FLOW_SCRIPTS_DIR) rc_corners.tcl]
+set_via_resistances $::env(TECH_LEF)
+proc extract_wires {name} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  extract_parasitics -ext_model_file $::env(RCX_CORNER_RULES)
+  set nominal [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $nominal
+  foreach corner $::env(CORNERS) {
+    set scaled [file join $::env(RESULTS_DIR) ${name}_$corner.spef]
+    write_scaled_spef $nominal $scaled $::env(RC_CAP_SCALE_$corner)
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Summarize timing and limits at every corner
@@ -59,7 +66,7 @@ proc cell_states {} {
   return $states
 }
 
-extract_wires [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+extract_wires 5_4_eco_before
 set before [eco_figures]
 puts "eco: before [dict get $before]"
 
@@ -175,7 +182,7 @@ global_connect
 check_placement
 
 # Time the result on new extraction
-extract_wires [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
+extract_wires 5_4_eco_after
 set after [eco_figures]
 puts "eco: after [dict get $after]"
 puts $changes "# before [dict get $before]"

@@ -142,30 +142,9 @@ set scale $::env(CAP_SCALE)
 if {![string is double -strict $scale] || $scale <= 0} {
   error "write_spef_corner: CAP_SCALE '$scale' is no positive number"
 }
+source [file join [file dirname [file normalize [info script]]] rc_corners.tcl]
 read_db $::env(ODB_FILE)
-set tech [ord::get_db_tech]
-
-# Give every via layer the technology LEF's resistance
-# The database keeps the via resistances of the placement estimates, a
-# tenth of the kit's, and extraction takes them from the database.
-set channel [open $::env(TECH_LEF) r]
-set lef [read $channel]
-close $channel
-set cuts 0
-foreach {-> name body} [regexp -all -inline {\n\s*LAYER\s+(\S+)\s*\n(.*?)\n\s*END\s+\1\M} $lef] {
-  if {![regexp {\n\s*TYPE\s+CUT\s*;} "\n$body"]} continue
-  if {![regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} "\n$body" -> ohms]} continue
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} {
-    error "write_spef_corner: the database has no layer $name"
-  }
-  puts [format "write_spef_corner: %s %.3f ohm a cut, was %.3f" $name $ohms [$layer getResistance]]
-  $layer setResistance $ohms
-  incr cuts
-}
-if {!$cuts} {
-  error "write_spef_corner: no via resistance found in $::env(TECH_LEF)"
-}
+set_via_resistances $::env(TECH_LEF)
 
 # Extract the routed wires with the kit's rules
 define_process_corner -ext_model_index 0 X
@@ -173,21 +152,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set nominal $::env(SPEF_FILE).nominal
 write_spef $nominal
 
-# Scale the capacitance to the corner through the file's unit
-set input [open $nominal r]
-set output [open $::env(SPEF_FILE) w]
-set scaled 0
-while {[gets $input line] >= 0} {
-  if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-    set line [format "*C_UNIT %s %s" [expr {$value * $scale}] $unit]
-    set scaled 1
-  }
-  puts $output $line
-}
-close $input
-close $output
+# Scale the capacitance to the corner
+write_scaled_spef $nominal $::env(SPEF_FILE) $scale
 file delete $nominal
-if {!$scaled} {
-  error "write_spef_corner: the extraction has no *C_UNIT line"
-}
 puts "write_spef_corner: wrote $::env(SPEF_FILE), capacitance times $scale"
