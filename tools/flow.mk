@@ -159,7 +159,7 @@ route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $
 # The stage reads the filled, routed database and its result takes the
 # place of 5_route.odb, which the final stages read. A change to its own
 # inputs redoes only this stage and the final ones.
-ECO_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/config.mk $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+ECO_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/rc_corners.tcl $(PROJECT_DIR)/flow/config.mk $(SDC_FILE) $(TOOLS_DIR)/flow.mk
 
 $(STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D) $(RESULTS)
@@ -170,7 +170,7 @@ $(STAMPS)/eco.sha: FORCE
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/6_*
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  CORNERS="slow typ fast" TYP_LIB_FILES="$(CORNER_LIBS_typ)"
+	  CORNERS="slow typ fast" TYP_LIB_FILES="$(CORNER_LIBS_typ)" FLOW_SCRIPTS_DIR=$(PROJECT_DIR)/flow
 	@test -s $@ || { echo "flow: $@ was not written"; exit 1; }
 	cp $@ $(RESULTS)/5_route.odb
 	@grep '^#' $(REPORTS)/5_4_eco.rpt

@@ -15,16 +15,11 @@ HANDOFF_WORK := $(HANDOFF_VIEWS)/handoff
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_RUN = $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS)
 
-# RC corners as sign-off times them: one extraction with the kit's rules
-# and via resistances, its capacitance 1.12 times as large at slow and 0.88
-# times at fast. Resistance is the same at every corner.
+# RC corners as flow/config.mk gives them
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_PVT_slow := slow_1p08V_125C
 HANDOFF_PVT_typ := typ_1p20V_25C
 HANDOFF_PVT_fast := fast_1p32V_m40C
-HANDOFF_CAP_SCALE_slow := 1.12
-HANDOFF_CAP_SCALE_typ := 1.0
-HANDOFF_CAP_SCALE_fast := 0.88
 HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
 HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
@@ -51,11 +46,11 @@ handoff-chains: $(HANDOFF_CHAINS)
 
 # Parasitics at each RC corner
 define HANDOFF_SPEF_RULE
-$(call HANDOFF_SPEF,$(1)): $(HANDOFF_ODB) $(PROJECT_DIR)/flow/write_spef_corner.tcl
+$(call HANDOFF_SPEF,$(1)): $(HANDOFF_ODB) $(PROJECT_DIR)/flow/write_spef_corner.tcl $(PROJECT_DIR)/flow/rc_corners.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $$@
 	SPEF_STAGE=write ODB_FILE=$(HANDOFF_ODB) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CAP_SCALE=$(HANDOFF_CAP_SCALE_$(1)) SPEF_FILE=$$@ \
+	RCX_RULES=$(RCX_CORNER_RULES) CAP_SCALE=$(RC_CAP_SCALE_$(1)) SPEF_FILE=$$@ \
 	$(HANDOFF_RUN) $(PROJECT_DIR)/flow/write_spef_corner.tcl \
 	  > $(HANDOFF_WORK)/spef_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$(1).log; rm -f $$@; exit 1; }
 	@grep '^write_spef_corner: wrote' $(HANDOFF_WORK)/spef_$(1).log
