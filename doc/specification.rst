@@ -582,6 +582,34 @@ timing bus stay aligned. The plan keeps them under 2.2 ns and 0.4 ns at the
 slow corner. ``reg_clk`` clocks 75 registers of the register port, near
 the north edge.
 
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+A stage between detailed routing and the final reports repairs the routed
+block on extracted wires (``make eco``). It times the block at slow,
+typical and fast on the sign-off's RC corners with 5% on-chip variation,
+repairs slew, capacitance and fan-out, and then setup and hold to 0.1 ns at
+every corner. New and resized cells are placed with every other cell held,
+only the nets whose pins changed or moved are routed again, and antennas
+and fill follow. The stage lists each change, or states that it made none.
+
+Use this stage for small, local misses that only extracted wires show, such
+as hold at an SRAM input or a slew on a net that routed longer than its
+estimate. A miss whose cause lies earlier is mended where it arises, and
+the flow is run again from that stage:
+
+- a path that misses setup by more than a few percent of the period, or
+  many endpoints behind one register or macro pin, point to the RTL's
+  pipelining, synthesis or placement;
+- skew or insertion delay over its limit is mended in the clock tree;
+- congestion, detours and overflow are mended in the floorplan or the
+  global route's settings;
+- a change of function is never made here. It is a functional ECO on the
+  frozen database, with its own sign-off configuration.
+
+The stage changes at most a few hundred cells of the block. If it needs
+more, or the router leaves violations after it, the cause lies earlier.
+
 RTL freeze
 ----------
 
