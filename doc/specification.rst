@@ -607,8 +607,11 @@ the flow is run again from that stage:
 - a change of function is never made here. It is a functional ECO on the
   frozen database, with its own sign-off configuration.
 
-The stage changes at most a few hundred cells of the block. If it needs
-more, or the router leaves violations after it, the cause lies earlier.
+On this block the stage changes a few percent of the cells (921 of 33,166
+in its first run on the sign-off's corners, recorded as First post-route
+repair in the runs). If
+it needs far more, or the router leaves violations after it, the cause lies
+earlier.
 
 RTL freeze
 ----------
