@@ -613,6 +613,45 @@ repair in the runs). If
 it needs far more, or the router leaves violations after it, the cause lies
 earlier.
 
+Liberty views
+~~~~~~~~~~~~~
+
+The router writes one Liberty view for each corner and mode from the routed
+block, with the parasitics that the sign-off uses at that corner. The views of
+mode ``shift`` are valid only while ``scan_en`` and ``test_mode`` are held at
+1, and their file and library names carry ``shift``. ``make check-views``
+times the routed block at the same corner and mode and compares every delay,
+transition, setup and hold arc of the view with it, and each input's
+capacitance with the port's own net. An arc passes within 2% or 20 ps,
+whichever is larger, and a capacitance within 2% or 0.01 fF.
+
+Each arc is compared over the slews and loads that the chip can present at
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Points
+     - Reason
+   * - clock and data slew
+     - 0.01, 0.12, 0.45, 1.0 and 2.5074 ns
+     - 0.01 ns is about what the kit's strongest buffer (``sg13g2_buf_16``)
+       gives into a port at the fast corner, and 2.5074 ns is the kit's slew
+       limit, which the views give as ``max_transition``
+   * - output load
+     - 1, 10, 50, 140 and 300 fF
+     - 1 fF is the kit's smallest characterized load, about one input pin,
+       10 fF is the load of the constraints, and 300 fF is the kit's load
+       limit, which the views give as ``max_capacitance``
+
+The middle points fall between the views' own table indices, so that the
+check covers the interpolation as well as the indices. Every clock slew is
+crossed with every data slew, and each data slew is paired with the load in
+the same place of its row, which gives 25 points. One more point drives each
+input from ``sg13g2_buf_4`` and loads each output with 10 fF, as the
+constraints do.
+
 RTL freeze
 ----------
 

@@ -202,11 +202,20 @@ def liberty_arcs(path, cell_name):
 
     arcs = {}
     capacitance = {}
+    input_capacitance = {}
     uncompared = defaultdict(int)
     for pin in pins:
         pin_name = pin.args[0]
-        if pin.attributes.get("direction") == "output":
+        direction = pin.attributes.get("direction")
+        if direction == "output":
             capacitance[pin_name] = float(pin.attributes.get("capacitance", 0.0))
+        elif direction == "input":
+            total = pin.attributes.get("capacitance")
+            rise = pin.attributes.get("rise_capacitance", total)
+            fall = pin.attributes.get("fall_capacitance", total)
+            if rise is None or fall is None:
+                raise CheckError(f"{path}: input {pin_name} has no capacitance")
+            input_capacitance[pin_name] = (float(rise), float(fall))
         for timing in pin.children("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin", pin_name)
@@ -228,6 +237,10 @@ def liberty_arcs(path, cell_name):
                     for table in timing.children(table_kind):
                         key = ("clock_to_output", pin_name, related, edge, out_edge, side)
                         add_arc(arcs, key, Table(table, templates))
+                for table_kind, out_edge in (("rise_transition", "rise"), ("fall_transition", "fall")):
+                    for table in timing.children(table_kind):
+                        key = ("transition", pin_name, related, edge, out_edge, side)
+                        add_arc(arcs, key, Table(table, templates))
             elif timing_type in TREE_TYPES:
                 bound = TREE_TYPES[timing_type]
                 for table_kind, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
@@ -239,9 +252,13 @@ def liberty_arcs(path, cell_name):
                     for table in timing.children(table_kind):
                         key = ("combinational", pin_name, related, "-", out_edge, side)
                         add_arc(arcs, key, Table(table, templates))
+                for table_kind, out_edge in (("rise_transition", "rise"), ("fall_transition", "fall")):
+                    for table in timing.children(table_kind):
+                        key = ("transition", pin_name, related, "-", out_edge, side)
+                        add_arc(arcs, key, Table(table, templates))
             else:
                 raise CheckError(f"{path}: pin {pin_name} has a timing type {timing_type} that the check cannot compare")
-    return arcs, capacitance, dict(uncompared)
+    return arcs, capacitance, input_capacitance, dict(uncompared)
 
 
 def add_arc(arcs, key, table):
@@ -324,32 +341,30 @@ def design_arcs(directory, load, pin_capacitance):
     for clock, instances in sinks.items():
         for instance in instances:
             instance_clock.setdefault(instance, clock)
-    from_paths = []
-    for data_edge in ("rise", "fall"):
-        for document in json_documents(directory / f"from_{data_edge}.json"):
-            from_paths.extend((data_edge, path) for path in document["checks"])
+    path = directory / "from_inputs.tsv"
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise CheckError(f"{path}: no paths from the inputs")
 
-    for data_edge, path in from_paths:
-        source = path["source_path"]
-        start = source[0]
-        if start.get("instance") != "":
-            raise CheckError(f"from_{data_edge}: path from {path['startpoint']} does not start at a port")
-        data = (source[-1]["arrival"] - start["arrival"]) * NS
-        data_slew = start["slew"] * NS
-        late = path["path_type"] == "max"
-        margin = path["margin"] * NS
-        target = path.get("target_clock_path") or []
-        if path["type"] == "check" and target:
-            clock_port = target[0]["pin"]
-            latency = (target[-1]["arrival"] - target[0]["arrival"]) * NS
-            clock_slew = target[0]["slew"] * NS
-            edge = path["target_clock_edge"]
-        elif path["type"] == "path_delay":
+    for row in rows:
+        start = row["port"]
+        data_edge = row["data_edge"]
+        data = float(row["data_ns"])
+        data_slew = float(row["data_slew_ns"])
+        late = row["bound"] == "max"
+        margin = float(row["margin_ns"])
+        if row["type"] == "check" and row["clock_port"] != "-":
+            clock_port = row["clock_port"]
+            latency = float(row["latency_ns"])
+            clock_slew = float(row["clock_slew_ns"])
+            edge = row["clock_edge"]
+        elif row["type"] == "path_delay":
             # A max_delay that ignores the clock tree leaves the capture
             # latency out of the path, so the endpoint's clock pin is looked up.
             if not late:
-                raise CheckError(f"from_{data_edge}: a min_delay from {path['startpoint']} is not handled")
-            instance = path["endpoint"].rsplit("/", 1)[0]
+                raise CheckError(f"{path}: a min_delay from {start} is not handled")
+            instance = row["endpoint"].rsplit("/", 1)[0]
             clock = instance_clock.get(instance)
             if clock is None:
                 skipped["path_delay to a pin without a clock"] += 1
@@ -363,29 +378,29 @@ def design_arcs(directory, load, pin_capacitance):
             latency = sink_time - port_time
             clock_slew = ports[clock]["slew"]["rise"]
             edge = "rise"
-        elif path["type"] == "output_delay":
+        elif row["type"] == "output_delay":
             skipped["input to output, timed from the output side"] += 1
             continue
         else:
-            raise CheckError(f"from_{data_edge}: path {path['startpoint']} to {path['endpoint']} "
-                             f"of type {path['type']} is not understood")
+            raise CheckError(f"{path}: path {start} to {row['endpoint']} of type {row['type']} is not understood")
 
         # Timers differ in the sign that they give a hold margin, so the hold
         # time is taken from the required time, which holds no uncertainty
-        # here, and the margin only tells which sign is meant. Both come
-        # rounded to 1 ps, so they may differ by up to 1 ps plus rounding.
+        # here, and the margin only tells which sign is meant.
         if late:
             value = data - latency + margin
-            key = ("setup", path["startpoint"], clock_port, edge, data_edge, "-")
+            key = ("setup", start, clock_port, edge, data_edge, "-")
         else:
-            if path.get("crpr"):
-                raise CheckError(f"hold from {path['startpoint']}: a reconvergence credit on a path from a port")
-            hold = (path["required_time"] - target[-1]["arrival"]) * NS
-            if min(abs(hold - margin), abs(hold + margin)) > 0.0015:
-                raise CheckError(f"hold from {path['startpoint']} to {path['endpoint']}: required time "
+            if row["crpr_ns"] != "-" and float(row["crpr_ns"]):
+                raise CheckError(f"hold from {start}: a reconvergence credit on a path from a port")
+            if row["hold_ns"] == "-":
+                raise CheckError(f"hold from {start} to {row['endpoint']}: no capture clock path")
+            hold = float(row["hold_ns"])
+            if min(abs(hold - margin), abs(hold + margin)) > 0.0005:
+                raise CheckError(f"hold from {start} to {row['endpoint']}: required time "
                                  f"and margin disagree ({hold:.4f} against {margin:.4f} ns)")
             value = latency - data + hold
-            key = ("hold", path["startpoint"], clock_port, edge, data_edge, "-")
+            key = ("hold", start, clock_port, edge, data_edge, "-")
         merge(reference, key, value, {"related_pin_transition": clock_slew,
                                       "constrained_pin_transition": data_slew})
 
@@ -417,6 +432,7 @@ def design_arcs(directory, load, pin_capacitance):
                 else:
                     raise CheckError(f"to_{out_edge}: path from {path['startpoint']} has no clock path")
                 merge(reference, key, value, slews, largest=late)
+                merge(reference, ("transition",) + key[1:], end["slew"] * NS, slews, largest=late)
 
     # Clock insertion delay
     ports, sinks = read_clock_pins(directory / "clock_pins.tsv")
@@ -434,11 +450,27 @@ def design_arcs(directory, load, pin_capacitance):
     return reference, dict(skipped)
 
 
-def output_load(sdc):
-    loads = re.findall(r"^\s*set_load\s+([0-9.eE+-]+)\s+\[all_outputs\]", Path(sdc).read_text(), re.M)
-    if len(loads) != 1:
-        raise CheckError(f"{sdc}: expected one set_load on all_outputs, found {len(loads)}")
-    return float(loads[0])
+def read_points(directory):
+    path = Path(directory) / "points.tsv"
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise CheckError(f"{path}: no points")
+    points = []
+    for row in rows:
+        if not (Path(directory) / row["point"]).is_dir():
+            raise CheckError(f"{path}: point {row['point']} has no folder")
+        points.append((row["point"], float(row["load_pf"])))
+    return points
+
+
+def read_input_caps(directory):
+    path = Path(directory) / "input_caps.tsv"
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise CheckError(f"{path}: no inputs")
+    return {row["port"]: (float(row["min_pf"]), float(row["max_pf"])) for row in rows}
 
 
 # Comparison
@@ -449,43 +481,17 @@ def describe(key):
         return f"{kind} {pin} {data_edge} to {related} {edge}"
     if kind == "clock_to_output":
         return f"{related} {edge} to {pin} {data_edge} ({side})"
+    if kind == "transition":
+        start = related if edge == "-" else f"{related} {edge}"
+        return f"{start} to {pin} {data_edge} transition ({side})"
     if kind == "combinational":
         return f"{related} to {pin} {data_edge} ({side})"
+    if kind == "capacitance":
+        return f"{pin} capacitance ({side})"
     return f"{pin} insertion {edge} ({side})"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--reference", required=True, help="folder written by flow/check_views.tcl")
-    parser.add_argument("--sdc", required=True, help="the constraints the reference was timed with")
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--cell", required=True)
-    parser.add_argument("--limit-ps", type=float, required=True)
-    parser.add_argument("--limit-percent", type=float, required=True)
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
-
-    lines = []
-
-    def say(text):
-        print(text)
-        lines.append(text)
-
-    try:
-        print(f"check_views: reading {args.liberty}")
-        arcs, pin_capacitance, uncompared = liberty_arcs(args.liberty, args.cell)
-        load = output_load(args.sdc)
-        print(f"check_views: reading the design timing in {args.reference}")
-        reference, skipped = design_arcs(args.reference, load, pin_capacitance)
-    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
-        print(f"check_views: FAIL {args.corner}: {error}")
-        Path(args.report).write_text(f"# {args.corner}: FAIL, {error}\n")
-        return 1
-
-    limit_ns = args.limit_ps / 1000.0
-    rows = []
-    failures = 0
+def compare_point(arcs, reference):
     compared = {}
     for key in reference:
         if key in arcs:
@@ -495,52 +501,125 @@ def main():
     for key in arcs:
         if key not in reference:
             compared[key] = arcs[key]
+    results = []
     for key in sorted(compared, key=lambda item: tuple(str(part) for part in item)):
-        table = compared[key]
         if key not in reference:
-            rows.append((key, None, None, None, "FAIL no such path on the design"))
-            failures += 1
+            results.append((key, None, None, "no such path on the design"))
             continue
         design, point = reference[key]
-        model = table.lookup(**point)
-        difference = model - design
-        allowed = max(limit_ns, abs(design) * args.limit_percent / 100.0)
-        verdict = "pass" if abs(difference) <= allowed else "FAIL"
-        if verdict == "FAIL":
-            failures += 1
-        rows.append((key, model, design, difference, verdict))
+        results.append((key, compared[key].lookup(**point), design, None))
     missing = [key for key in reference if key not in compared]
     for key in sorted(missing, key=lambda item: tuple(str(part) for part in item)):
-        rows.append((key, None, reference[key][0], None, "FAIL no such arc in the Liberty"))
-        failures += 1
+        results.append((key, None, reference[key][0], "no such arc in the Liberty"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--reference", required=True, help="folder written by flow/check_views.tcl")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--limit-percent", type=float, required=True)
+    parser.add_argument("--limit-cap-ff", type=float, required=True,
+                        help="smallest allowed capacitance difference, below the percentage")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    lines = []
+
+    def say(text):
+        print(text)
+        lines.append(text)
+
+    rows = []
+    skipped_total = defaultdict(int)
+    try:
+        print(f"check_views: reading {args.liberty}")
+        arcs, pin_capacitance, input_capacitance, uncompared = liberty_arcs(args.liberty, args.cell)
+        points = read_points(args.reference)
+        for point, load in points:
+            print(f"check_views: reading point {point}, load {load * 1000:g} fF")
+            reference, skipped = design_arcs(Path(args.reference) / point, load, pin_capacitance)
+            for reason, count in skipped.items():
+                skipped_total[reason] += count
+            for key, model, design, problem in compare_point(arcs, reference):
+                rows.append((point, key, model, design, problem, args.limit_ps / 1000.0))
+
+        # Input capacitance, the larger of rise and fall against the larger
+        # of the net's own, and the smaller against the smaller
+        design_caps = read_input_caps(args.reference)
+        for port in sorted(set(design_caps) | set(input_capacitance)):
+            for side, pick, index in (("max", max, 1), ("min", min, 0)):
+                key = ("capacitance", port, port, "-", "-", side)
+                if port not in input_capacitance:
+                    rows.append(("-", key, None, design_caps[port][index], "no such input in the Liberty", 0.0))
+                elif port not in design_caps:
+                    rows.append(("-", key, pick(input_capacitance[port]), None, "no such input on the design", 0.0))
+                else:
+                    rows.append(("-", key, pick(input_capacitance[port]), design_caps[port][index], None,
+                                 args.limit_cap_ff / 1000.0))
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"check_views: FAIL {args.corner}: {error}")
+        Path(args.report).write_text(f"# {args.corner}: FAIL, {error}\n")
+        return 1
 
     say(f"# {args.corner}: {args.liberty} against {args.reference}")
-    say(f"# limit: {args.limit_ps:g} ps or {args.limit_percent:g}%, whichever is larger; load {load * 1000:g} fF")
-    say(f"{'arc':<64} {'liberty_ns':>10} {'design_ns':>10} {'diff_ps':>8}  verdict")
+    say(f"# limit: {args.limit_ps:g} ps or {args.limit_percent:g}% per arc, {args.limit_cap_ff:g} fF "
+        f"or {args.limit_percent:g}% per input capacitance, whichever is larger")
+    say(f"# points: {len(points)}, " + ", ".join(f"{point}" for point, _ in points))
+    say(f"{'point':<28} {'arc':<64} {'liberty':>9} {'design':>9} {'diff':>8}  verdict")
+    failures = 0
+    by_kind = defaultdict(lambda: [0, 0.0, None])
+    by_point = defaultdict(lambda: [0, 0, 0.0])
     worst = None
-    by_kind = defaultdict(lambda: [0, 0.0])
-    for key, model, design, difference, verdict in rows:
-        model_text = "-" if model is None else f"{model:.4f}"
-        design_text = "-" if design is None else f"{design:.4f}"
-        difference_text = "-" if difference is None else f"{difference * 1000:.1f}"
-        say(f"{describe(key):<64} {model_text:>10} {design_text:>10} {difference_text:>8}  {verdict}")
-        if difference is not None:
+    for point, key, model, design, problem, floor in rows:
+        unit = 1000.0
+        model_text = "-" if model is None else f"{model:.5f}"
+        design_text = "-" if design is None else f"{design:.5f}"
+        if problem:
+            verdict = f"FAIL {problem}"
+            difference_text = "-"
+        else:
+            difference = model - design
+            allowed = max(floor, abs(design) * args.limit_percent / 100.0)
+            verdict = "pass" if abs(difference) <= allowed else "FAIL"
+            difference_text = f"{difference * unit:.1f}"
             entry = by_kind[key[0]]
             entry[0] += 1
-            entry[1] = max(entry[1], abs(difference))
-            if worst is None or abs(difference) > abs(worst[1]):
-                worst = (key, difference, design)
-    for kind, (count, largest) in sorted(by_kind.items()):
-        say(f"# {kind}: {count} arcs, largest difference {largest * 1000:.1f} ps")
+            if entry[2] is None or abs(difference) > entry[1]:
+                entry[1] = abs(difference)
+                entry[2] = (point, key, design)
+            if key[0] != "capacitance":
+                share = abs(difference) / allowed
+                if worst is None or share > worst[0]:
+                    worst = (share, point, key, difference, design)
+                by_point[point][2] = max(by_point[point][2], abs(difference))
+        if verdict != "pass":
+            failures += 1
+            by_point[point][1] += 1
+        by_point[point][0] += 1
+        say(f"{point:<28} {describe(key):<64} {model_text:>9} {design_text:>9} {difference_text:>8}  {verdict}")
+
+    for kind, (count, largest, where) in sorted(by_kind.items()):
+        unit = "fF" if kind == "capacitance" else "ps"
+        place = f", {describe(where[1])} at point {where[0]}" if where else ""
+        say(f"# {kind}: {count} comparisons, largest difference {largest * 1000:.1f} {unit}{place}")
+    for point, _ in points:
+        count, failed, largest = by_point[point]
+        say(f"# point {point}: {count} arcs, {failed} failures, largest difference {largest * 1000:.1f} ps")
     for kind, count in sorted(uncompared.items()):
         say(f"# not compared: {count} {kind} groups, which are limits of the clock pins rather than arcs")
-    for reason, count in sorted(skipped.items()):
-        say(f"# design paths left out: {count}, {reason}")
+    for reason, count in sorted(skipped_total.items()):
+        say(f"# design paths left out: {count} over all points, {reason}")
     if worst:
-        share = abs(worst[1]) / abs(worst[2]) * 100 if worst[2] else math.inf
-        say(f"# worst: {describe(worst[0])}, {worst[1] * 1000:.1f} ps ({share:.1f}%)")
+        share, point, key, difference, design = worst
+        percent = abs(difference) / abs(design) * 100 if design else math.inf
+        say(f"# worst against its limit: {describe(key)} at point {point}, {difference * 1000:.1f} ps "
+            f"({percent:.1f}%, {share * 100:.0f}% of the limit)")
     verdict = "PASS" if failures == 0 and rows else "FAIL"
-    say(f"# {args.corner}: {len(rows)} arcs, {failures} failures, {verdict}")
+    say(f"# {args.corner}: {len(rows)} comparisons at {len(points)} points, {failures} failures, {verdict}")
     Path(args.report).write_text("\n".join(lines) + "\n")
     return 0 if verdict == "PASS" else 1
 

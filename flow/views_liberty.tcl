@@ -28,11 +28,17 @@ set_propagated_clock [all_clocks]
 # Read the extracted wires
 read_spef $::env(SPEF_FILE)
 with_output_to_variable annotation { report_parasitic_annotation }
-puts "views_liberty: $corner, [string trim $annotation]"
+puts "views_liberty: $corner, mode $::env(SIGNOFF_MODE), [string trim $annotation]"
 
 # Write the model
+# The cell keeps the block's name, which the chip's netlist instantiates,
+# and the library names the mode wherever it is not func.
 set cell [[ord::get_db_block] getName]
-write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(LIBERTY_FILE)
+set library ${cell}_$corner
+if {$::env(SIGNOFF_MODE) ne "func"} {
+  set library ${cell}_$::env(SIGNOFF_MODE)_$corner
+}
+write_timing_model -library_name $library -cell_name $cell $::env(LIBERTY_FILE)
 if {![file exists $::env(LIBERTY_FILE)] || [file size $::env(LIBERTY_FILE)] == 0} {
   error "views_liberty: $::env(LIBERTY_FILE) was not written"
 }

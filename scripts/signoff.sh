@@ -50,6 +50,7 @@ step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF
 step reset-check make --no-print-directory reset-check-netlists
 step views-match make --no-print-directory check-views
 step views-negative make --no-print-directory check-views-negative
+step views-negative-entry make --no-print-directory check-views-negative-entry
 step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
 step equivalence make --no-print-directory equivalence
 
