@@ -15,7 +15,12 @@ VIEW_RESULTS := $(PROJECT_DIR)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 VIEWS_DIR := $(PROJECT_DIR)/build/views
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_ODB := $(VIEW_RESULTS)/6_final.odb
-VIEW_SPEF := $(VIEW_RESULTS)/6_final.spef
+
+# Hand-off rules of tools/handoff.mk, which make views runs too, read and
+# write the same folders, so that a make call pointed at other results or
+# another views folder moves every rule
+HANDOFF_RESULTS = $(VIEW_RESULTS)
+HANDOFF_VIEWS = $(VIEWS_DIR)
 
 # Corners: cells and SRAMs at each corner's own conditions
 VIEW_CORNERS := slow typ fast
@@ -27,9 +32,32 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONA
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_LIBERTY = $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_PVT_$(1)).lib
 
-# The specification's limit on every arc of the Liberty views
+# Parasitics of each corner as the sign-off times it, from the hand-off's
+# rules. The routed design's own SPEF holds the nominal capacitance alone,
+# and views written from it miss the slow and fast corners' wires.
+VIEW_SPEF = $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_PVT_$(1)).spef
+
+# Modes: func, and shift with test_mode and scan_en held at 1. The shift
+# views carry the mode in their file and library names.
+VIEW_MODES := func shift
+VIEW_TAG_func = $(1)
+VIEW_TAG_shift = shift_$(1)
+VIEW_MODE_LIBERTY = $(VIEWS_DIR)/$(DESIGN_NAME)_$(call VIEW_TAG_$(2),$(VIEW_PVT_$(1))).lib
+VIEW_ALL_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call VIEW_MODE_LIBERTY,$(corner),$(mode))))
+
+# The specification's limit on every arc of the Liberty views, and on
+# each input's capacitance the same share or 0.01 fF
 VIEW_LIMIT_PS := 20
 VIEW_LIMIT_PERCENT := 2
+VIEW_LIMIT_CAP_FF := 0.01
+
+# Points of the view check (ns, pF), besides the constraints' own drivers
+# and load. The check crosses each clock slew with each data slew, and each
+# data slew goes with the load in the same place.
+VIEW_CLOCK_SLEWS := 0.01 0.12 0.45 1.0 2.5074
+VIEW_DATA_SLEWS := 0.01 0.12 0.45 1.0 2.5074
+VIEW_LOADS := 0.001 0.010 0.05 0.14 0.3
+VIEW_LAST_POINT = c$(lastword $(VIEW_CLOCK_SLEWS))_d$(lastword $(VIEW_DATA_SLEWS))_l$(lastword $(VIEW_LOADS))
 
 # Strap layer of the block's supply pins
 VIEW_SUPPLY_LAYER := TopMetal2
@@ -39,14 +67,16 @@ VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef \
   $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).pins
 
-.PHONY: views views-liberty views-lef check-views check-views-negative check-em check-em-negative \
-  $(foreach corner,$(VIEW_CORNERS),check-views-$(corner))
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(call VIEW_TAG_$(mode),$(corner))))
+
+.PHONY: views views-liberty views-lef check-views check-views-negative check-views-negative-entry \
+  check-em check-em-negative $(VIEW_CHECKS)
 
 views: views-liberty views-lef $(VIEW_COPIES)
 	@echo "views: hand-off views in $(VIEWS_DIR)"
-	@ls -l $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner))) $(VIEW_LEF) $(VIEW_COPIES)
+	@ls -l $(VIEW_ALL_LIBERTY) $(VIEW_LEF) $(VIEW_COPIES)
 
-views-liberty: $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
+views-liberty: $(VIEW_ALL_LIBERTY)
 
 views-lef: $(VIEW_LEF)
 
@@ -59,19 +89,20 @@ $(VIEW_SDC): $(SDC_FILE)
 	@if cmp -s $< $@; then echo "views: $< has no set_driving_cell to remove"; exit 1; fi
 	@echo "views: wrote $@"
 
-# Liberty at each corner, one session each, since a session with several
-# corners gives every view the slow corner's clock-to-output
+# Liberty at each corner and mode, one session each, since a session with
+# several corners gives every view the slow corner's clock-to-output
 define VIEW_LIBERTY_RULE
-$(call VIEW_LIBERTY,$(1)): $(VIEW_SDC) $(VIEW_ODB) $(VIEW_SPEF) $(PROJECT_DIR)/flow/views_liberty.tcl
+$(call VIEW_MODE_LIBERTY,$(1),$(2)): $(VIEW_SDC) $(VIEW_ODB) $(call VIEW_SPEF,$(1)) $(PROJECT_DIR)/flow/views_liberty.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	rm -f $$@
-	CORNER=$(1) LIB_FILES="$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEW_SPEF) \
-	SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=func LIBERTY_FILE=$$@ \
+	CORNER=$(1) LIB_FILES="$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(call VIEW_SPEF,$(1)) \
+	SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=$(2) LIBERTY_FILE=$$@ \
 	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/views_liberty.tcl \
-	  > $(VIEWS_DIR)/logs/liberty_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/liberty_$(1).log; rm -f $$@; exit 1; }
-	@grep '^views_liberty' $(VIEWS_DIR)/logs/liberty_$(1).log
+	  > $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log; rm -f $$@; exit 1; }
+	@grep '^views_liberty' $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_LIBERTY_RULE,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_LIBERTY_RULE,$(corner),$(mode)))))
 
 # Abstract LEF with the pins, the supply straps and the obstructions
 $(VIEW_LEF): $(VIEW_ODB) $(PROJECT_DIR)/flow/views_lef.tcl
@@ -111,29 +142,33 @@ endif
 OPENROAD ?= openroad
 
 define VIEW_CHECK_RULE
-check-views-$(1): $(call VIEW_LIBERTY,$(1)) $(VIEW_SDC)
-	@mkdir -p $(VIEW_CHECK_DIR)/$(1)
-	rm -f $(VIEW_CHECK_DIR)/$(1)/*
+check-views-$(call VIEW_TAG_$(2),$(1)): $(call VIEW_MODE_LIBERTY,$(1),$(2)) $(VIEW_SDC) $(call VIEW_SPEF,$(1))
+	@mkdir -p $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))
+	rm -rf $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))/*
 	for stage in slews timing; do \
 	  sdc=$(SDC_FILE); [ $$$$stage = timing ] && sdc=$(VIEW_SDC); \
 	  CORNER=$(1) CHECK_STAGE=$$$$stage LIB_FILES="$(VIEW_LIBS_$(1))" $(VIEW_CHECK_LAYOUT) \
-	  SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$$$$sdc SIGNOFF_MODE=func CHECK_DIR=$(VIEW_CHECK_DIR)/$(1) \
+	  SPEF_FILE=$(call VIEW_SPEF,$(1)) SDC_FILE=$$$$sdc SIGNOFF_MODE=$(2) CHECK_DIR=$(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1)) \
+	  VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" VIEW_LOADS="$(VIEW_LOADS)" \
 	  $(VIEW_CHECK_COMMAND) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/check_views.tcl \
-	    > $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log; exit 1; }; \
-	  grep '^check_views' $(VIEW_CHECK_DIR)/$(1)_$$$$stage.log; \
+	    > $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))_$$$$stage.log 2>&1 || \
+	    { tail -20 $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))_$$$$stage.log; exit 1; }; \
+	  grep '^check_views' $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))_$$$$stage.log | grep -v ', timed'; \
 	done
-	$(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(call VIEW_LIBERTY,$(1)) \
-	  --reference $(VIEW_CHECK_DIR)/$(1) --sdc $(SDC_FILE) --corner $(1) --cell $(DESIGN_NAME) \
-	  --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) \
-	  --report $(VIEW_CHECK_DIR)/views_$(1).rpt > $(VIEW_CHECK_DIR)/views_$(1).log; \
-	status=$$$$?; grep '^#' $(VIEW_CHECK_DIR)/views_$(1).rpt; grep -h 'FAIL' $(VIEW_CHECK_DIR)/views_$(1).log | head -20; exit $$$$status
+	$(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(call VIEW_MODE_LIBERTY,$(1),$(2)) \
+	  --reference $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1)) --corner $(call VIEW_TAG_$(2),$(1)) --cell $(DESIGN_NAME) \
+	  $(VIEW_LIMITS) --report $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).rpt \
+	  > $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).log; \
+	status=$$$$?; grep '^#' $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).rpt | grep -v '^# point '; \
+	grep -h 'FAIL' $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).log | head -20; exit $$$$status
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CHECK_RULE,$(corner))))
+VIEW_LIMITS = --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) --limit-cap-ff $(VIEW_LIMIT_CAP_FF)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CHECK_RULE,$(corner),$(mode)))))
 
 check-views:
-	status=0; for corner in $(VIEW_CORNERS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-$$corner \
-	    VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER) || status=1; \
+	status=0; for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	    VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER) || { echo "check-views: $$check FAIL"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; exit $$status
 
@@ -144,13 +179,33 @@ check-views-negative: check-views-slow
 	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_LIBERTY,slow) \
 	  --pin smp_valid --timing-type setup_rising --add-ns 0.050 --output $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_edited.lib
 	if $(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_edited.lib \
-	  --reference $(VIEW_CHECK_DIR)/slow --sdc $(SDC_FILE) --corner slow --cell $(DESIGN_NAME) \
-	  --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) \
+	  --reference $(VIEW_CHECK_DIR)/slow --corner slow --cell $(DESIGN_NAME) $(VIEW_LIMITS) \
 	  --report $(VIEW_BAD_DIR)/views_slow_edited.rpt > $(VIEW_BAD_DIR)/views_slow_edited.log; then \
 	  echo "check-views-negative: FAIL, the edited view passed"; exit 1; \
 	fi
-	@grep 'FAIL' $(VIEW_BAD_DIR)/views_slow_edited.rpt
+	@grep 'FAIL' $(VIEW_BAD_DIR)/views_slow_edited.rpt | head -5
 	@echo "check-views-negative: PASS, the edited view failed"
+
+# A slow view whose setup table of smp_valid is 50 ps late in its entry of
+# the slowest clock and data slews alone must fail at the last point and
+# nowhere else, since no other point reaches that entry
+check-views-negative-entry: check-views-slow
+	@mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_LIBERTY,slow) \
+	  --pin smp_valid --timing-type setup_rising --entry -1 -1 --add-ns 0.050 \
+	  --output $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_entry.lib
+	if $(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_entry.lib \
+	  --reference $(VIEW_CHECK_DIR)/slow --corner slow --cell $(DESIGN_NAME) $(VIEW_LIMITS) \
+	  --report $(VIEW_BAD_DIR)/views_slow_entry.rpt > $(VIEW_BAD_DIR)/views_slow_entry.log; then \
+	  echo "check-views-negative-entry: FAIL, the edited view passed"; exit 1; \
+	fi
+	@grep -v '^#' $(VIEW_BAD_DIR)/views_slow_entry.rpt | grep ' FAIL' > $(VIEW_BAD_DIR)/views_slow_entry.fail || true
+	@cat $(VIEW_BAD_DIR)/views_slow_entry.fail
+	@if [ "$$(wc -l < $(VIEW_BAD_DIR)/views_slow_entry.fail)" -ne 1 ] || \
+	  ! grep -q '^$(VIEW_LAST_POINT) *setup smp_valid rise to clk rise ' $(VIEW_BAD_DIR)/views_slow_entry.fail; then \
+	  echo "check-views-negative-entry: FAIL, the check did not name the edited arc at its one point"; exit 1; \
+	fi
+	@echo "check-views-negative-entry: PASS, the edited entry failed at its own point alone"
 
 # Current density of the power grid from a sign-off run's IR analysis
 SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/kippen_pcd
