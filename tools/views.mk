@@ -64,8 +64,7 @@ VIEW_SUPPLY_LAYER := TopMetal2
 
 VIEW_SDC := $(VIEWS_DIR)/$(DESIGN_NAME)_view.sdc
 VIEW_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
-VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef \
-  $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).pins
+VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).pins
 
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(call VIEW_TAG_$(mode),$(corner))))
 
@@ -113,10 +112,11 @@ $(VIEW_LEF): $(VIEW_ODB) $(PROJECT_DIR)/flow/views_lef.tcl
 	  > $(VIEWS_DIR)/logs/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/lef.log; rm -f $@; exit 1; }
 	@grep '^views_lef' $(VIEWS_DIR)/logs/lef.log
 
-# Netlist with scan, extraction, constraints, layout and pin order
+# Netlist with scan, layout and pin order
+# The parasitics and constraints of the hand-off are written per corner and
+# per mode (tools/handoff.mk): the flow's own SPEF holds a tenth of the via
+# resistance, and its SDC sources an installed file.
 $(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEW_RESULTS)/6_final.v
-$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEW_RESULTS)/6_final.spef
-$(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEW_RESULTS)/6_final.sdc
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEW_RESULTS)/6_final.gds
 $(VIEWS_DIR)/$(DESIGN_NAME).pins: $(PIN_ORDER_FILE)
 $(VIEW_COPIES):
