@@ -295,6 +295,55 @@ of 30 mutants caught, and its 12 own checks passed:
 An earlier clone, of commit 6941997 with the fifth run's bench, gave the
 same layout figures and passed as well.
 
+Seventh run: the post-route repair and the die-area goal
+--------------------------------------------------------
+
+The locked limits gained the frozen outline as a goal (``die_area_um2`` at
+most 2,697,033 um2), and the flow gained the post-route repair stage, which
+added hold buffers to 0.1 ns at every corner (First post-route repair in
+these runs). The layout was rebuilt on this machine from the RTL of the
+sixth run, and the seventh whole run, with ``--record``, passed on it:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 526 s
+   PASS  lvs          12 of 12 items passed, 644 s
+   PASS  drc          3 of 3 items passed, 697 s
+   figures: bench_range_line_cycles=2400 bench_report_latency_cycles=10980 synth_cells=27216 die_area_um2=2.697e+06 core_area_um2=2.6557e+06 cell_area_um2=5.8585e+05 wire_length_um=2.2652e+06 power_mw=30.021 period_ns=8.51 setup_slack_ns=1.1781 hold_slack_ns=0.12707 ...
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth run
+     - Seventh run
+   * - die area (um2), goal at most 2,697,033
+     - 2,697,033 (not judged)
+     - 2,697,033
+   * - setup slack at slow (ns)
+     - +1.176
+     - +1.178
+   * - hold slack, slow / typical / fast (ns)
+     - +0.137 / +0.117 / +0.069
+     - +0.311 / +0.214 / +0.127
+   * - cells as placed
+     - 32,422
+     - 33,166
+   * - cell area (um2)
+     - 580,272
+     - 585,850
+   * - power (mW)
+     - 29.97
+     - 30.02
+   * - mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The same five mutants survive as in the sixth run. Coverage stayed at 99.31%
+of lines and 98.05% of branches, and the static drop at 0.038%.
+
 Extra DRC rules
 ---------------
 
