@@ -25,6 +25,7 @@ EQCHECK_FLOW := $(PROJECT_DIR)/build/flow
 EQCHECK_SYNTH_NETLIST ?= $(EQCHECK_FLOW)/synth/$(FLOW_VARIANT)/synth.v
 EQCHECK_RESULTS := $(EQCHECK_FLOW)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 EQCHECK_PLACED_DB ?= $(lastword $(wildcard $(addprefix $(EQCHECK_RESULTS)/,3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb)))
+EQCHECK_ROUTED_DB ?= $(wildcard $(EQCHECK_RESULTS)/6_final.odb)
 
 export EQCHECK EQCHECK_THREADS EQCHECK_BUDGET EQCHECK_CLOCKS
 export EQCHECK_TOP = $(DESIGN_NAME)
@@ -38,8 +39,10 @@ EQCHECK_REFERENCE_NO_SCAN := $(EQCHECK_BUILD)/reference/kippen_pcd_no_scan.v
 EQCHECK_PLACED_NETLIST := $(EQCHECK_BUILD)/netlists/placed.v
 EQCHECK_PLACED_NO_SCAN := $(EQCHECK_BUILD)/netlists/placed_no_scan.v
 EQCHECK_SWAPPED_NETLIST := $(EQCHECK_BUILD)/netlists/synth_swapped.v
+EQCHECK_ROUTED_NETLIST := $(EQCHECK_BUILD)/netlists/routed.v
+EQCHECK_ROUTED_NO_SCAN := $(EQCHECK_BUILD)/netlists/routed_no_scan.v
 
-.PHONY: equivalence equivalence-synth equivalence-placed equivalence-negative
+.PHONY: equivalence equivalence-synth equivalence-placed equivalence-routed equivalence-negative
 
 # Synthesis with stages
 # The flow's synthesis keeps no stages, so the same script runs again here
@@ -87,11 +90,24 @@ $(EQCHECK_PLACED_NETLIST): $(EQCHECK_PLACED_DB) $(EQCHECK_TOOLS)/write_netlist.t
 $(EQCHECK_PLACED_NO_SCAN): $(EQCHECK_PLACED_NETLIST) $(EQCHECK_TOOLS)/drop_outputs.py
 	@$(PYTHON) $(EQCHECK_TOOLS)/drop_outputs.py --top $(DESIGN_NAME) $(foreach port,$(EQCHECK_SCAN_OUTPUTS),--port $(port)) $< $@
 
+# Routed netlist
+# The final database, after the post-route repair, written the same way
+$(EQCHECK_ROUTED_NETLIST): $(EQCHECK_ROUTED_DB) $(EQCHECK_TOOLS)/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "eqcheck: netlist of $(EQCHECK_ROUTED_DB)"
+	@cd $(@D) && DB_FILE=$(EQCHECK_ROUTED_DB) NETLIST_FILE=$@ FILL_CELLS="$(FILL_CELLS)" \
+	$(LAYPNR) -no_init -no_splash -threads $(EQCHECK_THREADS) -exit $(EQCHECK_TOOLS)/write_netlist.tcl > $(@D)/routed.log 2>&1 \
+	  || { tail -20 $(@D)/routed.log; exit 1; }
+
+$(EQCHECK_ROUTED_NO_SCAN): $(EQCHECK_ROUTED_NETLIST) $(EQCHECK_TOOLS)/drop_outputs.py
+	@$(PYTHON) $(EQCHECK_TOOLS)/drop_outputs.py --top $(DESIGN_NAME) $(foreach port,$(EQCHECK_SCAN_OUTPUTS),--port $(port)) $< $@
+
 # Proofs
 # The synthesized netlist has no scan, so scan_en stays free there. The
 # placed one is compared in functional mode only, with scan_en held low.
 EQCHECK_SYNTH_PROOF = $(EQCHECK_JOB) $(EQCHECK_BUILD)/synth $(EQCHECK_SYNTH_NETLIST) $(EQCHECK_REFERENCE) $(EQCHECK_STAGES)
 EQCHECK_PLACED_PROOF = EQCHECK_SOURCE=$(EQCHECK_PLACED_DB) $(EQCHECK_JOB) $(EQCHECK_BUILD)/placed $(EQCHECK_PLACED_NO_SCAN) $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_STAGES) scan_en=0
+EQCHECK_ROUTED_PROOF = EQCHECK_SOURCE=$(EQCHECK_ROUTED_DB) $(EQCHECK_JOB) $(EQCHECK_BUILD)/routed $(EQCHECK_ROUTED_NO_SCAN) $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_STAGES) scan_en=0
 EQCHECK_STAGES_NOTE = cmp -s $(EQCHECK_SYNTH_NETLIST) $(EQCHECK_BUILD)/synthesis/synth.v \
   || echo "eqcheck: note: the flow's netlist differs from the one that wrote the stages, so the hints may help less"
 EQCHECK_NO_PLACED_NOTE = echo "eqcheck: no placed database in $(EQCHECK_RESULTS), so no placed netlist is checked"
@@ -103,13 +119,18 @@ equivalence-synth: $(EQCHECK_REFERENCE) $(EQCHECK_BUILD)/synthesis/synth.v
 equivalence-placed: $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_BUILD)/synthesis/synth.v $(if $(EQCHECK_PLACED_DB),$(EQCHECK_PLACED_NO_SCAN))
 	@$(if $(EQCHECK_PLACED_DB),$(EQCHECK_PLACED_PROOF),$(EQCHECK_NO_PLACED_NOTE))
 
-# Run the proofs one after the other, to stay within the thread budget
-equivalence: $(EQCHECK_REFERENCE) $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_BUILD)/synthesis/synth.v $(if $(EQCHECK_PLACED_DB),$(EQCHECK_PLACED_NO_SCAN))
-	@rm -f $(EQCHECK_BUILD)/summary.tsv $(EQCHECK_BUILD)/synth/result.tsv $(EQCHECK_BUILD)/placed/result.tsv
+equivalence-routed: $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_BUILD)/synthesis/synth.v $(EQCHECK_ROUTED_NO_SCAN)
+	@$(EQCHECK_ROUTED_PROOF)
+
+# Run the proofs one after the other, to stay within the thread budget. The
+# routed netlist is proved once the flow has one; CI stops at placement.
+equivalence: $(EQCHECK_REFERENCE) $(EQCHECK_REFERENCE_NO_SCAN) $(EQCHECK_BUILD)/synthesis/synth.v $(if $(EQCHECK_PLACED_DB),$(EQCHECK_PLACED_NO_SCAN)) $(if $(EQCHECK_ROUTED_DB),$(EQCHECK_ROUTED_NO_SCAN))
+	@rm -f $(EQCHECK_BUILD)/summary.tsv $(EQCHECK_BUILD)/synth/result.tsv $(EQCHECK_BUILD)/placed/result.tsv $(EQCHECK_BUILD)/routed/result.tsv
 	@$(EQCHECK_STAGES_NOTE)
 	@$(EQCHECK_SYNTH_PROOF)
 	@$(if $(EQCHECK_PLACED_DB),$(EQCHECK_PLACED_PROOF),$(EQCHECK_NO_PLACED_NOTE))
-	@cat $(EQCHECK_BUILD)/synth/result.tsv $(if $(EQCHECK_PLACED_DB),$(EQCHECK_BUILD)/placed/result.tsv) > $(EQCHECK_BUILD)/summary.tsv
+	@$(if $(EQCHECK_ROUTED_DB),$(EQCHECK_ROUTED_PROOF),echo "eqcheck: no routed database in $(EQCHECK_RESULTS), so no routed netlist is checked")
+	@cat $(EQCHECK_BUILD)/synth/result.tsv $(if $(EQCHECK_PLACED_DB),$(EQCHECK_BUILD)/placed/result.tsv) $(if $(EQCHECK_ROUTED_DB),$(EQCHECK_BUILD)/routed/result.tsv) > $(EQCHECK_BUILD)/summary.tsv
 	@echo "eqcheck: every proof passed (job, verdict, exit, seconds, source)"
 	@sed 's/^/  /' $(EQCHECK_BUILD)/summary.tsv
 
