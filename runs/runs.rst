@@ -183,3 +183,24 @@ measured in that run.
      - 0
      - 57.8%
      - Whole sign-off runs (sixth run)
+   * - post-route repair, flow's extraction
+     - 27,224
+     - detailed route and repair, partial sign-off
+     - +1.176 (sign-off)
+     - 0
+     - +0.126 (sign-off)
+     - 1
+     - 0
+     - 58.2%
+     - First post-route repair (first run)
+   * - post-route repair on the sign-off's RC corners
+     - 27,224
+     - whole sign-off, SIGNOFF PASS
+     - +1.178 (sign-off)
+     - 0
+     - +0.127 (sign-off)
+     - 1
+     - 0
+     - 58.2%
+     - First post-route repair (second run); Whole sign-off runs (seventh
+       run); ``runs/signoff.csv``
