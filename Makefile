@@ -10,7 +10,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff drc-extra
+.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff release drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -65,6 +65,11 @@ views: handoff
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:
 	sh scripts/signoff.sh
+
+# The release bars on the layout that make signoff built: nothing may be
+# open, and every figure must match runs/signoff.csv
+release: final-def
+	signoff run $(CONFIG) --release --out build/signoff/release -j 8
 
 # The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
 # They take about three hours here, so the copy of the configuration raises
