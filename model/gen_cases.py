@@ -10,6 +10,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kp_model as model  # noqa: E402
 import doppler_tie_mutant  # noqa: E402
+import doppler_ties  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEED = 20240611
@@ -333,6 +334,126 @@ def replica_busy_case():
     return replicas, waveforms, cpis
 
 
+# Doppler ties without a random draw
+# The tie columns come from an ordered search, the floor and the graded cells
+# from fixed formulas, so the case does not depend on NumPy's generator.
+
+TIE_WINDOW = 0x7800
+TIE_CPIS = 2
+TIE_LOW = 48
+TIE_SPAN = 31
+TIE_CANDIDATES = 100000
+FLOOR_LEVEL = 12
+GRADED_CELLS = 32
+GRADED_LOW = 16
+GRADED_STEP = 1
+PLAIN_TIES = False
+
+# W(0) and W(64) ties, per CPI: pattern, stage and the neighbours of the real
+# and imaginary parts. No two patterns of a CPI share a pulse, so that no
+# sample carries two echoes of about 23,000.
+EXIT_PLAN = (
+    ((0, 0, "even", "odd"), (1, 0, "odd", "even"), (2, 1, "even", "odd"), (4, 2, "even", "odd")),
+    ((3, 1, "odd", "even"), (4, 2, "odd", "even")),
+)
+EXIT_SPACING = 32
+EXIT_WINDOW = 0x7FFF
+
+
+def floor_phase(gate, pulse):
+    return 7 * gate * gate + 3 * gate * pulse * pulse + 5 * pulse + 11 * gate
+
+
+def place_columns(columns, first_gate):
+    """Give each column a gate, keeping columns of one bin out of each other's reference cells."""
+    placed = {}
+    for column, bin_index in columns:
+        for gate in range(first_gate, model.GATES - 2):
+            clear = all(abs(gate - other) >= model.GUARD + model.REFERENCE + 1
+                        for other, (_, other_bin) in placed.items() if other_bin == bin_index)
+            if gate not in placed and all(abs(gate - other) > 1 for other in placed) and clear:
+                placed[gate] = (column, bin_index)
+                break
+        else:
+            raise SystemExit(f"no gate left for a tie column in bin {bin_index}")
+    return placed
+
+
+def tie_pulses_plan(placed, replica, table, gain):
+    """Samples of one CPI: tie columns exact, graded cells and floor from formulas."""
+    used = set(placed)
+    free = [gate for gate in range(model.GATES) if gate not in used]
+    graded = {}
+    for index in range(GRADED_CELLS):
+        gate = free[(index * 5) % len(free)]
+        bin_index = (index * 7 + 3) % 16
+        amplitude = GRADED_LOW + GRADED_STEP * index
+        graded[gate] = tone_amplitudes(amplitude, bin_index, index * 37)
+    pulses = np.zeros((model.PULSES, model.POINTS, 2), dtype=np.int64)
+    for pulse in range(model.PULSES):
+        fixed = {}
+        for gate in range(model.GATES):
+            if gate in graded:
+                re, im = graded[gate][pulse]
+            elif gate not in used:
+                c, s = doppler_ties.unit_phasor(floor_phase(gate, pulse))
+                re, im = FLOOR_LEVEL * c / 2048, FLOOR_LEVEL * s / 2048
+            else:
+                continue
+            fixed[gate] = (round(re / gain), round(im / gain))
+        targets = {gate: column[pulse] for gate, (column, _) in placed.items()}
+        pulses[pulse] = doppler_ties.realize(targets, fixed, replica, table, gain)
+    return pulses
+
+
+def tone_amplitudes(amplitude, bin_index, phase):
+    return [(amplitude * c / 2048, amplitude * s / 2048)
+            for c, s in (doppler_ties.unit_phasor(phase + 16 * bin_index * p) for p in range(model.PULSES))]
+
+
+def doppler_ties_case():
+    replicas = (replica_spectrum(doppler_ties.waveform(), 2047), replica_spectrum(barker()))
+    waveforms = (doppler_ties.waveform(), barker())
+    window = [TIE_WINDOW] * model.PULSES
+    table = doppler_ties.waveform_table()
+
+    # Measure the gate value of one echo for the amplitude steps.
+    probe = 16000
+    gain = int(model.range_line(doppler_ties.echo_sum({0: (probe, 0)}, table), replicas[0])[0][0]) / probe
+
+    # Search the tie columns and share them out between the CPIs.
+    wanted = [key for key in doppler_ties.required_classes() if key[0] != "exit"]
+    columns, missing = doppler_ties.search_columns(wanted, window, TIE_LOW, TIE_SPAN, TIE_CANDIDATES)
+    if missing:
+        raise SystemExit(f"no tie column found for classes {sorted(missing, key=str)}")
+    print(f"  {len(columns)} tie columns, gain {gain:.5f} per echo unit")
+    cpis = []
+    for index in range(TIE_CPIS):
+        share = [doppler_ties.candidate(number, TIE_LOW, TIE_SPAN, not PLAIN_TIES)
+                 for number, _, _ in columns[index::TIE_CPIS]]
+        placed = place_columns(share, 3 + index)
+        pulses = tie_pulses_plan(placed, replicas[0], table, gain)
+        targets = [Target(gate, bin_index, 0) for gate, (_, bin_index) in sorted(placed.items())]
+        cpis.append(Cpi(wave=0, window=window, threshold=0x0C0 - 0x10 * (index % 2), targets=targets,
+                        pulses=pulses, faint=0))
+
+    # Add the CPIs of the W(0) and W(64) ties.
+    window = [EXIT_WINDOW] * model.PULSES
+    for plan in EXIT_PLAN:
+        placed = {}
+        for position, (pattern, stage, real, imaginary) in enumerate(plan):
+            wanted = [("exit", stage, "re", real), ("exit", stage, "im", imaginary)]
+            number = doppler_ties.search_exit(pattern, wanted, window, TIE_LOW, TIE_SPAN, TIE_CANDIDATES)
+            column = doppler_ties.exit_candidate(number, pattern, TIE_LOW, TIE_SPAN, not PLAIN_TIES)
+            magnitudes = doppler_ties.gate_magnitudes(column, window, doppler_ties.Trace())
+            placed[EXIT_SPACING // 2 + EXIT_SPACING * position] = (column, int(np.argmax(magnitudes)))
+        pulses = tie_pulses_plan(placed, replicas[0], table, gain)
+        targets = [Target(gate, bin_index, 0) for gate, (_, bin_index) in sorted(placed.items())]
+        cpis.append(Cpi(wave=0, window=window, threshold=0x0C0 - 0x10 * (len(cpis) % 2), targets=targets,
+                        pulses=pulses, faint=0))
+    return replicas, waveforms, cpis
+
+
 CASE_BUILDERS = {
     "chirp": chirp_case,
     "barker": barker_case,
@@ -341,6 +462,7 @@ CASE_BUILDERS = {
     "saturation": saturation_case,
     "cfar_edges": cfar_edges_case,
     "replica_busy": replica_busy_case,
+    "doppler_ties": doppler_ties_case,
 }
 
 
@@ -533,10 +655,68 @@ def check_doppler_tie(results):
         raise SystemExit("round-half-up in the Doppler scale unit gives the same reports")
 
 
+TIE_UNITS = ("window", "sum", "difference", "scale", "lane", "exit", "magnitude")
+
+
+def tie_reports(result, index, trace):
+    cpi = result["cpi"]
+    half = doppler_ties.corner_half(result["pulses"], cpi.wave, *result["replicas"])
+    return doppler_ties.traced_reports(half, result["window"], cpi.wave, result["threshold"], index, trace)
+
+
+def check_doppler_ties(results):
+    required = doppler_ties.required_classes()
+    ties = {}
+    seen = set()
+    for index, result in enumerate(results):
+        cpi = result["cpi"]
+
+        # check the traced pass against the model
+        trace = doppler_ties.Trace()
+        if tie_reports(result, index, trace) != result["reports"]:
+            raise SystemExit(f"CPI {index}: the traced Doppler pass differs from the model")
+        for key, count in trace.ties.items():
+            ties[key] = ties.get(key, 0) + count
+
+        # round each class of ties the other way alone
+        for key in trace.ties:
+            if key not in seen and tie_reports(result, index, doppler_ties.Trace(flip=[key])) != result["reports"]:
+                seen.add(key)
+        print(f"  CPI {index}: wave {cpi.wave}, {sum(trace.ties.values())} ties, "
+              f"{len(seen)} classes seen in the reports so far")
+
+    # list the classes
+    exits = [("exit", stage, part, neighbour) for stage in range(doppler_ties.STAGES)
+             for part in doppler_ties.PARTS for neighbour in doppler_ties.NEIGHBOURS]
+    for key in sorted(set(required) | set(ties) | set(exits), key=str):
+        operation, stage, part, neighbour = key
+        where = "" if stage is None else f" stage {stage}"
+        mark = "in reports" if key in seen else "not in reports"
+        if key not in required:
+            mark += ", not required"
+        print(f"  {operation}{where} {part} {neighbour}: {ties.get(key, 0)} ties, {mark}")
+    missing = [key for key in required if key not in seen]
+    if missing:
+        raise SystemExit(f"{len(missing)} tie classes change no report: {missing}")
+
+    # round half up and half away, one unit at a time
+    for mode in ("up", "away"):
+        for unit in TIE_UNITS:
+            changed = [index for index, result in enumerate(results)
+                       if tie_reports(result, index, doppler_ties.Trace(modes={unit: mode})) != result["reports"]]
+            print(f"  {unit} rounding half {mode}: reports change in CPIs {changed}")
+
+            # W(0) and W(64) ties fall at +-1023.5 only, where rounding half
+            # away from zero and half to even agree.
+            if not changed and (unit, mode) != ("exit", "away"):
+                raise SystemExit(f"{unit} rounding half {mode} gives the same reports")
+
+
 CASE_CHECKS = {
     "workload": [check_last_bin],
     "cfar_edges": [check_greatest_of],
     "saturation": [check_saturation, check_doppler_tie],
+    "doppler_ties": [check_doppler_ties, check_doppler_tie],
 }
 
 
@@ -604,7 +784,29 @@ def check_threshold_bits(picked):
     print("threshold bits 0 to 3 take both values: " + ", ".join(f"0x{t:03x}" for t in thresholds))
 
 
+def negative_tie_check():
+    """Build the tie case from plain tones, without the ripple that makes
+    most of its ties, and require the tie check to fail on it."""
+    global PLAIN_TIES
+    PLAIN_TIES = True
+    print("case doppler_ties from plain tones, where the tie check must fail")
+    try:
+        _, results = run_case("doppler_ties")
+    except SystemExit as error:
+        print(f"negative tie check not run: the plain case cannot be built ({error})")
+        return 1
+    try:
+        check_doppler_ties(results)
+    except SystemExit as error:
+        print(f"negative tie check: the check fails as it must ({error})")
+        return 0
+    print("negative tie check FAILED: the check passes on the plain tones")
+    return 1
+
+
 def main():
+    if sys.argv[1:] == ["--negative-ties"]:
+        sys.exit(negative_tie_check())
     names = sys.argv[1:] or list(CASE_BUILDERS)
     generated = {}
     for name in names:

@@ -33,6 +33,10 @@ step model make --no-print-directory model
 step reset-check sh tools/xcheck.sh rtl/files.f 1
 step chain sh tests/chain/run_chain.sh
 step chain-four-state sh tools/chain_sim.sh
+
+# The Doppler tie case runs here only, since the sign-off bench is full.
+step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
+
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check

@@ -7,7 +7,10 @@ arithmetic follows the specification's sections on twiddle factors, the
 forward transform, the corner turn and pair sums, the Doppler engine and the
 CFAR detector, and is written here with plain integers so that it does not
 share code with the reference model. When the reference model can be
-imported, the Doppler and CFAR results are also checked against it.
+imported, the Doppler and CFAR results are also checked against it. The
+columns of the doppler16ties pass are the tie columns that the reference
+model's case generator searches, so that pass needs the model, but its
+expected magnitudes are computed here too.
 
 Usage: ct_vectors.py OUTDIR [--seed N] [--corrupt NAME]
 """
@@ -211,6 +214,37 @@ def doppler_case(rng, points, full_window):
     return window, before, half_image(after_slots), columns, signed_window
 
 
+def tie_case():
+    """Doppler columns with rounding ties in every stage, from the reference model's search"""
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+    try:
+        import doppler_ties
+        import gen_cases
+    except ImportError as error:
+        raise SystemExit(f"ct_vectors: the tie columns need the reference model ({error})")
+    window = [gen_cases.TIE_WINDOW] * 16
+    wanted = [key for key in doppler_ties.required_classes() if key[0] != "exit"]
+    numbers, missing = doppler_ties.search_columns(wanted, window, gen_cases.TIE_LOW, gen_cases.TIE_SPAN,
+                                                   gen_cases.TIE_CANDIDATES)
+    if missing:
+        raise SystemExit(f"ct_vectors: no tie column for {sorted(missing, key=str)}")
+    slots = []
+    for gate in range(GATES):
+        if gate < len(numbers):
+            samples, _ = doppler_ties.candidate(numbers[gate][0], gen_cases.TIE_LOW, gen_cases.TIE_SPAN)
+        else:
+            samples = [(FULL_SCALE[(gate + p) % 4], FULL_SCALE[(3 * gate + p) % 4]) for p in range(16)]
+        slots.append([pack_sample(re, im) for re, im in samples])
+    after_slots = [list(column) for column in slots]
+    columns = []
+    for gate in range(GATES):
+        samples = [unpack_sample(word) for word in slots[gate]]
+        magnitudes = doppler_gate(samples, window, 16)
+        columns.append(magnitudes)
+        after_slots[gate][:16] = magnitudes
+    return window, half_image(slots), half_image(after_slots), columns, len(numbers)
+
+
 def cfar_case(rng, bins, threshold):
     magnitudes = []
     for bin_index in range(bins):
@@ -297,8 +331,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--corrupt", choices=["doppler16", "doppler8", "doppler16full", "doppler8full", "cfar16",
-                                              "writer"])
+    parser.add_argument("--corrupt", choices=["doppler16", "doppler8", "doppler16full", "doppler8full",
+                                              "doppler16ties", "cfar16", "writer"])
     args = parser.parse_args()
     out = Path(args.outdir)
     out.mkdir(parents=True, exist_ok=True)
@@ -330,6 +364,24 @@ def main():
         write_hex(out / f"{name}_window.hex", window, 4)
         write_hex(out / f"{name}_before.hex", before, 16)
         write_hex(out / f"{name}_after.hex", after, 16)
+
+    print("ct_vectors: Doppler, 16 points with rounding ties")
+    window, before, after, magnitudes, count = tie_case()
+    print(f"ct_vectors: doppler16ties holds {count} tie columns")
+    samples = []
+    for gate in range(GATES):
+        column = []
+        for position in range(16):
+            index, upper = location(gate, position)
+            column.append(unpack_sample((before[index] >> (32 * upper)) & 0xFFFFFFFF))
+        samples.append(column)
+    checks["doppler16ties"] = (16, {"samples": samples, "magnitudes": magnitudes}, window)
+    if args.corrupt == "doppler16ties":
+        after[17] ^= 1
+        print("ct_vectors: doppler16ties expected word 17 corrupted on request")
+    write_hex(out / "doppler16ties_window.hex", window, 4)
+    write_hex(out / "doppler16ties_before.hex", before, 16)
+    write_hex(out / "doppler16ties_after.hex", after, 16)
 
     print("ct_vectors: CFAR, 16 and 8 bins")
     cfar_runs = []

@@ -193,6 +193,7 @@ module kp_doppler_tb;
     run_pass("doppler8", 1'b1);
     run_pass("doppler16full", 1'b0);
     run_pass("doppler8full", 1'b1);
+    run_pass("doppler16ties", 1'b0);
     if (errors != 0) begin
       $fatal(1, "kp_doppler_tb: FAIL, %0d checks failed", errors);
     end
