@@ -2,10 +2,12 @@
 # Top-level testbench in Poppy
 set -e
 cd "$(dirname "$0")/.."
-build=build/bench_sim
+build=${BENCH_BUILD:-build/bench_sim}
 mkdir -p "$build"
 seed=${SEED:-1}
-runs=${*:-workload chirp barker pair saturation cfar_edges jitter pri8000 regs resets framing port_reset replica_busy}
+
+# A run given as TEST:CASE plays that case folder with that test.
+runs=${*:-workload chirp barker pair saturation cfar_edges jitter pri8000 regs resets framing port_reset replica_busy saturation:doppler_ties}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # write the file list
@@ -22,9 +24,14 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 status=0
 for run in $runs; do
+  test=${run%%:*}
+  plusargs="+test=$test"
+  if [ "$test" != "$run" ]; then
+    plusargs="$plusargs +case=${run#*:}"
+  fi
   echo "bench: $run in the four-state simulator, seed $seed"
-  log=$build/$run.log
-  if poppy sim -f "$build/files.f" --top kippen_pcd_tb --seed "$seed" --threads 1 +test=$run +period_ns=8.51 > "$log" 2>&1 \
+  log=$build/$(echo "$run" | tr : _).log
+  if poppy sim -f "$build/files.f" --top kippen_pcd_tb --seed "$seed" --threads 1 $plusargs +period_ns=8.51 > "$log" 2>&1 \
      && tail -n 1 "$log" | grep -q "^BENCH PASS"; then
     echo "bench: $run passed"
   else
