@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+Release 1.0 was checked from clean checkouts of commit be92168, whose
+design, constraints, flow and sign-off files the tagged release holds
+unchanged. Each run started from an empty build folder on eight threads.
+
+Clean checkout: CI
+------------------
+
+``bash .ci/run`` with an empty ``HOME`` passed in 331 s:
+
+.. code-block:: text
+
+   ci: chain passed in 46 s
+   ci: chain-four-state passed in 138 s
+   ci: doppler-ties passed in 6 s
+   ci: place passed in 68 s
+   ci: equivalence passed in 21 s
+   ci: early passed in 33 s
+   ci: function passed
+   11 passed, 0 failed
+
+Clean checkout: make signoff
+----------------------------
+
+``make signoff`` rebuilt the layout from synthesis in 210 s, built the views
+in 28 s, ran the whole sign-off in 721 s and then the project's own checks.
+The rebuilt DEF and final netlist are byte for byte those of the seventh
+whole run. It took 1,147 s in all:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_range_line_cycles=2400 bench_report_latency_cycles=10980 synth_cells=27216 die_area_um2=2.697e+06 core_area_um2=2.6557e+06 cell_area_um2=5.8585e+05 wire_length_um=2.2652e+06 power_mw=30.021 period_ns=8.51 setup_slack_ns=1.1781 hold_slack_ns=0.12707 ...
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   signoff: views-match passed in 79 s
+   signoff: equivalence passed in 28 s
+   17 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the project's
+workspace, so it is not applicable there. It passed in the seventh whole
+run and the release trial in the workspace.
+
+Clean checkout: make release
+----------------------------
+
+``make release`` (the sign-off's release bars) then ran on the same layout
+in 739 s:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Figures against the README
+--------------------------
+
+Every figure of the README's table that these runs measure was compared
+with the runs' reports. All agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean checkout
+   * - setup slack at slow (ns)
+     - +1.178
+     - +1.1781
+   * - hold slack, fast / typical / slow (ns)
+     - +0.127 / +0.214 / +0.311
+     - +0.12707 / +0.213915 / +0.31117
+   * - ``clk`` latest arrival, slow / typical / fast (ns)
+     - 1.82 / 1.17 / 0.79
+     - 1.822 / 1.167 / 0.785
+   * - ``clk`` skew, slow / typical / fast (ns)
+     - 0.33 / 0.22 / 0.14
+     - 0.334 / 0.217 / 0.143
+   * - cells as placed, from synthesis
+     - 33,166, 27,216
+     - 33,166, 27,216
+   * - die area (um2)
+     - 2,697,033
+     - 2.697e+06
+   * - power (mW)
+     - 30.0
+     - 30.021
+   * - Liberty views, worst arc slow / typical / fast (ps)
+     - 10.4 / 9.2 / 8.5
+     - 10.4 / 9.2 / 8.5
+   * - utilization as placed
+     - 58.2%
+     - 58.21%
+   * - static drop per rail
+     - 0.038%
+     - 0.0379%
+   * - grid current density, worst share of the limit
+     - 8.8%
+     - 8.781%
+   * - mutants caught, all / control
+     - 45 of 50 (five survive)
+     - 28 of 30, 17 of 20
+   * - range line, report latency (cycles)
+     - 2,400, 10,980
+     - 2,400, 10,980
