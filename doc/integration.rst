@@ -6,9 +6,11 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-The figures below come from the seventh whole sign-off run (Whole sign-off
-runs, in the runs) and from the project's own clock report on the same
-layout, unless a row names another run.
+The figures below come from the release 1.0 runs from a clean checkout
+(Release 1.0, in the runs): the whole sign-off run and the release run of
+``make signoff`` and ``make release``, and the project's own checks in the
+same ``make signoff``. They equal the seventh whole sign-off run's on the
+same layout.
 
 Views
 -----
@@ -136,7 +138,8 @@ parasitics, are:
      - 0.241
 
 The mean insertion comes from the sign-off run, the latest arrival and the
-skew from ``make clock-report``, whose extraction differs slightly.
+skew from the clock report of ``make signoff``, whose extraction differs
+slightly.
 
 The four copies are identical, so each has these insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
