@@ -79,9 +79,8 @@ straps, parallel to them, and nowhere else.
 
 The block holds no metal fill and no fill for Activ or GatPoly beyond its
 filler cells. The chip's fill must cover the block's area, and the density
-rules are checked at the chip. The sign-off's DRC found no marker in the
-block's GDS, and the kit's extra rules found none on the sixth whole run's
-GDS, before the post-route repair.
+rules are checked at the chip. The kit's DRC, with its extra rules, found
+no marker in the block's release GDS.
 
 Stacking the copies
 -------------------

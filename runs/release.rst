@@ -3,7 +3,8 @@ Release 1.0
 
 Release 1.0 was checked from clean checkouts of commit be92168, whose
 design, constraints, flow and sign-off files the tagged release holds
-unchanged. Each run started from an empty build folder on eight threads.
+unchanged, and then of the tagged commit c150340 itself. Each run started
+from an empty build folder on eight threads.
 
 Clean checkout: CI
 ------------------
@@ -105,3 +106,29 @@ with the runs' reports. All agree:
    * - range line, report latency (cycles)
      - 2,400, 10,980
      - 2,400, 10,980
+
+The tagged commit
+-----------------
+
+The same three runs from a clean checkout of the tagged commit c150340 gave
+the same verdicts and figures. Its DEF and final netlist equal those of
+be92168 byte for byte, and its GDS differs only in the dates that the GDS
+header holds:
+
+.. code-block:: text
+
+   ci rc 0 in 313 s                  11 passed, 0 failed
+   make signoff rc 0 in 1299 s       PASS  record       17 of 17 items passed, 0 s
+                                     SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+                                     17 passed, 0 failed
+   make release rc 0 in 800 s        PASS  record       17 of 17 items passed, 0 s
+                                     SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` ran the kit's extra rules to the end on the release GDS
+(built in the workspace, equal to the tagged commit's apart from the header
+dates), on three cores. It passed after 6,438 s with no marker in the main
+decks (front end, back end, wells) or in any of the six extra groups.
+Density was not checked.

@@ -204,3 +204,14 @@ measured in that run.
      - 58.2%
      - First post-route repair (second run); Whole sign-off runs (seventh
        run); ``runs/signoff.csv``
+   * - ``make signoff`` and ``make release`` in fresh clones of be92168
+       and of the tagged c150340
+     - 27,224
+     - whole sign-off, release bars and own checks, SIGNOFF PASS
+     - +1.178 (sign-off)
+     - 0
+     - +0.127 (sign-off)
+     - 1
+     - 0
+     - 58.2%
+     - Release 1.0

@@ -388,3 +388,7 @@ free core, so the run took longer than its longest deck.
 
 Density and metal fill were not checked, and the SRAM macros are black boxes
 to the decks.
+
+On the release layout, with the post-route repair, ``make drc-extra`` ran
+again and passed after 6,438 s, with no marker in any deck (Release 1.0, in
+these runs).
