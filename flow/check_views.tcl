@@ -140,14 +140,13 @@ foreach clock [all_clocks] {
 # Drive every input and load every output as one point gives
 # A timer may count an input driver's delay at the port or at its loads,
 # so the ports are driven ideally, and every arc then starts at its port.
-proc apply_point {point} {
+proc apply_slews {point} {
   lassign $point name clock_slew data_slew load
   if {$name eq "driver"} {
     foreach {port rise fall} $::driver_slews {
       set_input_transition -rise $rise [get_ports $port]
       set_input_transition -fall $fall [get_ports $port]
     }
-    set_load $::sdc_load [all_outputs]
     return
   }
   foreach port [all_inputs] {
@@ -157,7 +156,36 @@ proc apply_point {point} {
       set_input_transition $data_slew $port
     }
   }
-  set_load $load [all_outputs]
+}
+
+proc apply_point {point} {
+  lassign $point name clock_slew data_slew load
+  apply_slews $point
+  if {$name eq "driver"} {
+    set_load $::sdc_load [all_outputs]
+  } else {
+    set_load $load [all_outputs]
+  }
+}
+
+# Drive and load the ports as one point gives. A load changed after the
+# design has been timed drops the port nets' wires in OpenROAD
+# (runs/views_1_1.rst): the net is then timed with its pin capacitance alone
+# until the SPEF is read again. So wherever the load changes, both timers
+# read the extracted wires again, and the points are timed in order of
+# their load, so that each load is set once in each pass.
+set ::current_load ""
+proc set_point {point} {
+  lassign $point name clock_slew data_slew load
+  if {$name eq "driver"} { set load $::sdc_load }
+  set changed [expr {$::current_load eq "" || $load != $::current_load}]
+  if {$changed} {
+    apply_point $point
+    read_spef $::env(SPEF_FILE)
+    set ::current_load $load
+  } else {
+    apply_slews $point
+  }
 }
 
 # Write each input's own capacitance, pins and wire
@@ -255,10 +283,11 @@ proc write_input_checks {file} {
 # Time the checks at every point with the derates
 # The model carries the block's own derates in its setup and hold checks,
 # because the top does not derate check arcs.
-foreach point $points {
+set timed_points [lsort -real -index 3 $points]
+foreach point $timed_points {
   set folder $out/[lindex $point 0]
   file mkdir $folder
-  apply_point $point
+  set_point $point
   sta::worst_slack_cmd max
   set count [write_input_checks $folder/from_inputs.tsv]
   write_clock_pins $folder/clock_pins_derated.tsv
@@ -269,9 +298,9 @@ foreach point $points {
 # Delay arcs are derated again by the top that reads the model, so the
 # model leaves them without the block's derates.
 unset_timing_derate
-foreach point $points {
+foreach point $timed_points {
   set folder $out/[lindex $point 0]
-  apply_point $point
+  set_point $point
   sta::worst_slack_cmd max
   foreach edge {rise fall} {
     set channel [open $folder/to_$edge.json w]
