@@ -1,14 +1,8 @@
-# Extracted parasitics at one RC corner
+# Net totals of one SPEF against a reference SPEF of the same routed block
 
-if {![info exists ::env(SPEF_STAGE)] || $::env(SPEF_STAGE) ni {write compare}} {
-  error "write_spef_corner: SPEF_STAGE must be write or compare"
-}
-set stage $::env(SPEF_STAGE)
-set needed [expr {$stage eq "write" ? {ODB_FILE TECH_LEF RCX_RULES CAP_SCALE SPEF_FILE}
-                                    : {SPEF_FILE REFERENCE_SPEF CORNER REPORT_FILE}}]
-foreach name $needed {
+foreach name {SPEF_FILE REFERENCE_SPEF CORNER REPORT_FILE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "write_spef_corner: $name is not set"
+    error "compare_spef: $name is not set"
   }
 }
 
@@ -60,7 +54,7 @@ proc net_totals {file} {
   }
   close $channel
   if {$cap_unit eq "" || $res_unit eq "" || ![dict size $totals]} {
-    error "write_spef_corner: cannot read $file"
+    error "compare_spef: cannot read $file"
   }
   return $totals
 }
@@ -70,89 +64,67 @@ proc percentile {values fraction} {
   lindex $values [expr {int($fraction * ([llength $values] - 1) + 0.5)}]
 }
 
-if {$stage eq "compare"} {
-  set ours [net_totals $::env(SPEF_FILE)]
-  set reference [net_totals $::env(REFERENCE_SPEF)]
-  set common {}
-  set only_ours {}
-  set only_reference {}
-  foreach net [dict keys $ours] {
-    if {[dict exists $reference $net]} { lappend common $net } else { lappend only_ours $net }
-  }
-  foreach net [dict keys $reference] {
-    if {![dict exists $ours $net]} { lappend only_reference $net }
-  }
-  set common [lsort $common]
+set ours [net_totals $::env(SPEF_FILE)]
+set reference [net_totals $::env(REFERENCE_SPEF)]
+set common {}
+set only_ours {}
+set only_reference {}
+foreach net [dict keys $ours] {
+  if {[dict exists $reference $net]} { lappend common $net } else { lappend only_ours $net }
+}
+foreach net [dict keys $reference] {
+  if {![dict exists $ours $net]} { lappend only_reference $net }
+}
+set common [lsort $common]
 
-  # Sum over the common nets and rank the ratios of the nets that carry
-  # more than 1 fF or 1 ohm
-  set sums {0.0 0.0 0.0 0.0}
-  set cap_ratios {}
-  set res_ratios {}
-  foreach net $common {
-    lassign [dict get $ours $net] cap res
-    lassign [dict get $reference $net] reference_cap reference_res
-    set sums [list [expr {[lindex $sums 0] + $cap}] [expr {[lindex $sums 1] + $reference_cap}] \
-      [expr {[lindex $sums 2] + $res}] [expr {[lindex $sums 3] + $reference_res}]]
-    if {$reference_cap > 1.0} { lappend cap_ratios [expr {$cap / $reference_cap}] }
-    if {$reference_res > 1.0} { lappend res_ratios [expr {$res / $reference_res}] }
-  }
-  set cap_ratios [lsort -real $cap_ratios]
-  set res_ratios [lsort -real $res_ratios]
+# Sum over the common nets and rank the ratios of the nets that carry
+# more than 1 fF or 1 ohm
+set sums {0.0 0.0 0.0 0.0}
+set cap_ratios {}
+set res_ratios {}
+foreach net $common {
+  lassign [dict get $ours $net] cap res
+  lassign [dict get $reference $net] reference_cap reference_res
+  set sums [list [expr {[lindex $sums 0] + $cap}] [expr {[lindex $sums 1] + $reference_cap}] \
+    [expr {[lindex $sums 2] + $res}] [expr {[lindex $sums 3] + $reference_res}]]
+  if {$reference_cap > 1.0} { lappend cap_ratios [expr {$cap / $reference_cap}] }
+  if {$reference_res > 1.0} { lappend res_ratios [expr {$res / $reference_res}] }
+}
+set cap_ratios [lsort -real $cap_ratios]
+set res_ratios [lsort -real $res_ratios]
 
-  set lines [list "# $::env(CORNER): [file tail $::env(SPEF_FILE)] against [file tail $::env(REFERENCE_SPEF)]"]
-  lappend lines [format "nets: %d in both, %d only here, %d only in the reference" \
-    [llength $common] [llength $only_ours] [llength $only_reference]]
-  if {[llength $only_ours]} { lappend lines "  only here, first: [join [lrange [lsort $only_ours] 0 4] {, }]" }
-  if {[llength $only_reference]} { lappend lines "  only in the reference, first: [join [lrange [lsort $only_reference] 0 4] {, }]" }
-  lassign $sums cap reference_cap res reference_res
-  lappend lines [format "total capacitance: %.1f pF against %.1f pF, ratio %.4f" \
-    [expr {$cap / 1000}] [expr {$reference_cap / 1000}] [expr {$cap / $reference_cap}]]
-  lappend lines [format "total resistance: %.1f kohm against %.1f kohm, ratio %.4f" \
-    [expr {$res / 1000}] [expr {$reference_res / 1000}] [expr {$res / $reference_res}]]
-  foreach kind {capacitance resistance} ratios [list $cap_ratios $res_ratios] {
-    lappend lines [format "net %s ratio over %d nets: 5%% %.3f, median %.3f, 95%% %.3f" $kind [llength $ratios] \
-      [percentile $ratios 0.05] [percentile $ratios 0.5] [percentile $ratios 0.95]]
-  }
-
-  # List a sample: the clock roots, the five largest nets of the reference
-  # and every 5,000th common net by name
-  set largest [lrange [lsort -real -decreasing -stride 2 -index 1 \
-    [concat {*}[lmap net $common { list $net [lindex [dict get $reference $net] 0] }]]] 0 9]
-  set sample [concat {clk reg_clk} [dict keys $largest]]
-  for {set index 0} {$index < [llength $common]} {incr index 5000} { lappend sample [lindex $common $index] }
-  lappend lines [format "%-44s %10s %10s %7s %10s %10s %7s" net C_fF C_ref_fF ratio R_ohm R_ref_ohm ratio]
-  foreach net [lsort -unique $sample] {
-    if {![dict exists $ours $net] || ![dict exists $reference $net]} continue
-    lassign [dict get $ours $net] cap res
-    lassign [dict get $reference $net] reference_cap reference_res
-    lappend lines [format "%-44s %10.2f %10.2f %7.3f %10.1f %10.1f %7s" $net $cap $reference_cap \
-      [expr {$cap / $reference_cap}] $res $reference_res \
-      [expr {$reference_res > 0 ? [format %.3f [expr {$res / $reference_res}]] : "-"}]]
-  }
-  set channel [open $::env(REPORT_FILE) w]
-  puts $channel [join $lines "\n"]
-  close $channel
-  puts [join $lines "\n"]
-  puts "write_spef_corner: wrote $::env(REPORT_FILE)"
-  exit 0
+set lines [list "# $::env(CORNER): [file tail $::env(SPEF_FILE)] against [file tail $::env(REFERENCE_SPEF)]"]
+lappend lines [format "nets: %d in both, %d only here, %d only in the reference" \
+  [llength $common] [llength $only_ours] [llength $only_reference]]
+if {[llength $only_ours]} { lappend lines "  only here, first: [join [lrange [lsort $only_ours] 0 4] {, }]" }
+if {[llength $only_reference]} { lappend lines "  only in the reference, first: [join [lrange [lsort $only_reference] 0 4] {, }]" }
+lassign $sums cap reference_cap res reference_res
+lappend lines [format "total capacitance: %.1f pF against %.1f pF, ratio %.4f" \
+  [expr {$cap / 1000}] [expr {$reference_cap / 1000}] [expr {$cap / $reference_cap}]]
+lappend lines [format "total resistance: %.1f kohm against %.1f kohm, ratio %.4f" \
+  [expr {$res / 1000}] [expr {$reference_res / 1000}] [expr {$res / $reference_res}]]
+foreach kind {capacitance resistance} ratios [list $cap_ratios $res_ratios] {
+  lappend lines [format "net %s ratio over %d nets: 5%% %.3f, median %.3f, 95%% %.3f" $kind [llength $ratios] \
+    [percentile $ratios 0.05] [percentile $ratios 0.5] [percentile $ratios 0.95]]
 }
 
-set scale $::env(CAP_SCALE)
-if {![string is double -strict $scale] || $scale <= 0} {
-  error "write_spef_corner: CAP_SCALE '$scale' is no positive number"
+# List a sample: the clock roots, the five largest nets of the reference
+# and every 5,000th common net by name
+set largest [lrange [lsort -real -decreasing -stride 2 -index 1 \
+  [concat {*}[lmap net $common { list $net [lindex [dict get $reference $net] 0] }]]] 0 9]
+set sample [concat {clk reg_clk} [dict keys $largest]]
+for {set index 0} {$index < [llength $common]} {incr index 5000} { lappend sample [lindex $common $index] }
+lappend lines [format "%-44s %10s %10s %7s %10s %10s %7s" net C_fF C_ref_fF ratio R_ohm R_ref_ohm ratio]
+foreach net [lsort -unique $sample] {
+  if {![dict exists $ours $net] || ![dict exists $reference $net]} continue
+  lassign [dict get $ours $net] cap res
+  lassign [dict get $reference $net] reference_cap reference_res
+  lappend lines [format "%-44s %10.2f %10.2f %7.3f %10.1f %10.1f %7s" $net $cap $reference_cap \
+    [expr {$cap / $reference_cap}] $res $reference_res \
+    [expr {$reference_res > 0 ? [format %.3f [expr {$res / $reference_res}]] : "-"}]]
 }
-source [file join [file dirname [file normalize [info script]]] rc_corners.tcl]
-read_db $::env(ODB_FILE)
-set_via_resistances $::env(TECH_LEF)
-
-# Extract the routed wires with the kit's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set nominal $::env(SPEF_FILE).nominal
-write_spef $nominal
-
-# Scale the capacitance to the corner
-write_scaled_spef $nominal $::env(SPEF_FILE) $scale
-file delete $nominal
-puts "write_spef_corner: wrote $::env(SPEF_FILE), capacitance times $scale"
+set channel [open $::env(REPORT_FILE) w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+puts "compare_spef: wrote $::env(REPORT_FILE)"

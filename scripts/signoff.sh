@@ -26,7 +26,8 @@ step() {
   fi
 }
 
-# build the layout and the views
+# build the layout and the views; the views' parasitics come from a run of
+# the sign-off's extraction alone, in build/signoff/parasitics
 step layout make --no-print-directory final-def
 step views make --no-print-directory views
 
@@ -49,6 +50,7 @@ step handoff-sdc-negative make --no-print-directory check-handoff-sdc-negative
 step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF_DIR=$out
 step reset-check make --no-print-directory reset-check-netlists
 step views-match make --no-print-directory check-views
+step views-router make --no-print-directory check-views-router
 step views-negative make --no-print-directory check-views-negative
 step views-negative-entry make --no-print-directory check-views-negative-entry
 step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
