@@ -44,16 +44,38 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_SDC,$(mode)))
 
 handoff-chains: $(HANDOFF_CHAINS)
 
-# Parasitics at each RC corner
-define HANDOFF_SPEF_RULE
-$(call HANDOFF_SPEF,$(1)): $(HANDOFF_ODB) $(PROJECT_DIR)/flow/write_spef_corner.tcl $(PROJECT_DIR)/flow/rc_corners.tcl
+# Parasitics at each RC corner: the sign-off's own extraction of the routed
+# block, from a run of its parasitics check alone, in a folder of its own
+# since a run empties its folder. The hand-off SPEF is that file, unchanged,
+# so that the chip times the block on the wires that signed it off.
+HANDOFF_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+HANDOFF_PARASITICS_RUN := $(PROJECT_DIR)/build/signoff/parasitics
+HANDOFF_PARASITICS_REPORT := $(HANDOFF_PARASITICS_RUN)/report.json
+HANDOFF_SIGNOFF_SPEF = $(HANDOFF_PARASITICS_RUN)/parasitics/$(HANDOFF_PVT_$(1)).spef
+HANDOFF_RESULTS_VAR = $(patsubst $(PROJECT_DIR)/%,%,$(HANDOFF_RESULTS))
+
+$(HANDOFF_PARASITICS_REPORT): $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.odb
 	@mkdir -p $(HANDOFF_WORK)
-	rm -f $$@
-	SPEF_STAGE=write ODB_FILE=$(HANDOFF_ODB) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	RCX_RULES=$(RCX_CORNER_RULES) CAP_SCALE=$(RC_CAP_SCALE_$(1)) SPEF_FILE=$$@ \
-	$(HANDOFF_RUN) $(PROJECT_DIR)/flow/write_spef_corner.tcl \
-	  > $(HANDOFF_WORK)/spef_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/spef_$(1).log; rm -f $$@; exit 1; }
-	@grep '^write_spef_corner: wrote' $(HANDOFF_WORK)/spef_$(1).log
+	cd $(PROJECT_DIR) && signoff run $(HANDOFF_SIGNOFF_CONFIG) --only parasitics -D results=$(HANDOFF_RESULTS_VAR) \
+	  --out $(HANDOFF_PARASITICS_RUN) -j $(HANDOFF_THREADS) > $(HANDOFF_WORK)/parasitics.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR)|^SIGNOFF' $(HANDOFF_WORK)/parasitics.log || true
+	@if ! grep -q '^PASS  *parasitics' $(HANDOFF_WORK)/parasitics.log; then \
+	  echo "handoff: FAIL, the sign-off's extraction did not pass; see $(HANDOFF_WORK)/parasitics.log"; \
+	  rm -f $@; exit 1; \
+	fi
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) pvt=$(HANDOFF_PVT_slow);; typ) pvt=$(HANDOFF_PVT_typ);; fast) pvt=$(HANDOFF_PVT_fast);; esac; \
+	  test -s $(HANDOFF_PARASITICS_RUN)/parasitics/$$pvt.spef \
+	    || { echo "handoff: FAIL, the sign-off wrote no $$pvt.spef"; rm -f $@; exit 1; }; \
+	done
+	@test -s $@ || { echo "handoff: FAIL, the sign-off wrote no $@"; exit 1; }
+	@touch $@
+
+define HANDOFF_SPEF_RULE
+$(call HANDOFF_SPEF,$(1)): $(HANDOFF_PARASITICS_REPORT)
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $(call HANDOFF_SIGNOFF_SPEF,$(1)) $$@
+	@echo "handoff: wrote $$@, the sign-off's extraction at $(HANDOFF_PVT_$(1))"
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_SPEF_RULE,$(corner))))
 
@@ -123,11 +145,14 @@ check-handoff-sdc-negative: $(call HANDOFF_SDC,func)
 	if [ $$status -eq 0 ]; then echo "check-handoff-sdc-negative: PASS, both copies failed"; \
 	else echo "check-handoff-sdc-negative: FAIL"; fi; exit $$status
 
-# Each corner's parasitics against the ones that sign-off extracted: net
-# totals, then the worst slacks of mode func with each. This is a
-# comparison, with no limit.
+# Each corner's hand-off parasitics against the ones that the whole sign-off
+# run extracted and timed: they must be the same file but for its date line.
+# The post-route repair stage's own extraction at the same corner is then
+# compared with them by net totals and by the worst slacks of mode func, as
+# a figure with no limit.
 HANDOFF_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)
 HANDOFF_COMPARE := $(HANDOFF_WORK)/spef_compare.rpt
+HANDOFF_REPAIR_SPEF = $(HANDOFF_RESULTS)/5_4_eco_after_$(1).spef
 compare-handoff-spef: handoff-spef
 	@mkdir -p $(HANDOFF_WORK)/compare
 	rm -f $(HANDOFF_COMPARE)
@@ -138,14 +163,25 @@ compare-handoff-spef: handoff-spef
 	    fast) pvt=$(HANDOFF_PVT_fast); libs="$(HANDOFF_LIBS_fast)";; \
 	  esac; \
 	  reference=$(HANDOFF_SIGNOFF_DIR)/parasitics/$$pvt.spef; \
+	  handoff=$(HANDOFF_VIEWS)/$(DESIGN_NAME)_$$pvt.spef; \
 	  test -s $$reference || { echo "handoff: FAIL, $$reference is missing"; exit 1; }; \
-	  SPEF_STAGE=compare SPEF_FILE=$(HANDOFF_VIEWS)/$(DESIGN_NAME)_$$pvt.spef REFERENCE_SPEF=$$reference \
+	  grep -v '^\*DATE ' $$handoff > $(HANDOFF_WORK)/compare/handoff_$$corner.spef; \
+	  grep -v '^\*DATE ' $$reference > $(HANDOFF_WORK)/compare/signoff_$$corner.spef; \
+	  if cmp -s $(HANDOFF_WORK)/compare/handoff_$$corner.spef $(HANDOFF_WORK)/compare/signoff_$$corner.spef; then \
+	    rm -f $(HANDOFF_WORK)/compare/handoff_$$corner.spef $(HANDOFF_WORK)/compare/signoff_$$corner.spef; \
+	    echo "# $$corner: $$(basename $$handoff) equals the whole run's $$pvt.spef but for its date line" >> $(HANDOFF_COMPARE); \
+	  else \
+	    echo "handoff: FAIL, $$handoff differs from $$reference"; exit 1; \
+	  fi; \
+	  repair=$(HANDOFF_RESULTS)/5_4_eco_after_$$corner.spef; \
+	  test -s $$repair || { echo "handoff: FAIL, $$repair is missing"; exit 1; }; \
+	  SPEF_FILE=$$repair REFERENCE_SPEF=$$reference \
 	  CORNER=$$corner REPORT_FILE=$(HANDOFF_WORK)/compare/nets_$$corner.rpt \
-	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/write_spef_corner.tcl > $(HANDOFF_WORK)/compare/nets_$$corner.log 2>&1 \
+	  $(HANDOFF_RUN) $(PROJECT_DIR)/flow/compare_spef.tcl > $(HANDOFF_WORK)/compare/nets_$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/compare/nets_$$corner.log; exit 1; }; \
 	  cat $(HANDOFF_WORK)/compare/nets_$$corner.rpt >> $(HANDOFF_COMPARE); \
-	  for source in handoff signoff; do \
-	    spef=$(HANDOFF_VIEWS)/$(DESIGN_NAME)_$$pvt.spef; [ $$source = signoff ] && spef=$$reference; \
+	  for source in repair signoff; do \
+	    spef=$$repair; [ $$source = signoff ] && spef=$$reference; \
 	    CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$$spef SDC_FILE=$(SDC_FILE) \
 	    SIGNOFF_MODE=func REPORT_FILE=$(HANDOFF_WORK)/compare/timing_$${corner}_$$source.rpt \
 	    $(HANDOFF_RUN) $(PROJECT_DIR)/flow/report_corner.tcl > $(HANDOFF_WORK)/compare/timing_$${corner}_$$source.log 2>&1 \
@@ -155,7 +191,7 @@ compare-handoff-spef: handoff-spef
 	  echo >> $(HANDOFF_COMPARE); \
 	done
 	@grep -E '^#|^total|median|^timed' $(HANDOFF_COMPARE)
-	@echo "compare-handoff-spef: wrote $(HANDOFF_COMPARE)"
+	@echo "compare-handoff-spef: PASS, wrote $(HANDOFF_COMPARE)"
 
 # Scan chain description, traced from the scan outputs of the routed block
 $(HANDOFF_CHAINS): $(HANDOFF_ODB) $(PROJECT_DIR)/flow/scan_chains.tcl

@@ -13,7 +13,6 @@ VIEW_THREADS := 4
 VIEW_FLOW_VARIANT ?= base
 VIEW_RESULTS := $(PROJECT_DIR)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VIEW_FLOW_VARIANT)
 VIEWS_DIR := $(PROJECT_DIR)/build/views
-VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_ODB := $(VIEW_RESULTS)/6_final.odb
 
 # Hand-off rules of tools/handoff.mk, which make views runs too, read and
@@ -32,9 +31,10 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONA
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 VIEW_LIBERTY = $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_PVT_$(1)).lib
 
-# Parasitics of each corner as the sign-off times it, from the hand-off's
-# rules. The routed design's own SPEF holds the nominal capacitance alone,
-# and views written from it miss the slow and fast corners' wires.
+# Parasitics of each corner: the hand-off SPEF, which is the sign-off's own
+# extraction at that corner (tools/handoff.mk). The routed design's own SPEF
+# holds the nominal capacitance alone, and views written from it miss the
+# slow and fast corners' wires.
 VIEW_SPEF = $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEW_PVT_$(1)).spef
 
 # Modes: func, and shift with test_mode and scan_en held at 1. The shift
@@ -68,7 +68,7 @@ VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds $(V
 
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(call VIEW_TAG_$(mode),$(corner))))
 
-.PHONY: views views-liberty views-lef check-views check-views-negative check-views-negative-entry \
+.PHONY: views views-liberty views-lef check-views check-views-router port-arc-report check-views-negative check-views-negative-entry \
   check-em check-em-negative $(VIEW_CHECKS)
 
 views: views-liberty views-lef $(VIEW_COPIES)
@@ -124,27 +124,30 @@ $(VIEW_COPIES):
 	@test -s $< || { echo "views: $< is missing or empty"; exit 1; }
 	cp $< $@
 
-# Each Liberty view against the routed design at its corner. Stage slews
-# reads the drivers' slews at the inputs with the full constraints, stage
-# timing times every port with the view constraints and those slews. The
-# router times it by default; VIEW_CHECK_TIMER=openroad has OpenROAD time the
-# DEF instead, as a second opinion.
-VIEW_CHECK_TIMER ?= laypnr
+# Each Liberty view against the routed design at its corner, on the
+# sign-off's parasitics. Stage slews reads the drivers' slews at the inputs
+# with the full constraints, stage timing times every port with the view
+# constraints and those slews. OpenROAD, the sign-off's timer, times the DEF
+# by default; VIEW_CHECK_TIMER=laypnr has the router, which wrote the views,
+# time its own database instead, as a second comparison.
+VIEW_CHECK_TIMER ?= openroad
+VIEW_CHECK_LAYOUT_openroad = DEF_FILE=$(VIEW_RESULTS)/6_final.def \
+  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
+VIEW_CHECK_LAYOUT_laypnr = ODB_FILE=$(VIEW_ODB)
 ifeq ($(VIEW_CHECK_TIMER),openroad)
 VIEW_CHECK_COMMAND = $(OPENROAD)
-VIEW_CHECK_LAYOUT = DEF_FILE=$(VIEW_RESULTS)/6_final.def \
-  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check_openroad
 else
 VIEW_CHECK_COMMAND = $(LAYPNR)
-VIEW_CHECK_LAYOUT = ODB_FILE=$(VIEW_ODB)
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check_laypnr
 endif
+VIEW_CHECK_LAYOUT = $(VIEW_CHECK_LAYOUT_$(VIEW_CHECK_TIMER))
 OPENROAD ?= openroad
 
 define VIEW_CHECK_RULE
 check-views-$(call VIEW_TAG_$(2),$(1)): $(call VIEW_MODE_LIBERTY,$(1),$(2)) $(VIEW_SDC) $(call VIEW_SPEF,$(1))
 	@mkdir -p $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))
-	rm -rf $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))/*
+	rm -rf $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))/* $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).rpt
 	for stage in slews timing; do \
 	  sdc=$(SDC_FILE); [ $$$$stage = timing ] && sdc=$(VIEW_SDC); \
 	  CORNER=$(1) CHECK_STAGE=$$$$stage LIB_FILES="$(VIEW_LIBS_$(1))" $(VIEW_CHECK_LAYOUT) \
@@ -165,12 +168,46 @@ endef
 VIEW_LIMITS = --limit-ps $(VIEW_LIMIT_PS) --limit-percent $(VIEW_LIMIT_PERCENT) --limit-cap-ff $(VIEW_LIMIT_CAP_FF)
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW_CHECK_RULE,$(corner),$(mode)))))
 
+# The six checks run three at a time, each on four threads
+VIEW_CHECK_JOBS := 3
 check-views:
-	status=0; for check in $(VIEW_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
-	    VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER) || { echo "check-views: $$check FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(VIEW_CHECK_JOBS) --output-sync=target \
+	  $(VIEW_CHECKS) VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER); status=$$?; \
+	for check in $(VIEW_CHECKS); do \
+	  report=$(VIEW_CHECK_DIR)/views_$${check#check-views-}.rpt; \
+	  if [ -s $$report ]; then tail -n 1 $$report; else echo "check-views: $$check wrote no report"; status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "check-views: PASS ($(VIEW_CHECK_TIMER))"; \
+	else echo "check-views: FAIL ($(VIEW_CHECK_TIMER))"; fi; exit $$status
+
+# One output arc, reported in full by each timer on the same layout and
+# parasitics: first at the constraints' load, then at ARC_LOAD_PF set after
+# that timing, then with the SPEF read again (runs/views_1_1.rst)
+ARC_PORT ?= reg_rdata[10]
+ARC_CLOCK_PORT ?= reg_clk
+ARC_CORNER ?= slow
+ARC_CLOCK_SLEW ?= 0.01
+ARC_DATA_SLEW ?= 2.5074
+ARC_LOAD_PF ?= 0.3
+ARC_FIRST_LOAD_PF ?= 0.010
+ARC_DIR := $(VIEWS_DIR)/arc
+define ARC_REPORT
+$(VIEW_CHECK_LAYOUT_$(1)) CORNER=$(ARC_CORNER) LIB_FILES="$(VIEW_LIBS_$(ARC_CORNER))" \
+  SPEF_FILE=$(call VIEW_SPEF,$(ARC_CORNER)) SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=func PORT='$(ARC_PORT)' \
+  CLOCK_PORT=$(ARC_CLOCK_PORT) CLOCK_SLEW=$(ARC_CLOCK_SLEW) DATA_SLEW=$(ARC_DATA_SLEW) LOAD_PF=$(ARC_LOAD_PF) \
+  FIRST_LOAD_PF=$(ARC_FIRST_LOAD_PF) $(2) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/port_arc_report.tcl \
+  > $(ARC_DIR)/$(1).log 2>&1 || { tail -5 $(ARC_DIR)/$(1).log; exit 1; }
+grep -q '^port_arc_report: done' $(ARC_DIR)/$(1).log || { echo "port-arc-report: $(1) did not finish"; exit 1; }
+@echo "port-arc-report: $(1)"; grep -E '^====|^driver|Total capacitance|Pi model|\(out\)$$' $(ARC_DIR)/$(1).log
+endef
+port-arc-report: $(VIEW_SDC) $(call VIEW_SPEF,$(ARC_CORNER))
+	@mkdir -p $(ARC_DIR)
+	$(call ARC_REPORT,openroad,$(OPENROAD))
+	$(call ARC_REPORT,laypnr,$(LAYPNR))
+
+# The same comparison timed by the router
+check-views-router:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEW_CHECK_TIMER=laypnr
 
 # A slow view with one setup arc 50 ps late must fail the check
 VIEW_BAD_DIR := $(VIEWS_DIR)/check_bad
