@@ -81,9 +81,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Tie cells
-# Each tie serves up to eight nearby pins once the cells have places.
-export PRE_RESIZE_TCL = $(FLOW_DIR)/ties.tcl
+# Tie cells and port buffers
+# Each tie serves up to eight nearby pins once the cells have places. Each
+# port's buffer is then moved to its pin, so that the port net stays short
+# and the wire to the logic lies behind the buffer, where repair sees it.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 
 # Clock tree and repair
 # The kit's fan-out limit of 8 binds the tree too. Port budgets count from
