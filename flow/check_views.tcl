@@ -29,6 +29,13 @@ if {[info exists ::env(ODB_FILE)] && $::env(ODB_FILE) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Timer settings of this timer's own, from a file that the make rules
+# give (TIMER_SETUP_TCL), before the extracted wires are read
+if {[info exists ::env(TIMER_SETUP_TCL)] && $::env(TIMER_SETUP_TCL) ne ""} {
+  source $::env(TIMER_SETUP_TCL)
+}
+
 read_spef $::env(SPEF_FILE)
 puts "check_views: $corner, mode $mode, stage $stage, layout and extracted wires read"
 

@@ -25,6 +25,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Timer settings of this timer's own, from a file that the make rules
+# give (TIMER_SETUP_TCL), before the extracted wires are read
+if {[info exists ::env(TIMER_SETUP_TCL)] && $::env(TIMER_SETUP_TCL) ne ""} {
+  source $::env(TIMER_SETUP_TCL)
+}
+
 # Read the extracted wires
 read_spef $::env(SPEF_FILE)
 with_output_to_variable annotation { report_parasitic_annotation }
