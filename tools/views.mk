@@ -79,6 +79,23 @@ views-liberty: $(VIEW_ALL_LIBERTY)
 
 views-lef: $(VIEW_LEF)
 
+# laypnr's own timer settings for every view and check session. It times
+# the inputs of a gate that carry one signal as switching together, which
+# the sign-off's timer does not: at slow that made the view ask 21 to 30 ps
+# more hold of smp_valid than the sign-off's timer (runs/views_1_1.rst). The
+# views are to agree with the sign-off, so laypnr times such inputs one by
+# one here.
+define VIEW_LAYPNR_SETUP
+# Written by tools/views.mk
+set_joint_inputs 0
+puts "views: laypnr times the inputs of a gate one by one"
+endef
+VIEW_LAYPNR_SETUP_TCL := $(VIEWS_DIR)/laypnr_setup.tcl
+$(VIEW_LAYPNR_SETUP_TCL): $(VIEWS_TOOLS_DIR)/views.mk
+	@mkdir -p $(dir $@)
+	$(file >$@,$(VIEW_LAYPNR_SETUP))
+	@echo "views: wrote $@"
+
 # View constraints: the SDC without its input drivers, which the model would
 # count into every arc from an input, the clock ports included
 $(VIEW_SDC): $(SDC_FILE)
@@ -91,10 +108,12 @@ $(VIEW_SDC): $(SDC_FILE)
 # Liberty at each corner and mode, one session each, since a session with
 # several corners gives every view the slow corner's clock-to-output
 define VIEW_LIBERTY_RULE
-$(call VIEW_MODE_LIBERTY,$(1),$(2)): $(VIEW_SDC) $(VIEW_ODB) $(call VIEW_SPEF,$(1)) $(PROJECT_DIR)/flow/views_liberty.tcl
+$(call VIEW_MODE_LIBERTY,$(1),$(2)): $(VIEW_SDC) $(VIEW_ODB) $(call VIEW_SPEF,$(1)) $(PROJECT_DIR)/flow/views_liberty.tcl \
+  $(VIEW_LAYPNR_SETUP_TCL)
 	@mkdir -p $(VIEWS_DIR)/logs
 	rm -f $$@
 	CORNER=$(1) LIB_FILES="$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(call VIEW_SPEF,$(1)) \
+	TIMER_SETUP_TCL=$(VIEW_LAYPNR_SETUP_TCL) \
 	SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=$(2) LIBERTY_FILE=$$@ \
 	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/views_liberty.tcl \
 	  > $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log 2>&1 || \
@@ -133,7 +152,7 @@ $(VIEW_COPIES):
 VIEW_CHECK_TIMER ?= openroad
 VIEW_CHECK_LAYOUT_openroad = DEF_FILE=$(VIEW_RESULTS)/6_final.def \
   LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
-VIEW_CHECK_LAYOUT_laypnr = ODB_FILE=$(VIEW_ODB)
+VIEW_CHECK_LAYOUT_laypnr = ODB_FILE=$(VIEW_ODB) TIMER_SETUP_TCL=$(VIEW_LAYPNR_SETUP_TCL)
 ifeq ($(VIEW_CHECK_TIMER),openroad)
 VIEW_CHECK_COMMAND = $(OPENROAD)
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check_openroad
@@ -145,7 +164,8 @@ VIEW_CHECK_LAYOUT = $(VIEW_CHECK_LAYOUT_$(VIEW_CHECK_TIMER))
 OPENROAD ?= openroad
 
 define VIEW_CHECK_RULE
-check-views-$(call VIEW_TAG_$(2),$(1)): $(call VIEW_MODE_LIBERTY,$(1),$(2)) $(VIEW_SDC) $(call VIEW_SPEF,$(1))
+check-views-$(call VIEW_TAG_$(2),$(1)): $(call VIEW_MODE_LIBERTY,$(1),$(2)) $(VIEW_SDC) $(call VIEW_SPEF,$(1)) \
+  $(VIEW_LAYPNR_SETUP_TCL)
 	@mkdir -p $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))
 	rm -rf $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))/* $(VIEW_CHECK_DIR)/views_$(call VIEW_TAG_$(2),$(1)).rpt
 	for stage in slews timing; do \
@@ -200,7 +220,7 @@ $(VIEW_CHECK_LAYOUT_$(1)) CORNER=$(ARC_CORNER) LIB_FILES="$(VIEW_LIBS_$(ARC_CORN
 grep -q '^port_arc_report: done' $(ARC_DIR)/$(1).log || { echo "port-arc-report: $(1) did not finish"; exit 1; }
 @echo "port-arc-report: $(1)"; grep -E '^====|^driver|Total capacitance|Pi model|\(out\)$$' $(ARC_DIR)/$(1).log
 endef
-port-arc-report: $(VIEW_SDC) $(call VIEW_SPEF,$(ARC_CORNER))
+port-arc-report: $(VIEW_SDC) $(call VIEW_SPEF,$(ARC_CORNER)) $(VIEW_LAYPNR_SETUP_TCL)
 	@mkdir -p $(ARC_DIR)
 	$(call ARC_REPORT,openroad,$(OPENROAD))
 	$(call ARC_REPORT,laypnr,$(LAYPNR))
@@ -209,9 +229,15 @@ port-arc-report: $(VIEW_SDC) $(call VIEW_SPEF,$(ARC_CORNER))
 check-views-router:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views VIEW_CHECK_TIMER=laypnr
 
+# The negative checks edit the slow view and compare it with the slow
+# check's reference timing, which they time only where no check has
+VIEW_SLOW_REFERENCE = $(VIEW_CHECK_DIR)/slow/points.tsv
+$(VIEW_SLOW_REFERENCE):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-slow VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER)
+
 # A slow view with one setup arc 50 ps late must fail the check
 VIEW_BAD_DIR := $(VIEWS_DIR)/check_bad
-check-views-negative: check-views-slow
+check-views-negative: $(VIEW_SLOW_REFERENCE)
 	@mkdir -p $(VIEW_BAD_DIR)
 	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_LIBERTY,slow) \
 	  --pin smp_valid --timing-type setup_rising --add-ns 0.050 --output $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_edited.lib
@@ -226,7 +252,7 @@ check-views-negative: check-views-slow
 # A slow view whose setup table of smp_valid is 50 ps late in its entry of
 # the slowest clock and data slews alone must fail at the last point and
 # nowhere else, since no other point reaches that entry
-check-views-negative-entry: check-views-slow
+check-views-negative-entry: $(VIEW_SLOW_REFERENCE)
 	@mkdir -p $(VIEW_BAD_DIR)
 	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_LIBERTY,slow) \
 	  --pin smp_valid --timing-type setup_rising --entry -1 -1 --add-ns 0.050 \
