@@ -31,7 +31,7 @@ HANDOFF_CHAINS := $(HANDOFF_VIEWS)/$(DESIGN_NAME).chains
 HANDOFF_PINS := $(HANDOFF_VIEWS)/$(DESIGN_NAME).pins
 
 .PHONY: handoff handoff-spef handoff-sdc handoff-chains check-handoff-sdc check-handoff-sdc-negative \
-  check-handoff-sdc-file compare-handoff-spef check-handoff-pins
+  check-handoff-sdc-file compare-handoff-spef check-handoff-pins check-handoff-spef-file check-handoff-spef-negative
 
 handoff: handoff-spef handoff-sdc handoff-chains check-handoff-sdc check-handoff-pins
 	@echo "handoff: constraints, parasitics and scan chains in $(HANDOFF_VIEWS)"
@@ -145,6 +145,37 @@ check-handoff-sdc-negative: $(call HANDOFF_SDC,func)
 	if [ $$status -eq 0 ]; then echo "check-handoff-sdc-negative: PASS, both copies failed"; \
 	else echo "check-handoff-sdc-negative: FAIL"; fi; exit $$status
 
+# One hand-off SPEF (HANDOFF_CHECK_SPEF) against a sign-off run's SPEF
+# (HANDOFF_CHECK_REFERENCE): the same file but for its date line
+HANDOFF_CHECK_SPEF ?=
+HANDOFF_CHECK_REFERENCE ?=
+check-handoff-spef-file:
+	@test -s "$(HANDOFF_CHECK_SPEF)" || { echo "handoff: FAIL, no SPEF to check ($(HANDOFF_CHECK_SPEF))"; exit 1; }
+	@test -s "$(HANDOFF_CHECK_REFERENCE)" || { echo "handoff: FAIL, no reference SPEF ($(HANDOFF_CHECK_REFERENCE))"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/compare
+	@grep -v '^\*DATE ' $(HANDOFF_CHECK_SPEF) > $(HANDOFF_WORK)/compare/checked.spef
+	@grep -v '^\*DATE ' $(HANDOFF_CHECK_REFERENCE) > $(HANDOFF_WORK)/compare/reference.spef
+	@if cmp -s $(HANDOFF_WORK)/compare/checked.spef $(HANDOFF_WORK)/compare/reference.spef; then \
+	  rm -f $(HANDOFF_WORK)/compare/checked.spef $(HANDOFF_WORK)/compare/reference.spef; \
+	  echo "# $(notdir $(HANDOFF_CHECK_SPEF)) equals $(HANDOFF_CHECK_REFERENCE) but for its date line"; \
+	else \
+	  diff $(HANDOFF_WORK)/compare/checked.spef $(HANDOFF_WORK)/compare/reference.spef | head -4; \
+	  echo "handoff: FAIL, $(HANDOFF_CHECK_SPEF) differs from $(HANDOFF_CHECK_REFERENCE)"; exit 1; \
+	fi
+
+# A copy of the slow hand-off SPEF with one capacitance changed in its last
+# digit must fail that comparison
+check-handoff-spef-negative: $(call HANDOFF_SPEF,slow)
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	awk 'done == 0 && section == "cap" && NF == 3 && $$3 ~ /^[0-9]*[.][0-9]+$$/ { $$3 = $$3 "1"; done = 1 } \
+	  /^\*CAP/ { section = "cap" } /^\*RES/ { section = "" } { print }' $< > $(HANDOFF_BAD_DIR)/edited_slow.spef
+	@diff $< $(HANDOFF_BAD_DIR)/edited_slow.spef | grep '^[<>]' || { echo "check-handoff-spef-negative: no line was edited"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-spef-file \
+	    HANDOFF_CHECK_SPEF=$(HANDOFF_BAD_DIR)/edited_slow.spef HANDOFF_CHECK_REFERENCE=$<; then \
+	  echo "check-handoff-spef-negative: FAIL, the edited SPEF passed"; exit 1; \
+	fi
+	@echo "check-handoff-spef-negative: PASS, the edited SPEF failed"
+
 # Each corner's hand-off parasitics against the ones that the whole sign-off
 # run extracted and timed: they must be the same file but for its date line.
 # The post-route repair stage's own extraction at the same corner is then
@@ -165,14 +196,8 @@ compare-handoff-spef: handoff-spef
 	  reference=$(HANDOFF_SIGNOFF_DIR)/parasitics/$$pvt.spef; \
 	  handoff=$(HANDOFF_VIEWS)/$(DESIGN_NAME)_$$pvt.spef; \
 	  test -s $$reference || { echo "handoff: FAIL, $$reference is missing"; exit 1; }; \
-	  grep -v '^\*DATE ' $$handoff > $(HANDOFF_WORK)/compare/handoff_$$corner.spef; \
-	  grep -v '^\*DATE ' $$reference > $(HANDOFF_WORK)/compare/signoff_$$corner.spef; \
-	  if cmp -s $(HANDOFF_WORK)/compare/handoff_$$corner.spef $(HANDOFF_WORK)/compare/signoff_$$corner.spef; then \
-	    rm -f $(HANDOFF_WORK)/compare/handoff_$$corner.spef $(HANDOFF_WORK)/compare/signoff_$$corner.spef; \
-	    echo "# $$corner: $$(basename $$handoff) equals the whole run's $$pvt.spef but for its date line" >> $(HANDOFF_COMPARE); \
-	  else \
-	    echo "handoff: FAIL, $$handoff differs from $$reference"; exit 1; \
-	  fi; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-spef-file \
+	    HANDOFF_CHECK_SPEF=$$handoff HANDOFF_CHECK_REFERENCE=$$reference >> $(HANDOFF_COMPARE) || exit 1; \
 	  repair=$(HANDOFF_RESULTS)/5_4_eco_after_$$corner.spef; \
 	  test -s $$repair || { echo "handoff: FAIL, $$repair is missing"; exit 1; }; \
 	  SPEF_FILE=$$repair REFERENCE_SPEF=$$reference \
