@@ -48,6 +48,7 @@ step scan-shift-negative make --no-print-directory scan-shift-negative
 step scan-chains-negative make --no-print-directory scan-shift-negative-chains
 step handoff-sdc-negative make --no-print-directory check-handoff-sdc-negative
 step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF_DIR=$out
+step handoff-spef-negative make --no-print-directory check-handoff-spef-negative
 step reset-check make --no-print-directory reset-check-netlists
 step views-match make --no-print-directory check-views
 step views-router make --no-print-directory check-views-router
