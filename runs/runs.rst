@@ -215,3 +215,26 @@ measured in that run.
      - 0
      - 58.2%
      - Release 1.0
+   * - port buffers at their pins, trial in a variant of its own (four
+       threads to global route, eight after)
+     - 27,224
+     - final, partial sign-off (slack, electrical, clocks, sdc, routing,
+       antenna)
+     - +1.187 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - 0
+     - 0
+     - 58.2%
+     - Whole sign-off runs (eighth run)
+   * - port buffers at their pins, eight threads
+     - 27,224
+     - whole sign-off, SIGNOFF PASS
+     - +1.187 (sign-off)
+     - 0
+     - +0.132 (sign-off)
+     - 0
+     - 0
+     - 58.2%
+     - Whole sign-off runs (eighth run); Views against the sign-off's timer;
+       ``runs/signoff.csv``
