@@ -6,10 +6,10 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-The figures below come from the release 1.0 runs from a clean checkout
-(Release 1.0, in the runs): the whole sign-off run and the release run of
+The figures below come from the release 1.1 runs from a clean checkout
+(Release 1.1, in the runs): the whole sign-off run and the release run of
 ``make signoff`` and ``make release``, and the project's own checks in the
-same ``make signoff``. They equal the seventh whole sign-off run's on the
+same ``make signoff``. They equal the eighth whole sign-off run's on the
 same layout.
 
 Views
@@ -34,9 +34,10 @@ Views
    * - ``kippen_pcd_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``,
        ``_fast_1p32V_m40C``
      - timing models of mode ``func``, each written in a session of its own
-       corner
-     - every arc over the chip's slews and loads (specification, Liberty
-       views)
+       corner on the hand-off SPEF of that corner
+     - every arc over the chip's slews and loads, against OpenROAD on the
+       same SPEF, and again against the router's timer (specification,
+       Liberty views)
    * - ``kippen_pcd_shift_slow_1p08V_125C.lib`` and the same two corners
      - timing models of mode ``shift``, valid with ``test_mode`` and
        ``scan_en`` at 1
@@ -45,8 +46,10 @@ Views
      - the scan-inserted netlist
      - scan shift through every chain, reset check, equivalence
    * - ``kippen_pcd_slow_1p08V_125C.spef`` and the same two corners
-     - parasitics at each RC corner that the sign-off times
-     - compared net by net with the sign-off's own extraction
+     - the sign-off's own extraction at each RC corner, unchanged (slow and
+       fast scale the capacitance by 1.12 and 0.88 in the ``*C_UNIT``
+       line)
+     - equal to the whole sign-off run's SPEF but for the date line
    * - ``kippen_pcd_func.sdc``, ``kippen_pcd_shift.sdc``
      - the constraints of each mode, written by the timer, standing alone
      - read back with the same worst slacks as the project's constraints
@@ -58,10 +61,19 @@ Views
      - the pin-order file: each pin's edge, layer and order
      - present among the views
 
-The Liberty views pass within 10.4 ps (slow), 9.2 ps (typical) and 8.5 ps
-(fast) of the routed block's timing, the worst arc in each being the setup
-of ``reg_req``, which reaches its first register over a long wire. They
-carry the clock insertion delay in their arcs.
+The Liberty views and the SPEF are the ones to time the copies with, in
+OpenROAD or any timer that reads SPEF with its ``*C_UNIT`` scale: the SPEF
+is the sign-off's own extraction, and the views pass within
+7.9 ps in mode ``func`` and 22.8 ps (1.7%) in mode ``shift`` of OpenROAD's timing of the routed block on it. They
+carry the clock insertion delay in their arcs. Each port that switches has
+its own buffer within 36 um of its pin, so the pin capacitance of an input
+is that buffer's input and a short stub, and an output's transition is
+set by its buffer and your load. The output buffers are sized for the
+specification's 10 fF (72 ``sg13g2_buf_1`` and 7 ``sg13g2_buf_2``); at the
+views' 300 fF a ``sg13g2_buf_1`` output rises in 1.88 ns at slow, within the
+kit's 2.5 ns limit, and its clock-to-output grows by about 1.3 ns, as the
+views give. ``test_mode``, held constant, drives a
+multiplexer 726 um away without a buffer.
 
 Placement and routing over the block
 ------------------------------------
@@ -121,20 +133,20 @@ parasitics, are:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.749
-     - 1.822
-     - 0.334
-     - 0.546
+     - 1.656
+     - 1.721
+     - 0.395
+     - 0.614
    * - typical
-     - 1.112
-     - 1.167
-     - 0.217
-     - 0.350
+     - 1.058
+     - 1.106
+     - 0.250
+     - 0.385
    * - fast
-     - 0.748
-     - 0.785
-     - 0.143
-     - 0.241
+     - 0.716
+     - 0.740
+     - 0.160
+     - 0.260
 
 The mean insertion comes from the sign-off run, the latest arrival and the
 skew from the clock report of ``make signoff``, whose extraction differs
@@ -157,12 +169,12 @@ Power
 -----
 
 Strap the chip's grid to every TopMetal2 strap of the block. In the
-sustained workload the block takes 30.0 mW (5.4 mW of it in the clock
-tree). With its straps held at the supply, its own static drop is 0.038%
-(0.46 mV) on each rail. That is about 1% of the specification's 3% per rail
-(36 mV at 1.2 V), so the chip's grid may drop up to 35.5 mV, 2.96%, on the
+sustained workload the block takes 30.1 mW (5.4 mW of it in the clock
+tree). With its straps held at the supply, its own static drop is at most
+0.079% (0.95 mV). That is under 3% of the specification's 3% per rail
+(36 mV at 1.2 V), so the chip's grid may drop up to 35.0 mV, 2.92%, on the
 way to the block's straps. Every segment of the block's grid lies within
-the kit's DC current density (worst at 8.8% of its limit, ``make
+the kit's DC current density (worst at 12.3% of its limit, ``make
 check-em``). The block has no power ring and no pad.
 
 Resets and the register port

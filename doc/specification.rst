@@ -561,6 +561,13 @@ Soft placement blockages, 40 um wide, keep the placer from packing the
 channel mouths next to the spine, where the bank-mux traffic turns into the
 spine.
 
+Each port that switches has a buffer of its own, placed at its pin before
+timing repair, so that the port net is a short stub and the wire to the
+logic lies inside the block behind the buffer. The chip then sees a pin
+capacitance of a few femtofarads and an output transition set by the
+buffer and its load, not by a wire across the block. Global placement alone
+had left these buffers beside their logic, up to 648 um from their pins.
+
 Power grid
 ~~~~~~~~~~
 
@@ -617,13 +624,39 @@ Liberty views
 ~~~~~~~~~~~~~
 
 The router writes one Liberty view for each corner and mode from the routed
-block, with the parasitics that the sign-off uses at that corner. The views of
-mode ``shift`` are valid only while ``scan_en`` and ``test_mode`` are held at
-1, and their file and library names carry ``shift``. ``make check-views``
-times the routed block at the same corner and mode and compares every delay,
-transition, setup and hold arc of the view with it, and each input's
-capacitance with the port's own net. An arc passes within 2% or 20 ps,
-whichever is larger, and a capacitance within 2% or 0.01 fF.
+block, each in a session of its own corner, on the sign-off's own
+extraction of that corner: a run of the sign-off's parasitics check alone
+writes the SPEF of each RC corner, and the hand-off SPEF is that file,
+unchanged. The views of mode ``shift`` are valid only while ``scan_en`` and
+``test_mode`` are held at 1, and their file and library names carry
+``shift``. ``make check-views`` has OpenROAD, the sign-off's timer, time the
+routed block at the same corner and mode on the same SPEF, and compares
+every delay, transition, setup and hold arc of the view with it, and each
+input's capacitance with the port's own net. An arc passes within 2% or
+20 ps, whichever is larger, and a capacitance within 2% or 0.01 fF. The
+router's timer repeats the comparison (``make check-views-router``) as a
+second opinion, to the same limits.
+
+The check sets each point's slews and load after the design has been
+timed. OpenROAD then drops the extracted wires of every port net whose
+load changed and times it with its pin capacitance alone, until the SPEF
+is read again. Release 1.0's check, run with OpenROAD, therefore timed each
+output without its wire at every load but the constraints' own, and read
+118 ps less delay than the view at 300 fF on ``reg_rdata[10]`` at slow: a
+fault of the reference, not of the view. The check now times the points in
+order of their load and reads the SPEF again at each new load, with either
+timer. The record of these measurements is Views against the sign-off's
+timer, in the runs.
+
+The router, by default, times the inputs of a gate that carry one signal
+as switching together, which hastens the gate's early edge; the sign-off's
+timer times them one by one. Behind ``smp_valid``, which reaches one
+``sg13g2_a22oi_1`` at input B2 directly and at input A1 through an inverter,
+that took 27.6 ps off the gate's early delay from B2 at slow, and the view asked 21 to 30 ps more hold of ``smp_valid`` than the
+sign-off's timer. The views are to agree with the timing that signed the
+block off, so the router writes and checks them with such inputs timed one
+by one. The faster edge that joint switching gives is then in neither the
+sign-off nor the views.
 
 Each arc is compared over the slews and loads that the chip can present at
 the ports:
