@@ -1,5 +1,124 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 was checked from a clean checkout of commit db47a2c, whose
+design, constraints, flow, view scripts and sign-off files the tagged
+release holds unchanged, in a fresh folder with an empty build folder, on
+eight threads (``make signoff`` runs the view checks on four threads, three
+at a time). The tagged commit changes only
+documents and run records from there.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed in 399 s:
+
+.. code-block:: text
+
+   ci: chain passed in 40 s
+   ci: chain-four-state passed in 189 s
+   ci: doppler-ties passed in 10 s
+   ci: place passed in 80 s
+   ci: equivalence passed in 22 s
+   ci: early passed in 38 s
+   ci: function passed
+   11 passed, 0 failed
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` rebuilt the layout from synthesis in 256 s, built the views
+in 133 s (with the sign-off's extraction), ran the whole sign-off in 910 s,
+and then the project's own checks, 2,387 s in all. The rebuilt DEF and
+final netlist, and every Liberty view, the LEF, the scan chains and the
+func SDC, are byte for byte those of the eighth whole run and its views.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: handoff-spef passed in 13 s
+   signoff: handoff-spef-negative passed in 2 s
+   signoff: views-match passed in 942 s
+   signoff: views-router passed in 47 s
+   signoff: views-negative passed in 5 s
+   signoff: views-negative-entry passed in 6 s
+   signoff: current-density passed in 16 s
+   signoff: equivalence passed in 34 s
+   19 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the project's
+workspace, so it is not applicable there. It passed in the eighth whole
+run in the workspace.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` (the sign-off's release bars) then ran on the same layout
+in 836 s:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean checkout
+   * - setup slack at slow (ns)
+     - +1.187
+     - +1.18725
+   * - hold slack, fast / typical / slow (ns)
+     - +0.132 / +0.214 / +0.332
+     - +0.132009 / +0.213593 / +0.332058
+   * - cells from synthesis / as placed
+     - 27,216 / 33,193
+     - 27,216 / 33,193
+   * - die area (um2)
+     - 2,697,033
+     - 2,697,032.889
+   * - power (mW)
+     - 30.1
+     - 30.0745
+   * - static drop
+     - 0.079% (0.95 mV)
+     - 0.079% (0.948 mV)
+   * - coverage, lines / branches
+     - 99.3% / 98.0%
+     - 99.31% / 98.05%
+   * - mutants, all / control
+     - 28 of 30 / 17 of 20
+     - 93.3% / 85.0%
+   * - range line, report latency (cycles)
+     - 2,400 / 10,980
+     - 2,400 / 10,980
+   * - clk latest insertion, slow / typ / fast (ns)
+     - 1.72 / 1.11 / 0.74
+     - 1.721 / 1.106 / 0.740
+   * - clk skew, slow / typ / fast (ns)
+     - 0.40 / 0.25 / 0.16
+     - 0.395 / 0.250 / 0.160
+   * - Liberty views against OpenROAD, largest difference, func
+     - 7.3 / 7.9 / 7.8 ps
+     - 7.3 / 7.9 / 7.8 ps, 0 failures in 152,472 comparisons
+   * - Liberty views against the router's timer
+     - within 3.1 ps
+     - 3.1 / 2.9 / 1.9 ps, 0 failures
+   * - grid current density, worst share of the limit
+     - 12.3%
+     - 12.341% (Metal1)
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 was checked from clean checkouts of commit be92168, whose
 design, constraints, flow and sign-off files the tagged release holds
@@ -7,7 +126,7 @@ unchanged, and then of the tagged commit c150340 itself. Each run started
 from an empty build folder on eight threads.
 
 Clean checkout: CI
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``bash .ci/run`` with an empty ``HOME`` passed in 331 s:
 
@@ -23,7 +142,7 @@ Clean checkout: CI
    11 passed, 0 failed
 
 Clean checkout: make signoff
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` rebuilt the layout from synthesis in 210 s, built the views
 in 28 s, ran the whole sign-off in 721 s and then the project's own checks.
@@ -45,7 +164,7 @@ workspace, so it is not applicable there. It passed in the seventh whole
 run and the release trial in the workspace.
 
 Clean checkout: make release
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release`` (the sign-off's release bars) then ran on the same layout
 in 739 s:
@@ -56,7 +175,7 @@ in 739 s:
    SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Figures against the README
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure of the README's table that these runs measure was compared
 with the runs' reports. All agree:
@@ -108,7 +227,7 @@ with the runs' reports. All agree:
      - 2,400, 10,980
 
 The tagged commit
------------------
+~~~~~~~~~~~~~~~~~
 
 The same three runs from a clean checkout of the tagged commit c150340 gave
 the same verdicts and figures. Its DEF and final netlist equal those of
@@ -125,7 +244,7 @@ header holds:
                                      SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Extra DRC rules
----------------
+~~~~~~~~~~~~~~~
 
 ``make drc-extra`` ran the kit's extra rules to the end on the release GDS
 (built in the workspace, equal to the tagged commit's apart from the header
