@@ -117,6 +117,34 @@ Figures against the README
      - 12.3%
      - 12.341% (Metal1)
 
+The tagged commit
+~~~~~~~~~~~~~~~~~
+
+The same three runs from a clean checkout of the tagged commit 779a92f,
+whose recorded figures (``runs/signoff.csv``) are the eighth run's, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``bash .ci/run``, empty ``HOME``
+     - 11 passed, 0 failed, 401 s
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 passed, record 17 of 17; 19 passed, 0 failed;
+       2,299 s
+   * - ``make release``
+     - SIGNOFF PASS, 29 passed, record 17 of 17; 846 s
+
+The DEF, the final netlist and every hand-off view but the SPEF and GDS,
+whose headers carry dates, are byte for byte those of the eighth run.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+``make drc-extra`` was started on release 1.1's GDS in the workspace after
+these runs; its result is added here when it ends.
+
 Release 1.0
 -----------
 

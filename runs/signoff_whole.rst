@@ -351,8 +351,17 @@ The hook before timing repair now moves each port's buffer to its pin
 (``flow/port_buffers.tcl``), which put 163 port buffers within 36 um of
 their pins; global placement had left them up to 648 um away (Views
 against the sign-off's timer, in these runs). The layout was rebuilt from
-the same synthesized netlist with eight threads, and the eighth whole run,
-with ``--record``, passed on it:
+the same synthesized netlist with eight threads. The post-route repair
+stage ran on the new layout and changed 902 cells, with hold at fast going
+from +0.043 to +0.131 ns on its own extraction (``5_4_eco.rpt``):
+
+.. code-block:: text
+
+   # 1580 nets touched, 248 wires taken up
+   # before setup_slow 1.079 hold_slow 0.082 setup_typ 3.135 hold_typ 0.068 setup_fast 3.602 hold_fast 0.043 slew 0 capacitance 0 fanout 0 cells 314880
+   # after setup_slow 1.080 hold_slow 0.334 setup_typ 3.052 hold_typ 0.220 setup_fast 3.546 hold_fast 0.131 slew 0 capacitance 0 fanout 0 cells 314035
+
+The eighth whole run, with ``--record``, passed on the result:
 
 .. code-block:: text
 
