@@ -142,8 +142,18 @@ whose headers carry dates, are byte for byte those of the eighth run.
 Extra DRC rules
 ~~~~~~~~~~~~~~~
 
-``make drc-extra`` was started on release 1.1's GDS in the workspace after
-these runs; its result is added here when it ends.
+``make drc-extra`` ran the kit's extra rules on release 1.1's GDS in the
+workspace (the eighth run's layout), with every time-out raised fourfold,
+on three cores. It passed after 6,799 s, with no marker in the main deck
+(front end, back end, wells) or in any of the six extra groups:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6799 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Density was not checked.
 
 Release 1.0
 -----------
