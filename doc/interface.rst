@@ -330,15 +330,16 @@ every access is acknowledged.
      - sticky flags, below
    * - 0x213
      - ``CPI_STATE``
-     - read
+     - read, write bits 3:0
      - 0
-     - bits 3:0 CPI count, bits 8:4 windows framed in the CPI, bit 12 the
-       corner-turn half being filled, bit 13 a CPI is being framed, bit 14
-       ``REPLICA_A_BUSY`` and bit 15 ``REPLICA_B_BUSY`` (below)
+     - bits 3:0 ``COUNT``, the CPI count (below), bits 8:4 windows framed in
+       the CPI, bit 12 the corner-turn half being filled, bit 13 a CPI is
+       being framed, bit 14 ``REPLICA_A_BUSY`` and bit 15 ``REPLICA_B_BUSY``
+       (below)
    * - 0x214
      - ``IDENT``
      - read
-     - 0x4B500001
+     - 0x4B500002
      - block identifier and revision
 
 .. list-table::
@@ -381,6 +382,25 @@ committed set is copied into the parameter set of the corner-turn half that
 the new CPI fills. A CPI therefore never uses a half-written window. Writing 0
 to ``APPLY`` has no effect.
 
+CPI count
+~~~~~~~~~
+
+Every report carries the count of its CPI modulo 16 in bits 31:28. The first
+CPI after a compute reset has count 0, and each later CPI has the count of
+the one before plus 1. ``COUNT`` reads the count of the CPI taken last.
+
+Writing ``CPI_STATE`` sets the count of the next CPI to ``reg_wdata[3:0]``,
+and the CPIs after it count up from there. The other bits of the write are
+ignored. ``COUNT`` reads the written value until that CPI is taken. The write
+changes nothing in the CPI being framed, or in the reports of earlier CPIs
+that have still to leave, because each CPI's count is copied at its
+``tbi_cpi`` with its other parameters.
+
+The next CPI is the first ``tbi_cpi`` that the copy takes after the write has
+been performed. A write that the compute domain performs in the cycle after
+the copy's own ``tbi_cpi`` still sets the count of that CPI. Revision 1
+(``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``.
+
 Replica RAM
 ~~~~~~~~~~~
 
@@ -419,6 +439,18 @@ Requests that meet
      - if ``APPLY`` was clear, the copy uses the committed set and ``APPLY`` is
        set for the next ``tbi_cpi``. If it was set, the copy uses the staging
        values and ``APPLY`` stays set
+   * - write to ``CPI_STATE`` in the cycle after a ``tbi_cpi`` at this
+       copy's input, when that CPI is taken
+     - that CPI carries the written count, and the next one the count plus 1
+   * - write to ``CPI_STATE`` in the cycle of the ``tbi_cpi`` copy or later
+     - the CPI just taken keeps its count, and the next CPI carries the
+       written count
+   * - write to ``CPI_STATE`` while the compute domain is in reset
+     - the write is held, performed after the reset, and sets the count of
+       the first CPI after the reset
+   * - write to ``CPI_STATE`` while a CPI is being framed
+     - that CPI and its reports keep their count, and the next CPI carries
+       the written count
    * - a status flag set and cleared in the same cycle
      - the flag stays set
    * - ``tbi_pulse`` while a window is open

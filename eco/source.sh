@@ -1,0 +1,37 @@
+#!/bin/sh
+# Patched copy of the sources for the metal-only change
+
+set -e
+cd "$(dirname "$0")/.."
+out=${ECO_SOURCE:-build/eco/src}
+
+# copy the frozen sources
+rm -rf "$out"
+mkdir -p "$out"
+cp -r rtl tb tests model design.json "$out"/
+
+# apply the patches in name order
+for patch in eco/*.patch; do
+  echo "eco: applying $patch to $out"
+  patch -s -p1 -d "$out" < "$patch"
+done
+
+# point the sign-off's design file at the copy
+python3 - "$out" <<'PY'
+import json
+import sys
+
+out = sys.argv[1]
+with open(f"{out}/design.json") as handle:
+    design = json.load(handle)
+design["files"] = [f"{out}/{name}" for name in design["files"]]
+design["inc"] = [f"{out}/{name}" for name in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    if key in bench:
+        bench[key] = [f"{out}/{name}" for name in bench[key]]
+with open(f"{out}/design.json", "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+PY
+echo "eco: wrote $out"
