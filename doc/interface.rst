@@ -397,9 +397,12 @@ that have still to leave, because each CPI's count is copied at its
 ``tbi_cpi`` with its other parameters.
 
 The next CPI is the first ``tbi_cpi`` that the copy takes after the write has
-been performed. A write that the compute domain performs in the cycle after
-the copy's own ``tbi_cpi`` still sets the count of that CPI. Revision 1
-(``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``.
+been performed. The copy takes a ``tbi_cpi`` in the cycle after it is high at
+the copy's own input, and copies the CPI's parameters in the cycle after
+that. A write that the compute domain performs up to the cycle in which the
+CPI is taken sets the count of that CPI. ``COUNT`` reads 0 both before and
+after the first CPI following a compute reset: bit 13 tells the two apart.
+Revision 1 (``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``.
 
 Replica RAM
 ~~~~~~~~~~~
@@ -439,10 +442,11 @@ Requests that meet
      - if ``APPLY`` was clear, the copy uses the committed set and ``APPLY`` is
        set for the next ``tbi_cpi``. If it was set, the copy uses the staging
        values and ``APPLY`` stays set
-   * - write to ``CPI_STATE`` in the cycle after a ``tbi_cpi`` at this
-       copy's input, when that CPI is taken
+   * - write to ``CPI_STATE`` performed in the cycle of a ``tbi_cpi`` at this
+       copy's input or in the cycle after it, when that CPI is taken
      - that CPI carries the written count, and the next one the count plus 1
-   * - write to ``CPI_STATE`` in the cycle of the ``tbi_cpi`` copy or later
+   * - write to ``CPI_STATE`` performed two or more cycles after a
+       ``tbi_cpi`` at this copy's input (the cycle of its copy or later)
      - the CPI just taken keeps its count, and the next CPI carries the
        written count
    * - write to ``CPI_STATE`` while the compute domain is in reset
