@@ -568,6 +568,72 @@ capacitance of a few femtofarads and an output transition set by the
 buffer and its load, not by a wire across the block. Global placement alone
 had left these buffers beside their logic, up to 648 um from their pins.
 
+Every output is driven by ``sg13g2_buf_4`` at least. Into the views'
+largest load of 300 fF it rises in about 0.49 ns at the slow corner, a fifth
+of the kit's 2.51 ns transition limit, where ``sg13g2_buf_1`` rises in
+1.88 ns. The output buffers are kept from repair, which would otherwise size
+them down to the specification's 10 fF load.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 500 spare cells, about 1.5% of the cells as placed, so that
+a later change of function needs new metal and via masks only. They stand
+in 20 clusters of 25 cells, each cluster with its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Serves
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - logic
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 2 each
+     - logic, and a select in front of a register's input
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - repeaters and fan-out
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - new state
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the cluster's ties
+
+The clusters are placed after global placement, where the logic lies. The
+core is cut into tiles of 250 um. Each tile that holds at least 2% of the
+logic cells gets one cluster, so that the spine and each of channels A to D
+get spares, and any further clusters go one at a time to the tile with the
+most cells per cluster. A cluster is centred on the logic cell nearest the
+centroid of its tile's cells, and detailed placement legalizes it. With
+this core the 20 tiles over 2% take one cluster each, so the clusters
+stand about 250 um apart over the logic.
+
+Every spare input is tied, to the cluster's ``sg13g2_tielo``, and the
+flip-flops' ``RESET_B`` to its ``sg13g2_tiehi``. Outputs are left open.
+Spare names begin with ``spare_`` and give the cluster, the cell and an
+index (``spare_10_mux2_1_0``). Spares and their tie nets are kept from
+repair, apart from the flip-flops.
+
+The spare flip-flops are clocked by ``clk`` from the start, so the tree
+builder gives them leaves as it gives any register, and a change that uses
+one needs no new clock buffer and leaves the tree as it is. They cannot be
+kept from repair, because the tree builder stops at a register that it may
+not touch. They stay off the scan chains, so that a change which uses one
+leaves the chains, their lengths and the test patterns as they were. A
+spare flip-flop that a change takes is then outside scan, and its logic is
+tested in function only. ``reg_clk`` has no spare flip-flop, because its 75
+registers of the register port change only with the handshake itself.
+
 Power grid
 ~~~~~~~~~~
 

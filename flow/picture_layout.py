@@ -25,6 +25,7 @@ TEXT_COLOR = "#202020"
 MACRO_TEXT_COLOR = "#ffffff"
 BACKING_COLOR = "#f4f4ec"
 MACRO_COLORS = {"W": "#3b6fb6", "R": "#d0792b", "C": "#7a4fa0"}
+SPARE_COLOR = "#d0202a"
 
 # A gap between two macros of a column wider than this is a channel. Macros
 # that stand back to back are closer.
@@ -35,6 +36,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--spares", help="name prefix of spare cells, drawn and framed by cluster")
 args = parser.parse_args()
 start = time.time()
 
@@ -106,13 +108,21 @@ def placed_box(instance):
 # Sort the instances into SRAMs and logic cells
 srams = []
 cells = db.Region()
+spares = db.Region()
+clusters = {}
 skipped = 0
 for instance in top.each_inst():
     master = masters.get(instance.cell.name)
     if master is None:
         continue
+    name = instance.property("name") or ""
     if master["class"] == "BLOCK":
-        srams.append((instance.property("name"), instance.cell.name, placed_box(instance)))
+        srams.append((name, instance.cell.name, placed_box(instance)))
+    elif master["class"] == "CORE" and args.spares and name.startswith(args.spares):
+        box = placed_box(instance)
+        spares.insert(box.to_itype(dbu))
+        cluster = name[len(args.spares):].split("_")[0]
+        clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
     elif master["class"] == "CORE":
         cells.insert(placed_box(instance).to_itype(dbu))
     else:
@@ -121,6 +131,10 @@ if not srams:
     fail("no instance of a BLOCK master in the DEF")
 top.clear_insts()
 print(f"picture: {len(srams)} SRAMs, {cells.count()} logic cells, {skipped} fill and other cells left out")
+if args.spares:
+    if not clusters:
+        fail(f"no cell named {args.spares}* in the DEF")
+    print(f"picture: {spares.count()} spare cells in {len(clusters)} clusters")
 
 
 def short_name(name):
@@ -217,11 +231,12 @@ legend_top = die.bottom - 25.0
 swatch = db.DBox(0, -50.0, 70.0, 0)
 legend_boxes = {}
 x = die.left
-for string in ("standard cells", "TopMetal1 and TopMetal2 straps"):
+legend = ["standard cells", "TopMetal1 and TopMetal2 straps"] + (["spare cells"] if args.spares else [])
+for string in legend:
     legend_boxes[string] = swatch.moved(x, legend_top)
     add_text(area_texts, string, x + swatch.width() + 20.0, legend_top + swatch.center().y, label_size,
              db.HAlign.HAlignLeft)
-    x += swatch.width() + 60.0 + 0.62 * label_size * len(string)
+    x += swatch.width() + 60.0 + 0.7 * label_size * len(string)
 add_text(area_texts, f"die {die.width() / 1000:.3f} x {die.height() / 1000:.3f} mm", die.right - label_size,
          legend_top + swatch.center().y, label_size, db.HAlign.HAlignRight)
 
@@ -233,6 +248,11 @@ stack.append(add_layer("picture_cells", cells.each(), CELL_COLOR))
 for tag in ("W", "R", "C"):
     boxes = [m["box"].to_itype(dbu) for m in labelled if m["tag"] == tag]
     stack.append(add_layer(f"picture_sram_{tag}", boxes, MACRO_COLORS[tag], frame=OUTLINE_COLOR))
+if args.spares:
+    spares.insert(legend_boxes["spare cells"].to_itype(dbu))
+    frames = [box.enlarged(20.0, 20.0).to_itype(dbu) for box in clusters.values()]
+    stack.append(add_layer("picture_spares", spares.each(), SPARE_COLOR))
+    stack.append(add_layer("picture_clusters", frames, SPARE_COLOR, pattern=1, width=2))
 stack.append(add_layer("picture_die", [die.to_itype(dbu)], OUTLINE_COLOR, pattern=1, width=2))
 stack.append(add_layer("picture_backing", backings, BACKING_COLOR))
 stack.append(add_layer("picture_macro_text", macro_texts, MACRO_TEXT_COLOR))

@@ -80,6 +80,27 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr moved
 }
+# Drive every output with sg13g2_buf_4 at least, whose output rises in
+# about 0.49 ns into the views' 300 fF at the slow corner, a fifth of the
+# kit's 2.51 ns limit. Repair sizes a driver down to the 10 fF of the
+# specification, where sg13g2_buf_1 rises in 1.88 ns at 300 fF, so the
+# output buffers are kept from it.
+set resized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set inst [port_buffer $bterm]
+  if {$inst eq ""} continue
+  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength]} {
+    error "port_buffers: [$bterm getName] is driven by [[$inst getMaster] getName]"
+  }
+  if {$strength < 4} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+    incr resized
+  }
+  $inst setDoNotTouch 1
+}
+puts "port_buffers: $resized output buffers raised to strength 4"
+
 puts [format "port_buffers: moved %d port buffers to their pins; they had lain %.0f um from their pins at most and %.0f um on average" \
   $moved $before_longest [expr {$moved ? $before_total / $moved : 0}]]
 puts "port_buffers: ports with no buffer of their own: [join [lsort $skipped] {, }]"

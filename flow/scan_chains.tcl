@@ -138,8 +138,15 @@ proc launch_edge {inst} {
 # Find the scan flip-flops and the scan enable that they share
 set scan_flops [dict create]
 set enables {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+
+  # Spare flip-flops lie off the chains, with their scan pins tied low
+  if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+    incr spare_flops
+    continue
+  }
   dict set scan_flops [plain $inst] 0
   set enable [$inst findITerm SCE]
   lassign [trace_back [$enable getNet]] source inverted
@@ -152,7 +159,7 @@ set enables [lsort -unique $enables]
 if {[llength $enables] != 1} {
   error "scan_chains: the scan flip-flops have [llength $enables] scan enables: [join $enables {, }]"
 }
-puts "scan_chains: [dict size $scan_flops] scan flip-flops, enable [join [lindex $enables 0] { active }]"
+puts "scan_chains: [dict size $scan_flops] scan flip-flops, enable [join [lindex $enables 0] { active }], $spare_flops unused spares"
 
 # Trace each chain back from its scan output to its scan input
 set chains {}
