@@ -60,7 +60,7 @@ $(LAYPNR_FLOORPLAN_TCL): $(TOOLS_DIR)/flow.mk
 STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS = $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
 LAYOUT_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl kippen_pcd.pins tracks.tcl \
-  fastroute.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl ties.tcl port_buffers.tcl pre_resize.tcl cts_repair.tcl) $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+  fastroute.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl ties.tcl port_buffers.tcl spares.tcl pre_resize.tcl cts_repair.tcl) $(SDC_FILE) $(TOOLS_DIR)/flow.mk
 
 FORCE:
 
