@@ -1,5 +1,5 @@
 # Kippen-PCD sign-off configuration
-include = "signoff/kippen_pcd.limits.toml"
+include = ["signoff/kippen_pcd.limits.toml", "signoff/kippen_pcd_parts.toml"]
 design = "design.json"
 
 [vars]
@@ -9,93 +9,3 @@ results = "build/flow/results/ihp-sg13g2/kippen_pcd/base"
 synth = "$results/1_2_yosys.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
-
-# The extra rules take over an hour on a die of this size and are left out
-# at a release of over 10,000 cells too.
-[decks]
-extra_rules = false
-
-# Scan is stitched by the layout flow, so the synthesized netlist and the
-# RTL have no chains; they are compared in mode func.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kippen_pcd.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kippen_pcd.sdc"]
-
-# Ports that the specification gives no budget: the scan ports in func,
-# where they carry no function, and every port in shift, where the tester
-# drives and samples them at 40 ns.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "compute reset, asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-modes = ["func"]
-reason = "register-port reset, asserted asynchronously and released through its own synchronizer"
-
-# Register-port handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.req_level", "u_cfg_port.ack_level", "u_cfg_port.ready"]
-reason = "request, acknowledge and compute-ready levels of the four-phase handshake, each through a two-stage kp_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
-to = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata"]
-reason = "request fields held from the rise of the request level until the acknowledge; the compute side loads them only when the synchronized request has risen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.rdata_hold"]
-to = ["u_cfg_port.reg_rdata"]
-reason = "read data held from the rise of the acknowledge level until the request falls; the register side loads it only when the synchronized acknowledge has risen"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register holds more than 24 bits, so write data bits 31:24 are ignored"
