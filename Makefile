@@ -4,13 +4,14 @@ CONFIG := signoff/kippen_pcd.toml
 SIGNOFF_CORES ?= 4
 
 include tools/flow.mk
+include tools/eco.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function early placed-gate layout-check readme-picture signoff release drc-extra
+.PHONY: test ci model cases unit chain chain-sim function eco-function early spare-report placed-gate layout-check readme-picture signoff release drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -42,6 +43,10 @@ chain-sim:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
+# The same checks on the patched copy of the sources of the metal-only ECO
+eco-function: eco-source
+	signoff run signoff/kippen_pcd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
+
 # Constraints and taps on the placed layout
 early: place-def
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -61,6 +66,11 @@ readme-picture: final-def
 # The views include the constraints of each mode, the parasitics of each
 # corner and the scan chains
 views: handoff
+
+# Spare cells of the routed base and its utilization with and without them
+spare-report: final-def
+	python3 $(PROJECT_DIR)/scripts/spare_report.py --def $(RESULTS)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:

@@ -34,4 +34,6 @@ with open(f"{out}/design.json", "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PY
+# list the patched RTL from the project's root, for synthesis
+sed -e 's,//.*,,' -e 's,#.*,,' "$out/rtl/files.f" | awk -v out="$out" 'NF { print out "/" $1 }' > "$out/synth_files.f"
 echo "eco: wrote $out"

@@ -24,9 +24,11 @@ step() {
   fi
 }
 
-# start the source-only sign-off checks beside the flow
+# start the source-only sign-off checks beside the flow, on the frozen
+# sources and then on the ECO's patched copy
 echo "ci: function checks start in the background"
-( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
+  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc ) &
 function_job=$!
 
 step model make --no-print-directory model
@@ -37,6 +39,8 @@ step chain-four-state sh tools/chain_sim.sh
 # The Doppler tie case runs here only, since the sign-off bench is full.
 step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 
+step eco-tests sh eco/tests.sh
+
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
@@ -45,16 +49,18 @@ step early make --no-print-directory early
 
 # collect the function checks
 wait $function_job
-if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "ci: function passed"
-else
-  failed=$((failed + 1))
-  failures="$failures function"
-  echo "ci: function FAILED; last lines of build/ci/function.log:"
-  tail -n 30 build/ci/function.log
-fi
-grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/function.log || true
+for name in function eco-function; do
+  if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED; last lines of build/ci/$name.log:"
+    tail -n 30 build/ci/$name.log
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/$name.log || true
+done
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

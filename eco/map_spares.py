@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# Spare cells for a patch
+
+import argparse
+import json
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Place a derived patch on the base layout's free spare cells.")
+parser.add_argument("--patch", required=True, help="patch from eco/derive_patch.py (JSON)")
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the base layout")
+parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+parser.add_argument("--net-prefix", default="", help="name prefix for the patch's new nets")
+parser.add_argument("--edits", required=True, help="edit script to write (Tcl, for flow/metal_eco.tcl)")
+parser.add_argument("--report", required=True, help="assignment report to write")
+args = parser.parse_args()
+
+
+def say(message):
+    print(f"map_spares: {message}", flush=True)
+
+
+def fail(message):
+    print(f"map_spares: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def tcl_word(name):
+    if "{" in name or "}" in name:
+        fail(f"name {name} cannot be quoted for Tcl")
+    return "{" + name + "}"
+
+
+# Read the placed cells and the nets' pins from the DEF
+with open(args.def_file) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+components_text = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+cells = {}
+for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components_text, re.M | re.S):
+    name, master, rest = match.groups()
+    place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+    if place:
+        cells[plain(name)] = {"def": name, "master": master,
+                              "x": int(place.group(1)) / units, "y": int(place.group(2)) / units}
+nets_text = text[text.index("\nNETS"):text.index("END NETS")]
+net_pins = {}
+net_spelling = {}
+pin_net = {}
+for match in re.finditer(r"^\s*- (\S+)(.*?);", nets_text, re.M | re.S):
+    name, body = match.groups()
+    body = body.split("+ ROUTED")[0].split("+ USE")[0]
+    pins = re.findall(r"\( (\S+) (\S+) \)", body)
+    key = plain(name)
+    net_spelling[key] = name
+    net_pins[key] = [(plain(inst), pin) for inst, pin in pins]
+    for inst, pin in net_pins[key]:
+        pin_net[(inst, pin)] = key
+say(f"{len(cells)} cells and {len(net_pins)} nets in {args.def_file}")
+
+with open(args.patch) as handle:
+    patch = json.load(handle)
+gates = patch["gates"]
+moves = patch["moves"]
+say(f"patch of {len(gates)} gates and {len(moves)} moved pins")
+
+# Find the free spares: a spare is taken once its output drives a net
+outputs = {}
+for gate in gates:
+    outputs.setdefault(gate["master"], gate["output"])
+free = {}
+for name, cell in cells.items():
+    if not name.startswith(args.prefix):
+        continue
+    output = outputs.get(cell["master"])
+    if output is None:
+        continue
+    if (name, output) in pin_net:
+        continue
+    free.setdefault(cell["master"], []).append(name)
+for master in sorted({gate["master"] for gate in gates}):
+    needed = sum(1 for gate in gates if gate["master"] == master)
+    have = len(free.get(master, []))
+    say(f"{master:22s} {needed:3d} needed, {have:3d} free")
+    if have < needed:
+        fail(f"the base holds {have} free {master}, the patch needs {needed}")
+
+
+# Anchor each gate at the base pins that it connects to
+def net_place(net):
+    places = [(cells[inst]["x"], cells[inst]["y"]) for inst, pin in net_pins.get(net, []) if inst in cells]
+    if not places:
+        return None
+    return (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+
+
+anchors = {gate["name"]: [] for gate in gates}
+driver_of = {gate["connections"][gate["output"]]["patch"]: gate["name"] for gate in gates}
+for gate in gates:
+    for pin, connection in gate["connections"].items():
+        if "base" in connection:
+            if connection["base"] not in net_pins:
+                fail(f"{gate['name']}.{pin} names {connection['base']}, which is no net of the base")
+            place = net_place(connection["base"])
+            if place:
+                anchors[gate["name"]].append(place)
+for move in moves:
+    if move["instance"] == "port":
+        fail(f"the patch moves port {move['pin']}, which this stage does not do")
+    if move["instance"] not in cells:
+        fail(f"the patch moves a pin of {move['instance']}, which is no cell of the base")
+    if "patch" in move["to"]:
+        anchors[driver_of[move["to"]["patch"]]].append((cells[move["instance"]]["x"], cells[move["instance"]]["y"]))
+
+# Spread the places along the patch's own nets, then give each gate the
+# nearest free spare of its master, the most constrained masters first
+places = {}
+for gate in gates:
+    own = anchors[gate["name"]]
+    places[gate["name"]] = (sum(x for x, _ in own) / len(own), sum(y for _, y in own) / len(own)) if own else None
+for _ in range(20):
+    for gate in gates:
+        neighbours = list(anchors[gate["name"]])
+        for connection in gate["connections"].values():
+            if "patch" in connection and connection["patch"] in driver_of:
+                other = driver_of[connection["patch"]]
+                if other != gate["name"] and places[other]:
+                    neighbours.append(places[other])
+        for other in gates:
+            if other is gate:
+                continue
+            for connection in other["connections"].values():
+                if connection.get("patch") == gate["connections"][gate["output"]].get("patch") and places[other["name"]]:
+                    neighbours.append(places[other["name"]])
+        if neighbours:
+            places[gate["name"]] = (sum(x for x, _ in neighbours) / len(neighbours),
+                                    sum(y for _, y in neighbours) / len(neighbours))
+unplaced = [name for name, place in places.items() if place is None]
+if unplaced:
+    fail(f"gates with no base connection anywhere: {', '.join(unplaced)}")
+
+assignment = {}
+order = sorted(gates, key=lambda gate: (len(free[gate["master"]]), gate["name"]))
+for gate in order:
+    x, y = places[gate["name"]]
+    candidates = free[gate["master"]]
+    best = min(candidates, key=lambda name: (abs(cells[name]["x"] - x) + abs(cells[name]["y"] - y), name))
+    candidates.remove(best)
+    assignment[gate["name"]] = best
+
+
+def cluster_of(spare):
+    return spare[len(args.prefix):].split("_")[0]
+
+
+# Write the edits: new nets, gate pins and the moved pins
+net_names = {}
+
+
+def net_for(connection, near):
+    if "base" in connection:
+        return net_spelling[connection["base"]]
+    if "patch" in connection:
+        return net_names[connection["patch"]]
+    polarity = "hi" if connection["constant"] else "lo"
+    return f"{args.prefix}{cluster_of(near)}_{polarity}"
+
+
+lines = ["# Edits of the patch, written by eco/map_spares.py from " + args.patch.split("/")[-1], ""]
+for gate in gates:
+    patch_net = gate["connections"][gate["output"]]["patch"]
+    net_names[patch_net] = args.net_prefix + re.sub(r"[^A-Za-z0-9_]", "_", patch_net)
+lines.append("# nets of the patch")
+for patch_net in sorted(net_names.values()):
+    lines.append(f"patch_net {tcl_word(patch_net)}")
+lines.append("")
+report = []
+for gate in gates:
+    spare = assignment[gate["name"]]
+    cell = cells[spare]
+    x, y = places[gate["name"]]
+    lines.append(f"# {gate['name']} on {spare}")
+    for pin, connection in sorted(gate["connections"].items()):
+        net = net_for(connection, spare)
+        if "constant" in connection and connection["constant"] == 0 and pin_net.get((spare, pin)) == plain(net):
+            continue
+        lines.append(f"patch_connect {tcl_word(cell['def'])} {pin} {tcl_word(net)}")
+    report.append(f"{gate['name']:12s} {gate['master']:22s} {spare:28s} at ({cell['x']:7.1f}, {cell['y']:7.1f}) um, "
+                  f"{abs(cell['x'] - x) + abs(cell['y'] - y):6.1f} um from its place")
+lines.append("")
+lines.append("# register pins")
+for move in moves:
+    cell = cells[move["instance"]]
+    nearest = min(assignment.values(), key=lambda name: abs(cells[name]["x"] - cell["x"]) + abs(cells[name]["y"] - cell["y"])) \
+        if assignment else None
+    if "constant" in move["to"] and nearest is None:
+        fail(f"{move['instance']}.{move['pin']} goes to a constant and the patch has no spare to tie it")
+    net = net_for(move["to"], nearest)
+    lines.append(f"patch_connect {tcl_word(cell['def'])} {move['pin']} {tcl_word(net)}")
+    report.append(f"moved {move['instance']}.{move['pin']} from {move.get('from')} to {plain(net)}")
+
+with open(args.edits, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+with open(args.report, "w") as handle:
+    handle.write("\n".join(report) + "\n")
+for line in report:
+    print("  " + line)
+clusters = sorted({cluster_of(spare) for spare in assignment.values()})
+say(f"{len(assignment)} spares used in clusters {', '.join(clusters) or 'none'}, {len(moves)} pins moved")
+say(f"wrote {args.edits} and {args.report}")
