@@ -220,3 +220,18 @@ results table.
        description now states in port cycles for all four copies.
      - chained four-copy bench (strobe lead 4, and 3 as the case that must
        fail)
+   * - R20
+     - A copy whose compute domain is reset alone rejoins the column in the
+       same report slots, but its CPI count restarts at 0. Its reports then
+       carry a count in bits 31:28 that differs from the other three
+       copies' until all four are reset together, and the track processor,
+       which combines the four channels' reports of one CPI by count, must
+       reset the whole column to recover one channel.
+     - serious
+     - Revision 2: writing ``CPI_STATE`` bits 3:0 sets the count of the next
+       CPI, and the integration notes give the host's re-alignment
+       procedure. ``IDENT`` reads 0x4B500002. Made after tape-out as a
+       metal-only change on the base layout's spare cells.
+     - chained four-copy bench ``realign`` and ``realign_late``, with two runs
+       that must fail, on the RTL, the synthesized netlist and the ECO'd
+       routed netlist, and failing on release 1.1's RTL; bench run ``regs``

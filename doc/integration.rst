@@ -68,11 +68,10 @@ is the sign-off's own extraction, and the views pass within
 carry the clock insertion delay in their arcs. Each port that switches has
 its own buffer within 36 um of its pin, so the pin capacitance of an input
 is that buffer's input and a short stub, and an output's transition is
-set by its buffer and your load. The output buffers are sized for the
-specification's 10 fF (72 ``sg13g2_buf_1`` and 7 ``sg13g2_buf_2``); at the
-views' 300 fF a ``sg13g2_buf_1`` output rises in 1.88 ns at slow, within the
-kit's 2.5 ns limit, and its clock-to-output grows by about 1.3 ns, as the
-views give. ``test_mode``, held constant, drives a
+set by its buffer and your load. Every output is driven by ``sg13g2_buf_4``, the
+block's minimum output drive. At the views' 300 fF it rises in about
+0.49 ns at slow, a fifth of the kit's 2.51 ns limit, and the views give
+its clock-to-output at your load. ``test_mode``, held constant, drives a
 multiplexer 726 um away without a buffer.
 
 Placement and routing over the block
@@ -113,9 +112,28 @@ exactly 8,896 + 22 + 129 b + g cycles after the CPI's last sample for bin b
 and gate g.
 
 If you reset one copy alone, it rejoins the column at the next CPI it
-takes, in the same report slots, but its CPI count restarts at 0. The
-interface description (Resets) gives the exact rule. Reset all four copies
-together when the CPI counts must agree.
+takes, in the same report slots, but its CPI count restarts at 0 and its
+window and threshold return to their reset values. The interface
+description (Resets) gives the exact rule. In revision 2 the host
+re-aligns that copy through its register port, after its ``rst_n`` has
+been released:
+
+#. Write the copy's ``WINDOW`` words and ``THRESHOLD`` with the values that
+   the other copies use for the next CPI, and write 1 to ``APPLY``. Reads
+   return the staging values, not the committed ones, so the host keeps
+   its own record of what it gave the other copies.
+#. Read ``CPI_STATE`` of another copy. Its ``COUNT`` c is the count of the
+   CPI being framed.
+#. Write c + 1 to ``CPI_STATE`` of the reset copy.
+#. Read the other copy's ``CPI_STATE`` again. If ``COUNT`` has changed, a
+   ``tbi_cpi`` came between the read and the write: write the new
+   ``COUNT`` + 1 to the reset copy again.
+
+The copy then reports exactly as the other copies do from the next CPI
+that starts after the last write. Step 4 is safe because a read and the
+following write take far longer than the column's strobe skew of at most
+3 cycles. A copy of revision 1 (``IDENT`` 0x4B500001) ignores the count
+write, so reset all four copies together when their counts must agree.
 
 Clocks and timing
 -----------------
@@ -235,9 +253,51 @@ Changes after freeze
 The database is frozen once the release is tagged. A timing fix on the
 routed block is made by the post-route repair stage (``make eco``, see the
 specification, Post-route repair), which changes only the cells and nets it
-must and routes them again. A change of function is made as an ECO on the
-frozen database: the RTL and the scripts stay as they are, the change is a
-patch that make applies to a copy, and it gets its own sign-off
-configuration with the same limits and a list of what it may change.
-Either change needs the views and this note rebuilt, and the chip timed
-again with the new views.
+must and routes them again. A change of function after tape-out is made on
+the spare cells of the base layout with metal and via layers only
+(specification, Spare cells; ``runs/spares.png`` shows the clusters). The
+RTL and the scripts of the base stay as they are, so that make rebuilds the
+base, and the change is a patch that make applies to a copy of the sources.
+The ECO'd layout has its own sign-off configuration,
+``signoff/kippen_pcd_eco.toml``, with the same limits and a ``[frozen]``
+table that holds every cell, the ports, pins, outline and clock tree, and
+the grid's own layers of the base.
+
+Revision 2 (the host-set CPI count) was made this way, and ``make signoff``
+builds it after the base. To make the next change:
+
+#. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
+   test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
+   ``make eco-source`` applies every ``eco/*.patch`` to a copy in
+   ``build/eco/src``.
+#. ``make eco-synth`` synthesizes the copy with the base's own script and
+   settings.
+#. ``make eco-patch`` runs ``eco/derive_patch.py``. It finds the registers
+   whose next state changed, builds each new next state from nets that the
+   base already has with as few spare gates as it can, and checks the
+   patched base against the new netlist by random simulation with a second
+   seed. It must end in ``PASS``.
+#. ``make eco-edits`` runs ``eco/map_spares.py``, which gives each gate the
+   nearest free spare of its cell. A spare whose output drives a net is
+   taken. It stops when a cell runs out.
+#. ``make eco-final-def`` rewires the spares on a copy of the base's routed
+   database and routes the touched nets again (``flow/metal_eco.tcl``). It
+   stops if a cell would be added, moved or resized, or if an antenna rule
+   would break, since a diode would be a new cell. It then writes the final
+   database, netlist and GDS.
+#. ``make eco-timing`` times the result at every corner and mode, on the
+   base's sign-off parasitics for every net that the patch left alone and
+   on the router's extraction for the touched ones. Mend a miss with a
+   spare buffer or delay cell in the patch.
+#. ``make metal-eco`` also checks that the base equals the one recorded in
+   ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
+   views (``make eco-views``, ``make eco-check-views``) and its tests
+   (``make eco-tests``), as ``make signoff`` does.
+
+For a change on top of revision 2, the ECO'd layout becomes the base: set
+``ECO_BASE_RESULTS`` to its results, record its digests and start the
+``[frozen]`` table from its DEF. The spares that revision 2 took then drive
+nets, so the next patch cannot take them.
+
+Either kind of change needs the views and this note rebuilt, and the chip
+timed again with the new views.
