@@ -1,16 +1,16 @@
 name,figure,value
 kippen_pcd,bench_range_line_cycles,2400
 kippen_pcd,bench_report_latency_cycles,10980
-kippen_pcd,cell_area_um2,586606
+kippen_pcd,cell_area_um2,595720
 kippen_pcd,core_area_um2,2.65574e+06
 kippen_pcd,die_area_um2,2.69703e+06
 kippen_pcd,excepted_endpoints,3404
 kippen_pcd,exceptions,16
-kippen_pcd,hold_slack_ns,0.132009
+kippen_pcd,hold_slack_ns,0.1297
 kippen_pcd,max_delays_ns,48.51
 kippen_pcd,period_ns,8.51
-kippen_pcd,power_mw,30.0745
-kippen_pcd,setup_slack_ns,1.18725
+kippen_pcd,power_mw,30.2999
+kippen_pcd,setup_slack_ns,1.21434
 kippen_pcd,synth_cells,27216
 kippen_pcd,timed_endpoints,25014
-kippen_pcd,wire_length_um,2.26073e+06
+kippen_pcd,wire_length_um,2.26922e+06
