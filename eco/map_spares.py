@@ -2,6 +2,7 @@
 # Spare cells for a patch
 
 import argparse
+import collections
 import json
 import re
 import sys
@@ -13,6 +14,9 @@ parser.add_argument("--prefix", default="spare_", help="name prefix of the spare
 parser.add_argument("--net-prefix", default="", help="name prefix for the patch's new nets")
 parser.add_argument("--edits", required=True, help="edit script to write (Tcl, for flow/metal_eco.tcl)")
 parser.add_argument("--report", required=True, help="assignment report to write")
+parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cells' pin directions")
+parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fan-out limit")
+parser.add_argument("--buffer", default="sg13g2_buf_1", help="spare cell that splits a net over the limit")
 args = parser.parse_args()
 
 
@@ -62,6 +66,39 @@ for match in re.finditer(r"^\s*- (\S+)(.*?);", nets_text, re.M | re.S):
         pin_net[(inst, pin)] = key
 say(f"{len(cells)} cells and {len(net_pins)} nets in {args.def_file}")
 
+# Read the pin directions of every cell and the ports' directions
+directions = {}
+for path in args.lef:
+    macro = None
+    pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                directions[(macro, pin)] = words[1]
+pins_text = text[text.index("\nPINS"):text.index("END PINS")]
+port_direction = {plain(name): direction for name, direction in
+                  re.findall(r"^\s*- (\S+) \+ NET \S+.*?\+ DIRECTION (\w+)", pins_text, re.M | re.S)}
+
+
+def loads_of(net):
+    loads = []
+    for inst, pin in net_pins.get(net, []):
+        if inst == "PIN":
+            if port_direction.get(plain(pin)) == "OUTPUT":
+                loads.append((inst, pin))
+            continue
+        direction = directions.get((cells[inst]["master"], pin))
+        if direction is None:
+            fail(f"no direction for pin {pin} of {cells[inst]['master']}")
+        if direction == "INPUT":
+            loads.append((inst, pin))
+    return loads
+
 with open(args.patch) as handle:
     patch = json.load(handle)
 gates = patch["gates"]
@@ -69,7 +106,7 @@ moves = patch["moves"]
 say(f"patch of {len(gates)} gates and {len(moves)} moved pins")
 
 # Find the free spares: a spare is taken once its output drives a net
-outputs = {}
+outputs = {args.buffer: "X"}
 for gate in gates:
     outputs.setdefault(gate["master"], gate["output"])
 free = {}
@@ -157,11 +194,59 @@ def cluster_of(spare):
     return spare[len(args.prefix):].split("_")[0]
 
 
+# Split every base net that the patch would take over the fan-out limit:
+# a spare buffer takes the patch's pins on it and the existing loads
+# nearest to that buffer
+new_loads = collections.Counter()
+lost_loads = collections.Counter()
+for gate in gates:
+    for pin, connection in gate["connections"].items():
+        if "base" in connection and pin != gate["output"]:
+            new_loads[connection["base"]] += 1
+for move in moves:
+    if "base" in move["to"]:
+        new_loads[move["to"]["base"]] += 1
+    if move.get("from"):
+        lost_loads[move["from"]] += 1
+moved_pins = {(move["instance"], move["pin"]) for move in moves}
+redirect = {}
+split_lines = []
+buffers = []
+for net in sorted(new_loads):
+    existing = [load for load in loads_of(net) if load not in moved_pins]
+    if len(existing) + new_loads[net] <= args.max_fanout:
+        continue
+    users = [places[gate["name"]] for gate in gates for pin, connection in gate["connections"].items()
+             if connection.get("base") == net and pin != gate["output"]]
+    x = sum(p[0] for p in users) / len(users) if users else cells[existing[0][0]]["x"]
+    y = sum(p[1] for p in users) / len(users) if users else cells[existing[0][0]]["y"]
+    candidates = free.get(args.buffer, [])
+    if not candidates:
+        fail(f"{net} would drive {len(existing) + new_loads[net]} loads and no spare {args.buffer} is free")
+    buffer = min(candidates, key=lambda name: (abs(cells[name]["x"] - x) + abs(cells[name]["y"] - y), name))
+    candidates.remove(buffer)
+    taken = len(existing) + 1 - args.max_fanout
+    cell_loads = [load for load in existing if load[0] != "PIN"]
+    cell_loads.sort(key=lambda load: (abs(cells[load[0]]["x"] - cells[buffer]["x"]) + abs(cells[load[0]]["y"] - cells[buffer]["y"]), load))
+    split = re.sub(r"[^A-Za-z0-9_]", "_", plain(net)) + "_split"
+    redirect[net] = split
+    split_lines.append(f"# {net} splits behind {buffer}: {len(existing)} loads and {new_loads[net]} new")
+    split_lines.append(f"patch_net {tcl_word(split)}")
+    split_lines.append(f"patch_connect {tcl_word(cells[buffer]['def'])} A {tcl_word(net_spelling[net])}")
+    split_lines.append(f"patch_connect {tcl_word(cells[buffer]['def'])} X {tcl_word(split)}")
+    for inst, pin in cell_loads[:max(taken, 0)]:
+        split_lines.append(f"patch_connect {tcl_word(cells[inst]['def'])} {pin} {tcl_word(split)}")
+    say(f"{net} would drive {len(existing) + new_loads[net]} loads: {buffer} takes the {new_loads[net]} new "
+        f"and {max(taken, 0)} existing")
+    buffers.append(buffer)
+
 # Write the edits: new nets, gate pins and the moved pins
 net_names = {}
 
 
 def net_for(connection, near):
+    if "base" in connection and connection["base"] in redirect:
+        return redirect[connection["base"]]
     if "base" in connection:
         return net_spelling[connection["base"]]
     if "patch" in connection:
@@ -174,6 +259,8 @@ lines = ["# Edits of the patch, written by eco/map_spares.py from " + args.patch
 for gate in gates:
     patch_net = gate["connections"][gate["output"]]["patch"]
     net_names[patch_net] = args.net_prefix + re.sub(r"[^A-Za-z0-9_]", "_", patch_net)
+lines.extend(split_lines)
+lines.append("")
 lines.append("# nets of the patch")
 for patch_net in sorted(net_names.values()):
     lines.append(f"patch_net {tcl_word(patch_net)}")
@@ -203,12 +290,16 @@ for move in moves:
     lines.append(f"patch_connect {tcl_word(cell['def'])} {move['pin']} {tcl_word(net)}")
     report.append(f"moved {move['instance']}.{move['pin']} from {move.get('from')} to {plain(net)}")
 
+for buffer in buffers:
+    report.append(f"{'split':12s} {args.buffer:22s} {buffer:28s} at ({cells[buffer]['x']:7.1f}, {cells[buffer]['y']:7.1f}) um")
 with open(args.edits, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 with open(args.report, "w") as handle:
     handle.write("\n".join(report) + "\n")
 for line in report:
     print("  " + line)
-clusters = sorted({cluster_of(spare) for spare in assignment.values()})
-say(f"{len(assignment)} spares used in clusters {', '.join(clusters) or 'none'}, {len(moves)} pins moved")
+used = list(assignment.values()) + buffers
+clusters = sorted({cluster_of(spare) for spare in used})
+say(f"{len(used)} spares used ({len(buffers)} of them to split nets) in clusters {', '.join(clusters) or 'none'}, "
+    f"{len(moves)} pins moved")
 say(f"wrote {args.edits} and {args.report}")
