@@ -90,7 +90,7 @@ $(ECO_PATCH): $(ECO_STAMPS)/metal_eco.sha
 # Spare cells for the patch, and the edits that rewire them
 $(ECO_EDITS): $(ECO_PATCH)
 	python3 $(PROJECT_DIR)/eco/map_spares.py --patch $(ECO_PATCH) --def $(ECO_BASE_RESULTS)/6_final.def \
-	  --edits $@ --report $(ECO_WORK)/spares_used.txt
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --edits $@ --report $(ECO_WORK)/spares_used.txt
 
 eco-patch: eco-synth final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_PATCH)
