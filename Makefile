@@ -76,19 +76,25 @@ spare-report: final-def
 signoff:
 	sh scripts/signoff.sh
 
-# The release bars on the layout that make signoff built: nothing may be
-# open, and every figure must match runs/signoff.csv
+# The release bars on the base and on the ECO'd layout that make signoff
+# built: nothing may be open, and every figure must match runs/signoff.csv
 release: final-def
 	signoff run $(CONFIG) --release --out build/signoff/release -j 8
+	$(MAKE) --no-print-directory eco-final-def
+	signoff run signoff/kippen_pcd_eco.toml --release --out build/signoff/release_eco -j 8
 
 # The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
-# They take about three hours here, so the copy of the configuration raises
-# every time-out fourfold.
+# They take about two hours here, so the copy of the configuration raises
+# every time-out fourfold. CONFIG=signoff/kippen_pcd_eco.toml runs them on
+# the ECO'd layout.
 EXTRA_CONFIG := build/signoff/kippen_pcd_extra.toml
+EXTRA_PARTS := build/signoff/kippen_pcd_parts_extra.toml
 
 drc-extra: final-def
 	@mkdir -p $(dir $(EXTRA_CONFIG))
-	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = /patience = 4\ndesign = /' $(CONFIG) > $(EXTRA_CONFIG)
-	@grep -q '^extra_rules = true' $(EXTRA_CONFIG) || { echo "drc-extra: extra_rules not found in $(CONFIG)"; exit 1; }
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/kippen_pcd_parts.toml > $(EXTRA_PARTS)
+	sed -e 's,"signoff/kippen_pcd_parts.toml","$(EXTRA_PARTS)",' -e 's/^design = /patience = 4\ndesign = /' $(CONFIG) > $(EXTRA_CONFIG)
+	@grep -q '^extra_rules = true' $(EXTRA_PARTS) || { echo "drc-extra: extra_rules not found in signoff/kippen_pcd_parts.toml"; exit 1; }
+	@grep -q '$(EXTRA_PARTS)' $(EXTRA_CONFIG) || { echo "drc-extra: the shared settings are not included by $(CONFIG)"; exit 1; }
 	@grep -q '^patience = 4' $(EXTRA_CONFIG) || { echo "drc-extra: design key not found in $(CONFIG)"; exit 1; }
 	signoff run $(EXTRA_CONFIG) --only drc --out build/signoff/drc-extra -j 3
