@@ -232,16 +232,18 @@ swatch = db.DBox(0, -50.0, 70.0, 0)
 legend_boxes = {}
 x = die.left
 legend = ["standard cells", "TopMetal1 and TopMetal2 straps"] + (["spare cells"] if args.spares else [])
+strap_label = "straps" if args.spares else "TopMetal1 and TopMetal2 straps"
+legend[1] = strap_label
 for string in legend:
     legend_boxes[string] = swatch.moved(x, legend_top)
     add_text(area_texts, string, x + swatch.width() + 20.0, legend_top + swatch.center().y, label_size,
              db.HAlign.HAlignLeft)
-    x += swatch.width() + 60.0 + 0.7 * label_size * len(string)
+    x += swatch.width() + 60.0 + 0.8 * label_size * len(string)
 add_text(area_texts, f"die {die.width() / 1000:.3f} x {die.height() / 1000:.3f} mm", die.right - label_size,
          legend_top + swatch.center().y, label_size, db.HAlign.HAlignRight)
 
 # Stack the layers, the last on top
-straps.insert(legend_boxes["TopMetal1 and TopMetal2 straps"].to_itype(dbu))
+straps.insert(legend_boxes[strap_label].to_itype(dbu))
 cells.insert(legend_boxes["standard cells"].to_itype(dbu))
 stack = [add_layer("picture_straps", straps.each(), STRAP_COLOR)]
 stack.append(add_layer("picture_cells", cells.each(), CELL_COLOR))
