@@ -41,6 +41,7 @@ fi
 
 # run the project's own checks
 step clock-tree make --no-print-directory clock-report
+step spare-report make --no-print-directory spare-report
 step placed-gate make --no-print-directory check-placed
 step layout-check make --no-print-directory check-layout
 step scan-shift make --no-print-directory scan-shift
@@ -62,6 +63,7 @@ step equivalence make --no-print-directory equivalence
 eco_out=build/signoff/kippen_pcd_eco
 step eco-base make --no-print-directory check-base
 step eco-layout make --no-print-directory eco-final-def
+step eco-masks make --no-print-directory eco-mask-diff
 step eco-timing make --no-print-directory eco-timing
 step eco-views make --no-print-directory eco-views
 step eco-signoff-run signoff run signoff/kippen_pcd_eco.toml --out "$eco_out" -j 8
