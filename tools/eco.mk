@@ -161,7 +161,7 @@ eco-picture: final-def
 ECO_VIEW_ARGS = VIEW_FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(PROJECT_DIR)/build/views_eco \
   HANDOFF_SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml HANDOFF_PARASITICS_RUN=$(PROJECT_DIR)/build/signoff/parasitics_eco
 
-.PHONY: eco-views eco-check-views eco-equivalence eco-clock-report eco-tests
+.PHONY: eco-views eco-check-views eco-equivalence eco-clock-report eco-tests eco-mask-diff
 
 eco-views: eco-final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views $(ECO_VIEW_ARGS)
@@ -184,3 +184,10 @@ eco-clock-report: eco-final-def
 # four copies of the ECO'd routed netlist
 eco-tests: eco-final-def
 	cd $(PROJECT_DIR) && NETLIST=$(ECO_RESULTS)/6_final.v sh eco/tests.sh
+
+# Masks that the ECO changed: the wiring of the base's and the ECO's GDS,
+# layer by layer, with every placed cell required to be the same
+eco-mask-diff: eco-final-def
+	@mkdir -p $(ECO_REPORTS)
+	python3 $(PROJECT_DIR)/scripts/gds_layer_diff.py $(ECO_BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  --names $(PLATFORM_DIR)/sg13g2.map > $(ECO_REPORTS)/mask_diff.txt; status=$$?; cat $(ECO_REPORTS)/mask_diff.txt; exit $$status
