@@ -6,17 +6,19 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-The figures below come from the release 1.1 runs from a clean checkout
-(Release 1.1, in the runs): the whole sign-off run and the release run of
-``make signoff`` and ``make release``, and the project's own checks in the
-same ``make signoff``. They equal the eighth whole sign-off run's on the
-same layout.
+The figures below come from the ninth whole sign-off run, on the base
+layout of release 1.2, and from the project's own checks on that layout
+(``runs/eco_1_2.rst``). The ECO of revision 2 leaves the cells, the clock
+tree and the grid of the base as they are, and its whole run gives the same
+slacks and power to within 0.01 mW.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/views``, and ``make signoff`` checks each of them.
+``make views`` builds the hand-off views of the base from its routed
+database into ``build/views``, and ``make eco-views`` the same set for the
+ECO'd layout of revision 2 into ``build/views_eco``. Time copies of
+revision 2 with the latter. ``make signoff`` checks each of them.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,8 @@ Views
 The Liberty views and the SPEF are the ones to time the copies with, in
 OpenROAD or any timer that reads SPEF with its ``*C_UNIT`` scale: the SPEF
 is the sign-off's own extraction, and the views pass within
-7.9 ps in mode ``func`` and 22.8 ps (1.7%) in mode ``shift`` of OpenROAD's timing of the routed block on it. They
+12.0 ps in mode ``func`` and 22.4 ps (at most 90% of an arc's limit) in
+mode ``shift`` of OpenROAD's timing of the routed block on it. They
 carry the clock insertion delay in their arcs. Each port that switches has
 its own buffer within 36 um of its pin, so the pin capacitance of an input
 is that buffer's input and a short stub, and an output's transition is
@@ -151,24 +154,24 @@ parasitics, are:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.656
-     - 1.721
-     - 0.395
-     - 0.614
+     - 1.760
+     - 1.819
+     - 0.352
+     - 0.606
    * - typical
-     - 1.058
-     - 1.106
-     - 0.250
-     - 0.385
+     - 1.114
+     - 1.166
+     - 0.224
+     - 0.382
    * - fast
-     - 0.716
-     - 0.740
-     - 0.160
+     - 0.748
+     - 0.790
+     - 0.151
      - 0.260
 
 The mean insertion comes from the sign-off run, the latest arrival and the
-skew from the clock report of ``make signoff``, whose extraction differs
-slightly.
+skew from the clock report (``make clock-report``), whose extraction differs
+slightly. The ``clk`` tree has 4,998 sinks, 40 of them spare flip-flops.
 
 The four copies are identical, so each has these insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
@@ -187,12 +190,12 @@ Power
 -----
 
 Strap the chip's grid to every TopMetal2 strap of the block. In the
-sustained workload the block takes 30.1 mW (5.4 mW of it in the clock
+sustained workload the block takes 30.3 mW (5.4 mW of it in the clock
 tree). With its straps held at the supply, its own static drop is at most
-0.079% (0.95 mV). That is under 3% of the specification's 3% per rail
-(36 mV at 1.2 V), so the chip's grid may drop up to 35.0 mV, 2.92%, on the
+0.040% (0.48 mV). That is under 2% of the specification's 3% per rail
+(36 mV at 1.2 V), so the chip's grid may drop up to 35.5 mV, 2.96%, on the
 way to the block's straps. Every segment of the block's grid lies within
-the kit's DC current density (worst at 12.3% of its limit, ``make
+the kit's DC current density (worst at 7.8% of its limit, ``make
 check-em``). The block has no power ring and no pad.
 
 Resets and the register port

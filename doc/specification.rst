@@ -758,3 +758,12 @@ The RTL is frozen from the commit that declares it in the README. The
 outline above joins the limits as a goal. Every later RTL change needs a
 reason from a report, a review or a failing test, and a change of the
 architecture gets a row in the design review.
+
+Revision 2 is such a change (design review, R20). Writing ``CPI_STATE``
+sets the CPI count of the next CPI, so that the host can re-align a copy
+whose compute domain was reset alone, and ``IDENT`` reads 0x4B500002. The
+RTL of ``rtl/`` stays at revision 1, so that its layout rebuilds, and
+revision 2 is the patch ``eco/rtl.patch`` to a copy of it. It was made on
+the taped-out base as a metal-only change on the spare cells: 8 gates and
+one buffer, 28 nets rerouted on Metal1 to Metal5 (integration notes,
+Changes after freeze).

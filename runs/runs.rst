@@ -238,3 +238,44 @@ measured in that run.
      - 58.2%
      - Whole sign-off runs (eighth run); Views against the sign-off's timer;
        ``runs/signoff.csv``
+   * - spare cells and ``sg13g2_buf_4`` outputs, trial in a variant of its
+       own; output buffers sized down again by repair
+     - 27,216
+     - final
+     - +1.139 (router)
+     - 0
+     - +0.138 (router)
+     - 0
+     - 0
+     -
+     - Release 1.2 (``runs/eco_1_2.rst``)
+   * - spare cells, output buffers kept from repair (base of release 1.2)
+     - 27,216
+     - whole sign-off, SIGNOFF PASS
+     - +1.214 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 58.6%
+     - Whole sign-off runs (ninth run); ``runs/eco_1_2.rst``
+   * - metal-only ECO of revision 2, first layout
+     - 27,185
+     - whole ECO sign-off, FAIL (one fan-out)
+     - +1.214 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 58.6%
+     - ECO runs; ``runs/eco_1_2.rst``
+   * - metal-only ECO with a spare buffer splitting ``cpi_accept``
+     - 27,185
+     - whole ECO sign-off, SIGNOFF PASS
+     - +1.214 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 58.6%
+     - ECO runs; ``runs/eco_1_2.rst``; ``runs/signoff.csv``

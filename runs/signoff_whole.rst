@@ -414,6 +414,36 @@ within their bounds.
 Coverage stayed at 99.31% of lines and 98.05% of branches. The static drop
 doubled but stays under a fortieth of its 3% limit.
 
+Ninth run: spare cells and the output drive
+-------------------------------------------
+
+The base of release 1.2 holds 500 spare cells and drives every output with
+``sg13g2_buf_4`` at least (``runs/eco_1_2.rst``). The ninth whole run, with
+``--record``, passed on it: setup +1.214 ns at slow, hold +0.130 ns at fast,
+34,008 cells as placed, 30.30 mW and 0.040% of static drop.
+
+.. code-block:: text
+
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+ECO runs
+--------
+
+The ECO'd layout has its own configuration, ``signoff/kippen_pcd_eco.toml``,
+and its own rows in ``runs/signoff.csv`` (name ``kippen_pcd_eco``). Its first
+whole run failed ``electrical`` on one pin over the fan-out limit, which the
+patch had caused; the second, after a spare buffer split that net, passed
+with ``--record``:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 149 s
+         fail fanout/func/slow_1p08V_125C: 1 pins over; worst _24453_/Y 9 (at most 8)
+   SIGNOFF FAIL kippen_pcd_eco (not signed off): 29 passed; failed: electrical; ...
+
+   PASS  frozen       10 of 10 items passed, 193 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Extra DRC rules
 ---------------
 

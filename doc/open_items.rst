@@ -1,0 +1,116 @@
+Kippen-PCD open items
+=====================
+
+These checks were not run, or cover less than their name suggests. Each
+item gives its reason and, where one exists, the figure that bounds it.
+
+Layout and decks
+----------------
+
+* The kit's extra DRC rules are left out of the whole run
+  (``[decks] extra_rules = false``), as a release of over 10,000 cells leaves
+  them out. ``make drc-extra`` runs them on a routed GDS in about two hours
+  (``runs/release.rst`` gives each release's result). Density rules and
+  metal fill are not checked: the block holds no fill, and the chip's fill
+  and density checks must cover it.
+* The static drop holds the block's TopMetal2 straps at the supply. The
+  chip's own drop comes on top.
+* The current-density check holds a via that the drop analysis splits into
+  single cuts to the limit of one cut.
+* ``test_mode`` has no buffer of its own. It is held constant in both
+  modes and drives a multiplexer 726 um from its pin, so its pin
+  capacitance in the views includes that wire.
+* The post-route repair stage times the block on the router's own
+  extraction, which holds about 2% more capacitance than the sign-off's
+  (``make compare-handoff-spef``). The hand-off SPEF is the sign-off's own.
+  The written SDCs were compared with the project's constraints at slow
+  only.
+
+Views
+-----
+
+* The Liberty views are compared with the routed block over 26 slew and
+  load points, not over every entry of their tables. Pulse-width and
+  minimum-period groups are not compared, and capacitance is compared as
+  the larger and smaller of rise and fall, not edge by edge.
+* The views and the sign-off both time the inputs of a gate that carry one
+  signal one by one. The router, by default, times them as switching
+  together, which made the early edge of one ``sg13g2_a22oi_1`` behind
+  ``smp_valid`` 27.6 ps faster at slow in release 1.1. That effect is in
+  neither (specification, Liberty views).
+
+Test and equivalence
+--------------------
+
+* Equivalence and the sign-off's netlist comparisons hold ``scan_en`` and
+  ``test_mode`` at 0. Scan is covered by the shift simulation of all nine
+  chains only. Capture mode and ATPG coverage are not checked.
+* Five of the sign-off's 50 drawn mutants survive on the frozen RTL. Two
+  drop the reset of ``post_half`` and ``due_buffer`` in the sequencer, whose
+  use always starts with a load, so no stale value reaches a port. One
+  holds a clock gate's enable on. One loads unit 0's ``inverse_q`` every
+  cycle, but with two range units that input is always 0. One also writes
+  each even Doppler bin into the odd bin's slot, which that bin's own write
+  overwrites before any read. These five were judged unobservable at the
+  ports by reading the RTL, not by proof.
+* The four-state simulations run without delays.
+* The specification does not fix the exact cycles in which the replica
+  busy bits rise and fall. The bench run ``replica_busy`` only bounds the
+  fall after a CPI's last multiply to between 2,343 and 2,410 cycles after
+  the CPI's last sample. The sequencer's unit test checks every cycle
+  against a model of the rule.
+* A late forward start in the ``jitter`` run shows only as
+  ``WINDOW_LATE``, because the post-CPI timeline absorbs up to 56 cycles of
+  lateness before a report moves.
+* The Doppler tie case ``doppler_ties``, built without a random draw, runs
+  in CI and in the four-state bench only, because the sign-off's bench
+  takes twelve runs and all are taken, so the sign-off's mutant check does
+  not see it. It has no tie in the last stage's W(0) product, and its W(0)
+  and W(64) ties fall at 1,023.5, where rounding half away from zero gives
+  the same result as half to even. The ``saturation`` case keeps its single
+  tie, which depends on the installed NumPy's noise draw.
+* No saturation inside the inverse transform, the pair sum or the Doppler
+  stages can be reached from the ports, because the forward transform's
+  halving bounds the energy. Those paths are tested in the unit
+  testbenches.
+
+Chained copies and the CPI count
+--------------------------------
+
+* The chained four-copy bench runs with a sample every 8 cycles and a
+  strobe lead of 4 in its reset runs. It resets copy 2 alone, and no other
+  copy, and never both domains of one copy together. Its acknowledge bounds
+  after a reset (10 and 9 ``reg_clk`` cycles) come from zero-delay
+  simulation.
+* A copy of revision 1 restarts its CPI count at 0 when its compute domain
+  is reset alone, so its count differs from the other copies' until all
+  four are reset together. Revision 2 lets the host set the count.
+* Two rows of the interface's requests that meet for the count write are
+  not reached by a bench: a write while the compute domain is in reset, and
+  the write's exact cycle against ``tbi_cpi``, which the host cannot place
+  from the register port. The re-alignment run with the ``tbi_cpi`` falling
+  between the host's read and write (``realign_late``) runs the case that
+  the procedure guards against.
+* The re-alignment procedure needs the host to keep its own record of the
+  window and threshold that it gave the other copies, because reads return
+  the staging values.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+* The spare flip-flops are off the scan chains, so logic that a later
+  change builds on one is tested in function only. ``reg_clk`` has no spare
+  flip-flop.
+* ``eco/derive_patch.py`` finds the changed registers and checks its patch
+  by random simulation (262,144 vectors), not by proof. The patched layout
+  is proved against the new netlist and the patched RTL by the sign-off's
+  ``equiv`` and ``rtl`` checks and by ``make eco-equivalence``.
+* The change rewires 27 nets on Metal1 to Metal5 and Via1 to Via4, so nine
+  masks change. No lower metal was held, because every touched net's old
+  wiring is taken up whole and routed again.
+* The ECO stage times the touched nets on the router's extraction and the
+  others on the base's sign-off parasitics (``make eco-timing``). The ECO's
+  whole sign-off run extracts the ECO'd layout itself.
+* The GDS of a rebuilt base differs from the recorded one in the dates of
+  writing in its headers. ``make check-base`` compares it by a digest that
+  leaves them out, and the DEF and the routed database byte for byte.
