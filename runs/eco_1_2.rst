@@ -65,6 +65,20 @@ The ninth whole run, with ``--record``, passed:
      - 0.395 / 0.250 / 0.160
      - 0.352 / 0.224 / 0.151
 
+The base as signed off, and as ``runs/eco_base.sha256`` records it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``6_final.def``
+     - ``52d310d7ee0d0a1a2ceb6b9ff90937ec740bf6c8f64000cbeb4d8b6c95383529``
+   * - ``6_final.odb`` (routed database)
+     - ``9a755d7ac2080e04d2bf101de14d517b93c30a335bddbbd96766d2361312c829``
+   * - ``6_final.gds``, without its dates
+     - ``798a806578325a316e0ee58595b2e8d57d7e0fe701665f0fede1bde445b7ea83``
+
 ``make spare-report`` on the base: 500 spares, 1.47% of the 34,008 cells,
 in 20 clusters, 6,895 um2 of cells. The clock tree has 4,998 ``clk`` sinks,
 40 of them spare flip-flops. ``runs/eco_base.sha256`` holds the digests of
@@ -179,6 +193,12 @@ failed.
    * - TopVia1 to TopMetal2
      - 0
      - 0
+
+The ECO'd layout's DEF has the SHA-256
+``1e150bff820975f5a843d2f186dfc33744e34ae10d78c1adce32b1645acdd3bb``, its
+routed database ``0b4c97feeff521d421974436c42d11bc20e4caece936d90d3e51426aa2c709fb``
+and its GDS, without dates,
+``6c44d34632563ba51e75f857536da412c00dc65efd7fdf8b7a77b9ec19cfdb2b``.
 
 Sign-off of the ECO'd layout
 ----------------------------
