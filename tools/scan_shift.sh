@@ -61,12 +61,14 @@ if [ -n "$stitch_log" ]; then
 fi
 
 # compare with the scan flip-flops of the netlist
-flops=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" || true)
+# Spare flip-flops (spare_*) stay off the chains by design, used or not.
+spares=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* \\\{0,1\}spare_' "$netlist" || true)
+flops=$(grep '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -c -v '^ *sg13g2_sdf[a-z0-9_]* \\\{0,1\}spare_' || true)
 if [ "$flops" -ne "$total" ]; then
-  echo "scan: FAIL, $netlist holds $flops scan flip-flops, the description $total"
+  echo "scan: FAIL, $netlist holds $flops scan flip-flops besides $spares spares, the description $total"
   exit 1
 fi
-echo "scan: $netlist holds $flops scan flip-flops"
+echo "scan: $netlist holds $flops scan flip-flops besides $spares spares off the chains"
 
 # list the models around the netlist
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
