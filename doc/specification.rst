@@ -615,8 +615,9 @@ logic cells gets one cluster, so that the spine and each of channels A to D
 get spares, and any further clusters go one at a time to the tile with the
 most cells per cluster. A cluster is centred on the logic cell nearest the
 centroid of its tile's cells, and detailed placement legalizes it. With
-this core the 20 tiles over 2% take one cluster each, so the clusters
-stand about 250 um apart over the logic.
+this core the 20 tiles over 2% take one cluster each. Each cluster then
+has its nearest neighbour 156 to 255 um away, apart from the one in channel
+C, 478 um from the next.
 
 Every spare input is tied, to the cluster's ``sg13g2_tielo``, and the
 flip-flops' ``RESET_B`` to its ``sg13g2_tiehi``. Outputs are left open.

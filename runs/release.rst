@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 was checked from a clean checkout of commit 25e4e6b, whose
+design, constraints, flow, ECO, view scripts and sign-off files the tagged
+release holds unchanged, in a fresh folder with an empty build folder. The
+tagged commit changes only documents and run records from there.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed in 380 s. It now runs the
+ECO's tests on the RTL and the sign-off's source checks on the patched
+copy:
+
+.. code-block:: text
+
+   ci: chain-four-state passed in 102 s
+   ci: eco-tests passed in 84 s
+   ci: place passed in 71 s
+   ci: early passed in 28 s
+   ci: function passed
+   ci: eco-function passed
+   13 passed, 0 failed
+
+The first clean checkout, of commit fe0c6eb, passed CI (433 s) and the
+base's whole sign-off run, but its ``make signoff`` failed ``scan-shift`` and
+its two negative tests: the shift check counted the 40 spare flip-flops,
+which stay off the chains, against the chain description (``5062 scan
+flip-flops, the description 5022``). It was stopped there, the check was
+mended in commit 25e4e6b, and the whole check was started again.
+
+MAKE_SIGNOFF_PLACEHOLDER
+
 Release 1.1
 -----------
 
