@@ -16,12 +16,13 @@ for patch in eco/*.patch; do
   patch -s -p1 -d "$out" < "$patch"
 done
 
-# point the sign-off's design file at the copy
+# point the sign-off's design file at the copy, from the project's root
 python3 - "$out" <<'PY'
 import json
+import os
 import sys
 
-out = sys.argv[1]
+out = os.path.relpath(sys.argv[1])
 with open(f"{out}/design.json") as handle:
     design = json.load(handle)
 design["files"] = [f"{out}/{name}" for name in design["files"]]
@@ -34,6 +35,8 @@ with open(f"{out}/design.json", "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PY
+
 # list the patched RTL from the project's root, for synthesis
-sed -e 's,//.*,,' -e 's,#.*,,' "$out/rtl/files.f" | awk -v out="$out" 'NF { print out "/" $1 }' > "$out/synth_files.f"
+relative=$(python3 -c "import os, sys; print(os.path.relpath(sys.argv[1]))" "$out")
+sed -e 's,//.*,,' -e 's,#.*,,' "$out/rtl/files.f" | awk -v out="$relative" 'NF { print out "/" $1 }' > "$out/synth_files.f"
 echo "eco: wrote $out"
