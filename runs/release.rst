@@ -4,36 +4,140 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 was checked from a clean checkout of commit 25e4e6b, whose
+Release 1.2 was checked from a clean checkout of commit c67b7f3, whose
 design, constraints, flow, ECO, view scripts and sign-off files the tagged
-release holds unchanged, in a fresh folder with an empty build folder. The
+release holds unchanged, in fresh folders with empty build folders. The
 tagged commit changes only documents and run records from there.
+
+Two earlier clean checkouts failed and were mended:
+
+* Commit fe0c6eb passed CI (433 s) and the base's whole sign-off run, but
+  ``make signoff`` failed ``scan-shift`` and its two negative tests. The
+  shift check counted the 40 spare flip-flops, which stay off the chains,
+  against the chain description (``5062 scan flip-flops, the description
+  5022``). The run was stopped there and the count mended (25e4e6b).
+* Commit 25e4e6b passed CI (380 s) and 29 of the 30 steps of ``make
+  signoff``, both whole sign-off runs among them, and failed
+  ``eco-equivalence`` alone. In a clone, make passes the patched copy's
+  folder as an absolute path, and the equivalence rules put the project's
+  root in front of each listed file. ``eco/source.sh`` now lists the files
+  from the project's root (c67b7f3), and ``make eco-equivalence`` then
+  passed in that clone.
 
 CI
 ~~
 
-``bash .ci/run`` with an empty ``HOME`` passed in 380 s. It now runs the
+``bash .ci/run`` with an empty ``HOME`` passed in 471 s. It now runs the
 ECO's tests on the RTL and the sign-off's source checks on the patched
 copy:
 
 .. code-block:: text
 
-   ci: chain-four-state passed in 102 s
-   ci: eco-tests passed in 84 s
-   ci: place passed in 71 s
-   ci: early passed in 28 s
+   ci: chain-four-state passed in 158 s
+   ci: eco-tests passed in 102 s
+   ci: place passed in 81 s
+   ci: early passed in 37 s
    ci: function passed
    ci: eco-function passed
    13 passed, 0 failed
 
-The first clean checkout, of commit fe0c6eb, passed CI (433 s) and the
-base's whole sign-off run, but its ``make signoff`` failed ``scan-shift`` and
-its two negative tests: the shift check counted the 40 spare flip-flops,
-which stay off the chains, against the chain description (``5062 scan
-flip-flops, the description 5022``). It was stopped there, the check was
-mended in commit 25e4e6b, and the whole check was started again.
+make signoff
+~~~~~~~~~~~~
 
-MAKE_SIGNOFF_PLACEHOLDER
+``make signoff`` rebuilt the base from synthesis (263 s), built its views
+(173 s), ran its whole sign-off (938 s) and its own checks, then built the
+ECO on it and signed that off. The rebuilt base equals
+``runs/eco_base.sha256``, and the base's DEF, the ECO's DEF, routed
+database and netlist, and every Liberty view checked, are byte for byte
+those of the workspace's runs in ``runs/eco_1_2.rst``.
+
+.. code-block:: text
+
+   signoff: layout passed in 263 s
+   signoff: signoff-run passed in 938 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: scan-shift passed in 3 s
+   signoff: views-match passed in 780 s
+   signoff: eco-base passed in 27 s
+   signoff: eco-masks passed in 53 s
+   signoff: eco-signoff-run passed in 717 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff: eco-views-match passed in 664 s
+   signoff: eco-equivalence passed in 33 s
+   signoff: eco-tests passed in 284 s
+   30 passed, 0 failed
+
+It took 4,585 s in all. 22 files were compared with the workspace's, all
+equal: the Liberty views, LEF, netlists and scan chains of both layouts, both
+DEFs and both routed databases.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in a second clean checkout of c67b7f3, beside the
+other, and built both layouts itself. Both passed the release bars
+(2,149 s in all):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed, 190 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the project's
+workspace. It passed in both whole runs in the workspace.
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean checkout, base
+     - Clean checkout, ECO
+   * - setup slack at slow (ns)
+     - +1.214
+     - +1.2143
+     - +1.2143
+   * - hold slack at fast (ns)
+     - +0.130
+     - +0.1297
+     - +0.1297
+   * - power (mW)
+     - 30.3
+     - 30.3
+     - 30.301
+   * - synthesized cells
+     - 27,216 / 27,185
+     - 27,216
+     - 27,185
+   * - nets rerouted by the ECO
+     - 28
+     -
+     - 28
+   * - masks changed
+     - Metal1 to Metal5, Via1 to Via4
+     -
+     - the same 9
+   * - range line / report latency (cycles)
+     - 2,400 / 10,980
+     - 2,400 / 10,980
+     - 2,400 / 10,980
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+``make drc-extra CONFIG=signoff/kippen_pcd_eco.toml`` ran the kit's extra
+DRC rules to the end on the ECO'd GDS in the workspace, on three cores:
+``PASS  drc  3 of 3 items passed, 6108 s``, with density not checked. The
+base's GDS, which differs from it only in nine wiring layers, was not run
+with the extra rules.
 
 Release 1.1
 -----------
