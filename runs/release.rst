@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 was checked from a clean checkout of commit c67b7f3, whose
 design, constraints, flow, ECO, view scripts and sign-off files the tagged
 release holds unchanged, in fresh folders with empty build folders. The
-tagged commit changes only documents and run records from there.
+tagged commit, 2998b05 (``v1.2``), changes only ``README.rst`` and this
+record from there.
 
 Two earlier clean checkouts failed and were mended:
 
