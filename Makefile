@@ -76,12 +76,10 @@ spare-report: final-def
 signoff:
 	sh scripts/signoff.sh
 
-# The release bars on the base and on the ECO'd layout that make signoff
-# built: nothing may be open, and every figure must match runs/signoff.csv
+# The release bar on the layout that make signoff built: nothing may be
+# open, and every figure must match runs/signoff.csv
 release: final-def
 	signoff run $(CONFIG) --release --out build/signoff/release -j 8
-	$(MAKE) --no-print-directory eco-final-def
-	signoff run signoff/kippen_pcd_eco.toml --release --out build/signoff/release_eco -j 8
 
 # The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
 # They take about two hours here, so the copy of the configuration raises

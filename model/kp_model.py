@@ -264,6 +264,9 @@ RESET_THRESHOLD = 0x0C0
 class Channel:
     """Register state and CPI count of one channel's compute domain."""
 
+    # cpi_count is the count that the next CPI takes, and count_read is what
+    # the COUNT field of CPI_STATE reads.
+
     def __init__(self, replica_a, replica_b):
         self.replica_a = replica_a
         self.replica_b = replica_b
@@ -280,6 +283,7 @@ class Channel:
         self.staged_threshold = RESET_THRESHOLD
         self.apply = False
         self.cpi_count = 0
+        self.count_read = 0
 
     def write(self, window=None, threshold=None, apply=False):
         if window is not None:
@@ -288,6 +292,12 @@ class Channel:
             self.staged_threshold = threshold
         self.apply = self.apply or apply
 
+    def write_count(self, value):
+        # Set the count of the next CPI taken. COUNT reads the written value
+        # until that CPI is taken, and a CPI already taken keeps its count.
+        self.cpi_count = value & 15
+        self.count_read = value & 15
+
     def start_cpi(self, pulses, wave):
         if self.apply:
             self.window = list(self.staged_window)
@@ -295,6 +305,7 @@ class Channel:
             self.apply = False
         reports = process_cpi(pulses, wave, self.window, self.threshold,
                               self.replica_a, self.replica_b, self.cpi_count)
+        self.count_read = self.cpi_count
         self.cpi_count = (self.cpi_count + 1) & 15
         return reports
 

@@ -233,6 +233,39 @@ def test_channel_keeps_committed_set():
     assert channel.cpi_count == 0
 
 
+def test_channel_count_write():
+    replica = chirp_replica()
+    channel = model.Channel(replica, replica)
+    silence = np.zeros((16, 256, 2), dtype=np.int64)
+    assert channel.count_read == 0
+    channel.run_cpi(silence, 0)
+    channel.run_cpi(silence, 0)
+    assert channel.count_read == 1
+
+    # The next CPI takes the written count, and the ones after it count up.
+    channel.write_count(0xE)
+    assert channel.count_read == 0xE
+    channel.run_cpi(silence, 0)
+    assert channel.count_read == 0xE
+    channel.run_cpi(silence, 0)
+    assert channel.count_read == 0xF
+    channel.run_cpi(silence, 0)
+    assert channel.count_read == 0
+
+    # Reports carry the written count in bits 31:28.
+    pulses = np.zeros((16, 256, 2), dtype=np.int64)
+    for pulse in range(16):
+        pulses[pulse] = quantize(np.pad(8000 * chirp() * np.exp(2j * np.pi * 3 * pulse / 16), (40, 152)))
+    channel.write_count(9)
+    reports = channel.run_cpi(pulses, 0)
+    assert reports and all(word >> 28 == 9 for word in reports)
+    assert all(word >> 28 == 10 for word in channel.run_cpi(pulses, 0))
+
+    # A compute reset returns the count to 0.
+    channel.reset()
+    assert channel.count_read == 0 and channel.cpi_count == 0
+
+
 # Committed cases
 
 def read_hex(path):

@@ -157,6 +157,7 @@ module kippen_pcd
   logic         cpi_half;
   logic [1:0]   cpi_wave;
   logic [3:0]   cpi_count;
+  logic         count_write;
   logic [5:0]   status_set;
   logic [1:0]   replica_busy;
   logic [15:0]  cpi_state;
@@ -263,7 +264,9 @@ module kippen_pcd
     .cpi_count      (cpi_count),
     .status_set     (status_set),
     .replica_busy   (replica_busy),
-    .cpi_state      (cpi_state)
+    .cpi_state      (cpi_state),
+    .count_write    (count_write),
+    .count_value    (acc_wdata[3:0])
   );
 
   // work buffers
@@ -566,6 +569,7 @@ module kippen_pcd
     .status_set     (status_set),
     .replica_busy   (replica_busy),
     .cpi_state      (cpi_state),
+    .count_write    (count_write),
     .set0_window    (set0_window),
     .set1_window    (set1_window),
     .set0_threshold (set0_threshold),

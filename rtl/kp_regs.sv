@@ -23,6 +23,7 @@ module kp_regs (
   input  logic [5:0]   status_set,
   input  logic [1:0]   replica_busy,
   input  logic [15:0]  cpi_state,
+  output logic         count_write,
   output logic [255:0] set0_window,
   output logic [255:0] set1_window,
   output logic [11:0]  set0_threshold,
@@ -33,7 +34,7 @@ module kp_regs (
   output logic [3:0]   set1_cpi
 );
 
-  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0001;
+  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0002;
   localparam logic [255:0] WINDOW_RESET = {16{16'h7FFF}};
   localparam logic [11:0]  THRESHOLD_RESET = 12'h0C0;
 
@@ -83,6 +84,7 @@ module kp_regs (
   assign threshold_write = local_write && at_threshold;
   assign apply_write = local_write && at_control && acc_wdata[0];
   assign status_clear = (local_write && at_status) ? acc_wdata[6:0] : 7'd0;
+  assign count_write = local_write && at_cpi_state;
 
   // A replica write that lands while that replica is in use is flagged; it
   // still lands, as the interface states.

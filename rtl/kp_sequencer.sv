@@ -66,7 +66,9 @@ module kp_sequencer
   output logic [3:0]   cpi_count,
   output logic [5:0]   status_set,
   output logic [1:0]   replica_busy,
-  output logic [15:0]  cpi_state
+  output logic [15:0]  cpi_state,
+  input  logic         count_write,
+  input  logic [3:0]   count_value
 );
 
   localparam bit SINGLE = RANGE_UNITS == 1;
@@ -215,6 +217,14 @@ module kp_sequencer
         fill_half <= ~fill_half;
       end else if (frame) begin
         window_count <= window_count + 5'd1;
+      end
+
+      // take the count from the host
+      // The CPI accepted in the same cycle carries the written count.
+      // Otherwise the next one does, so its increment is skipped.
+      if (count_write) begin
+        cpi_count <= count_value;
+        any_cpi <= cpi_accept;
       end
     end
   end

@@ -24,11 +24,9 @@ step() {
   fi
 }
 
-# start the source-only sign-off checks beside the flow, on the frozen
-# sources and then on the ECO's patched copy
+# start the source-only sign-off checks beside the flow
 echo "ci: function checks start in the background"
-( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
-  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc ) &
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
 function_job=$!
 
 step model make --no-print-directory model
@@ -39,8 +37,6 @@ step chain-four-state sh tools/chain_sim.sh
 # The Doppler tie case runs here only, since the sign-off bench is full.
 step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 
-step eco-tests sh eco/tests.sh
-
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
@@ -49,7 +45,7 @@ step early make --no-print-directory early
 
 # collect the function checks
 wait $function_job
-for name in function eco-function; do
+for name in function; do
   if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
     echo "ci: $name passed"

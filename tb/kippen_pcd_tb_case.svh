@@ -27,6 +27,10 @@ bit     rc_closed [MAX_RUN_CPIS];
 longint rc_last_delta [MAX_RUN_CPIS];
 longint rc_cut [MAX_RUN_CPIS];
 
+// CPI count that each run CPI must report, -1 for the case's own
+int     rc_count [MAX_RUN_CPIS];
+int     planned_count [MAX_RUN_CPIS] = '{default: -1};
+
 int case_cpis = 0;
 int case_pulse_first [MAX_CASE_CPIS];
 int case_report_first [MAX_CASE_CPIS];

@@ -39,6 +39,7 @@ function automatic int expect_cpi(input int case_index, input bit expect_reports
   rc_closed[r] = 1'b0;
   rc_last_delta[r] = -1;
   rc_cut[r] = -1;
+  rc_count[r] = planned_count[r];
   run_cpis++;
   return r;
 endfunction
@@ -61,6 +62,16 @@ function automatic void cut_reports(input longint at);
   end
 endfunction
 
+// Expected report j of run CPI r, with the CPI count that the run wrote
+function automatic logic [31:0] expected_report(input int r, input int j);
+  logic [31:0] word;
+
+  word = case_report[case_report_first[rc_case[r]] + j][31:0];
+  if (rc_count[r] >= 0)
+    word[31:28] = 4'(rc_count[r]);
+  return word;
+endfunction
+
 function automatic string report_text(input logic [31:0] data);
   return $sformatf("%08h (cpi %0d bin %0d gate %0d pair %0d magnitude %0d)",
                    data, data[31:28], data[27:24], data[23:17], data[16], data[15:0]);
@@ -68,7 +79,6 @@ endfunction
 
 function automatic void check_report(input logic [31:0] data, input longint at);
   int r;
-  int first;
   int found;
   longint delta;
   longint slot;
@@ -117,44 +127,41 @@ function automatic void check_report(input logic [31:0] data, input longint at);
   rc_last_delta[r] = delta;
 
   // match against the expected list in order
-  first = case_report_first[rc_case[r]];
   found = -1;
   for (int j = rc_next[r]; j < cpi_reports(rc_case[r]); j++) begin
-    if (found < 0 && case_report[first + j][31:0] == data)
+    if (found < 0 && expected_report(r, j) == data)
       found = j;
   end
   if (found < 0) begin
     if (rc_next[r] < cpi_reports(rc_case[r]))
       fail($sformatf("report %s of CPI %0d matches nothing, next expected %s",
-                     report_text(data), r, report_text(case_report[first + rc_next[r]][31:0])));
+                     report_text(data), r, report_text(expected_report(r, rc_next[r]))));
     else
       fail($sformatf("report %s of CPI %0d matches nothing, all expected reports seen",
                      report_text(data), r));
     return;
   end
   for (int j = rc_next[r]; j < found; j++)
-    fail($sformatf("CPI %0d: missing report %s", r, report_text(case_report[first + j][31:0])));
+    fail($sformatf("CPI %0d: missing report %s", r, report_text(expected_report(r, j))));
   rc_next[r] = found + 1;
   rc_matched[r]++;
 endfunction
 
 function automatic void close_cpi(input int r);
-  int first;
-
   rc_closed[r] = 1'b1;
   if (!rc_expect[r]) begin
     $display("[%0d] run CPI %0d: no report, as expected", cycle, r);
     return;
   end
-  first = case_report_first[rc_case[r]];
   for (int j = rc_next[r]; j < cpi_reports(rc_case[r]); j++) begin
-    if (rc_cut[r] < 0 || report_slot(r, case_report[first + j][31:0]) < rc_cut[r] - 1)
-      fail($sformatf("CPI %0d: missing report %s", r, report_text(case_report[first + j][31:0])));
+    if (rc_cut[r] < 0 || report_slot(r, expected_report(r, j)) < rc_cut[r] - 1)
+      fail($sformatf("CPI %0d: missing report %s", r, report_text(expected_report(r, j))));
   end
   if (rc_cut[r] >= 0)
     $display("[%0d] run CPI %0d: reports cut by the compute reset at cycle %0d", cycle, r, rc_cut[r]);
-  $display("[%0d] run CPI %0d (case CPI %0d): %0d of %0d reports matched, last %0d cycles after the last sample",
-           cycle, r, rc_case[r], rc_matched[r], cpi_reports(rc_case[r]), rc_last_delta[r]);
+  $display("[%0d] run CPI %0d (case CPI %0d%s): %0d of %0d reports matched, last %0d cycles after the last sample",
+           cycle, r, rc_case[r], rc_count[r] >= 0 ? $sformatf(", CPI count %0d", rc_count[r]) : "",
+           rc_matched[r], cpi_reports(rc_case[r]), rc_last_delta[r]);
 endfunction
 
 // Wait in the clock thread until every checked CPI has passed its last slot.

@@ -265,11 +265,15 @@ task automatic regs_map();
     reg_expect(unused, 32'h0, 32'hFFFF_FFFF, $sformatf("unused address %03h", unused));
   end
 
-  // read-only registers
+  // read-only register
   reg_write(ADDR_IDENT, 32'h0);
   reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT after a write");
+
+  // COUNT before the first CPI, with ones in the bits that the write ignores
   reg_write(ADDR_CPI_STATE, 32'hFFFF_FFFF);
-  reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE after a write");
+  reg_expect(ADDR_CPI_STATE, 32'h0000_000F, CPI_STATE_MASK, "CPI_STATE after writing all ones");
+  reg_write(ADDR_CPI_STATE, {28'hFFFF_FFF, REGS_FIRST_COUNT});
+  reg_expect(ADDR_CPI_STATE, {28'h0, REGS_FIRST_COUNT}, CPI_STATE_MASK, "CPI_STATE after a count write");
   reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS after writes elsewhere");
 
   // window and threshold patterns, all written before any is read back
@@ -306,6 +310,7 @@ endtask
 
 task automatic regs_flags_and_state();
   logic [31:0] data;
+  logic [31:0] written;
   logic half [2];
 
   // STATUS write 1 to clear, one flag at a time
@@ -329,10 +334,23 @@ task automatic regs_flags_and_state();
     while (windows_completed < 16 * c + 5)
       @(posedge reg_clk);
     reg_read(ADDR_CPI_STATE, data);
+
+    // A count written while CPI 0 is framed goes to CPI 1 and changes no other field.
+    if (c == 0) begin
+      reg_write(ADDR_CPI_STATE, {28'h5A5A_5A5, REGS_FRAMED_COUNT});
+      reg_read(ADDR_CPI_STATE, written);
+      if ((written & CPI_STATE_MASK) !== ({data[31:4], REGS_FRAMED_COUNT} & CPI_STATE_MASK))
+        fail($sformatf("CPI_STATE reads %08h after COUNT %0d was written in CPI 0, %08h before, expected %08h under mask %08h",
+                       written, REGS_FRAMED_COUNT, data, {data[31:4], REGS_FRAMED_COUNT}, CPI_STATE_MASK));
+      else
+        $display("[%0d] host: CPI_STATE %08h in CPI 0 after 5 windows, %08h after COUNT %0d was written",
+                 cycle, data, written, REGS_FRAMED_COUNT);
+    end
     traffic_pause = 1'b0;
     half[c] = data[12];
-    if (data[3:0] !== 4'(c) || data[8:4] !== 5'd5 || data[13] !== 1'b1)
-      fail($sformatf("CPI_STATE in CPI %0d after 5 windows reads %08h, expected count %0d, 5 windows, framing", c, data, c));
+    if (data[3:0] !== 4'(planned_count[c]) || data[8:4] !== 5'd5 || data[13] !== 1'b1)
+      fail($sformatf("CPI_STATE in CPI %0d after 5 windows reads %08h, expected count %0d, 5 windows, framing",
+                     c, data, planned_count[c]));
     if (busy_bits(data) !== busy_of_wave(cpi_wave(c)))
       fail($sformatf("CPI_STATE in CPI %0d (wave %0d) after 5 windows reads %08h, busy bits B, A %b, expected %b",
                      c, cpi_wave(c), data, busy_bits(data), busy_of_wave(cpi_wave(c))));
@@ -351,6 +369,53 @@ task automatic regs_flags_and_state();
   expect_status(7'h00, "STATUS after writing 1 to PULSE_EXTRA");
 endtask
 
+// Counts written before the first CPI, during framing and for a wrap
+localparam logic [3:0] REGS_FIRST_COUNT = 4'hC;
+localparam logic [3:0] REGS_FRAMED_COUNT = 4'h7;
+localparam logic [3:0] REGS_WRAP_COUNT = 4'hF;
+localparam int REGS_REPLAYS = 3;
+
+// Play the case's last CPI three more times on its committed set. The first
+// counts up from the last case CPI, a count written while it is framed goes
+// to the second, and the third wraps to 0.
+task automatic regs_count_replays();
+  logic [31:0] data;
+  longint planned;
+  int run_cpi;
+  int first_run;
+  int base_windows;
+
+  first_run = run_cpis;
+  planned_count[first_run] = (planned_count[first_run - 1] + 1) % 16;
+  planned_count[first_run + 1] = REGS_WRAP_COUNT;
+  planned_count[first_run + 2] = 0;
+  reg_expect(ADDR_CPI_STATE, {28'h0, 4'(planned_count[first_run - 1])}, 32'hF, "COUNT after the case's CPIs");
+  base_windows = windows_completed;
+  planned = drive_cycle + 64;
+  fork
+    begin
+      for (int k = 0; k < REGS_REPLAYS; k++)
+        play_cpi(case_cpis - 1, 1'b1, 16, planned, run_cpi);
+      wait_reports();
+    end
+    begin
+      while (windows_completed < base_windows + 5)
+        @(posedge reg_clk);
+      reg_expect(ADDR_CPI_STATE, {18'h0, 1'b1, 1'b0, 3'h0, 5'd5, 4'(planned_count[first_run])}, 32'h21FF,
+                 "CPI_STATE in the first replay after 5 windows");
+      reg_write(ADDR_CPI_STATE, {28'hFFFF_FFF, REGS_WRAP_COUNT});
+      reg_expect(ADDR_CPI_STATE, {18'h0, 1'b1, 1'b0, 3'h0, 5'd5, REGS_WRAP_COUNT}, 32'h21FF,
+                 "CPI_STATE after a count write in the first replay");
+      while (windows_completed < base_windows + 16 + 5)
+        @(posedge reg_clk);
+      reg_expect(ADDR_CPI_STATE, {28'h0, REGS_WRAP_COUNT}, 32'hF, "COUNT in the second replay");
+    end
+  join
+  reg_expect(ADDR_CPI_STATE, 32'h0, 32'hF, "COUNT after the wrap");
+  $display("[%0d] host: replays %0d to %0d reported CPI counts %0d, %0d and %0d", cycle, first_run, first_run + 2,
+           planned_count[first_run], planned_count[first_run + 1], planned_count[first_run + 2]);
+endtask
+
 task automatic run_regs();
   bit staged_then_applied;
 
@@ -364,7 +429,9 @@ task automatic run_regs();
   end
   if (!staged_then_applied)
     fail($sformatf("case %s has no CPI with APPLY after one without, so APPLY across tbi_cpi is not tested", case_name));
-  cycle_limit = case_budget(60000);
+  cycle_limit = case_budget(60000 + REGS_REPLAYS * 45000);
+  for (int c = 0; c < case_cpis; c++)
+    planned_count[c] = c == 0 ? REGS_FIRST_COUNT : (REGS_FRAMED_COUNT + c - 1) % 16;
   pulse_interval = 2400;
   strobe_aligned = 1'b1;
   foreach (cpi_gap[c]) cpi_gap[c] = pulse_interval;
@@ -384,6 +451,7 @@ task automatic run_regs();
       wait_reports();
     end
   join
+  regs_count_replays();
   expect_status(7'h00, "STATUS at the end");
 endtask
 

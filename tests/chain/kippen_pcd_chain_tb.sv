@@ -21,7 +21,7 @@ module kippen_pcd_chain_tb;
   localparam logic [9:0] ADDR_IDENT = 10'h214;
 
   localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
-  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0001;
+  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0002;
 
   // reset runs
   localparam int RESET_COPY = 2;
@@ -32,6 +32,15 @@ module kippen_pcd_chain_tb;
   localparam int HELD_ACK_LIMIT = 10;
   localparam int FIRST_ACK_LIMIT = 9;
   localparam int PORT_RESETS = 6;
+
+  // Re-alignment runs. Early, the reset lands 14,000 cycles after CPI 0's
+  // last sample and the host re-aligns the copy in the middle of CPI 1. Late,
+  // it lands 2,200 cycles before the tbi_cpi of CPI 2, and the host reads the
+  // count 120 cycles before that tbi_cpi and writes it after.
+  localparam int REALIGN_RESET_OFFSET = 14000;
+  localparam int LATE_RESET_LEAD = 2200;
+  localparam int LATE_READ_LEAD = 120;
+  localparam logic [27:0] COUNT_WRITE_NOISE = 28'hA5A5_A5A;
 
   // Short compute resets in the middle of CPI 1, each delay ns after a
   // request and held for hold cycles. A reset of 1 to 8 cycles, 40 to 110 ns
@@ -56,9 +65,10 @@ module kippen_pcd_chain_tb;
   logic [9:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
 
-  // resets of one copy alone
+  // resets of one copy alone, and requests to some copies only
   logic [COPIES-1:0] copy_rst_n = '1;
   logic [COPIES-1:0] copy_reg_rst_n = '1;
+  logic [COPIES-1:0] copy_req_mask = '1;
 
   // Element n of the bus is the tbi_* of copy n, and element COPIES is the
   // tbo_* of the bottom copy.
@@ -93,7 +103,7 @@ module kippen_pcd_chain_tb;
       .tbo_wave  (bus_wave[n + 1]),
       .reg_clk   (reg_clk),
       .reg_rst_n (reg_rst_n & copy_reg_rst_n[n]),
-      .reg_req   (reg_req),
+      .reg_req   (reg_req & copy_req_mask[n]),
       .reg_we    (reg_we),
       .reg_addr  (reg_addr),
       .reg_wdata (reg_wdata),
@@ -196,6 +206,13 @@ module kippen_pcd_chain_tb;
   int     port_reset_phase = 0;
   int     strobe_edge = 3;
 
+  // re-alignment of the reset copy
+  bit     realign_late = 1'b0;
+  bit     realign_due = 1'b0;
+  int     align_cpi = -1;
+  int     realign_rewrites = 0;
+  int     aligned_reports [COPIES];
+
   // monitors of the reset copy
   bit     compute_blocked = 1'b0;
   bit     port_blocked = 1'b0;
@@ -219,6 +236,10 @@ module kippen_pcd_chain_tb;
     if (reset_kind != "")
       $display("[%0d] copy %0d: %0d %s resets, blocked-port hits %0d %0d %0d %0d (reports, samples, compute acknowledge, port acknowledge)",
                cycle, RESET_COPY, resets_done, reset_kind, blocked_hits[0], blocked_hits[1], blocked_hits[2], blocked_hits[3]);
+    if (reset_kind == "realign")
+      $display("[%0d] from CPI %0d on: reports %0d %0d %0d %0d, %0d count rewrites",
+               cycle, align_cpi, aligned_reports[0], aligned_reports[1], aligned_reports[2], aligned_reports[3],
+               realign_rewrites);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -282,9 +303,44 @@ module kippen_pcd_chain_tb;
   endfunction
 
   // A copy that its expected reports treat as reset leaves the comparison
-  // with the others from its first reset on.
+  // with the others from its first reset on. A re-aligned copy rejoins it
+  // after the slots of the CPI before the one from which it must be aligned.
   function automatic bit compared(input int n);
+    if (reset_kind == "realign" && align_cpi > 0 && last_sample[align_cpi - 1] >= 0
+        && cycle > last_slot(align_cpi - 1))
+      return 1'b1;
     return !(copy_apart && n == RESET_COPY && cut_cycle >= 0 && cycle >= cut_cycle);
+  endfunction
+
+  // CPI whose report slots hold this cycle, or -1
+  function automatic int slot_cpi(input longint at);
+    for (int i = 0; i < case_cpis; i++) begin
+      if (last_sample[i] >= 0 && at >= last_sample[i] + REPORT_OFFSET && at <= last_slot(i))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // From the CPI of the re-alignment on, every copy reports in the same
+  // cycles as copy 0 and with the same CPI count.
+  function automatic void check_alignment();
+    int c;
+
+    c = slot_cpi(cycle);
+    if (c < align_cpi)
+      return;
+    for (int n = 0; n < COPIES; n++) begin
+      if (rpt_valid[n] === 1'b1)
+        aligned_reports[n]++;
+      if (n == 0)
+        continue;
+      if (rpt_valid[n] !== rpt_valid[0])
+        fail($sformatf("copy %0d: rpt_valid %b in CPI %0d after the re-alignment, copy 0 %b",
+                       n, rpt_valid[n], c, rpt_valid[0]));
+      else if (rpt_valid[n] === 1'b1 && rpt_data[n][31:28] !== rpt_data[0][31:28])
+        fail($sformatf("copy %0d: report %s carries CPI count %0d in CPI %0d after the re-alignment, copy 0 count %0d",
+                       n, report_text(rpt_data[n]), rpt_data[n][31:28], c, rpt_data[0][31:28]));
+    end
   endfunction
 
   // Report each kind of blocked-port error once and count the rest.
@@ -426,15 +482,20 @@ module kippen_pcd_chain_tb;
         if (rpt_valid[n] === 1'b1)
           check_report(n, rpt_data[n], cycle);
       end
+      if (reset_kind == "realign")
+        check_alignment();
 
       // The sample port is checked at the loader's write enable, because no
       // output shows a framed sample until its CPI reports.
+      // A netlist has no loader signal to probe.
       if (compute_blocked) begin
         if (rpt_valid[RESET_COPY] !== 1'b0)
           blocked_hit(0, $sformatf("copy %0d: rpt_valid is %b, reported while its compute domain is in reset",
                                    RESET_COPY, rpt_valid[RESET_COPY]));
+`ifndef NETLIST
         if (copy[RESET_COPY].dut.load_wr_en !== 1'b0)
           blocked_hit(1, $sformatf("copy %0d framed a sample while its compute domain is in reset", RESET_COPY));
+`endif
       end
     end
 
@@ -628,6 +689,7 @@ module kippen_pcd_chain_tb;
     int waited;
 
     rdata = 'x;
+    copy_req_mask = '1;
     reg_we <= write;
     reg_addr <= addr;
     reg_wdata <= write ? wdata : $urandom;
@@ -676,6 +738,59 @@ module kippen_pcd_chain_tb;
     logic [31:0] unused;
 
     reg_transfer(1'b1, addr, data, unused);
+  endtask
+
+  // One four-phase transfer into copy n alone. The other copies see reg_req
+  // low and must not acknowledge. Returns copy n's read data unchecked.
+  task automatic copy_transfer(input int n, input bit write, input logic [9:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata);
+    logic [COPIES-1:0] others;
+    int waited;
+
+    rdata = 'x;
+    others = '1;
+    others[n] = 1'b0;
+    copy_req_mask = '0;
+    copy_req_mask[n] = 1'b1;
+    reg_we <= write;
+    reg_addr <= addr;
+    reg_wdata <= write ? wdata : $urandom;
+    reg_req <= 1'b1;
+
+    // wait for the acknowledge of copy n
+    waited = 0;
+    do begin
+      reg_edge();
+      waited++;
+      if (!all_acks(1'b0, others))
+        fail($sformatf("register %s of %03h into copy %0d alone: reg_ack of copies 0 to 3 is %s",
+                       write ? "write" : "read", addr, n, ack_text()));
+    end while (reg_ack[n] !== 1'b1 && waited < ACK_LIMIT);
+    if (reg_ack[n] !== 1'b1) begin
+      fail($sformatf("register %s of %03h into copy %0d alone: no reg_ack after %0d cycles",
+                     write ? "write" : "read", addr, n, waited));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata[n];
+    if (!write && $isunknown(rdata))
+      fail($sformatf("register read of %03h from copy %0d alone: reg_rdata %08h unknown", addr, n, rdata));
+    if (write && addr == ADDR_THRESHOLD)
+      shadow_threshold[n] = wdata[11:0];
+    reg_req <= 1'b0;
+
+    // wait for the acknowledge to fall
+    do begin
+      reg_edge();
+      waited++;
+    end while (reg_ack[n] !== 1'b0 && waited < 2 * ACK_LIMIT);
+    if (reg_ack[n] !== 1'b0)
+      fail($sformatf("register %s of %03h into copy %0d alone: reg_ack still high after reg_req fell",
+                     write ? "write" : "read", addr, n));
+    copy_req_mask = '1;
+    host_accesses++;
+    if (waited > host_slowest)
+      host_slowest = waited;
   endtask
 
   task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
@@ -734,8 +849,86 @@ module kippen_pcd_chain_tb;
       port_reset_transfer();
       return;
     end
-    reg_read(traffic_count % 2 == 0 ? ADDR_THRESHOLD : ADDR_IDENT, data);
+    if (realign_due) begin
+      realign_transfer();
+      return;
+    end
+    reg_read(traffic_count % 2 == 0 || reset_kind == "realign" ? ADDR_THRESHOLD : ADDR_IDENT, data);
     traffic_count++;
+  endtask
+
+  // Write the count c + 1 into the reset copy, with noise in the bits that
+  // the write ignores, and read it back.
+  task automatic write_count(input logic [3:0] count);
+    logic [31:0] data;
+
+    copy_transfer(RESET_COPY, 1'b1, ADDR_CPI_STATE, {COUNT_WRITE_NOISE, count}, data);
+    copy_transfer(RESET_COPY, 1'b0, ADDR_CPI_STATE, 32'h0, data);
+    if (data[3:0] !== count)
+      fail($sformatf("copy %0d: CPI_STATE reads %08h after COUNT %0d was written, expected COUNT %0d",
+                     RESET_COPY, data, count, count));
+    else
+      $display("[%0d] host: copy %0d CPI_STATE reads %08h after COUNT %0d was written", cycle, RESET_COPY, data, count);
+  endtask
+
+  // Re-align the reset copy by its register port alone: the next CPI's
+  // window, threshold and APPLY, then the count of the CPI that copy 0 frames
+  // plus 1, written again if copy 0 took a tbi_cpi in between.
+  task automatic realign_transfer();
+    logic [31:0] data;
+    logic [3:0] count;
+    logic [3:0] count_again;
+    int c;
+
+    c = RESET_CPI + 1;
+    if (cpis_sent != c || jobs_done != c + 1)
+      fail($sformatf("bench: re-alignment with %0d CPIs sent and %0d host jobs done, planned %0d and %0d",
+                     cpis_sent, jobs_done, c, c + 1));
+
+    // window, threshold and APPLY of the next CPI
+    for (int p = 0; p < 16; p++)
+      copy_transfer(RESET_COPY, 1'b1, ADDR_WINDOW + 10'(p), {16'h0, case_window[16 * c + p][15:0]}, data);
+    copy_transfer(RESET_COPY, 1'b1, ADDR_THRESHOLD, {20'h0, cpi_threshold(c)}, data);
+    copy_transfer(RESET_COPY, 1'b1, ADDR_CONTROL, 32'h1, data);
+    $display("[%0d] host: window, threshold and APPLY of CPI %0d written into copy %0d alone", cycle, c, RESET_COPY);
+
+    // Late, read just before the tbi_cpi of CPI c and write after it.
+    if (realign_late) begin
+      if (!(strobe_armed && strobe_cpi && strobe_first_of == c))
+        fail($sformatf("bench: late re-alignment, the tbi_cpi of CPI %0d is not planned yet", c));
+      if (cycle > strobe_cycle - LATE_READ_LEAD)
+        fail($sformatf("bench: late re-alignment reached cycle %0d, after the planned read at %0d",
+                       cycle, strobe_cycle - LATE_READ_LEAD));
+      while (cycle < strobe_cycle - LATE_READ_LEAD)
+        @(posedge reg_clk);
+    end
+    copy_transfer(0, 1'b0, ADDR_CPI_STATE, 32'h0, data);
+    count = data[3:0];
+    $display("[%0d] host: copy 0 CPI_STATE reads %08h, COUNT %0d", cycle, data, count);
+    if (realign_late) begin
+      while (cpis_sent <= c)
+        @(posedge reg_clk);
+      repeat (2) @(posedge reg_clk);
+    end
+    write_count(count + 4'd1);
+
+    // read copy 0 again, and write again if its count moved on
+    copy_transfer(0, 1'b0, ADDR_CPI_STATE, 32'h0, data);
+    count_again = data[3:0];
+    $display("[%0d] host: copy 0 CPI_STATE reads %08h again, COUNT %0d", cycle, data, count_again);
+    if (count_again !== count) begin
+      realign_rewrites++;
+      write_count(count_again + 4'd1);
+    end
+    if (realign_late != (realign_rewrites > 0))
+      fail($sformatf("bench: %0d count rewrites in the %s re-alignment", realign_rewrites,
+                     realign_late ? "late" : "early"));
+
+    // revision of the reset copy
+    copy_transfer(RESET_COPY, 1'b0, ADDR_IDENT, 32'h0, data);
+    if (data !== IDENT_VALUE)
+      fail($sformatf("copy %0d: IDENT reads %08h, expected %08h", RESET_COPY, data, IDENT_VALUE));
+    realign_due = 1'b0;
   endtask
 
   // Reset the register port of the reset copy port_reset_phase reg_clk
@@ -923,6 +1116,17 @@ module kippen_pcd_chain_tb;
         compute_reset(base + 14000 + 1200 * k, k % 2 == 0 ? ADDR_IDENT : ADDR_THRESHOLD, SHORT_DELAY[k],
                       SHORT_HOLD[k], 1'b0);
       strobe_reset(RESET_CPI + 1, strobe_edge);
+    end else if (reset_kind == "realign") begin
+      if (realign_late) begin
+        while (!(strobe_armed && strobe_cpi && strobe_first_of == RESET_CPI + 1))
+          step();
+        compute_reset(strobe_cycle - LATE_RESET_LEAD, ADDR_THRESHOLD, 3.5, 40, 1'b0);
+      end else begin
+        compute_reset(base + REALIGN_RESET_OFFSET, ADDR_THRESHOLD, 3.5, 40, 1'b0);
+      end
+      realign_due = 1'b1;
+      while (realign_due)
+        step();
     end else begin
       for (int k = 0; k < PORT_RESETS; k++)
         port_reset_at(base + 14000 + 2000 * k, k);
@@ -960,6 +1164,37 @@ module kippen_pcd_chain_tb;
     end
     ack_before = reg_ack[RESET_COPY];
   end
+
+  // Checks at the end of a run, after every CPI has closed
+  task automatic end_checks();
+    logic [31:0] data;
+
+    if (reset_kind != "" && resets_done != planned_resets())
+      fail($sformatf("bench: %0d %s resets of copy %0d done, planned %0d", resets_done, reset_kind, RESET_COPY,
+                     planned_resets()));
+    if (reset_kind == "realign" && (aligned_reports[0] == 0 || realign_due))
+      fail($sformatf("bench: re-alignment %s, %0d reports of copy 0 from CPI %0d on",
+                     realign_due ? "not done" : "done", aligned_reports[0], align_cpi));
+
+    // no flag in any copy
+    reg_read(ADDR_STATUS, data);
+    if (data[6:0] !== 7'h00)
+      fail($sformatf("STATUS reads %08h after the last CPI, expected no flag", data));
+    reg_read(ADDR_CPI_STATE, data);
+    $display("[%0d] host: STATUS and CPI_STATE (%08h) as expected in every copy", cycle, data);
+
+    if (first_difference >= 0)
+      $display("[%0d] copies first reported apart in cycle %0d, %0d cycles apart in all",
+               cycle, first_difference, differing_cycles);
+  endtask
+
+  function automatic int planned_resets();
+    if (reset_kind == "compute")
+      return SHORT_RESETS + 2;
+    if (reset_kind == "port")
+      return PORT_RESETS;
+    return 1;
+  endfunction
 
   // Read the reset copy's own expected reports, written by the model.
   task automatic load_expectation(input string path);
@@ -1023,14 +1258,14 @@ module kippen_pcd_chain_tb;
   end
 
   initial begin : main
-    logic [31:0] data;
-
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("lead=%d", strobe_lead));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("expect=%s", expect_file));
     void'($value$plusargs("wrong=%s", wrong));
     void'($value$plusargs("strobe_edge=%d", strobe_edge));
+    if ($test$plusargs("realign=late"))
+      realign_late = 1'b1;
     $display("kippen_pcd_chain_tb: %0d copies, case %s, strobe lead %0d cycles, clk %.3f ns",
              COPIES, case_name, strobe_lead, period_ns);
     foreach (last_sample[c]) last_sample[c] = -1;
@@ -1039,6 +1274,7 @@ module kippen_pcd_chain_tb;
     foreach (shadow_threshold[n]) shadow_threshold[n] = THRESHOLD_RESET;
     foreach (blocked_hits[k]) blocked_hits[k] = 0;
     foreach (reports_seen[n]) reports_seen[n] = 0;
+    foreach (aligned_reports[n]) aligned_reports[n] = 0;
     foreach (next_report[n, c]) begin
       next_report[n][c] = 0;
       matched[n][c] = 0;
@@ -1078,15 +1314,22 @@ module kippen_pcd_chain_tb;
     if (strobe_lead < 1 || strobe_lead > 3 * SPACING)
       fail($sformatf("bench: strobe lead %0d out of range", strobe_lead));
     if (reset_kind != "") begin
-      if (reset_kind != "compute" && reset_kind != "port")
-        fail($sformatf("bench: +reset=%s, expected compute or port", reset_kind));
-      if (wrong != "" && wrong != "blocked" && wrong != "first")
-        fail($sformatf("bench: +wrong=%s, expected blocked or first", wrong));
+      if (reset_kind != "compute" && reset_kind != "port" && reset_kind != "realign")
+        fail($sformatf("bench: +reset=%s, expected compute, port or realign", reset_kind));
+      if (wrong != "" && wrong != "blocked" && wrong != "first" && !(wrong == "aligned" && reset_kind == "realign"))
+        fail($sformatf("bench: +wrong=%s, expected blocked or first, or aligned with realign", wrong));
+
+      // The copy must report like the others from the CPI after the
+      // re-alignment, or one later when the count is rewritten. The wrong
+      // expectation takes the earlier CPI for the late case too.
+      if (reset_kind == "realign")
+        align_cpi = RESET_CPI + (realign_late && wrong != "aligned" ? 2 : 1);
       if (expect_file == "")
         fail("bench: +reset needs +expect with the reset copy's expected reports");
       else
         load_expectation(expect_file);
-      $display("copy %0d: %s resets in CPI %0d%s", RESET_COPY, reset_kind, RESET_CPI,
+      $display("copy %0d: %s resets in CPI %0d%s%s", RESET_COPY, reset_kind, RESET_CPI,
+               reset_kind == "realign" ? $sformatf(", aligned from CPI %0d", align_cpi) : "",
                wrong != "" ? {", wrong expectation: ", wrong} : "");
     end
     cycle_limit = cycle + 60000 + 45000 * case_cpis;
@@ -1107,20 +1350,7 @@ module kippen_pcd_chain_tb;
           reset_plan();
       end
     join
-    if (reset_kind != "" && resets_done != (reset_kind == "compute" ? SHORT_RESETS + 2 : PORT_RESETS))
-      fail($sformatf("bench: %0d %s resets of copy %0d done, planned %0d", resets_done, reset_kind, RESET_COPY,
-                     reset_kind == "compute" ? SHORT_RESETS + 2 : PORT_RESETS));
-
-    // no flag in any copy
-    reg_read(ADDR_STATUS, data);
-    if (data[6:0] !== 7'h00)
-      fail($sformatf("STATUS reads %08h after the last CPI, expected no flag", data));
-    reg_read(ADDR_CPI_STATE, data);
-    $display("[%0d] host: STATUS and CPI_STATE (%08h) as expected in every copy", cycle, data);
-
-    if (first_difference >= 0)
-      $display("[%0d] copies first reported apart in cycle %0d, %0d cycles apart in all",
-               cycle, first_difference, differing_cycles);
+    end_checks();
     finish_run();
   end
 endmodule
