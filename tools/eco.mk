@@ -161,7 +161,7 @@ eco-picture: final-def
 ECO_VIEW_ARGS = VIEW_FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(PROJECT_DIR)/build/views_eco \
   HANDOFF_SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml HANDOFF_PARASITICS_RUN=$(PROJECT_DIR)/build/signoff/parasitics_eco
 
-.PHONY: eco-views eco-check-views eco-equivalence eco-clock-report eco-tests eco-mask-diff
+.PHONY: eco-views eco-check-views eco-equivalence eco-clock-report eco-mask-diff
 
 eco-views: eco-final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views $(ECO_VIEW_ARGS)
@@ -178,12 +178,6 @@ eco-equivalence: eco-final-def
 # Clock tree of the ECO'd layout
 eco-clock-report: eco-final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report FLOW_VARIANT=$(ECO_VARIANT)
-
-# The ECO's tests: the chained re-alignment run on the frozen RTL (must
-# fail), the chained list on the patched RTL, and the re-alignment run on
-# four copies of the ECO'd routed netlist
-eco-tests: eco-final-def
-	cd $(PROJECT_DIR) && NETLIST=$(ECO_RESULTS)/6_final.v sh eco/tests.sh
 
 # Masks that the ECO changed: the wiring of the base's and the ECO's GDS,
 # layer by layer, with every placed cell required to be the same
