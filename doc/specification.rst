@@ -429,8 +429,96 @@ compute-reset status level into ``reg_clk``.
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both
 are 1. Every flip-flop is on a scan chain: eight chains in the ``clk`` domain
 and one in the ``reg_clk`` domain, so no chain crosses a clock. Clock gates
-(``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at every unit that idles
-and at the window and threshold registers.
+(``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at every unit that idles,
+at the window and threshold registers, and at each group of registers that
+loads in few cycles (Power).
+
+Power
+-----
+
+Power is the sign-off's figure on the testbench's workload run: the routed
+netlist simulated at 117.5 MHz, its activity annotated pin by pin, at the
+typical corner with extracted wires. Release 1.2 drew 30.3 mW. The target
+is 25.7 mW or less, 15% lower, with every other target held and the pins
+unchanged.
+
+Release 1.2's power was measured by group, by unit, by clock gate and by
+SRAM before any change (runs, Power in release 1.3). Sequential cells drew
+13.2 mW, the clock tree 5.4 mW, the three work buffers 6.3 mW and the
+remaining logic 5.1 mW. A scan flip-flop that is clocked draws about
+4.9 uW at the typical corner whether or not its data change. 1,179 of the
+5,062 flip-flops (spares included) were clocked in every cycle and drew
+6.1 mW, and the 929 of the range units were clocked in 74 to 84% of cycles.
+Most of these held a value that was needed only in a few cycles.
+
+Each change below gates a group of registers by an enable that the RTL
+already has, so that the group's leaf buffers stop with it. The estimate
+counts 4.8 uW for each flip-flop and cycle saved, and the clock tree in
+proportion to its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Row that calls for it (release 1.2)
+     - Estimate
+   * - P1. Corner-turn SRAM wrappers: the address loads only with an access,
+       write data and masks only with a write, and the read data only in the
+       cycle after a read
+     - Corner-turn bank registers: 568 flip-flops clocked in every cycle,
+       2.81 mW, loaded in 2 to 4% of cycles
+     - 2.6 mW
+   * - P2. Work-buffer wrappers: the same for each port
+     - Work-buffer registers: 246 flip-flops clocked in every cycle,
+       1.49 mW, loaded in about half the cycles
+     - 0.5 mW
+   * - P3. Complex multipliers of both range units: the slice products load
+       in odd counts and the sums in even counts, except in the replica
+       multiply
+     - Range units: 929 flip-flops, 5.8 mW, clocked in 74 to 84% of cycles,
+       of which the multipliers' 470 load a product that the butterflies
+       take only in every other cycle
+     - 0.8 mW
+   * - P4. Butterfly holding registers ``top_q`` and ``top_sum_q`` on their
+       own enables
+     - The same rows: 128 flip-flops that load in half the counts
+     - 0.25 mW
+   * - P5. Register port: the request fields and read data on each side
+       load only with their handshake step
+     - Register port: 141 flip-flops, 0.43 mW, with data that change in
+       0.04% of cycles
+     - 0.35 mW
+   * - P6. Sample loader: the sample registers load only with ``smp_valid``
+     - Sample loader: 42 flip-flops clocked in every cycle, 0.20 mW, with
+       a sample in 12.5% of cycles
+     - 0.13 mW
+   * - P7. Clock tree: the leaf buffers behind P1 to P6 stop with their gates
+     - Clock tree: 988 buffers, 5.4 mW for 4,998 sinks
+     - 0.9 mW
+
+Together the estimates come to 5.5 mW, or about 24.8 mW for the block.
+
+These were considered and left:
+
+- The SRAMs' enables already follow their accesses, and the macros draw no
+  clock power while disabled (their Liberty gives 0 for that state). Every
+  work-buffer read is taken by a butterfly, so the 6.3 mW of the work
+  buffers is work. A gate on an SRAM's clock pin would save only the pin's
+  wire and would move the macro's clock away from its registers.
+- The sequencer's 114 flip-flops (0.5 mW) change rarely, but in many small
+  groups with enables of their own.
+- The Doppler engine and the CFAR detector are gated as whole units and
+  run in 9% and 4% of cycles.
+- The 40 spare flip-flops (0.2 mW) stay on ``clk``, so that a later change
+  needs no clock cell.
+
+Every new gate is a ``kp_clock_gate`` with its test enable on ``scan_en``,
+so every flip-flop shifts in mode ``shift``. The gate's latch holds the
+enable while the clock is high, so a glitch on the enable cannot pass.
+Registers behind a new gate keep their asynchronous reset where they had
+one, and a reset needs no clock. Each gated register loads exactly when
+the ungated one would have loaded a value that anything reads, so the
+function is the same, cycle for cycle, at every port.
 
 Sizes and budgets
 -----------------
