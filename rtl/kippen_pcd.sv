@@ -204,6 +204,7 @@ module kippen_pcd
   kp_sample_loader u_loader (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
@@ -272,6 +273,7 @@ module kippen_pcd
   // work buffers
   kp_work_banks u_work_banks (
     .clk           (clk),
+    .test_en       (scan_en),
     .role_load     (role_load),
     .role_unit0    (role_unit0),
     .role_unit1    (role_unit1),
@@ -310,6 +312,7 @@ module kippen_pcd
   ) u_rtu0 (
     .clk             (rtu0_clk),
     .rst_n           (core_rst_n),
+    .test_en         (scan_en),
     .start           (rtu0_start),
     .inverse         (rtu0_inverse),
     .multiply        (rtu0_multiply),
@@ -369,6 +372,7 @@ module kippen_pcd
     ) u_rtu1 (
       .clk             (rtu1_clk),
       .rst_n           (core_rst_n),
+      .test_en         (scan_en),
       .start           (rtu1_start),
       .inverse         (1'b1),
       .multiply        (1'b0),
@@ -433,6 +437,7 @@ module kippen_pcd
   kp_ct_banks u_ct_banks (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .writer_half (ct_half),
     .post_half   (post_half),
     .w_rd_en     (w_rd_en),
@@ -530,6 +535,7 @@ module kippen_pcd
   kp_cfg_port u_cfg_port (
     .reg_clk   (reg_clk),
     .reg_rst_n (port_rst_n),
+    .test_en   (scan_en),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),

@@ -3,6 +3,7 @@
 module kp_cfg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        test_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [9:0]  reg_addr,
@@ -29,6 +30,8 @@ module kp_cfg_port (
   logic        issue;
   logic        complete;
   logic        withdraw;
+  logic        hold_clk;
+  logic        rdata_clk;
 
   // compute side
   logic        req_sync;
@@ -39,6 +42,9 @@ module kp_cfg_port (
   logic [31:0] rdata_hold;
   logic        start;
   logic        finish;
+  logic        respond;
+  logic        access_clk;
+  logic        respond_clk;
 
   // bring the acknowledge and the compute status into reg_clk
   // The acknowledge resets to 1 and the status to 0, so that after a reset
@@ -76,12 +82,17 @@ module kp_cfg_port (
   // hold the request fields while they cross
   // These registers have no reset, so a reset of either side never changes
   // a field that the compute side may be capturing.
-  always_ff @(posedge reg_clk) begin
-    if (issue) begin
-      hold_we <= reg_we;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata;
-    end
+  kp_clock_gate u_hold_gate (
+    .clk     (reg_clk),
+    .en      (issue),
+    .test_en (test_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_we <= reg_we;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
   // acknowledge the host
@@ -96,10 +107,17 @@ module kp_cfg_port (
   end
 
   // capture the read data with the acknowledge
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+  kp_clock_gate u_rdata_gate (
+    .clk     (reg_clk),
+    .en      (complete),
+    .test_en (test_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= 32'd0;
-    end else if (complete) begin
+    end else begin
       reg_rdata <= rdata_hold;
     end
   end
@@ -157,12 +175,19 @@ module kp_cfg_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kp_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (test_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_we <= 1'b0;
       acc_addr <= 10'd0;
       acc_wdata <= 32'd0;
-    end else if (start) begin
+    end else begin
       acc_we <= hold_we;
       acc_addr <= hold_addr;
       acc_wdata <= hold_wdata;
@@ -181,10 +206,17 @@ module kp_cfg_port (
   end
 
   // hold the read data while it crosses
-  always_ff @(posedge clk) begin
-    if (finish && req_sync && !armed) begin
-      rdata_hold <= acc_rdata;
-    end
+  assign respond = finish && req_sync && !armed;
+
+  kp_clock_gate u_respond_gate (
+    .clk     (clk),
+    .en      (respond),
+    .test_en (test_en),
+    .gclk    (respond_clk)
+  );
+
+  always_ff @(posedge respond_clk) begin
+    rdata_hold <= acc_rdata;
   end
 
 endmodule

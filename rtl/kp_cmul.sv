@@ -2,6 +2,9 @@
 
 module kp_cmul (
   input  logic               clk,
+  input  logic               test_en,
+  input  logic               load_slices,
+  input  logic               load_sums,
   input  logic               conj,
   input  logic signed [15:0] d_re,
   input  logic signed [15:0] d_im,
@@ -37,6 +40,8 @@ module kp_cmul (
   logic signed [28:0] sum_im;
   logic signed [28:0] sum_re_q;
   logic signed [28:0] sum_im_q;
+  logic               slice_clk;
+  logic               sum_clk;
 
   // split the factor
   assign f_re_low = {1'b0, f_re[5:0]};
@@ -51,7 +56,14 @@ module kp_cmul (
   assign invert_re = {22{~conj}};
   assign invert_im = {22{conj}};
 
-  always_ff @(posedge clk) begin
+  kp_clock_gate u_slice_gate (
+    .clk     (clk),
+    .en      (load_slices),
+    .test_en (test_en),
+    .gclk    (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
     rr_low_q <= 22'(d_re * f_re_low);
     rr_high_q <= 22'(d_re * f_re_high);
     ii_low_q <= 22'(d_im * f_im_low) ^ invert_re;
@@ -69,7 +81,14 @@ module kp_cmul (
   assign sum_re = 29'(rr_low_q) + (29'(rr_high_q) <<< 6) + 29'(ii_low_q) + (29'(ii_high_q) <<< 6) + offset_re;
   assign sum_im = 29'(ir_low_q) + (29'(ir_high_q) <<< 6) + 29'(ri_low_q) + (29'(ri_high_q) <<< 6) + offset_im;
 
-  always_ff @(posedge clk) begin
+  kp_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (load_sums),
+    .test_en (test_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_re_q <= sum_re;
     sum_im_q <= sum_im;
   end

@@ -3,6 +3,7 @@
 module kp_ct_banks (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        writer_half,
   input  logic        post_half,
   // corner-turn writer
@@ -86,6 +87,7 @@ module kp_ct_banks (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     kp_sram_1p_512x64 u_sram (
       .clk      (clk),
+      .test_en  (test_en),
       .rd_en    (bank_rd_en[bank]),
       .wr_en    (bank_wr_en[bank]),
       .addr     (bank_addr[bank]),

@@ -5,6 +5,7 @@ module kp_rtu #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        start,
   input  logic        inverse,
   input  logic        multiply,
@@ -71,6 +72,8 @@ module kp_rtu #(
   logic signed [15:0] product_re;
   logic signed [15:0] product_im;
   logic [31:0] write_word;
+  logic        top_clk;
+  logic        sum_clk;
 
   // sequence the stages
   assign active = start | (busy & ~done);
@@ -197,9 +200,17 @@ module kp_rtu #(
   // later in the forward transform, three in the inverse.
   always_ff @(posedge clk) begin
     read_q <= rd_data;
-    if (count[0] ^ inverse_q) begin
-      top_q <= read_q;
-    end
+  end
+
+  kp_clock_gate u_top_gate (
+    .clk     (clk),
+    .en      (count[0] ^ inverse_q),
+    .test_en (test_en),
+    .gclk    (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_q <= read_q;
   end
 
   // add and subtract
@@ -210,10 +221,18 @@ module kp_rtu #(
   // bottom_q alternates between the butterfly difference (even counts) and
   // the twiddle product (odd counts), which the inverse adds in the cycle
   // between.
+  kp_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (!count[0]),
+    .test_en (test_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    top_sum_q <= top_sum;
+  end
+
   always_ff @(posedge clk) begin
-    if (!count[0]) begin
-      top_sum_q <= top_sum;
-    end
     bottom_q <= count[0] ? {product_re, product_im} : bottom_difference;
   end
 
@@ -222,15 +241,21 @@ module kp_rtu #(
   // forward twiddle takes the butterfly difference.
   assign factor_input = (inverse_q | multiply_q) ? read_q : bottom_q;
 
+  // The butterflies take a product only in odd counts, two cycles after its
+  // factors, so its slices load in odd counts and its sums in even ones.
+  // The replica multiply takes one in every cycle.
   kp_cmul u_cmul (
-    .clk  (clk),
-    .conj (~inverse_q),
-    .d_re (factor_input[31:16]),
-    .d_im (factor_input[15:0]),
-    .f_re (factor_re),
-    .f_im (factor_im),
-    .p_re (product_re),
-    .p_im (product_im)
+    .clk         (clk),
+    .test_en     (test_en),
+    .load_slices (count[0] | multiply_q),
+    .load_sums   (~count[0] | multiply_q),
+    .conj        (~inverse_q),
+    .d_re        (factor_input[31:16]),
+    .d_im        (factor_input[15:0]),
+    .f_re        (factor_re),
+    .f_im        (factor_im),
+    .p_re        (product_re),
+    .p_im        (product_im)
   );
 
   // select the result to write

@@ -3,6 +3,7 @@
 module kp_sample_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        smp_valid,
   input  logic [15:0] smp_i,
@@ -22,6 +23,7 @@ module kp_sample_loader (
   logic [15:0] sample_q;
   logic [7:0]  sample_count;
   logic        last_sample;
+  logic        sample_clk;
 
   // register the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -32,11 +34,16 @@ module kp_sample_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_valid) begin
-      sample_i <= smp_i;
-      sample_q <= smp_q;
-    end
+  kp_clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (smp_valid),
+    .test_en (test_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_i <= smp_i;
+    sample_q <= smp_q;
   end
 
   // write each framed sample at its arrival index

@@ -2,6 +2,7 @@
 
 module kp_sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -15,19 +16,56 @@ module kp_sram_2p_256x32 (
   logic        wr_en_q;
   logic [7:0]  wr_addr_q;
   logic [31:0] wr_data_q;
+  logic        rd_done_q;
   logic [31:0] dout;
+  logic        rd_clk;
+  logic        wr_clk;
+  logic        dout_clk;
 
-  // register the pins
+  // register the enables
   always_ff @(posedge clk) begin
     rd_en_q <= rd_en;
-    rd_addr_q <= rd_addr;
     wr_en_q <= wr_en;
+    rd_done_q <= rd_en_q;
+  end
+
+  // register each port's address and data only with its access
+  // The macro ignores a port's pins while its enable is low, so they keep
+  // their old value.
+  kp_clock_gate u_rd_gate (
+    .clk     (clk),
+    .en      (rd_en),
+    .test_en (test_en),
+    .gclk    (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_addr_q <= rd_addr;
+  end
+
+  kp_clock_gate u_wr_gate (
+    .clk     (clk),
+    .en      (wr_en),
+    .test_en (test_en),
+    .gclk    (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
     wr_addr_q <= wr_addr;
     wr_data_q <= wr_data;
   end
 
-  // register the read data
-  always_ff @(posedge clk) begin
+  // register the read data in the cycle after each read
+  // A_DOUT changes only at a read, so the register holds what an ungated
+  // copy would load.
+  kp_clock_gate u_dout_gate (
+    .clk     (clk),
+    .en      (rd_done_q),
+    .test_en (test_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     rd_data <= dout;
   end
 

@@ -2,6 +2,7 @@
 
 module kp_work_banks (
   input  logic        clk,
+  input  logic        test_en,
 
   input  logic [2:0]  role_load,
   input  logic [2:0]  role_unit0,
@@ -86,6 +87,7 @@ module kp_work_banks (
   // work buffers W0, W1, W2
   kp_sram_2p_256x32 u_w0 (
     .clk     (clk),
+    .test_en (test_en),
     .rd_en   (bank_rd_en[0]),
     .rd_addr (bank_rd_addr[0]),
     .rd_data (bank_rd_data[0]),
@@ -96,6 +98,7 @@ module kp_work_banks (
 
   kp_sram_2p_256x32 u_w1 (
     .clk     (clk),
+    .test_en (test_en),
     .rd_en   (bank_rd_en[1]),
     .rd_addr (bank_rd_addr[1]),
     .rd_data (bank_rd_data[1]),
@@ -106,6 +109,7 @@ module kp_work_banks (
 
   kp_sram_2p_256x32 u_w2 (
     .clk     (clk),
+    .test_en (test_en),
     .rd_en   (bank_rd_en[2]),
     .rd_addr (bank_rd_addr[2]),
     .rd_data (bank_rd_data[2]),

@@ -30,6 +30,7 @@ echo "ci: function checks start in the background"
 function_job=$!
 
 step model make --no-print-directory model
+step unit make --no-print-directory unit
 step reset-check sh tools/xcheck.sh rtl/files.f 1
 step chain sh tests/chain/run_chain.sh
 step chain-four-state sh tools/chain_sim.sh

@@ -90,6 +90,7 @@ module kp_ct_writer_tb;
   kp_ct_banks u_banks (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (1'b0),
     .writer_half (writer_half),
     .post_half   (post_half),
     .w_rd_en     (w_rd_en),

@@ -76,6 +76,7 @@ module kp_replica_ram_tb;
   ) u_unit (
     .clk             (unit_clk),
     .rst_n           (rst_n),
+    .test_en         (1'b0),
     .start           (start),
     .inverse         (inverse),
     .multiply        (multiply),

@@ -67,6 +67,7 @@ module kp_rtu_tb #(
   ) dut (
     .clk             (gclk),
     .rst_n           (rst_n),
+    .test_en         (1'b0),
     .start           (start),
     .inverse         (inverse),
     .multiply        (1'b0),

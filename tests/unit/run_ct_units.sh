@@ -21,7 +21,7 @@ failed=0
 for bench in kp_ct_writer_tb kp_doppler_tb kp_cfar_tb; do
   case $bench in
     kp_ct_writer_tb)
-      sources="rtl/kp_ct_writer.sv rtl/kp_ct_banks.sv rtl/kp_sram_1p_512x64.sv tests/unit/kp_ct_macro_model.sv tests/unit/kp_work_ram_model.sv" ;;
+      sources="rtl/kp_clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/kp_ct_writer.sv rtl/kp_ct_banks.sv rtl/kp_sram_1p_512x64.sv tests/unit/kp_ct_macro_model.sv tests/unit/kp_work_ram_model.sv" ;;
     kp_doppler_tb)
       sources="rtl/kp_pkg.sv rtl/kp_doppler.sv tests/unit/kp_ct_half_model.sv" ;;
     kp_cfar_tb)

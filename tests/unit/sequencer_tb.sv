@@ -91,6 +91,7 @@ module sequencer_tb;
 
   kp_sample_loader u_loader (
     .clk         (clk),
+    .test_en     (1'b0),
     .rst_n       (rst_n),
     .smp_valid   (smp_valid),
     .smp_i       (smp_i),
@@ -112,6 +113,8 @@ module sequencer_tb;
     .set1_wave      (2'd0),
     .set0_cpi       (4'd5),
     .set1_cpi       (4'd6),
+    .count_write    (1'b0),
+    .count_value    (4'd0),
     .*
   );
 

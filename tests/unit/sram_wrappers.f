@@ -1,3 +1,5 @@
+rtl/kp_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.sv
 +define+FUNCTIONAL
 rtl/kp_sram_2p_256x32.sv
 rtl/kp_sram_1p_512x64.sv

@@ -96,6 +96,7 @@ module tb_cfg_port;
   kp_cfg_port dut_port (
     .reg_clk   (reg_clk),
     .reg_rst_n (reg_rst_n),
+    .test_en   (1'b0),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -377,7 +378,7 @@ module tb_cfg_port;
     for (int i = 0; i < 40; i++) begin
       raise(1'b0, 10'h214, 32'd0);
       finish(rdata, cycles);
-      check("IDENT", rdata, 32'h4B50_0001);
+      check("IDENT", rdata, 32'h4B50_0002);
       latency_min = (cycles < latency_min) ? cycles : latency_min;
       latency_max = (cycles > latency_max) ? cycles : latency_max;
       #(i * 1.37ns);
@@ -424,7 +425,7 @@ module tb_cfg_port;
     replica_busy = 2'b01;
     write_reg(10'h212, 32'h7F);
     pulse_status(flags);
-    want = read_status ? {25'd0, !write_b, flags} : 32'h4B50_0001;
+    want = read_status ? {25'd0, !write_b, flags} : 32'h4B50_0002;
     issued.delete();
     landed.delete();
     acks.delete();
@@ -506,7 +507,7 @@ module tb_cfg_port;
     expect_reg(old_addr, old_wdata);
     write_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
     expect_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
-    expect_reg(10'h214, 32'h4B50_0001);
+    expect_reg(10'h214, 32'h4B50_0002);
     write_reg(10'h20E, window_value(14));
     replica_busy = 2'b00;
   endtask

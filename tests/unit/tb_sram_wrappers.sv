@@ -23,6 +23,7 @@ module tb_sram_wrappers;
 
   kp_sram_2p_256x32 u_work (
     .clk     (clk),
+    .test_en (1'b0),
     .rd_en   (w_rd_en),
     .rd_addr (w_rd_addr),
     .rd_data (w_rd_data),
@@ -33,6 +34,7 @@ module tb_sram_wrappers;
 
   kp_sram_1p_512x64 u_corner (
     .clk      (clk),
+    .test_en  (1'b0),
     .rd_en    (c_rd_en),
     .wr_en    (c_wr_en),
     .addr     (c_addr),
