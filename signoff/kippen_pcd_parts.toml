@@ -77,15 +77,21 @@ reason = "request, acknowledge and compute-ready levels of the four-phase handsh
 scheme = "qualified"
 from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
 to = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata"]
-reason = "request fields held from the rise of the request level until the acknowledge; the compute side loads them only when the synchronized request has risen"
+reason = "request fields held from the rise of the request level until the acknowledge; the compute side's clock gate opens only when the synchronized request has risen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.rdata_hold"]
 to = ["u_cfg_port.reg_rdata"]
-reason = "read data held from the rise of the acknowledge level until the request falls; the register side loads it only when the synchronized acknowledge has risen"
+reason = "read data held from the rise of the acknowledge level until the request falls; the register side's clock gate opens only when the synchronized acknowledge has risen"
 
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register holds more than 24 bits, so write data bits 31:24 are ignored"
+
+# Power in the workload: 15% below release 1.2's 30.3 mW (specification,
+# Power)
+[[goal]]
+figure = "power_mw"
+max = 25.7
