@@ -25,7 +25,7 @@ done
 echo "building kp_replica_ram_tb"
 verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal --top-module kp_replica_ram_tb \
   --Mdir "$build/sim_replica" -j 4 -o kp_replica_ram_tb \
-  rtl/kp_clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/kp_clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/kp_twiddle_rom.sv rtl/kp_cmul.sv rtl/kp_rtu.sv rtl/kp_sram_1p_256x48.sv rtl/kp_replica_ram.sv \
+  rtl/kp_clock_gate.sv tb/cells/sg13g2_slgcp_1.sv rtl/kp_twiddle_rom.sv rtl/kp_cmul.sv rtl/kp_rtu.sv rtl/kp_sram_1p_256x48.sv rtl/kp_replica_ram.sv \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   tests/unit/kp_work_ram_model.sv tests/unit/kp_replica_ram_tb.sv > "$build/sim_replica.log"
 "$build/sim_replica/kp_replica_ram_tb" +vectors="$build/vectors"
