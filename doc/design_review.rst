@@ -5,6 +5,9 @@ The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. Each fault below was shown
 with a failing case, and the plan was changed as the fix column says. Rows
 R16 to R19 were found later by reading the plan, after the design was built.
+R21 is the power plan of release 1.3, and R22 to R25 came from one review
+of that plan by a fresh reader, with the requirements, the specification
+and the power record of release 1.2.
 Where the design already handled such a case, the fix column says so and the
 case got a directed test. The last column names the bench run (``+test=NAME``
 of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
@@ -235,3 +238,68 @@ results table.
      - chained four-copy bench ``realign`` and ``realign_late``, with two runs
        that must fail, on the RTL, the synthesized netlist and the ECO'd
        routed netlist, and failing on release 1.1's RTL; bench run ``regs``
+   * - R21
+     - Release 1.2 drew 30.3 mW in the workload, above the 25.7 mW that
+       release 1.3 must reach. 1,179 flip-flops were clocked in every cycle
+       and drew 6.1 mW, most of them holding a value that was needed in few
+       cycles: the corner-turn wrapper registers (568, 2.81 mW, loaded in 2
+       to 4% of cycles), the work-buffer wrappers (246, 1.49 mW), the
+       register port and the sample loader. The range units' multipliers
+       loaded a product in every cycle that the butterflies take in every
+       other one (power record, release 1.2 base).
+     - serious
+     - Clock gates P1 to P6 of the specification's power section, each on
+       an enable that the RTL already had, so that the gated groups' leaf
+       buffers stop too.
+     - whole sign-off run of release 1.3 (power goal 25.7 mW), every bench
+       run on the RTL, the synthesized and the routed netlist, unit tests,
+       gate check
+   * - R22
+     - 26 of the 34 new gates only remove loads that nothing reads (the
+       SRAM wrappers, the multipliers' slices and sums, the sample
+       registers), so a gate that never closes passes every bench run. With
+       all 26 enables tied to 1, the 14 bench runs all pass and match
+       revision 2 at every port in every cycle, while about 4.9 mW is lost.
+     - serious
+     - A gate check on the workload run counts each new gate's clock edges
+       against the loads that its group must make, derived from the
+       function's own signals, and fails on any difference.
+     - ``power/check_gates.sh`` in CI, and its negative run with the gates
+       forced open, which must fail
+   * - R23
+     - Gating leaves clock nets of 8 to 10 loads: the ``reg_clk`` root keeps
+       8 registers and two gates, each corner-turn address gate drives 9
+       registers and each work-buffer read-address gate 8. The tree builder
+       can leave a net of ten registers or fewer without a tree, which would
+       break the fan-out limit of 8 and the clock slew limit, and an
+       unbalanced ``reg_clk`` root could spread its arrivals by 0.4 to
+       0.6 ns.
+     - moderate
+     - None needed: the tree builder gave each of these nets a tree. The
+       layout's clock report and the sign-off's clock, fan-out and slew
+       checks show them within their limits.
+     - whole sign-off run of release 1.3 (clocks, electrical), ``make
+       clock-report``
+   * - R24
+     - Outside the operating condition, a CPI whose last two windows
+       complete about 2,200 cycles apart starts its last forward transform
+       over 56 cycles late. The corner-turn writer then writes the last
+       pulse on the half that the Doppler pass has begun to read, so one
+       single-port bank gets a read and a write in one cycle, the stored
+       data are corrupted and that CPI's reports are wrong. The
+       specification said only that the reports may move. Found by random
+       stress of revision 2, in which it is the same.
+     - serious
+     - Not changed in release 1.3, whose function must stay revision 2's.
+       The error-case tables now state the outcome. A design fix (start the
+       Doppler pass only after the writer ends, or drop the CPI with a flag)
+       is an open item.
+     - none yet: no bench run reaches it (open items)
+   * - R25
+     - The reset check's four-state bench still expected revision 1's
+       ``IDENT`` after revision 2 was folded into the sources, so CI's reset
+       check and the netlists' reset check failed on the release 1.3 RTL
+       whatever the gates did.
+     - moderate
+     - The bench expects 0x4B500002.
+     - CI ``reset-check``, ``make signoff`` ``reset-check``

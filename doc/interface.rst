@@ -466,4 +466,7 @@ Requests that meet
    * - a window that completes less than 2,380 cycles after the previous one
        (two range units)
      - its forward transform cannot start 32 cycles after it completed, so
-       ``WINDOW_LATE`` is set and the transform starts when unit 0 is free
+       ``WINDOW_LATE`` is set and the transform starts when unit 0 is free.
+       If it is the CPI's last window and starts more than 56 cycles late,
+       that CPI's reports are wrong, because the corner turn of its last
+       pulse overlaps the Doppler pass

@@ -346,7 +346,10 @@ stops the post-CPI timeline of a CPI that has already completed.
      - ``WAVE_RESERVED``
    * - a forward transform that cannot start 32 cycles after its window
        completed
-     - it starts when unit 0 is free, and the reports of that CPI may move
+     - it starts when unit 0 is free. If it is the CPI's last window and
+       starts more than 56 cycles late, the corner-turn writer and the
+       Doppler pass meet on one bank, and that CPI's reports are wrong
+       (design review, R24)
      - ``WINDOW_LATE``
    * - a register write to a replica while that replica is busy
      - the write lands, and the CPIs that use the replica at that time may be
@@ -448,7 +451,7 @@ SRAM before any change (runs, Power in release 1.3). Sequential cells drew
 remaining logic 5.1 mW. A scan flip-flop that is clocked draws about
 4.9 uW at the typical corner whether or not its data change. 1,179 of the
 5,062 flip-flops (spares included) were clocked in every cycle and drew
-6.1 mW, and the 929 of the range units were clocked in 74 to 84% of cycles.
+6.1 mW, and the 953 of the range units were clocked in 74 to 84% of cycles.
 Most of these held a value that was needed only in a few cycles.
 
 Each change below gates a group of registers by an enable that the RTL
@@ -475,9 +478,9 @@ proportion to its sinks.
    * - P3. Complex multipliers of both range units: the slice products load
        in odd counts and the sums in even counts, except in the replica
        multiply
-     - Range units: 929 flip-flops, 5.8 mW, clocked in 74 to 84% of cycles,
-       of which the multipliers' 470 load a product that the butterflies
-       take only in every other cycle
+     - Range units: 953 flip-flops, 9.9 mW with their logic, clocked in 74
+       to 84% of cycles, of which the multipliers' 470 load a product that
+       the butterflies take only in every other cycle
      - 0.8 mW
    * - P4. Butterfly holding registers ``top_q`` and ``top_sum_q`` on their
        own enables
@@ -485,8 +488,9 @@ proportion to its sinks.
      - 0.25 mW
    * - P5. Register port: the request fields and read data on each side
        load only with their handshake step
-     - Register port: 141 flip-flops, 0.43 mW, with data that change in
-       0.04% of cycles
+     - Register port: 151 flip-flops clocked in every ``clk`` cycle
+       (0.76 mW) and 73 in every ``reg_clk`` cycle, with data that change in
+       0.1% of cycles. 150 of them are request fields and read data
      - 0.35 mW
    * - P6. Sample loader: the sample registers load only with ``smp_valid``
      - Sample loader: 42 flip-flops clocked in every cycle, 0.20 mW, with
@@ -502,8 +506,8 @@ These were considered and left:
 
 - The SRAMs' enables already follow their accesses, and the macros draw no
   clock power while disabled (their Liberty gives 0 for that state). Every
-  work-buffer read is taken by a butterfly, so the 6.3 mW of the work
-  buffers is work. A gate on an SRAM's clock pin would save only the pin's
+  work-buffer read is taken by a butterfly or by the corner-turn writer, so
+  the 6.3 mW of the work buffers is work. A gate on an SRAM's clock pin would save only the pin's
   wire and would move the macro's clock away from its registers.
 - The sequencer's 114 flip-flops (0.5 mW) change rarely, but in many small
   groups with enables of their own.
@@ -850,9 +854,8 @@ architecture gets a row in the design review.
 
 Revision 2 is such a change (design review, R20). Writing ``CPI_STATE``
 sets the CPI count of the next CPI, so that the host can re-align a copy
-whose compute domain was reset alone, and ``IDENT`` reads 0x4B500002. The
-RTL of ``rtl/`` stays at revision 1, so that its layout rebuilds, and
-revision 2 is the patch ``eco/rtl.patch`` to a copy of it. It was made on
-the taped-out base as a metal-only change on the spare cells: 8 gates and
-one buffer, 28 nets rerouted on Metal1 to Metal5 (integration notes,
-Changes after freeze).
+whose compute domain was reset alone, and ``IDENT`` reads 0x4B500002.
+Release 1.2 made it after tape-out as a metal-only change on the spare
+cells of its base. Release 1.3 folds it into ``rtl/`` and lays the block
+out anew, with the clock gates of the power section (design review, R21),
+which change no port in any cycle.

@@ -6,8 +6,8 @@ module kp_activity_top;
 
   kippen_pcd_tb bench ();
 
-  // Dump the block alone for the whole run. The file is closed when the
-  // testbench calls $finish.
+  // Dump the block for the whole run. Verilator writes the whole hierarchy
+  // whatever the scope, so the estimate picks the block by its scope.
   initial begin
     string activity_file;
     if (!$value$plusargs("activity_file=%s", activity_file))

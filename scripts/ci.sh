@@ -38,6 +38,11 @@ step chain-four-state sh tools/chain_sim.sh
 # The Doppler tie case runs here only, since the sign-off bench is full.
 step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 
+# Each power clock gate must open exactly in the cycles that its registers
+# load, and the check must fail with the gates forced open.
+step gates sh power/check_gates.sh
+step gates-negative sh power/check_gates.sh --negative
+
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
