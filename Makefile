@@ -4,6 +4,7 @@ CONFIG := signoff/kippen_pcd.toml
 SIGNOFF_CORES ?= 4
 
 include tools/flow.mk
+include tools/power.mk
 include tools/eco.mk
 include tools/equivalence.mk
 include tools/scan.mk
