@@ -73,6 +73,19 @@ spare-report: final-def
 	python3 $(PROJECT_DIR)/scripts/spare_report.py --def $(RESULTS)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
+# The LEF's pins against release 1.2's, so that the macro drops into the
+# same column; the negative check moves one pin and must fail
+PINS_RECORD := runs/pins_1_2.txt
+
+check-pins:
+	python3 scripts/lef_pins.py build/views/kippen_pcd.lef --against $(PINS_RECORD)
+
+check-pins-negative:
+	@mkdir -p build/pins
+	awk '/PIN rpt_valid/ {pin = 1} pin && /^ *RECT / {$$3 = $$3 + 0.42; $$5 = $$5 + 0.42; pin = 0} {print}' build/views/kippen_pcd.lef > build/pins/moved.lef
+	@if python3 scripts/lef_pins.py build/pins/moved.lef --against $(PINS_RECORD); then \
+	  echo "pins: FAIL, a moved pin was not found"; exit 1; else echo "pins: the moved pin was found, as it must be"; fi
+
 # Layout, views, the whole sign-off run and the project's own checks
 signoff:
 	sh scripts/signoff.sh

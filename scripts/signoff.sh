@@ -57,6 +57,8 @@ step views-negative make --no-print-directory check-views-negative
 step views-negative-entry make --no-print-directory check-views-negative-entry
 step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
 step equivalence make --no-print-directory equivalence
+step pins make --no-print-directory check-pins
+step pins-negative make --no-print-directory check-pins-negative
 
 # The base as laid out must equal the one recorded at its sign-off, which
 # later metal-only changes start from
