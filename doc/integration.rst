@@ -6,19 +6,19 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-The figures below come from the ninth whole sign-off run, on the base
-layout of release 1.2, and from the project's own checks on that layout
-(``runs/eco_1_2.rst``). The ECO of revision 2 leaves the cells, the clock
-tree and the grid of the base as they are, and its whole run gives the same
-slacks and power to within 0.01 mW.
+The figures below come from the whole sign-off run of release 1.3 with
+``--record`` (tenth run) and from the project's own checks on that layout
+(``runs/power_1_3.rst``, ``runs/release.rst``). Release 1.3 drops into the
+place of release 1.2 in the column: the outline, every pin's layer, place
+and shape, and the pin-order file are the same (``make check-pins``), and
+so is the function at every port in every cycle.
 
 Views
 -----
 
-``make views`` builds the hand-off views of the base from its routed
-database into ``build/views``, and ``make eco-views`` the same set for the
-ECO'd layout of revision 2 into ``build/views_eco``. Time copies of
-revision 2 with the latter. ``make signoff`` checks each of them.
+``make views`` builds the hand-off views from the routed database into
+``build/views``, and ``make signoff`` checks each of them. Replace every
+view of release 1.2 with these: the timing changed with the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ revision 2 with the latter. ``make signoff`` checks each of them.
 The Liberty views and the SPEF are the ones to time the copies with, in
 OpenROAD or any timer that reads SPEF with its ``*C_UNIT`` scale: the SPEF
 is the sign-off's own extraction, and the views pass within
-12.0 ps in mode ``func`` and 22.4 ps (at most 90% of an arc's limit) in
+12.0 ps in mode ``func`` and 22.7 ps (at most 86% of an arc's limit) in
 mode ``shift`` of OpenROAD's timing of the routed block on it. They
 carry the clock insertion delay in their arcs. Each port that switches has
 its own buffer within 36 um of its pin, so the pin capacitance of an input
@@ -154,24 +154,27 @@ parasitics, are:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.760
-     - 1.819
-     - 0.352
-     - 0.606
+     - 1.872
+     - 1.971
+     - 0.422
+     - 0.581
    * - typical
-     - 1.114
-     - 1.166
-     - 0.224
-     - 0.382
+     - 1.180
+     - 1.255
+     - 0.266
+     - 0.364
    * - fast
-     - 0.748
-     - 0.790
-     - 0.151
-     - 0.260
+     - 0.788
+     - 0.845
+     - 0.178
+     - 0.238
 
 The mean insertion comes from the sign-off run, the latest arrival and the
 skew from the clock report (``make clock-report``), whose extraction differs
-slightly. The ``clk`` tree has 4,998 sinks, 40 of them spare flip-flops.
+slightly. The ``clk`` tree has 5,005 sinks, 40 of them spare flip-flops,
+and 41 clock gates. The insertion is 0.11 ns longer at slow than release
+1.2's, because the gated groups sit one gate deeper, so balance the chip's
+tree to these figures.
 
 The four copies are identical, so each has these insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
@@ -190,13 +193,25 @@ Power
 -----
 
 Strap the chip's grid to every TopMetal2 strap of the block. In the
-sustained workload the block takes 30.3 mW (5.4 mW of it in the clock
-tree). With its straps held at the supply, its own static drop is at most
-0.040% (0.48 mV). That is under 2% of the specification's 3% per rail
-(36 mV at 1.2 V), so the chip's grid may drop up to 35.5 mV, 2.96%, on the
-way to the block's straps. Every segment of the block's grid lies within
-the kit's DC current density (worst at 7.8% of its limit, ``make
-check-em``). The block has no power ring and no pad.
+sustained workload the block takes 23.6 mW (3.7 mW of it in the clock
+tree, 6.5 mW in the SRAMs), against 30.3 mW for release 1.2. That figure
+is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
+at a pulse interval of 2,400 cycles, with 586 register accesses) on the routed
+netlist at 117.5 MHz, its activity annotated pin by pin, at the typical
+corner (1.2 V, 25 C) with extracted wires. Power scales with the CPI rate
+and the share of cycles in which the range units run. With its straps held
+at the supply, the block's own static drop is at most 0.036% (0.43 mV).
+That is under 2% of the specification's 3% per rail (36 mV at 1.2 V), so
+the chip's grid may drop up to 35.5 mV, 2.96%, on the way to the block's
+straps. Every segment of the block's grid lies within the kit's DC current
+density (worst at 8.7% of its limit, ``make check-em``). The block has no
+power ring and no pad.
+
+Nothing that the chip sees at the pins changed from release 1.2: the
+outline, pins, pin-order file, port budgets, resets and scan ports are the
+same, and the scan chains keep their ports and clocks. The new views must
+replace the old ones, because insertion, clock-to-output and the scan
+chains' lengths moved.
 
 Resets and the register port
 ----------------------------
@@ -266,8 +281,13 @@ The ECO'd layout has its own sign-off configuration,
 table that holds every cell, the ports, pins, outline and clock tree, and
 the grid's own layers of the base.
 
-Revision 2 (the host-set CPI count) was made this way, and ``make signoff``
-builds it after the base. To make the next change:
+Revision 2 (the host-set CPI count) was made this way on release 1.2's
+base. Release 1.3 folds it into the sources and is a new base, laid out
+as taped out: its DEF, database and GDS digests stand in
+``runs/eco_base.sha256``, and ``make signoff`` checks that a rebuild equals
+them. The ECO configuration still points at the base's results, and
+``make eco-source`` with no patch in ``eco/`` gives an unchanged copy. To
+make the next change on release 1.3:
 
 #. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
    test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
@@ -294,13 +314,15 @@ builds it after the base. To make the next change:
    spare buffer or delay cell in the patch.
 #. ``make metal-eco`` also checks that the base equals the one recorded in
    ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
-   views (``make eco-views``, ``make eco-check-views``) and its tests
-   (``make eco-tests``), as ``make signoff`` does.
+   views (``make eco-views``, ``make eco-check-views``), ``make
+   eco-equivalence`` and the change's own tests, and add them to
+   ``scripts/signoff.sh`` after the base, as release 1.2 did (its commit
+   c67b7f3 shows the steps).
 
-For a change on top of revision 2, the ECO'd layout becomes the base: set
+For a second change on top of the first, the ECO'd layout becomes the base: set
 ``ECO_BASE_RESULTS`` to its results, record its digests and start the
-``[frozen]`` table from its DEF. The spares that revision 2 took then drive
-nets, so the next patch cannot take them.
+``[frozen]`` table from its DEF. The spares that the first change took then
+drive nets, so the next patch cannot take them.
 
 Either kind of change needs the views and this note rebuilt, and the chip
 timed again with the new views.

@@ -45,14 +45,15 @@ Test and equivalence
 * Equivalence and the sign-off's netlist comparisons hold ``scan_en`` and
   ``test_mode`` at 0. Scan is covered by the shift simulation of all nine
   chains only. Capture mode and ATPG coverage are not checked.
-* Five of the sign-off's 50 drawn mutants survive on the frozen RTL. Two
-  drop the reset of ``post_half`` and ``due_buffer`` in the sequencer, whose
-  use always starts with a load, so no stale value reaches a port. One
-  holds a clock gate's enable on. One loads unit 0's ``inverse_q`` every
-  cycle, but with two range units that input is always 0. One also writes
-  each even Doppler bin into the odd bin's slot, which that bin's own write
-  overwrites before any read. These five were judged unobservable at the
-  ports by reading the RTL, not by proof.
+* Five of the sign-off's 50 drawn mutants survive on release 1.3's RTL.
+  Two drop the reset of ``post_half`` and ``due_buffer`` in the sequencer,
+  whose use always starts with a load, so no stale value reaches a port.
+  One holds range unit 0's clock gate open. One loads unit 0's
+  ``inverse_q`` every cycle, but with two range units that input is always
+  0. One keeps unit 0 reading through the 8 drain cycles of each stage,
+  whose read data no butterfly takes. These five were judged unobservable
+  at the ports by reading the RTL, not by proof. Seven more were set aside
+  by the sign-off's rule for SRAM pins and unused reads, without proof.
 * The four-state simulations run without delays.
 * The specification does not fix the exact cycles in which the replica
   busy bits rise and fall. The bench run ``replica_busy`` only bounds the
@@ -61,7 +62,13 @@ Test and equivalence
   against a model of the rule.
 * A late forward start in the ``jitter`` run shows only as
   ``WINDOW_LATE``, because the post-CPI timeline absorbs up to 56 cycles of
-  lateness before a report moves.
+  lateness. A CPI whose last window starts later than that, which needs its
+  last two windows under about 2,320 cycles apart and so lies outside the
+  operating condition, has the corner-turn writer and the Doppler pass on
+  one single-port bank in the same cycles, and its reports are wrong
+  (design review, R24). A random stress of revision 2 found it with
+  windows 2,176 cycles apart. Revision 2 and release 1.3 behave the same,
+  no bench run reaches it, and the design fix is open.
 * The Doppler tie case ``doppler_ties``, built without a random draw, runs
   in CI and in the four-state bench only, because the sign-off's bench
   takes twelve runs and all are taken, so the sign-off's mutant check does
@@ -105,8 +112,8 @@ Spare cells and the metal-only change
   by random simulation (262,144 vectors), not by proof. The patched layout
   is proved against the new netlist and the patched RTL by the sign-off's
   ``equiv`` and ``rtl`` checks and by ``make eco-equivalence``.
-* The change rewires 27 nets on Metal1 to Metal5 and Via1 to Via4, so nine
-  masks change. No lower metal was held, because every touched net's old
+* Release 1.2's change rewired 27 nets on Metal1 to Metal5 and Via1 to
+  Via4, so nine masks changed. No lower metal was held, because every touched net's old
   wiring is taken up whole and routed again.
 * The ECO stage times the touched nets on the router's extraction and the
   others on the base's sign-off parasitics (``make eco-timing``). The ECO's
@@ -114,3 +121,33 @@ Spare cells and the metal-only change
 * The GDS of a rebuilt base differs from the recorded one in the dates of
   writing in its headers. ``make check-base`` compares it by a digest that
   leaves them out, and the DEF and the routed database byte for byte.
+
+Power
+-----
+
+* Power is judged on one workload, the testbench's ``workload`` run, at
+  the typical corner, as the sign-off computes it. Other traffic, such as
+  CPIs with more idle time, draws less, and no other workload was measured.
+* The sign-off's power engine charges an idle ``sg13g2_sdfrbpq_1`` 5.1 uW in
+  the workload, where the layout tool's engine and the cell's Liberty
+  tables worked by hand give 2.5 uW. It may add the clock pin's
+  unconditional energy to its state-dependent energies. The goal is judged
+  on the sign-off's figure, for both releases alike.
+* The gate check covers the workload run in mode ``func`` only. In it, the
+  expected loads of the range units' and the register port's gates are
+  decoded from the same registers that their enables use, so it shows that
+  each gate closes as its enable says, and the bench shows that the enable
+  is correct. Capture mode is not checked (see Test and equivalence).
+* Hold at fast has +0.010 ns on one work-buffer write-data pin, against
+  +0.130 ns in release 1.2; the next endpoint has +0.107 ns. The post-route
+  repair met +0.111 ns on its estimate before routing its 1,131 hold
+  buffers, and its own extraction read +0.019 ns at fast afterwards.
+* The layout tool's estimate at the clock tree reads combinational power
+  about twice the sign-off's, because it propagates activity through the
+  logic, so it ranks ideas but does not predict the figure.
+
+Metal-only changes on release 1.3
+---------------------------------
+
+* The metal-only change scripts were last run on release 1.2's base. On
+  release 1.3's base only ``make check-base`` runs, in ``make signoff``.

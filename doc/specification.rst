@@ -524,6 +524,15 @@ one, and a reset needs no clock. Each gated register loads exactly when
 the ungated one would have loaded a value that anything reads, so the
 function is the same, cycle for cycle, at every port.
 
+Release 1.3's layout draws 23.6 mW in the workload, 6.7 mW less than
+release 1.2, against the 5.5 mW estimated. The corner-turn wrappers, the
+range units and the clock tree saved as much as estimated or more. The
+work-buffer wrappers and the sample registers saved less, because their
+gates are open in half the cycles and the sample registers' D inputs now
+follow the port (runs, Power in release 1.3). The gate check on the
+workload run shows each gate open in exactly the cycles that its registers
+load.
+
 Sizes and budgets
 -----------------
 
