@@ -279,3 +279,14 @@ measured in that run.
      - 0
      - 58.6%
      - ECO runs; ``runs/eco_1_2.rst``; ``runs/signoff.csv``
+   * - clock gating P1 to P6 on a new base (release 1.3)
+     - 26,855
+     - whole sign-off, SIGNOFF PASS
+     - +1.072 (sign-off)
+     - 0
+     - +0.010 (sign-off)
+     - 0
+     - 0
+     - 58.6%
+     - Whole sign-off runs (tenth run); ``runs/power_1_3.rst``;
+       ``runs/signoff.csv``
