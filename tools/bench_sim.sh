@@ -32,7 +32,7 @@ for run in $runs; do
   echo "bench: $run in the four-state simulator, seed $seed"
   log=$build/$(echo "$run" | tr : _).log
   if poppy sim -f "$build/files.f" --top kippen_pcd_tb --seed "$seed" --threads 1 $plusargs +period_ns=8.51 > "$log" 2>&1 \
-     && tail -n 1 "$log" | grep -q "^BENCH PASS"; then
+     && grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
     echo "bench: $run passed"
   else
     echo "bench: $run FAILED, see $log"

@@ -25,7 +25,9 @@ echo "chain: expected reports of copy 2 from the reference model, log in $build/
 if ! { python3 tests/chain/reset_reports.py workload compute "$build/compute.hex" &&
        python3 tests/chain/reset_reports.py workload compute "$build/compute_strobe_lost.hex" --strobe-lost &&
        python3 tests/chain/reset_reports.py workload port "$build/port.hex" &&
-       python3 tests/chain/reset_reports.py workload compute "$build/compute_wrong_rejoin.hex" --wrong-rejoin; } \
+       python3 tests/chain/reset_reports.py workload compute "$build/compute_wrong_rejoin.hex" --wrong-rejoin &&
+       python3 tests/chain/reset_reports.py workload realign "$build/realign.hex" &&
+       python3 tests/chain/reset_reports.py workload realign "$build/realign_late.hex" --late; } \
      > "$build/expect.log" 2>&1; then
   echo "chain: model FAILED, see $build/expect.log"
   echo "0 passed, 1 failed"
@@ -54,7 +56,7 @@ while IFS='|' read -r name plusargs expectation expect errors; do
     $plusargs $extra +period_ns=8.51 < /dev/null > "$log" 2>&1 || status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
   if [ "$expect" = pass ]; then
-    if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+    if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
       echo "chain: $name passed"
       passed=$((passed + 1))
     else
