@@ -282,8 +282,8 @@ results table.
        clock-report``
    * - R24
      - Outside the operating condition, a CPI whose last two windows
-       complete about 2,200 cycles apart starts its last forward transform
-       over 56 cycles late. The corner-turn writer then writes the last
+       complete 2,300 cycles apart or less starts its last forward
+       transform 80 or more cycles late. The corner-turn writer then writes the last
        pulse on the half that the Doppler pass has begun to read, so one
        single-port bank gets a read and a write in one cycle, the stored
        data are corrupted and that CPI's reports are wrong. The
@@ -294,7 +294,10 @@ results table.
        The error-case tables now state the outcome. A design fix (start the
        Doppler pass only after the writer ends, or drop the CPI with a flag)
        is an open item.
-     - none yet: no bench run reaches it (open items)
+     - ``tests/late_window``: the control (2,400 cycles) and the bound (a
+       last window 56 cycles late) pass; at a 2,200-cycle gap bank C0 sees
+       16 collisions and CPI 0's reports are wrong, a known miss in CI
+       until the fix (``--strict`` fails)
    * - R25
      - The reset check's four-state bench still expected revision 1's
        ``IDENT`` after revision 2 was folded into the sources, so CI's reset

@@ -62,13 +62,15 @@ Test and equivalence
   against a model of the rule.
 * A late forward start in the ``jitter`` run shows only as
   ``WINDOW_LATE``, because the post-CPI timeline absorbs up to 56 cycles of
-  lateness. A CPI whose last window starts later than that, which needs its
-  last two windows under about 2,320 cycles apart and so lies outside the
+  lateness. A CPI whose last two windows complete 2,300 cycles apart or
+  less (a last window 80 or more cycles late), which lies outside the
   operating condition, has the corner-turn writer and the Doppler pass on
-  one single-port bank in the same cycles, and its reports are wrong
-  (design review, R24). A random stress of revision 2 found it with
-  windows 2,176 cycles apart. Revision 2 and release 1.3 behave the same,
-  no bench run reaches it, and the design fix is open.
+  one single-port bank in the same cycles, and its reports can be wrong
+  (design review, R24). Gaps of 2,301 to 2,324 cycles pass with 0 to 2
+  cycles to spare. ``tests/late_window`` shows it at 2,200 cycles (16
+  collisions in bank C0, wrong reports) and reports it in CI as a known
+  miss. Revision 2 and release 1.3 behave the same, and the design fix is
+  open.
 * The Doppler tie case ``doppler_ties``, built without a random draw, runs
   in CI and in the four-state bench only, because the sign-off's bench
   takes twelve runs and all are taken, so the sign-off's mutant check does

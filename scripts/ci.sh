@@ -43,6 +43,10 @@ step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 step gates sh power/check_gates.sh
 step gates-negative sh power/check_gates.sh --negative
 
+# A late last window: the control and the bound must pass, and the case
+# beyond the bound is reported as the known miss of design review R24.
+step late-window sh tests/late_window/run.sh
+
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
