@@ -468,5 +468,5 @@ Requests that meet
      - its forward transform cannot start 32 cycles after it completed, so
        ``WINDOW_LATE`` is set and the transform starts when unit 0 is free.
        If it is the CPI's last window and starts more than 56 cycles late,
-       that CPI's reports are wrong, because the corner turn of its last
-       pulse overlaps the Doppler pass
+       that CPI's reports can be wrong, because the corner turn of its last
+       pulse can overlap the Doppler pass

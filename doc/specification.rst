@@ -348,7 +348,8 @@ stops the post-CPI timeline of a CPI that has already completed.
        completed
      - it starts when unit 0 is free. If it is the CPI's last window and
        starts more than 56 cycles late, the corner-turn writer and the
-       Doppler pass meet on one bank, and that CPI's reports are wrong
+       Doppler pass can meet on one bank (from 80 cycles late on in
+       ``tests/late_window``), and that CPI's reports can be wrong
        (design review, R24)
      - ``WINDOW_LATE``
    * - a register write to a replica while that replica is busy
