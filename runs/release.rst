@@ -1,6 +1,133 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 was checked from clean checkouts with empty build folders.
+``make signoff`` and ``make release`` ran on commit b1ece9e, and CI on
+commit 26e4f17. The commits between them add the late-window test and its
+CI step, documents and the tools' README, and change none of the files that
+the layout, the views or the sign-off read. CI also passed on b1ece9e
+(684 s, 14 steps).
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 15 steps in 761 s, among
+them the unit tests, the gate check and its negative run, and the
+late-window test with its known miss:
+
+.. code-block:: text
+
+   ci: unit passed in 123 s
+   ci: chain-four-state passed in 269 s
+   ci: gates passed in 44 s
+   ci: gates-negative passed in 42 s
+   ci: late-window passed in 16 s
+   ci: place passed in 90 s
+   ci: function passed
+   15 passed, 0 failed
+
+A first clean CI, of abda068, failed two steps that the fold of revision 2
+had left behind: the four-state chained bench had no expectation for the
+re-alignment runs, and the four-state tie case took the simulator's
+warning summary after ``BENCH PASS`` for a failure. Both were mended in
+b1ece9e.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` rebuilt the base from synthesis (216 s), built its views
+(115 s), ran the whole sign-off (844 s) and every project check, 23 steps
+in 2,423 s. The rebuilt DEF, database and GDS equal ``runs/eco_base.sha256``,
+and the LEF, the netlist, the scan chains, the pin-order file, the six
+Liberty views and the two mode SDCs are byte for byte those of the
+workspace's run.
+
+.. code-block:: text
+
+   signoff: signoff-run passed in 844 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: views-match passed in 886 s
+   signoff: pins passed in 0 s
+   signoff: pins-negative passed in 0 s
+   signoff: base-digests passed in 31 s
+   23 passed, 0 failed
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, on the
+layout that it built, and passed the release bars in 740 s, nothing open
+and every recorded figure matched:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the project's
+workspace. It passed in the whole runs in the workspace.
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean checkout
+   * - power in the workload
+     - 23.6 mW
+     - 23.551 mW
+   * - setup at slow
+     - +1.072 ns
+     - +1.0722 ns
+   * - hold, fast / typical / slow
+     - +0.010 / +0.166 / +0.134 ns
+     - +0.0104 / +0.1657 / +0.1338 ns
+   * - ``clk`` latest insertion, slow / typ / fast
+     - 1.97 / 1.26 / 0.85 ns
+     - 1.971 / 1.255 / 0.845 ns (clock report)
+   * - ``clk`` skew, slow / typ / fast
+     - 0.42 / 0.27 / 0.18 ns
+     - 0.422 / 0.266 / 0.178 ns
+   * - cells as placed
+     - 34,223, 500 spares
+     - 34,223 (spare report: 500 in 20 clusters)
+   * - utilization with and without spares
+     - 58.6% / 58.3%
+     - 58.59% / 58.33%
+   * - static IR drop
+     - 0.036%
+     - 0.0358%
+   * - range line interval / report latency
+     - 2,400 / 10,980 cycles
+     - 2,400 / 10,980 cycles
+   * - pins against release 1.2
+     - 177 equal
+     - 177 equal (``make check-pins``)
+   * - Liberty views
+     - 0 failures, ``func`` within 12.0 ps, ``shift`` 22.7 ps
+     - 0 failures in 152,472 comparisons
+   * - scan
+     - 5,029 flip-flops in 9 chains
+     - every chain shifts, every flip-flop in place
+
+Every figure matches.
+
+The kit's extra DRC rules (``make drc-extra``) ran to the end on release
+1.3's GDS in the workspace, which equals the clean rebuild by its digest,
+and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6248 s
+           note: density was not checked
+
 Release 1.2
 -----------
 
