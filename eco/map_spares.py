@@ -240,6 +240,40 @@ for net in sorted(new_loads):
         f"and {max(taken, 0)} existing")
     buffers.append(buffer)
 
+# Split every patch net over the fan-out limit the same way: a spare buffer
+# near the far loads takes as many of them as needed
+patch_loads = collections.defaultdict(list)
+for gate in gates:
+    for pin, connection in gate["connections"].items():
+        if "patch" in connection and pin != gate["output"]:
+            spare = cells[assignment[gate["name"]]]
+            patch_loads[connection["patch"]].append(((spare["x"], spare["y"]), connection))
+for move in moves:
+    if "patch" in move["to"]:
+        cell = cells[move["instance"]]
+        patch_loads[move["to"]["patch"]].append(((cell["x"], cell["y"]), move["to"]))
+for net, loads in sorted(patch_loads.items()):
+    if len(loads) <= args.max_fanout:
+        continue
+    driver = cells[assignment[driver_of[net]]]
+    loads.sort(key=lambda load: -(abs(load[0][0] - driver["x"]) + abs(load[0][1] - driver["y"])))
+    taken = loads[:len(loads) + 1 - args.max_fanout]
+    x = sum(place[0] for place, _ in taken) / len(taken)
+    y = sum(place[1] for place, _ in taken) / len(taken)
+    candidates = free.get(args.buffer, [])
+    if not candidates:
+        fail(f"patch net {net} has {len(loads)} loads and no spare {args.buffer} is free")
+    buffer = min(candidates, key=lambda name: (abs(cells[name]["x"] - x) + abs(cells[name]["y"] - y), name))
+    candidates.remove(buffer)
+    split = f"{net}_split"
+    gates.append({"name": f"{net}_split_buffer", "master": args.buffer, "output": "X",
+                  "connections": {"A": {"patch": net}, "X": {"patch": split}}})
+    assignment[f"{net}_split_buffer"] = buffer
+    places[f"{net}_split_buffer"] = (cells[buffer]["x"], cells[buffer]["y"])
+    for _, connection in taken:
+        connection["patch"] = split
+    say(f"patch net {net} has {len(loads)} loads: {buffer} takes {len(taken)} of them")
+
 # Write the edits: new nets, gate pins and the moved pins
 net_names = {}
 
@@ -272,6 +306,11 @@ for gate in gates:
     x, y = places[gate["name"]]
     lines.append(f"# {gate['name']} on {spare}")
     for pin, connection in sorted(gate["connections"].items()):
+        # keep a spare flip-flop on the clock leaf it was placed on
+        if "clock" in connection:
+            if (spare, pin) not in pin_net:
+                fail(f"{spare}.{pin} is on no clock net, so {gate['name']} cannot take it")
+            continue
         net = net_for(connection, spare)
         if "constant" in connection and connection["constant"] == 0 and pin_net.get((spare, pin)) == plain(net):
             continue
