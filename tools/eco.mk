@@ -79,11 +79,14 @@ $(ECO_STAMPS)/metal_eco.sha: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(ECO_PATCH) $(ECO_EDITS) $(ECO_RESULTS)/6_*; \
 	  echo "eco: inputs changed, ECO results cleared"; fi
 
-# Logic patch from the base's routed netlist and the new netlist
+# Logic patch from the base's routed netlist and the new netlist. A short
+# form that fits the random vectors by chance is more likely the fewer there
+# are, so the derivation takes about a million.
+ECO_VECTORS ?= 1048576
 $(ECO_PATCH): $(ECO_STAMPS)/metal_eco.sha
 	@mkdir -p $(@D)
 	python3 $(PROJECT_DIR)/eco/derive_patch.py --base $(ECO_BASE_RESULTS)/6_final.v --new $(ECO_SYNTH) \
-	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --out $@ > $(ECO_WORK)/derive_patch.log 2>&1 \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --vectors $(ECO_VECTORS) --out $@ > $(ECO_WORK)/derive_patch.log 2>&1 \
 	  || { tail -30 $(ECO_WORK)/derive_patch.log; rm -f $@; exit 1; }
 	@grep -E '^(PASS|FAIL)|patch:' $(ECO_WORK)/derive_patch.log
 
