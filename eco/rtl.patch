@@ -192,15 +192,15 @@ diff -ruN a/rtl/kp_sequencer.sv b/rtl/kp_sequencer.sv
        end else if (unit0_end) begin
          case (unit0_step)
            S_FWD: unit0_step <= S_MULT;
-@@ -495,13 +518,20 @@
-         post_half <= fill_half;
-       end else if (post_running) begin
-         post_count <= post_count + 1'b1;
--        if (post_count == POST_WIDTH'(T_CFAR - 1)) begin
-+        if (fwd_drop | (post_count == POST_WIDTH'(T_CFAR - 1))) begin
+@@ -499,9 +522,21 @@
            post_running <= 1'b0;
          end
        end
++
++      // stop the timeline of a dropped CPI
++      if (fwd_drop) begin
++        post_running <= 1'b0;
++      end
      end
    end
  
@@ -214,7 +214,7 @@ diff -ruN a/rtl/kp_sequencer.sv b/rtl/kp_sequencer.sv
    // select the parameter set of the processed half
    assign post_wave = post_half ? set1_wave : set0_wave;
    assign post_pair = post_wave == WAVE_PAIR;
-@@ -522,7 +552,13 @@
+@@ -522,7 +557,13 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        status_set <= '0;
