@@ -1,4 +1,4 @@
-// Late last window of a CPI
+// Late windows and dropped CPIs
 
 module late_window_tb;
   timeunit 1ns;
@@ -7,25 +7,51 @@ module late_window_tb;
   localparam real    PERIOD_NS = 8.51;
   localparam int     PULSE_INTERVAL = 2400;
   localparam int     SAMPLE_SPACING = 8;
+  localparam int     WINDOW_SPAN = 255 * SAMPLE_SPACING;
+  localparam int     SHORTEST_GAP = 256 * SAMPLE_SPACING;
+  localparam int     OPERATING_GAP = 2380;
+  localparam int     LONGEST_GAP = 2500;
   localparam int     STROBE_LEAD = 4;
   localparam int     FORWARD_START = 32;
+  localparam int     LATE_LIMIT = 64;
   localparam int     CORNER_TURN_END = 4680;
   localparam int     DOPPLER_START = 4736;
   localparam int     REPORT_OFFSET = 8896 + 22;
-  localparam int     CPIS = 2;
-  localparam int     WINDOWS = 16 * CPIS;
+  localparam int     MAX_CPIS = 24;
+  localparam int     MAX_PULSES = 16 * MAX_CPIS;
   localparam int     CASE_CPIS = 8;
   localparam int     CASE_REPORTS = CASE_CPIS * 64;
+  localparam int     POLL_DELAY = 100;
+  localparam int     EVENT_SLACK = 8;
   localparam int     ACK_LIMIT = 200;
-  localparam longint CYCLE_LIMIT = 400000;
+  localparam int     RESET_CYCLES = 6;
+  localparam longint CYCLE_LIMIT = 2000000;
+
+  // Forward starts of consecutive windows lie at least 2,380 cycles apart:
+  // unit 0 holds a window for 2,378 cycles and takes 2 to start the next.
+  localparam int     UNIT0_SPACING = 2380;
 
   localparam logic [9:0] ADDR_REPLICA_B = 10'h100;
   localparam logic [9:0] ADDR_WINDOW = 10'h200;
   localparam logic [9:0] ADDR_THRESHOLD = 10'h210;
   localparam logic [9:0] ADDR_CONTROL = 10'h211;
   localparam logic [9:0] ADDR_STATUS = 10'h212;
-  localparam logic [31:0] WINDOW_LATE = 32'h20;
-  localparam logic [31:0] STATUS_FLAGS = 32'h7F;
+  localparam logic [9:0] ADDR_IDENT = 10'h214;
+  localparam logic [15:0] WINDOW_RESET = 16'h7FFF;
+  localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
+
+  // STATUS bits
+  localparam int OVERRUN = 1;
+  localparam int CPI_EARLY = 3;
+  localparam int WINDOW_LATE = 5;
+  localparam int CPI_DROPPED = 7;
+
+  // CPI outcomes
+  localparam int PENDING = 0;
+  localparam int REPORTED = 1;
+  localparam int DROPPED = 2;
+  localparam int INCOMPLETE = 3;
+  localparam int LOST = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -56,11 +82,24 @@ module late_window_tb;
   kippen_pcd dut (.*);
 
   // settings
-  int     gap = PULSE_INTERVAL;
-  int     expect_late = -1;
-  string  case_name = "chirp";
-  string  report_file = "";
-  int     report_handle = 0;
+  string       run_name = "run";
+  string       case_name = "chirp";
+  int          cpis = 2;
+  int          pulses = 32;
+  int          late_pulse = 15;
+  int          expect_late = -1;
+  bit          stress = 1'b0;
+  bit          early_drops = 1'b0;
+  int          seed = 1;
+  int          short_most = 5;
+  string       reset_kind = "";
+  int          reset_cpi = -1;
+  string       reset_point = "";
+  logic [31:0] ident_expected = 32'h4B50_0002;
+  string       report_file = "";
+  string       trace_file = "";
+  int          report_handle = 0;
+  int          trace_handle = 0;
 
   // case files, bit 32 marks a line that the file did not fill
   logic [32:0] case_meta [1];
@@ -68,61 +107,100 @@ module late_window_tb;
   logic [32:0] case_count [CASE_CPIS];
   logic [32:0] case_replica [512];
   logic [32:0] case_window [CASE_CPIS * 16];
-  logic [32:0] case_sample [WINDOWS * 256];
+  logic [32:0] case_sample [CASE_CPIS * 16 * 256];
   logic [32:0] case_report [CASE_REPORTS];
+  int          case_cpis = 0;
+  int          case_first [CASE_CPIS];
 
-  // pulse plan, by window
-  bit     plan_on = 1'b0;
-  longint first_sample [WINDOWS];
-  longint last_sample [WINDOWS];
-  longint completed [WINDOWS] = '{default: -1};
-  int     next_window = 0;
-  int     window_fill = 0;
-  int     next_strobe = 0;
+  // pulse plan
+  int          gap_plan [MAX_PULSES];
+  bit          plan_on = 1'b0;
+  longint      first_sample [MAX_PULSES];
+  longint      last_sample [MAX_PULSES];
+  longint      strobe_at [MAX_PULSES];
+  int          next_window = 0;
+  int          window_fill = 0;
+  int          next_strobe = 0;
+  int          last_strobe = -1;
 
   // sample stream
-  longint cycle = 0;
-  bit     stream_on = 1'b0;
-  longint grid_origin = 0;
-  longint last_valid = -100;
+  bit          monitor_on = 1'b0;
+  longint      cycle = 0;
+  bit          stream_on = 1'b0;
+  longint      grid_origin = 0;
+  longint      last_valid = -100;
 
-  // unit events, counted from reset
-  longint forward_start [WINDOWS] = '{default: -1};
-  longint turn_start [WINDOWS] = '{default: -1};
-  longint turn_done [WINDOWS] = '{default: -1};
-  longint doppler_begin [CPIS] = '{default: -1};
-  int     forwards = 0;
-  int     turns = 0;
-  int     turn_ends = 0;
-  int     dopplers = 0;
+  // what the polls found and what the rule makes of it
+  int          framed [MAX_PULSES];
+  bit          pulse_lost [MAX_PULSES] = '{default: 1'b0};
+  bit          modelled [MAX_PULSES] = '{default: 1'b0};
+  longint      start_model [MAX_PULSES];
+  bit          drop_model [MAX_PULSES] = '{default: 1'b0};
+  longint      unit0_free = 0;
+  longint      poll_at [MAX_PULSES];
 
-  // bank collisions
-  int     collisions = 0;
-  int     collision_cycles = 0;
-  longint first_collision = -1;
-  longint last_collision = -1;
-  int     bank_collisions [4] = '{default: 0};
+  // CPIs
+  int          cpi_case [MAX_CPIS] = '{default: 0};
+  int          cpi_count [MAX_CPIS] = '{default: 0};
+  int          outcome [MAX_CPIS] = '{default: 0};
+  longint      lost_at [MAX_CPIS] = '{default: -1};
+  bit          params_done [MAX_CPIS] = '{default: 1'b0};
+  longint      params_at [MAX_CPIS];
+  bit          checked [MAX_CPIS] = '{default: 1'b0};
+  logic [31:0] status_at_check [MAX_CPIS];
+  int          count_base = 0;
+
+  // unit events seen inside the RTL
+  bit          frame_seen [MAX_PULSES] = '{default: 1'b0};
+  longint      start_seen [MAX_PULSES];
+  longint      turn_end_seen [MAX_PULSES];
+  longint      doppler_seen [MAX_CPIS];
+  int          unit0_queue [$];
+  int          turn_queue [$];
+
+  // bank collisions at the macro pins
+  int          collisions = 0;
+  int          collision_cycles = 0;
+  longint      first_collision = -1;
+  int          bank_collisions [4] = '{default: 0};
+  logic [3:0]  bank_read;
+  logic [3:0]  bank_write;
+  logic [3:0]  bank_enable;
 
   // reports
-  logic [31:0] expected [int];
-  bit          seen [int];
-  int     expected_count [CPIS] = '{default: 0};
-  int     matched [CPIS] = '{default: 0};
-  int     wrong [CPIS] = '{default: 0};
-  int     missing [CPIS] = '{default: 0};
-  int     extra [CPIS] = '{default: 0};
-  int     misplaced [CPIS] = '{default: 0};
-  int     stray_reports = 0;
+  logic [31:0] expected [longint];
+  bit          seen [longint];
+  int          expected_count [MAX_CPIS] = '{default: 0};
+  int          matched [MAX_CPIS] = '{default: 0};
+  int          wrong [MAX_CPIS] = '{default: 0};
+  int          missing [MAX_CPIS] = '{default: 0};
+  int          extra [MAX_CPIS] = '{default: 0};
+  int          misplaced [MAX_CPIS] = '{default: 0};
+  int          stray_reports = 0;
 
-  // register reads of STATUS, one after each CPI's last window
-  logic [31:0] status_read [CPIS] = '{default: '0};
+  // STATUS bookkeeping
+  typedef struct {
+    int     flag;
+    longint at;
+    int     count;
+  } flag_event_t;
 
-  int     errors = 0;
-  string  reasons = "";
+  flag_event_t flag_events [$];
+  longint      clear_start [8];
+  longint      clear_end [8];
+  logic [7:0]  keep_mask = '0;
+  int          status_reads = 0;
+  longint      reset_fall = -1;
+  longint      reset_rise = -1;
+  bit          ident_on_port = 1'b0;
+  logic [31:0] ident_read = '0;
+
+  int          errors = 0;
+  string       reasons = "";
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= 60)
       $display("[%0d] ERROR: %s", cycle, message);
   endfunction
 
@@ -130,57 +208,99 @@ module late_window_tb;
     reasons = reasons == "" ? reason : {reasons, ", ", reason};
   endfunction
 
-  function automatic logic [1:0] cpi_wave(input int c);
-    return case_cpi[c][1:0];
+  function automatic string flag_name(input int flag);
+    case (flag)
+      0: return "STROBE_IGNORED";
+      1: return "OVERRUN";
+      2: return "PULSE_EXTRA";
+      3: return "CPI_EARLY";
+      4: return "WAVE_RESERVED";
+      5: return "WINDOW_LATE";
+      6: return "REPLICA_CLASH";
+      default: return "CPI_DROPPED";
+    endcase
   endfunction
 
-  function automatic int cpi_bins(input int c);
-    return cpi_wave(c) == 2'd2 ? 8 : 16;
+  function automatic string outcome_name(input int value);
+    case (value)
+      PENDING: return "pending";
+      REPORTED: return "kept";
+      DROPPED: return "dropped";
+      INCOMPLETE: return "incomplete";
+      default: return "lost to the reset";
+    endcase
   endfunction
 
-  function automatic longint reference(input int c);
-    return last_sample[16 * c + 15];
+  // xorshift, so that a seed draws the same plan in every simulator
+  int unsigned draw_state = 32'h1234_5678;
+
+  function automatic int draw(input int low, input int high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + int'(draw_state % 32'(high - low + 1));
   endfunction
 
-  function automatic longint last_slot(input int c);
-    return reference(c) + REPORT_OFFSET + 129 * (cpi_bins(c) - 1) + 127;
+  function automatic logic [1:0] case_wave(input int m);
+    return case_cpi[m][1:0];
+  endfunction
+
+  function automatic int case_bins(input int m);
+    return case_wave(m) == 2'd2 ? 8 : 16;
+  endfunction
+
+  function automatic longint reference(input int k);
+    return last_sample[16 * k + 15];
+  endfunction
+
+  function automatic longint last_slot(input int k);
+    return reference(k) + REPORT_OFFSET + 129 * (case_bins(cpi_case[k]) - 1) + 127;
+  endfunction
+
+  function automatic bit complete(input int k);
+    for (int p = 16 * k; p < 16 * k + 16; p++)
+      if (framed[p] != 1)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic string report_text(input logic [31:0] word);
-    return $sformatf("%08h (cpi %0d bin %0d gate %0d magnitude %0d)",
+    return $sformatf("%08h (count %0d bin %0d gate %0d magnitude %0d)",
                      word, word[31:28], word[27:24], word[23:17], word[15:0]);
   endfunction
 
-  // latest CPI whose last sample is at or before a cycle
-  function automatic int cpi_before(input longint at);
+  function automatic string after_reference(input longint at);
     int found = -1;
-    for (int c = 0; c < CPIS; c++) begin
-      if (completed[16 * c + 15] >= 0 && completed[16 * c + 15] <= at)
-        found = c;
-    end
-    return found;
-  endfunction
-
-  function automatic string after_last_sample(input longint at);
-    int c = cpi_before(at);
-    if (c < 0)
+    for (int k = 0; k < cpis; k++)
+      if (reference(k) <= at)
+        found = k;
+    if (found < 0)
       return "before any CPI's last sample";
-    return $sformatf("%0d cycles after CPI %0d's last sample", at - reference(c), c);
+    return $sformatf("%0d cycles after CPI %0d's last sample", at - reference(found), found);
   endfunction
 
-  // Cycles that a window's forward transform started after its due cycle
-  function automatic longint lateness(input int w);
-    if (w >= forwards)
+  // lateness of a framed window, as started in the RTL where it was seen
+  function automatic longint lateness(input int p);
+    if (framed[p] != 1 || !modelled[p])
       return -1;
-    return forward_start[w] - last_sample[w] - FORWARD_START;
+    if (start_seen[p] >= 0)
+      return start_seen[p] - last_sample[p] - FORWARD_START;
+    return start_model[p] - last_sample[p] - FORWARD_START;
+  endfunction
+
+  // window and threshold that a case CPI runs on
+  function automatic int case_set(input int m);
+    for (int j = m; j >= 0; j--)
+      if (case_cpi[j][2])
+        return j;
+    return -1;
   endfunction
 
   // read and check the case
   task automatic load_case();
     string folder = {"tests/cases/", case_name, "/"};
-    int first;
+    int first = 0;
     int count;
-    logic [31:0] word;
 
     foreach (case_meta[i]) case_meta[i] = {1'b1, 32'd0};
     foreach (case_cpi[i]) case_cpi[i] = {1'b1, 32'd0};
@@ -198,41 +318,134 @@ module late_window_tb;
     $readmemh({folder, "samples.hex"}, case_sample);
     $readmemh({folder, "reports.hex"}, case_report);
 
-    if (case_meta[0][32] || case_meta[0][31:0] < CPIS) begin
-      fail($sformatf("case %s: needs %0d CPIs, meta.hex gives %0s", case_name, CPIS,
-                     case_meta[0][32] ? "none" : $sformatf("%0d", case_meta[0][31:0])));
+    if (case_meta[0][32] || case_meta[0][31:0] == 0 || case_meta[0][31:0] > CASE_CPIS) begin
+      fail($sformatf("case %s: meta.hex gives no CPI count from 1 to %0d", case_name, CASE_CPIS));
       return;
     end
+    case_cpis = int'(case_meta[0][31:0]);
     if (case_replica[511][32])
       fail($sformatf("case %s: replica.hex holds fewer than 512 lines", case_name));
-    if (case_sample[WINDOWS * 256 - 1][32])
-      fail($sformatf("case %s: samples.hex holds fewer than %0d lines", case_name, WINDOWS * 256));
-
-    // expected reports by CPI, bin and gate
-    first = 0;
-    for (int c = 0; c < CPIS; c++) begin
-      if (case_cpi[c][32] || case_count[c][32]) begin
-        fail($sformatf("case %s: no line for CPI %0d in cpis.hex or counts.hex", case_name, c));
+    if (case_sample[case_cpis * 16 * 256 - 1][32])
+      fail($sformatf("case %s: samples.hex holds fewer than %0d lines", case_name, case_cpis * 16 * 256));
+    for (int m = 0; m < case_cpis; m++) begin
+      if (case_cpi[m][32] || case_count[m][32]) begin
+        fail($sformatf("case %s: no line for CPI %0d in cpis.hex or counts.hex", case_name, m));
         return;
       end
-      if (case_cpi[c][20:16] != 5'd16 || cpi_wave(c) == 2'd3)
-        fail($sformatf("case %s: CPI %0d must be a framed CPI of 16 pulses", case_name, c));
-      if (case_cpi[c][2] && case_window[16 * c + 15][32])
-        fail($sformatf("case %s: window.hex has no coefficients for CPI %0d", case_name, c));
-      count = int'(case_count[c][15:0]);
-      for (int j = first; j < first + count; j++) begin
-        word = case_report[j][31:0];
-        if (case_report[j][32])
-          fail($sformatf("case %s: reports.hex ends before report %0d", case_name, j));
-        else
-          expected[2048 * c + int'(word[27:17])] = word;
-      end
-      expected_count[c] = count;
+      if (case_cpi[m][20:16] != 5'd16 || case_wave(m) == 2'd3)
+        fail($sformatf("case %s: CPI %0d must be a framed CPI of 16 pulses", case_name, m));
+      if (case_cpi[m][2] && case_window[16 * m + 15][32])
+        fail($sformatf("case %s: window.hex has no coefficients for CPI %0d", case_name, m));
+      count = int'(case_count[m][15:0]);
+      case_first[m] = first;
       first += count;
+      if (case_report[first - 1][32])
+        fail($sformatf("case %s: reports.hex ends before the reports of CPI %0d", case_name, m));
     end
-    $display("late_window: case %s, CPI 0 wave %0d with %0d reports, CPI 1 wave %0d with %0d reports",
-             case_name, cpi_wave(0), expected_count[0], cpi_wave(1), expected_count[1]);
   endtask
+
+  // Expect the reports of case CPI m for played CPI k, with the count that
+  // k carries.
+  function automatic void expect_reports(input int k);
+    int m = cpi_case[k];
+    logic [31:0] word;
+
+    expected_count[k] = int'(case_count[m][15:0]);
+    for (int j = case_first[m]; j < case_first[m] + expected_count[k]; j++) begin
+      word = case_report[j][31:0];
+      word[31:28] = 4'(cpi_count[k]);
+      expected[2048 * longint'(k) + longint'(word[27:17])] = word;
+    end
+  endfunction
+
+  // read one list of window gaps, such as 15:2315 or 29-31:2330,48:12000
+  function automatic void parse_gaps(input string text);
+    int start = 0;
+    string item;
+    int colon;
+    int dash;
+    int first;
+    int last;
+    int gap;
+
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",")
+        continue;
+      item = text.substr(start, i - 1);
+      start = i + 1;
+      colon = -1;
+      dash = -1;
+      for (int j = 0; j < item.len(); j++) begin
+        if (item.getc(j) == ":")
+          colon = j;
+        if (item.getc(j) == "-")
+          dash = j;
+      end
+      if (colon < 1 || colon == item.len() - 1 || dash == 0 || dash > colon) begin
+        fail($sformatf("bench: cannot read the gap %s", item));
+        continue;
+      end
+      first = item.substr(0, (dash > 0 ? dash : colon) - 1).atoi();
+      last = dash > 0 ? item.substr(dash + 1, colon - 1).atoi() : first;
+      gap = item.substr(colon + 1, item.len() - 1).atoi();
+      if (first < 1 || last >= MAX_PULSES || first > last || gap < SHORTEST_GAP) begin
+        fail($sformatf("bench: gap %s is outside pulses 1 to %0d or shorter than %0d cycles",
+                       item, MAX_PULSES - 1, SHORTEST_GAP));
+        continue;
+      end
+      for (int p = first; p <= last; p++)
+        gap_plan[p] = gap;
+    end
+  endfunction
+
+  // Draw the gaps of a stress run. Two CPIs in three get a block of one to
+  // short_most windows that complete less than 2,380 cycles after the one
+  // before, mostly one or two, and half of them within 80 cycles of it so
+  // that last windows near the limit of 64 cycles are frequent. The last CPI
+  // stays inside the operating condition.
+  function automatic void draw_plan();
+    int shorts;
+    int last;
+    int first;
+    int roll;
+
+    draw_state = 32'h9E37_79B9 ^ 32'(seed * 7919 + 1);
+    for (int k = 0; k < cpis; k++) begin
+      for (int w = 0; w < 16; w++)
+        gap_plan[16 * k + w] = draw(OPERATING_GAP, LONGEST_GAP);
+      if (k < cpis - 1 && short_most > 0 && draw(0, 2) != 0) begin
+        roll = draw(0, 9);
+        shorts = roll < 4 ? 1 : roll < 7 ? 2 : roll < 9 ? 3 : draw(4, 5);
+        if (shorts > short_most)
+          shorts = short_most;
+        last = draw(0, 1) == 0 ? 15 : draw(0, 15);
+        first = last - shorts + 1;
+        if (first < (k == 0 ? 1 : 0))
+          first = k == 0 ? 1 : 0;
+        for (int w = first; w <= last; w++)
+          gap_plan[16 * k + w] = draw(0, 1) == 0 ? draw(SHORTEST_GAP, OPERATING_GAP - 1)
+                                                 : draw(OPERATING_GAP - 80, OPERATING_GAP - 1);
+      end
+    end
+  endfunction
+
+  function automatic void place_pulses(input longint origin);
+    for (int p = 0; p < pulses; p++) begin
+      last_sample[p] = p == 0 ? origin + WINDOW_SPAN : last_sample[p - 1] + gap_plan[p];
+      first_sample[p] = last_sample[p] - WINDOW_SPAN;
+      strobe_at[p] = first_sample[p] - STROBE_LEAD;
+      poll_at[p] = strobe_at[p] + POLL_DELAY;
+    end
+  endfunction
+
+  // CPI k is inside the operating condition when none of its windows
+  // completes less than 2,380 cycles after the window before
+  function automatic bit inside_condition(input int k);
+    for (int p = 16 * k; p < 16 * k + 16; p++)
+      if (p > 0 && gap_plan[p] < OPERATING_GAP)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // clocks
   initial forever #(PERIOD_NS / 2.0) clk = ~clk;
@@ -242,23 +455,23 @@ module late_window_tb;
     forever #20.0 reg_clk = ~reg_clk;
   end
 
-  // drive the samples and strobes of the cycle that follows each edge
+  // place the samples and strobes of the cycle that follows each edge
   task automatic drive_cycle();
     logic [31:0] noise = $urandom;
     logic [31:0] word = $urandom;
     bit valid = 1'b0;
-    bit window_next = plan_on && next_window < WINDOWS;
+    bit window_next = plan_on && next_window < pulses;
+    int k;
 
-    // place the window samples, and noise on the grid between windows
+    // window samples, and noise on the grid between windows
     if (window_next && cycle == first_sample[next_window] + SAMPLE_SPACING * window_fill) begin
       valid = 1'b1;
-      word = case_sample[256 * next_window + window_fill][31:0];
+      k = next_window / 16;
+      word = case_sample[256 * (16 * cpi_case[k] + next_window % 16) + window_fill][31:0];
       window_fill++;
       if (window_fill == 256) begin
-        completed[next_window] = cycle;
         if (cycle != last_sample[next_window])
-          fail($sformatf("bench: window %0d ended at %0d, planned %0d", next_window, cycle, last_sample[next_window]));
-        $display("[%0d] window %0d complete", cycle, next_window);
+          fail($sformatf("bench: pulse %0d ended at %0d, planned %0d", next_window, cycle, last_sample[next_window]));
         window_fill = 0;
         next_window++;
       end
@@ -272,122 +485,200 @@ module late_window_tb;
     smp_i <= word[31:16];
     smp_q <= word[15:0];
 
-    // strobe each window STROBE_LEAD cycles before its first sample
+    // strobe each pulse STROBE_LEAD cycles before its first sample
     tbi_pulse <= 1'b0;
     tbi_cpi <= 1'b0;
     tbi_wave <= noise[1:0];
-    if (plan_on && next_strobe < WINDOWS && cycle == first_sample[next_strobe] - STROBE_LEAD) begin
+    if (plan_on && next_strobe < pulses && cycle == strobe_at[next_strobe]) begin
       if (next_window != next_strobe)
-        fail($sformatf("bench: strobe of window %0d while window %0d is open", next_strobe, next_window));
+        fail($sformatf("bench: strobe of pulse %0d while pulse %0d is open", next_strobe, next_window));
       tbi_pulse <= 1'b1;
       if (next_strobe % 16 == 0) begin
+        k = next_strobe / 16;
         tbi_cpi <= 1'b1;
-        tbi_wave <= cpi_wave(next_strobe / 16);
-        $display("[%0d] CPI %0d: tbi_cpi, wave %0d", cycle, next_strobe / 16, cpi_wave(next_strobe / 16));
+        tbi_wave <= case_wave(cpi_case[k]);
+        $display("[%0d] CPI %0d: tbi_cpi, case CPI %0d, wave %0d", cycle, k, cpi_case[k], case_wave(cpi_case[k]));
       end
+      last_strobe = next_strobe;
       next_strobe++;
     end
   endtask
 
-  // check one report against the case's expected list and its slot
+  // check one report against the expected list of its CPI and its slot
   task automatic watch_report(input logic [31:0] word);
-    int c = -1;
-    int key;
+    int k = -1;
+    longint key;
     longint slot;
 
-    for (int k = 0; k < CPIS; k++) begin
-      if (completed[16 * k + 15] >= 0 && cycle >= reference(k) + REPORT_OFFSET && cycle <= last_slot(k))
-        c = k;
-    end
+    if (rst_n !== 1'b1)
+      fail($sformatf("report %s while rst_n is low", report_text(word)));
+    for (int j = 0; j < cpis; j++)
+      if (complete(j) && cycle >= reference(j) + REPORT_OFFSET && cycle <= last_slot(j))
+        k = j;
     if (report_handle != 0)
-      $fdisplay(report_handle, "%0d %0d %08h", c, c < 0 ? cycle : cycle - reference(c), word);
-    if (c < 0) begin
+      $fdisplay(report_handle, "%0d %0d %08h", k, k < 0 ? cycle : cycle - reference(k), word);
+    if (k < 0) begin
       stray_reports++;
-      fail($sformatf("report %s outside the slots of both CPIs", report_text(word)));
+      fail($sformatf("report %s outside the slots of every CPI", report_text(word)));
       return;
     end
 
-    key = 2048 * c + int'(word[27:17]);
-    slot = reference(c) + REPORT_OFFSET + 129 * int'(word[27:24]) + int'(word[23:17]);
+    key = 2048 * longint'(k) + longint'(word[27:17]);
+    slot = reference(k) + REPORT_OFFSET + 129 * int'(word[27:24]) + int'(word[23:17]);
+    if (outcome[k] == DROPPED || outcome[k] == INCOMPLETE || (outcome[k] == LOST && cycle > lost_at[k])) begin
+      extra[k]++;
+      fail($sformatf("report %s of CPI %0d, which is %s", report_text(word), k, outcome_name(outcome[k])));
+      return;
+    end
     if (cycle != slot) begin
-      misplaced[c]++;
+      misplaced[k]++;
       fail($sformatf("report %s of CPI %0d left %0d cycles after the last sample, its slot is %0d",
-                     report_text(word), c, cycle - reference(c), slot - reference(c)));
+                     report_text(word), k, cycle - reference(k), slot - reference(k)));
     end
     if (!expected.exists(key) || seen.exists(key)) begin
-      extra[c]++;
-      fail($sformatf("report %s of CPI %0d is not expected%s", report_text(word), c,
+      extra[k]++;
+      fail($sformatf("report %s of CPI %0d is not expected%s", report_text(word), k,
                      word[15:0] > 16'd49152 ? ", and its magnitude is above 49,152" : ""));
     end else begin
       seen[key] = 1'b1;
       if (word == expected[key]) begin
-        matched[c]++;
+        matched[k]++;
       end else begin
-        wrong[c]++;
-        fail($sformatf("report %s of CPI %0d, expected %s", report_text(word), c, report_text(expected[key])));
+        wrong[k]++;
+        fail($sformatf("report %s of CPI %0d, expected %s", report_text(word), k, report_text(expected[key])));
       end
     end
   endtask
 
-  // Count read and write enables of one corner-turn bank in the same cycle.
-  // The wrapper's assertion sees the same enables at the same edge.
+  // Read and write enables at the pins of the corner-turn macros. A macro
+  // takes its pins one cycle after the wrapper's enables, where the wrapper's
+  // own assertion looks, so both count the same cycles.
+`ifdef NETLIST
+  assign bank_enable = {dut.\u_ct_banks.g_bank[3].u_sram.u_macro .A_MEN, dut.\u_ct_banks.g_bank[2].u_sram.u_macro .A_MEN,
+                        dut.\u_ct_banks.g_bank[1].u_sram.u_macro .A_MEN, dut.\u_ct_banks.g_bank[0].u_sram.u_macro .A_MEN};
+  assign bank_read = {dut.\u_ct_banks.g_bank[3].u_sram.u_macro .A_REN, dut.\u_ct_banks.g_bank[2].u_sram.u_macro .A_REN,
+                      dut.\u_ct_banks.g_bank[1].u_sram.u_macro .A_REN, dut.\u_ct_banks.g_bank[0].u_sram.u_macro .A_REN};
+  assign bank_write = {dut.\u_ct_banks.g_bank[3].u_sram.u_macro .A_WEN, dut.\u_ct_banks.g_bank[2].u_sram.u_macro .A_WEN,
+                       dut.\u_ct_banks.g_bank[1].u_sram.u_macro .A_WEN, dut.\u_ct_banks.g_bank[0].u_sram.u_macro .A_WEN};
+`else
+  assign bank_enable = {dut.u_ct_banks.g_bank[3].u_sram.u_macro.A_MEN, dut.u_ct_banks.g_bank[2].u_sram.u_macro.A_MEN,
+                        dut.u_ct_banks.g_bank[1].u_sram.u_macro.A_MEN, dut.u_ct_banks.g_bank[0].u_sram.u_macro.A_MEN};
+  assign bank_read = {dut.u_ct_banks.g_bank[3].u_sram.u_macro.A_REN, dut.u_ct_banks.g_bank[2].u_sram.u_macro.A_REN,
+                      dut.u_ct_banks.g_bank[1].u_sram.u_macro.A_REN, dut.u_ct_banks.g_bank[0].u_sram.u_macro.A_REN};
+  assign bank_write = {dut.u_ct_banks.g_bank[3].u_sram.u_macro.A_WEN, dut.u_ct_banks.g_bank[2].u_sram.u_macro.A_WEN,
+                       dut.u_ct_banks.g_bank[1].u_sram.u_macro.A_WEN, dut.u_ct_banks.g_bank[0].u_sram.u_macro.A_WEN};
+`endif
+
   task automatic watch_banks();
     int hits = 0;
 
     for (int b = 0; b < 4; b++) begin
-      if (dut.u_ct_banks.bank_rd_en[b] && dut.u_ct_banks.bank_wr_en[b]) begin
+      if (bank_enable[b] === 1'b1 && bank_read[b] === 1'b1 && bank_write[b] === 1'b1) begin
         hits++;
         collisions++;
         bank_collisions[b]++;
         if (collisions <= 6)
-          $display("[%0d] collision in corner-turn bank C%0d, %s: writer rd %b wr %b half %b, Doppler rd %b wr %b, CFAR rd %b wr %b, post half %b",
-                   cycle, b, after_last_sample(cycle), dut.w_rd_en, dut.w_wr_en, dut.ct_half,
-                   dut.d_rd_en, dut.d_wr_en, dut.f_rd_en, dut.f_wr_en, dut.post_half);
+          $display("[%0d] collision in corner-turn bank C%0d, %s", cycle, b, after_reference(cycle));
       end
     end
     if (hits > 0) begin
       collision_cycles++;
       if (first_collision < 0)
         first_collision = cycle;
-      last_collision = cycle;
     end
   endtask
 
-  // log the unit starts that the post-CPI timeline is made of
+`ifndef NETLIST
+  // log the unit events of the RTL that the rule is stated in
   task automatic watch_units();
-    if (dut.rtu0_start && !dut.rtu0_multiply && !dut.rtu0_inverse && forwards < WINDOWS) begin
-      forward_start[forwards] = cycle;
-      if (forwards % 16 == 15 || lateness(forwards) != 0)
-        $display("[%0d] forward transform of window %0d starts %0d cycles after its last sample",
-                 cycle, forwards, cycle - last_sample[forwards]);
-      forwards++;
+    int p;
+
+    if (dut.frame === 1'b1 && last_strobe >= 0) begin
+      frame_seen[last_strobe] = 1'b1;
+      unit0_queue.push_back(last_strobe);
+      turn_queue.push_back(last_strobe);
     end
-    if (dut.ct_start && turns < WINDOWS) begin
-      turn_start[turns] = cycle;
-      turns++;
+
+    // A window that the rule drops never starts, so it leaves the queue
+    // once its start has passed.
+    while (unit0_queue.size() > 0 && modelled[unit0_queue[0]] && drop_model[unit0_queue[0]]
+           && cycle > start_model[unit0_queue[0]] + 2)
+      void'(unit0_queue.pop_front());
+
+    if (dut.rtu0_start === 1'b1 && dut.rtu0_multiply === 1'b0 && dut.rtu0_inverse === 1'b0) begin
+      if (unit0_queue.size() == 0) begin
+        fail("forward transform starts with no framed window waiting");
+      end else begin
+        p = unit0_queue.pop_front();
+        start_seen[p] = cycle;
+        if (cycle - last_sample[p] - FORWARD_START != 0 || p % 16 == 15)
+          $display("[%0d] forward transform of pulse %0d starts %0d cycles after its last sample",
+                   cycle, p, cycle - last_sample[p]);
+      end
     end
-    if (dut.ct_done && turn_ends < WINDOWS) begin
-      turn_done[turn_ends] = cycle;
-      if (turn_ends % 16 == 15)
-        $display("[%0d] corner turn of window %0d ends, %s", cycle, turn_ends, after_last_sample(cycle));
-      turn_ends++;
+
+    if (dut.ct_done === 1'b1) begin
+      if (turn_queue.size() == 0) begin
+        fail("corner turn ends with no framed window in the range units");
+      end else begin
+        p = turn_queue.pop_front();
+        turn_end_seen[p] = cycle;
+      end
     end
-    if (dut.doppler_start && dopplers < CPIS) begin
-      doppler_begin[dopplers] = cycle;
-      $display("[%0d] Doppler pass on half %0d starts, %s", cycle, dut.post_half, after_last_sample(cycle));
-      dopplers++;
+
+    if (dut.doppler_start === 1'b1) begin
+      p = -1;
+      for (int k = 0; k < cpis; k++)
+        if (complete(k) && reference(k) < cycle)
+          p = k;
+      $display("[%0d] Doppler pass starts, %s", cycle, after_reference(cycle));
+      if (p < 0)
+        fail("Doppler pass starts before any CPI has completed");
+      else if (doppler_seen[p] >= 0)
+        fail($sformatf("second Doppler pass for CPI %0d", p));
+      else
+        doppler_seen[p] = cycle;
     end
-    if (dut.u_sequencer.window_late)
-      $display("[%0d] WINDOW_LATE raised, %s", cycle, after_last_sample(cycle));
   endtask
+`endif
+
+  // record the ports, for a comparison of two runs cycle by cycle
+  logic [46:0] clk_ports_last = '0;
+  logic [32:0] reg_ports_last = '0;
+
+  always @(posedge clk) begin
+    if (monitor_on && trace_handle != 0 && {rpt_valid, rpt_data, tbo_pulse, tbo_cpi, tbo_wave, scan_out} !== clk_ports_last) begin
+      clk_ports_last = {rpt_valid, rpt_data, tbo_pulse, tbo_cpi, tbo_wave, scan_out};
+      $fdisplay(trace_handle, "%0d clk %b %08h %b%b%b %03h", cycle, rpt_valid, rpt_data, tbo_pulse, tbo_cpi, tbo_wave, scan_out);
+    end
+  end
+
+  // Only IDENT may differ, so its read data are left out until another
+  // access is acknowledged. The host looks 1 ns after the edge, this 2 ns.
+  always @(posedge reg_clk) begin
+    logic [32:0] now;
+    #2.0;
+    now = {reg_ack, ident_on_port ? 32'h0 : reg_rdata};
+    if (monitor_on && trace_handle != 0 && now !== reg_ports_last) begin
+      reg_ports_last = now;
+      $fdisplay(trace_handle, "%0d reg %b %08h", cycle, now[32], now[31:0]);
+    end
+    if (monitor_on && reg_rst_n === 1'b0 && reg_ack !== 1'b0)
+      fail("reg_ack is not low while reg_rst_n is low");
+  end
 
   // The monitors read the cycle that ends at this edge, then the driver
   // places the next one.
+  // A netlist starts from random values, so the monitors wait for the resets.
   always @(posedge clk) begin
-    if (rpt_valid)
-      watch_report(rpt_data);
-    watch_banks();
-    watch_units();
+    if (monitor_on) begin
+      if (rpt_valid === 1'b1)
+        watch_report(rpt_data);
+      watch_banks();
+`ifndef NETLIST
+      watch_units();
+`endif
+    end
     cycle++;
     drive_cycle();
     if (cycle >= CYCLE_LIMIT) begin
@@ -396,122 +687,555 @@ module late_window_tb;
     end
   end
 
-  // one four-phase register transfer, driven and sampled at falling edges
-  task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata);
-    int waited = 0;
+  task automatic wait_cycle(input longint at);
+    while (cycle < at)
+      @(posedge clk);
+  endtask
+
+  // One four-phase transfer, raised at once. It returns 1 ns after the edge
+  // that shows reg_ack low again. The cycles of the request and of the
+  // acknowledge bound the moment at which the compute side performed it.
+  task automatic transfer(input bit write, input logic [9:0] addr, input logic [31:0] data,
+                          output logic [31:0] rdata, output longint requested, output longint acknowledged,
+                          output int waited);
+    int counted = 0;
 
     rdata = 'x;
-    @(negedge reg_clk);
+    requested = cycle;
+    if (addr == ADDR_IDENT)
+      ident_on_port = 1'b1;
     reg_we <= write;
     reg_addr <= addr;
-    reg_wdata <= data;
+    reg_wdata <= write ? data : $urandom;
     reg_req <= 1'b1;
-    do begin
-      @(negedge reg_clk);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
-    if (reg_ack !== 1'b1)
-      fail($sformatf("register %s of %03h: no reg_ack in %0d cycles", write ? "write" : "read", addr, ACK_LIMIT));
-    rdata = reg_rdata;
-    reg_req <= 1'b0;
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_clk);
+      #1.0;
       waited++;
-    end while (reg_ack !== 1'b0 && waited < ACK_LIMIT);
+    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    acknowledged = cycle;
+    if (addr != ADDR_IDENT)
+      ident_on_port = 1'b0;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register %s of %03h: no reg_ack in %0d cycles", write ? "write" : "read", addr, ACK_LIMIT));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    do begin
+      @(posedge reg_clk);
+      #1.0;
+      counted++;
+    end while (reg_ack !== 1'b0 && counted < ACK_LIMIT);
     if (reg_ack !== 1'b0)
       fail($sformatf("register %s of %03h: reg_ack still high", write ? "write" : "read", addr));
   endtask
 
   task automatic reg_write(input logic [9:0] addr, input logic [31:0] data);
     logic [31:0] ignored;
-    reg_access(1'b1, addr, data, ignored);
+    longint requested;
+    longint acknowledged;
+    int waited;
+
+    @(negedge reg_clk);
+    transfer(1'b1, addr, data, ignored, requested, acknowledged, waited);
   endtask
 
-  task automatic wait_cycle(input longint at);
-    while (cycle < at)
-      @(posedge clk);
+  task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
+    longint requested;
+    longint acknowledged;
+    int waited;
+
+    @(negedge reg_clk);
+    transfer(1'b0, addr, 32'd0, data, requested, acknowledged, waited);
   endtask
 
-  task automatic write_parameters(input int c);
-    for (int p = 0; p < 16; p++)
-      reg_write(ADDR_WINDOW + 10'(p), {16'd0, case_window[16 * c + p][15:0]});
-    reg_write(ADDR_THRESHOLD, {20'd0, case_cpi[c][15:4]});
-    reg_write(ADDR_CONTROL, 32'd1);
-    $display("[%0d] window and threshold of CPI %0d written, APPLY set", cycle, c);
+  // add a flag event that the rule or the error table gives
+  function automatic void add_event(input int flag, input longint at, input int count);
+    flag_event_t entry;
+    entry.flag = flag;
+    entry.at = at;
+    entry.count = count;
+    flag_events.push_back(entry);
+  endfunction
+
+  // Check one STATUS read against the events since each flag was last
+  // cleared. An event before the request must show, a flag without an event
+  // before the acknowledge must not. OVERRUN is what the polls measure.
+  function automatic void check_status(input logic [31:0] value, input longint requested,
+                                       input longint acknowledged, input string what);
+    bit must_set;
+    bit may_set;
+    int settled = 0;
+    longint settled_at = -1;
+    bit allowed;
+
+    status_reads++;
+    for (int b = 0; b < 8; b++) begin
+      if (b == OVERRUN)
+        continue;
+      must_set = 1'b0;
+      may_set = 1'b0;
+      foreach (flag_events[i]) begin
+        if (flag_events[i].flag != b)
+          continue;
+        if (flag_events[i].at + EVENT_SLACK < requested && flag_events[i].at - EVENT_SLACK > clear_end[b])
+          must_set = 1'b1;
+        if (flag_events[i].at - EVENT_SLACK < acknowledged && flag_events[i].at + EVENT_SLACK > clear_start[b])
+          may_set = 1'b1;
+      end
+      if (must_set && !value[b])
+        fail($sformatf("%s: STATUS reads %03h, %s is not set", what, value, flag_name(b)));
+      if (value[b] && !may_set)
+        fail($sformatf("%s: STATUS reads %03h, %s is set", what, value, flag_name(b)));
+    end
+
+    // DROPPED_CPI holds the count of the last dropped CPI
+    foreach (flag_events[i])
+      if (flag_events[i].flag == CPI_DROPPED && flag_events[i].at + EVENT_SLACK < requested
+          && flag_events[i].at > settled_at) begin
+        settled = flag_events[i].count;
+        settled_at = flag_events[i].at;
+      end
+    allowed = int'(value[11:8]) == settled;
+    foreach (flag_events[i])
+      if (flag_events[i].flag == CPI_DROPPED && flag_events[i].at + EVENT_SLACK >= requested
+          && flag_events[i].at - EVENT_SLACK <= acknowledged && int'(value[11:8]) == flag_events[i].count)
+        allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("%s: STATUS reads %03h, DROPPED_CPI %0d, expected %0d", what, value, value[11:8], settled));
+    if (value[31:12] != 0)
+      fail($sformatf("%s: STATUS reads %08h, bits 31:12 are not 0", what, value));
+  endfunction
+
+  // Clear the flags that a read found set, except OVERRUN outside the polls
+  // and the flags that the run keeps. Ones go to DROPPED_CPI as well, which
+  // must ignore them.
+  task automatic clear_flags(input logic [31:0] value, input bit poll);
+    logic [7:0] flags = value[7:0] & ~keep_mask;
+    logic [31:0] ignored;
+    longint requested;
+    longint acknowledged;
+    int waited;
+
+    if (!poll)
+      flags[OVERRUN] = 1'b0;
+    if (flags == 0)
+      return;
+    @(negedge reg_clk);
+    transfer(1'b1, ADDR_STATUS, {20'd0, 4'hF, flags}, ignored, requested, acknowledged, waited);
+    for (int b = 0; b < 8; b++)
+      if (flags[b]) begin
+        clear_start[b] = requested;
+        clear_end[b] = acknowledged;
+      end
   endtask
 
-  // Place every window on the 2,400-cycle grid except CPI 0's last, which
-  // completes gap cycles after the one before.
-  function automatic void place_pulses(input longint origin);
-    for (int w = 0; w < WINDOWS; w++) begin
-      first_sample[w] = origin + longint'(PULSE_INTERVAL) * w;
-      if (w == 15)
-        first_sample[w] = first_sample[14] + gap;
-      last_sample[w] = first_sample[w] + 255 * SAMPLE_SPACING;
-      completed[w] = -1;
+  task automatic status_check(input string what, input bit poll, output logic [31:0] value,
+                              output longint requested);
+    longint acknowledged;
+    int waited;
+
+    @(negedge reg_clk);
+    transfer(1'b0, ADDR_STATUS, 32'd0, value, requested, acknowledged, waited);
+    check_status(value, requested, acknowledged, what);
+    clear_flags(value, poll);
+  endtask
+
+  // The tbi_cpi after an incomplete CPI flags CPI_EARLY, and with
+  // +early_drops also CPI_DROPPED with that CPI's count.
+  function automatic void early_event(input int k);
+    add_event(CPI_EARLY, strobe_at[16 * k + 16] + 3, 0);
+    if (early_drops)
+      add_event(CPI_DROPPED, strobe_at[16 * k + 16] + 3, cpi_count[k]);
+  endfunction
+
+  // Apply the rule to one pulse once its poll has told whether it was
+  // framed. A dropped window leaves unit 0 free at once, since otherwise the
+  // next CPI inside the operating condition would start late.
+  function automatic void model_pulse(input int p);
+    int k = p / 16;
+    longint due = last_sample[p] + FORWARD_START;
+    longint start;
+
+    modelled[p] = 1'b1;
+    if (pulse_lost[p])
+      return;
+    if (framed[p] != 1) begin
+      if (p % 16 == 15) begin
+        outcome[k] = INCOMPLETE;
+        if (k + 1 < cpis && !pulse_lost[p + 1])
+          early_event(k);
+      end
+      return;
+    end
+    start = due > unit0_free ? due : unit0_free;
+    start_model[p] = start;
+    if (start > due)
+      add_event(WINDOW_LATE, due + 1, 0);
+    if (p % 16 == 15 && complete(k) && start - due > LATE_LIMIT) begin
+      drop_model[p] = 1'b1;
+      unit0_free = start;
+      add_event(CPI_DROPPED, start + 1, cpi_count[k]);
+    end else begin
+      unit0_free = start + UNIT0_SPACING;
+    end
+
+    // the outcome of the CPI
+    if (p % 16 == 15) begin
+      if (!complete(k)) begin
+        outcome[k] = INCOMPLETE;
+        if (k + 1 < cpis && !pulse_lost[p + 1])
+          early_event(k);
+      end else if (drop_model[p]) begin
+        outcome[k] = DROPPED;
+      end else begin
+        outcome[k] = REPORTED;
+      end
     end
   endfunction
 
+  // poll STATUS after each strobe to learn whether the pulse was framed
+  task automatic poll_pulse(input int p);
+    logic [31:0] value;
+    longint requested;
+    int k = p / 16;
+
+    if (pulse_lost[p]) begin
+      modelled[p] = 1'b1;
+      return;
+    end
+
+    status_check($sformatf("poll of pulse %0d", p), 1'b1, value, requested);
+    if (p + 1 < pulses && requested >= strobe_at[p + 1])
+      fail($sformatf("bench: poll of pulse %0d raised after the next strobe", p));
+    framed[p] = value[OVERRUN] ? 0 : 1;
+`ifndef NETLIST
+    if (frame_seen[p] != framed[p])
+      fail($sformatf("pulse %0d: STATUS says %sframed, the sequencer %sframed it", p,
+                     framed[p] ? "" : "not ", frame_seen[p] ? "" : "not "));
+`endif
+    if (!framed[p])
+      $display("[%0d] pulse %0d not framed: OVERRUN", cycle, p);
+    model_pulse(p);
+  endtask
+
+  // write the window, the threshold and APPLY for CPI k
+  task automatic write_parameters(input int k);
+    int set = case_set(cpi_case[k]);
+    logic [15:0] coefficient;
+    logic [11:0] threshold;
+
+    for (int i = 0; i < 16; i++) begin
+      coefficient = set < 0 ? WINDOW_RESET : case_window[16 * set + i][15:0];
+      reg_write(ADDR_WINDOW + 10'(i), {16'd0, coefficient});
+    end
+    threshold = set < 0 ? THRESHOLD_RESET : case_cpi[set][15:4];
+    reg_write(ADDR_THRESHOLD, {20'd0, threshold});
+    reg_write(ADDR_CONTROL, 32'd1);
+    params_done[k] = 1'b1;
+    if (plan_on && cycle >= strobe_at[16 * k])
+      fail($sformatf("bench: parameters of CPI %0d written after its tbi_cpi", k));
+  endtask
+
+  // read STATUS once the rule has decided the CPI
+  task automatic check_cpi(input int k);
+    logic [31:0] value;
+    longint requested;
+
+    status_check($sformatf("CPI %0d", k), 1'b0, value, requested);
+    status_at_check[k] = value;
+    checked[k] = 1'b1;
+    $display("[%0d] CPI %0d: STATUS reads %03h %0d cycles after its last sample, outcome %s",
+             cycle, k, value, requested - reference(k), outcome_name(outcome[k]));
+  endtask
+
+  function automatic longint check_time(input int k);
+    longint at = reference(k) + 100;
+    int p = 16 * k + 15;
+    if (framed[p] == 1 && start_model[p] + 64 > at)
+      at = start_model[p] + 64;
+    return at;
+  endfunction
+
+  // cut everything in flight at a compute reset
+  function automatic void cut_at_reset(input longint fall);
+    int next_cpi = -1;
+
+    for (int k = 0; k < cpis; k++) begin
+      if (strobe_at[16 * k] > fall)
+        ;
+      else if (outcome[k] == PENDING || outcome[k] == REPORTED && last_slot(k) >= fall
+               || outcome[k] == DROPPED && start_model[16 * k + 15] + 1 >= fall) begin
+        outcome[k] = LOST;
+        lost_at[k] = fall;
+      end
+      if (next_cpi < 0 && strobe_at[16 * k] > fall)
+        next_cpi = k;
+    end
+    for (int p = 0; p < pulses; p++)
+      if (strobe_at[p] >= fall - 4 && (next_cpi < 0 || p < 16 * next_cpi))
+        pulse_lost[p] = 1'b1;
+    flag_events.delete();
+    unit0_queue.delete();
+    turn_queue.delete();
+    if (next_cpi >= 0) begin
+      count_base = next_cpi;
+      for (int k = next_cpi; k < cpis; k++) begin
+        cpi_count[k] = (k - count_base) % 16;
+        params_done[k] = 1'b0;
+        for (longint key = 2048 * longint'(k); key < 2048 * longint'(k + 1); key++)
+          if (expected.exists(key))
+            expected.delete(key);
+        expect_reports(k);
+      end
+    end
+  endfunction
+
+  // Pulse the compute reset alone and read STATUS in the first reg_clk
+  // cycle after it ends. Everything of the compute domain must read its
+  // reset value, CPI_DROPPED and DROPPED_CPI included.
+  task automatic compute_reset();
+    logic [31:0] value;
+    longint requested;
+    longint acknowledged;
+    int waited;
+    int k;
+
+    #($urandom_range(0, 8000) * 0.001);
+    rst_n = 1'b0;
+    reset_fall = cycle;
+    $display("[%0d] compute reset asserted, %s", cycle, after_reference(cycle));
+    cut_at_reset(cycle);
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(posedge reg_clk);
+    #1.0;
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    for (int b = 0; b < 8; b++) begin
+      clear_start[b] = reset_fall;
+      clear_end[b] = reset_rise + 4;
+    end
+    unit0_free = reset_rise;
+    transfer(1'b0, ADDR_STATUS, 32'd0, value, requested, acknowledged, waited);
+    $display("[%0d] compute reset released at %0d, STATUS reads %03h, acknowledged %0d reg_clk cycles after the release",
+             cycle, reset_rise, value, waited);
+    if (waited > 10)
+      fail($sformatf("STATUS read raised at the compute reset's release acknowledged after %0d reg_clk cycles", waited));
+    if (value[11:0] != 0)
+      fail($sformatf("STATUS reads %03h in the first access after the compute reset, expected 000", value[11:0]));
+    check_status(value, requested, acknowledged, "first access after the compute reset");
+    keep_mask = '0;
+
+    // the reset returned the window and threshold to their reset values
+    for (k = 0; k < cpis; k++)
+      if (!params_done[k] && strobe_at[16 * k] > cycle)
+        params_at[k] = cycle;
+  endtask
+
+  // Pulse the register-port reset alone while a STATUS read waits, and read
+  // STATUS again in the first reg_clk cycle after it ends. The flags live in
+  // the compute domain and must stay.
+  task automatic port_reset();
+    logic [31:0] value;
+    longint requested;
+    longint acknowledged;
+    int waited;
+
+    @(negedge reg_clk);
+    reg_we <= 1'b0;
+    reg_addr <= ADDR_STATUS;
+    reg_req <= 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #7.0;
+    reg_rst_n = 1'b0;
+    reg_req <= 1'b0;
+    $display("[%0d] register-port reset asserted with a STATUS read waiting, %s", cycle, after_reference(cycle));
+    repeat (2) @(posedge reg_clk);
+    #1.5;
+    reg_rst_n = 1'b1;
+    transfer(1'b0, ADDR_STATUS, 32'd0, value, requested, acknowledged, waited);
+    $display("[%0d] register-port reset released, STATUS reads %03h, acknowledged %0d reg_clk cycles after the release",
+             cycle, value, waited);
+    if (waited > 9)
+      fail($sformatf("STATUS read raised at the register-port reset's release acknowledged after %0d reg_clk cycles", waited));
+    check_status(value, requested, acknowledged, "first access after the register-port reset");
+    keep_mask = '0;
+    clear_flags(value, 1'b0);
+  endtask
+
+  function automatic longint reset_time();
+    int p = 16 * reset_cpi + 15;
+    if (reset_point == "before")
+      return reference(reset_cpi) + 60;
+    if (framed[p] == 1 && start_model[p] > reference(reset_cpi))
+      return start_model[p] + 300;
+    return reference(reset_cpi) + 600;
+  endfunction
+
+  function automatic longint end_time();
+    longint at = last_sample[pulses - 1] + 1000;
+    for (int k = 0; k < cpis; k++)
+      if (outcome[k] == REPORTED && last_slot(k) + 64 > at)
+        at = last_slot(k) + 64;
+    return at;
+  endfunction
+
+  // Run the host's work in time order: a poll after every strobe, the
+  // parameters of each CPI after the tbi_cpi of the one before, a STATUS
+  // check once each CPI is decided, and the reset of a reset run.
+  task automatic run_host();
+    int next_poll = 0;
+    bit reset_pending = reset_kind != "";
+    longint when;
+    int action;
+    int index;
+
+    forever begin
+      when = -1;
+      action = 0;
+      index = -1;
+      if (next_poll < pulses) begin
+        when = poll_at[next_poll];
+        action = 1;
+        index = next_poll;
+      end
+      for (int k = 1; k < cpis; k++)
+        if (!params_done[k] && (when < 0 || params_at[k] < when)) begin
+          when = params_at[k];
+          action = 2;
+          index = k;
+        end
+      for (int k = 0; k < cpis; k++)
+        if (!checked[k] && modelled[16 * k + 15] && outcome[k] != LOST && (when < 0 || check_time(k) < when)) begin
+          when = check_time(k);
+          action = 3;
+          index = k;
+        end
+      if (reset_pending && modelled[16 * reset_cpi + 15] && (when < 0 || reset_time() <= when)) begin
+        when = reset_time();
+        action = 4;
+      end
+      if (action == 0)
+        break;
+
+      wait_cycle(when);
+      case (action)
+        1: begin
+          poll_pulse(index);
+          next_poll++;
+        end
+        2: write_parameters(index);
+        3: check_cpi(index);
+        default: begin
+          reset_pending = 1'b0;
+          if (cycle > when + 8)
+            fail($sformatf("bench: reset placed %0d cycles after its time", cycle - when));
+          if (reset_kind == "compute")
+            compute_reset();
+          else
+            port_reset();
+        end
+      endcase
+    end
+  endtask
+
   function automatic void summarize();
-    int late_last = int'(lateness(15));
     int mismatches = 0;
-    bit flag_expected;
-    bit flag_read;
+    int tally [5] = '{default: 0};
+    int kept_late = 0;
+    longint most_kept = -1;
+    longint least_dropped = -1;
+    longint late;
+    int p;
+    string seen_text;
 
     // missing reports
     foreach (expected[key]) begin
-      if (!seen.exists(key)) begin
-        missing[key / 2048]++;
-        fail($sformatf("report %s of CPI %0d missing", report_text(expected[key]), key / 2048));
+      int k = int'(key / 2048);
+      longint slot = reference(k) + REPORT_OFFSET + 129 * int'(expected[key][27:24]) + int'(expected[key][23:17]);
+      if (seen.exists(key))
+        continue;
+      if (outcome[k] == REPORTED || (outcome[k] == LOST && slot < lost_at[k] - 1)) begin
+        missing[k]++;
+        fail($sformatf("report %s of CPI %0d missing", report_text(expected[key]), k));
       end
     end
 
-    for (int c = 0; c < CPIS; c++) begin
-      int w = 16 * c + 15;
-      $display("late_window: CPI %0d timeline after its last sample: forward start %0d (%0d late), corner turn of the last pulse %0d to %0d, Doppler pass %0d",
-               c, forward_start[w] - reference(c), lateness(w), turn_start[w] - reference(c),
-               turn_done[w] - reference(c), doppler_begin[c] - reference(c));
-      if (doppler_begin[c] - reference(c) != DOPPLER_START)
-        fail($sformatf("CPI %0d: Doppler pass started %0d cycles after the last sample, not %0d",
-                       c, doppler_begin[c] - reference(c), DOPPLER_START));
-      if (turn_done[w] - reference(c) > CORNER_TURN_END + (lateness(w) > 0 ? lateness(w) : 0))
-        fail($sformatf("CPI %0d: corner turn of the last pulse ended %0d cycles after the last sample, over %0d and its lateness",
-                       c, turn_done[w] - reference(c), CORNER_TURN_END));
+    for (int k = 0; k < cpis; k++) begin
+      p = 16 * k + 15;
+      late = lateness(p);
+      tally[outcome[k]]++;
+      if (outcome[k] == REPORTED && late > 0)
+        kept_late++;
+      if (outcome[k] == REPORTED && late > most_kept)
+        most_kept = late;
+      if (outcome[k] == DROPPED && (least_dropped < 0 || late < least_dropped))
+        least_dropped = late;
+      seen_text = "";
+`ifndef NETLIST
+      seen_text = $sformatf(", corner turn of the last window ends at %0d, Doppler pass at %0d",
+                            turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k),
+                            doppler_seen[k] < 0 ? -1 : doppler_seen[k] - reference(k));
+`endif
+      $display("late_window: CPI %0d: case CPI %0d, count %0d, %0s, last window %0s%0s",
+               k, cpi_case[k], cpi_count[k], outcome_name(outcome[k]),
+               framed[p] == 1 ? $sformatf("%0d cycles late", late) : "not framed", seen_text);
+      $display("late_window: CPI %0d reports: %0d expected, %0d matched, %0d wrong, %0d missing, %0d not expected, %0d out of slot; STATUS %03h at check",
+               k, outcome[k] == REPORTED ? expected_count[k] : 0, matched[k], wrong[k], missing[k],
+               extra[k], misplaced[k], status_at_check[k]);
+      mismatches += wrong[k] + missing[k] + extra[k] + misplaced[k];
 
-      // WINDOW_LATE must be set exactly when a window of this CPI started late
-      flag_expected = 1'b0;
-      for (int k = 16 * c; k <= w; k++)
-        flag_expected |= lateness(k) > 0;
-      flag_read = (status_read[c] & WINDOW_LATE) != 0;
-      $display("late_window: CPI %0d STATUS %02h, WINDOW_LATE %0d, expected %0d", c, status_read[c], flag_read, flag_expected);
-      if (flag_read != flag_expected)
-        fail($sformatf("CPI %0d: WINDOW_LATE reads %0d, its windows started %0s", c, flag_read,
-                       flag_expected ? "late" : "on time"));
-      if ((status_read[c] & STATUS_FLAGS & ~WINDOW_LATE) != 0)
-        fail($sformatf("CPI %0d: STATUS %02h has a flag other than WINDOW_LATE", c, status_read[c]));
+      // a CPI inside the operating condition must be normal
+      if (inside_condition(k) && outcome[k] != REPORTED && outcome[k] != LOST)
+        fail($sformatf("CPI %0d is inside the operating condition but %s", k, outcome_name(outcome[k])));
+      if (outcome[k] == PENDING)
+        fail($sformatf("bench: CPI %0d was never decided", k));
+      if (outcome[k] != LOST && outcome[k] != PENDING && !checked[k])
+        fail($sformatf("bench: STATUS was not checked after CPI %0d", k));
 
-      $display("late_window: CPI %0d reports: %0d expected, %0d matched, %0d wrong, %0d missing, %0d not expected, %0d out of slot",
-               c, expected_count[c], matched[c], wrong[c], missing[c], extra[c], misplaced[c]);
-      mismatches += wrong[c] + missing[c] + extra[c] + misplaced[c];
+`ifndef NETLIST
+      // the RTL's own timeline against the rule
+      for (int q = 16 * k; q <= p; q++) begin
+        if (pulse_lost[q] || framed[q] != 1)
+          continue;
+        if (drop_model[q] && start_seen[q] >= 0)
+          fail($sformatf("pulse %0d: the rule drops CPI %0d, but its last window started %0d cycles late",
+                         q, k, start_seen[q] - last_sample[q] - FORWARD_START));
+        else if (!drop_model[q] && start_seen[q] != start_model[q] && outcome[k] != LOST)
+          fail($sformatf("pulse %0d: forward transform started at %0d after its last sample, the rule gives %0d",
+                         q, start_seen[q] < 0 ? -1 : start_seen[q] - last_sample[q], start_model[q] - last_sample[q]));
+      end
+      if (outcome[k] == REPORTED) begin
+        if (doppler_seen[k] - reference(k) != DOPPLER_START)
+          fail($sformatf("CPI %0d: Doppler pass started %0d cycles after the last sample, not %0d",
+                         k, doppler_seen[k] < 0 ? -1 : doppler_seen[k] - reference(k), DOPPLER_START));
+        if (turn_end_seen[p] < 0 || turn_end_seen[p] - reference(k) > CORNER_TURN_END + (late > 0 ? late : 0))
+          fail($sformatf("CPI %0d: corner turn of the last window ended %0d cycles after the last sample, over %0d and its lateness",
+                         k, turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k), CORNER_TURN_END));
+      end else if (doppler_seen[k] >= 0) begin
+        fail($sformatf("CPI %0d is %s, but its Doppler pass started %0d cycles after the last sample",
+                       k, outcome_name(outcome[k]), doppler_seen[k] - reference(k)));
+      end
+`endif
     end
     mismatches += stray_reports;
 
-    if (forwards < WINDOWS || turn_ends < WINDOWS || dopplers < CPIS)
-      fail($sformatf("bench: %0d forward starts, %0d corner turns and %0d Doppler passes seen, %0d, %0d and %0d expected",
-                     forwards, turn_ends, dopplers, WINDOWS, WINDOWS, CPIS));
-    if (expect_late >= 0 && late_last != expect_late)
-      fail($sformatf("bench: the last window of CPI 0 started %0d cycles late, the run is placed for %0d", late_last, expect_late));
+    late = lateness(late_pulse);
+    if (expect_late >= 0 && late != expect_late)
+      fail($sformatf("bench: pulse %0d started %0d cycles late, the run is placed for %0d", late_pulse, late, expect_late));
+    if (ident_read !== ident_expected)
+      fail($sformatf("IDENT reads %08h, expected %08h", ident_read, ident_expected));
 
-    $display("late_window: collisions %0d in %0d cycles, by bank C0 %0d, C1 %0d, C2 %0d, C3 %0d",
-             collisions, collision_cycles, bank_collisions[0], bank_collisions[1], bank_collisions[2], bank_collisions[3]);
-    if (collisions > 0)
-      $display("late_window: first collision at cycle %0d, %s, last at cycle %0d",
-               first_collision, after_last_sample(first_collision), last_collision);
-    $display("late_window: result gap=%0d late=%0d collisions=%0d collision_cycles=%0d first_collision=%0d first_collision_after_last_sample=%0d window_late=%0d report_mismatches=%0d",
-             gap, late_last, collisions, collision_cycles, first_collision,
-             first_collision < 0 ? -1 : first_collision - reference(0), (status_read[0] & WINDOW_LATE) != 0, mismatches);
+    $display("late_window: collisions %0d in %0d cycles, by bank C0 %0d, C1 %0d, C2 %0d, C3 %0d%0s",
+             collisions, collision_cycles, bank_collisions[0], bank_collisions[1], bank_collisions[2],
+             bank_collisions[3], first_collision < 0 ? "" : $sformatf(", first %s", after_reference(first_collision)));
+    $display("late_window: result run=%0s ident=%08h cpis=%0d kept=%0d kept_late=%0d dropped=%0d incomplete=%0d lost=%0d most_kept_late=%0d least_dropped_late=%0d pulse=%0d gap=%0d late=%0d collisions=%0d report_mismatches=%0d status_reads=%0d expected_drops=%0d",
+             run_name, ident_read, cpis, tally[REPORTED], kept_late, tally[DROPPED], tally[INCOMPLETE], tally[LOST],
+             most_kept, least_dropped, late_pulse, gap_plan[late_pulse], late, collisions, mismatches, status_reads,
+             tally[DROPPED]);
 
     if (collisions > 0)
       add_reason($sformatf("corner-turn bank collisions %0d", collisions));
@@ -525,6 +1249,8 @@ module late_window_tb;
     summarize();
     if (report_handle != 0)
       $fclose(report_handle);
+    if (trace_handle != 0)
+      $fclose(trace_handle);
     if (reasons == "")
       $display("BENCH PASS");
     else
@@ -533,25 +1259,89 @@ module late_window_tb;
   endfunction
 
   initial begin : main
+    string gaps = "";
     logic [31:0] value;
-    longint origin;
+    bit uses_b = 1'b0;
+    int legacy_gap = -1;
 
-    void'($value$plusargs("gap=%d", gap));
-    void'($value$plusargs("expect_late=%d", expect_late));
+    void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cpis=%d", cpis));
+    void'($value$plusargs("gap=%d", legacy_gap));
+    void'($value$plusargs("gaps=%s", gaps));
+    void'($value$plusargs("late_pulse=%d", late_pulse));
+    void'($value$plusargs("expect_late=%d", expect_late));
+    stress = $test$plusargs("stress");
+    early_drops = $test$plusargs("early_drops");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("short_most=%d", short_most));
+    void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("reset_cpi=%d", reset_cpi));
+    void'($value$plusargs("reset_point=%s", reset_point));
+    void'($value$plusargs("ident=%h", ident_expected));
     void'($value$plusargs("report_file=%s", report_file));
-    $display("late_window: case %s, windows 15 and 16 of CPI 0 complete %0d cycles apart, all others %0d",
-             case_name, gap, PULSE_INTERVAL);
-    if (gap < 256 * SAMPLE_SPACING || gap > 2 * PULSE_INTERVAL)
-      fail($sformatf("gap %0d outside %0d to %0d", gap, 256 * SAMPLE_SPACING, 2 * PULSE_INTERVAL));
+    void'($value$plusargs("trace_file=%s", trace_file));
+
+    // the plan
+    if (cpis < 1 || cpis > MAX_CPIS) begin
+      fail($sformatf("bench: %0d CPIs, 1 to %0d can be played", cpis, MAX_CPIS));
+      cpis = cpis < 1 ? 1 : MAX_CPIS;
+    end
+    pulses = 16 * cpis;
+    for (int p = 0; p < MAX_PULSES; p++) begin
+      gap_plan[p] = PULSE_INTERVAL;
+      framed[p] = -1;
+      start_model[p] = -1;
+      start_seen[p] = -1;
+      turn_end_seen[p] = -1;
+    end
+    if (stress)
+      draw_plan();
+    if (legacy_gap >= 0)
+      parse_gaps($sformatf("15:%0d", legacy_gap));
+    if (gaps != "")
+      parse_gaps(gaps);
+    if (late_pulse < 0 || late_pulse >= pulses)
+      fail($sformatf("bench: late_pulse %0d is not played", late_pulse));
+    if (reset_kind != "" && (reset_kind != "compute" && reset_kind != "port" || reset_cpi < 0 || reset_cpi >= cpis
+                             || reset_point != "before" && reset_point != "after"))
+      fail("bench: a reset needs +reset=compute or port, +reset_cpi of a played CPI and +reset_point=before or after");
+    if (reset_kind == "port" && reset_point == "before")
+      fail("bench: the register-port reset is placed after the drop only");
+    if (reset_kind != "")
+      keep_mask = 8'h80;
+
     if (report_file != "") begin
       report_handle = $fopen(report_file, "w");
       if (report_handle == 0)
         fail($sformatf("cannot write %s", report_file));
     end
+    if (trace_file != "") begin
+      trace_handle = $fopen(trace_file, "w");
+      if (trace_handle == 0)
+        fail($sformatf("cannot write %s", trace_file));
+    end
     load_case();
     if (errors > 0)
       finish_run();
+
+    // CPIs play the case's CPIs in turn
+    for (int k = 0; k < cpis; k++) begin
+      cpi_case[k] = k % case_cpis;
+      cpi_count[k] = k % 16;
+      outcome[k] = PENDING;
+      doppler_seen[k] = -1;
+      checked[k] = 1'b0;
+      status_at_check[k] = '0;
+      uses_b |= case_wave(cpi_case[k]) != 2'd0;
+      expect_reports(k);
+    end
+    $display("late_window: run %0s, case %s with %0d CPIs, %0d CPIs played%0s", run_name, case_name, case_cpis,
+             cpis, stress ? $sformatf(", stress seed %0d", seed) : "");
+    for (int p = 1; p < pulses; p++)
+      if (gap_plan[p] != PULSE_INTERVAL)
+        $display("late_window: pulse %0d (CPI %0d window %0d) completes %0d cycles after the one before",
+                 p, p / 16, p % 16, gap_plan[p]);
 
     // pulse both resets twice
     // A two-state start leaves the synchronizers at 0, so only the second
@@ -566,51 +1356,50 @@ module late_window_tb;
       reg_rst_n = 1'b1;
       repeat (3) @(posedge reg_clk);
     end
+    for (int b = 0; b < 8; b++) begin
+      clear_start[b] = cycle;
+      clear_end[b] = cycle;
+    end
     grid_origin = cycle + 8;
     stream_on = 1'b1;
+    monitor_on = 1'b1;
     $display("[%0d] resets released, sample stream on", cycle);
 
-    // load the replicas that the CPIs use
-    for (int replica = 0; replica < 2; replica++) begin
-      bit used;
-      used = 1'b0;
-      for (int c = 0; c < CPIS; c++)
-        used |= cpi_wave(c) == 2'd2 || int'(cpi_wave(c)) == replica;
-      if (used) begin
-        for (int k = 0; k < 256; k++)
-          reg_write(ADDR_REPLICA_B * replica + 10'(k), case_replica[256 * replica + k][31:0]);
-        $display("[%0d] replica %s loaded", cycle, replica ? "B" : "A");
-      end
-    end
-    if (case_cpi[0][2])
-      write_parameters(0);
+    // identify the block, then load the replicas and CPI 0's parameters
+    reg_read(ADDR_IDENT, ident_read);
+    $display("[%0d] IDENT reads %08h", cycle, ident_read);
+    for (int k = 0; k < 256; k++)
+      reg_write(10'(k), case_replica[k][31:0]);
+    if (uses_b)
+      for (int k = 0; k < 256; k++)
+        reg_write(ADDR_REPLICA_B + 10'(k), case_replica[256 + k][31:0]);
+    $display("[%0d] replica %s loaded", cycle, uses_b ? "A and B" : "A");
+    write_parameters(0);
+    reg_read(ADDR_STATUS, value);
+    if (value != 0)
+      fail($sformatf("STATUS reads %08h before the first CPI", value));
 
     // place the pulses
     @(posedge clk);
-    origin = cycle + 64;
-    place_pulses(origin);
+    place_pulses(cycle + 64);
+    for (int k = 1; k < cpis; k++) begin
+      params_done[k] = 1'b0;
+      params_at[k] = strobe_at[16 * (k - 1)] + 16;
+    end
     plan_on = 1'b1;
-    $display("[%0d] pulses placed, first strobe at %0d, CPI 0's last strobe at %0d, CPI 1's first at %0d",
-             cycle, first_sample[0] - STROBE_LEAD, first_sample[15] - STROBE_LEAD, first_sample[16] - STROBE_LEAD);
+    $display("[%0d] pulses placed, first strobe at %0d, last pulse ends at %0d", cycle, strobe_at[0],
+             last_sample[pulses - 1]);
 
-    // commit CPI 1's set once CPI 0 has taken its own
-    wait_cycle(first_sample[0] + 8);
-    if (case_cpi[1][2]) begin
-      write_parameters(1);
-      if (cycle >= first_sample[16] - STROBE_LEAD)
-        fail("bench: CPI 1's window and threshold were written after its tbi_cpi");
+    run_host();
+    wait_cycle(end_time());
+
+    // nothing may be left but DROPPED_CPI
+    begin
+      logic [31:0] last;
+      longint requested;
+      status_check("end of run", 1'b1, last, requested);
+      $display("[%0d] STATUS reads %03h at the end", cycle, last);
     end
-
-    // read and clear STATUS after each CPI's last window
-    for (int c = 0; c < CPIS; c++) begin
-      wait_cycle(last_sample[16 * c + 15] + 100);
-      reg_access(1'b0, ADDR_STATUS, 32'd0, value);
-      status_read[c] = value;
-      $display("[%0d] STATUS reads %02h after CPI %0d's last window", cycle, value, c);
-      reg_write(ADDR_STATUS, STATUS_FLAGS);
-    end
-
-    wait_cycle(last_slot(CPIS - 1) + 64);
     finish_run();
   end
 
