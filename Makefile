@@ -12,7 +12,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function eco-function early spare-report placed-gate layout-check readme-picture signoff release drc-extra
+.PHONY: test ci model cases unit chain chain-sim function eco-function eco-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -90,10 +90,18 @@ check-pins-negative:
 signoff:
 	sh scripts/signoff.sh
 
-# The release bar on the layout that make signoff built: nothing may be
-# open, and every figure must match runs/signoff.csv
+# The release bars on the base and on the metal-only change that make
+# signoff built: nothing may be open, and every figure must match
+# runs/signoff.csv
 release: final-def
 	signoff run $(CONFIG) --release --out build/signoff/release -j 8
+	$(MAKE) --no-print-directory eco-final-def
+	signoff run signoff/kippen_pcd_eco.toml --release --out build/signoff/release_eco -j 8
+
+# Tests of revision 3 on its RTL, its synthesized netlist and the netlist of
+# the metal-only change, and of revision 2 where they must fail
+eco-tests: eco-final-def
+	sh eco/tests.sh
 
 # The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
 # They take about two hours here, so the copy of the configuration raises

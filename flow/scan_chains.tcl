@@ -139,12 +139,21 @@ proc launch_edge {inst} {
 set scan_flops [dict create]
 set enables {}
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
 
-  # Spare flip-flops lie off the chains, with their scan pins tied low
-  if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+  # Spare flip-flops lie off the chains, with their scan enable tied low,
+  # also once a metal-only change has put them to use
+  if {[string match spare_* [$inst getName]]} {
+    lassign [trace_back [[$inst findITerm SCE] getNet]] source inverted
+    if {[is_port $source]} {
+      error "scan_chains: spare [plain $inst] has its scan enable on a port"
+    }
     incr spare_flops
+    if {[[$inst findITerm Q] getNet] ne "NULL"} {
+      incr used_spares
+    }
     continue
   }
   dict set scan_flops [plain $inst] 0
@@ -159,7 +168,7 @@ set enables [lsort -unique $enables]
 if {[llength $enables] != 1} {
   error "scan_chains: the scan flip-flops have [llength $enables] scan enables: [join $enables {, }]"
 }
-puts "scan_chains: [dict size $scan_flops] scan flip-flops, enable [join [lindex $enables 0] { active }], $spare_flops unused spares"
+puts "scan_chains: [dict size $scan_flops] scan flip-flops, enable [join [lindex $enables 0] { active }], $spare_flops spares off the chains, $used_spares of them in use"
 
 # Trace each chain back from its scan output to its scan input
 set chains {}

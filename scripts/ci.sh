@@ -24,11 +24,14 @@ step() {
   fi
 }
 
-# start the source-only sign-off checks beside the flow
+# start the source-only sign-off checks beside the flow, on the sources and
+# then on the patched copy of revision 3
 echo "ci: function checks start in the background"
-( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
+  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc ) &
 function_job=$!
 
+step eco-source make --no-print-directory eco-source
 step model make --no-print-directory model
 step unit make --no-print-directory unit
 step reset-check sh tools/xcheck.sh rtl/files.f 1
@@ -43,9 +46,13 @@ step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 step gates sh power/check_gates.sh
 step gates-negative sh power/check_gates.sh --negative
 
-# A late last window: the control and the bound must pass, and the case
-# beyond the bound is reported as the known miss of design review R24.
+# Late windows: on revision 2 the runs beyond the bound are the known
+# misses of design review R24, and on revision 3 they must pass, with the
+# runs of design review R31 as its known misses. The mutants of revision
+# 3's new logic must all be killed.
 step late-window sh tests/late_window/run.sh
+step late-window-revision3 sh tests/late_window/run.sh --rtl build/eco/src --strict
+step mutants-revision3 sh eco/mutants.sh
 
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
@@ -55,7 +62,7 @@ step early make --no-print-directory early
 
 # collect the function checks
 wait $function_job
-for name in function; do
+for name in function eco-function; do
   if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
     echo "ci: $name passed"

@@ -61,8 +61,26 @@ step pins make --no-print-directory check-pins
 step pins-negative make --no-print-directory check-pins-negative
 
 # The base as laid out must equal the one recorded at its sign-off, which
-# later metal-only changes start from
+# the metal-only change of revision 3 starts from
 step base-digests make --no-print-directory check-base
+
+# Build revision 3 on that base with metal and vias only, and sign it off
+# with its own configuration
+eco_out=build/signoff/kippen_pcd_eco
+step eco-layout make --no-print-directory eco-final-def
+step eco-masks make --no-print-directory eco-mask-diff
+step eco-timing make --no-print-directory eco-timing
+step eco-views make --no-print-directory eco-views
+step eco-signoff-run signoff run signoff/kippen_pcd_eco.toml --out "$eco_out" -j 8
+grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|figures:' "$logs/eco-signoff-run.log"
+if ! tail -n 1 "$logs/eco-signoff-run.log" | grep -q '^SIGNOFF PASS'; then
+  echo "signoff: the sign-off command did not give SIGNOFF PASS on the metal-only change"
+  case " $failures " in *" eco-signoff-run "*) ;; *) failed=$((failed + 1)); passed=$((passed - 1)); failures="$failures eco-signoff-run";; esac
+fi
+step eco-clock-tree make --no-print-directory eco-clock-report
+step eco-views-match make --no-print-directory eco-check-views
+step eco-equivalence make --no-print-directory eco-equivalence
+step eco-tests make --no-print-directory eco-tests
 
 if [ -n "$failures" ]; then
   echo "signoff: failed:$failures"
