@@ -12,10 +12,46 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--spares", help="spare cells of a metal-only change (spares_used.txt), renamed as their registers")
+    parser.add_argument("--reference", help="netlist whose register names the renamed spares take")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
+
+    # Give each spare flip-flop that a metal-only change put to use the name
+    # of its register in the reference, so that the proof pairs them by name
+    if args.spares:
+        with open(args.reference) as source:
+            reference = source.read()
+        renamed = 0
+        with open(args.spares) as listing:
+            for line in listing:
+                words = line.split()
+                if len(words) < 3 or not words[0].endswith("$eco"):
+                    continue
+                register = words[0][:-len("$eco")]
+                names = sorted(set(re.findall(r"\\(" + re.escape(register) + r"\$\S+)\s", reference)))
+                if len(names) != 1:
+                    sys.exit(f"drop_outputs: {len(names)} instances of register {register} in {args.reference}")
+                spare = words[2]
+                text, count = re.subn(r"(?<![\w$.\\])" + re.escape(spare) + r"(?=\s*\()",
+                                     lambda match: "\\" + names[0] + " ", text)
+                if count != 1:
+                    sys.exit(f"drop_outputs: spare {spare} occurs {count} times as an instance in {args.netlist}")
+
+                # the output net takes the register's name too
+                start = text.index("\\" + names[0] + " ")
+                output = re.search(r"\.Q\(\s*([^\s()]+)\s*\)", text[start:text.index(";", start)])
+                if not output:
+                    sys.exit(f"drop_outputs: spare {spare} has no connected Q")
+                net = output.group(1)
+                text, count = re.subn(r"(?<![\w$.\\])" + re.escape(net) + r"(?![\w$\[])",
+                                      lambda match: "\\" + register + " ", text)
+                if count < 2:
+                    sys.exit(f"drop_outputs: net {net} of spare {spare} occurs {count} times in {args.netlist}")
+                renamed += 1
+        print(f"drop_outputs: {renamed} spare flip-flops take their registers' names")
 
     # Find the header of the top module
     header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\)\s*;", text, re.S)

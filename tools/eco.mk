@@ -83,10 +83,15 @@ $(ECO_STAMPS)/metal_eco.sha: FORCE
 # form that fits the random vectors by chance is more likely the fewer there
 # are, so the derivation takes about a million.
 ECO_VECTORS ?= 1048576
+
+# Leaves of the patch: any base net whose values match, or, for a small
+# patch only, register and port outputs (ECO_LEAVES=registers), which never
+# differ in states that the vectors miss
+ECO_LEAVES ?= any
 $(ECO_PATCH): $(ECO_STAMPS)/metal_eco.sha
 	@mkdir -p $(@D)
 	python3 $(PROJECT_DIR)/eco/derive_patch.py --base $(ECO_BASE_RESULTS)/6_final.v --new $(ECO_SYNTH) \
-	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --vectors $(ECO_VECTORS) --out $@ > $(ECO_WORK)/derive_patch.log 2>&1 \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --vectors $(ECO_VECTORS) --leaves $(ECO_LEAVES) --out $@ > $(ECO_WORK)/derive_patch.log 2>&1 \
 	  || { tail -30 $(ECO_WORK)/derive_patch.log; rm -f $@; exit 1; }
 	@grep -E '^(PASS|FAIL)|patch:' $(ECO_WORK)/derive_patch.log
 
@@ -176,7 +181,7 @@ eco-check-views: eco-views
 ECO_EQCHECK_BUILD := $(shell readlink -m $(PROJECT_DIR)/build)/eqcheck_eco
 eco-equivalence: eco-final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-routed FLOW_VARIANT=$(ECO_VARIANT) \
-	  RTL_LIST=$(ECO_SOURCE)/synth_files.f EQCHECK_BUILD=$(ECO_EQCHECK_BUILD)
+	  RTL_LIST=$(ECO_SOURCE)/synth_files.f EQCHECK_BUILD=$(ECO_EQCHECK_BUILD) EQCHECK_SPARES=$(ECO_WORK)/spares_used.txt
 
 # Clock tree of the ECO'd layout
 eco-clock-report: eco-final-def

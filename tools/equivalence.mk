@@ -99,8 +99,11 @@ $(EQCHECK_ROUTED_NETLIST): $(EQCHECK_ROUTED_DB) $(EQCHECK_TOOLS)/write_netlist.t
 	$(LAYPNR) -no_init -no_splash -threads $(EQCHECK_THREADS) -exit $(EQCHECK_TOOLS)/write_netlist.tcl > $(@D)/routed.log 2>&1 \
 	  || { tail -20 $(@D)/routed.log; exit 1; }
 
-$(EQCHECK_ROUTED_NO_SCAN): $(EQCHECK_ROUTED_NETLIST) $(EQCHECK_TOOLS)/drop_outputs.py
-	@$(PYTHON) $(EQCHECK_TOOLS)/drop_outputs.py --top $(DESIGN_NAME) $(foreach port,$(EQCHECK_SCAN_OUTPUTS),--port $(port)) $< $@
+# Spare flip-flops that a metal-only change used take their registers' names
+EQCHECK_SPARES ?=
+$(EQCHECK_ROUTED_NO_SCAN): $(EQCHECK_ROUTED_NETLIST) $(EQCHECK_TOOLS)/drop_outputs.py $(if $(EQCHECK_SPARES),$(EQCHECK_BUILD)/synthesis/synth.v $(EQCHECK_SPARES))
+	@$(PYTHON) $(EQCHECK_TOOLS)/drop_outputs.py --top $(DESIGN_NAME) $(foreach port,$(EQCHECK_SCAN_OUTPUTS),--port $(port)) \
+	  $(if $(EQCHECK_SPARES),--spares $(EQCHECK_SPARES) --reference $(EQCHECK_BUILD)/synthesis/synth.v) $< $@
 
 # Proofs
 # The synthesized netlist has no scan, so scan_en stays free there. The
