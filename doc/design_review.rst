@@ -7,7 +7,9 @@ with a failing case, and the plan was changed as the fix column says. Rows
 R16 to R19 were found later by reading the plan, after the design was built.
 R21 is the power plan of release 1.3, and R22 to R25 came from one review
 of that plan by a fresh reader, with the requirements, the specification
-and the power record of release 1.2.
+and the power record of release 1.2. R26 to R30 came from one fresh review
+of the revision 3 plan against the revision 2 RTL, and
+R31 from the late-window sweep of revision 3.
 Where the design already handled such a case, the fix column says so and the
 case got a directed test. The last column names the bench run (``+test=NAME``
 of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
@@ -290,14 +292,17 @@ results table.
        specification said only that the reports may move. Found by random
        stress of revision 2, in which it is the same.
      - serious
-     - Not changed in release 1.3, whose function must stay revision 2's.
-       The error-case tables now state the outcome. A design fix (start the
-       Doppler pass only after the writer ends, or drop the CPI with a flag)
-       is an open item.
-     - ``tests/late_window``: the control (2,400 cycles) and the bound (a
-       last window 56 cycles late) pass; at a 2,200-cycle gap bank C0 sees
-       16 collisions and CPI 0's reports are wrong, a known miss in CI
-       until the fix (``--strict`` fails)
+     - Fixed in revision 3 (release 1.4): a last window that would start 65
+       or more cycles late is not transformed, and its CPI is dropped
+       without reports and flagged (``CPI_DROPPED``, ``DROPPED_CPI``). Still
+       present on the release 1.3 layout, and in ``rtl/``, which stay
+       revision 2.
+     - ``tests/late_window`` with ``--strict`` on revision 3's RTL, its
+       synthesized netlist and the ECO'd netlist (``make eco-tests``): the
+       keep and drop bounds (64 and 65 cycles late), 2,200 and 2,048-cycle
+       gaps, several late windows and three random seeds pass with no
+       collision. On revision 2 the same runs are known misses (from 80
+       cycles late on, 16 collisions at 2,200)
    * - R25
      - The reset check's four-state bench still expected revision 1's
        ``IDENT`` after revision 2 was folded into the sources, so CI's reset
@@ -306,3 +311,75 @@ results table.
      - moderate
      - The bench expects 0x4B500002.
      - CI ``reset-check``, ``make signoff`` ``reset-check``
+   * - R26
+     - A fresh review of the revision 3 plan found that with one range unit
+       the rule can drop the wrong window: earlier windows of a CPI can
+       start in the same range of cycles, and a buffer sent to unit 1's
+       waiting state would never leave it.
+     - serious
+     - The rule is built for two range units only (a constant in
+       ``kp_sequencer``), and the drop passes the buffer through unit 0's
+       usual release. A one-unit build keeps revision 2's behaviour.
+     - not run: the one-unit build is no release configuration, and no
+       test builds it
+   * - R27
+     - The same review found that a drop could leave a buffer's due bit set,
+       so that a later window started early, and that a drop decided on the
+       post-CPI count alone would drop every later window once the count
+       stops.
+     - serious
+     - The drop takes the window through unit 0's normal start, which
+       clears the due bit, and the decode includes the post-CPI timeline's
+       running bit.
+     - ``tests/late_window --strict``: every run checks the next CPI's
+       window starts, reports, slots and ``STATUS`` after a drop. Which of
+       the three buffers each drop took is not recorded
+   * - R28
+     - The same review found that a CPI could also be lost through
+       ``OVERRUN`` and ``CPI_EARLY`` without any count for the host, and
+       that after a CPI with a very late last window the next CPI's first
+       strobe can find no free buffer up to about 337 cycles after the last
+       sample.
+     - serious
+     - An early ``tbi_cpi`` now sets ``CPI_DROPPED`` with the aborted CPI's
+       count too. The interface gives the 340-cycle rule for the next
+       CPI's first strobe. The buffer itself cannot be freed sooner.
+     - ``tests/late_window --strict`` runs ``overrun`` and
+       ``all_shortest``; the bench's ``framing`` run checks an early drop's
+       count
+   * - R29
+     - The same review found that ``DROPPED_CPI`` must come from the
+       dropped CPI's parameter set, since the next ``tbi_cpi`` or a count
+       write can come before the drop, and that the host needs the latest
+       cycle of a drop and a procedure to read and clear it.
+     - serious
+     - ``DROPPED_CPI`` is loaded one cycle after the drop from the parameter
+       set of the CPI's half. The interface (Dropped CPIs) gives the latest
+       cycle and the procedure.
+     - the bench's ``framing`` run (a count write before the drop) and
+       ``late_dropped``; ``tests/late_window`` checks ``DROPPED_CPI`` in
+       every run
+   * - R30
+     - The same review found the plan's counts wrong: unit 0 starts a window
+       every 2,380 cycles, not 2,378, so lateness does not fall between
+       windows 2,380 cycles apart, and in revision 2 the writer and the
+       Doppler pass share a half from 79 cycles late on, one cycle before
+       the first bank collision.
+     - moderate
+     - The specification gives 2,380, derives the corner turn's end as
+       4,659 + L and keeps a CPI up to 64 cycles late, which ends its corner
+       turn 13 cycles before the Doppler pass.
+     - ``tests/late_window`` ``keep64`` and ``several_keep``
+   * - R31
+     - The late-window sweep of revision 3 found that a CPI that has lost a
+       pulse to ``OVERRUN`` still transforms its framed windows however
+       late they are, and passes that lateness on to the next CPI. A next
+       CPI inside the operating condition then keeps the lateness (342
+       cycles in ``carry_drop``) and is dropped, or loses its first pulse
+       to ``OVERRUN`` (``carry_overrun``).
+     - serious
+     - Open in revision 3, as in revision 2. A fix would drop every window
+       that would start 65 or more cycles late, with its CPI, which needs a
+       lateness counter for every window.
+     - ``tests/late_window`` ``carry_drop`` and ``carry_overrun``, known
+       misses of revision 3 (``--all`` fails)

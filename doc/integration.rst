@@ -138,6 +138,19 @@ following write take far longer than the column's strobe skew of at most
 3 cycles. A copy of revision 1 (``IDENT`` 0x4B500001) ignores the count
 write, so reset all four copies together when their counts must agree.
 
+A copy of revision 3 (``IDENT`` 0x4B500003, release 1.4) drops a CPI that
+it cannot keep whole, so that a report never leaves wrong: a CPI whose last
+window would start its forward transform 65 or more cycles late, because
+the windows came closer together than the operating condition allows, and
+a CPI cut short by an early ``tbi_cpi``. All four copies drop the same CPI.
+Read ``STATUS`` of each copy at least 500 cycles after each CPI's last
+sample. If ``CPI_DROPPED`` (bit 7) is set, treat the CPI whose count
+``DROPPED_CPI`` (bits 11:8) gives as missing on that channel, write 1 to
+bit 7 and read ``STATUS`` again. The next CPI needs nothing: it reports in
+its usual slots, provided that its first ``tbi_pulse`` comes at least 340
+cycles after the dropped CPI's last sample. The interface description
+(Dropped CPIs) gives the exact rule.
+
 Clocks and timing
 -----------------
 
@@ -282,12 +295,12 @@ table that holds every cell, the ports, pins, outline and clock tree, and
 the grid's own layers of the base.
 
 Revision 2 (the host-set CPI count) was made this way on release 1.2's
-base. Release 1.3 folds it into the sources and is a new base, laid out
-as taped out: its DEF, database and GDS digests stand in
+base, and revision 3 (dropped CPIs) on release 1.3's, as release 1.4
+(``runs/eco_1_4.rst``). Release 1.3 folded revision 2 into the sources and is
+a new base, laid out as taped out: its DEF, database and GDS digests stand in
 ``runs/eco_base.sha256``, and ``make signoff`` checks that a rebuild equals
-them. The ECO configuration still points at the base's results, and
-``make eco-source`` with no patch in ``eco/`` gives an unchanged copy. To
-make the next change on release 1.3:
+them. The ECO configuration points at the base's results. A change on release
+1.3 is made as follows:
 
 #. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
    test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
@@ -299,10 +312,15 @@ make the next change on release 1.3:
    whose next state changed, builds each new next state from nets that the
    base already has with as few spare gates as it can, and checks the
    patched base against the new netlist by random simulation with a second
-   seed. It must end in ``PASS``.
+   seed (about a million vectors each). A target that fails that check is
+   derived again from register and port outputs alone. A register that the
+   new netlist adds takes a spare flip-flop, whose reset pin moves to a
+   reset net of its unit and whose clock pin stays on its clock leaf. It
+   must end in ``PASS``.
 #. ``make eco-edits`` runs ``eco/map_spares.py``, which gives each gate the
    nearest free spare of its cell. A spare whose output drives a net is
-   taken. It stops when a cell runs out.
+   taken. It stops when a cell runs out. A net that would drive more than
+   eight loads is split by a spare buffer.
 #. ``make eco-final-def`` rewires the spares on a copy of the base's routed
    database and routes the touched nets again (``flow/metal_eco.tcl``). It
    stops if a cell would be added, moved or resized, or if an antenna rule
@@ -315,9 +333,8 @@ make the next change on release 1.3:
 #. ``make metal-eco`` also checks that the base equals the one recorded in
    ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
    views (``make eco-views``, ``make eco-check-views``), ``make
-   eco-equivalence`` and the change's own tests, and add them to
-   ``scripts/signoff.sh`` after the base, as release 1.2 did (its commit
-   c67b7f3 shows the steps).
+   eco-equivalence`` and the change's own tests (``make eco-tests``).
+   ``scripts/signoff.sh`` runs all of them after the base.
 
 For a second change on top of the first, the ECO'd layout becomes the base: set
 ``ECO_BASE_RESULTS`` to its results, record its digests and start the

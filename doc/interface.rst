@@ -327,7 +327,8 @@ every access is acknowledged.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - sticky flags, below
+     - bits 7:0 sticky flags, below, and bits 11:8 ``DROPPED_CPI``, the
+       count of the CPI dropped last (read only)
    * - 0x213
      - ``CPI_STATE``
      - read, write bits 3:0
@@ -339,7 +340,7 @@ every access is acknowledged.
    * - 0x214
      - ``IDENT``
      - read
-     - 0x4B500002
+     - 0x4B500003
      - block identifier and revision
 
 .. list-table::
@@ -370,6 +371,47 @@ every access is acknowledged.
      - ``REPLICA_CLASH``
      - a register write to ``REPLICA_A`` or ``REPLICA_B`` completes while that
        replica's busy bit in ``CPI_STATE`` is set
+   * - 7
+     - ``CPI_DROPPED``
+     - a CPI is dropped without reports, because its last window would start
+       65 or more cycles late or because a ``tbi_cpi`` came before its 16th
+       window completed (revision 3)
+
+Dropped CPIs
+~~~~~~~~~~~~
+
+Revision 3 never sends a report of a CPI that it cannot keep whole. A CPI is
+dropped when its last window would start its forward transform 65 or more
+cycles late, that is 97 or more cycles after the CPI's last sample, and also
+when a ``tbi_cpi`` arrives before its 16th window has completed
+(``CPI_EARLY``). In both cases ``CPI_DROPPED`` is set and ``DROPPED_CPI``
+takes the count that the CPI's reports would carry in bits 31:28, in the
+same cycle. The other CPIs report in their usual slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latest cycle at which ``CPI_DROPPED`` is set
+   * - late last window
+     - about 470 cycles after the CPI's last sample
+   * - early ``tbi_cpi``
+     - 3 cycles after the ``tbi_cpi`` at the copy's input
+
+To find the missing CPIs, read ``STATUS`` at least 500 cycles after each
+CPI's last sample, before the next CPI's reports start. If bit 7 is set,
+the CPI whose count ``DROPPED_CPI`` gives sends no report on this copy.
+Write 1 to bit 7, then read ``STATUS`` again: a drop that came between the
+read and the write sets the bit again. ``DROPPED_CPI`` holds the count of
+the last drop until the next one or a reset of the compute domain, so two
+drops between reads leave only the later count, and its reset value 0 is
+also a valid count: bit 7 tells them apart. The four copies of a column see
+the same samples and strobes, so they drop the same CPIs. After a CPI whose
+last window was late, send the next CPI's first ``tbi_pulse`` at least 340
+cycles after that CPI's last sample, or the pulse may find no free work
+buffer (``OVERRUN``) and the next CPI is dropped as well. A reset of the
+compute domain clears both fields, and a reset of the register-port domain
+alone keeps them.
 
 Window, threshold and ``APPLY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +444,8 @@ the copy's own input, and copies the CPI's parameters in the cycle after
 that. A write that the compute domain performs up to the cycle in which the
 CPI is taken sets the count of that CPI. ``COUNT`` reads 0 both before and
 after the first CPI following a compute reset: bit 13 tells the two apart.
-Revision 1 (``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``.
+Revision 1 (``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``, and
+revisions 1 and 2 have no ``CPI_DROPPED`` or ``DROPPED_CPI``.
 
 Replica RAM
 ~~~~~~~~~~~
@@ -467,6 +510,7 @@ Requests that meet
        (two range units)
      - its forward transform cannot start 32 cycles after it completed, so
        ``WINDOW_LATE`` is set and the transform starts when unit 0 is free.
-       If it is the CPI's last window and starts more than 56 cycles late,
-       that CPI's reports can be wrong, because the corner turn of its last
-       pulse can overlap the Doppler pass
+       If it is the CPI's last window and would start 65 or more cycles
+       late, revision 3 drops the CPI (Dropped CPIs). In revision 2 that
+       CPI's reports can be wrong from 80 cycles late on, because the corner
+       turn of its last pulse overlaps the Doppler pass

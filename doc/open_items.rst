@@ -61,16 +61,23 @@ Test and equivalence
   the CPI's last sample. The sequencer's unit test checks every cycle
   against a model of the rule.
 * A late forward start in the ``jitter`` run shows only as
-  ``WINDOW_LATE``, because the post-CPI timeline absorbs up to 56 cycles of
-  lateness. A CPI whose last two windows complete 2,300 cycles apart or
-  less (a last window 80 or more cycles late), which lies outside the
-  operating condition, has the corner-turn writer and the Doppler pass on
-  one single-port bank in the same cycles, and its reports can be wrong
-  (design review, R24). Gaps of 2,301 to 2,324 cycles pass with 0 to 2
-  cycles to spare. ``tests/late_window`` shows it at 2,200 cycles (16
-  collisions in bank C0, wrong reports) and reports it in CI as a known
-  miss. Revision 2 and release 1.3 behave the same, and the design fix is
-  open.
+  ``WINDOW_LATE``, since the last window is kept up to 64 cycles late.
+  Revision 3 drops a CPI whose last window would start 65 or more cycles
+  late (design review, R24). The release 1.3 layout and ``rtl/`` stay
+  revision 2, where such a CPI can send wrong reports.
+* A CPI that has lost a pulse to ``OVERRUN`` still transforms its framed
+  windows however late, and a next CPI inside the operating condition
+  inherits that lateness and can be dropped as well, or lose its first
+  pulse (design review, R31; ``tests/late_window`` runs ``carry_drop`` and
+  ``carry_overrun``, known misses of revision 3). The next CPI's first
+  strobe must also come at least 340 cycles after a late CPI's last sample
+  (R28). Neither is fixed in revision 3.
+* The revision 3 rule is left out of a one-range-unit build, which keeps
+  revision 2's behaviour there (R26). No test builds one unit.
+* The sign-off's bench takes twelve runs, so the bench's ``late_kept`` and
+  ``late_dropped`` runs run in ``make eco-tests`` only. The sign-off's
+  ``framing`` run holds a kept, a dropped and a normal CPI. The new logic
+  also gets mutants of its own (``eco/mutants.sh``).
 * The Doppler tie case ``doppler_ties``, built without a random draw, runs
   in CI and in the four-state bench only, because the sign-off's bench
   takes twelve runs and all are taken, so the sign-off's mutant check does
@@ -111,12 +118,20 @@ Spare cells and the metal-only change
   change builds on one is tested in function only. ``reg_clk`` has no spare
   flip-flop.
 * ``eco/derive_patch.py`` finds the changed registers and checks its patch
-  by random simulation (262,144 vectors), not by proof. The patched layout
-  is proved against the new netlist and the patched RTL by the sign-off's
-  ``equiv`` and ``rtl`` checks and by ``make eco-equivalence``.
-* Release 1.2's change rewired 27 nets on Metal1 to Metal5 and Via1 to
-  Via4, so nine masks changed. No lower metal was held, because every touched net's old
-  wiring is taken up whole and routed again.
+  by random simulation (1,048,576 vectors), not by proof. A leaf that
+  matches the new netlist by its values can differ in states that no
+  vector hits, and one such patch of revision 3 left the equivalence proof
+  without an answer. The patched layout is proved against the new netlist
+  and the patched RTL by the sign-off's ``equiv`` and ``rtl`` checks and by
+  ``make eco-equivalence``, which names the spare flip-flops in use after
+  their registers in its copy of the netlist.
+* Release 1.2's change rewired 27 nets and release 1.4's 113, both on
+  Metal1 to Metal5 and Via1 to Via4, so nine masks changed each time. No
+  lower metal was held, because every touched net's old wiring is taken up
+  whole and routed again.
+* The spare flip-flops that revision 3 uses are off the scan chains, so
+  ``CPI_DROPPED``, ``DROPPED_CPI`` and their one-cycle flag are tested in
+  function only.
 * The ECO stage times the touched nets on the router's extraction and the
   others on the base's sign-off parasitics (``make eco-timing``). The ECO's
   whole sign-off run extracts the ECO'd layout itself.
@@ -140,16 +155,10 @@ Power
   decoded from the same registers that their enables use, so it shows that
   each gate closes as its enable says, and the bench shows that the enable
   is correct. Capture mode is not checked (see Test and equivalence).
-* Hold at fast has +0.010 ns on one work-buffer write-data pin, against
-  +0.130 ns in release 1.2; the next endpoint has +0.107 ns. The post-route
+* Hold at fast has +0.010 ns (release 1.3) and +0.011 ns (release 1.4) on
+  one work-buffer write-data pin, against +0.130 ns in release 1.2; the next endpoint has +0.107 ns. The post-route
   repair met +0.111 ns on its estimate before routing its 1,131 hold
   buffers, and its own extraction read +0.019 ns at fast afterwards.
 * The layout tool's estimate at the clock tree reads combinational power
   about twice the sign-off's, because it propagates activity through the
   logic, so it ranks ideas but does not predict the figure.
-
-Metal-only changes on release 1.3
----------------------------------
-
-* The metal-only change scripts were last run on release 1.2's base. On
-  release 1.3's base only ``make check-base`` runs, in ``make signoff``.

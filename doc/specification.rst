@@ -85,9 +85,54 @@ cycles apart with two units, that is 2,400 less 20 cycles of jitter (the
 2,378 cycles of unit 0 and 2 cycles of start-up). With one unit it is about
 4,640 cycles, and 4,700 was simulated. A window whose forward transform
 cannot start 32 cycles after it completed sets the status flag
-``WINDOW_LATE`` and starts when unit 0 is free. The post-CPI timeline still
-holds for a last window that starts up to 56 cycles late, because the corner
-turn of the last pulse ends by 4,680 and the Doppler pass starts at 4,736.
+``WINDOW_LATE`` and starts when unit 0 is free. Its lateness is its start
+less those 32 cycles. Unit 0 starts a window at most every 2,380 cycles, so
+lateness carried into windows that complete 2,380 cycles apart stays as it
+is, and it falls only where they complete further apart.
+
+Late last window
+~~~~~~~~~~~~~~~~
+
+The corner turn of a CPI's last pulse ends 4,659 + L cycles after the CPI's
+last sample, where L is the lateness of the CPI's last window. The transforms
+and the writer run fixed schedules, and unit 1 never waits for a last
+window, because it holds a buffer for 2,248 cycles against unit 0's 2,380.
+The Doppler pass reads the same corner-turn half from cycle 4,736, so the
+writer must be done by then. Revision 3 (``IDENT`` 0x4B500003, release 1.4)
+applies this rule:
+
+- A last window that starts at most 64 cycles late is processed as usual.
+  Its corner turn ends by cycle 4,723, and the CPI's reports leave in their
+  slots.
+- A last window that would start 65 or more cycles late, that is 97 or more
+  cycles after the CPI's last sample, is not transformed, and its CPI is
+  dropped. Its buffer passes through unit 0 at once, the Doppler and CFAR
+  passes of the CPI do not start, and no report of the CPI leaves.
+  ``STATUS`` sets ``CPI_DROPPED`` and holds the CPI's count in
+  ``DROPPED_CPI`` (interface description, Register map).
+
+A framed window can be at most about 440 cycles late, because a window is
+framed only when the buffer of the third window before it has left the
+corner turn. A drop therefore comes at most about 470 cycles after the
+CPI's last sample, and the first window of the next CPI, which completes at
+least 2,048 cycles after that sample, can never be taken for the last one.
+The dropped window's buffer still passes unit 1 and the writer, into the
+dropped CPI's half, which the next CPI on that half writes over.
+
+After a drop unit 0 is free, and after a kept CPI it carries at most 64
+cycles of lateness into the next CPI, so a next CPI inside the operating
+condition keeps its last window and reports normally, without a reset. Two
+exceptions remain open (design review, R28 and R31). The first strobe of the
+next CPI must come at least 340 cycles after the late CPI's last sample, or
+it can find no free buffer. A CPI that has lost a pulse to ``OVERRUN``
+still transforms its framed windows, however late, and passes that lateness
+on to the next CPI, which can then be dropped too.
+
+Revision 2 had no such rule: from 80 cycles late on, its writer and the
+Doppler pass took one bank in one cycle and the CPI's reports were wrong
+(design review, R24). With one range unit the rule is left out, because
+earlier windows of a CPI can start in the same range of cycles there, so a
+one-unit build keeps revision 2's behaviour (design review, R26).
 
 Post-CPI timeline
 ~~~~~~~~~~~~~~~~~
@@ -103,8 +148,9 @@ this timeline waits for the register port or for data.
      - Event
    * - 32
      - forward transform of the last pulse starts
-   * - at most 4,680
-     - corner-turn output of the last pulse ends
+   * - 4,659
+     - corner-turn output of the last pulse ends (4,659 + L for a last
+       window L cycles late, at most 4,723, see Late last window)
    * - 4,736
      - Doppler pass starts on the CPI's corner-turn half
    * - 8,896
@@ -316,8 +362,8 @@ Error cases
 -----------
 
 Every error case sets a sticky flag in the status register (see Register
-map in the interface description) and has the outcome below. None of them
-stops the post-CPI timeline of a CPI that has already completed.
+map in the interface description) and has the outcome below. Only a late
+last window stops the post-CPI timeline of a CPI that has already completed.
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +385,19 @@ stops the post-CPI timeline of a CPI that has already completed.
      - none
    * - ``tbi_cpi`` before 16 windows of the CPI completed
      - the incomplete CPI is dropped without reports, and the new CPI refills
-       the same half
+       the same half. Revision 3 also sets ``CPI_DROPPED`` with that CPI's
+       count
      - ``CPI_EARLY``
    * - ``tbi_wave`` = 3
      - the CPI is not framed
      - ``WAVE_RESERVED``
    * - a forward transform that cannot start 32 cycles after its window
        completed
-     - it starts when unit 0 is free. If it is the CPI's last window and
-       starts more than 56 cycles late, the corner-turn writer and the
-       Doppler pass can meet on one bank (from 80 cycles late on in
-       ``tests/late_window``), and that CPI's reports can be wrong
-       (design review, R24)
-     - ``WINDOW_LATE``
+     - it starts when unit 0 is free. In revision 3, a CPI's last window
+       that would start 65 or more cycles late is not transformed and the
+       CPI is dropped without reports (Late last window). In revision 2 the
+       CPI's reports can be wrong from 80 cycles late on (design review, R24)
+     - ``WINDOW_LATE``, and ``CPI_DROPPED`` for a dropped CPI
    * - a register write to a replica while that replica is busy
      - the write lands, and the CPIs that use the replica at that time may be
        filtered with a mix of old and new words
@@ -366,7 +412,7 @@ synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
 
 A reset of the compute domain alone stops all processing and returns every
 register of that domain to its reset value, including the window, threshold
-and status registers. Pulses and CPIs in flight are lost, a CPI whose reports
+and status registers (``CPI_DROPPED`` and ``DROPPED_CPI`` too). Pulses and CPIs in flight are lost, a CPI whose reports
 are leaving loses the rest of them, and no report leaves until a new CPI has
 completed. The replica RAM keeps its content. The
 timing-bus stage has no reset, so ``tbo_*`` keeps following ``tbi_*``. While
@@ -375,7 +421,7 @@ acknowledged, and no sample is framed.
 
 A reset of the register-port domain alone clears ``reg_ack`` and the request
 state on that side, and the port ignores ``reg_req`` until the reset has ended.
-The compute domain keeps running. A transfer caught by either reset completes
+The compute domain keeps running, and the status register keeps its flags. A transfer caught by either reset completes
 whole or is dropped whole: a dropped write may still have landed, and the host
 never receives an acknowledge or read data that belongs to another request.
 
@@ -555,7 +601,8 @@ multiply and 3 for the hand-over), and unit 1 for 2,248 (transform and
 corner-turn output). One range line therefore leaves every 2,400 cycles at
 most, and the 22 spare cycles absorb the window jitter. The last pulse of a
 CPI leaves unit 0 by cycle 32 + 2,378 = 2,410 and the corner turn by
-2,410 + 2,248 = 4,658, so the Doppler pass starts at 4,736. It ends by
+2,410 + 2,248 = 4,658, and its last write is registered in cycle 4,659, so
+the Doppler pass starts at 4,736. It ends by
 4,736 + 4,160 = 8,896, the CFAR pass starts at 8,896 and its last slot falls
 at 8,896 + 15 x 129 + 127 + R = 10,958 + R cycles. With R = 22 that is 10,980,
 which leaves 1,020 cycles of the required 12,000.
@@ -869,3 +916,10 @@ Release 1.2 made it after tape-out as a metal-only change on the spare
 cells of its base. Release 1.3 folds it into ``rtl/`` and lays the block
 out anew, with the clock gates of the power section (design review, R21),
 which change no port in any cycle.
+
+Revision 3 (design review, R24) drops a CPI whose last window would start
+65 or more cycles late, and ``IDENT`` reads 0x4B500003. Release 1.4 makes it
+as a metal-only change on release 1.3's base: ``rtl/`` stays revision 2,
+and ``eco/rtl.patch`` holds the change (``runs/eco_1_4.rst``). Inside the
+operating condition revision 3 equals revision 2 in every cycle at every
+port, ``IDENT`` aside.
