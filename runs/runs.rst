@@ -290,3 +290,13 @@ measured in that run.
      - 58.6%
      - Whole sign-off runs (tenth run); ``runs/power_1_3.rst``;
        ``runs/signoff.csv``
+   * - revision 3 as a metal-only change on the 1.3 base (release 1.4)
+     - 26,795 (patched copy)
+     - whole sign-off of the ECO, SIGNOFF PASS
+     - +1.072 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0
+     - 0
+     - 58.6%
+     - ``runs/eco_1_4.rst``; ``runs/signoff_whole.rst``; ``runs/signoff.csv``

@@ -470,6 +470,20 @@ with ``--record``:
    PASS  frozen       10 of 10 items passed, 193 s
    SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Those rows were release 1.2's and left ``runs/signoff.csv`` with release 1.3.
+Release 1.4's change (``runs/eco_1_4.rst``) on release 1.3's base was run
+whole twice on the same layout. The first run failed only ``record``, for
+want of a row; the second, with ``--record``, passed and wrote the rows of
+``kippen_pcd_eco``:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 263 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=26804 ... power_mw=23.559 period_ns=8.51 setup_slack_ns=1.0722 hold_slack_ns=0.011192 ...
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Extra DRC rules
 ---------------
 
