@@ -128,6 +128,47 @@ and found no marker:
    PASS  drc          3 of 3 items passed, 6248 s
            note: density was not checked
 
+README columns of earlier releases
+----------------------------------
+
+Release 1.4's README shows releases 1.3 and 1.4. Release 1.2's column, as
+release 1.3's README gave it (ninth whole run and its ECO's run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+   * - power in the workload
+     - 30.3 mW
+   * - setup at slow, ``clk``
+     - +1.214 ns
+   * - hold, fast / typical / slow
+     - +0.130 / +0.205 / +0.313 ns
+   * - ``clk`` insertion, latest, slow / typ / fast
+     - 1.82 / 1.17 / 0.79 ns
+   * - ``clk`` skew, slow / typ / fast
+     - 0.35 / 0.22 / 0.15 ns
+   * - outline
+     - 2,074.92 x 1,299.825 um
+   * - cells as placed
+     - 34,008, 500 of them spares
+   * - utilization as placed
+     - 58.6% (58.3% without spares)
+   * - static IR drop per rail
+     - 0.040%
+   * - range line interval / report latency
+     - 2,400 / 10,980 cycles
+   * - scan
+     - 5,022 flip-flops in 9 chains
+   * - equivalence
+     - revision 1 RTL (base), revision 2 (ECO)
+   * - Liberty views against OpenROAD
+     - 0 failures, ``func`` within 12.0 ps, ``shift`` 22.4 ps
+
+Release 1.3's column also gave 5,029 flip-flops in 9 chains, utilization
+58.6% (58.3% without spares) and views within 86% of an arc's limit.
+
 Release 1.2
 -----------
 
