@@ -77,7 +77,12 @@ Test and equivalence
 * The sign-off's bench takes twelve runs, so the bench's ``late_kept`` and
   ``late_dropped`` runs run in ``make eco-tests`` only. The sign-off's
   ``framing`` run holds a kept, a dropped and a normal CPI. The new logic
-  also gets mutants of its own (``eco/mutants.sh``).
+  also gets mutants of its own (``eco/mutants.sh``, 17 of 18 killed, one
+  judged unobservable). ``framing`` alone misses a drop that keeps the
+  Doppler and CFAR passes, since its dropped CPI happens to give no report.
+* The interface does not specify when a replica stops being busy after a
+  dropped window, and two mutants that differ only there are killed by the
+  sequencer's unit test alone.
 * The Doppler tie case ``doppler_ties``, built without a random draw, runs
   in CI and in the four-state bench only, because the sign-off's bench
   takes twelve runs and all are taken, so the sign-off's mutant check does
