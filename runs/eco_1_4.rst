@@ -125,6 +125,13 @@ Metal1 to Metal5 and Via1 to Via4. TopVia1 to TopMetal2 are unchanged.
      - 95
      - 1,314.4
 
+The ECO'd layout as built from a clean checkout of commit d98a501 has the
+DEF SHA-256 ``49cb531bb27dbd79f71930be620aced783452583b7b2872c0c773c73f65e821a``,
+the routed database ``a3d4502e2ffa3fb380fc4a01cd6b3a8c779579968ba0c526176d63a2a4d391d7``
+and the GDS, without its dates,
+``33b751722321f0eb7b66d8cde27bf6bc75867d869c7771c3d1022eb76ce9d6fa``, the
+same as in the workspace.
+
 ``make eco-equivalence`` proved the ECO'd routed netlist equal to revision
 3's RTL in mode ``func`` in 12 s. The six spare flip-flops in use take
 their registers' names in the proof's copy of the netlist, so that the
@@ -206,7 +213,8 @@ Tests
 netlist and the ECO'd netlist passed 11 steps. The late-window sweep
 (``tests/late_window``, README there) passed 19 runs on the RTL and 16 on
 each netlist with ``--strict``, with the two runs of design review R31 as
-known misses, and on revision 2 showed R24 in 12 runs. The bench's ``late_kept`` and
+known misses, and on revision 2 showed R24 in 10 runs (12 known misses
+with the two carry runs). The bench's ``late_kept`` and
 ``late_dropped`` runs pass on revision 3, and ``late_dropped`` fails on
 revision 2, as it must.
 

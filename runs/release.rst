@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 was checked from clean checkouts of commit d98a501 with empty
+build folders: CI in one clone, ``make signoff`` and then ``make release``
+in another. The commits after d98a501 add only this record and the
+README's release line.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 19 steps in 1,684 s. The new
+steps build the patched copy, run the late-window sweep on revision 2 (its
+known misses) and on revision 3 (``--strict``), the mutants of the new
+logic (837 s) and the sign-off's source checks on the patched copy:
+
+.. code-block:: text
+
+   ci: late-window passed in 36 s
+   ci: late-window-revision3 passed in 40 s
+   ci: mutants-revision3 passed in 837 s
+   ci: eco-function passed
+   19 passed, 0 failed
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` rebuilt the base from synthesis, ran its whole sign-off
+run and checks, found the base equal to ``runs/eco_base.sha256``, and then
+built revision 3 on it, with its whole sign-off run, views, proof and
+tests: 32 steps passed in 5,474 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: base-digests passed in 34 s
+   signoff: eco-layout passed in 193 s
+   signoff: eco-signoff-run passed in 805 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff: eco-views-match passed in 876 s
+   signoff: eco-equivalence passed in 49 s
+   signoff: eco-tests passed in 805 s
+   32 passed, 0 failed
+
+Both runs matched all 17 recorded figures (``record``). The lock check has
+nothing to compare in a clone outside the project's workspace; it passed
+in the whole runs in the workspace, of the base and of the change. The
+ECO'd DEF, routed database and GDS (without dates) equal the workspace's
+byte for byte (``runs/eco_1_4.rst``).
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, on the
+layouts that it built, and passed both release bars in 1,762 s, nothing
+open and every recorded figure matched:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's column of the README against the clean ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean run
+   * - power in the workload
+     - 23.559 mW
+     - 23.559 mW (``power_mw``)
+   * - setup at slow
+     - +1.072 ns
+     - +1.0722 ns
+   * - hold, fast / typical / slow
+     - +0.011 / +0.167 / +0.136 ns
+     - +0.0112 / +0.1671 / +0.1363 ns
+   * - ``clk`` insertion, slow / typ / fast
+     - 1.97 / 1.26 / 0.85 ns
+     - 1.971 / 1.255 / 0.845 ns (``make eco-clock-report``)
+   * - ``clk`` skew, slow / typ / fast
+     - 0.42 / 0.27 / 0.18 ns
+     - 0.422 / 0.266 / 0.178 ns
+   * - base cells, pins and clock tree held
+     - ``frozen``
+     - ``frozen`` passed; 312,730 placed cells equal, 9 masks changed
+   * - cells as placed
+     - 34,223, 60 spares in use
+     - 34,223 (``placed_cells``)
+   * - static IR drop
+     - 0.036%
+     - 0.0358%
+   * - range line interval / report latency
+     - 2,400 / 10,980 cycles
+     - 2,400 / 10,980 cycles
+   * - equivalence
+     - revision 3 RTL, ECO'd netlist
+     - EQUIVALENT in 14 s
+   * - Liberty views
+     - 0 failures, ``func`` 12.0 ps, ``shift`` 22.6 ps
+     - 0 failures in 152,472 comparisons
+   * - late last window
+     - 19 runs pass, 2 known misses (R31)
+     - 19 on the RTL and 16 on each netlist, 2 known misses each
+
+Release 1.3's column repeats the base's tenth run, whose 17 recorded
+figures the clean base run matched again. Every figure matches.
+
 Release 1.3
 -----------
 
