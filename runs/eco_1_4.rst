@@ -86,6 +86,9 @@ move: ``acc_rdata[0]`` and ``[11:7]`` of the register port,
 ``make eco-edits`` (``eco/map_spares.py``) took 60 spares in clusters 06,
 08, 09, 11, 13 and 14, which lie around the sequencer and the register
 file, at a median of 210 um and at most 368 um from the logic they serve.
+``runs/eco_1_4_spares.txt`` lists each spare with its gate, the split
+buffers and the moved pins, as the script wrote it (the same from the
+clean checkout).
 
 Routing and checks
 ------------------
