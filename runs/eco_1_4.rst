@@ -101,7 +101,8 @@ Routing and checks
    metal_eco: 53 wires taken up
    [INFO DRT-0199]   Number of violations = 0.
 
-``check_antennas`` found no violation on the new wires. ``make
+``check_antennas`` found no violation on the new wires, and the kit's extra
+DRC rules found no marker on the ECO'd GDS (``runs/release.rst``). ``make
 eco-mask-diff`` compared the GDS of the base and of the change: every
 placed cell (312,730 including fill) is the same, and nine masks change,
 Metal1 to Metal5 and Via1 to Via4. TopVia1 to TopMetal2 are unchanged.

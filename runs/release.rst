@@ -116,6 +116,15 @@ Release 1.4's column of the README against the clean ``make signoff``:
 Release 1.3's column repeats the base's tenth run, whose 17 recorded
 figures the clean base run matched again. Every figure matches.
 
+The kit's extra DRC rules (``make drc-extra CONFIG=signoff/kippen_pcd_eco.toml``)
+ran to the end on the ECO'd GDS in the workspace, which equals the clean
+rebuild by its digest, and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6017 s
+           note: density was not checked
+
 Release 1.3
 -----------
 
