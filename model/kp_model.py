@@ -273,10 +273,11 @@ class Channel:
         self.reset()
 
     def reset(self):
-        # A compute reset returns the staging and committed sets, APPLY and the
-        # CPI count to their reset values and keeps the replica RAM. Reports of
-        # the CPIs in flight are lost, which the caller accounts for, because
-        # this model has no notion of time.
+        # A compute reset returns the staging and committed sets, APPLY, the
+        # CPI count and the dropped-CPI fields of STATUS to their reset values
+        # and keeps the replica RAM. Reports of the CPIs in flight are lost,
+        # which the caller accounts for, because this model has no notion of
+        # time.
         self.window = list(RESET_WINDOW)
         self.threshold = RESET_THRESHOLD
         self.staged_window = list(RESET_WINDOW)
@@ -284,6 +285,8 @@ class Channel:
         self.apply = False
         self.cpi_count = 0
         self.count_read = 0
+        self.cpi_dropped = False
+        self.dropped_cpi = 0
 
     def write(self, window=None, threshold=None, apply=False):
         if window is not None:
@@ -298,16 +301,34 @@ class Channel:
         self.cpi_count = value & 15
         self.count_read = value & 15
 
-    def start_cpi(self, pulses, wave):
+    def take_cpi(self):
+        # Copy the parameters at tbi_cpi and return the CPI's count.
         if self.apply:
             self.window = list(self.staged_window)
             self.threshold = self.staged_threshold
             self.apply = False
-        reports = process_cpi(pulses, wave, self.window, self.threshold,
-                              self.replica_a, self.replica_b, self.cpi_count)
-        self.count_read = self.cpi_count
-        self.cpi_count = (self.cpi_count + 1) & 15
-        return reports
+        count = self.cpi_count
+        self.count_read = count
+        self.cpi_count = (count + 1) & 15
+        return count
+
+    def start_cpi(self, pulses, wave):
+        count = self.take_cpi()
+        return process_cpi(pulses, wave, self.window, self.threshold,
+                           self.replica_a, self.replica_b, count)
+
+    def drop_cpi(self):
+        # A CPI whose last window starts more than 64 cycles late sends no
+        # report. It has taken its count and parameters like any other, and
+        # STATUS keeps its count in DROPPED_CPI.
+        self.dropped_cpi = self.take_cpi()
+        self.cpi_dropped = True
+        return []
+
+    def clear_status(self, value):
+        # DROPPED_CPI is read-only and holds until the next drop or reset.
+        if value & 0x80:
+            self.cpi_dropped = False
 
     def run_cpi(self, pulses, wave, apply=False, window=None, threshold=None):
         if apply:

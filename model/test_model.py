@@ -266,6 +266,43 @@ def test_channel_count_write():
     assert channel.count_read == 0 and channel.cpi_count == 0
 
 
+def test_channel_dropped_cpi():
+    replica = chirp_replica()
+    channel = model.Channel(replica, replica)
+    assert not channel.cpi_dropped and channel.dropped_cpi == 0
+    pulses = np.zeros((16, 256, 2), dtype=np.int64)
+    for pulse in range(16):
+        pulses[pulse] = quantize(np.pad(8000 * chirp() * np.exp(2j * np.pi * 3 * pulse / 16), (40, 152)))
+
+    # A dropped CPI sends nothing, but takes its count and APPLY.
+    channel.write_count(9)
+    channel.write([0x4000] * 16, 0x0A0, True)
+    assert channel.drop_cpi() == []
+    assert channel.cpi_dropped and channel.dropped_cpi == 9 and channel.count_read == 9
+    assert not channel.apply and channel.threshold == 0x0A0
+
+    # The next CPI runs on the committed set with the next count.
+    reports = channel.run_cpi(pulses, 0)
+    assert reports and all(word >> 28 == 10 for word in reports)
+    fresh = model.Channel(replica, replica)
+    fresh.write_count(10)
+    assert reports == fresh.run_cpi(pulses, 0, True, [0x4000] * 16, 0x0A0)
+    assert channel.cpi_dropped and channel.dropped_cpi == 9
+
+    # Writing 1 clears CPI_DROPPED only, and DROPPED_CPI holds until the
+    # next drop.
+    channel.clear_status(0x7F)
+    assert channel.cpi_dropped
+    channel.clear_status(0xF80)
+    assert not channel.cpi_dropped and channel.dropped_cpi == 9
+    channel.drop_cpi()
+    assert channel.cpi_dropped and channel.dropped_cpi == 11
+
+    # A compute reset clears both.
+    channel.reset()
+    assert not channel.cpi_dropped and channel.dropped_cpi == 0
+
+
 # Committed cases
 
 def read_hex(path):

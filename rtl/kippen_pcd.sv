@@ -159,6 +159,8 @@ module kippen_pcd
   logic [3:0]   cpi_count;
   logic         count_write;
   logic [5:0]   status_set;
+  logic         cpi_dropped;
+  logic [3:0]   dropped_cpi;
   logic [1:0]   replica_busy;
   logic [15:0]  cpi_state;
   logic [255:0] set0_window;
@@ -264,6 +266,8 @@ module kippen_pcd
     .cpi_wave       (cpi_wave),
     .cpi_count      (cpi_count),
     .status_set     (status_set),
+    .cpi_dropped    (cpi_dropped),
+    .dropped_cpi    (dropped_cpi),
     .replica_busy   (replica_busy),
     .cpi_state      (cpi_state),
     .count_write    (count_write),
@@ -573,6 +577,8 @@ module kippen_pcd
     .cpi_wave       (cpi_wave),
     .cpi_count      (cpi_count),
     .status_set     (status_set),
+    .cpi_dropped    (cpi_dropped),
+    .dropped_cpi    (dropped_cpi),
     .replica_busy   (replica_busy),
     .cpi_state      (cpi_state),
     .count_write    (count_write),

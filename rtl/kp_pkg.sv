@@ -17,6 +17,12 @@ package kp_pkg;
   parameter int T_CFAR = 8896;
   parameter int CFAR_REPORT_DELAY = 22;
 
+  // A CPI whose last window would start its forward transform more than
+  // LAST_LATE_LIMIT cycles late is dropped. The next CPI's first window
+  // cannot start before NEXT_CPI_START.
+  parameter int LAST_LATE_LIMIT = 64;
+  parameter int NEXT_CPI_START = 2048;
+
   // wave select
   parameter logic [1:0] WAVE_A = 2'd0;
   parameter logic [1:0] WAVE_B = 2'd1;
@@ -31,5 +37,6 @@ package kp_pkg;
   parameter int ST_WAVE_RESERVED = 4;
   parameter int ST_WINDOW_LATE = 5;
   parameter int ST_REPLICA_CLASH = 6;
+  parameter int ST_CPI_DROPPED = 7;
 
 endpackage

@@ -23,6 +23,8 @@ module kp_regs (
   input  logic [5:0]   status_set,
   input  logic [1:0]   replica_busy,
   input  logic [15:0]  cpi_state,
+  input  logic         cpi_dropped,
+  input  logic [3:0]   dropped_cpi,
   output logic         count_write,
   output logic [255:0] set0_window,
   output logic [255:0] set1_window,
@@ -34,7 +36,7 @@ module kp_regs (
   output logic [3:0]   set1_cpi
 );
 
-  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0002;
+  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0003;
   localparam logic [255:0] WINDOW_RESET = {16{16'h7FFF}};
   localparam logic [11:0]  THRESHOLD_RESET = 12'h0C0;
 
@@ -42,7 +44,7 @@ module kp_regs (
   logic [11:0]  staged_threshold;
   logic         apply_pending;
   logic         last_half;
-  logic [6:0]   status;
+  logic [7:0]   status;
   logic         replica_write;
   logic         replica_clash;
 
@@ -57,7 +59,7 @@ module kp_regs (
   logic         window_write;
   logic         threshold_write;
   logic         apply_write;
-  logic [6:0]   status_clear;
+  logic [7:0]   status_clear;
   logic [15:0]  window_word;
   logic [31:0]  read_value;
   logic [255:0] load_window;
@@ -83,7 +85,7 @@ module kp_regs (
   assign window_write = local_write && in_window;
   assign threshold_write = local_write && at_threshold;
   assign apply_write = local_write && at_control && acc_wdata[0];
-  assign status_clear = (local_write && at_status) ? acc_wdata[6:0] : 7'd0;
+  assign status_clear = (local_write && at_status) ? acc_wdata[7:0] : 8'd0;
   assign count_write = local_write && at_cpi_state;
 
   // A replica write that lands while that replica is in use is flagged; it
@@ -106,7 +108,7 @@ module kp_regs (
       read_value = {31'd0, apply_pending};
     end
     if (at_status) begin
-      read_value = {25'd0, status};
+      read_value = {20'd0, dropped_cpi, status};
     end
     if (at_cpi_state) begin
       read_value = {16'd0, cpi_state};
@@ -173,9 +175,9 @@ module kp_regs (
   // update the sticky flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= 7'd0;
+      status <= 8'd0;
     end else begin
-      status <= (status & ~status_clear) | {replica_clash, status_set};
+      status <= (status & ~status_clear) | {cpi_dropped, replica_clash, status_set};
     end
   end
 

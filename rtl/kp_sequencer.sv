@@ -67,6 +67,8 @@ module kp_sequencer
   output logic [5:0]   status_set,
   output logic [1:0]   replica_busy,
   output logic [15:0]  cpi_state,
+  output logic         cpi_dropped,
+  output logic [3:0]   dropped_cpi,
   input  logic         count_write,
   input  logic [3:0]   count_value
 );
@@ -152,6 +154,9 @@ module kp_sequencer
   logic          unit0_end;
   logic          fwd_go;
   logic          fwd_due;
+  logic          start_too_late;
+  logic          fwd_run;
+  logic          fwd_drop;
   logic          unit0_release;
   logic          ct_start_unit0;
 
@@ -162,6 +167,8 @@ module kp_sequencer
   logic [POST_WIDTH-1:0] post_count;
   logic                  post_running;
   logic [1:0]            post_wave;
+  logic                  lost_half;
+  logic [3:0]            lost_cpi;
 
   // classify the strobe
   assign strobe_open = tb_pulse & window_open;
@@ -276,6 +283,20 @@ module kp_sequencer
   assign unit0_end = unit0_ending & ~unit0_busy;
   assign fwd_due = |(unit0_ptr & is_ready & (buffer_due | ({WORK_BUFFERS{due_now}} & due_buffer)));
   assign fwd_go = (unit0_step == S_IDLE) & fwd_due;
+
+  // drop the CPI if its last window would start too late
+  // With two units, the only window that can start between these counts of
+  // the post-CPI timeline is the CPI's last one. Unit 0 then takes it
+  // straight to the end of its multiply step without starting the
+  // transform, and the CPI's Doppler and CFAR passes never start, so the
+  // corner-turn writer and the post clients never meet on one half. With one
+  // unit the earlier windows can start in that range too, so the rule is
+  // left out there.
+  assign start_too_late = !SINGLE & post_running
+                        & (post_count >= POST_WIDTH'(T_FWD_START + LAST_LATE_LIMIT))
+                        & (post_count < POST_WIDTH'(NEXT_CPI_START));
+  assign fwd_drop = fwd_go & start_too_late;
+  assign fwd_run = fwd_go & ~start_too_late;
   assign unit0_release = unit0_end & (SINGLE ? (unit0_step == S_CT) : (unit0_step == S_MULT));
   assign ct_start_unit0 = SINGLE & unit0_end & (unit0_step == S_INV);
   assign rtu0_inverse = unit0_step == S_INV;
@@ -288,14 +309,16 @@ module kp_sequencer
       unit0_ptr <= FIRST_BUFFER;
       rtu0_start <= 1'b0;
     end else begin
-      rtu0_start <= fwd_go | (unit0_end & (unit0_step == S_FWD)) | (SINGLE & unit0_end & (unit0_step == S_MULT));
-      if (unit0_done) begin
+      rtu0_start <= fwd_run | (unit0_end & (unit0_step == S_FWD)) | (SINGLE & unit0_end & (unit0_step == S_MULT));
+      if (unit0_done | fwd_drop) begin
         unit0_ending <= 1'b1;
       end else if (unit0_end) begin
         unit0_ending <= 1'b0;
       end
-      if (fwd_go) begin
+      if (fwd_run) begin
         unit0_step <= S_FWD;
+      end else if (fwd_drop) begin
+        unit0_step <= S_MULT;
       end else if (unit0_end) begin
         case (unit0_step)
           S_FWD: unit0_step <= S_MULT;
@@ -499,8 +522,20 @@ module kp_sequencer
           post_running <= 1'b0;
         end
       end
+
+      // stop the timeline of a dropped CPI
+      if (fwd_drop) begin
+        post_running <= 1'b0;
+      end
     end
   end
+
+  // name the CPI lost in the cycle before
+  // Its count is still in its half's parameter set: a dropped CPI's half is
+  // the processed one, and an early CPI's half is the one being refilled,
+  // whose set is rewritten only at the end of this cycle.
+  assign lost_half = status_set[ST_CPI_EARLY] ? fill_half : post_half;
+  assign lost_cpi = lost_half ? set1_cpi : set0_cpi;
 
   // select the parameter set of the processed half
   assign post_wave = post_half ? set1_wave : set0_wave;
@@ -522,7 +557,13 @@ module kp_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_set <= '0;
+      cpi_dropped <= 1'b0;
+      dropped_cpi <= 4'd0;
     end else begin
+      cpi_dropped <= fwd_drop | cpi_early;
+      if (cpi_dropped) begin
+        dropped_cpi <= lost_cpi;
+      end
       status_set[ST_STROBE_IGNORED] <= strobe_open;
       status_set[ST_OVERRUN] <= overrun;
       status_set[ST_PULSE_EXTRA] <= pulse_extra;

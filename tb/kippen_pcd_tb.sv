@@ -178,6 +178,10 @@ module kippen_pcd_tb;
         run_port_reset();
       "replica_busy":
         run_replica_busy();
+      "late_kept":
+        run_late_kept();
+      "late_dropped":
+        run_late_dropped();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -9,18 +9,19 @@ localparam logic [9:0] ADDR_STATUS = 10'h212;
 localparam logic [9:0] ADDR_CPI_STATE = 10'h213;
 localparam logic [9:0] ADDR_IDENT = 10'h214;
 
-localparam logic [31:0] IDENT_VALUE = 32'h4B50_0002;
+localparam logic [31:0] IDENT_VALUE = 32'h4B50_0003;
 localparam logic [15:0] WINDOW_RESET = 16'h7FFF;
 localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
 
-localparam logic [6:0] STROBE_IGNORED = 7'h01;
-localparam logic [6:0] OVERRUN = 7'h02;
-localparam logic [6:0] PULSE_EXTRA = 7'h04;
-localparam logic [6:0] CPI_EARLY = 7'h08;
-localparam logic [6:0] WAVE_RESERVED = 7'h10;
-localparam logic [6:0] WINDOW_LATE = 7'h20;
-localparam logic [6:0] REPLICA_CLASH = 7'h40;
-localparam logic [31:0] STATUS_MASK = 32'h7F;
+localparam logic [7:0] STROBE_IGNORED = 8'h01;
+localparam logic [7:0] OVERRUN = 8'h02;
+localparam logic [7:0] PULSE_EXTRA = 8'h04;
+localparam logic [7:0] CPI_EARLY = 8'h08;
+localparam logic [7:0] WAVE_RESERVED = 8'h10;
+localparam logic [7:0] WINDOW_LATE = 8'h20;
+localparam logic [7:0] REPLICA_CLASH = 8'h40;
+localparam logic [7:0] CPI_DROPPED = 8'h80;
+localparam logic [31:0] STATUS_MASK = 32'hFFF;
 
 // CPI_STATE fields
 localparam logic [31:0] CPI_STATE_MASK = 32'hF1FF;
@@ -155,13 +156,18 @@ task automatic reg_expect(input logic [9:0] addr, input logic [31:0] expected, i
   end
 endtask
 
-task automatic expect_status(input logic [6:0] flags, input string what);
-  reg_expect(ADDR_STATUS, {25'h0, flags}, STATUS_MASK, what);
-  $display("[%0d] host: STATUS %02h checked, %s", cycle, flags, what);
+// STATUS bits 11:8 (DROPPED_CPI) hold the count of the last dropped CPI
+// until the next drop or a compute reset, so every STATUS check expects the
+// run's own value.
+logic [3:0] dropped_expected = 4'h0;
+
+task automatic expect_status(input logic [7:0] flags, input string what);
+  reg_expect(ADDR_STATUS, {20'h0, dropped_expected, flags}, STATUS_MASK, what);
+  $display("[%0d] host: STATUS %03h checked, %s", cycle, {dropped_expected, flags}, what);
 endtask
 
-task automatic clear_status(input logic [6:0] flags);
-  reg_write(ADDR_STATUS, {25'h0, flags});
+task automatic clear_status(input logic [7:0] flags);
+  reg_write(ADDR_STATUS, {24'h0, flags});
 endtask
 
 // busy bits that a CPI with this wave select sets while it is framed

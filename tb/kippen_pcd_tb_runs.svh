@@ -2,13 +2,13 @@
 
 function automatic string default_case(input string test);
   case (test)
-    "regs", "resets", "framing", "jitter", "pri8000", "port_reset": return "chirp";
+    "regs", "resets", "framing", "jitter", "pri8000", "port_reset", "late_kept", "late_dropped": return "chirp";
     default: return test;
   endcase
 endfunction
 
-function automatic logic [6:0] case_flags();
-  logic [6:0] flags;
+function automatic logic [7:0] case_flags();
+  logic [7:0] flags;
 
   flags = '0;
   for (int c = 0; c < case_cpis; c++) begin
@@ -87,10 +87,10 @@ task automatic window_late_polls();
       @(posedge reg_clk);
     reg_read(ADDR_STATUS, data);
     if (data[5] !== 1'b0)
-      fail($sformatf("STATUS reads %02h %0d cycles after the last sample of run CPI %0d: WINDOW_LATE set",
-                     data[6:0], cycle - rc_last_sample[r], r));
+      fail($sformatf("STATUS reads %03h %0d cycles after the last sample of run CPI %0d: WINDOW_LATE set",
+                     data[11:0], cycle - rc_last_sample[r], r));
     else if ((data & STATUS_MASK) !== 32'h0)
-      fail($sformatf("STATUS reads %02h after the last sample of run CPI %0d, expected 00", data[6:0], r));
+      fail($sformatf("STATUS reads %03h after the last sample of run CPI %0d, expected 000", data[11:0], r));
     else
       $display("[%0d] host: STATUS 00 %0d cycles after the last sample of run CPI %0d", cycle,
                cycle - rc_last_sample[r], r);
@@ -140,7 +140,7 @@ endfunction
 
 // Cases played back to back
 task automatic run_case_test(input int spacing, input bit aligned);
-  logic [6:0] flags;
+  logic [7:0] flags;
   longint latency;
 
   load_case(case_name);
@@ -253,6 +253,8 @@ task automatic regs_map();
   reg_expect(ADDR_THRESHOLD, {20'h0, THRESHOLD_RESET}, 32'hFFF, "THRESHOLD reset value");
   reg_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL reset value");
   reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS reset value");
+  reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+  reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS after writing ones, DROPPED_CPI read-only");
   reg_expect(ADDR_CPI_STATE, 32'h0, CPI_STATE_MASK, "CPI_STATE reset value");
   reg_expect(ADDR_IDENT, IDENT_VALUE, 32'hFFFF_FFFF, "IDENT");
 
@@ -796,7 +798,12 @@ task automatic run_resets();
 endtask
 
 // Framing rule and error cases
+
+// count of the CPI that the late CPIs at the end drop early
+logic [3:0] framing_early_count = 4'h0;
+
 task automatic run_framing();
+  logic [31:0] data;
   longint planned;
   longint first_sample;
   longint at;
@@ -843,9 +850,16 @@ task automatic run_framing();
       host_wait_clk(6);
       reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK & ~32'(CPI_EARLY), "tbi_cpi after a reserved one");
       clear_status(7'h7F);
+
+      // An early tbi_cpi drops the CPI being framed, whose count COUNT reads
+      // until then.
+      reg_read(ADDR_CPI_STATE, data);
       host_wait_clk(7);
-      expect_status(CPI_EARLY, "tbi_cpi after 3 windows");
-      clear_status(CPI_EARLY);
+      dropped_expected = data[3:0];
+      expect_status(CPI_EARLY | CPI_DROPPED, "tbi_cpi after 3 windows");
+      clear_status(CPI_EARLY | CPI_DROPPED);
+      reg_read(ADDR_CPI_STATE, data);
+      framing_early_count = data[3:0];
       host_wait_clk(8);
       expect_status(WINDOW_LATE, "window 2,104 cycles after the previous one");
       clear_status(WINDOW_LATE);
@@ -946,6 +960,7 @@ task automatic run_framing();
       clk_wait_host(10);
     end
   join
+  framing_late_cpis();
 endtask
 
 // Register-port resets while a replica write waits behind a multiply
@@ -1102,7 +1117,7 @@ task automatic placed_port_reset(input int window, input int free, input int del
                    data === 32'h0 ? ", the waiting write's read data" : ""));
   reg_transfer(1'b0, ADDR_STATUS, 32'h0, data, waited);
   if ((data & STATUS_MASK) !== 32'h0)
-    fail($sformatf("port reset %0d: STATUS reads %02h after the reset, expected 00", port_resets, data[6:0]));
+    fail($sformatf("port reset %0d: STATUS reads %03h after the reset, expected 000", port_resets, data[11:0]));
 
   // the waiting write lands whole or not at all
   reg_transfer(1'b0, replica_address(free, k), 32'h0, data, waited);
@@ -1525,4 +1540,370 @@ task automatic run_replica_busy();
       clk_wait_host(2);
     end
   join
+endtask
+
+// Late last window
+
+// A window's forward transform is due 32 cycles after the window completes,
+// and starts no sooner than 2,380 cycles after the one before (the 2,378
+// cycles of unit 0 and 2 of start-up). A CPI whose last window starts more
+// than 64 cycles late is dropped.
+localparam int FORWARD_DUE = 32;
+localparam int UNIT0_INTERVAL = 2380;
+localparam int LATE_KEPT_MOST = 64;
+localparam int LATE_STATUS_AT = 300;
+
+// Lateness at which each window of the next played CPI is placed, 0 for the
+// grid
+int late_plan [16] = '{default: 0};
+
+// Port windows before late_port_base are left out of the lateness, and
+// late_windows counts the windows strobed since.
+int late_port_base = 0;
+int late_windows = 0;
+
+// Measured lateness of each run CPI: its last window, and whether any of
+// its windows started late
+int late_last [MAX_RUN_CPIS] = '{default: -1};
+bit late_any [MAX_RUN_CPIS];
+
+// Forward-transform start of port window i, from the completions measured
+// at the ports
+function automatic longint forward_start(input int i);
+  longint start;
+
+  start = port_window_done[late_port_base] + FORWARD_DUE;
+  for (int k = late_port_base + 1; k <= i; k++) begin
+    start += UNIT0_INTERVAL;
+    if (port_window_done[k] + FORWARD_DUE > start)
+      start = port_window_done[k] + FORWARD_DUE;
+  end
+  return start;
+endfunction
+
+function automatic int window_lateness(input int i);
+  return int'(forward_start(i) - port_window_done[i] - FORWARD_DUE);
+endfunction
+
+// Move the sample grid so that a sample falls in cycle first. The first
+// sample of the new grid comes at least 16 cycles after the last of the old
+// one, so samples stay at least 8 cycles apart.
+task automatic move_grid(input longint first);
+  if (feed_open || arm_pending || first < drive_cycle + 16) begin
+    fail($sformatf("bench: sample grid cannot move to cycle %0d at cycle %0d", first, drive_cycle));
+    return;
+  end
+  grid_origin = first - sample_spacing * ((first - drive_cycle - 16) / sample_spacing);
+endtask
+
+// Start counting lateness from the next window, once every earlier one has
+// completed at the ports.
+task automatic late_start();
+  while (feed_open || arm_pending || port_open || port_armed)
+    step();
+  idle(2);
+  late_port_base = port_window_done.size();
+  late_windows = 0;
+endtask
+
+// Play case CPI c with its strobes every pulse_interval cycles from planned.
+// A window with a lateness in late_plan is placed instead so that it starts
+// that late, going by the measured completions of the windows before it,
+// and the strobes after it follow it. The next CPI keeps the grid of the
+// first strobe. The CPI is expected to report only if its last window is
+// measured at most 64 cycles late.
+task automatic play_late_cpi(input int c, inout longint planned, output int run_cpi);
+  longint cpi_first;
+  longint at;
+  longint first;
+  longint gap;
+  int     base;
+  int     late;
+  string  lateness;
+  string  outcome;
+
+  base = late_port_base + late_windows;
+  run_cpi = -1;
+  for (int p = 0; p < 16; p++) begin
+    if (planned <= drive_cycle + 16)
+      planned = drive_cycle + 32;
+    at = aligned_strobe(planned, strobe_lead);
+    if (late_plan[p] > 0) begin
+      if (base + p == late_port_base)
+        fail("bench: the first window of a run cannot be placed late");
+      while (port_window_done.size() < base + p)
+        step();
+      first = forward_start(base + p - 1) + UNIT0_INTERVAL - FORWARD_DUE - late_plan[p] - 255 * sample_spacing;
+      move_grid(first);
+      at = first - strobe_lead;
+    end
+    if (p == 15)
+      run_cpi = expect_cpi(c, 1'b1);
+    strobe_at(at, p == 0, cpi_wave(c), 256 * (case_pulse_first[c] + p), p == 15 ? run_cpi : -1);
+    late_windows++;
+    if (p == 0) begin
+      cpi_first = at;
+      cpis_sent++;
+      $display("[%0d] case CPI %0d: tbi_cpi, wave %0d, last window placed %0d cycles late", drive_cycle, c,
+               cpi_wave(c), late_plan[15]);
+    end
+    planned = at + pulse_interval;
+  end
+  planned = cpi_first + 16 * pulse_interval;
+
+  // measure the CPI's windows at the ports
+  while (port_window_done.size() < base + 16)
+    step();
+  lateness = "";
+  late_any[run_cpi] = 1'b0;
+  for (int p = 0; p < 16; p++) begin
+    late = window_lateness(base + p);
+    lateness = {lateness, $sformatf(" %0d", late)};
+    if (late > 0)
+      late_any[run_cpi] = 1'b1;
+    if (late_plan[p] > 0 && late != late_plan[p])
+      fail($sformatf("bench: window %0d of run CPI %0d starts %0d cycles late, placed for %0d", p + 1, run_cpi,
+                     late, late_plan[p]));
+  end
+  gap = port_window_done[base + 15] - port_window_done[base + 14];
+  rc_expect[run_cpi] = late <= LATE_KEPT_MOST;
+  late_last[run_cpi] = late;
+  outcome = rc_expect[run_cpi] ? "reports" : "is dropped";
+  $display("[%0d] late: run CPI %0d: last window completes %0d cycles after window 15 and starts %0d cycles late, so the CPI %s; lateness of windows 1 to 16:%s",
+           cycle, run_cpi, gap, late, outcome, lateness);
+endtask
+
+// Read STATUS once run CPI r's last window is past its latest start, and
+// check WINDOW_LATE, CPI_DROPPED and DROPPED_CPI against the measured
+// lateness.
+task automatic late_status_check(input int r);
+  logic [7:0] flags;
+
+  while (run_cpis <= r || late_last[r] < 0 || rc_last_sample[r] < 0)
+    @(posedge reg_clk);
+  while (cycle < rc_last_sample[r] + LATE_STATUS_AT)
+    @(posedge reg_clk);
+  if (rc_count[r] < 0)
+    fail($sformatf("bench: run CPI %0d has no planned count", r));
+  flags = late_any[r] ? WINDOW_LATE : 8'h00;
+  if (!rc_expect[r]) begin
+    flags |= CPI_DROPPED;
+    dropped_expected = 4'(rc_count[r]);
+  end
+  expect_status(flags, $sformatf("run CPI %0d (count %0d), last window %0d cycles late", r, rc_count[r],
+                                 late_last[r]));
+endtask
+
+// Reset the compute domain alone between CPIs and read STATUS in the first
+// reg_clk cycle after.
+task automatic late_compute_reset();
+  host_acquire();
+  rst_n = 1'b0;
+  cut_reports(cycle);
+  repeat (30) @(posedge clk);
+  @(posedge reg_clk);
+  #1.0;
+  rst_n = 1'b1;
+  host_release();
+  dropped_expected = 4'h0;
+  expect_status(8'h00, "STATUS in the first cycle after a compute reset");
+endtask
+
+// Counts of the run CPIs, so that DROPPED_CPI differs from its reset value
+localparam logic [3:0] LATE_FIRST_COUNT = 4'h9;
+
+// A last window 64 cycles late after one short gap, a normal CPI, and a
+// last window 64 cycles late after a chain of late windows. The chain starts
+// with window 9 100 cycles late, whose lateness carries to window 13, and
+// ends with windows 15 and 16 30 and 64 cycles late.
+task automatic run_late_kept();
+  longint planned;
+  int     run_cpi;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  if (case_cpis < 2)
+    fail($sformatf("case %s: late_kept needs at least 2 CPIs", case_name));
+  cycle_limit = case_budget(45000);
+  pulse_interval = 2400;
+  for (int r = 0; r < 3; r++)
+    planned_count[r] = r;
+  start_stream(8);
+
+  fork
+    begin
+      expect_status(8'h00, "STATUS after reset");
+      load_replicas(replica_used(0), replica_used(1));
+      host_cpi_jobs(1'b0);
+    end
+
+    begin
+      late_status_check(0);
+      clear_status(WINDOW_LATE);
+      late_status_check(1);
+      late_status_check(2);
+      clear_status(WINDOW_LATE);
+      expect_status(8'h00, "STATUS after writing 1 to WINDOW_LATE");
+    end
+
+    begin
+      late_start();
+      planned = drive_cycle + 64;
+      for (int k = 0; k < 3; k++) begin
+        while (k < case_cpis && jobs_done <= k)
+          step();
+        late_plan = '{default: 0};
+        if (k != 1)
+          late_plan[15] = LATE_KEPT_MOST;
+        if (k == 2) begin
+          late_plan[8] = 100;
+          late_plan[14] = 30;
+        end
+        play_late_cpi(k == 0 ? 0 : 1, planned, run_cpi);
+      end
+      wait_reports();
+    end
+  join
+
+  for (int r = 0; r < 3; r++) begin
+    if (!rc_expect[r] || rc_matched[r] != cpi_reports(rc_case[r]))
+      fail($sformatf("late_kept: run CPI %0d matched %0d of %0d reports", r, rc_matched[r], cpi_reports(rc_case[r])));
+  end
+  expect_status(8'h00, "STATUS at the end");
+endtask
+
+// Two dropped CPIs, each followed by a normal one. The first last window
+// starts 65 cycles late after one short gap, the second after windows 15
+// and 16 30 and 65 cycles late. Between them the run resets the register
+// port alone and checks that DROPPED_CPI is read-only and CPI_DROPPED is
+// cleared only by writing 1. A compute reset at the end clears both.
+task automatic run_late_dropped();
+  longint planned;
+  int     run_cpi;
+
+  load_case(case_name);
+  if (case_cpis == 0)
+    return;
+  if (case_cpis < 2)
+    fail($sformatf("case %s: late_dropped needs at least 2 CPIs", case_name));
+  cycle_limit = case_budget(2 * 45000);
+  pulse_interval = 2400;
+  for (int r = 0; r < 4; r++)
+    planned_count[r] = (int'(LATE_FIRST_COUNT) + r) % 16;
+  start_stream(8);
+
+  fork
+    begin
+      expect_status(8'h00, "STATUS after reset");
+      reg_write(ADDR_CPI_STATE, {28'h0, LATE_FIRST_COUNT});
+      load_replicas(replica_used(0), replica_used(1));
+      host_cpi_jobs(1'b0);
+    end
+
+    begin
+      late_status_check(0);
+
+      // a register-port reset alone keeps both fields
+      host_acquire();
+      reg_rst_n = 1'b0;
+      repeat (3) @(posedge reg_clk);
+      #1.5;
+      reg_rst_n = 1'b1;
+      host_release();
+      expect_status(WINDOW_LATE | CPI_DROPPED, "STATUS in the first cycle after a register-port reset");
+
+      // only a 1 in bit 7 clears CPI_DROPPED, and DROPPED_CPI ignores writes
+      clear_status(8'h00);
+      expect_status(WINDOW_LATE | CPI_DROPPED, "STATUS after writing 0");
+      reg_write(ADDR_STATUS, {20'h0, ~dropped_expected, 8'h7F});
+      expect_status(CPI_DROPPED, "STATUS after writing 1 to the other flags and the complement of DROPPED_CPI");
+      clear_status(CPI_DROPPED);
+      expect_status(8'h00, "STATUS after writing 1 to CPI_DROPPED");
+
+      late_status_check(1);
+      late_status_check(2);
+      clear_status(8'hFF);
+      expect_status(8'h00, "STATUS after writing 1 to every flag");
+      late_status_check(3);
+      host_stage = 1;
+
+      host_wait_clk(1);
+      late_compute_reset();
+      host_stage = 2;
+    end
+
+    begin
+      late_start();
+      planned = drive_cycle + 64;
+      for (int k = 0; k < 4; k++) begin
+        while (k < case_cpis && jobs_done <= k)
+          step();
+        late_plan = '{default: 0};
+        if (k == 0 || k == 2)
+          late_plan[15] = LATE_KEPT_MOST + 1;
+        if (k == 2)
+          late_plan[14] = 30;
+        play_late_cpi(k == 0 ? 0 : 1, planned, run_cpi);
+      end
+      wait_reports();
+      clk_stage = 1;
+      clk_wait_host(2);
+    end
+  join
+
+  for (int r = 0; r < 4; r++) begin
+    if (rc_expect[r] != (r % 2 == 1))
+      fail($sformatf("late_dropped: run CPI %0d %s", r, rc_expect[r] ? "was kept" : "was dropped"));
+    else if (rc_expect[r] && rc_matched[r] != cpi_reports(rc_case[r]))
+      fail($sformatf("late_dropped: run CPI %0d matched %0d of %0d reports", r, rc_matched[r], cpi_reports(rc_case[r])));
+  end
+endtask
+
+// Framing ends with case CPI 0 played three more times on its committed
+// set: with the last window 64 cycles late, 65 cycles late and on the grid.
+// The first tbi_cpi follows a CPI of 3 windows, which it drops early.
+localparam logic [3:0] FRAMING_LATE_COUNT = 4'h5;
+
+task automatic framing_late_cpis();
+  longint planned;
+  int     run_cpi;
+  int     first_run;
+
+  first_run = run_cpis;
+  for (int k = 0; k < 3; k++)
+    planned_count[first_run + k] = (int'(FRAMING_LATE_COUNT) + k) % 16;
+  cycle_limit = cycle + 4 * 45000;
+
+  fork
+    begin
+      reg_write(ADDR_CPI_STATE, {28'h0, FRAMING_LATE_COUNT});
+      host_stage = 11;
+      while (cpis_sent == 0)
+        @(posedge reg_clk);
+      repeat (4) @(posedge reg_clk);
+      dropped_expected = framing_early_count;
+      expect_status(CPI_EARLY | CPI_DROPPED, "tbi_cpi after a CPI of 3 windows");
+      clear_status(CPI_EARLY | CPI_DROPPED);
+      late_status_check(first_run);
+      clear_status(WINDOW_LATE);
+      late_status_check(first_run + 1);
+      clear_status(WINDOW_LATE | CPI_DROPPED);
+      late_status_check(first_run + 2);
+    end
+
+    begin
+      clk_wait_host(11);
+      late_start();
+      planned = drive_cycle + 64;
+      for (int k = 0; k < 3; k++) begin
+        late_plan = '{default: 0};
+        if (k < 2)
+          late_plan[15] = LATE_KEPT_MOST + k;
+        play_late_cpi(0, planned, run_cpi);
+      end
+      wait_reports();
+    end
+  join
+  expect_status(8'h00, "STATUS at the end, with DROPPED_CPI held");
 endtask

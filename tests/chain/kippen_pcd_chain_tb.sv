@@ -21,7 +21,7 @@ module kippen_pcd_chain_tb;
   localparam logic [9:0] ADDR_IDENT = 10'h214;
 
   localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
-  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0002;
+  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0003;
 
   // reset runs
   localparam int RESET_COPY = 2;
@@ -1178,7 +1178,7 @@ module kippen_pcd_chain_tb;
 
     // no flag in any copy
     reg_read(ADDR_STATUS, data);
-    if (data[6:0] !== 7'h00)
+    if (data[11:0] !== 12'h000)
       fail($sformatf("STATUS reads %08h after the last CPI, expected no flag", data));
     reg_read(ADDR_CPI_STATE, data);
     $display("[%0d] host: STATUS and CPI_STATE (%08h) as expected in every copy", cycle, data);
