@@ -25,7 +25,7 @@ SYNTH_SOURCES := $(foreach f,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(SYNTH_FILE
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CLK_PERIOD_NS=$(LAYOUT_CLK_PERIOD_NS) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/synth.v \
   CTS_ARGS="$(LAYPNR_CTS_ARGS)" PRE_FLOORPLAN_TCL=$(LAYPNR_FLOORPLAN_TCL) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -60,18 +60,18 @@ $(LAYPNR_FLOORPLAN_TCL): $(TOOLS_DIR)/flow.mk
 STAMPS := $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 SYNTH_INPUTS = $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
 LAYOUT_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl kippen_pcd.pins tracks.tcl \
-  fastroute.tcl scan_swap.tcl pdn.tcl scan_stitch.tcl ties.tcl port_buffers.tcl spares.tcl pre_resize.tcl cts_repair.tcl) $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+  fastroute.tcl scan_swap.tcl pdn.tcl global_place_after.tcl capture_place.tcl scan_stitch.tcl ties.tcl port_buffers.tcl spares.tcl pre_resize.tcl cts_repair.tcl) $(SDC_FILE) $(TOOLS_DIR)/flow.mk
 
 FORCE:
 
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $(SYNTH_INPUTS) | sha256sum > $@.new
+	@{ echo "clk $(LAYOUT_CLK_PERIOD_NS)"; cat $(SYNTH_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: synthesis inputs changed"; fi
 
 $(STAMPS)/layout.sha: FORCE
 	@mkdir -p $(@D) $(RESULTS)
-	@cat $(LAYOUT_INPUTS) | sha256sum > $@.new
+	@{ echo "clk $(LAYOUT_CLK_PERIOD_NS)"; cat $(LAYOUT_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; \
 	  echo "flow: layout inputs changed, layout results cleared"; fi
 
@@ -82,7 +82,7 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "flow: synthesis of $(SYNTH_FILE_LIST) into $(SYNTH_DIR)"
 	cd $(PROJECT_DIR) && DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_FILE_LIST=$(SYNTH_FILE_LIST) \
-	SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$(SIGNOFF_MODE) \
+	SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$(SIGNOFF_MODE) CLK_PERIOD_NS=$(LAYOUT_CLK_PERIOD_NS) \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" SYNTH_SLOW_LIBS="$(SLOW_LIB_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) \
@@ -163,7 +163,7 @@ ECO_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/rc_corners.tcl $(PR
 
 $(STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D) $(RESULTS)
-	@cat $(ECO_INPUTS) | sha256sum > $@.new
+	@{ echo "clk $(LAYOUT_CLK_PERIOD_NS)"; cat $(ECO_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(RESULTS)/5_4_eco* $(RESULTS)/6_*; \
 	  echo "flow: ECO inputs changed, ECO and final results cleared"; fi
 
