@@ -13,8 +13,21 @@ if {$mode ni {func shift}} {
 }
 
 # Clocks
+# CLK_PERIOD_NS gives clk's period in mode func: 8.51 ns at the
+# specification's speed and 7.40 ns at the 135 MHz grade (specification,
+# Speed grades). Scan shift runs at 40 ns in both.
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_func_period $::env(CLK_PERIOD_NS)
+} elseif {[info exists ::CLK_PERIOD_NS]} {
+  set clk_func_period $::CLK_PERIOD_NS
+} else {
+  error "kippen_pcd.sdc: CLK_PERIOD_NS is not set (8.51 or 7.40)"
+}
+if {![string is double -strict $clk_func_period] || $clk_func_period < 7.40 || $clk_func_period > 8.51} {
+  error "kippen_pcd.sdc: CLK_PERIOD_NS '$clk_func_period' lies outside 7.40 to 8.51 ns"
+}
 if {$mode eq "func"} {
-  set clk_period 8.51
+  set clk_period $clk_func_period
 } else {
   set clk_period 40.0
 }

@@ -18,6 +18,14 @@ export VERILOG_FILES = $(if $(wildcard $(RTL_LIST)),$(addprefix $(PROJECT_DIR)/,
 export SDC_FILE = $(PROJECT_DIR)/constraints/kippen_pcd.sdc
 export SIGNOFF_MODE = func
 
+# Clock period
+# Synthesis, placement, the tree and every repair run at the 135 MHz
+# grade's 7.40 ns, and the one layout is signed off at both grades
+# (specification, Speed grades). Views and timing reports of a grade take
+# CLK_PERIOD_NS on make's command line.
+LAYOUT_CLK_PERIOD_NS := 7.40
+export CLK_PERIOD_NS ?= $(LAYOUT_CLK_PERIOD_NS)
+
 # SRAM macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -79,7 +87,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.25
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_after.tcl
 
 # Tie cells and port buffers
 # Each tie serves up to eight nearby pins once the cells have places. Each

@@ -21,3 +21,18 @@ start = "$base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change on the base layout as taped out"
+
+# A change is signed off at the specification's clk period
+[[mode]]
+name = "func"
+sdc = ["constraints/kippen_pcd.sdc"]
+vars = { CLK_PERIOD_NS = "8.51" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kippen_pcd.sdc"]
+vars = { CLK_PERIOD_NS = "8.51" }
+
+[[goal]]
+figure = "power_mw"
+max = 25.7

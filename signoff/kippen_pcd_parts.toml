@@ -1,4 +1,4 @@
-# Kippen-PCD sign-off settings shared by the base layout and its ECO
+# Kippen-PCD sign-off settings shared by both speed grades and the ECO
 
 # The extra rules take over an hour on a die of this size and are left out
 # at a release of over 10,000 cells too.
@@ -12,14 +12,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kippen_pcd.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kippen_pcd.sdc"]
 
 # Ports that the specification gives no budget: the scan ports in func,
 # where they carry no function, and every port in shift, where the tester
@@ -89,9 +81,3 @@ reason = "read data held from the rise of the acknowledge level until the reques
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register holds more than 24 bits, so write data bits 31:24 are ignored"
-
-# Power in the workload: 15% below release 1.2's 30.3 mW (specification,
-# Power)
-[[goal]]
-figure = "power_mw"
-max = 25.7
