@@ -26,7 +26,7 @@ ECO_BASE_RECORD := $(PROJECT_DIR)/runs/eco_base.sha256
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CLK_PERIOD_NS=$(LAYOUT_CLK_PERIOD_NS) \
   SYNTH_NETLIST_FILES=$(ECO_SYNTH)
 
 .PHONY: metal-eco eco-source eco-synth eco-patch eco-edits eco-layout eco-final-def eco-timing check-base record-base eco-picture

@@ -85,7 +85,7 @@ define HANDOFF_SDC_RULE
 $(call HANDOFF_SDC,$(1)): $(HANDOFF_ODB) $(call HANDOFF_SPEF,slow) $(SDC_FILE) $(PROJECT_DIR)/flow/write_mode_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $$@ $(HANDOFF_WORK)/sdc_$(1).slack
-	SDC_STAGE=write SIGNOFF_MODE=$(1) SDC_FILE=$(SDC_FILE) LIB_FILES="$(HANDOFF_LIBS_slow)" \
+	SDC_STAGE=write CLK_PERIOD_NS=$(VIEW_CLK_PERIOD_NS) SIGNOFF_MODE=$(1) SDC_FILE=$(SDC_FILE) LIB_FILES="$(HANDOFF_LIBS_slow)" \
 	ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$(call HANDOFF_SPEF,slow) \
 	MODE_SDC_FILE=$$@ SLACK_FILE=$(HANDOFF_WORK)/sdc_$(1).slack \
 	$(HANDOFF_RUN) $(PROJECT_DIR)/flow/write_mode_sdc.tcl \
@@ -208,7 +208,7 @@ compare-handoff-spef: handoff-spef
 	  for source in repair signoff; do \
 	    spef=$$repair; [ $$source = signoff ] && spef=$$reference; \
 	    CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$$spef SDC_FILE=$(SDC_FILE) \
-	    SIGNOFF_MODE=func REPORT_FILE=$(HANDOFF_WORK)/compare/timing_$${corner}_$$source.rpt \
+	    CLK_PERIOD_NS=$(VIEW_CLK_PERIOD_NS) SIGNOFF_MODE=func REPORT_FILE=$(HANDOFF_WORK)/compare/timing_$${corner}_$$source.rpt \
 	    $(HANDOFF_RUN) $(PROJECT_DIR)/flow/report_corner.tcl > $(HANDOFF_WORK)/compare/timing_$${corner}_$$source.log 2>&1 \
 	      || { tail -5 $(HANDOFF_WORK)/compare/timing_$${corner}_$$source.log; exit 1; }; \
 	    echo "timed with the $$source SPEF: $$(head -1 $(HANDOFF_WORK)/compare/timing_$${corner}_$$source.rpt)" >> $(HANDOFF_COMPARE); \

@@ -12,7 +12,17 @@ VIEW_THREADS := 4
 
 VIEW_FLOW_VARIANT ?= base
 VIEW_RESULTS := $(PROJECT_DIR)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VIEW_FLOW_VARIANT)
-VIEWS_DIR := $(PROJECT_DIR)/build/views
+
+# Speed grade of the views and their constraints: 117 (clk 8.51 ns) in
+# build/views, or 135 (clk 7.40 ns) in build/views_135
+VIEW_GRADE ?= 117
+VIEW_PERIOD_117 := 8.51
+VIEW_PERIOD_135 := 7.40
+VIEW_CLK_PERIOD_NS := $(VIEW_PERIOD_$(VIEW_GRADE))
+ifeq ($(VIEW_CLK_PERIOD_NS),)
+$(error views: VIEW_GRADE must be 117 or 135, not '$(VIEW_GRADE)')
+endif
+VIEWS_DIR := $(PROJECT_DIR)/build/views$(if $(filter 135,$(VIEW_GRADE)),_135)
 VIEW_ODB := $(VIEW_RESULTS)/6_final.odb
 
 # Hand-off rules of tools/handoff.mk, which make views runs too, read and
@@ -114,7 +124,7 @@ $(call VIEW_MODE_LIBERTY,$(1),$(2)): $(VIEW_SDC) $(VIEW_ODB) $(call VIEW_SPEF,$(
 	rm -f $$@
 	CORNER=$(1) LIB_FILES="$(VIEW_LIBS_$(1))" ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(call VIEW_SPEF,$(1)) \
 	TIMER_SETUP_TCL=$(VIEW_LAYPNR_SETUP_TCL) \
-	SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=$(2) LIBERTY_FILE=$$@ \
+	SDC_FILE=$(VIEW_SDC) CLK_PERIOD_NS=$(VIEW_CLK_PERIOD_NS) SIGNOFF_MODE=$(2) LIBERTY_FILE=$$@ \
 	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/views_liberty.tcl \
 	  > $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/logs/liberty_$(call VIEW_TAG_$(2),$(1)).log; rm -f $$@; exit 1; }
@@ -171,7 +181,7 @@ check-views-$(call VIEW_TAG_$(2),$(1)): $(call VIEW_MODE_LIBERTY,$(1),$(2)) $(VI
 	for stage in slews timing; do \
 	  sdc=$(SDC_FILE); [ $$$$stage = timing ] && sdc=$(VIEW_SDC); \
 	  CORNER=$(1) CHECK_STAGE=$$$$stage LIB_FILES="$(VIEW_LIBS_$(1))" $(VIEW_CHECK_LAYOUT) \
-	  SPEF_FILE=$(call VIEW_SPEF,$(1)) SDC_FILE=$$$$sdc SIGNOFF_MODE=$(2) CHECK_DIR=$(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1)) \
+	  SPEF_FILE=$(call VIEW_SPEF,$(1)) SDC_FILE=$$$$sdc CLK_PERIOD_NS=$(VIEW_CLK_PERIOD_NS) SIGNOFF_MODE=$(2) CHECK_DIR=$(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1)) \
 	  VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" VIEW_LOADS="$(VIEW_LOADS)" \
 	  $(VIEW_CHECK_COMMAND) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/check_views.tcl \
 	    > $(VIEW_CHECK_DIR)/$(call VIEW_TAG_$(2),$(1))_$$$$stage.log 2>&1 || \
@@ -213,7 +223,7 @@ ARC_FIRST_LOAD_PF ?= 0.010
 ARC_DIR := $(VIEWS_DIR)/arc
 define ARC_REPORT
 $(VIEW_CHECK_LAYOUT_$(1)) CORNER=$(ARC_CORNER) LIB_FILES="$(VIEW_LIBS_$(ARC_CORNER))" \
-  SPEF_FILE=$(call VIEW_SPEF,$(ARC_CORNER)) SDC_FILE=$(VIEW_SDC) SIGNOFF_MODE=func PORT='$(ARC_PORT)' \
+  SPEF_FILE=$(call VIEW_SPEF,$(ARC_CORNER)) SDC_FILE=$(VIEW_SDC) CLK_PERIOD_NS=$(VIEW_CLK_PERIOD_NS) SIGNOFF_MODE=func PORT='$(ARC_PORT)' \
   CLOCK_PORT=$(ARC_CLOCK_PORT) CLOCK_SLEW=$(ARC_CLOCK_SLEW) DATA_SLEW=$(ARC_DATA_SLEW) LOAD_PF=$(ARC_LOAD_PF) \
   FIRST_LOAD_PF=$(ARC_FIRST_LOAD_PF) $(2) -exit -no_init -threads $(VIEW_THREADS) $(PROJECT_DIR)/flow/port_arc_report.tcl \
   > $(ARC_DIR)/$(1).log 2>&1 || { tail -5 $(ARC_DIR)/$(1).log; exit 1; }
