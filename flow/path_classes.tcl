@@ -90,6 +90,20 @@ foreach class $classes {
   foreach row [lrange $rows 0 4] {
     puts $channel [format "  %7.3f  %s -> %s" {*}$row]
   }
+
+  # Give the worst path of each SRAM in the SRAM classes
+  if {[string match macro_* $class]} {
+    set seen {}
+    set owners [lmap row $rows {file dirname [expr {$class eq "macro_read" ? [lindex $row 1] : [lindex $row 2]}]}]
+    foreach row $rows {
+      set pin [expr {$class eq "macro_read" ? [lindex $row 1] : [lindex $row 2]}]
+      set macro [file dirname $pin]
+      if {[dict exists $seen $macro]} continue
+      dict set seen $macro 1
+      puts $channel [format "  worst of %-40s %7.3f  (%s, %d endpoints)" $macro [lindex $row 0] [file tail $pin] \
+        [llength [lsearch -all -exact $owners $macro]]]
+    }
+  }
 }
 close $channel
 foreach class $classes {

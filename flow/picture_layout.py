@@ -37,6 +37,8 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--spares", help="name prefix of spare cells, drawn and framed by cluster")
+parser.add_argument("--mark", help="regular expression of cell names to draw in the marked color")
+parser.add_argument("--mark-label", default="marked cells", help="legend of the marked cells")
 args = parser.parse_args()
 start = time.time()
 
@@ -109,6 +111,8 @@ def placed_box(instance):
 srams = []
 cells = db.Region()
 spares = db.Region()
+marked = db.Region()
+mark = re.compile(args.mark) if args.mark else None
 clusters = {}
 skipped = 0
 for instance in top.each_inst():
@@ -123,6 +127,8 @@ for instance in top.each_inst():
         spares.insert(box.to_itype(dbu))
         cluster = name[len(args.spares):].split("_")[0]
         clusters[cluster] = clusters[cluster] + box if cluster in clusters else box
+    elif master["class"] == "CORE" and mark and mark.search(name):
+        marked.insert(placed_box(instance).to_itype(dbu))
     elif master["class"] == "CORE":
         cells.insert(placed_box(instance).to_itype(dbu))
     else:
@@ -135,6 +141,10 @@ if args.spares:
     if not clusters:
         fail(f"no cell named {args.spares}* in the DEF")
     print(f"picture: {spares.count()} spare cells in {len(clusters)} clusters")
+if mark:
+    if marked.is_empty():
+        fail(f"no cell name matches {args.mark}")
+    print(f"picture: {marked.count()} {args.mark_label}")
 
 
 def short_name(name):
@@ -231,8 +241,9 @@ legend_top = die.bottom - 25.0
 swatch = db.DBox(0, -50.0, 70.0, 0)
 legend_boxes = {}
 x = die.left
-legend = ["standard cells", "TopMetal1 and TopMetal2 straps"] + (["spare cells"] if args.spares else [])
-strap_label = "straps" if args.spares else "TopMetal1 and TopMetal2 straps"
+legend = ["standard cells", "TopMetal1 and TopMetal2 straps"] + (["spare cells"] if args.spares else []) \
+    + ([args.mark_label] if mark else [])
+strap_label = "straps" if args.spares or mark else "TopMetal1 and TopMetal2 straps"
 legend[1] = strap_label
 for string in legend:
     legend_boxes[string] = swatch.moved(x, legend_top)
@@ -255,6 +266,9 @@ if args.spares:
     frames = [box.enlarged(20.0, 20.0).to_itype(dbu) for box in clusters.values()]
     stack.append(add_layer("picture_spares", spares.each(), SPARE_COLOR))
     stack.append(add_layer("picture_clusters", frames, SPARE_COLOR, pattern=1, width=2))
+if mark:
+    marked.insert(legend_boxes[args.mark_label].to_itype(dbu))
+    stack.append(add_layer("picture_marked", marked.each(), SPARE_COLOR))
 stack.append(add_layer("picture_die", [die.to_itype(dbu)], OUTLINE_COLOR, pattern=1, width=2))
 stack.append(add_layer("picture_backing", backings, BACKING_COLOR))
 stack.append(add_layer("picture_macro_text", macro_texts, MACRO_TEXT_COLOR))
