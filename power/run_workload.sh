@@ -32,7 +32,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # POWER_ARGS adds plusargs, such as an error limit that lets a failing run
 # still reach its final counts.
 echo "power: running +test=workload"
-"$build/obj/bench" +verilator+seed+1 +test=workload +period_ns=8.51 ${POWER_ARGS:-} > "$build/workload.log" 2>&1 || true
+"$build/obj/bench" +verilator+seed+1 +test=workload +period_ns=${CLK_PERIOD_NS:-8.51} ${POWER_ARGS:-} > "$build/workload.log" 2>&1 || true
 if ! grep -q "^BENCH PASS" "$build/workload.log" || ! grep -q "^POWER cycles" "$build/workload.log"; then
   echo "power: workload run FAILED, see $build/workload.log"
   exit 1

@@ -51,12 +51,15 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 echo "activity: built in $(($(date +%s) - start)) s"
 
-# Run the workload from the source root, where the bench finds its cases
-echo "activity: running +test=workload +period_ns=8.51"
+# Run the workload from the source root, where the bench finds its cases,
+# at the period that make passes in CLK_PERIOD_NS (the layout's 7.40 ns),
+# else at the specification's 8.51 ns
+period=${CLK_PERIOD_NS:-8.51}
+echo "activity: running +test=workload +period_ns=$period"
 start=$(date +%s)
 rm -f "$build/workload.saif"
 status=0
-(cd "$sources" && "$build/obj/activity" +verilator+seed+1 +test=workload +period_ns=8.51 \
+(cd "$sources" && "$build/obj/activity" +verilator+seed+1 +test=workload +period_ns=$period \
    +activity_file="$build/workload.saif") > "$build/workload.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$build/workload.log"; then
   echo "activity: workload run FAILED (exit $status), see $build/workload.log"
