@@ -2,9 +2,9 @@
 
 # Every data output of every SRAM must drive exactly one load, the D pin of
 # its capture register, with no cell between them; the register must sit
-# within CAPTURE_MAX_UM of the pin; and its clock must arrive no earlier
-# than the macro's own clock pin at slow (clocks propagated, extracted
-# wires). With CAPTURE_NEGATIVE=1 one register is first moved 200 um away,
+# within CAPTURE_MAX_UM of the pin; and its earliest clock arrival must
+# come no earlier than the latest at the macro's own clock pin, at slow
+# with the derates (clocks propagated, extracted wires). With CAPTURE_NEGATIVE=1 one register is first moved 200 um away,
 # and the check must fail.
 
 foreach name {LIB_FILES ODB_FILE SPEF_FILE SDC_FILE CLK_PERIOD_NS REPORT_FILE} {
@@ -47,13 +47,16 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
-proc arrival {pin} {
+proc latest {pin} {
   get_property [get_pins $pin] arrival_max_rise
+}
+proc earliest {pin} {
+  get_property [get_pins $pin] arrival_min_rise
 }
 
 set channel [open $::env(REPORT_FILE) w]
 puts $channel [format "# limits: one load on each data output, a flip-flop's D pin, within %.1f um, clocked no earlier than the macro" $max_um]
-puts $channel "# clock arrivals are the latest at slow; lead_ns is the smallest of the capture register's less the macro's"
+puts $channel "# at slow with the derates: macro_clk is the latest arrival at A_CLK, capture_clk the latest of the registers' earliest arrivals, lead_ns the smallest earliest capture arrival less macro_clk"
 puts $channel [format "%-40s %5s %6s %8s %9s %9s %10s  %s" macro outputs unread worst_um macro_clk capture_clk lead_ns verdict]
 set failures 0
 set macros 0
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   incr macros
   set name [$inst getName]
-  set macro_clock [arrival "$name/A_CLK"]
+  set macro_clock [latest "$name/A_CLK"]
   set outputs 0
   set unread 0
   set worst_um 0.0
@@ -105,7 +108,7 @@ foreach inst [$block getInsts] {
     }
 
     # Clock of the register against the macro's
-    set capture_clock [arrival "[[$load getInst] getName]/CLK"]
+    set capture_clock [earliest "[[$load getInst] getName]/CLK"]
     set lead [expr {$capture_clock - $macro_clock}]
     if {$lead < $worst_lead} { set worst_lead $lead }
     if {$capture_clock > $latest_capture} { set latest_capture $capture_clock }

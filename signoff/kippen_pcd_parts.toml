@@ -15,12 +15,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # Ports that the specification gives no budget: the scan ports in func,
 # where they carry no function, and every port in shift, where the tester
-# drives and samples them at 40 ns.
+# drives and samples them at 40 ns. The constraints give the scan ports a
+# quarter of their clock's period in func, which follows the grade; a fifth
+# is asked here, so that rounding passes at either grade.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
