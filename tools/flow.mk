@@ -159,11 +159,11 @@ route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYPNR_FLOORPLAN_TCL) $
 # The stage reads the filled, routed database and its result takes the
 # place of 5_route.odb, which the final stages read. A change to its own
 # inputs redoes only this stage and the final ones.
-ECO_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/rc_corners.tcl $(PROJECT_DIR)/flow/config.mk $(SDC_FILE) $(TOOLS_DIR)/flow.mk
+REPAIR_INPUTS = $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/rc_corners.tcl $(PROJECT_DIR)/flow/config.mk $(SDC_FILE) $(TOOLS_DIR)/flow.mk
 
 $(STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D) $(RESULTS)
-	@{ echo "clk $(LAYOUT_CLK_PERIOD_NS)"; cat $(ECO_INPUTS); } | sha256sum > $@.new
+	@{ echo "clk $(LAYOUT_CLK_PERIOD_NS)"; cat $(REPAIR_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; rm -f $(RESULTS)/5_4_eco* $(RESULTS)/6_*; \
 	  echo "flow: ECO inputs changed, ECO and final results cleared"; fi
 
