@@ -1,19 +1,34 @@
 name,figure,value
 kippen_pcd,bench_range_line_cycles,2400
 kippen_pcd,bench_report_latency_cycles,10980
-kippen_pcd,cell_area_um2,595849
+kippen_pcd,cell_area_um2,593673
 kippen_pcd,core_area_um2,2.65574e+06
 kippen_pcd,die_area_um2,2.69703e+06
-kippen_pcd,excepted_endpoints,3404
+kippen_pcd,excepted_endpoints,3416
 kippen_pcd,exceptions,16
-kippen_pcd,hold_slack_ns,0.010361
+kippen_pcd,hold_slack_ns,0.118221
 kippen_pcd,max_delays_ns,48.51
 kippen_pcd,period_ns,8.51
-kippen_pcd,power_mw,23.5507
-kippen_pcd,setup_slack_ns,1.0722
-kippen_pcd,synth_cells,26855
-kippen_pcd,timed_endpoints,25110
-kippen_pcd,wire_length_um,2.27742e+06
+kippen_pcd,power_mw,23.5625
+kippen_pcd,setup_slack_ns,1.4172
+kippen_pcd,synth_cells,26889
+kippen_pcd,timed_endpoints,25146
+kippen_pcd,wire_length_um,2.30213e+06
+kippen_pcd_135,bench_range_line_cycles,2400
+kippen_pcd_135,bench_report_latency_cycles,10980
+kippen_pcd_135,cell_area_um2,593673
+kippen_pcd_135,core_area_um2,2.65574e+06
+kippen_pcd_135,die_area_um2,2.69703e+06
+kippen_pcd_135,excepted_endpoints,3416
+kippen_pcd_135,exceptions,16
+kippen_pcd_135,hold_slack_ns,0.118221
+kippen_pcd_135,max_delays_ns,47.4
+kippen_pcd_135,period_ns,7.4
+kippen_pcd_135,power_mw,26.6854
+kippen_pcd_135,setup_slack_ns,0.307202
+kippen_pcd_135,synth_cells,26889
+kippen_pcd_135,timed_endpoints,25146
+kippen_pcd_135,wire_length_um,2.30213e+06
 kippen_pcd_eco,bench_range_line_cycles,2400
 kippen_pcd_eco,bench_report_latency_cycles,10980
 kippen_pcd_eco,cell_area_um2,595849
