@@ -8,8 +8,10 @@ R16 to R19 were found later by reading the plan, after the design was built.
 R21 is the power plan of release 1.3, and R22 to R25 came from one review
 of that plan by a fresh reader, with the requirements, the specification
 and the power record of release 1.2. R26 to R30 came from one fresh review
-of the revision 3 plan against the revision 2 RTL, and
-R31 from the late-window sweep of revision 3.
+of the revision 3 plan against the revision 2 RTL,
+R31 from the late-window sweep of revision 3, and R32 to R35 from one
+fresh review of the plan for the 135 MHz grade (specification, Clocking
+budget at 7.40 ns), with the first layouts at 7.40 ns.
 Where the design already handled such a case, the fix column says so and the
 case got a directed test. The last column names the bench run (``+test=NAME``
 of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
@@ -383,3 +385,47 @@ results table.
        lateness counter for every window.
      - ``tests/late_window`` ``carry_drop`` and ``carry_overrun``, known
        misses of revision 3 (``--all`` fails)
+   * - R32
+     - The constraints give the scan ports of the ``clk`` domain a quarter of
+       the period in mode ``func``: 2.13 ns at 8.51 ns but 1.85 ns at
+       7.40 ns, against the sign-off settings' floor of 2.0 ns. The 135 MHz
+       grade's ``sdc`` check would fail on 16 ports whatever the layout.
+     - serious
+     - The settings ask a share of the period (at least a fifth), the rule
+       that the constraints follow at both grades.
+     - ``signoff run signoff/kippen_pcd_135.toml --only sdc``, and the whole
+       runs of both grades
+   * - R33
+     - The corner-turn read leaves 0.06 ns at 7.40 ns if the capture
+       registers are clocked with ``A_CLK``. The first layouts closed it
+       with 0.14 to 0.16 ns of capture-clock lateness that the tree builder
+       gave by chance, and nothing checked the registers' places or clocks
+       after global placement.
+     - serious
+     - A check on the routed layout holds every SRAM data output to one
+       load, a register's D pin within 40 um, clocked no earlier than the
+       macro at slow with the derates. No register is skewed on purpose,
+       so a new tree that breaks the order fails the check rather than
+       passing by chance.
+     - ``make check-capture`` and ``check-capture-negative`` (in
+       ``make signoff``)
+   * - R34
+     - The kit's SRAM views give a one-cycle data access and no cycle time.
+       At slow the 512x64 macro reads in 6.78 ns, which leaves 0.6 ns
+       before the next edge at 7.40 ns against 1.7 ns at 8.51 ns, and the
+       corner-turn banks are accessed in back-to-back cycles. No sign-off
+       check judges the macros' own cycle time.
+     - serious
+     - Open. A transistor-level transient of each macro at slow with
+       back-to-back accesses at 7.40 ns is needed and was not run.
+     - none yet (open items)
+   * - R35
+     - The metal-only procedure still pointed at release 1.3's base
+       digests, so ``make check-base`` would fail on the new base, and its
+       configuration signs a change off at 8.51 ns only.
+     - serious
+     - The 1.5 base's digests are recorded after both grades signed off.
+       A change on the 1.5 base still needs a second configuration at
+       7.40 ns, which is not written (open items).
+     - ``make check-base`` in ``make signoff``
+

@@ -95,6 +95,30 @@ Test and equivalence
   halving bounds the energy. Those paths are tested in the unit
   testbenches.
 
+Speed grades
+------------
+
+* The kit's SRAM datasheets give a one-cycle data access and their Liberty
+  views no minimum period, so no check judges the macros' own cycle time.
+  At slow the 512x64 macro's read takes 6.78 ns with the derate, which
+  leaves 0.62 ns before the next edge at 7.40 ns (1.73 ns at 8.51 ns), and
+  the corner-turn banks are accessed in back-to-back cycles. A
+  transistor-level transient of each macro at slow with back-to-back
+  accesses at 7.40 ns was not run (design review, R34). Until it is, the
+  135 MHz grade rests on the kit's views alone.
+* The corner-turn read meets 7.40 ns by about 0.3 ns, of which about
+  0.15 ns is the capture registers' clock arriving after the macro's,
+  one clock gate behind it. No register is skewed on purpose.
+  ``make check-capture`` fails a layout whose tree reverses that order
+  (design review, R33).
+* Both grades share one Liberty view per corner and mode: the arcs do not
+  depend on the period, and the views of the two grades were written in
+  separate runs and are equal. Only the constraints differ. The router's
+  second opinion on the views (``make check-views-router``) runs at the
+  117.5 MHz grade only.
+* CI checks the constraints and the early run at 8.51 ns. The 135 MHz
+  grade's constraints are checked by its whole run.
+
 Chained copies and the CPI count
 --------------------------------
 
@@ -134,12 +158,17 @@ Spare cells and the metal-only change
   Metal1 to Metal5 and Via1 to Via4, so nine masks changed each time. No
   lower metal was held, because every touched net's old wiring is taken up
   whole and routed again.
-* The spare flip-flops that revision 3 uses are off the scan chains, so
-  ``CPI_DROPPED``, ``DROPPED_CPI`` and their one-cycle flag are tested in
-  function only.
+* Release 1.4 built revision 3's new registers on spare flip-flops off the
+  scan chains. Release 1.5 synthesizes them with the rest of the RTL, so
+  they are on the chains there.
 * The ECO stage times the touched nets on the router's extraction and the
   others on the base's sign-off parasitics (``make eco-timing``). The ECO's
   whole sign-off run extracts the ECO'd layout itself.
+* The metal-only procedure starts from release 1.5's base, whose digests
+  are in ``runs/eco_base.sha256``. Its configuration signs a change off at
+  8.51 ns only. A change on the 1.5 base that must keep the 135 MHz grade
+  needs a second configuration at 7.40 ns, which is not written (design
+  review, R35).
 * The GDS of a rebuilt base differs from the recorded one in the dates of
   writing in its headers. ``make check-base`` compares it by a digest that
   leaves them out, and the DEF and the routed database byte for byte.
@@ -160,10 +189,9 @@ Power
   decoded from the same registers that their enables use, so it shows that
   each gate closes as its enable says, and the bench shows that the enable
   is correct. Capture mode is not checked (see Test and equivalence).
-* Hold at fast has +0.010 ns (release 1.3) and +0.011 ns (release 1.4) on
-  one work-buffer write-data pin, against +0.130 ns in release 1.2; the next endpoint has +0.107 ns. The post-route
-  repair met +0.111 ns on its estimate before routing its 1,131 hold
-  buffers, and its own extraction read +0.019 ns at fast afterwards.
+* Hold at fast had +0.010 ns (release 1.3) and +0.011 ns (release 1.4) on
+  one work-buffer write-data pin. Release 1.5's new layout has +0.118 ns,
+  on ``reg_addr[3]`` into ``u_cfg_port.hold_addr[3]``.
 * The layout tool's estimate at the clock tree reads combinational power
   about twice the sign-off's, because it propagates activity through the
   logic, so it ranks ideas but does not predict the figure.

@@ -5,7 +5,7 @@ Kippen-PCD is the pulse-compression and Doppler macro of one receive channel
 of a four-channel coastal surveillance radar processor. It is hardened in IHP
 SG13G2 as one flat level, ``kippen_pcd``, with eight SRAM macros and about
 33,000 standard cells as placed. The compute clock ``clk`` runs at 117.5 MHz
-(8.51 ns). The chip stacks four copies in a column, so the timing bus enters
+(8.51 ns), or at 135.1 MHz (7.40 ns) in the faster speed grade. The chip stacks four copies in a column, so the timing bus enters
 on the north edge and leaves on the south edge at the same offsets.
 
 Complex samples from the digital downconverter enter on the west edge. Each
@@ -463,7 +463,7 @@ Clocks and modes
      - Mode ``shift``
      - Domain
    * - ``clk``
-     - 8.51 ns
+     - 8.51 ns, or 7.40 ns in the 135 MHz grade
      - 40 ns
      - all data processing and the register file
    * - ``reg_clk``
@@ -482,6 +482,111 @@ and one in the ``reg_clk`` domain, so no chain crosses a clock. Clock gates
 (``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at every unit that idles,
 at the window and threshold registers, and at each group of registers that
 loads in few cycles (Power).
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades. They differ only in the period of
+``clk`` in mode ``func``, so every port behaves the same in every cycle and
+only the times in the interface description scale with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` at slow (1.08 V, 125 C)
+     - Range line interval (2,400 cycles)
+     - Report latency (10,980 cycles)
+     - Power goal
+   * - 117.5 MHz
+     - 8.51 ns
+     - 20.42 us
+     - 93.44 us
+     - 25.7 mW
+   * - 135 MHz
+     - 7.40 ns
+     - 17.76 us
+     - 81.25 us
+     - 28.5 mW
+
+The 135 MHz grade's power goal is release 1.4's 23.559 mW scaled by the
+clock (8.51 / 7.40) plus 5%. Everything else in the timing set-up is the
+same at both grades: 250 ps of setup and 50 ps of hold uncertainty, 5%
+derates on cells and nets, the port budgets in nanoseconds of the
+interface description, and 40 ns for ``reg_clk`` and for scan shift. The
+layout is built at 7.40 ns and signed off at both periods, each with its
+own sign-off configuration, views and constraints.
+
+Clocking budget at 7.40 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget starts from release 1.4's routed layout timed at 7.40 ns on its
+sign-off extraction, with no new layout (Timing of release 1.4 at 7.40 ns,
+in the runs). It missed by 38 ps on one path and met everywhere else. Its
+setup paths fall into the classes below, each with the time that the
+slow corner gives it and what the layout must do for it. Figures are at
+slow with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Where the time goes
+     - What the layout must do
+     - Release 1.4 at 7.40 ns
+   * - SRAM read, 512x64 (corner turn, four macros)
+     - ``A_DOUT`` 6.78 ns after ``A_CLK``, capture setup 0.32 ns and
+       uncertainty 0.25 ns leave 0.05 ns for the wire and for the capture
+       clock arriving before ``A_CLK``
+     - each capture register (``rd_data``) at its data pin, with no cell
+       between them, and its clock, one clock gate (``u_dout_gate``)
+       behind the macro's, no earlier than ``A_CLK``
+     - +0.075 to +0.156 ns
+   * - SRAM read, 256x32 and 256x48 (work buffers, replica)
+     - ``A_DOUT`` 5.3 to 5.6 ns, which leaves about 1.2 ns
+     - the capture register near its pin. Release 1.4's ``u_w2`` register
+       sat far away behind three buffers (1.49 ns) and missed
+     - -0.038 ns (``u_work_banks.u_w2``), others +0.67 ns or more
+   * - SRAM inputs (address, ``MEN``, ``WEN``, ``REN``, data, mask)
+     - every input comes from a register of its wrapper, one cell away,
+       against 0.3 to 0.6 ns of setup
+     - the wrapper's registers in the macro's channel
+     - +4.49 ns or more
+   * - Butterfly multiply (``u_cmul`` of each range unit)
+     - a control register of the range unit (``inverse_q``,
+       ``multiply_q``) selects the operands of the 16 x 7-bit slice
+       products (``rr_low_q`` and the like, 22 bits), and ``conj_q``
+       steers the 29-bit sums
+     - the control registers' fan-out buffered and the product's cells
+       sized by repair at 7.40 ns
+     - +0.015 ns
+   * - Doppler and CFAR read-modify-write
+     - the lane sum (``lane_a_first`` into ``lane_sum``) and the CFAR
+       threshold product (``post_threshold`` into ``part_low``)
+     - sizing by repair at 7.40 ns
+     - +0.083 and +0.283 ns
+   * - Ports
+     - ``smp_*`` 3.8 ns and ``tbi_*`` 3.0 ns in, ``rpt_*`` 4.2 ns and
+       ``tbo_*`` 3.0 ns out, which leaves 3.35 ns or more inside
+     - the port buffers at their pins, as at 8.51 ns
+     - +2.02 ns in, +1.47 ns out
+   * - Crossings and reset release
+     - bounds of one ``clk`` period (7.40 ns) on the request level, the
+       request fields and ``rst_n``, and of one ``reg_clk`` period the
+       other way
+     - nothing beyond the synchronizers' placement
+     - none within 6 ns of its bound
+
+The corner-turn read sets the grade. Its capture registers are placed by
+script from their macro's data pins, found by query (``flow/capture_place.tcl``),
+and detailed placement legalizes them there. The capture registers of all
+eight macros are placed so. No register is skewed on purpose: the capture
+registers' clock comes one clock gate after the macro's, and the paths out
+of them have the slack that such a later clock takes (Speed grade 1.5 in
+the runs gives the figures of the built layout). No RTL change is needed
+for the grade. The butterfly path from the first read to the registered
+second result stays at 8 cycles of the 10 allowed, and a transform at
+2,112 of the 2,128 cycles allowed.
 
 Power
 -----
@@ -923,3 +1028,7 @@ as a metal-only change on release 1.3's base: ``rtl/`` stays revision 2,
 and ``eco/rtl.patch`` holds the change (``runs/eco_1_4.rst``). Inside the
 operating condition revision 3 equals revision 2 in every cycle at every
 port, ``IDENT`` aside.
+
+Release 1.5 folds revision 3 into ``rtl/``, the testbench and the model,
+and lays the block out anew for the 135 MHz grade (Speed grades). It makes
+no RTL change for timing.
