@@ -12,7 +12,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function eco-function eco-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
+.PHONY: test ci model cases unit chain chain-sim function design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -44,13 +44,10 @@ chain-sim:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# The same checks on the patched copy of the sources of the metal-only ECO
-eco-function: eco-source
-	signoff run signoff/kippen_pcd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
-
 # Constraints and taps on the placed layout
+EARLY_OUT ?= build/signoff/early
 early: place-def
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb.def --out $(EARLY_OUT) -j $(SIGNOFF_CORES)
 
 # Gates on the placed design: constraints, macros and supplies, then the
 # floorplan and scan targets
@@ -90,23 +87,39 @@ check-pins-negative:
 signoff:
 	sh scripts/signoff.sh
 
-# The release bars on the base and on the metal-only change that make
-# signoff built: nothing may be open, and every figure must match
-# runs/signoff.csv
+# The release bars at both grades, on the layout that make signoff built:
+# nothing may be open, and every figure must match runs/signoff.csv
 release: final-def
 	signoff run $(CONFIG) --release --out build/signoff/release -j 8
-	$(MAKE) --no-print-directory eco-final-def
-	signoff run signoff/kippen_pcd_eco.toml --release --out build/signoff/release_eco -j 8
+	signoff run signoff/kippen_pcd_135.toml --release --out build/signoff/release_135 -j 8
 
-# Tests of revision 3 on its RTL, its synthesized netlist and the netlist of
-# the metal-only change, and of revision 2 where they must fail
-eco-tests: eco-final-def
-	sh eco/tests.sh
+# SRAM capture registers on the routed layout, from a sign-off run of the
+# 135 MHz grade: one load on each data output, at its pin, clocked no
+# earlier than the macro; the negative check moves one register away
+CAPTURE_RUN ?= build/signoff/kippen_pcd_135
+
+check-capture:
+	sh scripts/check_capture.sh $(CAPTURE_RUN) build/capture/capture.rpt
+
+check-capture-negative:
+	sh scripts/check_capture.sh $(CAPTURE_RUN) build/capture/capture_negative.rpt --negative
+
+# The 135 MHz grade's design file is design.json at clk 7.40 ns, written by
+# scripts/grade_design.py
+design-135:
+	python3 scripts/grade_design.py --period 7.40 --out design_135.json
+
+check-design-135:
+	python3 scripts/grade_design.py --period 7.40 --out design_135.json --check
+
+# Late-window sweep on the synthesized and routed netlists as built
+netlist-tests:
+	sh tests/late_window/netlists.sh
 
 # The kit's extra DRC rules on the routed GDS, which the whole run leaves out.
 # They take about two hours here, so the copy of the configuration raises
-# every time-out fourfold. CONFIG=signoff/kippen_pcd_eco.toml runs them on
-# the ECO'd layout.
+# every time-out fourfold. CONFIG=signoff/kippen_pcd_135.toml runs them
+# with the 135 MHz grade's configuration, on the same layout.
 EXTRA_CONFIG := build/signoff/kippen_pcd_extra.toml
 EXTRA_PARTS := build/signoff/kippen_pcd_parts_extra.toml
 

@@ -296,11 +296,11 @@ results table.
      - serious
      - Fixed in revision 3 (release 1.4): a last window that would start 65
        or more cycles late is not transformed, and its CPI is dropped
-       without reports and flagged (``CPI_DROPPED``, ``DROPPED_CPI``). Still
-       present on the release 1.3 layout, and in ``rtl/``, which stay
-       revision 2.
-     - ``tests/late_window`` with ``--strict`` on revision 3's RTL, its
-       synthesized netlist and the ECO'd netlist (``make eco-tests``): the
+       without reports and flagged (``CPI_DROPPED``, ``DROPPED_CPI``).
+       Release 1.5 folds it into ``rtl/``. Still present on the release
+       1.3 layout.
+     - ``tests/late_window`` with ``--strict`` on revision 3's RTL (CI) and
+       on the synthesized and routed netlists (``make netlist-tests``): the
        keep and drop bounds (64 and 65 cycles late), 2,200 and 2,048-cycle
        gaps, several late windows and three random seeds pass with no
        collision. On revision 2 the same runs are known misses (from 80

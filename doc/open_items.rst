@@ -75,10 +75,11 @@ Test and equivalence
 * The revision 3 rule is left out of a one-range-unit build, which keeps
   revision 2's behaviour there (R26). No test builds one unit.
 * The sign-off's bench takes twelve runs, so the bench's ``late_kept`` and
-  ``late_dropped`` runs run in ``make eco-tests`` only. The sign-off's
+  ``late_dropped`` runs run only in the unmutated check of
+  ``tests/late_window/mutants.sh`` (CI). The sign-off's
   ``framing`` run holds a kept, a dropped and a normal CPI. The new logic
-  also gets mutants of its own (``eco/mutants.sh``, 17 of 18 killed, one
-  judged unobservable). ``framing`` alone misses a drop that keeps the
+  also gets mutants of its own (``tests/late_window/mutants.sh``, 17 of 18
+  killed, one judged unobservable). ``framing`` alone misses a drop that keeps the
   Doppler and CFAR passes, since its dropped CPI happens to give no report.
 * The interface does not specify when a replica stops being busy after a
   dropped window, and two mutants that differ only there are killed by the

@@ -10,11 +10,15 @@ rm -rf "$out"
 mkdir -p "$out"
 cp -r rtl tb tests model design.json "$out"/
 
-# apply the patches in name order
+# apply the patches in name order; with none, the copy equals the sources
+found=0
 for patch in eco/*.patch; do
+  [ -e "$patch" ] || continue
   echo "eco: applying $patch to $out"
   patch -s -p1 -d "$out" < "$patch"
+  found=$((found + 1))
 done
+echo "eco: $found patches applied"
 
 # point the sign-off's design file at the copy, from the project's root
 python3 - "$out" <<'PY'

@@ -24,14 +24,12 @@ step() {
   fi
 }
 
-# start the source-only sign-off checks beside the flow, on the sources and
-# then on the patched copy of revision 3
+# start the source-only sign-off checks beside the flow
 echo "ci: function checks start in the background"
-( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
-  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc ) &
+rm -f build/ci/function.rc
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
 function_job=$!
 
-step eco-source make --no-print-directory eco-source
 step model make --no-print-directory model
 step unit make --no-print-directory unit
 step reset-check sh tools/xcheck.sh rtl/files.f 1
@@ -46,34 +44,33 @@ step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 step gates sh power/check_gates.sh
 step gates-negative sh power/check_gates.sh --negative
 
-# Late windows: on revision 2 the runs beyond the bound are the known
-# misses of design review R24, and on revision 3 they must pass, with the
-# runs of design review R31 as its known misses. The mutants of revision
-# 3's new logic must all be killed.
-step late-window sh tests/late_window/run.sh
-step late-window-revision3 sh tests/late_window/run.sh --rtl build/eco/src --strict
-step mutants-revision3 sh eco/mutants.sh
+# Late windows must pass, with the two runs of design review R31 as known
+# misses. The mutant script first runs framing, late_kept, late_dropped and
+# the sequencer and register unit tests on an unmutated copy, which is the
+# only place in CI where late_kept and late_dropped run.
+step late-window sh tests/late_window/run.sh --strict --no-revision2
+step mutants-late-window sh tests/late_window/mutants.sh
 
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
 step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early
+step early-135 make --no-print-directory early CONFIG=signoff/kippen_pcd_135.toml EARLY_OUT=build/signoff/early_135
+step design-135 make --no-print-directory check-design-135
 
 # collect the function checks
 wait $function_job
-for name in function eco-function; do
-  if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
-    passed=$((passed + 1))
-    echo "ci: $name passed"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "ci: $name FAILED; last lines of build/ci/$name.log:"
-    tail -n 30 build/ci/$name.log
-  fi
-  grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/$name.log || true
-done
+if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "ci: function passed"
+else
+  failed=$((failed + 1))
+  failures="$failures function"
+  echo "ci: function FAILED; last lines of build/ci/function.log:"
+  tail -n 30 build/ci/function.log
+fi
+grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/function.log || true
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

@@ -26,18 +26,28 @@ step() {
   fi
 }
 
-# build the layout and the views; the views' parasitics come from a run of
-# the sign-off's extraction alone, in build/signoff/parasitics
+# build the layout and the views of both grades; the views' parasitics come
+# from a run of the sign-off's extraction alone, in build/signoff/parasitics
 step layout make --no-print-directory final-def
-step views make --no-print-directory views
+step views make --no-print-directory views VIEW_GRADE=117
+step views-135 make --no-print-directory views VIEW_GRADE=135
 
-# run the sign-off command, whose last line is its verdict
-step signoff-run signoff run signoff/kippen_pcd.toml --out "$out" -j 8
-grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|figures:' "$logs/signoff-run.log"
-if ! tail -n 1 "$logs/signoff-run.log" | grep -q '^SIGNOFF PASS'; then
-  echo "signoff: the sign-off command did not give SIGNOFF PASS"
-  case " $failures " in *" signoff-run "*) ;; *) failed=$((failed + 1)); passed=$((passed - 1)); failures="$failures signoff-run";; esac
-fi
+# run the sign-off command at each grade, one run at a time; its last line
+# is the verdict
+signoff_run() {
+  name=$1
+  config=$2
+  out=$3
+  step "$name" signoff run "$config" --out "$out" -j 8
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|figures:' "$logs/$name.log"
+  if ! tail -n 1 "$logs/$name.log" | grep -q '^SIGNOFF PASS'; then
+    echo "signoff: $config did not give SIGNOFF PASS"
+    case " $failures " in *" $name "*) ;; *) failed=$((failed + 1)); passed=$((passed - 1)); failures="$failures $name";; esac
+  fi
+}
+signoff_run signoff-run signoff/kippen_pcd.toml "$out"
+out_135=build/signoff/kippen_pcd_135
+signoff_run signoff-run-135 signoff/kippen_pcd_135.toml "$out_135"
 
 # run the project's own checks
 step clock-tree make --no-print-directory clock-report
@@ -51,36 +61,23 @@ step handoff-sdc-negative make --no-print-directory check-handoff-sdc-negative
 step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF_DIR=$out
 step handoff-spef-negative make --no-print-directory check-handoff-spef-negative
 step reset-check make --no-print-directory reset-check-netlists
-step views-match make --no-print-directory check-views
-step views-router make --no-print-directory check-views-router
+step views-match make --no-print-directory check-views VIEW_GRADE=117
+step views-match-135 make --no-print-directory check-views VIEW_GRADE=135
+step views-router make --no-print-directory check-views-router VIEW_GRADE=117
 step views-negative make --no-print-directory check-views-negative
 step views-negative-entry make --no-print-directory check-views-negative-entry
-step current-density make --no-print-directory check-em SIGNOFF_DIR=$out
+step current-density make --no-print-directory check-em SIGNOFF_DIR=$out_135
 step equivalence make --no-print-directory equivalence
 step pins make --no-print-directory check-pins
 step pins-negative make --no-print-directory check-pins-negative
+step late-window-netlists make --no-print-directory netlist-tests
+step late-window-revision2 sh tests/late_window/run.sh --strict --runs same_ports
+step capture make --no-print-directory check-capture CAPTURE_RUN=$out_135
+step capture-negative make --no-print-directory check-capture-negative CAPTURE_RUN=$out_135
 
 # The base as laid out must equal the one recorded at its sign-off, which
-# the metal-only change of revision 3 starts from
+# a metal-only change starts from
 step base-digests make --no-print-directory check-base
-
-# Build revision 3 on that base with metal and vias only, and sign it off
-# with its own configuration
-eco_out=build/signoff/kippen_pcd_eco
-step eco-layout make --no-print-directory eco-final-def
-step eco-masks make --no-print-directory eco-mask-diff
-step eco-timing make --no-print-directory eco-timing
-step eco-views make --no-print-directory eco-views
-step eco-signoff-run signoff run signoff/kippen_pcd_eco.toml --out "$eco_out" -j 8
-grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|figures:' "$logs/eco-signoff-run.log"
-if ! tail -n 1 "$logs/eco-signoff-run.log" | grep -q '^SIGNOFF PASS'; then
-  echo "signoff: the sign-off command did not give SIGNOFF PASS on the metal-only change"
-  case " $failures " in *" eco-signoff-run "*) ;; *) failed=$((failed + 1)); passed=$((passed - 1)); failures="$failures eco-signoff-run";; esac
-fi
-step eco-clock-tree make --no-print-directory eco-clock-report
-step eco-views-match make --no-print-directory eco-check-views
-step eco-equivalence make --no-print-directory eco-equivalence
-step eco-tests make --no-print-directory eco-tests
 
 if [ -n "$failures" ]; then
   echo "signoff: failed:$failures"

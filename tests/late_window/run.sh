@@ -7,7 +7,7 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 usage() {
-  echo "usage: $0 [--rtl ROOT | --netlist FILE] [--strict] [--all] [--early-drops] [--runs 'NAME ...'] [--seeds 'N ...']"
+  echo "usage: $0 [--rtl ROOT | --netlist FILE] [--strict] [--all] [--early-drops] [--no-revision2] [--runs 'NAME ...'] [--seeds 'N ...']"
 }
 
 root=.
@@ -15,6 +15,7 @@ netlist=""
 strict=0
 all=0
 only=""
+revision2_runs=1
 seeds="1 2 3"
 early=""
 while [ $# -gt 0 ]; do
@@ -25,13 +26,15 @@ while [ $# -gt 0 ]; do
     --all) all=1; shift ;;
     --early-drops) early=+early_drops; shift ;;
     --runs) only=${2:?}; shift 2 ;;
+    --no-revision2) revision2_runs=0; shift ;;
     --seeds) seeds=${2:?}; shift 2 ;;
     *) usage; exit 2 ;;
   esac
 done
 
-# Revision 3 identifies itself as 0x4B500003, the frozen RTL as 0x4B500002,
-# and also flags a CPI that an early tbi_cpi drops
+# Without --strict the bench expects revision 2 (0x4B500002, release 1.3).
+# Revision 3 identifies itself as 0x4B500003 and also flags a CPI that an
+# early tbi_cpi drops.
 ident=4b500002
 if [ $strict -eq 1 ]; then
   ident=4b500003
@@ -114,7 +117,8 @@ missed=0
 # Run one case of the bench and classify it. A failed run counts as a known
 # miss without --strict when the rule drops a CPI in it, which revision 2
 # cannot do (design review, R24), or when it is marked as one of the runs
-# whose next CPI inherits lateness from an incomplete CPI.
+# whose next CPI inherits lateness from an incomplete CPI and fails only in
+# that next CPI's outcome.
 run() {
   name=$1
   class=$2
@@ -161,8 +165,10 @@ run() {
   if [ "$verdict" = pass ]; then
     echo "late_window: $name passed"
     passed=$((passed + 1))
-  elif [ $bench_fail -eq 1 ] && [ "$class" = carry ] && [ $all -eq 0 ]; then
-    echo "late_window: $name FAILED: $reason, known miss (lateness carried from an incomplete CPI, open in revision 3)"
+  elif [ $bench_fail -eq 1 ] && [ "$class" = carry ] && [ $all -eq 0 ] && [ "$collisions" -eq 0 ] \
+       && [ "$(field report_mismatches "$log")" = 0 ] \
+       && [ "$(grep 'ERROR' "$log" | grep -vc 'is inside the operating condition but')" -eq 0 ]; then
+    echo "late_window: $name FAILED: $reason, known miss (design review R31, lateness carried from an incomplete CPI)"
     missed=$((missed + 1))
   elif [ $strict -eq 0 ] && [ $bench_fail -eq 1 ] && [ "${drops:-0}" -gt 0 ]; then
     echo "late_window: $name FAILED: $reason, known miss (design review R24, CPIs that the rule drops: $drops)"
@@ -213,23 +219,42 @@ done
 
 # Inside the operating condition revision 3 must equal revision 2 at every
 # port in every cycle, IDENT aside, so with --strict the RTL is also run
-# against the frozen RTL and the port traces are compared.
-if [ $strict -eq 1 ] && [ -z "$netlist" ] && [ "$root" != . ] && selected same_ports; then
-  frozen=build/late_window/rtl/obj/sim
-  if [ ! -x $frozen ] || [ -n "$(find rtl tests/late_window/late_window_tb.sv -newer $frozen | head -n 1)" ]; then
-    build_bench "$(cat rtl/files.f)" build/late_window/rtl/obj "" || rm -f $frozen
+# against revision 2 and the port traces are compared. Revision 2 is taken
+# from commit d98a501 (release 1.4), whose rtl/ still held it.
+# CI leaves this comparison to make signoff (--no-revision2), since it needs
+# the commit's history, which a shallow clone lacks.
+if [ $strict -eq 1 ] && [ -z "$netlist" ] && selected same_ports && [ $revision2_runs -eq 0 ]; then
+  echo "late_window: the port comparison with revision 2 is not run here (--no-revision2)"
+elif [ $strict -eq 1 ] && [ -z "$netlist" ] && selected same_ports; then
+  revision2=build/late_window/revision2
+  frozen=$revision2/obj/sim
+  if [ ! -s $revision2/rtl/files.f ]; then
+    echo "late_window: revision 2 RTL from commit d98a501 into $revision2"
+    rm -rf $revision2
+    mkdir -p $revision2
+    if ! git archive -o $revision2/rtl.tar d98a501 rtl || ! tar -x -C $revision2 -f $revision2/rtl.tar; then
+      echo "late_window: revision 2 could not be taken from the history, so the port traces cannot be compared"
+      rm -rf $revision2/rtl
+    fi
+    rm -f $revision2/rtl.tar
+  fi
+  if [ -s $revision2/rtl/files.f ] \
+     && { [ ! -x $frozen ] || [ -n "$(find tests/late_window/late_window_tb.sv -newer $frozen)" ]; }; then
+    build_bench "$(sed -e 's,//.*,,' -e 's,#.*,,' $revision2/rtl/files.f | awk -v root=$revision2 'NF { print root "/" $1 }')" \
+      $revision2/obj "" || rm -f $frozen
   fi
   for check in "control|+cpis=3" "inside1|+case=workload +cpis=6 +stress +seed=1 +short_most=0" \
                "inside2|+case=workload +cpis=6 +stress +seed=2 +short_most=0"; do
     name=same_ports_${check%%|*}
     plusargs=${check#*|}
-    echo "late_window: $name: $plusargs, against the RTL in rtl/"
+    echo "late_window: $name: $plusargs, against revision 2"
+    rm -f "$build/$name.trace" "$build/$name.frozen.log" "$build/$name.frozen.trace"
     [ -x $frozen ] && $frozen +run=$name +ident=4b500002 $plusargs +trace_file=$build/$name.frozen.trace \
       +verilator+seed+1 < /dev/null > "$build/$name.frozen.log" 2>&1
     "$build/obj/sim" +run=$name +ident=$ident $plusargs +trace_file=$build/$name.trace \
       +verilator+seed+1 < /dev/null > "$build/$name.log" 2>&1
     lines=$(cat "$build/$name.trace" 2>/dev/null | wc -l)
-    if grep -q '^BENCH PASS$' "$build/$name.frozen.log" && grep -q '^BENCH PASS$' "$build/$name.log" \
+    if grep -qs '^BENCH PASS$' "$build/$name.frozen.log" && grep -q '^BENCH PASS$' "$build/$name.log" \
        && [ "$lines" -gt 100 ] && cmp -s "$build/$name.trace" "$build/$name.frozen.trace"; then
       echo "late_window: $name passed, $lines port changes alike"
       passed=$((passed + 1))

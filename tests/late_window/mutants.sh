@@ -2,10 +2,10 @@
 # Mutants of the dropped-CPI logic
 
 set -u
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/../.."
 start_time=$(date +%s)
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-work=${MUTANTS_BUILD:-build/eco_mutants}
+work=${MUTANTS_BUILD:-build/late_window/mutants}
 
 # Every mutant is run unless names are given. The control mutant
 # (control_rewritten_run) rewrites one line into an equal form and is run
@@ -183,13 +183,8 @@ run_tests() {
   killers=$(echo "$killers" | sed -e 's/^ //' -e 's/ /, /g')
 }
 
-# make the patched sources once
 mkdir -p "$work"
-if ! ECO_SOURCE="$work/source" sh eco/source.sh > "$work/source.log" 2>&1; then
-  echo "mutants: the patched sources could not be made, see $work/source.log"
-  exit 1
-fi
-echo "mutants: patched sources in $work/source, logs in $work/NAME"
+echo "mutants: scratch copies of rtl/, tb/ and tests/ in $work/NAME"
 
 failures=0
 killed=0
@@ -197,7 +192,8 @@ total=0
 for name in none $selected; do
   copy=$work/$name
   rm -rf "$copy"
-  cp -r "$work/source" "$copy"
+  mkdir -p "$copy"
+  cp -r rtl tb tests "$copy"/
   if ! mutate "$name"; then
     failures=$((failures + 1))
     [ "$name" = none ] || total=$((total + 1))
@@ -217,7 +213,7 @@ for name in none $selected; do
       echo "mutants: without a mutant ${error:-these fail: $killers}, so no mutant can be judged"
       exit 1
     fi
-    echo "mutants: without a mutant every test passes ($took s)"
+    echo "mutants: without a mutant $(echo $bench_runs | sed 's/ /, /g'), sequencer_tb and tb_regs pass ($took s)"
     continue
   fi
 
