@@ -6,19 +6,56 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-The figures below come from the whole sign-off run of release 1.3 with
-``--record`` (tenth run) and from the project's own checks on that layout
-(``runs/power_1_3.rst``, ``runs/release.rst``). Release 1.3 drops into the
-place of release 1.2 in the column: the outline, every pin's layer, place
-and shape, and the pin-order file are the same (``make check-pins``), and
-so is the function at every port in every cycle.
+Release 1.5 folds revision 3 into the sources and lays the block out anew,
+once, for two speed grades: 117.5 MHz (``clk`` 8.51 ns) and 135 MHz
+(7.40 ns). It keeps the outline, every pin's layer, place and shape, and
+the pin-order file of releases 1.2 to 1.4 (``make check-pins`` compares
+them), so it drops into their place in the column.
+
+Release 1.5's sign-off figures are not recorded yet. The measured figures
+below, such as insertion delays, power, IR drop, chain lengths and view
+accuracy, come from the whole sign-off run of release 1.3 with
+``--record`` (tenth run) at 8.51 ns and from the project's own checks on
+that layout (``runs/power_1_3.rst``, ``runs/release.rst``). They describe release 1.3's
+layout, not release 1.5's, so time and test the chip with release 1.5's own
+views and chain file.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/views``, and ``make signoff`` checks each of them. Replace every
-view of release 1.2 with these: the timing changed with the new layout.
+The views are built for one speed grade at a time from the same routed
+database. Take the set of the grade that your chip runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in mode ``func``
+     - Build
+     - Folder
+     - Check
+     - Sign-off configuration
+   * - 117.5 MHz
+     - 8.51 ns
+     - ``make views VIEW_GRADE=117`` (the default)
+     - ``build/views``
+     - ``make check-views VIEW_GRADE=117``
+     - ``signoff/kippen_pcd.toml``
+   * - 135 MHz
+     - 7.40 ns
+     - ``make views VIEW_GRADE=135``
+     - ``build/views_135``
+     - ``make check-views VIEW_GRADE=135``
+     - ``signoff/kippen_pcd_135.toml``
+
+The LEF, GDS, netlist, SPEF, chain file and pin-order file are the same in
+both folders, because both grades are one layout. The Liberty views and the
+two SDC files are written at the grade's ``clk`` period, so keep to the
+files of one folder. Mode ``shift`` runs at 40 ns in both. ``make
+check-views`` compares every arc of the grade's Liberty views with
+OpenROAD's timing of the routed block, within 2% or 20 ps. ``make signoff``
+builds and checks both sets. Replace every view of an earlier release with
+these, because the timing changed with the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +75,8 @@ view of release 1.2 with these: the timing changed with the new layout.
      - timing models of mode ``func``, each written in a session of its own
        corner on the hand-off SPEF of that corner
      - every arc over the chip's slews and loads, against OpenROAD on the
-       same SPEF, and again against the router's timer (specification,
-       Liberty views)
+       same SPEF, and at 117.5 MHz again against the router's timer
+       (specification, Liberty views)
    * - ``kippen_pcd_shift_slow_1p08V_125C.lib`` and the same two corners
      - timing models of mode ``shift``, valid with ``test_mode`` and
        ``scan_en`` at 1
@@ -53,7 +90,8 @@ view of release 1.2 with these: the timing changed with the new layout.
        line)
      - equal to the whole sign-off run's SPEF but for the date line
    * - ``kippen_pcd_func.sdc``, ``kippen_pcd_shift.sdc``
-     - the constraints of each mode, written by the timer, standing alone
+     - the constraints of each mode, written by the timer, standing alone,
+       with the grade's ``clk`` period in mode ``func``
      - read back with the same worst slacks as the project's constraints
    * - ``kippen_pcd.chains``
      - the scan chains: ports, clock, edge, length and flip-flops in shift
@@ -65,7 +103,7 @@ view of release 1.2 with these: the timing changed with the new layout.
 
 The Liberty views and the SPEF are the ones to time the copies with, in
 OpenROAD or any timer that reads SPEF with its ``*C_UNIT`` scale: the SPEF
-is the sign-off's own extraction, and the views pass within
+is the sign-off's own extraction. Release 1.3's views passed within
 12.0 ps in mode ``func`` and 22.7 ps (at most 86% of an arc's limit) in
 mode ``shift`` of OpenROAD's timing of the routed block on it. They
 carry the clock insertion delay in their arcs. Each port that switches has
@@ -94,7 +132,8 @@ straps, parallel to them, and nowhere else.
 The block holds no metal fill and no fill for Activ or GatPoly beyond its
 filler cells. The chip's fill must cover the block's area, and the density
 rules are checked at the chip. The kit's DRC, with its extra rules, found
-no marker in the block's release GDS.
+no marker in the GDS of releases 1.3 and 1.4. The extra rules have not yet
+run on release 1.5's GDS.
 
 Stacking the copies
 -------------------
@@ -138,11 +177,11 @@ following write take far longer than the column's strobe skew of at most
 3 cycles. A copy of revision 1 (``IDENT`` 0x4B500001) ignores the count
 write, so reset all four copies together when their counts must agree.
 
-A copy of revision 3 (``IDENT`` 0x4B500003, release 1.4) drops a CPI that
-it cannot keep whole, so that a report never leaves wrong: a CPI whose last
-window would start its forward transform 65 or more cycles late, because
-the windows came closer together than the operating condition allows, and
-a CPI cut short by an early ``tbi_cpi``. All four copies drop the same CPI.
+A copy of revision 3 (``IDENT`` 0x4B500003, releases 1.4 and 1.5) drops a
+CPI that it cannot keep whole, so that a report never leaves wrong: a CPI
+whose last window would start its forward transform 65 or more cycles
+late, because the windows came closer together than the operating
+condition allows, and a CPI cut short by an early ``tbi_cpi``. All four copies drop the same CPI.
 Read ``STATUS`` of each copy at least 500 cycles after each CPI's last
 sample. If ``CPI_DROPPED`` (bit 7) is set, treat the CPI whose count
 ``DROPPED_CPI`` (bits 11:8) gives as missing on that channel, write 1 to
@@ -155,8 +194,10 @@ Clocks and timing
 -----------------
 
 Every port budget counts from the mean arrival of the clock at the block's
-registers. The block's insertion delays, on the routed block with extracted
-parasitics, are:
+registers. The specification holds the ``clk`` insertion delay to at most
+2.7 ns and its skew to at most 0.6 ns at every corner, and neither depends
+on the grade. Release 1.3's insertion delays, on its routed block with
+extracted parasitics, were:
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +225,12 @@ parasitics, are:
 
 The mean insertion comes from the sign-off run, the latest arrival and the
 skew from the clock report (``make clock-report``), whose extraction differs
-slightly. The ``clk`` tree has 5,005 sinks, 40 of them spare flip-flops,
-and 41 clock gates. The insertion is 0.11 ns longer at slow than release
-1.2's, because the gated groups sit one gate deeper, so balance the chip's
-tree to these figures.
+slightly. Release 1.3's ``clk`` tree had 5,005 sinks, 40 of them spare
+flip-flops, and 41 clock gates. Release 1.5 has a new tree, so balance the
+chip's tree to release 1.5's own figures, which ``make clock-report`` gives
+on its layout and its Liberty views carry in their arcs.
 
-The four copies are identical, so each has these insertion delays. Balance
+The four copies are identical, so each has the same insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
 arrival at every corner. The timing bus then passes from one copy's
 registers to the next copy's registers within one cycle, with the 3.0 ns
@@ -198,33 +239,44 @@ wire between them. Any skew that the chip leaves between two adjacent
 copies' ``clk`` pins comes straight off the setup or the hold of that path,
 so time these connections with the Liberty views.
 
+All four copies of a column run at one speed grade. The timing bus is
+forwarded from copy to copy on ``clk``, so the copies share one ``clk``
+period, and their port budgets and the arrival rule above must hold at
+that period. Time the whole column with the views and SDC of that grade.
+
 ``reg_clk`` is asynchronous to ``clk``, and the chip must not time paths
 between them. The register port needs 3 ``clk`` periods to be shorter than
-2 ``reg_clk`` periods. In mode ``shift`` both clocks run at 40 ns.
+2 ``reg_clk`` periods (80 ns), which both grades meet: 3 periods are
+25.53 ns at 8.51 ns and 22.20 ns at 7.40 ns. In mode ``shift`` both clocks
+run at 40 ns at either grade.
 
 Power
 -----
 
-Strap the chip's grid to every TopMetal2 strap of the block. In the
-sustained workload the block takes 23.6 mW (3.7 mW of it in the clock
-tree, 6.5 mW in the SRAMs), against 30.3 mW for release 1.2. That figure
-is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
+Strap the chip's grid to every TopMetal2 strap of the block. The sign-off
+holds the block to at most 25.7 mW at 117.5 MHz and 28.5 mW at 135 MHz in
+the sustained workload, and power grows with the clock rate, so plan the
+chip's grid for the grade that it runs. Release 1.3 took 23.6 mW at
+117.5 MHz (3.7 mW of it in the clock tree, 6.5 mW in the SRAMs), against
+30.3 mW for release 1.2. That figure is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
 at a pulse interval of 2,400 cycles, with 586 register accesses) on the routed
 netlist at 117.5 MHz, its activity annotated pin by pin, at the typical
 corner (1.2 V, 25 C) with extracted wires. Power scales with the CPI rate
 and the share of cycles in which the range units run. With its straps held
-at the supply, the block's own static drop is at most 0.036% (0.43 mV).
+at the supply, release 1.3's own static drop was at most 0.036% (0.43 mV).
 That is under 2% of the specification's 3% per rail (36 mV at 1.2 V), so
-the chip's grid may drop up to 35.5 mV, 2.96%, on the way to the block's
-straps. Every segment of the block's grid lies within the kit's DC current
-density (worst at 8.7% of its limit, ``make check-em``). The block has no
-power ring and no pad.
+the chip's grid could drop up to 35.5 mV, 2.96%, on the way to the block's
+straps. Every segment of its grid lay within the kit's DC current density
+(worst at 8.7% of its limit, ``make check-em``). Release 1.5's power, drop
+and current density at either grade are not recorded yet, and ``make
+signoff`` checks the current density on the 135 MHz run, the higher load.
+The block has no power ring and no pad.
 
-Nothing that the chip sees at the pins changed from release 1.2: the
-outline, pins, pin-order file, port budgets, resets and scan ports are the
-same, and the scan chains keep their ports and clocks. The new views must
-replace the old ones, because insertion, clock-to-output and the scan
-chains' lengths moved.
+Nothing that the chip sees at the pins changed from release 1.2 to
+release 1.5: the outline, pins, pin-order file, port budgets, resets and
+scan ports are the same, and the scan chains keep their ports and clocks.
+The new views must replace the old ones, because a new layout moves
+insertion, clock-to-output and the scan chains' lengths.
 
 Resets and the register port
 ----------------------------
@@ -238,7 +290,9 @@ Scan and test
 -------------
 
 Every flip-flop of the block is on one of nine scan chains, in shift order
-as ``kippen_pcd.chains`` gives them:
+as ``kippen_pcd.chains`` gives them. Release 1.3's chains had the lengths
+below. Take release 1.5's lengths from its own chain file, which is the
+same for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +321,9 @@ Apply a pattern in this order:
 #. Set ``test_mode`` to 1 and keep it there for the whole test.
 #. Pull ``rst_n`` and ``reg_rst_n`` low and release them, then keep both
    high while you shift and capture.
-#. Set ``scan_en`` to 1 and give 619 pulses of ``clk`` and 75 of
-   ``reg_clk``. Chains 3 to 7 take 618 and shift one bit further.
+#. Set ``scan_en`` to 1 and give as many pulses of ``clk`` as its longest
+   chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (619
+   and 75 in release 1.3). Shorter chains shift one bit further.
 #. Set ``scan_en`` to 0 and give the capture pulse.
 #. Set ``scan_en`` to 1 and shift the result out while the next pattern
    shifts in.
@@ -296,11 +351,14 @@ the grid's own layers of the base.
 
 Revision 2 (the host-set CPI count) was made this way on release 1.2's
 base, and revision 3 (dropped CPIs) on release 1.3's, as release 1.4
-(``runs/eco_1_4.rst``). Release 1.3 folded revision 2 into the sources and is
-a new base, laid out as taped out: its DEF, database and GDS digests stand in
-``runs/eco_base.sha256``, and ``make signoff`` checks that a rebuild equals
-them. The ECO configuration points at the base's results. A change on release
-1.3 is made as follows:
+(``runs/eco_1_4.rst``). Release 1.4 is rebuilt from commit d98a501, which
+holds its patches and scripts. Release 1.5 folds revision 3 into the
+sources and is the base for the next change, laid out as taped out: its
+DEF, database and GDS digests stand in ``runs/eco_base.sha256``, and ``make
+check-base`` compares a rebuilt base with them (``make signoff`` ends with
+it). ``eco/`` holds the procedure's scripts and no patch. The ECO
+configuration points at the base's results. A change on release 1.5 is made
+as follows:
 
 #. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
    test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
@@ -328,13 +386,24 @@ them. The ECO configuration points at the base's results. A change on release
    database, netlist and GDS.
 #. ``make eco-timing`` times the result at every corner and mode, on the
    base's sign-off parasitics for every net that the patch left alone and
-   on the router's extraction for the touched ones. Mend a miss with a
-   spare buffer or delay cell in the patch.
+   on the router's extraction for the touched ones. It times ``clk`` at
+   7.40 ns, the period at which the base was laid out, unless
+   ``CLK_PERIOD_NS`` on make's command line gives another. Mend a miss
+   with a spare buffer or delay cell in the patch.
 #. ``make metal-eco`` also checks that the base equals the one recorded in
    ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
    views (``make eco-views``, ``make eco-check-views``), ``make
-   eco-equivalence`` and the change's own tests (``make eco-tests``).
-   ``scripts/signoff.sh`` runs all of them after the base.
+   eco-equivalence`` and the tests that the change's patch adds. ``make
+   signoff`` signs off the base alone, so add these runs to
+   ``scripts/signoff.sh`` with the change.
+
+The ECO's sign-off configuration times ``clk`` at 8.51 ns only, so it signs
+a change off for the 117.5 MHz grade alone, and ``make eco-views`` writes
+that grade's views alone, into ``build/views_eco``. A change on the 1.5
+base that must also hold the 135 MHz grade needs a second configuration
+like ``signoff/kippen_pcd_135.toml``, on the ECO's results with the same
+``[frozen]`` table, and 135 MHz views in a folder of their own. Neither
+exists yet.
 
 For a second change on top of the first, the ECO'd layout becomes the base: set
 ``ECO_BASE_RESULTS`` to its results, record its digests and start the

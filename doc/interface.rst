@@ -28,7 +28,7 @@ delay is 0 ns.
      - north
      -
      -
-     - compute clock, 8.51 ns
+     - compute clock, 8.51 or 7.40 ns (Speed grades)
    * - ``rst_n``
      - in
      - 1
@@ -156,6 +156,39 @@ delay is 0 ns.
      -
      - chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
 
+Speed grades
+------------
+
+The block comes in two speed grades, which differ only in the period of
+``clk`` in mode ``func``. At both grades every port behaves the same in
+every cycle, the budgets above hold in nanoseconds, ``reg_clk`` and scan
+shift run at 40 ns, and ``IDENT`` reads the same value, so the grade cannot
+be read from the block. Every cycle count in this description holds at both
+grades. Only its time scales with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period at slow (1.08 V, 125 C)
+     - Highest sample rate (one sample every 8 cycles)
+     - Range line interval (2,400 cycles)
+     - Last report of a CPI after its last sample (10,980 cycles)
+   * - 117.5 MHz
+     - 8.51 ns
+     - 14.69 MS/s
+     - 20.42 us
+     - 93.44 us
+   * - 135 MHz
+     - 7.40 ns (135.1 MHz)
+     - 16.89 MS/s
+     - 17.76 us
+     - 81.25 us
+
+Each time is the cycle count times the grade's period, and the sample rate
+is one sample per 8 periods. The range line interval bounds the chip's
+pulse interval, and Requests that meet gives the exact rule.
+
 Timing bus
 ----------
 
@@ -220,9 +253,11 @@ The port is a four-phase level handshake on ``reg_clk``.
 
 An access takes 4 to 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and
 up to 57 more when it reaches the replica RAM at the start of a replica
-multiply, which holds the RAM for 263 ``clk`` cycles.
-The handshake needs 3 ``clk`` periods to be shorter than 2 ``reg_clk`` periods,
-which the clock periods of both modes meet with a wide margin.
+multiply, which holds the RAM for 263 ``clk`` cycles. The bound of 57 is
+set at 8.51 ns, where the multiply takes 2.24 us. At 7.40 ns it takes
+1.95 us, so the wait is shorter. The handshake needs 3 ``clk`` periods to be
+shorter than 2 ``reg_clk`` periods, which both modes and both speed grades
+meet with a wide margin.
 
 Resets
 ~~~~~~
@@ -341,7 +376,7 @@ every access is acknowledged.
      - ``IDENT``
      - read
      - 0x4B500003
-     - block identifier and revision
+     - block identifier and revision (revision 3 at both speed grades)
 
 .. list-table::
    :header-rows: 1
