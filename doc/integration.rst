@@ -12,13 +12,10 @@ once, for two speed grades: 117.5 MHz (``clk`` 8.51 ns) and 135 MHz
 the pin-order file of releases 1.2 to 1.4 (``make check-pins`` compares
 them), so it drops into their place in the column.
 
-Release 1.5's sign-off figures are not recorded yet. The measured figures
-below, such as insertion delays, power, IR drop, chain lengths and view
-accuracy, come from the whole sign-off run of release 1.3 with
-``--record`` (tenth run) at 8.51 ns and from the project's own checks on
-that layout (``runs/power_1_3.rst``, ``runs/release.rst``). They describe release 1.3's
-layout, not release 1.5's, so time and test the chip with release 1.5's own
-views and chain file.
+The measured figures below come from release 1.5's two whole sign-off
+runs with ``--record`` and from the project's own checks on its layout
+(``runs/speed_1_5.rst``), unless they name release 1.3. Time and test the
+chip with release 1.5's own views and chain file.
 
 Views
 -----
@@ -208,27 +205,26 @@ extracted parasitics, were:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.872
-     - 1.971
-     - 0.422
-     - 0.581
+     - 1.770
+     - 1.888
+     - 0.437
+     - 0.763
    * - typical
-     - 1.180
-     - 1.255
-     - 0.266
-     - 0.364
+     - 1.130
+     - 1.212
+     - 0.284
+     - 0.479
    * - fast
-     - 0.788
-     - 0.845
-     - 0.178
-     - 0.238
+     - 0.766
+     - 0.823
+     - 0.193
+     - 0.320
 
 The mean insertion comes from the sign-off run, the latest arrival and the
 skew from the clock report (``make clock-report``), whose extraction differs
-slightly. Release 1.3's ``clk`` tree had 5,005 sinks, 40 of them spare
-flip-flops, and 41 clock gates. Release 1.5 has a new tree, so balance the
-chip's tree to release 1.5's own figures, which ``make clock-report`` gives
-on its layout and its Liberty views carry in their arcs.
+slightly. Release 1.5's ``clk`` tree has 5,011 sinks and 43 clock gates,
+and the figures are the same at both grades. Balance the chip's tree to
+them; the Liberty views carry them in their arcs.
 
 The four copies are identical, so each has the same insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
@@ -256,7 +252,8 @@ Power
 Strap the chip's grid to every TopMetal2 strap of the block. The sign-off
 holds the block to at most 25.7 mW at 117.5 MHz and 28.5 mW at 135 MHz in
 the sustained workload, and power grows with the clock rate, so plan the
-chip's grid for the grade that it runs. Release 1.3 took 23.6 mW at
+chip's grid for the grade that it runs. Release 1.5 takes 23.563 mW at
+117.5 MHz and 26.685 mW at 135 MHz. Release 1.3 took 23.6 mW at
 117.5 MHz (3.7 mW of it in the clock tree, 6.5 mW in the SRAMs), against
 30.3 mW for release 1.2. That figure is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
 at a pulse interval of 2,400 cycles, with 586 register accesses) on the routed
@@ -267,9 +264,11 @@ at the supply, release 1.3's own static drop was at most 0.036% (0.43 mV).
 That is under 2% of the specification's 3% per rail (36 mV at 1.2 V), so
 the chip's grid could drop up to 35.5 mV, 2.96%, on the way to the block's
 straps. Every segment of its grid lay within the kit's DC current density
-(worst at 8.7% of its limit, ``make check-em``). Release 1.5's power, drop
-and current density at either grade are not recorded yet, and ``make
-signoff`` checks the current density on the 135 MHz run, the higher load.
+(worst at 8.7% of its limit, ``make check-em``). Release 1.5's own static
+drop is at most 0.047% at 117.5 MHz and 0.053% (0.64 mV) at 135 MHz, and
+at 135 MHz, the higher load, its worst segment (a ``VSS`` Metal1 rail)
+carries 19.5% of its limit. ``make signoff`` checks the current density
+on the 135 MHz run.
 The block has no power ring and no pad.
 
 Nothing that the chip sees at the pins changed from release 1.2 to
@@ -290,9 +289,8 @@ Scan and test
 -------------
 
 Every flip-flop of the block is on one of nine scan chains, in shift order
-as ``kippen_pcd.chains`` gives them. Release 1.3's chains had the lengths
-below. Take release 1.5's lengths from its own chain file, which is the
-same for both grades.
+as ``kippen_pcd.chains`` gives them. Release 1.5's chains have the
+lengths below, at both grades (the chain file of either views folder).
 
 .. list-table::
    :header-rows: 1
@@ -300,12 +298,9 @@ same for both grades.
    * - Chains
      - Clock
      - Length (flip-flops)
-   * - 0 to 2
+   * - 0 to 7
      - ``clk``, rising edge
-     - 619 each
-   * - 3 to 7
-     - ``clk``, rising edge
-     - 618 each
+     - 620 each
    * - 8
      - ``reg_clk``, rising edge
      - 75
@@ -322,8 +317,8 @@ Apply a pattern in this order:
 #. Pull ``rst_n`` and ``reg_rst_n`` low and release them, then keep both
    high while you shift and capture.
 #. Set ``scan_en`` to 1 and give as many pulses of ``clk`` as its longest
-   chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (619
-   and 75 in release 1.3). Shorter chains shift one bit further.
+   chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (620
+   and 75 in release 1.5).
 #. Set ``scan_en`` to 0 and give the capture pulse.
 #. Set ``scan_en`` to 1 and shift the result out while the next pattern
    shifts in.

@@ -255,7 +255,42 @@ and found no marker:
 README columns of earlier releases
 ----------------------------------
 
-Release 1.4's README shows releases 1.3 and 1.4. Release 1.2's column, as
+Release 1.5's README shows release 1.4 and release 1.5 at both grades.
+Release 1.3's column, as release 1.4's README gave it (tenth whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+   * - power in the workload
+     - 23.551 mW
+   * - setup at slow, ``clk``
+     - +1.072 ns
+   * - hold, fast / typical / slow
+     - +0.010 / +0.166 / +0.134 ns
+   * - ``clk`` insertion, latest, slow / typ / fast
+     - 1.97 / 1.26 / 0.85 ns
+   * - ``clk`` skew, slow / typ / fast
+     - 0.42 / 0.27 / 0.18 ns
+   * - outline and pins
+     - 177 pins equal to release 1.2's (``make check-pins``)
+   * - cells as placed
+     - 34,223, 500 of them spares
+   * - static IR drop per rail
+     - 0.036%
+   * - range line interval / report latency
+     - 2,400 / 10,980 cycles
+   * - DRC, LVS, antennas
+     - clean
+   * - equivalence
+     - revision 2 RTL
+   * - Liberty views against OpenROAD
+     - 0 failures, ``func`` 12.0 ps, ``shift`` 22.7 ps
+   * - late last window
+     - fails (R24)
+
+Release 1.4's README showed releases 1.3 and 1.4. Release 1.2's column, as
 release 1.3's README gave it (ninth whole run and its ECO's run):
 
 .. list-table::
