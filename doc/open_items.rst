@@ -117,8 +117,9 @@ Speed grades
   separate runs and are equal. Only the constraints differ. The router's
   second opinion on the views (``make check-views-router``) runs at the
   117.5 MHz grade only.
-* CI checks the constraints and the early run at 8.51 ns. The 135 MHz
-  grade's constraints are checked by its whole run.
+* CI runs the early sign-off (constraints and taps on the placed layout)
+  at both grades, but the whole runs, the views and the capture check of
+  the 135 MHz grade run only in ``make signoff``.
 
 Chained copies and the CPI count
 --------------------------------
