@@ -521,8 +521,8 @@ Clocking budget at 7.40 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budget starts from release 1.4's routed layout timed at 7.40 ns on its
-sign-off extraction, with no new layout (Timing of release 1.4 at 7.40 ns,
-in the runs). It missed by 38 ps on one path and met everywhere else. Its
+sign-off extraction, with no new layout (Release 1.5: the 135 MHz speed
+grade, in the runs). It missed by 38 ps on one path and met everywhere else. Its
 setup paths fall into the classes below, each with the time that the
 slow corner gives it and what the layout must do for it. Figures are at
 slow with the 5% late derate.
@@ -582,8 +582,10 @@ script from their macro's data pins, found by query (``flow/capture_place.tcl``)
 and detailed placement legalizes them there. The capture registers of all
 eight macros are placed so. No register is skewed on purpose: the capture
 registers' clock comes one clock gate after the macro's, and the paths out
-of them have the slack that such a later clock takes (Speed grade 1.5 in
-the runs gives the figures of the built layout). No RTL change is needed
+of them have the slack that such a later clock takes: +1.52 ns or more at
+7.40 ns on the built layout, whose figures the runs give (Release 1.5: the
+135 MHz speed grade). ``make check-capture`` fails a layout whose capture
+clock comes before the macro's. No RTL change is needed
 for the grade. The butterfly path from the first read to the registered
 second result stays at 8 cycles of the 10 allowed, and a transform at
 2,112 of the 2,128 cycles allowed.
