@@ -105,6 +105,27 @@ foreach class $classes {
     }
   }
 }
+
+# Give the worst path out of each SRAM's capture registers, whose clock
+# comes one gate after the macro's
+puts $channel "\n== paths out of the SRAM capture registers"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst && [[$load getMTerm] getName] eq "D"} {
+        lappend captures [get_cells -quiet [[$load getInst] getName]]
+      }
+    }
+  }
+  if {![llength $captures]} continue
+  set worst [lindex [sta::find_timing_paths -from $captures -path_delay max -group_path_count 1] 0]
+  if {$worst eq ""} continue
+  puts $channel [format "  %-40s %3d registers, worst %7.3f to %s" [$inst getName] [llength $captures] \
+    [sta::get_property $worst slack] [pin_name [sta::get_property $worst endpoint]]]
+}
 close $channel
 foreach class $classes {
   set rows [lsort -real -index 0 $found($class)]

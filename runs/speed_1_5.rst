@@ -159,6 +159,12 @@ as it must:
    u_work_banks.u_w2.u_macro                     32     26.0     1.629       1.740    0.102
    check_capture: PASS, 8 macros
 
+The paths out of the capture registers keep their slack at 7.40 ns
+(``scripts/path_classes.sh`` on the final run): +1.593 ns from the
+corner-turn banks' registers (bank 0, into ``u_cfar``), +1.521 ns from the
+work buffers' (``u_w2``, into ``u_ct_writer``) and +2.857 ns from the
+replica's.
+
 No register was skewed on purpose, so no register's clock was moved by
 useful skew. The capture registers' clock comes one clock gate
 (``u_dout_gate``) after the macro's, 0.14 to 0.16 ns later on the corner
