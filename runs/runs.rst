@@ -300,3 +300,25 @@ measured in that run.
      - 0
      - 58.6%
      - ``runs/eco_1_4.rst``; ``runs/signoff_whole.rst``; ``runs/signoff.csv``
+   * - revision 3 laid out at 7.40 ns, capture registers of direct loads
+       at their pins (release 1.5, attempt 1)
+     - 26,897
+     - route, then slack, electrical and clocks at 7.40 ns
+     - +0.139 (sign-off at 7.40 ns)
+     - 0
+     - +0.131 (sign-off)
+     - 1
+     - 0
+     - 59%
+     - ``runs/speed_1_5.rst``
+   * - capture placement through the placer's buffers (release 1.5,
+       attempt 2, the release's layout)
+     - 26,897
+     - whole sign-off at both grades, SIGNOFF PASS
+     - +0.307 at 7.40 ns, +1.417 at 8.51 ns (sign-off)
+     - 0
+     - +0.118 (sign-off)
+     - 1
+     - 0
+     - 59%
+     - ``runs/speed_1_5.rst``; ``runs/signoff.csv``
