@@ -129,8 +129,7 @@ straps, parallel to them, and nowhere else.
 The block holds no metal fill and no fill for Activ or GatPoly beyond its
 filler cells. The chip's fill must cover the block's area, and the density
 rules are checked at the chip. The kit's DRC, with its extra rules, found
-no marker in the GDS of releases 1.3 and 1.4. The extra rules have not yet
-run on release 1.5's GDS.
+no marker in the GDS of releases 1.3, 1.4 and 1.5.
 
 Stacking the copies
 -------------------

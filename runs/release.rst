@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 was checked from clean checkouts of commit b06a5e7 with empty
+build folders: CI in one clone, ``make signoff`` and then ``make release``
+in another. The commits after b06a5e7 add only this record, the extra DRC
+result and the README's release line; they change no script.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 18 steps in 1,598 s. It now
+runs the early sign-off at both grades and checks the 135 MHz grade's
+design file against ``design.json``:
+
+.. code-block:: text
+
+   ci: late-window passed in 44 s
+   ci: mutants-late-window passed in 794 s
+   ci: early passed in 40 s
+   ci: early-135 passed in 38 s
+   ci: design-135 passed in 0 s
+   18 passed, 0 failed
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` built the base at 7.40 ns from synthesis to GDS (208 s),
+wrote the views of both grades, ran both whole sign-off runs and the
+project's checks, and found the base equal to ``runs/eco_base.sha256``:
+30 steps passed in 4,499 s.
+
+.. code-block:: text
+
+   signoff: signoff-run passed in 836 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: signoff-run-135 passed in 882 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: views-match passed in 850 s
+   signoff: views-match-135 passed in 909 s
+   signoff: late-window-revision2 passed in 48 s
+   signoff: capture passed in 19 s
+   signoff: capture-negative passed in 22 s
+   signoff: base-digests passed in 33 s
+   30 passed, 0 failed
+
+Both runs matched all 17 recorded figures (``record``) and every goal. The
+lock check has nothing to compare in a clone outside the project's
+workspace; it passed in both whole runs in the workspace. The step
+``handoff-spef`` compared the hand-off SPEF with the extraction of the
+135 MHz run; the extraction does not depend on the period.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, on the
+layout that it built, and passed both release bars in 1,845 s, nothing open,
+every goal met and every recorded figure matched:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both release runs note that the kit's extra DRC rules are not run on a
+design of over 10,000 cells; ``make drc-extra`` runs them on their own.
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's two columns of the README against the clean ``make signoff``
+(``kippen_pcd`` at 8.51 ns, ``kippen_pcd_135`` at 7.40 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README, 8.51 ns / 7.40 ns
+     - Clean run, 8.51 ns / 7.40 ns
+   * - power in the workload
+     - 23.563 / 26.685 mW
+     - 23.563 / 26.685 mW (``power_mw``)
+   * - setup at slow
+     - +1.417 / +0.307 ns
+     - +1.4172 / +0.3072 ns
+   * - hold, fast / typical / slow
+     - +0.118 / +0.199 / +0.313 ns, both
+     - +0.1182 / +0.1991 / +0.3134 ns in both runs
+   * - ``clk`` insertion, slow / typ / fast
+     - 1.89 / 1.21 / 0.82 ns
+     - 1.888 / 1.212 / 0.823 ns (``make clock-report``)
+   * - ``clk`` skew, slow / typ / fast
+     - 0.44 / 0.28 / 0.19 ns
+     - 0.437 / 0.284 / 0.193 ns
+   * - outline and pins
+     - 177 pins equal
+     - ``make check-pins``: size and 177 pins equal to release 1.2's
+   * - cells as placed
+     - 33,686, 500 spares
+     - 33,686 (``placed_cells``), 500 spares in 20 clusters
+       (``make spare-report``)
+   * - static IR drop, worst rail
+     - 0.047% / 0.053%
+     - 0.0466% / 0.0531%
+   * - range line interval / report latency
+     - 2,400 / 10,980 cycles
+     - 2,400 / 10,980 cycles in both runs
+   * - DRC, LVS, antennas
+     - clean
+     - ``drc``, ``lvs`` and ``antenna`` passed in both runs
+   * - equivalence
+     - revision 3
+     - ``equiv`` and ``rtl`` passed in both runs; the equivalence tool
+       proved the synthesized, placed and routed netlists EQUIVALENT
+       (``make equivalence``)
+   * - late last window
+     - 19 runs pass, 2 known misses (R31)
+     - on the RTL 16 runs in CI and the 3 port comparisons with revision
+       2 in ``make signoff``, 19 in all; 16 runs on each netlist
+       (``make netlist-tests``); 2 known misses each
+
+The Liberty views of both grades passed ``make check-views``: 25,412
+comparisons at each of six corners and modes, 0 failures, largest
+difference 12.1 ps in mode ``func`` and 24.0 ps in mode ``shift`` (within
+2% of that arc), the same for both grades. ``make check-capture`` gave
+leads of 0.027 to 0.158 ns and its negative run failed on the moved
+register, as it must. Every figure matches.
+
+The kit's extra DRC rules (``make drc-extra``) ran to the end on the GDS
+in the workspace, whose digest without dates equals ``runs/eco_base.sha256``
+(``make check-base``), and found no marker. The SRAM macros are the kit's
+and are not checked inside:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7185 s
+           note: density was not checked
+
 Release 1.4
 -----------
 

@@ -321,4 +321,5 @@ measured in that run.
      - 1
      - 0
      - 59%
-     - ``runs/speed_1_5.rst``; ``runs/signoff.csv``
+     - ``runs/speed_1_5.rst``; ``runs/signoff.csv``; ``runs/release.rst``
+       (clean rebuild, extra DRC)

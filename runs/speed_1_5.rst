@@ -226,15 +226,17 @@ larger. It holds 43 clock gates, and nine scan chains of 620 flip-flops on
 The Liberty views of both grades were written from this layout, each
 corner in a session of its own. Their arcs do not depend on the period,
 and the two sets are equal; the grade's SDC files differ in ``clk``'s
-period. In the workspace, ``make check-views VIEW_GRADE=117`` compared
-the three corners of mode ``func`` (25,412 comparisons each, 0 failures,
-largest difference 12.1 ps) before it was stopped to free the machine.
-The clean checkout's ``make signoff`` runs every check of both grades
-(``runs/release.rst``).
+period. The clean checkout's ``make signoff`` of commit b06a5e7 compared
+both sets with OpenROAD (``make check-views`` at each grade): 25,412
+comparisons at each of the six corners and modes, 0 failures, largest
+difference 12.1 ps in mode ``func`` and 24.0 ps in mode ``shift``, within
+2% of that arc (``runs/release.rst``, Release 1.5).
 
 Not checked
 -----------
 
 * The SRAMs' own cycle time at slow. The kit gives none, and the 512x64
   read leaves 0.62 ns before the next edge at 7.40 ns (design review, R34).
-* The kit's extra DRC rules were not run on release 1.5's GDS.
+* Density and fill: the block holds none, and the chip's fill must cover it.
+  The kit's extra DRC rules found no marker (``make drc-extra``, 7,185 s,
+  ``runs/release.rst``).
