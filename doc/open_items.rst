@@ -115,8 +115,10 @@ Speed grades
 * Both grades share one Liberty view per corner and mode: the arcs do not
   depend on the period, and the views of the two grades were written in
   separate runs and are equal. Only the constraints differ. The router's
-  second opinion on the views (``make check-views-router``) runs at the
-  117.5 MHz grade only.
+  second opinion on the views (``make check-views-router``) runs in
+  ``make signoff`` at the 117.5 MHz grade only; it was run once at the
+  135 MHz grade in the clean checkout of release 1.5 and passed
+  (``runs/release.rst``).
 * CI runs the early sign-off (constraints and taps on the placed layout)
   at both grades, but the whole runs, the views and the capture check of
   the 135 MHz grade run only in ``make signoff``.

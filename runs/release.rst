@@ -129,7 +129,10 @@ Release 1.5's two columns of the README against the clean ``make signoff``
 The Liberty views of both grades passed ``make check-views``: 25,412
 comparisons at each of six corners and modes, 0 failures, largest
 difference 12.1 ps in mode ``func`` and 24.0 ps in mode ``shift`` (within
-2% of that arc), the same for both grades. ``make check-capture`` gave
+2% of that arc), the same for both grades. ``make signoff`` runs the router's own
+comparison (``make check-views-router``) at 8.51 ns only; run afterwards in
+the same clone with ``VIEW_GRADE=135``, it passed too, 0 failures at six
+corners and modes, largest difference 2.4 ps. ``make check-capture`` gave
 leads of 0.027 to 0.158 ns and its negative run failed on the moved
 register, as it must. Every figure matches.
 
