@@ -95,10 +95,26 @@ $(ECO_PATCH): $(ECO_STAMPS)/metal_eco.sha
 	  || { tail -30 $(ECO_WORK)/derive_patch.log; rm -f $@; exit 1; }
 	@grep -E '^(PASS|FAIL)|patch:' $(ECO_WORK)/derive_patch.log
 
+# Setup slack of every register of the base at slow, mode func, clk 7.40 ns,
+# on the base's sign-off parasitics: the gates that feed registers with
+# little slack take the nearest spares
+ECO_ENDPOINT_SLACK := $(ECO_WORK)/endpoint_slack.txt
+ECO_BASE_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/parasitics/parasitics
+$(ECO_ENDPOINT_SLACK): $(ECO_BASE_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/endpoint_slack.tcl
+	@mkdir -p $(@D)
+	@test -s $(ECO_BASE_SPEF_DIR)/slow_1p08V_125C.spef || { echo "eco: FAIL, no sign-off SPEF of the base in $(ECO_BASE_SPEF_DIR) (make handoff-spef)"; exit 1; }
+	LIB_FILES="$(CORNER_LIBS_slow)" ODB_FILE=$(ECO_BASE_RESULTS)/6_final.odb SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=func \
+	  CLK_PERIOD_NS=7.40 SPEF_FILE=$(ECO_BASE_SPEF_DIR)/slow_1p08V_125C.spef OUTPUT_FILE=$@.new \
+	  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/endpoint_slack.tcl > $(ECO_WORK)/endpoint_slack.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/endpoint_slack.log; exit 1; }
+	mv $@.new $@
+	@grep '^endpoint_slack' $(ECO_WORK)/endpoint_slack.log
+
 # Spare cells for the patch, and the edits that rewire them
-$(ECO_EDITS): $(ECO_PATCH)
+$(ECO_EDITS): $(ECO_PATCH) $(ECO_ENDPOINT_SLACK)
 	python3 $(PROJECT_DIR)/eco/map_spares.py --patch $(ECO_PATCH) --def $(ECO_BASE_RESULTS)/6_final.def \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --edits $@ --report $(ECO_WORK)/spares_used.txt
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --edits $@ --report $(ECO_WORK)/spares_used.txt \
+	  --endpoint-slack $(ECO_ENDPOINT_SLACK)
 
 eco-patch: eco-synth final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_PATCH)
@@ -132,11 +148,11 @@ eco-final-def: eco-layout
 
 metal-eco: check-base eco-final-def
 
-# Setup and hold of the ECO'd layout at each corner and mode, on the base's
-# sign-off parasitics for every net that the patch left alone and the
-# router's extraction for the touched ones
-ECO_BASE_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/parasitics/parasitics
+# Setup and hold of the ECO'd layout at each grade, corner and mode, on the
+# base's sign-off parasitics for every net that the patch left alone and
+# the router's extraction for the touched ones
 ECO_TIMING_DIR := $(ECO_REPORTS)/timing
+ECO_TIMING_GRADES := 117:8.51 135:7.40
 eco-timing: eco-final-def
 	@mkdir -p $(ECO_TIMING_DIR)
 	status=0; for corner in slow typ fast; do \
@@ -146,15 +162,19 @@ eco-timing: eco-final-def
 	  test -s $(ECO_BASE_SPEF_DIR)/$$pvt.spef || { echo "eco: FAIL, no sign-off SPEF $(ECO_BASE_SPEF_DIR)/$$pvt.spef of the base"; exit 1; }; \
 	  python3 $(PROJECT_DIR)/flow/spef_without_nets.py $(ECO_BASE_SPEF_DIR)/$$pvt.spef $(ECO_RESULTS)/6_1_touched_nets.txt \
 	    $(ECO_TIMING_DIR)/base_$$corner.spef || exit 1; \
-	  for mode in func shift; do \
-	    CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$$mode \
-	    BASE_SPEF_FILE=$(ECO_TIMING_DIR)/base_$$corner.spef RCX_CORNER_RULES=$(RCX_CORNER_RULES) \
-	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RC_CAP_SCALE=$$scale \
-	    TOUCHED_NETS=$(ECO_RESULTS)/6_1_touched_nets.txt WORK_DIR=$(ECO_TIMING_DIR) FLOW_SCRIPTS_DIR=$(PROJECT_DIR)/flow \
-	    REPORT_FILE=$(ECO_TIMING_DIR)/timing_$${mode}_$$corner.rpt \
-	    $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco_timing.tcl \
-	      > $(ECO_TIMING_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	    head -1 $(ECO_TIMING_DIR)/timing_$${mode}_$$corner.rpt 2>/dev/null || { echo "eco: no timing at $$mode $$corner"; status=1; }; \
+	  for grade in $(ECO_TIMING_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade#*:}; \
+	    for mode in func shift; do \
+	      report=$(ECO_TIMING_DIR)/timing_$${name}_$${mode}_$$corner; \
+	      CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=$$mode \
+	      CLK_PERIOD_NS=$$period BASE_SPEF_FILE=$(ECO_TIMING_DIR)/base_$$corner.spef RCX_CORNER_RULES=$(RCX_CORNER_RULES) \
+	      TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RC_CAP_SCALE=$$scale \
+	      TOUCHED_NETS=$(ECO_RESULTS)/6_1_touched_nets.txt WORK_DIR=$(ECO_TIMING_DIR) FLOW_SCRIPTS_DIR=$(PROJECT_DIR)/flow \
+	      REPORT_FILE=$$report.rpt \
+	      $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/eco_timing.tcl > $$report.log 2>&1 || status=1; \
+	      echo "eco: clk $$period ns, $$mode, $$corner: $$(head -1 $$report.rpt 2>/dev/null)"; \
+	      test -s $$report.rpt || { echo "eco: no timing at $$period ns $$mode $$corner"; status=1; }; \
+	    done; \
 	  done; \
 	done; exit $$status
 
@@ -164,18 +184,35 @@ eco-picture: final-def
 	  --width 1280 --spares spare_ \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-# Views of the ECO'd layout, on the sign-off's extraction of that layout,
-# in folders of their own
-ECO_VIEW_ARGS = VIEW_FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(PROJECT_DIR)/build/views_eco \
+# Views of the ECO'd layout at each grade (VIEW_GRADE 117 or 135), on the
+# sign-off's extraction of that layout, which both grades share, in
+# folders of their own
+ECO_VIEWS_DIR = $(PROJECT_DIR)/build/views_eco$(if $(filter 135,$(VIEW_GRADE)),_135)
+ECO_VIEW_ARGS = VIEW_FLOW_VARIANT=$(ECO_VARIANT) VIEW_GRADE=$(VIEW_GRADE) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   HANDOFF_SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml HANDOFF_PARASITICS_RUN=$(PROJECT_DIR)/build/signoff/parasitics_eco
 
-.PHONY: eco-views eco-check-views eco-equivalence eco-clock-report eco-mask-diff
+.PHONY: eco-views eco-check-views eco-check-views-router eco-equivalence eco-clock-report eco-mask-diff eco-spare-report eco-check-pins
 
 eco-views: eco-final-def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views $(ECO_VIEW_ARGS)
 
+# VIEW_CHECK_TIMER=laypnr has the router time its own database instead
 eco-check-views: eco-views
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views $(ECO_VIEW_ARGS) VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER)
+
+# The same comparison timed by the router
+eco-check-views-router: eco-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views $(ECO_VIEW_ARGS) VIEW_CHECK_TIMER=laypnr
+
+# The LEF's pins of the ECO'd views against release 1.2's
+eco-check-pins: eco-views
+	python3 $(PROJECT_DIR)/scripts/lef_pins.py $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef --against $(PROJECT_DIR)/runs/pins_1_2.txt
+
+# Spares of the ECO'd layout: what the change took and what is left, by
+# master and by cluster
+eco-spare-report: eco-final-def
+	python3 $(PROJECT_DIR)/scripts/spare_report.py --def $(ECO_RESULTS)/6_final.def --used $(ECO_WORK)/spares_used.txt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # Proof of the ECO'd routed netlist against the patched RTL
 ECO_EQCHECK_BUILD := $(shell readlink -m $(PROJECT_DIR)/build)/eqcheck_eco

@@ -10,7 +10,7 @@ if [ "$1" = "--netlist" ]; then
   shift
 fi
 if [ $# -lt 1 ]; then
-  echo "usage: $0 [--netlist] DESIGN.f [SEED]   (paths in DESIGN.f count from the project's root)"
+  echo "usage: [XCHECK_BENCH=FILE] $0 [--netlist] DESIGN.f [SEED]   (paths in DESIGN.f count from the project's root)"
   exit 2
 fi
 design=$(realpath -e "$1") || { echo "xcheck: FAIL, design list $1 not found"; exit 1; }
@@ -47,7 +47,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
     echo "tb/cells/sg13g2_slgcp_1.sv"
   fi
   echo "-f $design"
-  echo "tests/xcheck/xcheck_tb.sv"
+  echo "${XCHECK_BENCH:-tests/xcheck/xcheck_tb.sv}"
 } > "$list"
 
 for file in $(grep -v '^[-+]' "$list"); do
