@@ -11,7 +11,9 @@ and the power record of release 1.2. R26 to R30 came from one fresh review
 of the revision 3 plan against the revision 2 RTL,
 R31 from the late-window sweep of revision 3, and R32 to R35 from one
 fresh review of the plan for the 135 MHz grade (specification, Clocking
-budget at 7.40 ns), with the first layouts at 7.40 ns.
+budget at 7.40 ns), with the first layouts at 7.40 ns. R36 to R40 came from
+one fresh review of the revision 4 plan (specification, Late last window)
+against its RTL, by cases worked cycle by cycle and simulated.
 Where the design already handled such a case, the fix column says so and the
 case got a directed test. The last column names the bench run (``+test=NAME``
 of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
@@ -321,9 +323,13 @@ results table.
      - serious
      - The rule is built for two range units only (a constant in
        ``kp_sequencer``), and the drop passes the buffer through unit 0's
-       usual release. A one-unit build keeps revision 2's behaviour.
-     - not run: the one-unit build is no release configuration, and no
-       test builds it
+       usual release. Revision 3 keeps revision 2's behaviour in a one-unit
+       build. Revision 4 stops a one-unit build at elaboration with a
+       message that names this row.
+     - ``tests/unit/run_one_unit.sh`` on revision 4 (CI and
+       ``make eco-tests``): the linter and the synthesis front end must
+       both stop on one unit with the message and pass on two. It fails on
+       revision 3
    * - R27
      - The same review found that a drop could leave a buffer's due bit set,
        so that a later window started early, and that a drop decided on the
@@ -380,11 +386,14 @@ results table.
        cycles in ``carry_drop``) and is dropped, or loses its first pulse
        to ``OVERRUN`` (``carry_overrun``).
      - serious
-     - Open in revision 3, as in revision 2. A fix would drop every window
-       that would start 65 or more cycles late, with its CPI, which needs a
-       lateness counter for every window.
-     - ``tests/late_window`` ``carry_drop`` and ``carry_overrun``, known
-       misses of revision 3 (``--all`` fails)
+     - Open in revision 3, as in revision 2. Revision 4 drops every window
+       that would start 65 or more cycles late, with its CPI where it could
+       still report, so no CPI inherits more than 64 cycles. One timer,
+       restarted by each completed window, measures the wait.
+     - ``tests/late_window --strict --all`` on revision 4's RTL and its
+       synthesized and routed netlists: ``carry_drop`` and
+       ``carry_overrun`` keep the next CPI. Both stay known misses of
+       revision 3
    * - R32
      - The constraints give the scan ports of the ``clk`` domain a quarter of
        the period in mode ``func``: 2.13 ns at 8.51 ns but 1.85 ns at
@@ -425,7 +434,61 @@ results table.
        configuration signs a change off at 8.51 ns only.
      - serious
      - The 1.5 base's digests are recorded after both grades signed off.
-       A change on the 1.5 base still needs a second configuration at
-       7.40 ns, which is not written (open items).
-     - ``make check-base`` in ``make signoff``
-
+       ``signoff/kippen_pcd_eco_135.toml`` signs a change on that base off
+       at 7.40 ns, beside ``signoff/kippen_pcd_eco.toml`` at 8.51 ns.
+       Revision 4 misses 7.40 ns in metal by 0.543 ns at slow
+       (``runs/eco_1_6.rst``), so that grade stays open for it.
+     - ``make check-base`` and both whole runs of the change in
+       ``make signoff``
+   * - R36
+     - The fresh review of the revision 4 plan found that when a CPI is
+       dropped at an earlier window, the window that is already loading is
+       still transformed, and its buffer stays busy so long that the next
+       CPI's first strobe, 356 cycles after that window's last sample,
+       finds no free buffer and loses its pulse (gaps 2,500, 2,048 and
+       2,200 before the CPI's last three windows).
+     - serious
+     - The window that is loading at the drop, or framed in its cycle, is
+       discarded: its buffer returns to free when it completes, with no
+       turn in the range units and no flag.
+     - ``tests/late_window`` ``leftover`` and ``leftover_bound``, and the
+       sequencer's unit test
+   * - R37
+     - The same review found that the 340-cycle rule bounds only the next
+       CPI's first strobe. After a last window dropped 427 cycles after the
+       CPI's last sample, a second strobe leading its window's first sample
+       by 339 cycles found no free buffer, which the interface allowed.
+     - moderate
+     - The interface bounds the lead of the next CPI's second to fourth
+       strobes after a late or dropped CPI at 48 cycles at the top copy,
+       which a continuous sample stream always meets.
+     - ``tests/late_window`` ``lead_after_late``
+   * - R38
+     - The same review found the interface description, the review table
+       and the patches still describing revision 3 while the specification
+       described revision 4.
+     - moderate
+     - The interface description gives revision 4's flags, drops and
+       ``IDENT``, and this table, ``eco/bench.patch`` and
+       ``eco/tests.patch`` hold revision 4.
+     - ``tests/late_window`` and the bench's runs, written from the
+       interface description
+   * - R39
+     - The same review found that the specification's reason why unit 1
+       never waits no longer holds, since a dropped window's buffer still
+       passes unit 1. A transformed window after a drop waited up to 400
+       cycles there in the review's runs.
+     - minor
+     - The specification bounds that wait and shows that it is gone before
+       a kept CPI's fifth window, so a kept CPI's last corner turn still
+       ends before the Doppler pass.
+     - ``tests/late_window`` on the RTL checks the corner-turn end of
+       every kept CPI's last window
+   * - R40
+     - The same review found that a last window's drop and an early
+       ``tbi_cpi`` can fall in one cycle, which needs a next CPI sooner than
+       the 340-cycle rule allows, and that ``DROPPED_CPI`` then names only
+       one of the two CPIs.
+     - minor
+     - The specification states that the early CPI's count is taken.
+     - the sequencer's unit test

@@ -375,8 +375,9 @@ every access is acknowledged.
    * - 0x214
      - ``IDENT``
      - read
-     - 0x4B500003
-     - block identifier and revision (revision 3 at both speed grades)
+     - 0x4B500004
+     - block identifier and revision: revision 4 in release 1.6 and
+       0x4B500003 (revision 3) in release 1.5, at both speed grades
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +396,8 @@ every access is acknowledged.
      - a 17th ``tbi_pulse`` arrives without ``tbi_cpi``
    * - 3
      - ``CPI_EARLY``
-     - ``tbi_cpi`` arrives before 16 windows of the CPI completed
+     - a CPI ends before its 16 windows completed: ``tbi_cpi`` arrives
+       before then, or revision 4 drops one of its earlier windows
    * - 4
      - ``WAVE_RESERVED``
      - ``tbi_cpi`` arrives with ``tbi_wave`` = 3
@@ -408,28 +410,39 @@ every access is acknowledged.
        replica's busy bit in ``CPI_STATE`` is set
    * - 7
      - ``CPI_DROPPED``
-     - a CPI is dropped without reports, because its last window would start
-       65 or more cycles late or because a ``tbi_cpi`` came before its 16th
-       window completed (revision 3)
+     - a CPI is dropped without reports, because one of its windows would
+       start 65 or more cycles late or because a ``tbi_cpi`` came before its
+       16th window completed (revision 4; revision 3 judges only the last
+       window)
 
 Dropped CPIs
 ~~~~~~~~~~~~
 
-Revision 3 never sends a report of a CPI that it cannot keep whole. A CPI is
-dropped when its last window would start its forward transform 65 or more
-cycles late, that is 97 or more cycles after the CPI's last sample, and also
-when a ``tbi_cpi`` arrives before its 16th window has completed
-(``CPI_EARLY``). In both cases ``CPI_DROPPED`` is set and ``DROPPED_CPI``
-takes the count that the CPI's reports would carry in bits 31:28, in the
-same cycle. The other CPIs report in their usual slots.
+Revision 4 never sends a report of a CPI that it cannot keep whole, and
+never starts a window more than 64 cycles late. A window whose forward
+transform would start 65 or more cycles late, that is 97 or more cycles
+after its own last sample, is not transformed, and its CPI is dropped
+(specification, Late last window). A CPI is also dropped when a ``tbi_cpi``
+arrives before its 16th window has completed (``CPI_EARLY``). In each case
+``CPI_DROPPED`` is set and ``DROPPED_CPI`` takes the count that the CPI's
+reports would carry in bits 31:28, in the same cycle. The other CPIs report
+in their usual slots.
+
+When an earlier window of the CPI being framed is dropped, the CPI's framing
+ends at once and ``CPI_EARLY`` is set with ``CPI_DROPPED``. Its remaining
+``tbi_pulse`` strobes are not framed and set no flag, and the next
+``tbi_cpi`` starts a new CPI in the same corner-turn half without a second
+``CPI_EARLY``. The window that is loading at that moment is
+discarded and sets no flag. A late window of a CPI that a ``tbi_cpi`` has
+already ended is dropped without a second flag.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Latest cycle at which ``CPI_DROPPED`` is set
-   * - late last window
-     - about 470 cycles after the CPI's last sample
+   * - late window, the last or an earlier one
+     - about 430 cycles after that window's last sample
    * - early ``tbi_cpi``
      - 3 cycles after the ``tbi_cpi`` at the copy's input
 
@@ -444,9 +457,22 @@ also a valid count: bit 7 tells them apart. The four copies of a column see
 the same samples and strobes, so they drop the same CPIs. After a CPI whose
 last window was late, send the next CPI's first ``tbi_pulse`` at least 340
 cycles after that CPI's last sample, or the pulse may find no free work
-buffer (``OVERRUN``) and the next CPI is dropped as well. A reset of the
-compute domain clears both fields, and a reset of the register-port domain
-alone keeps them.
+buffer (``OVERRUN``) and the next CPI is dropped as well. Revision 4 keeps
+this rule. After such a CPI, or one that was dropped, drive each of the
+next CPI's second, third and fourth ``tbi_pulse`` at most 48 cycles before
+its window's first sample at the top copy. A continuous sample stream
+always does, since the strobe then falls between two samples. A next CPI
+whose windows complete at least 2,380 cycles apart,
+counted from the last window framed before it, is kept after any late,
+overrun or dropped CPI, and its reports leave in their usual slots counted
+from its own last sample. A reset of the compute domain clears both
+fields, and a reset of the register-port domain alone keeps them.
+
+Revision 3 (``IDENT`` 0x4B500003, release 1.5) drops a CPI only for its last
+window, and only when that CPI has all 16 windows. A CPI that lost a pulse
+to ``OVERRUN`` or that an early ``tbi_cpi`` ended still transforms its
+framed windows however late, so the next CPI can start late, be dropped or
+lose its first pulse (design review, R31).
 
 Window, threshold and ``APPLY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,7 +571,8 @@ Requests that meet
        (two range units)
      - its forward transform cannot start 32 cycles after it completed, so
        ``WINDOW_LATE`` is set and the transform starts when unit 0 is free.
-       If it is the CPI's last window and would start 65 or more cycles
-       late, revision 3 drops the CPI (Dropped CPIs). In revision 2 that
-       CPI's reports can be wrong from 80 cycles late on, because the corner
-       turn of its last pulse overlaps the Doppler pass
+       If it would start 65 or more cycles late, revision 4 drops the window
+       and its CPI (Dropped CPIs). Revision 3 does so for a CPI's last window
+       only. In revision 2 that CPI's reports can be wrong from 80 cycles
+       late on, because the corner turn of its last pulse overlaps the
+       Doppler pass

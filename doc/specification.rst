@@ -98,41 +98,94 @@ last sample, where L is the lateness of the CPI's last window. The transforms
 and the writer run fixed schedules, and unit 1 never waits for a last
 window, because it holds a buffer for 2,248 cycles against unit 0's 2,380.
 The Doppler pass reads the same corner-turn half from cycle 4,736, so the
-writer must be done by then. Revision 3 (``IDENT`` 0x4B500003, release 1.4)
-applies this rule:
+writer must be done by then. A last window that starts at most 64 cycles
+late ends its corner turn by cycle 4,723, 13 cycles before the Doppler pass.
 
-- A last window that starts at most 64 cycles late is processed as usual.
-  Its corner turn ends by cycle 4,723, and the CPI's reports leave in their
-  slots.
-- A last window that would start 65 or more cycles late, that is 97 or more
-  cycles after the CPI's last sample, is not transformed, and its CPI is
-  dropped. Its buffer passes through unit 0 at once, the Doppler and CFAR
-  passes of the CPI do not start, and no report of the CPI leaves.
-  ``STATUS`` sets ``CPI_DROPPED`` and holds the CPI's count in
-  ``DROPPED_CPI`` (interface description, Register map).
+Revision 4 (``IDENT`` 0x4B500004, release 1.6) applies one rule to every
+window. A window that would start its forward transform 65 or more cycles
+late, that is 97 or more cycles after its own last sample, is not
+transformed. Unit 0 hands its buffer to unit 1 within two cycles, without
+a transform, and is then free. The buffer still passes unit 1 and the
+writer into its CPI's half, which the next CPI on that half writes over.
+Every other window is transformed as usual. What happens to the window's
+CPI depends on where the window stands:
 
-A framed window can be at most about 440 cycles late, because a window is
-framed only when the buffer of the third window before it has left the
-corner turn. A drop therefore comes at most about 470 cycles after the
-CPI's last sample, and the first window of the next CPI, which completes at
-least 2,048 cycles after that sample, can never be taken for the last one.
-The dropped window's buffer still passes unit 1 and the writer, into the
-dropped CPI's half, which the next CPI on that half writes over.
+- The last window of a complete CPI. The CPI is dropped: its Doppler and
+  CFAR passes do not start and none of its reports leaves.
+- An earlier window of the CPI that is being framed, with no ``tbi_cpi``
+  since the window completed. The CPI is dropped at once and its framing
+  ends, so it ends early and sets ``CPI_EARLY`` in that cycle. Its later
+  ``tbi_pulse`` strobes are not framed and set no flag, as before the first
+  ``tbi_cpi`` after reset, and the next ``tbi_cpi`` starts a new CPI in the
+  same corner-turn half without a second ``CPI_EARLY``. The window
+  that is loading at the drop, or that a ``tbi_pulse`` without ``tbi_cpi``
+  frames in the drop's own cycle, is discarded: when it completes, its buffer returns to free
+  without a transform or a turn in the units, and it sets no flag (design
+  review, R36).
+- A window of a CPI that a later ``tbi_cpi`` has already ended
+  (``CPI_EARLY`` or ``WAVE_RESERVED``). The window is dropped, and
+  ``CPI_DROPPED`` is not set again.
 
-After a drop unit 0 is free, and after a kept CPI it carries at most 64
-cycles of lateness into the next CPI, so a next CPI inside the operating
-condition keeps its last window and reports normally, without a reset. Two
-exceptions remain open (design review, R28 and R31). The first strobe of the
-next CPI must come at least 340 cycles after the late CPI's last sample, or
-it can find no free buffer. A CPI that has lost a pulse to ``OVERRUN``
-still transforms its framed windows, however late, and passes that lateness
-on to the next CPI, which can then be dropped too.
+In the first two cases ``STATUS`` sets ``CPI_DROPPED`` and holds the CPI's
+count in ``DROPPED_CPI`` (interface description, Register map). A late
+window sets ``WINDOW_LATE`` as before. If a last window's drop and an early
+``tbi_cpi`` fall in one cycle, which needs a next CPI sooner than the
+340-cycle rule below allows, ``DROPPED_CPI`` takes the early CPI's count
+(design review, R40).
 
-Revision 2 had no such rule: from 80 cycles late on, its writer and the
+The lateness that a CPI passes to the next one is that of the last window
+transformed before the next CPI's first. When a window starts, nothing
+tells whether it will be that window, because a later ``OVERRUN`` or an
+early ``tbi_cpi`` can still end its CPI (design review, R31). The rule
+therefore bounds every window, and so bounds what any CPI inherits. A next
+CPI inside the operating condition, whose first window completes at least
+2,380 cycles after the last window framed before it, starts that window at
+most 64 cycles late, keeps at most that lateness in its later windows and
+is kept, whatever the CPI before it did. Note that a CPI with one window 65
+or more cycles late is dropped even where its later windows would have
+caught up, as the first window of CPI 1 in the late-window run
+``first_late`` does. Revision 3 kept such a CPI. It is outside the operating
+condition.
+
+The rule relies on these bounds. Windows complete at least 2,048 cycles
+apart, and no window waits for unit 0 longer than about 430 cycles, because
+the window before it started at most 64 cycles late and unit 0 holds a
+buffer for 2,380 cycles. One timer, restarted by each completed window,
+therefore measures the lateness of every waiting window, and a drop comes
+at most about 430 cycles after the dropped window's last sample. A dropped
+window's buffer still passes unit 1, so the window after it can wait there
+for up to about 470 cycles. Unit 0 starts the windows of a kept CPI at
+least 2,380 cycles apart, and unit 1 takes 2,248 and its hand-over, so such
+a wait falls by about 130 cycles a window and is gone before a kept CPI's
+fifth window. A kept
+CPI's last window therefore never waits in unit 1 (design review, R39). The
+first
+window of the next CPI completes at least 2,048 cycles after the last sample
+of the CPI before, so it is never taken for that CPI's last window. A
+``tbi_cpi`` is never taken in the cycle in which a window completes, because
+that window is still open then, so a window's CPI is known from whether a
+``tbi_cpi`` came after it.
+
+The first strobe of the next CPI must come at least 340 cycles after the
+last sample of a CPI whose last window was late, or it can find no free
+buffer (design review, R28). Revision 4 keeps that rule as the interface
+description gives it, and adds a bound on how early the next three strobes
+may lead their windows (design review, R37). Without the discard of the
+loading window, a CPI dropped at an earlier window would also hold a buffer
+past that rule.
+
+Revision 3 (``IDENT`` 0x4B500003, releases 1.4 and 1.5) applied the rule to
+a complete CPI's last window only. A CPI that had lost a pulse to
+``OVERRUN``, or that an early ``tbi_cpi`` ended, still transformed its framed
+windows however late they were, and passed that lateness on, so a next CPI
+inside the operating condition could be dropped or lose its first pulse.
+Revision 2 had no rule at all: from 80 cycles late on, its writer and the
 Doppler pass took one bank in one cycle and the CPI's reports were wrong
-(design review, R24). With one range unit the rule is left out, because
-earlier windows of a CPI can start in the same range of cycles there, so a
-one-unit build keeps revision 2's behaviour (design review, R26).
+(design review, R24). Revision 4 needs two range units. A one-unit build
+stops at elaboration with a message that names the reason, because earlier
+windows of a CPI can start in the same range of cycles as its last one
+there, and a lateness bound for one unit was not worked out (design review,
+R26).
 
 Post-CPI timeline
 ~~~~~~~~~~~~~~~~~
@@ -380,23 +433,26 @@ last window stops the post-CPI timeline of a CPI that has already completed.
    * - a 17th ``tbi_pulse`` without ``tbi_cpi``
      - the pulse is not framed
      - ``PULSE_EXTRA``
-   * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset
+   * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset, or after
+       revision 4 dropped the CPI being framed
      - the pulse is not framed
      - none
-   * - ``tbi_cpi`` before 16 windows of the CPI completed
+   * - ``tbi_cpi`` before 16 windows of the CPI completed, or in revision 4
+       the drop of an earlier window of the CPI
      - the incomplete CPI is dropped without reports, and the new CPI refills
-       the same half. Revision 3 also sets ``CPI_DROPPED`` with that CPI's
-       count
+       the same half. Revisions 3 and 4 also set ``CPI_DROPPED`` with that
+       CPI's count
      - ``CPI_EARLY``
    * - ``tbi_wave`` = 3
      - the CPI is not framed
      - ``WAVE_RESERVED``
    * - a forward transform that cannot start 32 cycles after its window
        completed
-     - it starts when unit 0 is free. In revision 3, a CPI's last window
-       that would start 65 or more cycles late is not transformed and the
-       CPI is dropped without reports (Late last window). In revision 2 the
-       CPI's reports can be wrong from 80 cycles late on (design review, R24)
+     - it starts when unit 0 is free. In revision 4, a window that would
+       start 65 or more cycles late is not transformed and its CPI is
+       dropped without reports (Late last window). Revision 3 applies this
+       to a CPI's last window only. In revision 2 the CPI's reports can be
+       wrong from 80 cycles late on (design review, R24)
      - ``WINDOW_LATE``, and ``CPI_DROPPED`` for a dropped CPI
    * - a register write to a replica while that replica is busy
      - the write lands, and the CPIs that use the replica at that time may be
@@ -1034,3 +1090,13 @@ port, ``IDENT`` aside.
 Release 1.5 folds revision 3 into ``rtl/``, the testbench and the model,
 and lays the block out anew for the 135 MHz grade (Speed grades). It makes
 no RTL change for timing.
+
+Revision 4 (design review, R31 and R36 onwards) drops every window that
+would start 65 or more cycles late, with its CPI where that CPI could still
+report (Late last window), and ``IDENT`` reads 0x4B500004. Release 1.6 makes
+it as a metal-only change on release 1.5's base at both speed grades:
+``rtl/``, the testbench and the model stay revision 3, and ``eco/rtl.patch``,
+``eco/bench.patch`` and ``eco/tests.patch`` hold the change
+(``runs/eco_1_6.rst``). Where every window completes at least 2,380 cycles
+after the one before, no window starts late, so there revision 4 equals
+revision 3 in every cycle at every port, ``IDENT`` aside.
