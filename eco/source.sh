@@ -40,6 +40,9 @@ with open(f"{out}/design.json", "w") as handle:
     handle.write("\n")
 PY
 
+# write the 135 MHz grade's design file of the copy
+python3 scripts/grade_design.py --design "$out/design.json" --period 7.40 --out "$out/design_135.json"
+
 # list the patched RTL from the project's root, for synthesis
 relative=$(python3 -c "import os, sys; print(os.path.relpath(sys.argv[1]))" "$out")
 sed -e 's,//.*,,' -e 's,#.*,,' "$out/rtl/files.f" | awk -v out="$relative" 'NF { print out "/" $1 }' > "$out/synth_files.f"
