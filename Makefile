@@ -12,7 +12,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
+.PHONY: test ci model cases unit chain chain-sim function eco-function eco-function-135 eco-tests signoff-base design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -43,6 +43,19 @@ chain-sim:
 # Sign-off checks that need only the sources
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# The same checks on the patched copy of the sources of the metal-only
+# change, with the bench at each grade's clk period
+eco-function: eco-source
+	signoff run signoff/kippen_pcd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
+
+eco-function-135: eco-source
+	signoff run signoff/kippen_pcd_eco_135.toml --only lock,design,bench --out build/signoff/eco_function_135 -j $(SIGNOFF_CORES)
+
+# Tests of revision 4 on its RTL, its synthesized netlist and the netlist of
+# the metal-only change, and on revision 3 where they must fail
+eco-tests: eco-final-def
+	sh eco/tests.sh
 
 # Constraints and taps on the placed layout
 EARLY_OUT ?= build/signoff/early
@@ -83,15 +96,27 @@ check-pins-negative:
 	@if python3 scripts/lef_pins.py build/pins/moved.lef --against $(PINS_RECORD); then \
 	  echo "pins: FAIL, a moved pin was not found"; exit 1; else echo "pins: the moved pin was found, as it must be"; fi
 
-# Layout, views, the whole sign-off run and the project's own checks
+# The base, the metal-only change at both grades, their views and the
+# project's own checks
 signoff:
 	sh scripts/signoff.sh
 
-# The release bars at both grades, on the layout that make signoff built:
-# nothing may be open, and every figure must match runs/signoff.csv
+# Release 1.5's sign-off of the base at both grades
+signoff-base:
+	sh scripts/signoff_base.sh
+
+# The release bars of the metal-only change at both grades, on the layout
+# that make signoff built: nothing may be open, and every figure must match
+# runs/signoff.csv. RELEASE=base takes release 1.5's base instead.
+RELEASE ?= eco
+RELEASE_CONFIGS_eco := signoff/kippen_pcd_eco.toml signoff/kippen_pcd_eco_135.toml
+RELEASE_CONFIGS_base := $(CONFIG) signoff/kippen_pcd_135.toml
 release: final-def
-	signoff run $(CONFIG) --release --out build/signoff/release -j 8
-	signoff run signoff/kippen_pcd_135.toml --release --out build/signoff/release_135 -j 8
+	@test -n "$(RELEASE_CONFIGS_$(RELEASE))" || { echo "release: RELEASE must be eco or base"; exit 1; }
+	$(if $(filter eco,$(RELEASE)),$(MAKE) --no-print-directory eco-final-def)
+	status=0; for config in $(RELEASE_CONFIGS_$(RELEASE)); do \
+	  signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) -j 8 || status=1; \
+	done; exit $$status
 
 # SRAM capture registers on the routed layout, from a sign-off run of the
 # 135 MHz grade: one load on each data output, at its pin, clocked no

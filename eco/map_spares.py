@@ -17,6 +17,9 @@ parser.add_argument("--report", required=True, help="assignment report to write"
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cells' pin directions")
 parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fan-out limit")
 parser.add_argument("--buffer", default="sg13g2_buf_1", help="spare cell that splits a net over the limit")
+parser.add_argument("--endpoint-slack", help="setup slack of each register of the base (flow/endpoint_slack.tcl)")
+parser.add_argument("--slack-span", type=float, default=3.0, help="base slack in ns below which a gate's wiring counts more")
+parser.add_argument("--slack-weight", type=float, default=10.0, help="extra weight of a gate that feeds a register with no slack")
 args = parser.parse_args()
 
 
@@ -154,7 +157,8 @@ for move in moves:
         anchors[driver_of[move["to"]["patch"]]].append((cells[move["instance"]]["x"], cells[move["instance"]]["y"]))
 
 # Spread the places along the patch's own nets, then give each gate the
-# nearest free spare of its master, the most constrained masters first
+# nearest free spare of its master, the gates with the least base slack
+# first and then the most constrained masters
 places = {}
 for gate in gates:
     own = anchors[gate["name"]]
@@ -180,14 +184,156 @@ unplaced = [name for name, place in places.items() if place is None]
 if unplaced:
     fail(f"gates with no base connection anywhere: {', '.join(unplaced)}")
 
+# Weigh each gate by the least base slack of the registers that it feeds
+gate_weight = {gate["name"]: 1.0 for gate in gates}
+if args.endpoint_slack:
+    slack_of = {}
+    with open(args.endpoint_slack) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if len(words) == 2:
+                slack_of[plain(words[0])] = float(words[1])
+    if not slack_of:
+        fail(f"no register slack in {args.endpoint_slack}")
+    loads_of_patch = collections.defaultdict(list)
+    for gate in gates:
+        for pin, connection in gate["connections"].items():
+            if "patch" in connection and pin != gate["output"]:
+                loads_of_patch[connection["patch"]].append(gate["name"])
+    moved_to = collections.defaultdict(list)
+    for move in moves:
+        if "patch" in move["to"]:
+            moved_to[move["to"]["patch"]].append(plain(move["instance"]))
+    gate_by_name = {gate["name"]: gate for gate in gates}
+    least = {}
+
+    def least_slack(name, trail=()):
+        if name in least:
+            return least[name]
+        if name in trail:
+            return float("inf")
+        output = gate_by_name[name]["connections"][gate_by_name[name]["output"]]
+        found = float("inf")
+        if "patch" in output:
+            for instance in moved_to.get(output["patch"], []):
+                found = min(found, slack_of.get(instance, float("inf")))
+            for load in loads_of_patch.get(output["patch"], []):
+                found = min(found, least_slack(load, trail + (name,)))
+        least[name] = found
+        return found
+
+    for gate in gates:
+        slack = least_slack(gate["name"])
+        if slack < float("inf"):
+            gate_weight[gate["name"]] = 1.0 + args.slack_weight * max(0.0, args.slack_span - slack) / args.slack_span
+    heavy = sum(1 for weight in gate_weight.values() if weight > 1.0)
+    say(f"{heavy} gates feed registers with under {args.slack_span} ns of base slack ({args.endpoint_slack})")
+
 assignment = {}
-order = sorted(gates, key=lambda gate: (len(free[gate["master"]]), gate["name"]))
+order = sorted(gates, key=lambda gate: (-gate_weight[gate["name"]], len(free[gate["master"]]), gate["name"]))
 for gate in order:
     x, y = places[gate["name"]]
     candidates = free[gate["master"]]
     best = min(candidates, key=lambda name: (abs(cells[name]["x"] - x) + abs(cells[name]["y"] - y), name))
     candidates.remove(best)
     assignment[gate["name"]] = best
+
+# Shorten the patch's wiring: move each gate to a free spare of its master,
+# or swap it with a gate of the same master, wherever that lowers the
+# half-perimeter of its nets. A greedy pick of the nearest spare strings a
+# chain of gates across clusters, a few hundred microns a stage. A gate
+# that feeds a register with little slack in the base weighs more, so that
+# it takes the nearest spares: a net counts with the largest weight of the
+# gates on it.
+net_fixed = {}
+net_gates = collections.defaultdict(set)
+gate_nets = collections.defaultdict(set)
+for gate in gates:
+    for pin, connection in gate["connections"].items():
+        for kind in ("base", "patch"):
+            if kind in connection:
+                key = (kind, connection[kind])
+                net_gates[key].add(gate["name"])
+                gate_nets[gate["name"]].add(key)
+for key in net_gates:
+    points = []
+    if key[0] == "base":
+        points = [(cells[inst]["x"], cells[inst]["y"]) for inst, pin in net_pins.get(key[1], []) if inst in cells]
+    net_fixed[key] = points
+for move in moves:
+    for kind in ("base", "patch"):
+        if kind in move["to"]:
+            key = (kind, move["to"][kind])
+            net_fixed.setdefault(key, []).append((cells[move["instance"]]["x"], cells[move["instance"]]["y"]))
+
+
+def fixed_box(key):
+    points = net_fixed.get(key, [])
+    if not points:
+        return None
+    return (min(x for x, _ in points), max(x for x, _ in points), min(y for _, y in points), max(y for _, y in points))
+
+
+fixed_boxes = {key: fixed_box(key) for key in net_gates}
+
+def net_length(key, where):
+    box = fixed_boxes[key]
+    xs = [cells[where[name]]["x"] for name in net_gates[key]]
+    ys = [cells[where[name]]["y"] for name in net_gates[key]]
+    if box:
+        xs += [box[0], box[1]]
+        ys += [box[2], box[3]]
+    weight = max(gate_weight[name] for name in net_gates[key])
+    return weight * (max(xs) - min(xs) + max(ys) - min(ys))
+
+
+def length_of(names, where):
+    keys = set()
+    for name in names:
+        keys |= gate_nets[name]
+    return sum(net_length(key, where) for key in keys)
+
+
+before = length_of([gate["name"] for gate in gates], assignment)
+by_master = collections.defaultdict(list)
+for gate in gates:
+    by_master[gate["master"]].append(gate["name"])
+for sweep in range(20):
+    moved = 0
+    for gate in sorted(gates, key=lambda gate: gate["name"]):
+        name = gate["name"]
+        master = gate["master"]
+        current = length_of([name], assignment)
+        best = None
+        for spare in sorted(free[master]):
+            trial = dict(assignment)
+            trial[name] = spare
+            gain = current - length_of([name], trial)
+            if gain > 0.01 and (best is None or gain > best[0]):
+                best = (gain, spare, None)
+        for other in by_master[master]:
+            if other == name:
+                continue
+            pair = [name, other]
+            trial = dict(assignment)
+            trial[name], trial[other] = assignment[other], assignment[name]
+            gain = length_of(pair, assignment) - length_of(pair, trial)
+            if gain > 0.01 and (best is None or gain > best[0]):
+                best = (gain, None, other)
+        if best is None:
+            continue
+        gain, spare, other = best
+        if spare:
+            free[master].remove(spare)
+            free[master].append(assignment[name])
+            assignment[name] = spare
+        else:
+            assignment[name], assignment[other] = assignment[other], assignment[name]
+        moved += 1
+    if not moved:
+        break
+after = length_of([gate["name"] for gate in gates], assignment)
+say(f"patch wiring {before:,.0f} um as first placed, {after:,.0f} um after {sweep + 1} sweeps of moves and swaps")
 
 
 def cluster_of(spare):
@@ -216,7 +362,8 @@ for net in sorted(new_loads):
     existing = [load for load in loads_of(net) if load not in moved_pins]
     if len(existing) + new_loads[net] <= args.max_fanout:
         continue
-    users = [places[gate["name"]] for gate in gates for pin, connection in gate["connections"].items()
+    users = [(cells[assignment[gate["name"]]]["x"], cells[assignment[gate["name"]]]["y"])
+             for gate in gates for pin, connection in gate["connections"].items()
              if connection.get("base") == net and pin != gate["output"]]
     x = sum(p[0] for p in users) / len(users) if users else cells[existing[0][0]]["x"]
     y = sum(p[1] for p in users) / len(users) if users else cells[existing[0][0]]["y"]

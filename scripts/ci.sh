@@ -24,10 +24,18 @@ step() {
   fi
 }
 
-# start the source-only sign-off checks beside the flow
+# write the patched copy of revision 4 first, since the checks in the
+# background read it
+step eco-source make --no-print-directory eco-source
+
+# start the source-only sign-off checks beside the flow, on the sources and
+# then on the patched copy of revision 4 at both grades
 echo "ci: function checks start in the background"
-rm -f build/ci/function.rc
-( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
+rm -f build/ci/function.rc build/ci/eco-function.rc build/ci/eco-function-135.rc
+( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
+  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc
+  make --no-print-directory eco-function-135 SIGNOFF_CORES=4 > build/ci/eco-function-135.log 2>&1
+  echo $? > build/ci/eco-function-135.rc ) &
 function_job=$!
 
 step model make --no-print-directory model
@@ -51,6 +59,13 @@ step gates-negative sh power/check_gates.sh --negative
 step late-window sh tests/late_window/run.sh --strict --no-revision2
 step mutants-late-window sh tests/late_window/mutants.sh
 
+# Revision 4 on a patched copy: its late-window sweep, bench runs, unit
+# tests, reset check and chained copies, and the same tests failing on
+# revision 3 where they must. The netlists wait for make signoff. The
+# mutants of revision 4's new logic must all be killed.
+step revision4 env ECO_TESTS_NETLISTS=0 sh eco/tests.sh
+step mutants-revision4 sh eco/mutants.sh
+
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
@@ -61,16 +76,18 @@ step design-135 make --no-print-directory check-design-135
 
 # collect the function checks
 wait $function_job
-if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "ci: function passed"
-else
-  failed=$((failed + 1))
-  failures="$failures function"
-  echo "ci: function FAILED; last lines of build/ci/function.log:"
-  tail -n 30 build/ci/function.log
-fi
-grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/function.log || true
+for name in function eco-function eco-function-135; do
+  if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED; last lines of build/ci/$name.log:"
+    tail -n 30 build/ci/$name.log
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|figures:' build/ci/$name.log || true
+done
 
 if [ -n "$failures" ]; then
   echo "ci: failed:$failures"

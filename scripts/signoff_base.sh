@@ -1,5 +1,5 @@
 #!/bin/sh
-# Whole sign-off from the sources
+# Whole sign-off of the base layout from the sources
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff/logs

@@ -11,6 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--prefix", default="spare_")
 parser.add_argument("--fill", default="sg13g2_fill_", help="master prefix of filler cells, left out of every count")
+parser.add_argument("--used", help="spares that a metal-only change took, as eco/map_spares.py lists them")
 args = parser.parse_args()
 
 
@@ -69,16 +70,43 @@ for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (
 if not spares:
     fail(f"no cell named {args.prefix}* in {args.def_file}")
 
+# Read the spares that a change took: the third word of each gate,
+# register and split line
+taken = {}
+if args.used:
+    with open(args.used) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "moved":
+                continue
+            if len(words) < 3 or not words[2].startswith(args.prefix):
+                fail(f"unread line in {args.used}: {line.strip()}")
+            taken[words[2]] = words[1]
+    if not taken:
+        fail(f"no spare listed in {args.used}")
+    placed = dict(re.findall(r"^\s*- (\S+) (\S+) ", components, re.M))
+    for name, master in taken.items():
+        if placed.get(name) != master:
+            fail(f"{name} ({master}) of {args.used} is no spare of that master in {args.def_file}")
+
 # Report
 total = sum(spares.values())
 print(f"spare_report: {cells} cells as placed (filler cells aside), {total} of them spares ({100.0 * total / cells:.2f}%)")
+if taken:
+    print(f"spare_report: {len(taken)} taken by the change, {total - len(taken)} left")
+taken_by_master = collections.Counter(taken.values())
+taken_by_cluster = collections.Counter(name[len(args.prefix):].split("_")[0] for name in taken)
 for master, count in sorted(spares.items()):
-    print(f"spare_report:   {master:22s} {count:4d}")
+    if taken:
+        print(f"spare_report:   {master:22s} {count:4d}, {taken_by_master[master]:3d} taken, {count - taken_by_master[master]:3d} left")
+    else:
+        print(f"spare_report:   {master:22s} {count:4d}")
 print(f"spare_report: {len(clusters)} clusters")
 for cluster, places in sorted(clusters.items()):
     x = sum(p[0] for p in places) / len(places)
     y = sum(p[1] for p in places) / len(places)
-    print(f"spare_report:   cluster {cluster} at ({x:7.1f}, {y:7.1f}) um, {len(places)} cells")
+    left = f", {taken_by_cluster[cluster]} taken, {len(places) - taken_by_cluster[cluster]} left" if taken else ""
+    print(f"spare_report:   cluster {cluster} at ({x:7.1f}, {y:7.1f}) um, {len(places)} cells{left}")
 used = cell_area + macro_area
 print(f"spare_report: core {core_area:,.0f} um2, macros {macro_area:,.0f} um2, cells {cell_area:,.0f} um2, spares {spare_area:,.0f} um2")
 print(f"spare_report: utilization {100.0 * used / core_area:.2f}% with spares, {100.0 * (used - spare_area) / core_area:.2f}% without")
