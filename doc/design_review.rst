@@ -436,7 +436,7 @@ results table.
      - The 1.5 base's digests are recorded after both grades signed off.
        ``signoff/kippen_pcd_eco_135.toml`` signs a change on that base off
        at 7.40 ns, beside ``signoff/kippen_pcd_eco.toml`` at 8.51 ns.
-       Revision 4 misses 7.40 ns in metal by 0.543 ns at slow
+       Revision 4 misses 7.40 ns in metal by 0.574 ns at slow
        (``runs/eco_1_6.rst``), so that grade stays open for it.
      - ``make check-base`` and both whole runs of the change in
        ``make signoff``

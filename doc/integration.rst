@@ -349,10 +349,20 @@ base, and revision 3 (dropped CPIs) on release 1.3's, as release 1.4
 holds its patches and scripts. Release 1.5 folds revision 3 into the
 sources and is the base for the next change, laid out as taped out: its
 DEF, database and GDS digests stand in ``runs/eco_base.sha256``, and ``make
-check-base`` compares a rebuilt base with them (``make signoff`` ends with
-it). ``eco/`` holds the procedure's scripts and no patch. The ECO
-configuration points at the base's results. A change on release 1.5 is made
-as follows:
+check-base`` compares a rebuilt base with them (``make signoff`` starts
+with it).
+
+Revision 4 (late windows, specification, Late last window) is made on that
+base as release 1.6 (``runs/eco_1_6.rst``). It changes nine masks, Metal1
+to Metal5 and Via1 to Via4, and keeps TopVia1 to TopMetal2 and every
+placed cell. Release 1.6 is signed off at 117.5 MHz only: use the views
+in ``build/views_eco`` with ``kippen_pcd_func.sdc`` and
+``kippen_pcd_shift.sdc`` of that folder, written at 8.51 ns, and
+``signoff/kippen_pcd_eco.toml``. The 135 MHz grade of revision 4 misses
+setup by 0.574 ns at slow, so ``build/views_eco_135`` and
+``signoff/kippen_pcd_eco_135.toml`` record that miss and are no hand-off;
+a 135 MHz chip takes release 1.5 (revision 3). A change on release 1.5 is
+made as follows:
 
 #. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
    test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
@@ -370,9 +380,12 @@ as follows:
    reset net of its unit and whose clock pin stays on its clock leaf. It
    must end in ``PASS``.
 #. ``make eco-edits`` runs ``eco/map_spares.py``, which gives each gate the
-   nearest free spare of its cell. A spare whose output drives a net is
-   taken. It stops when a cell runs out. A net that would drive more than
-   eight loads is split by a spare buffer.
+   nearest free spare of its cell, the gates that feed registers with the
+   least setup slack in the base first (``flow/endpoint_slack.tcl`` times
+   the base at 7.40 ns). It then moves and swaps gates wherever that
+   shortens their nets, with those gates' nets weighted more. A spare
+   whose output drives a net is taken. It stops when a cell runs out. A
+   net that would drive more than eight loads is split by a spare buffer.
 #. ``make eco-final-def`` rewires the spares on a copy of the base's routed
    database and routes the touched nets again (``flow/metal_eco.tcl``). It
    stops if a cell would be added, moved or resized, or if an antenna rule
@@ -380,24 +393,24 @@ as follows:
    database, netlist and GDS.
 #. ``make eco-timing`` times the result at every corner and mode, on the
    base's sign-off parasitics for every net that the patch left alone and
-   on the router's extraction for the touched ones. It times ``clk`` at
-   7.40 ns, the period at which the base was laid out, unless
-   ``CLK_PERIOD_NS`` on make's command line gives another. Mend a miss
-   with a spare buffer or delay cell in the patch.
+   on the router's extraction for the touched ones, with ``clk`` at
+   8.51 ns and at 7.40 ns. Mend a miss with a spare buffer or delay cell in
+   the patch.
 #. ``make metal-eco`` also checks that the base equals the one recorded in
    ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
    views (``make eco-views``, ``make eco-check-views``), ``make
-   eco-equivalence`` and the tests that the change's patch adds. ``make
-   signoff`` signs off the base alone, so add these runs to
-   ``scripts/signoff.sh`` with the change.
+   eco-equivalence`` and the tests that the change's patch adds
+   (``make eco-tests``). ``make signoff`` runs all of them on the change
+   at both grades (``scripts/signoff.sh``), and ``make signoff-base`` the
+   base's own sign-off of release 1.5.
 
-The ECO's sign-off configuration times ``clk`` at 8.51 ns only, so it signs
-a change off for the 117.5 MHz grade alone, and ``make eco-views`` writes
-that grade's views alone, into ``build/views_eco``. A change on the 1.5
-base that must also hold the 135 MHz grade needs a second configuration
-like ``signoff/kippen_pcd_135.toml``, on the ECO's results with the same
-``[frozen]`` table, and 135 MHz views in a folder of their own. Neither
-exists yet.
+Each grade has its own configuration of the change on the same ECO'd
+layout and ``[frozen]`` table: ``signoff/kippen_pcd_eco.toml`` at 8.51 ns
+and ``signoff/kippen_pcd_eco_135.toml`` at 7.40 ns. ``make eco-views
+VIEW_GRADE=117`` writes the views of the 117.5 MHz grade into
+``build/views_eco``, and ``VIEW_GRADE=135`` those of the 135 MHz grade into
+``build/views_eco_135``. Both take the sign-off's extraction of the ECO'd
+layout, and only their constraints differ.
 
 For a second change on top of the first, the ECO'd layout becomes the base: set
 ``ECO_BASE_RESULTS`` to its results, record its digests and start the

@@ -65,15 +65,22 @@ Test and equivalence
   Revision 3 drops a CPI whose last window would start 65 or more cycles
   late (design review, R24). The release 1.3 layout and ``rtl/`` stay
   revision 2, where such a CPI can send wrong reports.
-* A CPI that has lost a pulse to ``OVERRUN`` still transforms its framed
-  windows however late, and a next CPI inside the operating condition
-  inherits that lateness and can be dropped as well, or lose its first
-  pulse (design review, R31; ``tests/late_window`` runs ``carry_drop`` and
-  ``carry_overrun``, known misses of revision 3). The next CPI's first
-  strobe must also come at least 340 cycles after a late CPI's last sample
-  (R28). Neither is fixed in revision 3.
-* The revision 3 rule is left out of a one-range-unit build, which keeps
-  revision 2's behaviour there (R26). No test builds one unit.
+* Revision 4 (release 1.6, metal-only) drops every window that would
+  start 65 or more cycles late, so a next CPI inside the operating
+  condition no longer inherits lateness (design review, R31). In revision
+  3, which ``rtl/`` and release 1.5 hold, ``carry_drop`` and
+  ``carry_overrun`` stay known misses. Both revisions still need the next
+  CPI's first strobe at least 340 cycles after a late CPI's last sample
+  (R28), and revision 4 also bounds the lead of its next three strobes at
+  48 cycles (R37). Both bounds were found by directed runs of
+  ``tests/late_window`` and a probe of one plan each, not by proof.
+* The bench cannot place a last window's drop and an early ``tbi_cpi`` in
+  one cycle (R40), which only the sequencer's unit test runs. Flags are
+  checked with 8 cycles of slack, so the cycle in which ``CPI_EARLY`` or
+  ``CPI_DROPPED`` rises is not checked at the ports.
+* Revision 3 leaves its rule out of a one-range-unit build (R26).
+  Revision 4 refuses to elaborate one (``tests/unit/run_one_unit.sh``). No
+  one-unit build was simulated.
 * The sign-off's bench takes twelve runs, so the bench's ``late_kept`` and
   ``late_dropped`` runs run only in the unmutated check of
   ``tests/late_window/mutants.sh`` (CI). The sign-off's
@@ -148,8 +155,10 @@ Spare cells and the metal-only change
 -------------------------------------
 
 * The spare flip-flops are off the scan chains, so logic that a later
-  change builds on one is tested in function only. ``reg_clk`` has no spare
-  flip-flop.
+  change builds on one is tested in function only. Revision 4's ten new
+  registers (the lateness LFSR, ``due_late``, ``due_same`` and
+  ``discard``) are therefore off the chains in release 1.6. ``reg_clk`` has
+  no spare flip-flop.
 * ``eco/derive_patch.py`` finds the changed registers and checks its patch
   by random simulation (1,048,576 vectors), not by proof. A leaf that
   matches the new netlist by its values can differ in states that no
@@ -169,10 +178,20 @@ Spare cells and the metal-only change
   others on the base's sign-off parasitics (``make eco-timing``). The ECO's
   whole sign-off run extracts the ECO'd layout itself.
 * The metal-only procedure starts from release 1.5's base, whose digests
-  are in ``runs/eco_base.sha256``. Its configuration signs a change off at
-  8.51 ns only. A change on the 1.5 base that must keep the 135 MHz grade
-  needs a second configuration at 7.40 ns, which is not written (design
-  review, R35).
+  are in ``runs/eco_base.sha256``, and signs a change off at both grades
+  (``signoff/kippen_pcd_eco.toml``, ``signoff/kippen_pcd_eco_135.toml``).
+* Revision 4 misses the 135 MHz grade in metal: at 7.40 ns its ECO'd
+  layout fails setup at slow by 0.574 ns on six endpoints, on paths
+  through spares 300 to 600 um from the sequencer (``runs/eco_1_6.rst``).
+  The whole run of ``signoff/kippen_pcd_eco_135.toml`` fails its ``slack``
+  check, and ``make signoff`` and ``make release`` report it. Release 1.6
+  is signed off at 117.5 MHz only, and the 135 MHz grade stays revision 3
+  (release 1.5) until a new base folds revision 4 in (design review,
+  R35).
+* The spare mapping orders the gates by the base slack of the registers
+  that they feed and shortens their wires by a greedy search. It does not
+  time the paths that the patch itself creates, such as
+  ``due_running`` to ``unit0_step[1]`` in release 1.6.
 * The GDS of a rebuilt base differs from the recorded one in the dates of
   writing in its headers. ``make check-base`` compares it by a digest that
   leaves them out, and the DEF and the routed database byte for byte.

@@ -323,3 +323,25 @@ measured in that run.
      - 59%
      - ``runs/speed_1_5.rst``; ``runs/signoff.csv``; ``runs/release.rst``
        (clean rebuild, extra DRC)
+   * - revision 4 in metal, first mapping (release 1.6, attempt 1)
+     - 75 patch gates on the 1.5 base
+     - ECO route, then the change's whole run at 7.40 ns
+     - -4.463 at 7.40 ns (sign-off), -3.295 at 8.51 ns
+     - -23.018 at 7.40 ns
+     - +0.118
+     -
+     - 0
+     - 59%
+     - ``runs/eco_1_6.rst``
+   * - revision 4 in metal, gates placed by base register slack (release
+       1.6, attempt 6, the release's layout)
+     - 71 patch gates on the 1.5 base
+     - whole sign-off at both grades, SIGNOFF PASS at 8.51 ns, FAIL on
+       slack at 7.40 ns
+     - +0.536 at 8.51 ns, -0.574 at 7.40 ns (sign-off)
+     - -1.379 at 7.40 ns
+     - +0.118 (sign-off)
+     -
+     - 0
+     - 59%
+     - ``runs/eco_1_6.rst``; ``runs/signoff.csv``; ``runs/release.rst``
