@@ -1094,7 +1094,8 @@ no RTL change for timing.
 Revision 4 (design review, R31 and R36 onwards) drops every window that
 would start 65 or more cycles late, with its CPI where that CPI could still
 report (Late last window), and ``IDENT`` reads 0x4B500004. Release 1.6 makes
-it as a metal-only change on release 1.5's base at both speed grades:
+it as a metal-only change on release 1.5's base, signed off at the
+117.5 MHz grade; it misses the 135 MHz grade in metal by 0.574 ns:
 ``rtl/``, the testbench and the model stay revision 3, and ``eco/rtl.patch``,
 ``eco/bench.patch`` and ``eco/tests.patch`` hold the change
 (``runs/eco_1_6.rst``). Where every window completes at least 2,380 cycles

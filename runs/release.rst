@@ -1,6 +1,173 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 was checked from clean checkouts of commit 0dff19a with empty
+build folders: CI in one clone, ``make signoff`` and then ``make release``
+in another. The commits after 0dff19a add only documents, this record and
+the README's release line; they change no script.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 23 steps in 4,867 s. It now
+also writes the patched copy of revision 4, runs the sign-off's source
+checks on it at both grades, its tests (``ECO_TESTS_NETLISTS=0``) and the
+mutants of its new logic:
+
+.. code-block:: text
+
+   ci: eco-source passed in 0 s
+   ci: late-window passed in 42 s
+   ci: mutants-late-window passed in 976 s
+   ci: revision4 passed in 504 s
+   ci: mutants-revision4 passed in 2315 s
+   ci: eco-function passed
+   SIGNOFF PARTIAL kippen_pcd_eco (not signed off): 4 passed; not applicable: lock; not run: ...
+   ci: eco-function-135 passed
+   SIGNOFF PARTIAL kippen_pcd_eco_135 (not signed off): 2 passed; not applicable: lock; not run: ...
+   23 passed, 0 failed
+
+The mutants of revision 4 take 39 minutes of the 81.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` built the base from synthesis to GDS (260 s) and found it
+equal to ``runs/eco_base.sha256``, built revision 4 on it in metal (227 s),
+wrote the views of both grades, ran the change's whole sign-off runs at both
+grades and the project's checks on the change: 21 steps passed and one
+failed, the known miss at 7.40 ns, in 6,273 s (exit 2).
+
+.. code-block:: text
+
+   signoff: base-digests passed in 34 s
+   signoff: eco-layout passed in 227 s
+   signoff: eco-signoff-run passed in 1097 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff: eco-signoff-run-135 FAILED in 964 s
+   fail setup/func/slow_1p08V_125C: -0.57386 ns (at least 0), u_sequencer.due_running$_DFFE_PP0P_/Q to u_sequencer.unit0_step[1]$_DFFE_PP0P_/D; 6 of 10943 endpoints miss, by 1.379 ns in all
+   SIGNOFF FAIL kippen_pcd_eco_135 (not signed off): 29 passed; failed: slack; not applicable: lock, rebuilt, levels, faults
+   signoff: eco-capture passed in 25 s
+   signoff: eco-views-match passed in 933 s
+   signoff: eco-views-match-135 passed in 924 s
+   signoff: eco-views-router passed in 82 s
+   signoff: eco-views-router-135 passed in 91 s
+   signoff: eco-pins passed in 29 s
+   signoff: eco-equivalence passed in 47 s
+   signoff: eco-tests passed in 902 s
+   21 passed, 1 failed
+
+Each of the four view comparisons (both grades, each timer) passed all six
+corners and modes with 25,412 comparisons each and no failure; the largest
+clock-to-output difference was 12.1 ps. ``check_capture`` passed all eight
+macros on the ECO'd layout at 7.40 ns, the LEF's 177 pins equal release
+1.2's, the equivalence checker proved the routed ECO netlist against
+revision 4's RTL in 13 s, and ``eco/tests.sh`` passed 14 of 14. The clock
+report gives ``clk`` insertion 1.894 / 1.216 / 0.826 ns and skew
+0.437 / 0.284 / 0.193 ns at slow, typ and fast over 5,011 sinks.
+
+The ECO'd DEF and routed database of the clean checkout are byte for byte
+the workspace's, and its GDS has the same digest without dates
+(6218e354...). The whole run at 8.51 ns matched all 17 recorded figures and
+every goal. The run at 7.40 ns matched its 17 recorded figures too, and
+fails on ``slack`` alone, as recorded: revision 4 misses that grade in metal
+(``runs/eco_1_6.rst``). The lock check has nothing to compare in a clone
+outside the project's workspace; it passed in both whole runs in the
+workspace.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, on the
+layout that it built, in 1,815 s (exit 2). The change passed the release
+bar at 8.51 ns, nothing open, every goal met and every recorded figure
+matched. At 7.40 ns every goal and recorded figure matched too, and the bar
+fails on ``slack``, the known miss:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   FAIL  slack        38 of 39 items passed, 168 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kippen_pcd_eco_135 (not signed off): 29 passed; failed: slack; not applicable: lock, rebuilt, levels, faults
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's two columns of the README against the clean ``make signoff``
+(whole runs at 8.51 and 7.40 ns, the clock report, the spare report and
+``eco/tests.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - README figure
+     - 8.51 ns
+     - 7.40 ns
+     - Clean run
+   * - power
+     - 23.616 mW
+     - 26.746 mW
+     - 23.6159 and 26.7458 mW
+   * - setup at slow
+     - +0.536 ns
+     - -0.574 ns
+     - +0.5361 and -0.5739 ns
+   * - hold, fast / typ / slow
+     - +0.118 / +0.199 / +0.313 ns
+     - the same
+     - 0.1183 / 0.1991 / 0.3134 ns in both runs
+   * - ``clk`` insertion and skew
+     - 1.89 / 1.22 / 0.83 and 0.44 / 0.28 / 0.19 ns
+     - the same
+     - 1.894 / 1.216 / 0.826 and 0.437 / 0.284 / 0.193 ns
+   * - pins, cells
+     - held, 77 spares taken
+     - the same
+     - ``frozen`` 10 of 10, 0 cells added or moved, 33,686 placed;
+       ``spare_report: 77 taken by the change, 423 left``
+   * - static IR drop
+     - 0.047%
+     - 0.053%
+     - 0.0466% and 0.0531%
+   * - range line / latency
+     - 2,400 / 10,980
+     - the same
+     - 2400 and 10980 cycles in both runs
+   * - DRC, LVS, antennas
+     - clean
+     - the same
+     - ``drc``, ``lvs`` and ``antenna`` passed in both runs
+   * - equivalence
+     - revision 4
+     - the same
+     - ``equiv`` and ``rtl`` in both runs, and ``eco-equivalence``
+   * - late windows
+     - 40 runs pass
+     - the same
+     - ``late-rtl``: 40 passed, 0 failed
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drc-extra CONFIG=signoff/kippen_pcd_eco.toml`` ran the kit's extra
+DRC rules on the ECO'd GDS of the workspace, whose digest without dates
+equals the clean checkout's (6218e354...):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7909 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No marker. Density and fill stay with the chip.
+
 Release 1.5
 -----------
 
