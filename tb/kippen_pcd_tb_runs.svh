@@ -799,21 +799,34 @@ endtask
 
 // Framing rule and error cases
 
-// count of the CPI that the late CPIs at the end drop early
+// count and corner-turn half of the CPI whose late window drops it while it
+// is framed
 logic [3:0] framing_early_count = 4'h0;
+logic       framing_drop_half = 1'b0;
+
+// The CPI after that drop starts 340 cycles after the discarded window's
+// last sample, when the buffer of the dropped CPI's first window is still
+// in range unit 1.
+localparam int FRAMING_NEXT_AFTER = 340;
+localparam int FRAMING_STATUS_AFTER = 500;
+localparam int FRAMING_UNIT0_FREE = 32 + 2380;
+localparam int UNIT1_HOLD = 2248;
 
 task automatic run_framing();
   logic [31:0] data;
   longint planned;
   longint first_sample;
   longint at;
+  longint done [4];
+  longint next_at;
+  longint busy_until;
   int run_cpi;
   int lead;
 
   load_case(case_name);
   if (case_cpis == 0)
     return;
-  cycle_limit = case_budget(70000);
+  cycle_limit = case_budget(120000);
   pulse_interval = 2400;
   strobe_aligned = 1'b1;
   strobe_lead = 4;
@@ -860,13 +873,40 @@ task automatic run_framing();
       clear_status(CPI_EARLY | CPI_DROPPED);
       reg_read(ADDR_CPI_STATE, data);
       framing_early_count = data[3:0];
+      framing_drop_half = data[12];
+
+      // The drop may come from 97 cycles after the late window's last
+      // sample on, so CPI_DROPPED is left out of this read.
       host_wait_clk(8);
-      expect_status(WINDOW_LATE, "window 2,104 cycles after the previous one");
+      reg_expect(ADDR_STATUS, {24'h0, WINDOW_LATE}, STATUS_MASK & ~32'hF80,
+                 "window 2,104 cycles after the previous one");
+      $display("[%0d] host: STATUS bits 6:0 %02h checked, window 2,104 cycles after the previous one", cycle,
+               WINDOW_LATE);
       clear_status(WINDOW_LATE);
+
+      // dropped while the third window loads
       host_wait_clk(9);
-      expect_status(WINDOW_LATE | OVERRUN, "4th pulse 2,104 cycles apart");
-      clear_status(WINDOW_LATE | OVERRUN);
+      dropped_expected = framing_early_count;
+      expect_status(CPI_EARLY | CPI_DROPPED, "CPI dropped by its second window, while the third one loads");
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b0 || data[12] !== framing_drop_half || data[3:0] !== framing_early_count)
+        fail($sformatf("CPI_STATE reads %04h after the drop of a framed CPI, expected framing 0, half %0d, COUNT %0d",
+                       data[15:0], framing_drop_half, framing_early_count));
+      clear_status(CPI_EARLY | CPI_DROPPED);
+
+      // The discarded third window and the unframed 4th strobe set no flag.
       host_wait_clk(10);
+      expect_status(8'h00, "4th pulse 2,104 cycles apart, after the discarded third window");
+
+      // The next CPI finds the discarded window's buffer free.
+      host_wait_clk(11);
+      expect_status(8'h00, "tbi_cpi 340 cycles after the discarded window");
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b1 || data[12] !== framing_drop_half || data[8:4] !== 5'd1
+          || data[3:0] !== 4'(framing_early_count + 1))
+        fail($sformatf("CPI_STATE reads %04h after the tbi_cpi that follows the dropped CPI, expected framing 1, half %0d, 1 window, COUNT %0d",
+                       data[15:0], framing_drop_half, 4'(framing_early_count + 1)));
+      host_wait_clk(12);
       expect_status(7'h00, "STATUS at the end");
       host_stage = 10;
     end
@@ -931,19 +971,24 @@ task automatic run_framing();
         planned += pulse_interval;
       end
 
-      // Windows 2,104 cycles apart: the second waits for range unit 0, and
-      // the fourth strobe finds all three work buffers taken, because a
-      // buffer is held for at least 2,048 + 2,304 + 2,176 cycles.
+      // Windows 2,104 cycles apart: the second would start 276 cycles late,
+      // so it drops its CPI while the third is loading, and the third is
+      // discarded. The fourth strobe comes after the third window.
       planned += 7000;
       for (int p = 0; p < 4; p++) begin
         strobe_at(planned, p == 0, 2'd0, p < 3 ? 256 * (case_pulse_first[0] + p) : -1, -1);
+        done[p] = next_grid(planned + 1) + 255 * sample_spacing;
         if (p == 0) begin
           idle(20);
           clk_stage = 7;
         end
+        if (p == 2) begin
+          step_until(done[1] + FRAMING_STATUS_AFTER);
+          clk_stage = 9;
+        end
         if (p == 3) begin
           idle(20);
-          clk_stage = 9;
+          clk_stage = 10;
         end
         at = planned;
         planned = next_grid(planned + 2104 + strobe_lead) - strobe_lead;
@@ -954,9 +999,30 @@ task automatic run_framing();
           clk_stage = 8;
         end
       end
+
+      // A next CPI 340 cycles after the discarded window. Had the window
+      // kept its buffer or moved the load pointer on, the first strobe would
+      // find the buffer of window 1 still in unit 1 (OVERRUN).
+      next_at = aligned_strobe(done[2] + FRAMING_NEXT_AFTER, strobe_lead);
+      busy_until = done[0] + FRAMING_UNIT0_FREE + UNIT1_HOLD;
+      if (next_at + 50 > busy_until)
+        fail($sformatf("bench: tbi_cpi at cycle %0d is too close to the release of window 1 at %0d", next_at,
+                       busy_until));
+      planned_count[run_cpis] = int'(4'(framing_early_count + 1));
+      for (int p = 0; p < 16; p++) begin
+        at = aligned_strobe(next_at + pulse_interval * p, strobe_lead);
+        run_cpi = p == 15 ? expect_cpi(0, 1'b1) : -1;
+        strobe_at(at, p == 0, cpi_wave(0), 256 * (case_pulse_first[0] + p), run_cpi);
+        if (p == 0) begin
+          $display("[%0d] case CPI 0: tbi_cpi %0d cycles after the discarded window, %0d before window 1 leaves unit 1",
+                   drive_cycle, at - done[2], busy_until - at);
+          idle(20);
+          clk_stage = 11;
+        end
+      end
       idle(3000);
       wait_reports();
-      clk_stage = 10;
+      clk_stage = 12;
       clk_wait_host(10);
     end
   join
@@ -1542,42 +1608,66 @@ task automatic run_replica_busy();
   join
 endtask
 
-// Late last window
+// Late windows
 
 // A window's forward transform is due 32 cycles after the window completes,
 // and starts no sooner than 2,380 cycles after the one before (the 2,378
-// cycles of unit 0 and 2 of start-up). A CPI whose last window starts more
-// than 64 cycles late is dropped.
+// cycles of unit 0 and 2 of start-up). A window that would start more than
+// 64 cycles late is not transformed and drops its CPI, and unit 0 is free
+// again 2 cycles later.
 localparam int FORWARD_DUE = 32;
 localparam int UNIT0_INTERVAL = 2380;
+localparam int DROP_HANDOVER = 2;
 localparam int LATE_KEPT_MOST = 64;
-localparam int LATE_STATUS_AT = 300;
+localparam int LATE_STATUS_AT = 500;
 
 // Lateness at which each window of the next played CPI is placed, 0 for the
 // grid
 int late_plan [16] = '{default: 0};
 
+// Unframed strobes that the next played CPI sends after its 16th
+int late_extra_pulses = 0;
+
 // Port windows before late_port_base are left out of the lateness, and
-// late_windows counts the windows strobed since.
+// late_windows counts the windows strobed since. late_cpi_base is the first
+// port window of the CPI being played.
 int late_port_base = 0;
 int late_windows = 0;
+int late_cpi_base = 0;
 
-// Measured lateness of each run CPI: its last window, and whether any of
+// Measured lateness of each run CPI: its latest window, and whether any of
 // its windows started late
 int late_last [MAX_RUN_CPIS] = '{default: -1};
 bit late_any [MAX_RUN_CPIS];
+int late_dropped_at [MAX_RUN_CPIS] = '{default: 0};
 
-// Forward-transform start of port window i, from the completions measured
-// at the ports
+// Cycle from which unit 0 is free for the window after port window i, from
+// the completions measured at the ports
+function automatic longint unit0_free(input int i);
+  longint start;
+  longint free_at;
+
+  free_at = 0;
+  for (int k = late_port_base; k <= i; k++) begin
+    start = port_window_done[k] + FORWARD_DUE;
+    if (free_at > start)
+      start = free_at;
+    if (start - port_window_done[k] - FORWARD_DUE > LATE_KEPT_MOST)
+      free_at = start + DROP_HANDOVER;
+    else
+      free_at = start + UNIT0_INTERVAL;
+  end
+  return free_at;
+endfunction
+
+// Forward-transform start of port window i, or the cycle at which a dropped
+// window is handed on
 function automatic longint forward_start(input int i);
   longint start;
 
-  start = port_window_done[late_port_base] + FORWARD_DUE;
-  for (int k = late_port_base + 1; k <= i; k++) begin
-    start += UNIT0_INTERVAL;
-    if (port_window_done[k] + FORWARD_DUE > start)
-      start = port_window_done[k] + FORWARD_DUE;
-  end
+  start = port_window_done[i] + FORWARD_DUE;
+  if (i > late_port_base && unit0_free(i - 1) > start)
+    start = unit0_free(i - 1);
   return start;
 endfunction
 
@@ -1610,8 +1700,9 @@ endtask
 // A window with a lateness in late_plan is placed instead so that it starts
 // that late, going by the measured completions of the windows before it,
 // and the strobes after it follow it. The next CPI keeps the grid of the
-// first strobe. The CPI is expected to report only if its last window is
-// measured at most 64 cycles late.
+// first strobe. The CPI is expected to report only if every window is
+// measured at most 64 cycles late. Windows after one that drops the CPI are
+// not framed, and their measured lateness is 0 because they keep the grid.
 task automatic play_late_cpi(input int c, inout longint planned, output int run_cpi);
   longint cpi_first;
   longint at;
@@ -1619,64 +1710,88 @@ task automatic play_late_cpi(input int c, inout longint planned, output int run_
   longint gap;
   int     base;
   int     late;
+  int     latest;
+  int     dropped_at;
+  string  placed;
   string  lateness;
   string  outcome;
 
   base = late_port_base + late_windows;
+  late_cpi_base = base;
   run_cpi = -1;
+  placed = "";
   for (int p = 0; p < 16; p++) begin
+    if (late_plan[p] > 0)
+      placed = {placed, $sformatf(" window %0d %0d cycles late", p + 1, late_plan[p])};
+  end
+  for (int p = 0; p < 16 + late_extra_pulses; p++) begin
     if (planned <= drive_cycle + 16)
       planned = drive_cycle + 32;
     at = aligned_strobe(planned, strobe_lead);
-    if (late_plan[p] > 0) begin
+    if (p < 16 && late_plan[p] > 0) begin
       if (base + p == late_port_base)
         fail("bench: the first window of a run cannot be placed late");
       while (port_window_done.size() < base + p)
         step();
-      first = forward_start(base + p - 1) + UNIT0_INTERVAL - FORWARD_DUE - late_plan[p] - 255 * sample_spacing;
+      first = unit0_free(base + p - 1) - FORWARD_DUE - late_plan[p] - 255 * sample_spacing;
       move_grid(first);
       at = first - strobe_lead;
     end
     if (p == 15)
       run_cpi = expect_cpi(c, 1'b1);
-    strobe_at(at, p == 0, cpi_wave(c), 256 * (case_pulse_first[c] + p), p == 15 ? run_cpi : -1);
-    late_windows++;
+    if (p < 16) begin
+      strobe_at(at, p == 0, cpi_wave(c), 256 * (case_pulse_first[c] + p), p == 15 ? run_cpi : -1);
+      late_windows++;
+    end else begin
+      while (port_open || port_armed)
+        step();
+      strobe_at(at, 1'b0, 2'd0, -1, -1);
+      late_windows++;
+      $display("[%0d] case CPI %0d: strobe %0d", drive_cycle, c, p + 1);
+    end
     if (p == 0) begin
       cpi_first = at;
       cpis_sent++;
-      $display("[%0d] case CPI %0d: tbi_cpi, wave %0d, last window placed %0d cycles late", drive_cycle, c,
-               cpi_wave(c), late_plan[15]);
+      $display("[%0d] case CPI %0d: tbi_cpi, wave %0d,%s", drive_cycle, c, cpi_wave(c),
+               placed == "" ? " every window on the grid" : placed);
     end
     planned = at + pulse_interval;
   end
-  planned = cpi_first + 16 * pulse_interval;
+  planned = cpi_first + (16 + late_extra_pulses) * pulse_interval;
 
   // measure the CPI's windows at the ports
-  while (port_window_done.size() < base + 16)
+  while (port_window_done.size() < base + 16 + late_extra_pulses)
     step();
   lateness = "";
   late_any[run_cpi] = 1'b0;
+  latest = 0;
+  dropped_at = 0;
   for (int p = 0; p < 16; p++) begin
     late = window_lateness(base + p);
     lateness = {lateness, $sformatf(" %0d", late)};
     if (late > 0)
       late_any[run_cpi] = 1'b1;
+    if (late > latest)
+      latest = late;
+    if (late > LATE_KEPT_MOST && dropped_at == 0)
+      dropped_at = p + 1;
     if (late_plan[p] > 0 && late != late_plan[p])
       fail($sformatf("bench: window %0d of run CPI %0d starts %0d cycles late, placed for %0d", p + 1, run_cpi,
                      late, late_plan[p]));
   end
   gap = port_window_done[base + 15] - port_window_done[base + 14];
-  rc_expect[run_cpi] = late <= LATE_KEPT_MOST;
-  late_last[run_cpi] = late;
-  outcome = rc_expect[run_cpi] ? "reports" : "is dropped";
-  $display("[%0d] late: run CPI %0d: last window completes %0d cycles after window 15 and starts %0d cycles late, so the CPI %s; lateness of windows 1 to 16:%s",
-           cycle, run_cpi, gap, late, outcome, lateness);
+  rc_expect[run_cpi] = dropped_at == 0;
+  late_last[run_cpi] = latest;
+  late_dropped_at[run_cpi] = dropped_at;
+  outcome = rc_expect[run_cpi] ? "reports" : $sformatf("is dropped at window %0d", dropped_at);
+  $display("[%0d] late: run CPI %0d: last window completes %0d cycles after window 15, latest window %0d cycles late, so the CPI %s; lateness of windows 1 to 16:%s",
+           cycle, run_cpi, gap, latest, outcome, lateness);
 endtask
 
-// Read STATUS once run CPI r's last window is past its latest start, and
+// Read STATUS once run CPI r is past the latest drop of its last window, and
 // check WINDOW_LATE, CPI_DROPPED and DROPPED_CPI against the measured
-// lateness.
-task automatic late_status_check(input int r);
+// lateness, with the flags in also set as well.
+task automatic late_status_check(input int r, input logic [7:0] also);
   logic [7:0] flags;
 
   while (run_cpis <= r || late_last[r] < 0 || rc_last_sample[r] < 0)
@@ -1685,12 +1800,14 @@ task automatic late_status_check(input int r);
     @(posedge reg_clk);
   if (rc_count[r] < 0)
     fail($sformatf("bench: run CPI %0d has no planned count", r));
-  flags = late_any[r] ? WINDOW_LATE : 8'h00;
+  flags = also | (late_any[r] ? WINDOW_LATE : 8'h00);
   if (!rc_expect[r]) begin
     flags |= CPI_DROPPED;
     dropped_expected = 4'(rc_count[r]);
   end
-  expect_status(flags, $sformatf("run CPI %0d (count %0d), last window %0d cycles late", r, rc_count[r],
+  if (late_dropped_at[r] > 0 && late_dropped_at[r] < 16)
+    flags |= CPI_EARLY;
+  expect_status(flags, $sformatf("run CPI %0d (count %0d), latest window %0d cycles late", r, rc_count[r],
                                  late_last[r]));
 endtask
 
@@ -1714,7 +1831,7 @@ localparam logic [3:0] LATE_FIRST_COUNT = 4'h9;
 
 // A last window 64 cycles late after one short gap, a normal CPI, and a
 // last window 64 cycles late after a chain of late windows. The chain starts
-// with window 9 100 cycles late, whose lateness carries to window 13, and
+// with window 9 64 cycles late, whose lateness carries to window 12, and
 // ends with windows 15 and 16 30 and 64 cycles late.
 task automatic run_late_kept();
   longint planned;
@@ -1739,10 +1856,10 @@ task automatic run_late_kept();
     end
 
     begin
-      late_status_check(0);
+      late_status_check(0, 8'h00);
       clear_status(WINDOW_LATE);
-      late_status_check(1);
-      late_status_check(2);
+      late_status_check(1, 8'h00);
+      late_status_check(2, 8'h00);
       clear_status(WINDOW_LATE);
       expect_status(8'h00, "STATUS after writing 1 to WINDOW_LATE");
     end
@@ -1757,7 +1874,7 @@ task automatic run_late_kept();
         if (k != 1)
           late_plan[15] = LATE_KEPT_MOST;
         if (k == 2) begin
-          late_plan[8] = 100;
+          late_plan[8] = LATE_KEPT_MOST;
           late_plan[14] = 30;
         end
         play_late_cpi(k == 0 ? 0 : 1, planned, run_cpi);
@@ -1773,23 +1890,30 @@ task automatic run_late_kept();
   expect_status(8'h00, "STATUS at the end");
 endtask
 
-// Two dropped CPIs, each followed by a normal one. The first last window
+// Three dropped CPIs, each followed by a normal one. The first last window
 // starts 65 cycles late after one short gap, the second after windows 15
 // and 16 30 and 65 cycles late. Between them the run resets the register
 // port alone and checks that DROPPED_CPI is read-only and CPI_DROPPED is
-// cleared only by writing 1. A compute reset at the end clears both.
+// cleared only by writing 1. The third CPI is dropped by its 9th window,
+// 65 cycles late, and sends a 17th strobe. A compute reset at the end
+// clears both fields.
+localparam int LATE_EARLY_WINDOW = 9;
+
 task automatic run_late_dropped();
+  logic [31:0] data;
   longint planned;
+  longint done;
   int     run_cpi;
+  logic   half;
 
   load_case(case_name);
   if (case_cpis == 0)
     return;
   if (case_cpis < 2)
     fail($sformatf("case %s: late_dropped needs at least 2 CPIs", case_name));
-  cycle_limit = case_budget(2 * 45000);
+  cycle_limit = case_budget(4 * 45000);
   pulse_interval = 2400;
-  for (int r = 0; r < 4; r++)
+  for (int r = 0; r < 6; r++)
     planned_count[r] = (int'(LATE_FIRST_COUNT) + r) % 16;
   start_stream(8);
 
@@ -1802,7 +1926,7 @@ task automatic run_late_dropped();
     end
 
     begin
-      late_status_check(0);
+      late_status_check(0, 8'h00);
 
       // a register-port reset alone keeps both fields
       host_acquire();
@@ -1821,14 +1945,53 @@ task automatic run_late_dropped();
       clear_status(CPI_DROPPED);
       expect_status(8'h00, "STATUS after writing 1 to CPI_DROPPED");
 
-      late_status_check(1);
-      late_status_check(2);
+      late_status_check(1, 8'h00);
+      late_status_check(2, 8'h00);
       clear_status(8'hFF);
       expect_status(8'h00, "STATUS after writing 1 to every flag");
-      late_status_check(3);
+      late_status_check(3, 8'h00);
+
+      // CPI 4 while it is framed
+      while (cpis_sent < 5)
+        @(posedge reg_clk);
+      reg_read(ADDR_CPI_STATE, data);
+      half = data[12];
+      if (data[FRAMING_BIT] !== 1'b1 || data[3:0] !== 4'(planned_count[4]))
+        fail($sformatf("CPI_STATE reads %04h while run CPI 4 is framed, expected framing 1, COUNT %0d",
+                       data[15:0], planned_count[4]));
+
+      // dropped at once by its late 9th window, so framing has ended
+      while (port_window_done.size() < late_cpi_base + LATE_EARLY_WINDOW)
+        @(posedge reg_clk);
+      done = port_window_done[late_cpi_base + LATE_EARLY_WINDOW - 1];
+      while (cycle < done + LATE_STATUS_AT)
+        @(posedge reg_clk);
+      dropped_expected = 4'(planned_count[4]);
+      expect_status(WINDOW_LATE | CPI_EARLY | CPI_DROPPED,
+                    $sformatf("run CPI 4 after its window %0d, 65 cycles late", LATE_EARLY_WINDOW));
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b0 || data[12] !== half || data[3:0] !== 4'(planned_count[4]))
+        fail($sformatf("CPI_STATE reads %04h after run CPI 4 was dropped, expected framing 0, half %0d, COUNT %0d",
+                       data[15:0], half, planned_count[4]));
+      clear_status(WINDOW_LATE | CPI_EARLY | CPI_DROPPED);
+
+      // its later strobes, the 17th included, set no flag
+      host_wait_clk(1);
+      expect_status(8'h00, "run CPI 4 after its 17th strobe");
+
+      // the next tbi_cpi starts a CPI in the same half, no second CPI_EARLY
+      while (cpis_sent < 6)
+        @(posedge reg_clk);
+      repeat (4) @(posedge reg_clk);
+      expect_status(8'h00, "tbi_cpi of run CPI 5 after the drop of run CPI 4");
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b1 || data[12] !== half || data[3:0] !== 4'(planned_count[5]))
+        fail($sformatf("CPI_STATE reads %04h after the tbi_cpi of run CPI 5, expected framing 1, half %0d, COUNT %0d",
+                       data[15:0], half, planned_count[5]));
+      late_status_check(5, 8'h00);
       host_stage = 1;
 
-      host_wait_clk(1);
+      host_wait_clk(2);
       late_compute_reset();
       host_stage = 2;
     end
@@ -1836,23 +1999,33 @@ task automatic run_late_dropped();
     begin
       late_start();
       planned = drive_cycle + 64;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 6; k++) begin
         while (k < case_cpis && jobs_done <= k)
           step();
         late_plan = '{default: 0};
+        late_extra_pulses = 0;
         if (k == 0 || k == 2)
           late_plan[15] = LATE_KEPT_MOST + 1;
         if (k == 2)
           late_plan[14] = 30;
+        if (k == 4) begin
+          late_plan[LATE_EARLY_WINDOW - 1] = LATE_KEPT_MOST + 1;
+          late_extra_pulses = 1;
+        end
         play_late_cpi(k == 0 ? 0 : 1, planned, run_cpi);
+        if (k == 4) begin
+          idle(100);
+          clk_stage = 1;
+        end
       end
+      late_extra_pulses = 0;
       wait_reports();
-      clk_stage = 1;
+      clk_stage = 2;
       clk_wait_host(2);
     end
   join
 
-  for (int r = 0; r < 4; r++) begin
+  for (int r = 0; r < 6; r++) begin
     if (rc_expect[r] != (r % 2 == 1))
       fail($sformatf("late_dropped: run CPI %0d %s", r, rc_expect[r] ? "was kept" : "was dropped"));
     else if (rc_expect[r] && rc_matched[r] != cpi_reports(rc_case[r]))
@@ -1860,20 +2033,29 @@ task automatic run_late_dropped();
   end
 endtask
 
-// Framing ends with case CPI 0 played three more times on its committed
-// set: with the last window 64 cycles late, 65 cycles late and on the grid.
-// The first tbi_cpi follows a CPI of 3 windows, which it drops early.
+// Framing ends with case CPI 0 played five more times on its committed
+// set: with the last window 64 cycles late, 65 cycles late, on the grid and
+// 300 cycles late, then, after a CPI whose first strobe overruns, on the
+// grid.
 localparam logic [3:0] FRAMING_LATE_COUNT = 4'h5;
+localparam int FRAMING_DROP_LATE = 300;
+localparam int FRAMING_OVERRUN_AFTER = 40;
 
 task automatic framing_late_cpis();
+  logic [31:0] data;
   longint planned;
+  longint last_done;
+  longint free_at;
+  longint at;
   int     run_cpi;
   int     first_run;
+  int     overrun_cpis;
 
   first_run = run_cpis;
-  for (int k = 0; k < 3; k++)
-    planned_count[first_run + k] = (int'(FRAMING_LATE_COUNT) + k) % 16;
-  cycle_limit = cycle + 4 * 45000;
+  for (int k = 0; k < 5; k++)
+    planned_count[first_run + k] = (int'(FRAMING_LATE_COUNT) + k + (k == 4 ? 1 : 0)) % 16;
+  cycle_limit = cycle + 7 * 45000;
+  overrun_cpis = -1;
 
   fork
     begin
@@ -1882,26 +2064,73 @@ task automatic framing_late_cpis();
       while (cpis_sent == 0)
         @(posedge reg_clk);
       repeat (4) @(posedge reg_clk);
-      dropped_expected = framing_early_count;
-      expect_status(CPI_EARLY | CPI_DROPPED, "tbi_cpi after a CPI of 3 windows");
-      clear_status(CPI_EARLY | CPI_DROPPED);
-      late_status_check(first_run);
+
+      // a new CPI in the other half, after the CPI that followed the drop
+      expect_status(8'h00, "tbi_cpi after the CPI that followed the drop");
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b1 || data[12] !== !framing_drop_half || data[3:0] !== FRAMING_LATE_COUNT)
+        fail($sformatf("CPI_STATE reads %04h after the tbi_cpi that follows the normal CPI, expected framing 1, half %0d, COUNT %0d",
+                       data[15:0], !framing_drop_half, FRAMING_LATE_COUNT));
+
+      late_status_check(first_run, 8'h00);
       clear_status(WINDOW_LATE);
-      late_status_check(first_run + 1);
+      late_status_check(first_run + 1, 8'h00);
       clear_status(WINDOW_LATE | CPI_DROPPED);
-      late_status_check(first_run + 2);
+      late_status_check(first_run + 2, 8'h00);
+
+      // The strobe after the 300-cycle drop finds no free buffer, so that
+      // CPI starts with no window framed.
+      late_status_check(first_run + 3, OVERRUN);
+      reg_read(ADDR_CPI_STATE, data);
+      if (data[FRAMING_BIT] !== 1'b1 || data[8:4] !== 5'd0 || data[3:0] !== 4'(rc_count[first_run + 3] + 1))
+        fail($sformatf("CPI_STATE reads %04h after the overrun, expected framing 1, 0 windows, COUNT %0d",
+                       data[15:0], 4'(rc_count[first_run + 3] + 1)));
+      clear_status(8'hFF);
+
+      // the next tbi_cpi drops the CPI that lost its first pulse
+      while (overrun_cpis < 0 || cpis_sent <= overrun_cpis + 1)
+        @(posedge reg_clk);
+      repeat (4) @(posedge reg_clk);
+      dropped_expected = 4'(rc_count[first_run + 3] + 1);
+      expect_status(CPI_EARLY | CPI_DROPPED, "tbi_cpi after a CPI that lost its first pulse");
+      clear_status(CPI_EARLY | CPI_DROPPED);
+      late_status_check(first_run + 4, 8'h00);
     end
 
     begin
       clk_wait_host(11);
       late_start();
       planned = drive_cycle + 64;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         late_plan = '{default: 0};
         if (k < 2)
           late_plan[15] = LATE_KEPT_MOST + k;
+        if (k == 3)
+          late_plan[15] = FRAMING_DROP_LATE;
         play_late_cpi(0, planned, run_cpi);
       end
+
+      // The buffer of the dropped CPI's 14th window is free only after unit 0
+      // and unit 1 have held it, about 180 cycles after the last sample.
+      last_done = port_window_done[late_port_base + late_windows - 1];
+      free_at = forward_start(late_port_base + late_windows - 3) + UNIT0_INTERVAL - 2 + UNIT1_HOLD;
+      at = last_done + FRAMING_OVERRUN_AFTER;
+      if (at + 100 > free_at)
+        fail($sformatf("bench: strobe at cycle %0d is too close to the buffer's release at %0d", at, free_at));
+      for (int p = 0; p < 3; p++) begin
+        strobe_at(at, p == 0, cpi_wave(0), -1, -1);
+        if (p == 0) begin
+          $display("[%0d] CPI after the drop: tbi_cpi %0d cycles after the last sample, %0d before the buffer is free",
+                   drive_cycle, at - last_done, free_at - at);
+          overrun_cpis = cpis_sent;
+          cpis_sent++;
+        end
+        at = aligned_strobe(at + pulse_interval, strobe_lead);
+      end
+      planned = at;
+      late_start();
+      late_plan = '{default: 0};
+      play_late_cpi(0, planned, run_cpi);
       wait_reports();
     end
   join

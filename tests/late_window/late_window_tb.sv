@@ -14,7 +14,9 @@ module late_window_tb;
   localparam int     STROBE_LEAD = 4;
   localparam int     FORWARD_START = 32;
   localparam int     LATE_LIMIT = 64;
-  localparam int     CORNER_TURN_END = 4680;
+  localparam int     NEXT_STROBE_MARGIN = 340;
+  localparam int     NEXT_LEAD_LIMIT = 48;
+  localparam int     CORNER_TURN_END = 4659;
   localparam int     DOPPLER_START = 4736;
   localparam int     REPORT_OFFSET = 8896 + 22;
   localparam int     MAX_CPIS = 24;
@@ -30,6 +32,16 @@ module late_window_tb;
   // Forward starts of consecutive windows lie at least 2,380 cycles apart:
   // unit 0 holds a window for 2,378 cycles and takes 2 to start the next.
   localparam int     UNIT0_SPACING = 2380;
+
+  // A window that waits for no unit ends its corner turn this many cycles
+  // after its forward start. A kept CPI's windows wait in unit 1 at most up
+  // to its fourth window.
+  localparam int     TURN_LATENCY = CORNER_TURN_END - FORWARD_START;
+  localparam int     FIRST_UNWAITED = 4;
+
+  // The specification does not fix the cycle in which a drop and a strobe
+  // meet, so a strobe this close to a drop may fall on either side of it.
+  localparam int     DECIDE_SLACK = 4;
 
   localparam logic [9:0] ADDR_REPLICA_B = 10'h100;
   localparam logic [9:0] ADDR_WINDOW = 10'h200;
@@ -90,6 +102,13 @@ module late_window_tb;
   int          expect_late = -1;
   bit          stress = 1'b0;
   bit          early_drops = 1'b0;
+  int          revision = 3;
+  string       outcome_plan = "";
+  string       overrun_plan = "";
+  string       read_at = "";
+  longint      read_time = -1;
+  bit          read_done = 1'b0;
+  int          reset_offset = 0;
   int          seed = 1;
   int          short_most = 5;
   string       reset_kind = "";
@@ -114,6 +133,7 @@ module late_window_tb;
 
   // pulse plan
   int          gap_plan [MAX_PULSES];
+  int          lead_plan [MAX_PULSES];
   bit          plan_on = 1'b0;
   longint      first_sample [MAX_PULSES];
   longint      last_sample [MAX_PULSES];
@@ -136,6 +156,9 @@ module late_window_tb;
   bit          modelled [MAX_PULSES] = '{default: 1'b0};
   longint      start_model [MAX_PULSES];
   bit          drop_model [MAX_PULSES] = '{default: 1'b0};
+  bit          discarded [MAX_PULSES] = '{default: 1'b0};
+  bit          unframed_by_rule [MAX_PULSES] = '{default: 1'b0};
+  bit          overran [MAX_PULSES] = '{default: 1'b0};
   longint      unit0_free = 0;
   longint      poll_at [MAX_PULSES];
 
@@ -144,6 +167,11 @@ module late_window_tb;
   int          cpi_count [MAX_CPIS] = '{default: 0};
   int          outcome [MAX_CPIS] = '{default: 0};
   longint      lost_at [MAX_CPIS] = '{default: -1};
+  longint      drop_at [MAX_CPIS] = '{default: -1};
+  int          drop_window [MAX_CPIS] = '{default: -1};
+  bit          framing_cut [MAX_CPIS] = '{default: 1'b0};
+  bit          same_cycle = 1'b0;
+  int          cpi_at_drop_seen = 0;
   bit          params_done [MAX_CPIS] = '{default: 1'b0};
   longint      params_at [MAX_CPIS];
   bit          checked [MAX_CPIS] = '{default: 1'b0};
@@ -157,6 +185,7 @@ module late_window_tb;
   longint      doppler_seen [MAX_CPIS];
   int          unit0_queue [$];
   int          turn_queue [$];
+  longint      most_unit1_wait = -1;
 
   // bank collisions at the macro pins
   int          collisions = 0;
@@ -183,6 +212,7 @@ module late_window_tb;
     int     flag;
     longint at;
     int     count;
+    bit     optional;
   } flag_event_t;
 
   flag_event_t flag_events [$];
@@ -281,7 +311,7 @@ module late_window_tb;
 
   // lateness of a framed window, as started in the RTL where it was seen
   function automatic longint lateness(input int p);
-    if (framed[p] != 1 || !modelled[p])
+    if (framed[p] != 1 || !modelled[p] || discarded[p])
       return -1;
     if (start_seen[p] >= 0)
       return start_seen[p] - last_sample[p] - FORWARD_START;
@@ -358,8 +388,9 @@ module late_window_tb;
     end
   endfunction
 
-  // read one list of window gaps, such as 15:2315 or 29-31:2330,48:12000
-  function automatic void parse_gaps(input string text);
+  // Read one list of window gaps, such as 15:2315 or 29-31:2330,48:12000,
+  // or of strobe leads in the same form.
+  function automatic void parse_plan(input string text, input bit leads);
     int start = 0;
     string item;
     int colon;
@@ -382,19 +413,23 @@ module late_window_tb;
           dash = j;
       end
       if (colon < 1 || colon == item.len() - 1 || dash == 0 || dash > colon) begin
-        fail($sformatf("bench: cannot read the gap %s", item));
+        fail($sformatf("bench: cannot read the %s %s", leads ? "lead" : "gap", item));
         continue;
       end
       first = item.substr(0, (dash > 0 ? dash : colon) - 1).atoi();
       last = dash > 0 ? item.substr(dash + 1, colon - 1).atoi() : first;
       gap = item.substr(colon + 1, item.len() - 1).atoi();
-      if (first < 1 || last >= MAX_PULSES || first > last || gap < SHORTEST_GAP) begin
-        fail($sformatf("bench: gap %s is outside pulses 1 to %0d or shorter than %0d cycles",
-                       item, MAX_PULSES - 1, SHORTEST_GAP));
+      if (first < 1 || last >= MAX_PULSES || first > last || !leads && gap < SHORTEST_GAP
+          || leads && gap < STROBE_LEAD) begin
+        fail($sformatf("bench: %s %s is outside pulses 1 to %0d or shorter than %0d cycles", leads ? "lead" : "gap",
+                       item, MAX_PULSES - 1, leads ? STROBE_LEAD : SHORTEST_GAP));
         continue;
       end
       for (int p = first; p <= last; p++)
-        gap_plan[p] = gap;
+        if (leads)
+          lead_plan[p] = gap;
+        else
+          gap_plan[p] = gap;
     end
   endfunction
 
@@ -433,17 +468,48 @@ module late_window_tb;
     for (int p = 0; p < pulses; p++) begin
       last_sample[p] = p == 0 ? origin + WINDOW_SPAN : last_sample[p - 1] + gap_plan[p];
       first_sample[p] = last_sample[p] - WINDOW_SPAN;
-      strobe_at[p] = first_sample[p] - STROBE_LEAD;
+      strobe_at[p] = first_sample[p] - lead_plan[p];
+      if (p > 0 && strobe_at[p] <= last_sample[p - 1])
+        fail($sformatf("bench: strobe of pulse %0d leads its first sample by %0d cycles, before pulse %0d ends",
+                       p, lead_plan[p], p - 1));
       poll_at[p] = strobe_at[p] + POLL_DELAY;
     end
   endfunction
 
   // CPI k is inside the operating condition when none of its windows
-  // completes less than 2,380 cycles after the window before
+  // completes less than 2,380 cycles after the window before. With revision
+  // 4 the first window counts from the last window framed before it. After
+  // a CPI whose last framed window was late, the first strobe must also
+  // come at least 340 cycles after that window's last sample, and after
+  // such a CPI or a dropped or incomplete one the second to fourth strobes
+  // may lead their first sample by at most 48 cycles.
   function automatic bit inside_condition(input int k);
-    for (int p = 16 * k; p < 16 * k + 16; p++)
-      if (p > 0 && gap_plan[p] < OPERATING_GAP)
+    int previous = -1;
+
+    for (int p = 16 * k + 1; p < 16 * k + 16; p++)
+      if (gap_plan[p] < OPERATING_GAP)
         return 1'b0;
+    if (k == 0)
+      return 1'b1;
+    if (revision < 4)
+      return gap_plan[16 * k] >= OPERATING_GAP;
+
+    // a compute reset forgets the windows before it
+    for (int p = 0; p < 16 * k; p++)
+      if (framed[p] == 1 && !pulse_lost[p] && !(reset_fall >= 0 && strobe_at[p] < reset_fall
+                                                && strobe_at[16 * k] > reset_fall))
+        previous = p;
+    if (previous < 0)
+      return 1'b1;
+    if (last_sample[16 * k] - last_sample[previous] < OPERATING_GAP)
+      return 1'b0;
+    if ((lateness(previous) > 0 || drop_model[previous])
+        && strobe_at[16 * k] - last_sample[previous] < NEXT_STROBE_MARGIN)
+      return 1'b0;
+    if (lateness(previous) > 0 || drop_model[previous] || outcome[k - 1] == DROPPED || outcome[k - 1] == INCOMPLETE)
+      for (int p = 16 * k + 1; p < 16 * k + 4; p++)
+        if (lead_plan[p] > NEXT_LEAD_LIMIT)
+          return 1'b0;
     return 1'b1;
   endfunction
 
@@ -476,7 +542,8 @@ module late_window_tb;
         next_window++;
       end
     end else if (stream_on && (cycle - grid_origin) % SAMPLE_SPACING == 0 && cycle >= last_valid + SAMPLE_SPACING
-                 && !(window_next && cycle > first_sample[next_window] - SAMPLE_SPACING)) begin
+                 && !(window_next && (cycle > first_sample[next_window] - SAMPLE_SPACING
+                                      || cycle >= strobe_at[next_window]))) begin
       valid = 1'b1;
     end
     if (valid)
@@ -605,6 +672,22 @@ module late_window_tb;
            && cycle > start_model[unit0_queue[0]] + 2)
       void'(unit0_queue.pop_front());
 
+    // A discarded window takes no turn in either unit.
+    for (int i = unit0_queue.size() - 1; i >= 0; i--)
+      if (discarded[unit0_queue[i]])
+        unit0_queue.delete(i);
+    for (int i = turn_queue.size() - 1; i >= 0; i--)
+      if (discarded[turn_queue[i]])
+        turn_queue.delete(i);
+
+    // note a tbi_cpi that the sequencer takes in the cycle of a drop
+`ifndef NO_DROP
+    if (dut.u_sequencer.cpi_event === 1'b1 && dut.u_sequencer.fwd_drop === 1'b1) begin
+      cpi_at_drop_seen++;
+      $display("[%0d] the sequencer takes a tbi_cpi in the cycle of a drop", cycle);
+    end
+`endif
+
     if (dut.rtu0_start === 1'b1 && dut.rtu0_multiply === 1'b0 && dut.rtu0_inverse === 1'b0) begin
       if (unit0_queue.size() == 0) begin
         fail("forward transform starts with no framed window waiting");
@@ -623,6 +706,15 @@ module late_window_tb;
       end else begin
         p = turn_queue.pop_front();
         turn_end_seen[p] = cycle;
+        if (!drop_model[p] && (start_seen[p] < 0 || cycle < start_seen[p] + TURN_LATENCY))
+          fail($sformatf("corner turn of pulse %0d ends %0d cycles after its forward start, less than %0d",
+                         p, start_seen[p] < 0 ? -1 : cycle - start_seen[p], TURN_LATENCY));
+        else if (!drop_model[p] && cycle > start_seen[p] + TURN_LATENCY)
+          $display("[%0d] corner turn of pulse %0d ends %0d cycles after its forward start, after a wait of %0d in unit 1",
+                   cycle, p, cycle - start_seen[p], cycle - start_seen[p] - TURN_LATENCY);
+        else if (drop_model[p])
+          $display("[%0d] corner turn of dropped pulse %0d ends %0d cycles after its drop",
+                   cycle, p, cycle - start_model[p]);
       end
     end
 
@@ -752,12 +844,15 @@ module late_window_tb;
     transfer(1'b0, addr, 32'd0, data, requested, acknowledged, waited);
   endtask
 
-  // add a flag event that the rule or the error table gives
-  function automatic void add_event(input int flag, input longint at, input int count);
+  // Add a flag event that the rule or the error table gives. An optional
+  // event may set its flag but need not.
+  function automatic void add_event(input int flag, input longint at, input int count,
+                                    input bit optional = 1'b0);
     flag_event_t entry;
     entry.flag = flag;
     entry.at = at;
     entry.count = count;
+    entry.optional = optional;
     flag_events.push_back(entry);
   endfunction
 
@@ -781,7 +876,8 @@ module late_window_tb;
       foreach (flag_events[i]) begin
         if (flag_events[i].flag != b)
           continue;
-        if (flag_events[i].at + EVENT_SLACK < requested && flag_events[i].at - EVENT_SLACK > clear_end[b])
+        if (!flag_events[i].optional && flag_events[i].at + EVENT_SLACK < requested
+            && flag_events[i].at - EVENT_SLACK > clear_end[b])
           must_set = 1'b1;
         if (flag_events[i].at - EVENT_SLACK < acknowledged && flag_events[i].at + EVENT_SLACK > clear_start[b])
           may_set = 1'b1;
@@ -854,70 +950,146 @@ module late_window_tb;
 
   // Apply the rule to one pulse once its poll has told whether it was
   // framed. A dropped window leaves unit 0 free at once, since otherwise the
-  // next CPI inside the operating condition would start late.
+  // next CPI inside the operating condition would start late. Revision 3
+  // drops the last window of a complete CPI only, revision 4 every window.
+  // A window that revision 4 framed before it ended its CPI's framing was
+  // loading at the drop, so it is discarded: no unit takes it and it sets
+  // no flag.
   function automatic void model_pulse(input int p);
     int k = p / 16;
     longint due = last_sample[p] + FORWARD_START;
     longint start;
+    longint next_cpi;
 
     modelled[p] = 1'b1;
     if (pulse_lost[p])
       return;
     if (framed[p] != 1) begin
-      if (p % 16 == 15) begin
+      if (p % 16 == 15 && outcome[k] == PENDING) begin
         outcome[k] = INCOMPLETE;
         if (k + 1 < cpis && !pulse_lost[p + 1])
           early_event(k);
       end
+      return;
+    end
+    if (framing_cut[k] && p > drop_window[k]) begin
+      discarded[p] = 1'b1;
+      $display("[%0d] pulse %0d was framed before the drop of CPI %0d and is discarded", cycle, p, k);
       return;
     end
     start = due > unit0_free ? due : unit0_free;
     start_model[p] = start;
     if (start > due)
       add_event(WINDOW_LATE, due + 1, 0);
-    if (p % 16 == 15 && complete(k) && start - due > LATE_LIMIT) begin
+    if (start - due > LATE_LIMIT && (revision >= 4 || p % 16 == 15 && complete(k))) begin
       drop_model[p] = 1'b1;
       unit0_free = start;
-      add_event(CPI_DROPPED, start + 1, cpi_count[k]);
     end else begin
       unit0_free = start + UNIT0_SPACING;
     end
 
-    // the outcome of the CPI
-    if (p % 16 == 15) begin
-      if (!complete(k)) begin
-        outcome[k] = INCOMPLETE;
-        if (k + 1 < cpis && !pulse_lost[p + 1])
-          early_event(k);
-      end else if (drop_model[p]) begin
-        outcome[k] = DROPPED;
-      end else begin
-        outcome[k] = REPORTED;
+    // A window of a CPI that is already dropped changes nothing more.
+    if (outcome[k] != PENDING)
+      return;
+
+    // The last window of a complete CPI drops it, whenever the next tbi_cpi
+    // comes.
+    if (p % 16 == 15 && complete(k)) begin
+      outcome[k] = drop_model[p] ? DROPPED : REPORTED;
+      if (drop_model[p]) begin
+        drop_at[k] = start;
+        drop_window[k] = p;
+        add_event(CPI_DROPPED, start + 1, cpi_count[k]);
       end
+      return;
+    end
+
+    // An earlier window drops the CPI at once and ends its framing, unless
+    // a tbi_cpi has ended the CPI first. Either way the CPI ends early and
+    // CPI_EARLY rises once. Only the 16th strobe can see a tbi_cpi before
+    // its drop, since the next strobe comes 2,048 or more cycles later.
+    if (drop_model[p]) begin
+      next_cpi = p % 16 == 15 && k + 1 < cpis && !pulse_lost[p + 1] ? strobe_at[p + 1] : -1;
+      if (next_cpi < 0 || next_cpi > start + DECIDE_SLACK) begin
+        framing_cut[k] = 1'b1;
+        add_event(CPI_DROPPED, start + 1, cpi_count[k]);
+        add_event(CPI_EARLY, start + 1, 0);
+      end else if (next_cpi >= start - DECIDE_SLACK) begin
+        add_event(CPI_DROPPED, start + 1 > next_cpi + 3 ? start + 1 : next_cpi + 3, cpi_count[k]);
+        add_event(CPI_EARLY, start + 1 > next_cpi + 3 ? start + 1 : next_cpi + 3, 0);
+        add_event(CPI_EARLY, start + 1 < next_cpi + 3 ? start + 1 : next_cpi + 3, 0, 1'b1);
+        $display("[%0d] tbi_cpi of CPI %0d comes %0d cycles after the drop of pulse %0d, either may come first",
+                 cycle, k + 1, next_cpi - start, p);
+      end
+      if (next_cpi < 0 || next_cpi >= start - DECIDE_SLACK) begin
+        outcome[k] = DROPPED;
+        drop_at[k] = start;
+        drop_window[k] = p;
+        return;
+      end
+    end
+
+    if (p % 16 == 15) begin
+      outcome[k] = INCOMPLETE;
+      if (k + 1 < cpis && !pulse_lost[p + 1])
+        early_event(k);
     end
   endfunction
 
-  // poll STATUS after each strobe to learn whether the pulse was framed
+  // Poll STATUS after each strobe to learn whether the pulse was framed.
+  // After revision 4 has ended the framing of a CPI, its later strobes are
+  // not framed and must set no flag.
   task automatic poll_pulse(input int p);
     logic [31:0] value;
     longint requested;
     int k = p / 16;
+    int rule = 0;
 
     if (pulse_lost[p]) begin
       modelled[p] = 1'b1;
       return;
     end
+    if (framing_cut[k] && p > drop_window[k]) begin
+      if (strobe_at[p] > drop_at[k] + DECIDE_SLACK)
+        rule = 1;
+      else if (strobe_at[p] >= drop_at[k] - DECIDE_SLACK)
+        rule = 2;
+    end
 
     status_check($sformatf("poll of pulse %0d", p), 1'b1, value, requested);
+    if (value[7:0] != 0)
+      $display("[%0d] poll of pulse %0d: STATUS reads %03h", cycle, p, value[11:0]);
     if (p + 1 < pulses && requested >= strobe_at[p + 1])
       fail($sformatf("bench: poll of pulse %0d raised after the next strobe", p));
-    framed[p] = value[OVERRUN] ? 0 : 1;
+    if (rule == 1) begin
+      framed[p] = 0;
+      unframed_by_rule[p] = 1'b1;
+      if (value[OVERRUN])
+        fail($sformatf("poll of pulse %0d: STATUS reads %03h, OVERRUN is set after CPI %0d was dropped",
+                       p, value, k));
+    end else if (rule == 2) begin
+`ifdef NETLIST
+      fail($sformatf("bench: strobe of pulse %0d is %0d cycles from the drop of CPI %0d, which a netlist cannot tell",
+                     p, strobe_at[p] - drop_at[k], k));
+      framed[p] = value[OVERRUN] ? 0 : 1;
+`else
+      framed[p] = frame_seen[p];
+      unframed_by_rule[p] = !frame_seen[p] && !value[OVERRUN];
+      $display("[%0d] strobe of pulse %0d comes %0d cycles after the drop of CPI %0d, the sequencer %sframed it",
+               cycle, p, strobe_at[p] - drop_at[k], k, frame_seen[p] ? "" : "not ");
+`endif
+    end else begin
+      framed[p] = value[OVERRUN] ? 0 : 1;
+    end
+    overran[p] = value[OVERRUN];
 `ifndef NETLIST
     if (frame_seen[p] != framed[p])
-      fail($sformatf("pulse %0d: STATUS says %sframed, the sequencer %sframed it", p,
-                     framed[p] ? "" : "not ", frame_seen[p] ? "" : "not "));
+      fail($sformatf("pulse %0d: %s %sframed, the sequencer %sframed it", p,
+                     rule == 1 ? "the rule says" : "STATUS says", framed[p] ? "" : "not ", frame_seen[p] ? "" : "not "));
 `endif
-    if (!framed[p])
+    if (unframed_by_rule[p])
+      $display("[%0d] pulse %0d not framed: CPI %0d is dropped", cycle, p, k);
+    else if (!framed[p])
       $display("[%0d] pulse %0d not framed: OVERRUN", cycle, p);
     model_pulse(p);
   endtask
@@ -968,7 +1140,7 @@ module late_window_tb;
       if (strobe_at[16 * k] > fall)
         ;
       else if (outcome[k] == PENDING || outcome[k] == REPORTED && last_slot(k) >= fall
-               || outcome[k] == DROPPED && start_model[16 * k + 15] + 1 >= fall) begin
+               || outcome[k] == DROPPED && drop_at[k] + 1 >= fall) begin
         outcome[k] = LOST;
         lost_at[k] = fall;
       end
@@ -1070,6 +1242,8 @@ module late_window_tb;
     int p = 16 * reset_cpi + 15;
     if (reset_point == "before")
       return reference(reset_cpi) + 60;
+    if (reset_point == "drop")
+      return start_model[late_pulse] + reset_offset;
     if (framed[p] == 1 && start_model[p] > reference(reset_cpi))
       return start_model[p] + 300;
     return reference(reset_cpi) + 600;
@@ -1114,9 +1288,14 @@ module late_window_tb;
           action = 3;
           index = k;
         end
-      if (reset_pending && modelled[16 * reset_cpi + 15] && (when < 0 || reset_time() <= when)) begin
+      if (reset_pending && modelled[reset_point == "drop" ? late_pulse : 16 * reset_cpi + 15]
+          && (when < 0 || reset_time() <= when)) begin
         when = reset_time();
         action = 4;
+      end
+      if (read_time >= 0 && !read_done && (when < 0 || read_time < when)) begin
+        when = read_time;
+        action = 5;
       end
       if (action == 0)
         break;
@@ -1129,6 +1308,13 @@ module late_window_tb;
         end
         2: write_parameters(index);
         3: check_cpi(index);
+        5: begin
+          logic [31:0] value;
+          longint requested;
+          read_done = 1'b1;
+          status_check("extra read", 1'b0, value, requested);
+          $display("[%0d] STATUS reads %03h, requested %s", cycle, value, after_reference(requested));
+        end
         default: begin
           reset_pending = 1'b0;
           if (cycle > when + 8)
@@ -1142,6 +1328,44 @@ module late_window_tb;
     end
   endtask
 
+  // Hold the outcomes and the overruns to the run's plan, with one letter
+  // for each CPI (k kept, d dropped, i incomplete, l lost to a reset) and
+  // the pulses that must overrun, or none.
+  function automatic void check_plan();
+    string letters = "kdil";
+    int outcomes [4] = '{REPORTED, DROPPED, INCOMPLETE, LOST};
+    bit planned [MAX_PULSES] = '{default: 1'b0};
+    int start = 0;
+    int value;
+
+    for (int k = 0; k < cpis && outcome_plan.len() == cpis; k++) begin
+      value = -1;
+      for (int j = 0; j < 4; j++)
+        if (outcome_plan.getc(k) == letters.getc(j))
+          value = outcomes[j];
+      if (value < 0)
+        fail($sformatf("bench: +outcomes=%s, letter %0d is none of k, d, i and l", outcome_plan, k));
+      else if (outcome[k] != value)
+        fail($sformatf("CPI %0d is %s, the run is placed for %s", k, outcome_name(outcome[k]), outcome_name(value)));
+    end
+
+    if (overrun_plan == "")
+      return;
+    if (overrun_plan != "none")
+      for (int i = 0; i <= overrun_plan.len(); i++) begin
+        if (i < overrun_plan.len() && overrun_plan.getc(i) != ",")
+          continue;
+        value = overrun_plan.substr(start, i - 1).atoi();
+        start = i + 1;
+        if (value >= 0 && value < pulses)
+          planned[value] = 1'b1;
+      end
+    for (int p = 0; p < pulses; p++)
+      if (!pulse_lost[p] && overran[p] != planned[p])
+        fail($sformatf("pulse %0d %s, the run is placed for %s", p, overran[p] ? "overran" : "did not overrun",
+                       planned[p] ? "an overrun" : "none"));
+  endfunction
+
   function automatic void summarize();
     int mismatches = 0;
     int tally [5] = '{default: 0};
@@ -1149,6 +1373,7 @@ module late_window_tb;
     longint most_kept = -1;
     longint least_dropped = -1;
     longint late;
+    int discards = 0;
     int p;
     string seen_text;
 
@@ -1164,6 +1389,8 @@ module late_window_tb;
       end
     end
 
+    foreach (discarded[q])
+      discards += discarded[q];
     for (int k = 0; k < cpis; k++) begin
       p = 16 * k + 15;
       late = lateness(p);
@@ -1172,17 +1399,20 @@ module late_window_tb;
         kept_late++;
       if (outcome[k] == REPORTED && late > most_kept)
         most_kept = late;
-      if (outcome[k] == DROPPED && (least_dropped < 0 || late < least_dropped))
-        least_dropped = late;
+      if (outcome[k] == DROPPED && (least_dropped < 0 || lateness(drop_window[k]) < least_dropped))
+        least_dropped = lateness(drop_window[k]);
       seen_text = "";
 `ifndef NETLIST
       seen_text = $sformatf(", corner turn of the last window ends at %0d, Doppler pass at %0d",
                             turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k),
                             doppler_seen[k] < 0 ? -1 : doppler_seen[k] - reference(k));
 `endif
-      $display("late_window: CPI %0d: case CPI %0d, count %0d, %0s, last window %0s%0s",
+      $display("late_window: CPI %0d: case CPI %0d, count %0d, %0s%0s, last window %0s%0s",
                k, cpi_case[k], cpi_count[k], outcome_name(outcome[k]),
-               framed[p] == 1 ? $sformatf("%0d cycles late", late) : "not framed", seen_text);
+               drop_window[k] >= 0 && drop_window[k] != p
+                 ? $sformatf(" at pulse %0d, %0d cycles late", drop_window[k], lateness(drop_window[k])) : "",
+               discarded[p] ? "discarded" : framed[p] == 1 ? $sformatf("%0d cycles late", late) : "not framed",
+               seen_text);
       $display("late_window: CPI %0d reports: %0d expected, %0d matched, %0d wrong, %0d missing, %0d not expected, %0d out of slot; STATUS %03h at check",
                k, outcome[k] == REPORTED ? expected_count[k] : 0, matched[k], wrong[k], missing[k],
                extra[k], misplaced[k], status_at_check[k]);
@@ -1201,20 +1431,37 @@ module late_window_tb;
       for (int q = 16 * k; q <= p; q++) begin
         if (pulse_lost[q] || framed[q] != 1)
           continue;
-        if (drop_model[q] && start_seen[q] >= 0)
-          fail($sformatf("pulse %0d: the rule drops CPI %0d, but its last window started %0d cycles late",
+        if (discarded[q] && start_seen[q] >= 0)
+          fail($sformatf("pulse %0d: the window of CPI %0d is discarded, but it started %0d cycles late",
                          q, k, start_seen[q] - last_sample[q] - FORWARD_START));
-        else if (!drop_model[q] && start_seen[q] != start_model[q] && outcome[k] != LOST)
+        else if (drop_model[q] && start_seen[q] >= 0)
+          fail($sformatf("pulse %0d: the rule drops the window of CPI %0d, but it started %0d cycles late",
+                         q, k, start_seen[q] - last_sample[q] - FORWARD_START));
+        else if (!drop_model[q] && !discarded[q] && start_seen[q] != start_model[q] && outcome[k] != LOST)
           fail($sformatf("pulse %0d: forward transform started at %0d after its last sample, the rule gives %0d",
                          q, start_seen[q] < 0 ? -1 : start_seen[q] - last_sample[q], start_model[q] - last_sample[q]));
+
+        // wait in unit 1
+        if (outcome[k] == LOST || drop_model[q] || discarded[q] || start_seen[q] < 0 || turn_end_seen[q] < 0)
+          continue;
+        if (turn_end_seen[q] - start_seen[q] - TURN_LATENCY > most_unit1_wait)
+          most_unit1_wait = turn_end_seen[q] - start_seen[q] - TURN_LATENCY;
+        if (outcome[k] == REPORTED && q % 16 >= FIRST_UNWAITED && turn_end_seen[q] != start_seen[q] + TURN_LATENCY)
+          fail($sformatf("pulse %0d: window %0d of kept CPI %0d waited %0d cycles in unit 1",
+                         q, q % 16 + 1, k, turn_end_seen[q] - start_seen[q] - TURN_LATENCY));
       end
       if (outcome[k] == REPORTED) begin
         if (doppler_seen[k] - reference(k) != DOPPLER_START)
           fail($sformatf("CPI %0d: Doppler pass started %0d cycles after the last sample, not %0d",
                          k, doppler_seen[k] < 0 ? -1 : doppler_seen[k] - reference(k), DOPPLER_START));
-        if (turn_end_seen[p] < 0 || turn_end_seen[p] - reference(k) > CORNER_TURN_END + (late > 0 ? late : 0))
-          fail($sformatf("CPI %0d: corner turn of the last window ended %0d cycles after the last sample, over %0d and its lateness",
-                         k, turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k), CORNER_TURN_END));
+        if (turn_end_seen[p] < 0 || turn_end_seen[p] - reference(k) != CORNER_TURN_END + (late > 0 ? late : 0))
+          fail($sformatf("CPI %0d: corner turn of the last window ended %0d cycles after the last sample, not %0d",
+                         k, turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k),
+                         CORNER_TURN_END + (late > 0 ? late : 0)));
+        if (turn_end_seen[p] < 0 || doppler_seen[k] < 0 || turn_end_seen[p] >= doppler_seen[k])
+          fail($sformatf("CPI %0d: corner turn of the last window ended at %0d, not before the Doppler pass at %0d",
+                         k, turn_end_seen[p] < 0 ? -1 : turn_end_seen[p] - reference(k),
+                         doppler_seen[k] < 0 ? -1 : doppler_seen[k] - reference(k)));
       end else if (doppler_seen[k] >= 0) begin
         fail($sformatf("CPI %0d is %s, but its Doppler pass started %0d cycles after the last sample",
                        k, outcome_name(outcome[k]), doppler_seen[k] - reference(k)));
@@ -1226,16 +1473,30 @@ module late_window_tb;
     late = lateness(late_pulse);
     if (expect_late >= 0 && late != expect_late)
       fail($sformatf("bench: pulse %0d started %0d cycles late, the run is placed for %0d", late_pulse, late, expect_late));
+    check_plan();
+
+    // The sequencer's cycle is not seen at the ports, so a netlist cannot
+    // hold a run to it, and revision 2 has no drop.
+    if (same_cycle) begin
+`ifdef NETLIST
+      fail("bench: +same_cycle needs the RTL, a netlist cannot show the sequencer's cycle");
+`elsif NO_DROP
+      fail("bench: +same_cycle needs a revision with a drop rule");
+`else
+      if (cpi_at_drop_seen == 0)
+        fail("bench: no tbi_cpi reached the sequencer in the cycle of a drop, the run is placed for one");
+`endif
+    end
     if (ident_read !== ident_expected)
       fail($sformatf("IDENT reads %08h, expected %08h", ident_read, ident_expected));
 
     $display("late_window: collisions %0d in %0d cycles, by bank C0 %0d, C1 %0d, C2 %0d, C3 %0d%0s",
              collisions, collision_cycles, bank_collisions[0], bank_collisions[1], bank_collisions[2],
              bank_collisions[3], first_collision < 0 ? "" : $sformatf(", first %s", after_reference(first_collision)));
-    $display("late_window: result run=%0s ident=%08h cpis=%0d kept=%0d kept_late=%0d dropped=%0d incomplete=%0d lost=%0d most_kept_late=%0d least_dropped_late=%0d pulse=%0d gap=%0d late=%0d collisions=%0d report_mismatches=%0d status_reads=%0d expected_drops=%0d",
+    $display("late_window: result run=%0s ident=%08h cpis=%0d kept=%0d kept_late=%0d dropped=%0d incomplete=%0d lost=%0d most_kept_late=%0d least_dropped_late=%0d pulse=%0d gap=%0d late=%0d discarded=%0d unit1_wait=%0d collisions=%0d report_mismatches=%0d status_reads=%0d expected_drops=%0d",
              run_name, ident_read, cpis, tally[REPORTED], kept_late, tally[DROPPED], tally[INCOMPLETE], tally[LOST],
-             most_kept, least_dropped, late_pulse, gap_plan[late_pulse], late, collisions, mismatches, status_reads,
-             tally[DROPPED]);
+             most_kept, least_dropped, late_pulse, gap_plan[late_pulse], late, discards, most_unit1_wait, collisions,
+             mismatches, status_reads, tally[DROPPED]);
 
     if (collisions > 0)
       add_reason($sformatf("corner-turn bank collisions %0d", collisions));
@@ -1260,6 +1521,7 @@ module late_window_tb;
 
   initial begin : main
     string gaps = "";
+    string leads = "";
     logic [31:0] value;
     bit uses_b = 1'b0;
     int legacy_gap = -1;
@@ -1269,10 +1531,17 @@ module late_window_tb;
     void'($value$plusargs("cpis=%d", cpis));
     void'($value$plusargs("gap=%d", legacy_gap));
     void'($value$plusargs("gaps=%s", gaps));
+    void'($value$plusargs("leads=%s", leads));
     void'($value$plusargs("late_pulse=%d", late_pulse));
     void'($value$plusargs("expect_late=%d", expect_late));
     stress = $test$plusargs("stress");
     early_drops = $test$plusargs("early_drops");
+    same_cycle = $test$plusargs("same_cycle");
+    void'($value$plusargs("revision=%d", revision));
+    void'($value$plusargs("outcomes=%s", outcome_plan));
+    void'($value$plusargs("overruns=%s", overrun_plan));
+    void'($value$plusargs("read_at=%s", read_at));
+    void'($value$plusargs("reset_offset=%d", reset_offset));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("short_most=%d", short_most));
     void'($value$plusargs("reset=%s", reset_kind));
@@ -1290,6 +1559,7 @@ module late_window_tb;
     pulses = 16 * cpis;
     for (int p = 0; p < MAX_PULSES; p++) begin
       gap_plan[p] = PULSE_INTERVAL;
+      lead_plan[p] = STROBE_LEAD;
       framed[p] = -1;
       start_model[p] = -1;
       start_seen[p] = -1;
@@ -1298,14 +1568,20 @@ module late_window_tb;
     if (stress)
       draw_plan();
     if (legacy_gap >= 0)
-      parse_gaps($sformatf("15:%0d", legacy_gap));
+      parse_plan($sformatf("15:%0d", legacy_gap), 1'b0);
     if (gaps != "")
-      parse_gaps(gaps);
+      parse_plan(gaps, 1'b0);
+    if (leads != "")
+      parse_plan(leads, 1'b1);
     if (late_pulse < 0 || late_pulse >= pulses)
       fail($sformatf("bench: late_pulse %0d is not played", late_pulse));
     if (reset_kind != "" && (reset_kind != "compute" && reset_kind != "port" || reset_cpi < 0 || reset_cpi >= cpis
-                             || reset_point != "before" && reset_point != "after"))
-      fail("bench: a reset needs +reset=compute or port, +reset_cpi of a played CPI and +reset_point=before or after");
+                             || reset_point != "before" && reset_point != "after" && reset_point != "drop"))
+      fail("bench: a reset needs +reset=compute or port, +reset_cpi of a played CPI and +reset_point=before, after or drop");
+    if (revision < 3 || revision > 4)
+      fail($sformatf("bench: +revision=%0d, the rule of revision 3 or 4 can be modelled", revision));
+    if (outcome_plan != "" && outcome_plan.len() != cpis)
+      fail($sformatf("bench: +outcomes=%s does not give one letter for each of the %0d CPIs", outcome_plan, cpis));
     if (reset_kind == "port" && reset_point == "before")
       fail("bench: the register-port reset is placed after the drop only");
     if (reset_kind != "")
@@ -1338,10 +1614,14 @@ module late_window_tb;
     end
     $display("late_window: run %0s, case %s with %0d CPIs, %0d CPIs played%0s", run_name, case_name, case_cpis,
              cpis, stress ? $sformatf(", stress seed %0d", seed) : "");
-    for (int p = 1; p < pulses; p++)
+    for (int p = 1; p < pulses; p++) begin
       if (gap_plan[p] != PULSE_INTERVAL)
         $display("late_window: pulse %0d (CPI %0d window %0d) completes %0d cycles after the one before",
                  p, p / 16, p % 16, gap_plan[p]);
+      if (lead_plan[p] != STROBE_LEAD)
+        $display("late_window: pulse %0d (CPI %0d window %0d) has its strobe %0d cycles before its first sample",
+                 p, p / 16, p % 16, lead_plan[p]);
+    end
 
     // pulse both resets twice
     // A two-state start leaves the synchronizers at 0, so only the second
@@ -1389,6 +1669,20 @@ module late_window_tb;
     plan_on = 1'b1;
     $display("[%0d] pulses placed, first strobe at %0d, last pulse ends at %0d", cycle, strobe_at[0],
              last_sample[pulses - 1]);
+
+    // one more STATUS read at a planned cycle, as PULSE:OFFSET
+    if (read_at != "") begin
+      int colon = -1;
+      int read_pulse;
+      for (int i = 0; i < read_at.len(); i++)
+        if (read_at.getc(i) == ":")
+          colon = i;
+      read_pulse = colon > 0 ? read_at.substr(0, colon - 1).atoi() : -1;
+      if (read_pulse < 0 || read_pulse >= pulses || colon == read_at.len() - 1)
+        fail($sformatf("bench: cannot read +read_at=%s", read_at));
+      else
+        read_time = last_sample[read_pulse] + read_at.substr(colon + 1, read_at.len() - 1).atoi();
+    end
 
     run_host();
     wait_cycle(end_time());

@@ -12,8 +12,7 @@ passed=0
 failed=0
 failures=""
 
-# Hold one netlist to the RTL's rule, with the two runs of design review
-# R31 as the only known misses.
+# Hold one netlist to the rule of revision 4, which leaves no known miss
 sweep() {
   kind=$1
   netlist=$2

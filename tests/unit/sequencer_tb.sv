@@ -14,6 +14,8 @@ module sequencer_tb;
   localparam int UNIT0_RESTART = UNIT0_HOLD + 2;
   localparam int CT_CYCLES = 144;
   localparam int LAST_LATE_MOST = 64;
+  localparam int DROP_LATEST = 430;
+  localparam int DROP_HANDOVER_MOST = 2;
   localparam int REPORT_LIMIT = 10;
 
   logic        clk = 1'b0;
@@ -81,7 +83,21 @@ module sequencer_tb;
   int ct_tags [$];
   int late_flags [$];
   int drops [$];
+  int visit_from [3] = '{default: -1};
+  int drop_visits [$];
+  int drop_framed [$];
+  int drops_since_reset = 0;
   int dropped_counts [$];
+  int frames [$];
+  int unit0_starts [$];
+  int early_flags [$];
+  int load_buffer [$];
+  int load_from [$];
+  int load_to [$];
+  int unit0_entry_buffer [$];
+  int unit0_entry_at [$];
+  logic [2:0] role_load_before = '0;
+  logic [2:0] role_unit0_before = '0;
   bit drop_pending = 1'b0;
   int drop_early = -1;
   int state_mismatches = 0;
@@ -174,6 +190,38 @@ module sequencer_tb;
     if (status_set[ST_WINDOW_LATE]) begin
       late_flags.push_back(cycle);
     end
+    if (status_set[ST_CPI_EARLY]) begin
+      early_flags.push_back(cycle);
+    end
+    if (frame) begin
+      frames.push_back(cycle);
+    end
+    if (rtu0_start) begin
+      unit0_starts.push_back(cycle);
+    end
+
+    // record the load and unit 0 roles of each buffer
+    for (int b = 0; b < 3; b++) begin
+      if (role_load[b] && !role_load_before[b]) begin
+        load_buffer.push_back(b);
+        load_from.push_back(cycle);
+        load_to.push_back(-1);
+      end
+      if (!role_load[b] && role_load_before[b]) begin
+        for (int i = load_buffer.size() - 1; i >= 0; i--) begin
+          if (load_buffer[i] == b && load_to[i] < 0) begin
+            load_to[i] = cycle;
+            break;
+          end
+        end
+      end
+      if (role_unit0[b] && !role_unit0_before[b]) begin
+        unit0_entry_buffer.push_back(b);
+        unit0_entry_at.push_back(cycle);
+      end
+    end
+    role_load_before = role_load;
+    role_unit0_before = role_unit0;
     // STATUS shows a drop in the cycle after the pulse, so take the count
     // there. An early tbi_cpi drops the CPI of the half that it refills.
     if (drop_pending) begin
@@ -252,7 +300,6 @@ module sequencer_tb;
   int unit0_started [$];
   logic [2:0] unit0_buffer [$];
   int mult_dones = 0;
-  int windows_dropped = 0;
   int handover_at = -1;
   logic [2:0] handover_buffer;
   int unit0_hold_max = 0;
@@ -263,14 +310,9 @@ module sequencer_tb;
       unit0_started.delete();
       unit0_buffer.delete();
       mult_dones = 0;
-      windows_dropped = 0;
       handover_at = -1;
       rtu1_starts = 0;
     end else begin
-      // A dropped last window skips the transform and goes on to unit 1.
-      if (cpi_dropped && !status_set[ST_CPI_EARLY]) begin
-        windows_dropped++;
-      end
       if (RANGE_UNITS > 1 && rtu0_start && !rtu0_inverse && !rtu0_multiply) begin
         if (unit0_started.size() != 0) begin
           $display("ERROR cycle %0d: forward transform started before the last multiply ended", cycle);
@@ -324,7 +366,7 @@ module sequencer_tb;
       end
       if (RANGE_UNITS > 1 && rtu1_start) begin
         rtu1_starts++;
-        if (rtu1_starts > mult_dones + windows_dropped) begin
+        if (rtu1_starts > mult_dones + drops_since_reset) begin
           $display("ERROR cycle %0d: inverse transform of a buffer whose multiply has not ended", cycle);
           errors++;
         end
@@ -350,8 +392,14 @@ module sequencer_tb;
   int   cpi_use = -1;
   int   pulse_index = 0;
   logic [1:0] framing_wave = WAVE_A;
+  bit   framing_model = 1'b0;
+  int   cpi_serial = 0;
   int   multiply_queue [$];
+  int   window_cpi [$];
+  int   window_index [$];
   int   multiply_use = -1;
+  int   discard_use = -1;
+  int   discard_index = -1;
   int   busy_mismatches = 0;
   int   busy_checked = 0;
   int   busy_seen [2][$];
@@ -369,13 +417,19 @@ module sequencer_tb;
   task automatic forget_uses();
     uses.delete();
     multiply_queue.delete();
+    window_cpi.delete();
+    window_index.delete();
+    framing_model = 1'b0;
     cpi_use = -1;
     multiply_use = -1;
+    discard_use = -1;
+    discard_index = -1;
     pulse_index = 0;
     generation++;
   endtask
 
-  // note a strobe sent in port cycle at, and return its pulse index
+  // note a strobe sent in port cycle at, and return its pulse index, or -1
+  // for a strobe that must not be framed
   function automatic int note_strobe(input int at, input logic cpi, input logic [1:0] wave);
     logic use_b;
     if (cpi) begin
@@ -383,6 +437,8 @@ module sequencer_tb;
         uses[cpi_use].to = at + 1;
         cpi_use = -1;
       end
+      cpi_serial++;
+      framing_model = wave != WAVE_RESERVED;
       if (wave == WAVE_RESERVED) begin
         return -1;
       end
@@ -390,37 +446,93 @@ module sequencer_tb;
       pulse_index = 0;
       cpi_use = open_use(at + 2, wave != WAVE_B, wave != WAVE_A);
     end
+    if (!framing_model) begin
+      return -1;
+    end
     use_b = (framing_wave == WAVE_B) || (framing_wave == WAVE_PAIR && pulse_index[0]);
     multiply_queue.push_back(open_use(at + 2, !use_b, use_b));
+    window_cpi.push_back(cpi_serial);
+    window_index.push_back(pulse_index);
     pulse_index++;
     return pulse_index - 1;
   endfunction
 
   // note the last sample of a window of the CPI being framed
   function automatic void note_window_end(input int at, input int index, input int of_generation);
+    if (of_generation == generation && discard_use >= 0 && index == discard_index) begin
+      uses[discard_use].to = at + 1;
+      discard_use = -1;
+      discard_index = -1;
+    end
     if (of_generation == generation && index == CPI_PULSES - 1 && cpi_use >= 0) begin
       uses[cpi_use].to = at + 1;
       cpi_use = -1;
+      framing_model = 1'b0;
     end
   endfunction
+
+  // record each buffer's stay in the unit 0 role
+  // A window that is not transformed stays at most two cycles. Its replica
+  // use ends in its last cycle there, and if it is an earlier window of the
+  // CPI being framed, that CPI's framing ends in the cycle before. A window
+  // of that CPI framed after it is discarded, and its use ends in the cycle
+  // after its last sample.
+  task automatic watch_unit0();
+    int length;
+    int use_index;
+    for (int b = 0; b < 3; b++) begin
+      if (!rst_n) begin
+        visit_from[b] = -1;
+        drops_since_reset = 0;
+      end else if (role_unit0[b] && visit_from[b] < 0) begin
+        visit_from[b] = cycle;
+      end else if (!role_unit0[b] && visit_from[b] >= 0) begin
+        length = cycle - visit_from[b];
+        if (length <= DROP_HANDOVER_MOST) begin
+          drop_visits.push_back(visit_from[b]);
+          drops_since_reset++;
+          $display("sequencer: cycle %0d, buffer %0d passed unit 0 in %0d cycles without a transform", visit_from[b], b, length);
+          if (track && multiply_queue.size() > 0) begin
+            use_index = multiply_queue.pop_front();
+            uses[use_index].to = cycle - 1;
+            if (framing_model && window_cpi[0] == cpi_serial && window_index[0] != CPI_PULSES - 1) begin
+              drop_framed.push_back(visit_from[b]);
+              framing_model = 1'b0;
+              if (cpi_use >= 0) begin
+                uses[cpi_use].to = cycle - 2;
+                cpi_use = -1;
+              end
+              if (multiply_queue.size() > 0 && window_cpi.size() > 1 && window_cpi[1] == cpi_serial) begin
+                discard_use = multiply_queue.pop_front();
+                discard_index = window_index[1];
+                window_cpi.delete(1);
+                window_index.delete(1);
+              end
+            end
+            void'(window_cpi.pop_front());
+            void'(window_index.pop_front());
+          end
+        end
+        visit_from[b] = -1;
+      end
+    end
+  endtask
 
   always @(negedge clk) begin
     logic [1:0] expected;
     if (!rst_n) begin
       forget_uses();
     end
+    watch_unit0();
     if (track && rst_n) begin
-      // Unit 0 hands a dropped window on in the cycle of cpi_dropped, which
-      // ends its replica's use.
-      if (cpi_dropped && !status_set[ST_CPI_EARLY] && multiply_queue.size() > 0) begin
-        uses[multiply_queue.pop_front()].to = cycle;
-      end
       if (rtu0_start && rtu0_multiply) begin
         if (multiply_queue.size() == 0) begin
           $display("ERROR cycle %0d: multiply of a window that was not sent", cycle);
           errors++;
         end else begin
           multiply_use = multiply_queue.pop_front();
+          void'(window_cpi.pop_front());
+          void'(window_index.pop_front());
           if (rtu0_use_b !== uses[multiply_use].use_b) begin
             $display("ERROR cycle %0d: multiply with replica %s, the window selects %s", cycle,
                    rtu0_use_b ? "B" : "A", uses[multiply_use].use_b ? "B" : "A");
@@ -482,6 +594,10 @@ module sequencer_tb;
     tbi_cpi = 1'b0;
     if (track && index >= 0 && !frame) begin
       $display("ERROR cycle %0d: strobe of cycle %0d did not frame a window", cycle, at);
+      errors++;
+    end
+    if (track && index < 0 && frame) begin
+      $display("ERROR cycle %0d: strobe of cycle %0d framed a window with no CPI being framed", cycle, at);
       errors++;
     end
   endtask
@@ -582,6 +698,16 @@ module sequencer_tb;
     late_flags.delete();
     drops.delete();
     dropped_counts.delete();
+    drop_visits.delete();
+    drop_framed.delete();
+    frames.delete();
+    unit0_starts.delete();
+    early_flags.delete();
+    load_buffer.delete();
+    load_from.delete();
+    load_to.delete();
+    unit0_entry_buffer.delete();
+    unit0_entry_at.delete();
     busy_seen[0].delete();
     busy_seen[1].delete();
     flags = '0;
@@ -642,36 +768,60 @@ module sequencer_tb;
   endtask
 
   // check forward starts against the rule that a window waits for unit 0
-  // The last window of a CPI that would start more than LAST_LATE_MOST
-  // cycles late does not start, and the CPI is dropped.
+  // A window that would start more than LAST_LATE_MOST cycles late does not
+  // start, unit 0 hands it on within two cycles, and its CPI is dropped at
+  // once, so the later strobes are not framed. Windows n cycles apart gain
+  // 2,380 - n cycles of lateness each.
   task automatic check_spaced(input string step, input int spacing, input int pulses);
     int due;
     int free_at;
+    int start;
     int late = 0;
-    int starts;
-    starts = pulses;
-    if (pulses == CPI_PULSES && fwd_starts.size() >= CPI_PULSES - 1) begin
-      due = window_end[CPI_PULSES - 1] + T_FWD_START;
-      free_at = fwd_starts[CPI_PULSES - 2] + UNIT0_RESTART;
-      if (free_at - due > LAST_LATE_MOST) begin
-        starts = CPI_PULSES - 1;
+    int starts = 0;
+    int dropped = -1;
+    int expected_late;
+    expected_late = 0;
+    for (int n = 1; n < pulses && spacing < UNIT0_RESTART; n++) begin
+      expected_late++;
+      if (n * (UNIT0_RESTART - spacing) > LAST_LATE_MOST) begin
+        break;
+      end
+    end
+    free_at = 0;
+    for (int n = 0; n < pulses && dropped < 0; n++) begin
+      due = window_end[n] + T_FWD_START;
+      start = (due > free_at) ? due : free_at;
+      if (start > due) begin
         late++;
+      end
+      if (start - due > LAST_LATE_MOST) begin
+        dropped = n;
+        $display("sequencer: %s, window %0d would start %0d cycles late and is dropped", step, n, start - due);
+        if (drop_visits.size() != 1 || drop_visits[0] < due + LAST_LATE_MOST + 1 || drop_visits[0] > start) begin
+          $display("ERROR %s: window %0d passes unit 0 at %p, expected once between cycles %0d and %0d", step, n,
+                   drop_visits, due + LAST_LATE_MOST + 1, start);
+          errors++;
+        end
+        if (drops.size() > 0 && drops[0] - window_end[n] > DROP_LATEST) begin
+          $display("ERROR %s: CPI dropped %0d cycles after the window's last sample", step, drops[0] - window_end[n]);
+          errors++;
+        end
+      end else if (n < fwd_starts.size()) begin
+        expect_count($sformatf("%s: window %0d forward start", step, n), fwd_starts[n], start);
+        free_at = fwd_starts[n] + UNIT0_RESTART;
+        starts++;
       end
     end
     expect_count({step, ": forward starts"}, fwd_starts.size(), starts);
-    for (int n = 0; n < starts && n < fwd_starts.size(); n++) begin
-      due = window_end[n] + T_FWD_START;
-      free_at = (n == 0) ? 0 : fwd_starts[n - 1] + UNIT0_RESTART;
-      expect_count($sformatf("%s: window %0d forward start", step, n), fwd_starts[n], (due > free_at) ? due : free_at);
-      if (free_at > due) begin
-        late++;
-      end
-    end
-    expect_count({step, ": late windows"}, late, (spacing < UNIT0_RESTART) ? pulses - 1 : 0);
+    expect_count({step, ": late windows"}, late, expected_late);
     expect_count({step, ": WINDOW_LATE flags"}, late_flags.size(), late);
-    expect_count({step, ": dropped CPIs"}, drops.size(), (starts < pulses) ? 1 : 0);
-    expect_count({step, ": Doppler starts"}, doppler_starts.size(), (pulses == CPI_PULSES && starts == pulses) ? 1 : 0);
-    expect_flags(step, (late > 0) ? 6'b100000 : 6'b000000);
+    expect_count({step, ": dropped CPIs"}, drops.size(), (dropped >= 0) ? 1 : 0);
+    expect_count({step, ": CPIs dropped while framed"}, drop_framed.size(), (dropped >= 0 && dropped < CPI_PULSES - 1) ? 1 : 0);
+    expect_count({step, ": Doppler starts"}, doppler_starts.size(), (pulses == CPI_PULSES && dropped < 0) ? 1 : 0);
+    if (dropped >= 0) begin
+      expect_count({step, ": framing after the drop"}, int'(cpi_state[13]), 0);
+    end
+    expect_flags(step, ((late > 0) ? 6'b100000 : 6'b000000) | ((dropped >= 0 && dropped < CPI_PULSES - 1) ? 6'b001000 : 6'b000000));
   endtask
 
   // send 15 windows 2,400 cycles apart and a 16th gap cycles after the 15th
@@ -700,6 +850,8 @@ module sequencer_tb;
       expect_count({step, ": last forward start"}, fwd_starts[CPI_PULSES - 1] - last, T_FWD_START + late);
     end
     expect_count({step, ": dropped CPIs"}, drops.size(), dropped ? 1 : 0);
+    expect_count({step, ": windows passed on without a transform"}, drop_visits.size(), dropped ? 1 : 0);
+    expect_count({step, ": CPIs dropped while framed"}, drop_framed.size(), 0);
     if (dropped && drops.size() == 1) begin
       expect_count({step, ": dropped CPI count"}, dropped_counts[0], count);
       $display("sequencer: %s, CPI %0d dropped %0d cycles after its last sample", step, dropped_counts[0], drops[0] - last);
@@ -711,6 +863,262 @@ module sequencer_tb;
       expect_count({step, ": CFAR start"}, cfar_starts[0] - last, T_CFAR);
     end
     expect_flags(step, 6'b100000);
+  endtask
+
+  // check that a drop while framed sets CPI_EARLY in its own cycle, and the
+  // next tbi_cpi no second time
+  task automatic check_early_once(input string step);
+    expect_count({step, ": CPI_EARLY flags"}, early_flags.size(), 1);
+    if (early_flags.size() == 1 && drops.size() == 1) begin
+      expect_count({step, ": CPI_EARLY after the drop"}, early_flags[0] - drops[0], 0);
+    end
+  endtask
+
+  // check the CPI that follows a drop: on time, in the dropped CPI's half
+  task automatic check_next_cpi(input string step, input int first_window, input int first_start);
+    int last;
+    last = window_end[first_window + CPI_PULSES - 1];
+    expect_count({step, ": forward starts"}, fwd_starts.size(), first_start + CPI_PULSES);
+    for (int n = 0; n < CPI_PULSES && first_start + n < fwd_starts.size(); n++) begin
+      expect_count($sformatf("%s: next CPI window %0d forward start", step, n),
+                   fwd_starts[first_start + n] - window_end[first_window + n], T_FWD_START);
+    end
+    expect_count({step, ": CPI loads"}, cpi_loads.size(), 2);
+    if (cpi_loads.size() == 2) begin
+      expect_count({step, ": half of the next CPI"}, cpi_loads[1][6], cpi_loads[0][6]);
+    end
+    expect_count({step, ": Doppler starts"}, doppler_starts.size(), 1);
+    expect_count({step, ": CFAR starts"}, cfar_starts.size(), 1);
+    if (doppler_starts.size() == 1 && cfar_starts.size() == 1) begin
+      expect_count({step, ": Doppler start"}, doppler_starts[0] - last, T_DOPPLER);
+      expect_count({step, ": CFAR start"}, cfar_starts[0] - last, T_CFAR);
+    end
+  endtask
+
+  // Windows 1 to 4 on a 2,400-cycle grid and window 5 65 cycles late, which
+  // drops the CPI while it is framed, with CPI_EARLY. Strobes 6 to 17 follow
+  // on the grid and must frame nothing and set no flag, and the next tbi_cpi
+  // starts a CPI in the same half without a second CPI_EARLY.
+  task automatic framed_drop_run(input int start);
+    int strobe5;
+    int due;
+    int free_at;
+    string step;
+    step = "window 5 65 cycles late";
+    for (int n = 0; n < 4; n++) begin
+      pulse(start + 2400 * n, n == 0, WAVE_A);
+    end
+    strobe5 = start + 2400 * 3 + UNIT0_RESTART - LAST_LATE_MOST - 1;
+    pulse(strobe5, 1'b0, WAVE_A);
+    for (int n = 1; n <= 12; n++) begin
+      pulse(strobe5 + 2400 * n, 1'b0, WAVE_A);
+    end
+    expect_count({step, ": framing after the drop"}, int'(cpi_state[13]), 0);
+    for (int n = 0; n < CPI_PULSES; n++) begin
+      pulse(strobe5 + 2400 * (13 + n), n == 0, WAVE_A);
+    end
+    wait_cycle(window_end[$] + T_CFAR + 10);
+
+    due = window_end[4] + T_FWD_START;
+    free_at = fwd_starts[3] + UNIT0_RESTART;
+    expect_count({step, ": lateness"}, free_at - due, LAST_LATE_MOST + 1);
+    expect_count({step, ": windows passed on without a transform"}, drop_visits.size(), 1);
+    if (drop_visits.size() == 1 && (drop_visits[0] < due + LAST_LATE_MOST + 1 || drop_visits[0] > free_at)) begin
+      $display("ERROR %s: window 5 passes unit 0 at cycle %0d, expected from %0d to %0d", step, drop_visits[0],
+               due + LAST_LATE_MOST + 1, free_at);
+      errors++;
+    end
+    expect_count({step, ": dropped CPIs"}, drops.size(), 1);
+    expect_count({step, ": CPIs dropped while framed"}, drop_framed.size(), 1);
+    if (drops.size() == 1) begin
+      if (drops[0] - window_end[4] > DROP_LATEST) begin
+        $display("ERROR %s: CPI dropped %0d cycles after the window's last sample", step, drops[0] - window_end[4]);
+        errors++;
+      end
+      expect_count({step, ": dropped CPI count"}, dropped_counts[0], cpi_loads[0][6] ? 6 : 5);
+      $display("sequencer: %s, CPI %0d dropped %0d cycles after the window's last sample", step, dropped_counts[0],
+               drops[0] - window_end[4]);
+    end
+    expect_count({step, ": WINDOW_LATE flags"}, late_flags.size(), 1);
+    expect_count({step, ": corner-turn writes"}, ct_tags.size(), 5 + CPI_PULSES);
+    check_early_once(step);
+    check_next_cpi(step, 4 + 13, 4);
+    expect_flags(step, 6'b101000);
+  endtask
+
+  // Windows 1 to 4 on a 2,400-cycle grid and window 5 80 cycles late, with
+  // the next CPI's tbi_cpi 60 cycles after window 5's last sample, after
+  // WINDOW_LATE and before the drop. The early tbi_cpi drops the first CPI,
+  // and window 5 is dropped without a flag.
+  task automatic ended_drop_run(input int start);
+    int due;
+    int free_at;
+    string step;
+    step = "window 5 of an ended CPI";
+    for (int n = 0; n < 5; n++) begin
+      pulse(start + 2400 * n - ((n == 4) ? 2400 - (UNIT0_RESTART - 80) : 0), n == 0, WAVE_A);
+    end
+    for (int n = 0; n < CPI_PULSES; n++) begin
+      pulse(window_end[4] + 60 + 2400 * n, n == 0, WAVE_A);
+    end
+    wait_cycle(window_end[$] + T_CFAR + 10);
+
+    due = window_end[4] + T_FWD_START;
+    free_at = fwd_starts[3] + UNIT0_RESTART;
+    expect_count({step, ": lateness"}, free_at - due, 80);
+    expect_count({step, ": windows passed on without a transform"}, drop_visits.size(), 1);
+    if (drop_visits.size() == 1 && (drop_visits[0] < due + LAST_LATE_MOST + 1 || drop_visits[0] > free_at)) begin
+      $display("ERROR %s: window 5 passes unit 0 at cycle %0d, expected from %0d to %0d", step, drop_visits[0],
+               due + LAST_LATE_MOST + 1, free_at);
+      errors++;
+    end
+    expect_count({step, ": dropped CPIs"}, drops.size(), 1);
+    expect_count({step, ": CPIs dropped while framed"}, drop_framed.size(), 0);
+    if (drops.size() == 1 && (drops[0] - (window_end[4] + 60) < 1 || drops[0] - (window_end[4] + 60) > 3)) begin
+      $display("ERROR %s: early drop %0d cycles after the tbi_cpi", step, drops[0] - (window_end[4] + 60));
+      errors++;
+    end
+    expect_count({step, ": WINDOW_LATE flags"}, late_flags.size(), 1);
+    expect_count({step, ": corner-turn writes"}, ct_tags.size(), 5 + CPI_PULSES);
+    check_next_cpi(step, 5, 4);
+    expect_flags(step, 6'b101000);
+  endtask
+
+  // Windows 1 to 4 on a 2,400-cycle grid and window 5 65 cycles late, which
+  // drops the CPI while window 6 is framed. Window 6 is strobed 20 cycles
+  // after window 5's last sample, or so that its strobe reaches the
+  // sequencer in the drop's own cycle. It is discarded: its buffer leaves
+  // the load role at its last sample and takes no other role, unit 0 starts
+  // nothing, and it sets no flag. The next CPI's tbi_cpi comes 20 cycles
+  // after window 6's last sample, when the other two buffers are still in
+  // unit 1, and must frame its first window in window 6's buffer.
+  task automatic discard_run(input int start, input bit in_drop_cycle);
+    int strobe5;
+    int strobe6;
+    int due;
+    int free_at;
+    int last6;
+    int buffer6;
+    int next_first;
+    int stray;
+    string step;
+    step = in_drop_cycle ? "window 6 framed in the drop's cycle" : "window 6 loading at the drop";
+    for (int n = 0; n < 4; n++) begin
+      pulse(start + 2400 * n, n == 0, WAVE_A);
+    end
+    strobe5 = start + 2400 * 3 + UNIT0_RESTART - LAST_LATE_MOST - 1;
+    pulse(strobe5, 1'b0, WAVE_A);
+
+    // The registered strobe reaches the sequencer one cycle after the port,
+    // and the drop comes in the cycle before unit 0 would have started.
+    free_at = fwd_starts[3] + UNIT0_RESTART;
+    strobe6 = in_drop_cycle ? free_at - 2 : window_end[4] + 20;
+    pulse(strobe6, 1'b0, WAVE_A);
+    last6 = window_end[5];
+    for (int n = 0; n < CPI_PULSES; n++) begin
+      pulse(last6 + 20 + 2400 * n, n == 0, WAVE_A);
+    end
+    wait_cycle(window_end[$] + T_CFAR + 10);
+
+    due = window_end[4] + T_FWD_START;
+    expect_count({step, ": lateness of window 5"}, free_at - due, LAST_LATE_MOST + 1);
+    expect_count({step, ": dropped CPIs"}, drops.size(), 1);
+    expect_count({step, ": CPIs dropped while framed"}, drop_framed.size(), 1);
+    expect_count({step, ": windows passed on without a transform"}, drop_visits.size(), 1);
+    if (drops.size() == 1) begin
+      expect_count({step, ": dropped CPI count"}, dropped_counts[0], cpi_loads[0][6] ? 6 : 5);
+      if (in_drop_cycle) begin
+        expect_count({step, ": frames in the drop's cycle"}, int'(frames.size() > 5 && frames[5] == drops[0] - 1), 1);
+      end else begin
+        expect_count({step, ": window 6 framed before the drop"}, int'(frames.size() > 5 && frames[5] < drops[0] - 1), 1);
+      end
+      $display("sequencer: %s, CPI %0d dropped %0d cycles after window 5's last sample, window 6 framed at cycle %0d",
+               step, dropped_counts[0], drops[0] - window_end[4], frames.size() > 5 ? frames[5] : -1);
+    end
+
+    // window 6 back to free, its buffer reused by the next CPI's first window
+    expect_count({step, ": loads"}, load_buffer.size(), 6 + CPI_PULSES);
+    if (load_buffer.size() >= 7) begin
+      buffer6 = load_buffer[5];
+      expect_count({step, ": window 6 leaves the load role after its last sample"}, load_to[5] - last6, 2);
+      expect_count({step, ": buffer of the next CPI's first window"}, load_buffer[6], buffer6);
+      for (int i = 0; i < unit0_entry_buffer.size(); i++) begin
+        if (unit0_entry_buffer[i] == buffer6 && unit0_entry_at[i] > load_from[5] && unit0_entry_at[i] < load_from[6]) begin
+          $display("ERROR %s: buffer %0d of the discarded window enters unit 0 at cycle %0d", step, buffer6,
+                   unit0_entry_at[i]);
+          errors++;
+        end
+      end
+      $display("sequencer: %s, window 6 in buffer %0d, free %0d cycles after its last sample, reloaded at cycle %0d",
+               step, buffer6, load_to[5] - last6, load_from[6]);
+    end
+
+    // unit 0 idle from the drop until the next CPI's first window
+    stray = 0;
+    if (drops.size() == 1 && fwd_starts.size() > 4) begin
+      foreach (unit0_starts[i]) begin
+        if (unit0_starts[i] >= drops[0] - 1 && unit0_starts[i] < fwd_starts[4]) begin
+          stray++;
+        end
+      end
+    end
+    expect_count({step, ": unit 0 starts between the drop and the next CPI"}, stray, 0);
+    expect_count({step, ": multiplies"}, mult_selects.size(), 4 + CPI_PULSES);
+    expect_count({step, ": WINDOW_LATE flags"}, late_flags.size(), 1);
+    expect_count({step, ": corner-turn writes"}, ct_tags.size(), 5 + CPI_PULSES);
+    check_early_once(step);
+    check_next_cpi(step, 6, 4);
+    expect_flags(step, 6'b101000);
+  endtask
+
+  // A last window 300 cycles late is dropped in the cycle in which the
+  // tbi_cpi of a third CPI ends the second one early. The second CPI's
+  // tbi_cpi comes 10 cycles after the first CPI's last sample, finds no free
+  // buffer and frames nothing. STATUS must then show one drop, with the
+  // second CPI's count (design review R40), and the third CPI is kept.
+  task automatic same_cycle_run(input int start);
+    int last;
+    int late;
+    int third;
+    string step;
+    step = "last window's drop with an early tbi_cpi";
+    late = 300;
+    for (int n = 0; n < CPI_PULSES; n++) begin
+      pulse(start + 2400 * n - ((n == CPI_PULSES - 1) ? 2400 - (UNIT0_RESTART - late) : 0), n == 0, WAVE_A);
+    end
+    last = window_end[CPI_PULSES - 1];
+    strobe_only(last + 10, 1'b1, WAVE_A);
+    third = fwd_starts[CPI_PULSES - 2] + UNIT0_RESTART - 2;
+    for (int n = 0; n < CPI_PULSES; n++) begin
+      pulse(third + 2400 * n, n == 0, WAVE_A);
+    end
+    wait_cycle(window_end[$] + T_CFAR + 10);
+
+    expect_count({step, ": lateness"}, fwd_starts[CPI_PULSES - 2] + UNIT0_RESTART - (last + T_FWD_START), late);
+    expect_count({step, ": CPI loads"}, cpi_loads.size(), 3);
+    expect_count({step, ": cpi_dropped pulses"}, drops.size(), 1);
+    expect_count({step, ": CPI_EARLY flags"}, early_flags.size(), 1);
+    if (drops.size() == 1 && early_flags.size() == 1 && cpi_loads.size() == 3) begin
+      expect_count({step, ": CPI_EARLY in the cycle of the drop"}, early_flags[0] - drops[0], 0);
+      expect_count({step, ": drop after the last sample"}, drops[0] - last, T_FWD_START + late);
+      expect_count({step, ": dropped CPI count"}, dropped_counts[0], cpi_loads[1][6] ? 6 : 5);
+      expect_count({step, ": half of the second CPI"}, cpi_loads[1][6], 1 - cpi_loads[0][6]);
+      $display("sequencer: %s, one drop at cycle %0d, %0d cycles after the last sample, DROPPED_CPI %0d",
+               step, drops[0], drops[0] - last, dropped_counts[0]);
+    end
+    expect_count({step, ": windows passed on without a transform"}, drop_visits.size(), 1);
+    expect_count({step, ": forward starts"}, fwd_starts.size(), 2 * CPI_PULSES - 1);
+    for (int n = 0; n < CPI_PULSES && CPI_PULSES - 1 + n < fwd_starts.size(); n++) begin
+      expect_count($sformatf("%s: third CPI window %0d forward start", step, n),
+                   fwd_starts[CPI_PULSES - 1 + n] - window_end[CPI_PULSES + n], T_FWD_START);
+    end
+    expect_count({step, ": Doppler starts"}, doppler_starts.size(), 1);
+    expect_count({step, ": CFAR starts"}, cfar_starts.size(), 1);
+    if (doppler_starts.size() == 1 && cfar_starts.size() == 1) begin
+      expect_count({step, ": Doppler start"}, doppler_starts[0] - window_end[$], T_DOPPLER);
+      expect_count({step, ": CFAR start"}, cfar_starts[0] - window_end[$], T_CFAR);
+    end
+    expect_flags(step, 6'b101010);
   endtask
 
   // check that a replica stays busy until the last multiply of a CPI
@@ -780,6 +1188,9 @@ module sequencer_tb;
     end
     expect_flags("three pulses of a B CPI", 6'b000000);
 
+    // The early tbi_cpi drops the B CPI. The A CPI's second window would
+    // start 310 cycles late, so it drops the A CPI while framed: its third
+    // strobe overruns before the drop, and its fourth is not framed.
     $display("sequencer: early CPI with late windows and an overrun");
     start = start + 4800 + 7200;
     for (int n = 0; n < 4; n++) begin
@@ -790,9 +1201,14 @@ module sequencer_tb;
     expect_count("CPI loads", cpi_loads.size(), 3);
     expect_count("CPI load 1", cpi_loads[1], {1'b1, WAVE_B, 4'd1});
     expect_count("CPI load 2", cpi_loads[2], {1'b1, WAVE_A, 4'd2});
-    expect_count("forward starts", fwd_starts.size(), 16 + 3 + 3);
-    expect_count("CPI_STATE", int'(cpi_state), 16'h7032);
+    expect_count("forward starts", fwd_starts.size(), 16 + 3 + 1);
+    expect_count("CPI_STATE busy, framing, half and count", int'(cpi_state & 16'hF00F), 16'h1002);
     expect_count("Doppler starts", doppler_starts.size(), 1);
+    expect_count("dropped CPIs", drops.size(), 2);
+    expect_count("windows passed on without a transform", drop_visits.size(), 1);
+    if (dropped_counts.size() == 2) begin
+      expect_count("count of the CPI dropped while framed", dropped_counts[1], 6);
+    end
 
     $display("sequencer: compute reset clears the busy bits");
     compute_reset(cycle + 5, 4);
@@ -896,6 +1312,36 @@ module sequencer_tb;
     expect_count("dropped count held after the drop", int'(dropped_cpi), dropped_counts.size() > 0 ? dropped_counts[0] : -1);
     compute_reset(cycle + 5, 4);
     expect_count("dropped count after a compute reset", int'(dropped_cpi), 0);
+
+    $display("sequencer: window 5 of a CPI 65 cycles late");
+    compute_reset(cycle + 5, 4);
+    clear_records();
+    framed_drop_run(cycle + 100);
+
+    $display("sequencer: window 5 80 cycles late, after an early tbi_cpi");
+    compute_reset(cycle + 5, 4);
+    clear_records();
+    ended_drop_run(cycle + 100);
+
+    $display("sequencer: window 6 loading when window 5 drops its CPI");
+    compute_reset(cycle + 5, 4);
+    clear_records();
+    discard_run(cycle + 100, 1'b0);
+
+    $display("sequencer: window 6 framed in the cycle in which window 5 drops its CPI");
+    compute_reset(cycle + 5, 4);
+    clear_records();
+    discard_run(cycle + 100, 1'b1);
+
+    // The second CPI's first strobe overruns, which the replica model does
+    // not follow, so it is left out for this step.
+    $display("sequencer: last window dropped in the cycle of an early tbi_cpi");
+    compute_reset(cycle + 5, 4);
+    clear_records();
+    track = 1'b0;
+    same_cycle_run(cycle + 100);
+    compute_reset(cycle + 5, 4);
+    track = 1'b1;
 
     $display("sequencer: replica_busy checked in %0d cycles, %0d mismatches, %0d CPI_STATE mismatches",
              busy_checked, busy_mismatches, state_mismatches);
