@@ -1,9 +1,8 @@
 # Kippen-PCD sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-# Ceiling on the synthesized size: twice the planned 33,000 cells as placed,
-# since synthesis settings alone move the count by half
-cells = 66000
+# Planned size: about 33,000 cells as placed (requirements)
+cells = 33000
 
 [limits]
 ir_drop_pct = 3.0
