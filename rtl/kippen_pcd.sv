@@ -177,7 +177,12 @@ module kippen_pcd
   assign scan_out = '0;
 
   // synchronize resets
-  kp_reset_sync u_rst_sync (
+  // The compute reset asserts on a clk edge too. A clear in mid-cycle
+  // could reach the pin registers of the replica RAM, which have no reset,
+  // partly before and partly after their edge, and write a wrong word.
+  kp_reset_sync #(
+    .ASSERT_ON_EDGE (1'b1)
+  ) u_rst_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

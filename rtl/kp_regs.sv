@@ -127,7 +127,7 @@ module kp_regs (
       acc_done <= 1'b0;
       if (acc_req && !in_replica) begin
         acc_done <= 1'b1;
-        acc_rdata <= read_value;
+        acc_rdata <= acc_we ? 32'd0 : read_value;
       end
       if (host_req && host_ack && host_we) begin
         acc_done <= 1'b1;

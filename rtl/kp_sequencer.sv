@@ -142,6 +142,8 @@ module kp_sequencer
   logic          fill_half;
   logic [4:0]    window_count;
 
+  logic          window_closing;
+  logic          framing_on;
   logic          strobe_open;
   logic          strobe_free;
   logic          cpi_event;
@@ -150,6 +152,8 @@ module kp_sequencer
   logic          cpi_early;
   logic          pulse_extra;
   logic          pulse_event;
+  logic [WORK_BUFFERS-1:0] frame_ptr;
+  logic [WORK_BUFFERS-1:0] freed_now;
   logic          buffer_free;
   logic          overrun;
   logic          cpi_last_done;
@@ -196,18 +200,30 @@ module kp_sequencer
   logic [3:0]            lost_cpi;
 
   // classify the strobe
-  assign strobe_open = tb_pulse & window_open;
-  assign strobe_free = tb_pulse & ~window_open;
+  // A window ends in the cycle of its last sample, ahead of a strobe in that
+  // cycle, because the copies below the top one see that strobe only after
+  // the window. The strobe then finds the CPI, the half and the load pointer
+  // as they stand after the window.
+  assign window_closing = window_open & ~window_done;
+  assign cpi_last_done = window_done & framing & (window_count == 5'(CPI_PULSES));
+  assign framing_on = framing & ~cpi_last_done;
+  assign strobe_open = tb_pulse & window_closing;
+  assign strobe_free = tb_pulse & ~window_closing;
   assign cpi_event = strobe_free & tb_cpi;
   assign cpi_reserved = cpi_event & (tb_wave == WAVE_RESERVED);
   assign cpi_accept = cpi_event & ~cpi_reserved;
-  assign cpi_early = cpi_event & framing;
-  assign pulse_extra = strobe_free & ~tb_cpi & complete;
-  assign pulse_event = cpi_accept | (strobe_free & ~tb_cpi & framing);
-  assign buffer_free = |(load_ptr & is_free);
+  assign cpi_early = cpi_event & framing_on;
+  assign pulse_extra = strobe_free & ~tb_cpi & (complete | cpi_last_done);
+  assign pulse_event = cpi_accept | (strobe_free & ~tb_cpi & framing_on);
+
+  // find the buffer for the framed window
+  // A discarded window frees its own buffer as it completes, and the load
+  // pointer stays on it.
+  assign frame_ptr = (window_done & ~discard) ? {load_ptr[WORK_BUFFERS-2:0], load_ptr[WORK_BUFFERS-1]} : load_ptr;
+  assign freed_now = {WORK_BUFFERS{window_done & discard}} & load_ptr;
+  assign buffer_free = |(frame_ptr & (is_free | freed_now));
   assign frame = pulse_event & buffer_free;
   assign overrun = pulse_event & ~buffer_free;
-  assign cpi_last_done = window_done & framing & (window_count == 5'(CPI_PULSES));
 
   // tag the framed pulse
   assign pulse_index = cpi_accept ? 4'd0 : window_count[3:0];
@@ -216,7 +232,7 @@ module kp_sequencer
   assign frame_tag.use_b = (pulse_wave == WAVE_B) | (pulse_pair & pulse_index[0]);
   assign frame_tag.position = pulse_pair ? {1'b0, pulse_index[3:1]} : pulse_index;
   assign frame_tag.pair_add = pulse_pair & pulse_index[0];
-  assign frame_tag.half = fill_half;
+  assign frame_tag.half = fill_half ^ cpi_last_done;
 
   // track the CPI being framed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,6 +247,9 @@ module kp_sequencer
       cpi_load <= 1'b0;
     end else begin
       cpi_load <= cpi_accept;
+      if (cpi_last_done) begin
+        fill_half <= ~fill_half;
+      end
       if (cpi_accept) begin
         framing <= 1'b1;
         complete <= 1'b0;
@@ -246,7 +265,6 @@ module kp_sequencer
       end else if (cpi_last_done) begin
         framing <= 1'b0;
         complete <= 1'b1;
-        fill_half <= ~fill_half;
       end else if (frame) begin
         window_count <= window_count + 5'd1;
       end
@@ -278,7 +296,7 @@ module kp_sequencer
       discard <= 1'b0;
     end else if (cpi_event) begin
       discard <= 1'b0;
-    end else if (cpi_drop & (window_open | frame)) begin
+    end else if (cpi_drop & (window_closing | frame)) begin
       discard <= 1'b1;
     end
   end
@@ -505,26 +523,24 @@ module kp_sequencer
         buffer_due[b] <= 1'b0;
       end
     end else begin
-      if (window_done & ~discard) begin
-        load_ptr <= {load_ptr[WORK_BUFFERS-2:0], load_ptr[WORK_BUFFERS-1]};
-      end
+      load_ptr <= frame_ptr;
       for (int b = 0; b < WORK_BUFFERS; b++) begin
         case (buffer_state[b])
           B_FREE: begin
-            if (frame & load_ptr[b]) begin
+            if (frame & frame_ptr[b]) begin
               buffer_state[b] <= B_LOAD;
               buffer_tag[b] <= frame_tag;
             end
           end
           B_LOAD: begin
             if (window_done & load_ptr[b]) begin
-              buffer_state[b] <= B_READY;
-            end
-
-            // The discard test holds through the window, so it stays off
-            // the late completion signal.
-            if (discard & load_ptr[b]) begin
-              buffer_state[b][1] <= 1'b0;
+              if (!discard) begin
+                buffer_state[b] <= B_READY;
+              end else if (!(frame & frame_ptr[b])) begin
+                buffer_state[b] <= B_FREE;
+              end else begin
+                buffer_tag[b] <= frame_tag;
+              end
             end
           end
           B_READY: begin

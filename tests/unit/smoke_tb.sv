@@ -73,6 +73,16 @@ module smoke_tb #(
     end
   end
 
+  // The compute reset acts at the second clk edge after it falls, and the
+  // state before that is the ones of the start, so the RTL's assertions
+  // wait for it.
+  initial begin
+    $assertoff;
+    #1;
+    repeat (3) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     #2;
     forever begin
