@@ -309,9 +309,11 @@ module kippen_pcd
   );
 
   // range unit 0
+  // Its gate and the replica RAM's stay open in reset, so that the
+  // registers that reset on the clk edge alone see that edge.
   kp_clock_gate u_cg_rtu0 (
     .clk     (clk),
-    .en      (rtu0_start | rtu0_busy),
+    .en      (rtu0_start | rtu0_busy | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (rtu0_clk)
   );
@@ -345,7 +347,7 @@ module kippen_pcd
   // runs while a host request is pending.
   kp_clock_gate u_cg_replica (
     .clk     (clk),
-    .en      (rtu0_multiplying | host_req),
+    .en      (rtu0_multiplying | host_req | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (replica_clk)
   );
@@ -371,7 +373,7 @@ module kippen_pcd
 
     kp_clock_gate u_cg_rtu1 (
       .clk     (clk),
-      .en      (rtu1_start | rtu1_busy),
+      .en      (rtu1_start | rtu1_busy | ~core_rst_n),
       .test_en (scan_en),
       .gclk    (rtu1_clk)
     );

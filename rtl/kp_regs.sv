@@ -141,7 +141,10 @@ module kp_regs (
   end
 
   // pass replica accesses to the multiplier
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These registers drive the replica RAM's pin registers, which have no
+  // reset, so they reset on the clk edge alone: a clear in mid-cycle could
+  // reach those pins partly before and partly after their edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_req <= 1'b0;
       host_we <= 1'b0;

@@ -30,7 +30,8 @@ module kp_replica_ram (
   // read data 3 cycles after the start of the access.
   assign host_launch = host_req & ~reader_active & ~(|host_wait) & ~host_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reset on the edge, since the launch reaches the RAM's pin registers
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_wait <= '0;
       host_ack <= 1'b0;

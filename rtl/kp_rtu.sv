@@ -83,7 +83,6 @@ module kp_rtu #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inverse_q <= 1'b0;
-      busy <= 1'b0;
       done <= 1'b0;
       count <= '0;
       stage <= '0;
@@ -91,12 +90,21 @@ module kp_rtu #(
       if (start) begin
         inverse_q <= inverse;
       end
-      busy <= start | (busy & ~done);
       done <= busy & last_count;
       count <= (active && count != LAST_COUNT) ? count + 9'd1 : 9'd0;
       if (active && count == LAST_COUNT) begin
         stage <= stage + 3'd1;
       end
+    end
+  end
+
+  // Busy holds off host accesses to the replica RAM, whose pin registers
+  // have no reset, so it resets on the clk edge alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= start | (busy & ~done);
     end
   end
 
@@ -159,7 +167,8 @@ module kp_rtu #(
 
     assign multiply_mode = start ? multiply : multiply_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // reset on the edge, since these registers reach the RAM's pin registers
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         multiply_q <= 1'b0;
         use_b_q <= 1'b0;

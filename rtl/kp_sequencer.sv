@@ -410,17 +410,28 @@ module kp_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit0_step <= S_IDLE;
       unit0_ending <= 1'b0;
       unit0_ptr <= FIRST_BUFFER;
-      rtu0_start <= 1'b0;
     end else begin
-      rtu0_start <= fwd_run | (unit0_end & (unit0_step == S_FWD)) | (SINGLE & unit0_end & (unit0_step == S_MULT));
       if (unit0_done | fwd_drop) begin
         unit0_ending <= 1'b1;
       end else if (unit0_end) begin
         unit0_ending <= 1'b0;
       end
+      if (unit0_release) begin
+        unit0_ptr <= {unit0_ptr[WORK_BUFFERS-2:0], unit0_ptr[WORK_BUFFERS-1]};
+      end
+    end
+  end
+
+  // The start and the step hold off host accesses to the replica RAM, whose
+  // pin registers have no reset, so they reset on the clk edge alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit0_step <= S_IDLE;
+      rtu0_start <= 1'b0;
+    end else begin
+      rtu0_start <= fwd_run | (unit0_end & (unit0_step == S_FWD)) | (SINGLE & unit0_end & (unit0_step == S_MULT));
       if (fwd_run) begin
         unit0_step <= S_FWD;
       end else if (fwd_drop) begin
@@ -432,9 +443,6 @@ module kp_sequencer
           S_INV: unit0_step <= S_CT;
           default: unit0_step <= S_IDLE;
         endcase
-      end
-      if (unit0_release) begin
-        unit0_ptr <= {unit0_ptr[WORK_BUFFERS-2:0], unit0_ptr[WORK_BUFFERS-1]};
       end
     end
   end

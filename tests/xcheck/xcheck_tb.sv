@@ -150,8 +150,11 @@ module xcheck_tb;
 
     $timeformat(-9, 2, " ns", 10);
 
-    // assert the resets ahead of the first clock edge, because the design's
-    // own assertions would otherwise see unknown enables at that edge
+    // Assert the resets ahead of the first clock edge. The compute reset
+    // acts at the second clk edge after it falls, so the design's own
+    // assertions wait for that edge, since they would see unknown enables
+    // before it.
+    $assertoff;
     #1ns;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -160,6 +163,9 @@ module xcheck_tb;
     smp_valid = 1'b0;
     idle_register_port();
     $display("xcheck: both resets asserted, data inputs unknown, clocks running");
+    repeat (3) @(posedge clk);
+    #1ns;
+    $asserton;
 
     // drive the timing bus known, one edge before it is checked
     repeat (2) @(negedge clk);
