@@ -50,10 +50,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "compute reset, asserted asynchronously and released through its own synchronizer"
+reason = "compute reset, taken on clk edges at both of its edges through the two-stage kp_reset_sync, so that every clear of the domain starts just after an edge"
 
 [[crossing]]
 scheme = "reset"
