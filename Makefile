@@ -5,14 +5,13 @@ SIGNOFF_CORES ?= 4
 
 include tools/flow.mk
 include tools/power.mk
-include tools/eco.mk
 include tools/equivalence.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function eco-function eco-function-135 eco-tests signoff-base design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra
+.PHONY: test ci model cases unit chain chain-sim function function-135 design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra check-reset-assert check-reset-assert-negative
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -44,18 +43,9 @@ chain-sim:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
-# The same checks on the patched copy of the sources of the metal-only
-# change, with the bench at each grade's clk period
-eco-function: eco-source
-	signoff run signoff/kippen_pcd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
-
-eco-function-135: eco-source
-	signoff run signoff/kippen_pcd_eco_135.toml --only lock,design,bench --out build/signoff/eco_function_135 -j $(SIGNOFF_CORES)
-
-# Tests of revision 4 on its RTL, its synthesized netlist and the netlist of
-# the metal-only change, and on revision 3 where they must fail
-eco-tests: eco-final-def
-	sh eco/tests.sh
+# The bench at the 135 MHz grade's clk period
+function-135:
+	signoff run signoff/kippen_pcd_135.toml --only lock,design,bench --out build/signoff/function_135 -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the placed layout
 EARLY_OUT ?= build/signoff/early
@@ -96,25 +86,16 @@ check-pins-negative:
 	@if python3 scripts/lef_pins.py build/pins/moved.lef --against $(PINS_RECORD); then \
 	  echo "pins: FAIL, a moved pin was not found"; exit 1; else echo "pins: the moved pin was found, as it must be"; fi
 
-# The base, the metal-only change at both grades, their views and the
+# The layout, its views and whole sign-off runs at both grades, and the
 # project's own checks
 signoff:
 	sh scripts/signoff.sh
 
-# Release 1.5's sign-off of the base at both grades
-signoff-base:
-	sh scripts/signoff_base.sh
-
-# The release bars of the metal-only change at both grades, on the layout
-# that make signoff built: nothing may be open, and every figure must match
-# runs/signoff.csv. RELEASE=base takes release 1.5's base instead.
-RELEASE ?= eco
-RELEASE_CONFIGS_eco := signoff/kippen_pcd_eco.toml signoff/kippen_pcd_eco_135.toml
-RELEASE_CONFIGS_base := $(CONFIG) signoff/kippen_pcd_135.toml
+# The release bars at both grades, on the layout that make signoff built:
+# nothing may be open, and every figure must match runs/signoff.csv
+RELEASE_CONFIGS := $(CONFIG) signoff/kippen_pcd_135.toml
 release: final-def
-	@test -n "$(RELEASE_CONFIGS_$(RELEASE))" || { echo "release: RELEASE must be eco or base"; exit 1; }
-	$(if $(filter eco,$(RELEASE)),$(MAKE) --no-print-directory eco-final-def)
-	status=0; for config in $(RELEASE_CONFIGS_$(RELEASE)); do \
+	status=0; for config in $(RELEASE_CONFIGS); do \
 	  signoff run $$config --release --out build/signoff/release_$$(basename $$config .toml) -j 8 || status=1; \
 	done; exit $$status
 
@@ -128,6 +109,17 @@ check-capture:
 
 check-capture-negative:
 	sh scripts/check_capture.sh $(CAPTURE_RUN) build/capture/capture_negative.rpt --negative
+
+# No clear of a flip-flop reaches the replica RAM's pin registers or clock
+# gate, at every corner of a sign-off run of the 135 MHz grade; the
+# negative check gives the synchronizer and one register their clears back
+RESET_RUN ?= build/signoff/kippen_pcd_135
+
+check-reset-assert:
+	sh scripts/check_reset_assert.sh $(RESET_RUN) build/reset_assert
+
+check-reset-assert-negative:
+	sh scripts/check_reset_assert.sh $(RESET_RUN) build/reset_assert_negative --negative
 
 # The 135 MHz grade's design file is design.json at clk 7.40 ns, written by
 # scripts/grade_design.py

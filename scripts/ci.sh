@@ -24,18 +24,13 @@ step() {
   fi
 }
 
-# write the patched copy of revision 4 first, since the checks in the
-# background read it
-step eco-source make --no-print-directory eco-source
-
-# start the source-only sign-off checks beside the flow, on the sources and
-# then on the patched copy of revision 4 at both grades
+# start the source-only sign-off checks beside the flow, with the bench at
+# both grades
 echo "ci: function checks start in the background"
-rm -f build/ci/function.rc build/ci/eco-function.rc build/ci/eco-function-135.rc
+rm -f build/ci/function.rc build/ci/function-135.rc
 ( make --no-print-directory function SIGNOFF_CORES=4 > build/ci/function.log 2>&1; echo $? > build/ci/function.rc
-  make --no-print-directory eco-function SIGNOFF_CORES=4 > build/ci/eco-function.log 2>&1; echo $? > build/ci/eco-function.rc
-  make --no-print-directory eco-function-135 SIGNOFF_CORES=4 > build/ci/eco-function-135.log 2>&1
-  echo $? > build/ci/eco-function-135.rc ) &
+  make --no-print-directory function-135 SIGNOFF_CORES=4 > build/ci/function-135.log 2>&1
+  echo $? > build/ci/function-135.rc ) &
 function_job=$!
 
 step model make --no-print-directory model
@@ -59,13 +54,6 @@ step gates-negative sh power/check_gates.sh --negative
 step late-window sh tests/late_window/run.sh --strict --no-revision2
 step mutants-late-window sh tests/late_window/mutants.sh
 
-# Revision 4 on a patched copy: its late-window sweep, bench runs, unit
-# tests, reset check and chained copies, and the same tests failing on
-# revision 3 where they must. The netlists wait for make signoff. The
-# mutants of revision 4's new logic must all be killed.
-step revision4 env ECO_TESTS_NETLISTS=0 sh eco/tests.sh
-step mutants-revision4 sh eco/mutants.sh
-
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
 step layout-check make --no-print-directory layout-check
@@ -76,7 +64,7 @@ step design-135 make --no-print-directory check-design-135
 
 # collect the function checks
 wait $function_job
-for name in function eco-function eco-function-135; do
+for name in function function-135; do
   if [ "$(cat build/ci/$name.rc 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
     echo "ci: $name passed"

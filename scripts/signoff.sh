@@ -1,5 +1,5 @@
 #!/bin/sh
-# Whole sign-off of the metal-only change
+# Whole sign-off of the layout from the sources
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff/logs
@@ -38,42 +38,45 @@ signoff_run() {
   fi
 }
 
-# Build the base and hold it to the digests recorded when release 1.5
-# signed it off at both grades. The base's own checks are in
-# scripts/signoff_base.sh (make signoff-base).
+# build the layout and the views of both grades; the views' parasitics come
+# from a run of the sign-off's extraction alone, in build/signoff/parasitics
 step layout make --no-print-directory final-def
-step base-digests make --no-print-directory check-base
+step views make --no-print-directory views VIEW_GRADE=117
+step views-135 make --no-print-directory views VIEW_GRADE=135
 
-# take the sign-off's extraction of the base, which the ECO's own timing
-# keeps for every net that the patch leaves alone
-step base-parasitics make --no-print-directory handoff-spef
+# sign it off at each grade, one run at a time
+out=build/signoff/kippen_pcd
+out_135=build/signoff/kippen_pcd_135
+signoff_run signoff-run signoff/kippen_pcd.toml "$out"
+signoff_run signoff-run-135 signoff/kippen_pcd_135.toml "$out_135"
 
-# Build revision 4 on the base with metal and vias only
-step eco-layout make --no-print-directory eco-final-def
-step eco-masks make --no-print-directory eco-mask-diff
-step eco-spares make --no-print-directory eco-spare-report
-step eco-timing make --no-print-directory eco-timing
-step eco-views make --no-print-directory eco-views VIEW_GRADE=117
-step eco-views-135 make --no-print-directory eco-views VIEW_GRADE=135
-
-# Sign it off at each grade, one run at a time
-eco_out=build/signoff/kippen_pcd_eco
-eco_out_135=build/signoff/kippen_pcd_eco_135
-signoff_run eco-signoff-run signoff/kippen_pcd_eco.toml "$eco_out"
-signoff_run eco-signoff-run-135 signoff/kippen_pcd_eco_135.toml "$eco_out_135"
-
-# Run the project's own checks on the ECO'd layout
-step eco-clock-tree make --no-print-directory eco-clock-report
-step eco-capture make --no-print-directory check-capture CAPTURE_RUN=$eco_out_135
-step eco-capture-negative make --no-print-directory check-capture-negative CAPTURE_RUN=$eco_out_135
-step eco-current-density make --no-print-directory check-em SIGNOFF_DIR=$eco_out_135 VIEWS_DIR=$PWD/build/views_eco_135
-step eco-views-match make --no-print-directory eco-check-views VIEW_GRADE=117
-step eco-views-match-135 make --no-print-directory eco-check-views VIEW_GRADE=135
-step eco-views-router make --no-print-directory eco-check-views-router VIEW_GRADE=117
-step eco-views-router-135 make --no-print-directory eco-check-views-router VIEW_GRADE=135
-step eco-pins make --no-print-directory eco-check-pins
-step eco-equivalence make --no-print-directory eco-equivalence
-step eco-tests make --no-print-directory eco-tests
+# run the project's own checks
+step clock-tree make --no-print-directory clock-report
+step spare-report make --no-print-directory spare-report
+step placed-gate make --no-print-directory check-placed
+step layout-check make --no-print-directory check-layout
+step scan-shift make --no-print-directory scan-shift
+step scan-shift-negative make --no-print-directory scan-shift-negative
+step scan-chains-negative make --no-print-directory scan-shift-negative-chains
+step handoff-sdc-negative make --no-print-directory check-handoff-sdc-negative
+step handoff-spef make --no-print-directory compare-handoff-spef HANDOFF_SIGNOFF_DIR=$out
+step handoff-spef-negative make --no-print-directory check-handoff-spef-negative
+step reset-check make --no-print-directory reset-check-netlists
+step views-match make --no-print-directory check-views VIEW_GRADE=117
+step views-match-135 make --no-print-directory check-views VIEW_GRADE=135
+step views-router make --no-print-directory check-views-router VIEW_GRADE=117
+step views-router-135 make --no-print-directory check-views-router VIEW_GRADE=135
+step views-negative make --no-print-directory check-views-negative
+step views-negative-entry make --no-print-directory check-views-negative-entry
+step current-density make --no-print-directory check-em SIGNOFF_DIR=$out_135
+step equivalence make --no-print-directory equivalence
+step pins make --no-print-directory check-pins
+step pins-negative make --no-print-directory check-pins-negative
+step late-window-netlists make --no-print-directory netlist-tests
+step capture make --no-print-directory check-capture CAPTURE_RUN=$out_135
+step capture-negative make --no-print-directory check-capture-negative CAPTURE_RUN=$out_135
+step reset-assert make --no-print-directory check-reset-assert RESET_RUN=$out_135
+step reset-assert-negative make --no-print-directory check-reset-assert-negative RESET_RUN=$out_135
 
 if [ -n "$failures" ]; then
   echo "signoff: failed:$failures"

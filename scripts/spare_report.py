@@ -11,7 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--prefix", default="spare_")
 parser.add_argument("--fill", default="sg13g2_fill_", help="master prefix of filler cells, left out of every count")
-parser.add_argument("--used", help="spares that a metal-only change took, as eco/map_spares.py lists them")
+parser.add_argument("--used", help="spares that a metal-only change took, one name a line")
 args = parser.parse_args()
 
 
