@@ -48,13 +48,17 @@ module late_window_tb;
   localparam logic [9:0] ADDR_THRESHOLD = 10'h210;
   localparam logic [9:0] ADDR_CONTROL = 10'h211;
   localparam logic [9:0] ADDR_STATUS = 10'h212;
+  localparam logic [9:0] ADDR_CPI_STATE = 10'h213;
   localparam logic [9:0] ADDR_IDENT = 10'h214;
   localparam logic [15:0] WINDOW_RESET = 16'h7FFF;
   localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
 
   // STATUS bits
+  localparam int STROBE_IGNORED = 0;
   localparam int OVERRUN = 1;
+  localparam int PULSE_EXTRA = 2;
   localparam int CPI_EARLY = 3;
+  localparam int WAVE_RESERVED = 4;
   localparam int WINDOW_LATE = 5;
   localparam int CPI_DROPPED = 7;
 
@@ -64,6 +68,7 @@ module late_window_tb;
   localparam int DROPPED = 2;
   localparam int INCOMPLETE = 3;
   localparam int LOST = 4;
+  localparam int NOT_FRAMED = 5;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -106,6 +111,10 @@ module late_window_tb;
   string       outcome_plan = "";
   string       overrun_plan = "";
   string       read_at = "";
+  string       omit_plan = "";
+  string       reserved_plan = "";
+  string       extra_plan = "";
+  int          at_last_planned = -1;
   longint      read_time = -1;
   bit          read_done = 1'b0;
   int          reset_offset = 0;
@@ -142,6 +151,16 @@ module late_window_tb;
   int          window_fill = 0;
   int          next_strobe = 0;
   int          last_strobe = -1;
+
+  // Pulses left out of the plan shorten their CPI, a reserved CPI's tbi_cpi
+  // carries tbi_wave 3, and extra strobes come on top of the plan.
+  bit          omitted [MAX_PULSES] = '{default: 1'b0};
+  bit          reserved [MAX_CPIS] = '{default: 1'b0};
+  longint      extra_at [$];
+  int          extra_flag [$];
+  int          next_extra = 0;
+  int          strobes_at_last = 0;
+  int          state_reads = 0;
 
   // sample stream
   bit          monitor_on = 1'b0;
@@ -257,7 +276,8 @@ module late_window_tb;
       REPORTED: return "kept";
       DROPPED: return "dropped";
       INCOMPLETE: return "incomplete";
-      default: return "lost to the reset";
+      LOST: return "lost to the reset";
+      default: return "not framed (reserved wave)";
     endcase
   endfunction
 
@@ -433,6 +453,93 @@ module late_window_tb;
     end
   endfunction
 
+  // Read a list of pulses or CPIs to leave out or to reserve, such as
+  // 21-31 or 2,5.
+  function automatic void parse_marks(input string text, input bit cpi_marks);
+    int start = 0;
+    string item;
+    int dash;
+    int first;
+    int last;
+
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",")
+        continue;
+      item = text.substr(start, i - 1);
+      start = i + 1;
+      dash = -1;
+      for (int j = 0; j < item.len(); j++)
+        if (item.getc(j) == "-")
+          dash = j;
+      first = item.substr(0, (dash > 0 ? dash : item.len()) - 1).atoi();
+      last = dash > 0 ? item.substr(dash + 1, item.len() - 1).atoi() : first;
+      if (item.len() == 0 || dash == 0 || first > last || first < 1
+          || cpi_marks && last >= MAX_CPIS || !cpi_marks && last >= MAX_PULSES) begin
+        fail($sformatf("bench: cannot read the %s %s", cpi_marks ? "reserved CPI" : "omitted pulse", item));
+        continue;
+      end
+      for (int n = first; n <= last; n++) begin
+        if (cpi_marks) begin
+          reserved[n] = 1'b1;
+        end else if (n % 16 == 0) begin
+          fail($sformatf("bench: pulse %0d is the first of its CPI and cannot be omitted", n));
+        end else begin
+          omitted[n] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Place the extra strobes, each given as PULSE:OFFSET from the last sample
+  // of that pulse's window. One inside the open window must set
+  // STROBE_IGNORED. One from the last sample of a CPI's 16th window up to
+  // the next strobe is a 17th strobe and must set PULSE_EXTRA.
+  function automatic void place_extras(input string text);
+    int start = 0;
+    string item;
+    int colon;
+    int p;
+    longint at;
+    int flag;
+
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",")
+        continue;
+      item = text.substr(start, i - 1);
+      start = i + 1;
+      colon = -1;
+      for (int j = 0; j < item.len(); j++)
+        if (item.getc(j) == ":")
+          colon = j;
+      if (colon < 1 || colon == item.len() - 1) begin
+        fail($sformatf("bench: cannot read the extra strobe %s", item));
+        continue;
+      end
+      p = item.substr(0, colon - 1).atoi();
+      if (p < 0 || p >= pulses || omitted[p]) begin
+        fail($sformatf("bench: extra strobe %s names no played pulse", item));
+        continue;
+      end
+      at = last_sample[p] + item.substr(colon + 1, item.len() - 1).atoi();
+      if (at > strobe_at[p] && at < last_sample[p])
+        flag = STROBE_IGNORED;
+      else if (p % 16 == 15 && at >= last_sample[p] && (p + 1 >= pulses || at < strobe_at[p + 1]))
+        flag = PULSE_EXTRA;
+      else begin
+        fail($sformatf("bench: extra strobe %s is neither inside its window nor after a 16th window", item));
+        continue;
+      end
+      for (int j = 0; j < extra_at.size(); j++)
+        if (extra_at[j] >= at)
+          fail($sformatf("bench: extra strobe %s is not later than the one before", item));
+      extra_at.push_back(at);
+      extra_flag.push_back(flag);
+      add_event(flag, at + 3, 0);
+      $display("late_window: extra strobe at %0d, %0d cycles after the first sample of pulse %0d, must set %s",
+               at, at - first_sample[p], p, flag_name(flag));
+    end
+  endfunction
+
   // Draw the gaps of a stress run. Two CPIs in three get a block of one to
   // short_most windows that complete less than 2,380 cycles after the one
   // before, mostly one or two, and half of them within 80 cycles of it so
@@ -464,12 +571,22 @@ module late_window_tb;
     end
   endfunction
 
+  // An omitted pulse takes no time, so the next gap counts from the last
+  // window played. A strobe may come in the cycle of the last sample before
+  // it, as the interface allows.
   function automatic void place_pulses(input longint origin);
     for (int p = 0; p < pulses; p++) begin
+      if (omitted[p]) begin
+        last_sample[p] = last_sample[p - 1];
+        first_sample[p] = last_sample[p] - WINDOW_SPAN;
+        strobe_at[p] = last_sample[p];
+        poll_at[p] = strobe_at[p] + POLL_DELAY;
+        continue;
+      end
       last_sample[p] = p == 0 ? origin + WINDOW_SPAN : last_sample[p - 1] + gap_plan[p];
       first_sample[p] = last_sample[p] - WINDOW_SPAN;
       strobe_at[p] = first_sample[p] - lead_plan[p];
-      if (p > 0 && strobe_at[p] <= last_sample[p - 1])
+      if (p > 0 && strobe_at[p] < last_sample[p - 1])
         fail($sformatf("bench: strobe of pulse %0d leads its first sample by %0d cycles, before pulse %0d ends",
                        p, lead_plan[p], p - 1));
       poll_at[p] = strobe_at[p] + POLL_DELAY;
@@ -486,8 +603,10 @@ module late_window_tb;
   function automatic bit inside_condition(input int k);
     int previous = -1;
 
+    if (reserved[k])
+      return 1'b0;
     for (int p = 16 * k + 1; p < 16 * k + 16; p++)
-      if (gap_plan[p] < OPERATING_GAP)
+      if (gap_plan[p] < OPERATING_GAP || omitted[p])
         return 1'b0;
     if (k == 0)
       return 1'b1;
@@ -527,6 +646,9 @@ module late_window_tb;
     logic [31:0] word = $urandom;
     bit valid = 1'b0;
     bit window_next = plan_on && next_window < pulses;
+    bit window_ends = 1'b0;
+    int ended = -1;
+    bit strobe = 1'b0;
     int k;
 
     // window samples, and noise on the grid between windows
@@ -539,7 +661,11 @@ module late_window_tb;
         if (cycle != last_sample[next_window])
           fail($sformatf("bench: pulse %0d ended at %0d, planned %0d", next_window, cycle, last_sample[next_window]));
         window_fill = 0;
+        window_ends = 1'b1;
+        ended = next_window;
         next_window++;
+        while (next_window < pulses && omitted[next_window])
+          next_window++;
       end
     end else if (stream_on && (cycle - grid_origin) % SAMPLE_SPACING == 0 && cycle >= last_valid + SAMPLE_SPACING
                  && !(window_next && (cycle > first_sample[next_window] - SAMPLE_SPACING
@@ -560,15 +686,35 @@ module late_window_tb;
       if (next_window != next_strobe)
         fail($sformatf("bench: strobe of pulse %0d while pulse %0d is open", next_strobe, next_window));
       tbi_pulse <= 1'b1;
+      strobe = 1'b1;
       if (next_strobe % 16 == 0) begin
         k = next_strobe / 16;
         tbi_cpi <= 1'b1;
-        tbi_wave <= case_wave(cpi_case[k]);
-        $display("[%0d] CPI %0d: tbi_cpi, case CPI %0d, wave %0d", cycle, k, cpi_case[k], case_wave(cpi_case[k]));
+        tbi_wave <= reserved[k] ? 2'd3 : case_wave(cpi_case[k]);
+        $display("[%0d] CPI %0d: tbi_cpi, case CPI %0d, wave %0d", cycle, k, cpi_case[k],
+                 reserved[k] ? 2'd3 : case_wave(cpi_case[k]));
       end
+      if (window_ends)
+        $display("[%0d] strobe of pulse %0d in the cycle of the last sample of pulse %0d", cycle, next_strobe, ended);
       last_strobe = next_strobe;
       next_strobe++;
+      while (next_strobe < pulses && omitted[next_strobe])
+        next_strobe++;
     end
+
+    // an extra tbi_pulse without tbi_cpi
+    if (plan_on && next_extra < extra_at.size() && cycle == extra_at[next_extra]) begin
+      if (strobe)
+        fail($sformatf("bench: extra strobe at %0d meets the strobe of pulse %0d", cycle, last_strobe));
+      tbi_pulse <= 1'b1;
+      tbi_cpi <= 1'b0;
+      strobe = 1'b1;
+      $display("[%0d] extra strobe%0s", cycle,
+               window_ends ? $sformatf(" in the cycle of the last sample of pulse %0d", ended) : "");
+      next_extra++;
+    end
+    if (strobe && window_ends)
+      strobes_at_last++;
   endtask
 
   // check one report against the expected list of its CPI and its slot
@@ -965,7 +1111,9 @@ module late_window_tb;
     if (pulse_lost[p])
       return;
     if (framed[p] != 1) begin
-      if (p % 16 == 15 && outcome[k] == PENDING) begin
+      if (p % 16 == 15 && outcome[k] == PENDING && reserved[k]) begin
+        outcome[k] = NOT_FRAMED;
+      end else if (p % 16 == 15 && outcome[k] == PENDING) begin
         outcome[k] = INCOMPLETE;
         if (k + 1 < cpis && !pulse_lost[p + 1])
           early_event(k);
@@ -1049,7 +1197,14 @@ module late_window_tb;
       modelled[p] = 1'b1;
       return;
     end
-    if (framing_cut[k] && p > drop_window[k]) begin
+    if (omitted[p]) begin
+      framed[p] = 0;
+      model_pulse(p);
+      return;
+    end
+    if (reserved[k])
+      rule = 3;
+    else if (framing_cut[k] && p > drop_window[k]) begin
       if (strobe_at[p] > drop_at[k] + DECIDE_SLACK)
         rule = 1;
       else if (strobe_at[p] >= drop_at[k] - DECIDE_SLACK)
@@ -1066,6 +1221,11 @@ module late_window_tb;
       unframed_by_rule[p] = 1'b1;
       if (value[OVERRUN])
         fail($sformatf("poll of pulse %0d: STATUS reads %03h, OVERRUN is set after CPI %0d was dropped",
+                       p, value, k));
+    end else if (rule == 3) begin
+      framed[p] = 0;
+      if (value[OVERRUN])
+        fail($sformatf("poll of pulse %0d: STATUS reads %03h, OVERRUN is set in CPI %0d, whose tbi_wave is reserved",
                        p, value, k));
     end else if (rule == 2) begin
 `ifdef NETLIST
@@ -1089,9 +1249,53 @@ module late_window_tb;
 `endif
     if (unframed_by_rule[p])
       $display("[%0d] pulse %0d not framed: CPI %0d is dropped", cycle, p, k);
+    else if (rule == 3)
+      $display("[%0d] pulse %0d not framed: CPI %0d has tbi_wave 3", cycle, p, k);
     else if (!framed[p])
       $display("[%0d] pulse %0d not framed: OVERRUN", cycle, p);
     model_pulse(p);
+    if (p % 16 == 0 && reset_kind == "")
+      state_check(k);
+  endtask
+
+  // A CPI's 16th window that completes while the CPI is still framed turns
+  // the corner-turn half over. A CPI that a drop or a tbi_cpi ended early,
+  // or one with a reserved wave, refills the same half.
+  function automatic bit half_turned(input int k);
+    return complete(k) && !framing_cut[k] && !reserved[k];
+  endfunction
+
+  // Read CPI_STATE after the poll of a CPI's first pulse. A CPI that was
+  // taken shows its count, bit 13 and one framed window or none after an
+  // OVERRUN. A reserved tbi_cpi takes no CPI, so COUNT stays and bit 13 is
+  // clear.
+  task automatic state_check(input int k);
+    logic [31:0] value;
+    longint requested;
+    longint acknowledged;
+    int waited;
+    logic [3:0] count = reserved[k] ? 4'(cpi_count[k - 1]) : 4'(cpi_count[k]);
+    bit half = 1'b0;
+    int windows = framed[16 * k] == 1 ? 1 : 0;
+
+    for (int j = 0; j < k; j++)
+      half ^= half_turned(j);
+    @(negedge reg_clk);
+    transfer(1'b0, ADDR_CPI_STATE, 32'd0, value, requested, acknowledged, waited);
+    state_reads++;
+    $display("[%0d] CPI %0d: CPI_STATE reads %04h %0d cycles after its tbi_cpi", cycle, k, value[15:0],
+             requested - strobe_at[16 * k]);
+    if (value[3:0] != count)
+      fail($sformatf("CPI %0d: CPI_STATE reads %04h, COUNT %0d, expected %0d", k, value[15:0], value[3:0], count));
+    if (value[13] != !reserved[k])
+      fail($sformatf("CPI %0d: CPI_STATE reads %04h, bit 13 (a CPI is being framed) %0d, expected %0d",
+                     k, value[15:0], value[13], !reserved[k]));
+    if (value[12] != half)
+      fail($sformatf("CPI %0d: CPI_STATE reads %04h, bit 12 (half being filled) %0d, expected %0d",
+                     k, value[15:0], value[12], half));
+    if (!reserved[k] && int'(value[8:4]) != windows)
+      fail($sformatf("CPI %0d: CPI_STATE reads %04h, %0d windows framed, expected %0d",
+                     k, value[15:0], value[8:4], windows));
   endtask
 
   // write the window, the threshold and APPLY for CPI k
@@ -1332,19 +1536,19 @@ module late_window_tb;
   // for each CPI (k kept, d dropped, i incomplete, l lost to a reset) and
   // the pulses that must overrun, or none.
   function automatic void check_plan();
-    string letters = "kdil";
-    int outcomes [4] = '{REPORTED, DROPPED, INCOMPLETE, LOST};
+    string letters = "kdilr";
+    int outcomes [5] = '{REPORTED, DROPPED, INCOMPLETE, LOST, NOT_FRAMED};
     bit planned [MAX_PULSES] = '{default: 1'b0};
     int start = 0;
     int value;
 
     for (int k = 0; k < cpis && outcome_plan.len() == cpis; k++) begin
       value = -1;
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 5; j++)
         if (outcome_plan.getc(k) == letters.getc(j))
           value = outcomes[j];
       if (value < 0)
-        fail($sformatf("bench: +outcomes=%s, letter %0d is none of k, d, i and l", outcome_plan, k));
+        fail($sformatf("bench: +outcomes=%s, letter %0d is none of k, d, i, l and r", outcome_plan, k));
       else if (outcome[k] != value)
         fail($sformatf("CPI %0d is %s, the run is placed for %s", k, outcome_name(outcome[k]), outcome_name(value)));
     end
@@ -1368,7 +1572,7 @@ module late_window_tb;
 
   function automatic void summarize();
     int mismatches = 0;
-    int tally [5] = '{default: 0};
+    int tally [6] = '{default: 0};
     int kept_late = 0;
     longint most_kept = -1;
     longint least_dropped = -1;
@@ -1474,6 +1678,9 @@ module late_window_tb;
     if (expect_late >= 0 && late != expect_late)
       fail($sformatf("bench: pulse %0d started %0d cycles late, the run is placed for %0d", late_pulse, late, expect_late));
     check_plan();
+    if (at_last_planned >= 0 && strobes_at_last != at_last_planned)
+      fail($sformatf("bench: %0d strobes came in the cycle of a last sample, the run is placed for %0d",
+                     strobes_at_last, at_last_planned));
 
     // The sequencer's cycle is not seen at the ports, so a netlist cannot
     // hold a run to it, and revision 2 has no drop.
@@ -1493,10 +1700,10 @@ module late_window_tb;
     $display("late_window: collisions %0d in %0d cycles, by bank C0 %0d, C1 %0d, C2 %0d, C3 %0d%0s",
              collisions, collision_cycles, bank_collisions[0], bank_collisions[1], bank_collisions[2],
              bank_collisions[3], first_collision < 0 ? "" : $sformatf(", first %s", after_reference(first_collision)));
-    $display("late_window: result run=%0s ident=%08h cpis=%0d kept=%0d kept_late=%0d dropped=%0d incomplete=%0d lost=%0d most_kept_late=%0d least_dropped_late=%0d pulse=%0d gap=%0d late=%0d discarded=%0d unit1_wait=%0d collisions=%0d report_mismatches=%0d status_reads=%0d expected_drops=%0d",
+    $display("late_window: result run=%0s ident=%08h cpis=%0d kept=%0d kept_late=%0d dropped=%0d incomplete=%0d lost=%0d most_kept_late=%0d least_dropped_late=%0d pulse=%0d gap=%0d late=%0d discarded=%0d unit1_wait=%0d collisions=%0d report_mismatches=%0d status_reads=%0d expected_drops=%0d state_reads=%0d at_last=%0d",
              run_name, ident_read, cpis, tally[REPORTED], kept_late, tally[DROPPED], tally[INCOMPLETE], tally[LOST],
              most_kept, least_dropped, late_pulse, gap_plan[late_pulse], late, discards, most_unit1_wait, collisions,
-             mismatches, status_reads, tally[DROPPED]);
+             mismatches, status_reads, tally[DROPPED], state_reads, strobes_at_last);
 
     if (collisions > 0)
       add_reason($sformatf("corner-turn bank collisions %0d", collisions));
@@ -1525,6 +1732,7 @@ module late_window_tb;
     logic [31:0] value;
     bit uses_b = 1'b0;
     int legacy_gap = -1;
+    int taken = 0;
 
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("case=%s", case_name));
@@ -1541,6 +1749,10 @@ module late_window_tb;
     void'($value$plusargs("outcomes=%s", outcome_plan));
     void'($value$plusargs("overruns=%s", overrun_plan));
     void'($value$plusargs("read_at=%s", read_at));
+    void'($value$plusargs("omit=%s", omit_plan));
+    void'($value$plusargs("reserved=%s", reserved_plan));
+    void'($value$plusargs("extra=%s", extra_plan));
+    void'($value$plusargs("at_last=%d", at_last_planned));
     void'($value$plusargs("reset_offset=%d", reset_offset));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("short_most=%d", short_most));
@@ -1573,6 +1785,12 @@ module late_window_tb;
       parse_plan(gaps, 1'b0);
     if (leads != "")
       parse_plan(leads, 1'b1);
+    if (omit_plan != "")
+      parse_marks(omit_plan, 1'b0);
+    if (reserved_plan != "")
+      parse_marks(reserved_plan, 1'b1);
+    if ((omit_plan != "" || reserved_plan != "") && (stress || reset_kind != ""))
+      fail("bench: +omit and +reserved are not made with +stress or a reset");
     if (late_pulse < 0 || late_pulse >= pulses)
       fail($sformatf("bench: late_pulse %0d is not played", late_pulse));
     if (reset_kind != "" && (reset_kind != "compute" && reset_kind != "port" || reset_cpi < 0 || reset_cpi >= cpis
@@ -1601,10 +1819,12 @@ module late_window_tb;
     if (errors > 0)
       finish_run();
 
-    // CPIs play the case's CPIs in turn
+    // CPIs play the case's CPIs in turn, and a reserved tbi_cpi takes no count
     for (int k = 0; k < cpis; k++) begin
       cpi_case[k] = k % case_cpis;
-      cpi_count[k] = k % 16;
+      cpi_count[k] = taken % 16;
+      if (!reserved[k])
+        taken++;
       outcome[k] = PENDING;
       doppler_seen[k] = -1;
       checked[k] = 1'b0;
@@ -1665,7 +1885,11 @@ module late_window_tb;
     for (int k = 1; k < cpis; k++) begin
       params_done[k] = 1'b0;
       params_at[k] = strobe_at[16 * (k - 1)] + 16;
+      if (reserved[k])
+        add_event(WAVE_RESERVED, strobe_at[16 * k] + 3, 0);
     end
+    if (extra_plan != "")
+      place_extras(extra_plan);
     plan_on = 1'b1;
     $display("[%0d] pulses placed, first strobe at %0d, last pulse ends at %0d", cycle, strobe_at[0],
              last_sample[pulses - 1]);
