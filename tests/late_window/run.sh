@@ -246,6 +246,14 @@ leftover|pass|+cpis=3 +gaps=29:2500,30:2048,31:2200 +late_pulse=30 +expect_late=
 leftover_bound|pass|+cpis=3 +gaps=29:2700,30:2048,31:2048,32:2380 +late_pulse=30 +expect_late=332|-|+outcomes=kdk +overruns=none
 lead_after_late|pass|+cpis=3 +gaps=28:2500,29:2380,30:2316,31:2048,32:2384,33-47:2380 +leads=33-35:48 +late_pulse=31 +expect_late=396|-|+outcomes=kdk +overruns=none
 lead_overrun|pass|+cpis=4 +gaps=28:2500,29:2380,30:2316,31:2048,32:2384,33-47:2380 +leads=33:339 +late_pulse=31 +expect_late=396|-|+outcomes=kdik +overruns=33
+cpi_at_last|pass|+cpis=3 +gaps=16:2380,32:2380 +leads=16:340,32:340 +at_last=2|-|+outcomes=kkk +overruns=none
+pulse_at_last|pass|+cpis=3 +gaps=5:2400,20:2400 +leads=5:360,20:360 +at_last=2|-|+outcomes=kkk +overruns=none
+early_cpi_at_last|pass|+cpis=3 +omit=21-31 +gaps=32:2380 +leads=32:340 +at_last=1|-|+outcomes=kik +overruns=none
+extra_at_last|pass|+cpis=3 +extra=15:1,31:0 +at_last=1|-|+outcomes=kkk +overruns=none
+reserved_at_last|pass|+cpis=4 +reserved=2 +gaps=32:2380 +leads=32:340 +at_last=1|-|+outcomes=kkrk +overruns=none
+discard_cpi_at_last|pass|+cpis=3 +gaps=29:2500,30:2048,31:2200,32:2380 +leads=32:340 +late_pulse=30 +expect_late=332 +at_last=1|-|+outcomes=kdk +overruns=none
+late_cpi_at_last|pass|+cpis=3 +gaps=31:2300,32:2380 +leads=32:340 +late_pulse=31 +expect_late=80 +at_last=1|-|
+ignored_in_window|pass|+cpis=3 +extra=18:-2042,19:-2040,20:-1 +gaps=22:2400 +leads=22:360 +at_last=1|-|+outcomes=kkk +overruns=none
 RUNS
 
 # random window spacing, several windows of a CPI short at once
