@@ -164,6 +164,15 @@ module kippen_pcd_chain_tb;
   int         strobe_first_of = -1;
   int         strobe_last_of = -1;
 
+  // Strobes placed in the cycle of the last sample before them, with no
+  // sample between the strobe and the window (+at_last=CPI:PULSE,...).
+  bit         at_last [MAX_CASE_CPIS][16];
+  int         at_last_planned = 0;
+  int         at_last_sent = 0;
+  bit         strobe_muted = 1'b0;
+  bit         window_muted = 1'b0;
+  longint     last_fed = -1;
+
   // progress shared between the clk and reg_clk sides
   int cpis_sent = 0;
   int jobs_done = 0;
@@ -524,7 +533,8 @@ module kippen_pcd_chain_tb;
     // drive the sample stream
     word = $urandom;
     valid = 1'b0;
-    if (stream_on && cycle >= grid_origin && (cycle - grid_origin) % SPACING == 0) begin
+    if (stream_on && cycle >= grid_origin && (cycle - grid_origin) % SPACING == 0
+        && !(window_armed && window_muted && cycle < window_start)) begin
       valid = 1'b1;
       if (window_armed && cycle > window_start) begin
         fail($sformatf("bench: window planned for cycle %0d, missed", window_start));
@@ -544,6 +554,7 @@ module kippen_pcd_chain_tb;
         feed_count++;
         if (feed_count == 256) begin
           feed_open = 1'b0;
+          last_fed = cycle;
           if (feed_last_of >= 0) begin
             last_sample[feed_last_of] = cycle;
             $display("[%0d] CPI %0d: last sample, reports due from cycle %0d to %0d",
@@ -568,6 +579,14 @@ module kippen_pcd_chain_tb;
       tbi_wave <= strobe_cpi ? strobe_wave : word[1:0];
       if (feed_open || window_armed)
         fail("bench: a window was armed while another one is open");
+      if (strobe_muted && last_fed != cycle)
+        fail($sformatf("bench: strobe at %0d is not in the cycle of the last sample before it (%0d)", cycle, last_fed));
+      if (strobe_muted) begin
+        at_last_sent++;
+        $display("[%0d] tbi_pulse%s into the top copy in the cycle of the last sample, window from cycle %0d",
+                 cycle, strobe_cpi ? " and tbi_cpi" : "", strobe_start);
+      end
+      window_muted = strobe_muted;
       window_armed = 1'b1;
       window_start = strobe_start;
       window_base = strobe_base;
@@ -591,11 +610,14 @@ module kippen_pcd_chain_tb;
 
   // Plan one pulse whose window starts with the sample of cycle start, with
   // the strobe into the top copy strobe_lead cycles earlier.
+  // With at, the strobe goes in that cycle instead, and no sample comes
+  // between it and the window.
   task automatic send_pulse(input longint start, input bit first, input logic [1:0] wave,
-                            input int base, input int first_of, input int last_of);
-    if (start - strobe_lead < cycle + 3)
+                            input int base, input int first_of, input int last_of, input longint at = -1);
+    if ((at < 0 ? start - strobe_lead : at) < cycle + 3)
       fail($sformatf("bench: pulse for cycle %0d planned too late, at %0d", start, cycle));
-    strobe_cycle = start - strobe_lead;
+    strobe_cycle = at < 0 ? start - strobe_lead : at;
+    strobe_muted = at >= 0;
     strobe_cpi = first;
     strobe_wave = wave;
     strobe_start = start;
@@ -611,6 +633,7 @@ module kippen_pcd_chain_tb;
   // first pulse waits for the host to finish that CPI's register writes.
   task automatic play_case();
     longint start;
+    longint previous_last = -1;
 
     while (!replicas_loaded)
       step();
@@ -622,7 +645,8 @@ module kippen_pcd_chain_tb;
         start = next_grid(cycle + 16 + strobe_lead);
       for (int p = 0; p < 16; p++) begin
         send_pulse(start, p == 0, cpi_wave(c), 256 * (case_pulse_first[c] + p),
-                   p == 0 ? c : -1, p == 15 ? c : -1);
+                   p == 0 ? c : -1, p == 15 ? c : -1, at_last[c][p] ? previous_last : -1);
+        previous_last = start + 255 * SPACING;
         if (p == 0) begin
           cpis_sent++;
           $display("[%0d] CPI %0d: tbi_cpi into the top copy, wave %0d, window from cycle %0d",
@@ -1266,6 +1290,34 @@ module kippen_pcd_chain_tb;
     void'($value$plusargs("strobe_edge=%d", strobe_edge));
     if ($test$plusargs("realign=late"))
       realign_late = 1'b1;
+    foreach (at_last[c, p]) at_last[c][p] = 1'b0;
+    begin
+      string text = "";
+      string item;
+      int start = 0;
+      int colon;
+      int c;
+      int p;
+      void'($value$plusargs("at_last=%s", text));
+      for (int i = 0; text != "" && i <= text.len(); i++) begin
+        if (i < text.len() && text.getc(i) != ",")
+          continue;
+        item = text.substr(start, i - 1);
+        start = i + 1;
+        colon = -1;
+        for (int j = 0; j < item.len(); j++)
+          if (item.getc(j) == ":")
+            colon = j;
+        c = colon > 0 ? item.substr(0, colon - 1).atoi() : -1;
+        p = colon > 0 && colon < item.len() - 1 ? item.substr(colon + 1, item.len() - 1).atoi() : -1;
+        if (c < 0 || c >= MAX_CASE_CPIS || p < 0 || p > 15 || c == 0 && p == 0) begin
+          fail($sformatf("bench: cannot place +at_last item %s, CPI:PULSE after the first pulse is needed", item));
+          continue;
+        end
+        at_last[c][p] = 1'b1;
+        at_last_planned++;
+      end
+    end
     $display("kippen_pcd_chain_tb: %0d copies, case %s, strobe lead %0d cycles, clk %.3f ns",
              COPIES, case_name, strobe_lead, period_ns);
     foreach (last_sample[c]) last_sample[c] = -1;
@@ -1350,6 +1402,8 @@ module kippen_pcd_chain_tb;
           reset_plan();
       end
     join
+    if (at_last_sent != at_last_planned)
+      fail($sformatf("bench: %0d strobes came in the cycle of a last sample, %0d were planned", at_last_sent, at_last_planned));
     end_checks();
     finish_run();
   end

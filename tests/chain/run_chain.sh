@@ -8,7 +8,7 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # CHAIN_RUNS names the runs to make (all by default). CHAIN_DESIGN lists
 # other design files in place of the RTL, with CHAIN_BUILD_FLAGS and
-# CHAIN_RUN_FLAGS for the simulator.
+# CHAIN_RUN_FLAGS for the simulator, and CHAIN_JOBS sets the build jobs.
 runs=${CHAIN_RUNS:-}
 design=$(cat rtl/files.f)
 if [ -n "${CHAIN_DESIGN:-}" ]; then
@@ -19,7 +19,7 @@ fi
 # the bench's long initial block and loses a fork's join in the second part.
 echo "chain: building kippen_pcd_chain_tb, log in $build/build.log"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb --output-split-cfuncs 100000 ${CHAIN_BUILD_FLAGS:-} \
-    --top-module kippen_pcd_chain_tb -Mdir "$build/obj" -j 4 \
+    --top-module kippen_pcd_chain_tb -Mdir "$build/obj" -j "${CHAIN_JOBS:-4}" \
     tests/chain/kippen_pcd_chain_tb.sv $design \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
