@@ -327,11 +327,11 @@ module kp_sequencer
 
   // time the wait of a due window for unit 0
   // The timer restarts in the due cycle, and due_late rises once the window
-  // would start more than LAST_LATE_LIMIT cycles late. It is an LFSR, not
-  // a binary count, so that each stage is one gate deep: revision 4 is made
-  // in metal on spare cells spread over the block. Both flags restart in
-  // the cycle after the window completes, which the due count marks, to
-  // keep them off the late completion signal.
+  // would start more than LAST_LATE_LIMIT cycles late. It is an LFSR, so
+  // that each stage is one gate deep. due_late restarts in the cycle after
+  // the window completes, which the due count marks. due_same is set in the
+  // window's own completion cycle, so that a tbi_cpi in that cycle, which
+  // comes after the window, leaves the window to the CPI before.
   assign due_started = due_running & (due_count == DUE_WIDTH'(COUNT_AFTER_DONE));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -350,7 +350,7 @@ module kp_sequencer
       // a tbi_cpi after the window leaves the window's CPI behind
       if (cpi_event) begin
         due_same <= 1'b0;
-      end else if (due_started) begin
+      end else if (window_done & ~discard) begin
         due_same <= 1'b1;
       end
     end
