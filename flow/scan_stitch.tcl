@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 # Find the first stages of synchronizers: flip-flops whose data input a
 # flip-flop of the other clock drives, through buffers and inverters at
 # most (a synchronizer that resets to 1 is a reset flip-flop between two
-# inverters on this kit), or the reset pin. A chain must not end on one, or
-# the scan output would carry a crossing.
+# inverters on this kit), and the stages of the reset synchronizers. A
+# chain must not end on one, or the scan output would carry a crossing.
 proc driver_of_net {net} {
   if {$net eq "NULL"} { return "NULL" }
   foreach iterm [$net getITerms] {
@@ -47,9 +47,17 @@ proc driver_of_net {net} {
 
 proc driver_of {iterm} { driver_of_net [$iterm getNet] }
 
-# The compute reset's synchronizer samples the rst_n pin itself.
-proc from_reset_pin {net} {
-  if {$net eq "NULL"} { return 0 }
+# The reset synchronizers take a reset pin at D or at the clear, through
+# buffers and inverters at most.
+proc from_reset_pin {iterm} {
+  if {$iterm eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  set driver [driver_of_net $net]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [driver_of_net $net]
+  }
+  if {$driver ne "NULL" || $net eq "NULL"} { return 0 }
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] in {rst_n reg_rst_n}} { return 1 }
   }
@@ -58,15 +66,14 @@ proc from_reset_pin {net} {
 
 set first_stages {}
 dict for {name clock} $domain {
-  set net [[[$block findInst $name] findITerm D] getNet]
-  set driver [driver_of_net $net]
+  set inst [$block findInst $name]
+  set driver [driver_of [$inst findITerm D]]
   while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-    set net [[$driver findITerm A] getNet]
-    set driver [driver_of_net $net]
+    set driver [driver_of [$driver findITerm A]]
   }
   if {$driver ne "NULL" && [dict exists $domain [$driver getName]] && [dict get $domain [$driver getName]] ne $clock} {
     lappend first_stages $name
-  } elseif {$driver eq "NULL" && [from_reset_pin $net]} {
+  } elseif {[from_reset_pin [$inst findITerm D]] || [from_reset_pin [$inst findITerm RESET_B]]} {
     lappend first_stages $name
   }
 }
