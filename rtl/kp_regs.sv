@@ -36,7 +36,7 @@ module kp_regs (
   output logic [3:0]   set1_cpi
 );
 
-  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0004;
+  localparam logic [31:0]  IDENT_VALUE = 32'h4B50_0005;
   localparam logic [255:0] WINDOW_RESET = {16{16'h7FFF}};
   localparam logic [11:0]  THRESHOLD_RESET = 12'h0C0;
 

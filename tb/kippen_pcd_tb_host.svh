@@ -9,7 +9,7 @@ localparam logic [9:0] ADDR_STATUS = 10'h212;
 localparam logic [9:0] ADDR_CPI_STATE = 10'h213;
 localparam logic [9:0] ADDR_IDENT = 10'h214;
 
-localparam logic [31:0] IDENT_VALUE = 32'h4B50_0004;
+localparam logic [31:0] IDENT_VALUE = 32'h4B50_0005;
 localparam logic [15:0] WINDOW_RESET = 16'h7FFF;
 localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
 

@@ -21,7 +21,7 @@ module kippen_pcd_chain_tb;
   localparam logic [9:0] ADDR_IDENT = 10'h214;
 
   localparam logic [11:0] THRESHOLD_RESET = 12'h0C0;
-  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0004;
+  localparam logic [31:0] IDENT_VALUE = 32'h4B50_0005;
 
   // reset runs
   localparam int RESET_COPY = 2;

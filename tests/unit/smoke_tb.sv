@@ -222,7 +222,7 @@ module smoke_tb #(
 
     $display("smoke: IDENT and replicas");
     reg_access(1'b0, 10'h214, 32'd0, value);
-    if (value != 32'h4B50_0004) begin
+    if (value != 32'h4B50_0005) begin
       $error("IDENT reads 0x%08h", value);
       errors++;
     end

@@ -380,7 +380,7 @@ module tb_cfg_port;
     for (int i = 0; i < 40; i++) begin
       raise(1'b0, 10'h214, 32'd0);
       finish(rdata, cycles);
-      check("IDENT", rdata, 32'h4B50_0004);
+      check("IDENT", rdata, 32'h4B50_0005);
       latency_min = (cycles < latency_min) ? cycles : latency_min;
       latency_max = (cycles > latency_max) ? cycles : latency_max;
       #(i * 1.37ns);
@@ -427,7 +427,7 @@ module tb_cfg_port;
     replica_busy = 2'b01;
     write_reg(10'h212, 32'h7F);
     pulse_status(flags);
-    want = read_status ? {25'd0, !write_b, flags} : 32'h4B50_0004;
+    want = read_status ? {25'd0, !write_b, flags} : 32'h4B50_0005;
     issued.delete();
     landed.delete();
     acks.delete();
@@ -509,7 +509,7 @@ module tb_cfg_port;
     expect_reg(old_addr, old_wdata);
     write_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
     expect_reg(10'h20E, 32'h0000_0E00 + 32'(wait_clk));
-    expect_reg(10'h214, 32'h4B50_0004);
+    expect_reg(10'h214, 32'h4B50_0005);
     write_reg(10'h20E, window_value(14));
     replica_busy = 2'b00;
   endtask

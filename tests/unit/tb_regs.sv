@@ -196,7 +196,7 @@ module tb_regs;
     expect_reg(10'h211, 32'd0);
     expect_reg(10'h212, 32'd0);
     expect_reg(10'h213, 32'h0000_2A5C);
-    expect_reg(10'h214, 32'h4B50_0004);
+    expect_reg(10'h214, 32'h4B50_0005);
     check("set0 window", set0_window[31:0], 32'h7FFF_7FFF);
     check("set1 threshold", set1_threshold, 32'h0C0);
 
@@ -208,7 +208,7 @@ module tb_regs;
     write_reg(10'h213, 32'hFFFF_FFFF);
     write_reg(10'h214, 32'hFFFF_FFFF);
     expect_reg(10'h213, 32'h0000_2A5C);
-    expect_reg(10'h214, 32'h4B50_0004);
+    expect_reg(10'h214, 32'h4B50_0005);
     expect_reg(10'h211, 32'd0);
 
     $display("regs: window and threshold");

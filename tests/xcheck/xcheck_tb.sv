@@ -194,7 +194,7 @@ module xcheck_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
     $display("xcheck: %0d idle clk cycles done", IDLE_CYCLES);
 
-    expect_register("IDENT", 10'h214, 32'h4B50_0004);
+    expect_register("IDENT", 10'h214, 32'h4B50_0005);
     expect_register("STATUS", 10'h212, 32'd0);
     expect_register("CPI_STATE", 10'h213, 32'd0);
     expect_register("WINDOW[0]", 10'h200, 32'h0000_7FFF);
