@@ -242,6 +242,7 @@ module late_window_tb;
   longint      reset_fall = -1;
   longint      reset_rise = -1;
   bit          ident_on_port = 1'b0;
+  bit          write_on_port = 1'b0;
   logic [31:0] ident_read = '0;
 
   int          errors = 0;
@@ -891,12 +892,13 @@ module late_window_tb;
     end
   end
 
-  // Only IDENT may differ, so its read data are left out until another
-  // access is acknowledged. The host looks 1 ns after the edge, this 2 ns.
+  // IDENT and the read data of a write acknowledge differ between
+  // revisions, so they are left out until a read of another register is
+  // acknowledged. The host looks 1 ns after the edge, this 2 ns.
   always @(posedge reg_clk) begin
     logic [32:0] now;
     #2.0;
-    now = {reg_ack, ident_on_port ? 32'h0 : reg_rdata};
+    now = {reg_ack, (ident_on_port || write_on_port) ? 32'h0 : reg_rdata};
     if (monitor_on && trace_handle != 0 && now !== reg_ports_last) begin
       reg_ports_last = now;
       $fdisplay(trace_handle, "%0d reg %b %08h", cycle, now[32], now[31:0]);
@@ -942,6 +944,8 @@ module late_window_tb;
     requested = cycle;
     if (addr == ADDR_IDENT)
       ident_on_port = 1'b1;
+    if (write)
+      write_on_port = 1'b1;
     reg_we <= write;
     reg_addr <= addr;
     reg_wdata <= write ? data : $urandom;
@@ -955,6 +959,8 @@ module late_window_tb;
     acknowledged = cycle;
     if (addr != ADDR_IDENT)
       ident_on_port = 1'b0;
+    if (!write)
+      write_on_port = 1'b0;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("register %s of %03h: no reg_ack in %0d cycles", write ? "write" : "read", addr, ACK_LIMIT));
       reg_req <= 1'b0;

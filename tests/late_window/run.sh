@@ -25,7 +25,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --rtl) root=${2:?}; shift 2 ;;
     --netlist) netlist=${2:?}; shift 2 ;;
-    --strict) revision=4; shift ;;
+    --strict) revision=5; shift ;;
     --revision) revision=${2:?}; shift 2 ;;
     --all) all=1; shift ;;
     --early-drops) early=+early_drops; shift ;;
@@ -41,12 +41,15 @@ done
 # rule only tells its known misses. Revision 3 (0x4B500003, releases 1.4
 # and 1.5) drops a complete CPI's late last window and flags a CPI that an
 # early tbi_cpi drops. Revision 4 (0x4B500004, release 1.6) drops every
-# window that would start 65 or more cycles late.
+# window that would start 65 or more cycles late. Revision 5 (0x4B500005,
+# release 1.7) takes a strobe in the cycle of a window's last sample after
+# that window.
 defines=""
 case $revision in
   2) ident=4b500002; strict=0; rule=+revision=3; defines="-DNO_DROP" ;;
   3) ident=4b500003; strict=1; rule=+revision=3; early=+early_drops ;;
   4) ident=4b500004; strict=1; rule=+revision=4; early=+early_drops ;;
+  5) ident=4b500005; strict=1; rule=+revision=4; early=+early_drops ;;
   *) usage; exit 2 ;;
 esac
 
@@ -200,7 +203,7 @@ while IFS='|' read -r name class plusargs earlier latest; do
     ''|'#'*) continue ;;
   esac
   extra=$earlier
-  [ $revision -eq 4 ] && extra=$latest
+  [ $revision -ge 4 ] && extra=$latest
   if [ "$extra" = "-" ] || ! selected "$name"; then
     continue
   fi
@@ -265,56 +268,49 @@ done
 
 # Where every window completes at least 2,380 cycles after the one before,
 # a revision must equal the one before it at every port in every cycle,
-# IDENT aside. With --strict the RTL is therefore also run against the
-# revision before, and the port traces are compared. Revision 4 is held to
-# rtl/ of the repository that holds this script, or of --base ROOT, which
-# is revision 3. Revision 3 is held to revision 2, taken from rtl/ of commit
-# d98a501 (release 1.4). CI leaves this comparison to make signoff
-# (--no-revision2).
+# IDENT and the read data of write acknowledges aside. With --strict the RTL
+# is therefore also run against the revision before, and the port traces
+# are compared. Each revision before is taken from rtl/ of a commit that
+# holds it, or of --base ROOT: revision 2 from d98a501 (release 1.4),
+# revision 3 from 408ccb4 (release 1.5) and revision 4 from 50f36cd. CI
+# leaves this comparison to make signoff (--no-revision2).
 if [ $strict -eq 1 ] && [ -z "$netlist" ] && selected same_ports && [ $compare -eq 0 ]; then
   echo "late_window: the port comparison with revision $((revision - 1)) is not run here (--no-revision2)"
 elif [ $strict -eq 1 ] && [ -z "$netlist" ] && selected same_ports; then
   previous=build/late_window/revision$((revision - 1))
   frozen=$previous/obj/sim
-  if [ $revision -eq 3 ]; then
-    previous_files=$previous/rtl/files.f
-    previous_args="+ident=4b500002 +revision=3"
-    if [ ! -s $previous_files ]; then
-      echo "late_window: revision 2 RTL from commit d98a501 into $previous"
+  case $revision in
+    3) commit=d98a501; previous_args="+ident=4b500002 +revision=3" ;;
+    4) commit=408ccb4; previous_args="+ident=4b500003 +revision=3 +early_drops" ;;
+    5) commit=50f36cd; previous_args="+ident=4b500004 +revision=4 +early_drops" ;;
+  esac
+  if [ -n "$base" ]; then
+    previous_root=$(cd "$base" && pwd)
+    echo "late_window: revision $((revision - 1)) from $previous_root/rtl"
+  else
+    previous_root=$previous
+    if [ "$(cat $previous/commit 2>/dev/null)" != "$commit" ] || [ ! -s $previous/rtl/files.f ]; then
+      echo "late_window: revision $((revision - 1)) RTL from commit $commit into $previous"
       rm -rf $previous
       mkdir -p $previous
-      if ! git archive -o $previous/rtl.tar d98a501 rtl || ! tar -x -C $previous -f $previous/rtl.tar; then
-        echo "late_window: revision 2 could not be taken from the history, so the port traces cannot be compared"
+      if git archive -o $previous/rtl.tar $commit rtl && tar -x -C $previous -f $previous/rtl.tar; then
+        echo $commit > $previous/commit
+      else
+        echo "late_window: revision $((revision - 1)) could not be taken from the history, so the port traces cannot be compared"
         rm -rf $previous/rtl
       fi
       rm -f $previous/rtl.tar
     fi
-    previous_root=$previous
-  else
-    previous_args="+ident=4b500003 +revision=3 +early_drops"
-    previous_root=$base
-    if [ -z "$previous_root" ]; then
-      previous_root=$(git -C "$here" rev-parse --show-toplevel 2>/dev/null)
-    fi
-    if [ -z "$previous_root" ]; then
-      echo "late_window: $here is not in a git checkout, so revision 3 cannot be found; give --base ROOT"
-    elif [ ! -s "$previous_root/rtl/files.f" ]; then
-      echo "late_window: $previous_root/rtl/files.f not found, so revision 3 cannot be built"
-      previous_root=""
-    else
-      previous_root=$(cd "$previous_root" && pwd)
-      echo "late_window: revision 3 from $previous_root/rtl"
-    fi
-    previous_files=$previous_root/rtl/files.f
-
-    # rebuild when the base tree changes
-    mkdir -p $previous
-    if [ "$(cat $previous/root 2>/dev/null)" != "$previous_root" ] \
-       || { [ -n "$previous_root" ] && [ -n "$(find "$previous_root/rtl" -newer $frozen 2>/dev/null)" ]; }; then
-      rm -f $frozen
-    fi
-    echo "$previous_root" > $previous/root
   fi
+  previous_files=$previous_root/rtl/files.f
+
+  # rebuild when the tree of the revision before changes
+  mkdir -p $previous
+  if [ "$(cat $previous/root 2>/dev/null)" != "$previous_root" ] \
+     || [ -n "$(find "$previous_root/rtl" -newer $frozen 2>/dev/null)" ]; then
+    rm -f $frozen
+  fi
+  echo "$previous_root" > $previous/root
   if [ -n "$previous_root" ] && [ -s "$previous_files" ] \
      && { [ ! -x $frozen ] || [ -n "$(find tests/late_window/late_window_tb.sv -newer $frozen)" ]; }; then
     previous_defines=""
