@@ -35,7 +35,7 @@ delay is 0 ns.
      - north
      -
      -
-     - compute reset, active low, asynchronous assert
+     - compute reset, active low, taken on ``clk`` edges
    * - ``smp_valid``
      - in
      - 1
@@ -198,7 +198,13 @@ no reset, so a reset of one copy never stops the strobes to the copies below.
 
 A window starts with the first sample whose ``smp_valid`` is high in a cycle
 after the cycle in which ``tbi_pulse`` is high at this copy's own input. A
-sample in the same cycle as that ``tbi_pulse`` is not framed. Because each
+sample in the same cycle as that ``tbi_pulse`` is not framed. The window is
+open from the cycle after that ``tbi_pulse`` up to the cycle before its last
+sample, so a second ``tbi_pulse`` before the window's first sample, in that
+sample's cycle or later in the window is ignored and sets
+``STROBE_IGNORED``. In the cycle of the last sample the window ends, and a
+``tbi_pulse`` or ``tbi_cpi`` in that cycle is taken as one that comes after
+the window. Because each
 copy delays the strobe by one cycle, the chip must drive ``tbi_pulse`` into
 the top copy at least 4 cycles before the window's first sample and in or
 after the cycle of the previous sample. With the top copy's ``tbi_pulse`` in
@@ -244,7 +250,9 @@ The port is a four-phase level handshake on ``reg_clk``.
 
 1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``, and holds all four until it sees ``reg_ack`` high.
-2. The port performs the access in the compute domain and raises ``reg_ack``.
+2. The port performs the access in the compute domain and raises ``reg_ack``
+   at the 4th to 8th rising edge of ``reg_clk`` after the one at which
+   ``reg_req`` is first high.
    For a read, ``reg_rdata`` is valid from that edge while ``reg_ack`` is high,
    and for a write it is 0.
 3. The host lowers ``reg_req``.
@@ -256,8 +264,10 @@ up to 57 more when it reaches the replica RAM at the start of a replica
 multiply, which holds the RAM for 263 ``clk`` cycles. The bound of 57 is
 set at 8.51 ns, where the multiply takes 2.24 us. At 7.40 ns it takes
 1.95 us, so the wait is shorter. The handshake needs 3 ``clk`` periods to be
-shorter than 2 ``reg_clk`` periods, which both modes and both speed grades
-meet with a wide margin.
+shorter than 2 ``reg_clk`` periods, which both speed grades meet in mode
+``func``. Cycle counts in this description count rising edges of the named
+clock after the edge or pin change that they start from, the last one
+included.
 
 Resets
 ~~~~~~
@@ -276,9 +286,14 @@ access completes unacknowledged, and the new request is then performed with
 its own fields and acknowledged with its own read data. Repeating an access
 has no side effect, because no register changes when it is read.
 
-Each reset is asserted at once and released through a two-stage synchronizer,
-so the logic behind it stays in reset until the second rising edge of its own
-clock after the pin rises. The table gives what you see at the ports of one
+``reg_rst_n`` is asserted at once and released through a two-stage
+synchronizer, so the register side stays in reset until the second rising
+edge of ``reg_clk`` after the pin rises. ``rst_n`` passes the same
+two-stage synchronizer on ``clk`` at both of its edges: the compute domain
+enters reset at the second rising edge of ``clk`` after ``rst_n`` falls and
+leaves it at the second after ``rst_n`` rises, and it keeps running up to
+the first of these edges. Hold ``rst_n`` low for at least three rising
+edges of a running ``clk``. The table gives what you see at the ports of one
 copy when you reset one of its domains while the other copies of the column
 run. Edges are counted from the moment the pin rises or falls.
 
@@ -289,12 +304,14 @@ run. Edges are counted from the moment the pin rises or falls.
      - ``rst_n`` alone
      - ``reg_rst_n`` alone
    * - ``rpt_valid``, ``rpt_data``
-     - ``rpt_valid`` falls with ``rst_n``. The reports whose slots come earlier
-       have left, and no later report of that CPI leaves
+     - ``rpt_valid`` falls at the second ``clk`` edge after ``rst_n`` falls.
+       The reports whose slots come earlier have left, and no later report
+       of that CPI leaves
      - unchanged
    * - ``smp_valid``, ``smp_i``, ``smp_q``
-     - no sample is framed, also not at the first ``clk`` edge after the
-       release
+     - samples up to the second ``clk`` edge after ``rst_n`` falls are still
+       framed. After that no sample is framed, also not at the first ``clk``
+       edge after the release
      - unchanged
    * - ``tbi_*``, ``tbo_*``
      - ``tbo_*`` keeps following ``tbi_*``. A ``tbi_cpi`` that the copy samples
@@ -311,7 +328,9 @@ run. Edges are counted from the moment the pin rises or falls.
      - ``reg_ack`` stays low up to the second ``reg_clk`` edge after
        ``reg_rst_n`` rises. A request that you raise in the first cycle after
        the release is acknowledged within the usual 4 to 8 cycles, at most 9
-       cycles after the release
+       cycles after the release. When the reset dropped an access that still
+       waits behind a replica multiply, the new request is performed after
+       it, up to 57 cycles later
 
 To release ``rst_n`` in time for a CPI, let at least 3 ``clk`` edges pass
 between the release and the edge at which the copy samples that CPI's
@@ -322,7 +341,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Unused addresses read 0 and ignore writes, and
-every access is acknowledged.
+every access is acknowledged. Bits that a register does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +388,21 @@ every access is acknowledged.
      - ``CPI_STATE``
      - read, write bits 3:0
      - 0
-     - bits 3:0 ``COUNT``, the CPI count (below), bits 8:4 windows framed in
-       the CPI, bit 12 the corner-turn half being filled, bit 13 a CPI is
-       being framed, bit 14 ``REPLICA_A_BUSY`` and bit 15 ``REPLICA_B_BUSY``
-       (below)
+     - bits 3:0 ``COUNT``, the CPI count (below). Bits 8:4 the
+       ``tbi_pulse`` strobes framed in the CPI, counted as each is taken
+       with a free buffer, and held after the CPI ends until the next CPI is
+       taken. Bit 12 the corner-turn half that the CPI being framed fills,
+       or else the half that the next CPI will fill (half 0 after a compute
+       reset). Bit 13 a CPI is being framed, from the ``tbi_cpi`` that takes
+       it until its 16th window completes, it ends early or it is dropped.
+       Bit 14 ``REPLICA_A_BUSY`` and bit 15 ``REPLICA_B_BUSY`` (below)
    * - 0x214
      - ``IDENT``
      - read
-     - 0x4B500004
-     - block identifier and revision: revision 4 in release 1.6 and
-       0x4B500003 (revision 3) in release 1.5, at both speed grades
+     - 0x4B500005
+     - block identifier and revision: revision 5 in release 1.7 at both
+       speed grades. Release 1.6 reads 0x4B500004 and release 1.5
+       0x4B500003
 
 .. list-table::
    :header-rows: 1
@@ -387,20 +412,24 @@ every access is acknowledged.
      - Set when
    * - 0
      - ``STROBE_IGNORED``
-     - ``tbi_pulse`` arrives while a window is open
+     - ``tbi_pulse`` arrives while a window is open (Timing bus)
    * - 1
      - ``OVERRUN``
-     - ``tbi_pulse`` finds no free work buffer
+     - a ``tbi_pulse`` that would be framed finds no free work buffer
    * - 2
      - ``PULSE_EXTRA``
      - a 17th ``tbi_pulse`` arrives without ``tbi_cpi``
    * - 3
      - ``CPI_EARLY``
      - a CPI ends before its 16 windows completed: ``tbi_cpi`` arrives
-       before then, or revision 4 drops one of its earlier windows
+       before then, or one of its earlier windows is dropped
    * - 4
      - ``WAVE_RESERVED``
-     - ``tbi_cpi`` arrives with ``tbi_wave`` = 3
+     - ``tbi_cpi`` arrives with ``tbi_wave`` = 3. The strobe ends the CPI
+       being framed (with ``CPI_EARLY`` and ``CPI_DROPPED`` if that CPI is
+       incomplete) but starts none: the count does not advance, ``APPLY``
+       is not copied, no half is taken, and later ``tbi_pulse`` strobes are
+       not framed and set no flag until the next valid ``tbi_cpi``
    * - 5
      - ``WINDOW_LATE``
      - a forward transform cannot start 32 cycles after its window completed
@@ -412,13 +441,12 @@ every access is acknowledged.
      - ``CPI_DROPPED``
      - a CPI is dropped without reports, because one of its windows would
        start 65 or more cycles late or because a ``tbi_cpi`` came before its
-       16th window completed (revision 4; revision 3 judges only the last
-       window)
+       16th window completed
 
 Dropped CPIs
 ~~~~~~~~~~~~
 
-Revision 4 never sends a report of a CPI that it cannot keep whole, and
+The block never sends a report of a CPI that it cannot keep whole, and
 never starts a window more than 64 cycles late. A window whose forward
 transform would start 65 or more cycles late, that is 97 or more cycles
 after its own last sample, is not transformed, and its CPI is dropped
@@ -429,11 +457,12 @@ reports would carry in bits 31:28, in the same cycle. The other CPIs report
 in their usual slots.
 
 When an earlier window of the CPI being framed is dropped, the CPI's framing
-ends at once and ``CPI_EARLY`` is set with ``CPI_DROPPED``. Its remaining
-``tbi_pulse`` strobes are not framed and set no flag, and the next
-``tbi_cpi`` starts a new CPI in the same corner-turn half without a second
-``CPI_EARLY``. The window that is loading at that moment is
-discarded and sets no flag. A late window of a CPI that a ``tbi_cpi`` has
+ends at once and ``CPI_EARLY`` is set with ``CPI_DROPPED``. The window that
+is loading at that moment is discarded and sets no flag. While it is still
+open, ``tbi_pulse`` and ``tbi_cpi`` are ignored and set ``STROBE_IGNORED``,
+as in any open window. After it, the CPI's remaining ``tbi_pulse`` strobes
+are not framed and set no flag, and the next ``tbi_cpi`` starts a new CPI
+in the same corner-turn half without a second ``CPI_EARLY``. A late window of a CPI that a ``tbi_cpi`` has
 already ended is dropped without a second flag.
 
 .. list-table::
@@ -457,8 +486,7 @@ also a valid count: bit 7 tells them apart. The four copies of a column see
 the same samples and strobes, so they drop the same CPIs. After a CPI whose
 last window was late, send the next CPI's first ``tbi_pulse`` at least 340
 cycles after that CPI's last sample, or the pulse may find no free work
-buffer (``OVERRUN``) and the next CPI is dropped as well. Revision 4 keeps
-this rule. After such a CPI, or one that was dropped, drive each of the
+buffer (``OVERRUN``) and the next CPI is dropped as well. After such a CPI, or one that was dropped, drive each of the
 next CPI's second, third and fourth ``tbi_pulse`` at most 48 cycles before
 its window's first sample at the top copy. A continuous sample stream
 always does, since the strobe then falls between two samples. A next CPI
@@ -467,12 +495,6 @@ counted from the last window framed before it, is kept after any late,
 overrun or dropped CPI, and its reports leave in their usual slots counted
 from its own last sample. A reset of the compute domain clears both
 fields, and a reset of the register-port domain alone keeps them.
-
-Revision 3 (``IDENT`` 0x4B500003, release 1.5) drops a CPI only for its last
-window, and only when that CPI has all 16 windows. A CPI that lost a pulse
-to ``OVERRUN`` or that an early ``tbi_cpi`` ended still transforms its
-framed windows however late, so the next CPI can start late, be dropped or
-lose its first pulse (design review, R31).
 
 Window, threshold and ``APPLY``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,10 +525,9 @@ The next CPI is the first ``tbi_cpi`` that the copy takes after the write has
 been performed. The copy takes a ``tbi_cpi`` in the cycle after it is high at
 the copy's own input, and copies the CPI's parameters in the cycle after
 that. A write that the compute domain performs up to the cycle in which the
-CPI is taken sets the count of that CPI. ``COUNT`` reads 0 both before and
-after the first CPI following a compute reset: bit 13 tells the two apart.
-Revision 1 (``IDENT`` 0x4B500001) ignores writes to ``CPI_STATE``, and
-revisions 1 and 2 have no ``CPI_DROPPED`` or ``DROPPED_CPI``.
+CPI is taken sets the count of that CPI. ``COUNT`` reads 0 both before the first CPI following a compute
+reset and after it has been taken. Bits 8:4 tell the two apart: they read 0
+only until a window of that CPI is framed.
 
 Replica RAM
 ~~~~~~~~~~~
@@ -563,16 +584,21 @@ Requests that meet
      - the flag stays set
    * - ``tbi_pulse`` while a window is open
      - ignored, ``STROBE_IGNORED`` is set, framing continues
-   * - ``tbi_pulse`` and ``tbi_cpi`` while the last window of the previous CPI
-       is open
-     - both are ignored and ``STROBE_IGNORED`` is set, so the new CPI starts at
-       the next ``tbi_cpi``
+   * - ``tbi_pulse`` and ``tbi_cpi`` while any window is open
+     - both are ignored and ``STROBE_IGNORED`` is set (neither
+       ``WAVE_RESERVED`` nor ``CPI_EARLY``), so the new CPI starts at the
+       next ``tbi_cpi``, and a pending ``APPLY`` waits for the next
+       ``tbi_cpi`` that is taken
+   * - ``tbi_pulse``, with or without ``tbi_cpi``, in the cycle of a window's
+       last sample
+     - the window ends first, and the strobe is then taken as one after the
+       window: a ``tbi_cpi`` after a CPI's 16th window starts the next CPI in
+       the other half, one after an earlier window ends that CPI early, and a
+       plain ``tbi_pulse`` frames the next window or, after the 16th, sets
+       ``PULSE_EXTRA``
    * - a window that completes less than 2,380 cycles after the previous one
        (two range units)
      - its forward transform cannot start 32 cycles after it completed, so
        ``WINDOW_LATE`` is set and the transform starts when unit 0 is free.
-       If it would start 65 or more cycles late, revision 4 drops the window
-       and its CPI (Dropped CPIs). Revision 3 does so for a CPI's last window
-       only. In revision 2 that CPI's reports can be wrong from 80 cycles
-       late on, because the corner turn of its last pulse overlaps the
-       Doppler pass
+       If it would start 65 or more cycles late, the window and its CPI are
+       dropped (Dropped CPIs)

@@ -101,9 +101,8 @@ The Doppler pass reads the same corner-turn half from cycle 4,736, so the
 writer must be done by then. A last window that starts at most 64 cycles
 late ends its corner turn by cycle 4,723, 13 cycles before the Doppler pass.
 
-Revision 4 (``IDENT`` 0x4B500004, release 1.6) applies one rule to every
-window. A window that would start its forward transform 65 or more cycles
-late, that is 97 or more cycles after its own last sample, is not
+One rule applies to every window. A window that would start its forward
+transform 65 or more cycles late, that is 97 or more cycles after its own last sample, is not
 transformed. Unit 0 hands its buffer to unit 1 within two cycles, without
 a transform, and is then free. The buffer still passes unit 1 and the
 writer into its CPI's half, which the next CPI on that half writes over.
@@ -144,8 +143,7 @@ most 64 cycles late, keeps at most that lateness in its later windows and
 is kept, whatever the CPI before it did. Note that a CPI with one window 65
 or more cycles late is dropped even where its later windows would have
 caught up, as the first window of CPI 1 in the late-window run
-``first_late`` does. Revision 3 kept such a CPI. It is outside the operating
-condition.
+``first_late`` does. Such a CPI is outside the operating condition.
 
 The rule relies on these bounds. Windows complete at least 2,048 cycles
 apart, and no window waits for unit 0 longer than about 430 cycles, because
@@ -161,31 +159,25 @@ fifth window. A kept
 CPI's last window therefore never waits in unit 1 (design review, R39). The
 first
 window of the next CPI completes at least 2,048 cycles after the last sample
-of the CPI before, so it is never taken for that CPI's last window. A
-``tbi_cpi`` is never taken in the cycle in which a window completes, because
-that window is still open then, so a window's CPI is known from whether a
-``tbi_cpi`` came after it.
+of the CPI before, so it is never taken for that CPI's last window. A window
+ends in the cycle of its last sample, and a ``tbi_cpi`` in that cycle is
+taken after it, as the copies below the top one take it one to three cycles
+later. A window's CPI is therefore known from whether a ``tbi_cpi`` came in
+or after its completion cycle.
 
 The first strobe of the next CPI must come at least 340 cycles after the
 last sample of a CPI whose last window was late, or it can find no free
-buffer (design review, R28). Revision 4 keeps that rule as the interface
-description gives it, and adds a bound on how early the next three strobes
-may lead their windows (design review, R37). Without the discard of the
-loading window, a CPI dropped at an earlier window would also hold a buffer
-past that rule.
+buffer (design review, R28). The interface description gives that rule,
+and a bound on how early the next three strobes may lead their windows
+(design review, R37). Without the discard of the loading window, a CPI
+dropped at an earlier window would also hold a buffer past that rule.
 
-Revision 3 (``IDENT`` 0x4B500003, releases 1.4 and 1.5) applied the rule to
-a complete CPI's last window only. A CPI that had lost a pulse to
-``OVERRUN``, or that an early ``tbi_cpi`` ended, still transformed its framed
-windows however late they were, and passed that lateness on, so a next CPI
-inside the operating condition could be dropped or lose its first pulse.
-Revision 2 had no rule at all: from 80 cycles late on, its writer and the
-Doppler pass took one bank in one cycle and the CPI's reports were wrong
-(design review, R24). Revision 4 needs two range units. A one-unit build
-stops at elaboration with a message that names the reason, because earlier
-windows of a CPI can start in the same range of cycles as its last one
-there, and a lateness bound for one unit was not worked out (design review,
-R26).
+Without the rule, from 80 cycles late on, the writer and the Doppler pass
+take one bank in one cycle and the CPI's reports are wrong (design review,
+R24). The rule needs two range units. A one-unit build stops at elaboration
+with a message that names the reason, because earlier windows of a CPI can
+start in the same range of cycles as its last one there, and a lateness
+bound for one unit was not worked out (design review, R26).
 
 Post-CPI timeline
 ~~~~~~~~~~~~~~~~~
@@ -348,7 +340,11 @@ The wave select of the CPI sets the replica and the position of each pulse.
      - n / 2 (rounded down), stored for even n, added for odd n
      - 8
    * - 3
-     - reserved: the CPI is not framed and ``WAVE_RESERVED`` is set
+     - reserved: ``WAVE_RESERVED`` is set, the CPI being framed ends (with
+       ``CPI_EARLY`` and ``CPI_DROPPED`` if it is incomplete) and none
+       starts. The count does not advance, ``APPLY`` is not copied, no half
+       is taken, and later ``tbi_pulse`` strobes are not framed and set no
+       flag until the next valid ``tbi_cpi``
      -
      -
 
@@ -424,35 +420,33 @@ last window stops the post-CPI timeline of a CPI that has already completed.
    * - Case
      - Outcome
      - Flag
-   * - ``tbi_pulse`` while a window is open (a short window)
+   * - ``tbi_pulse`` while a window is open (a short window), up to the
+       cycle before its last sample
      - the strobe is ignored and framing continues
      - ``STROBE_IGNORED``
-   * - ``tbi_pulse`` with no free work buffer
+   * - a ``tbi_pulse`` that would be framed with no free work buffer
      - the pulse is not framed and does not count
      - ``OVERRUN``
    * - a 17th ``tbi_pulse`` without ``tbi_cpi``
      - the pulse is not framed
      - ``PULSE_EXTRA``
-   * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset, or after
-       revision 4 dropped the CPI being framed
+   * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset, or after the
+       CPI being framed was dropped
      - the pulse is not framed
      - none
-   * - ``tbi_cpi`` before 16 windows of the CPI completed, or in revision 4
-       the drop of an earlier window of the CPI
-     - the incomplete CPI is dropped without reports, and the new CPI refills
-       the same half. Revisions 3 and 4 also set ``CPI_DROPPED`` with that
-       CPI's count
+   * - ``tbi_cpi`` before 16 windows of the CPI completed, or the drop of an
+       earlier window of the CPI
+     - the incomplete CPI is dropped without reports, ``CPI_DROPPED`` is set
+       with its count, and the new CPI refills the same half
      - ``CPI_EARLY``
    * - ``tbi_wave`` = 3
-     - the CPI is not framed
+     - the CPI being framed ends and none starts (Corner turn and pair sums)
      - ``WAVE_RESERVED``
    * - a forward transform that cannot start 32 cycles after its window
        completed
-     - it starts when unit 0 is free. In revision 4, a window that would
-       start 65 or more cycles late is not transformed and its CPI is
-       dropped without reports (Late last window). Revision 3 applies this
-       to a CPI's last window only. In revision 2 the CPI's reports can be
-       wrong from 80 cycles late on (design review, R24)
+     - it starts when unit 0 is free. A window that would start 65 or more
+       cycles late is not transformed and its CPI is dropped without
+       reports (Late last window)
      - ``WINDOW_LATE``, and ``CPI_DROPPED`` for a dropped CPI
    * - a register write to a replica while that replica is busy
      - the write lands, and the CPIs that use the replica at that time may be
@@ -463,8 +457,16 @@ Resets
 ------
 
 ``rst_n`` resets the compute domain and ``reg_rst_n`` the register-port
-domain. Each is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. ``test_mode`` bypasses both synchronizers.
+domain. ``reg_rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer on ``reg_clk``. ``rst_n`` passes a two-stage
+synchronizer on ``clk`` at both of its edges, so the compute domain enters
+reset at the second rising edge of ``clk`` after the pin falls and leaves
+it at the second after the pin rises. Every clear of that domain then
+starts just after a ``clk`` edge, and the registers that drive the replica
+RAM's pin registers and clock gate, which have no reset, reset on that edge
+alone, so a reset in the middle of a replica write never writes a wrong
+word. ``rst_n`` must stay low for at least three rising edges of a running
+``clk``. ``test_mode`` bypasses both synchronizers.
 
 A reset of the compute domain alone stops all processing and returns every
 register of that domain to its reset value, including the window, threshold
@@ -1072,32 +1074,30 @@ outline above joins the limits as a goal. Every later RTL change needs a
 reason from a report, a review or a failing test, and a change of the
 architecture gets a row in the design review.
 
-Revision 2 is such a change (design review, R20). Writing ``CPI_STATE``
-sets the CPI count of the next CPI, so that the host can re-align a copy
-whose compute domain was reset alone, and ``IDENT`` reads 0x4B500002.
-Release 1.2 made it after tape-out as a metal-only change on the spare
-cells of its base. Release 1.3 folds it into ``rtl/`` and lays the block
-out anew, with the clock gates of the power section (design review, R21),
-which change no port in any cycle.
+Each such change is a revision, which ``IDENT`` names. A revision changes
+only what its row below gives, so elsewhere it equals the one before in
+every cycle at every port, ``IDENT`` aside.
 
-Revision 3 (design review, R24) drops a CPI whose last window would start
-65 or more cycles late, and ``IDENT`` reads 0x4B500003. Release 1.4 makes it
-as a metal-only change on release 1.3's base: ``rtl/`` stays revision 2,
-and ``eco/rtl.patch`` holds the change (``runs/eco_1_4.rst``). Inside the
-operating condition revision 3 equals revision 2 in every cycle at every
-port, ``IDENT`` aside.
+.. list-table::
+   :header-rows: 1
 
-Release 1.5 folds revision 3 into ``rtl/``, the testbench and the model,
-and lays the block out anew for the 135 MHz grade (Speed grades). It makes
-no RTL change for timing.
-
-Revision 4 (design review, R31 and R36 onwards) drops every window that
-would start 65 or more cycles late, with its CPI where that CPI could still
-report (Late last window), and ``IDENT`` reads 0x4B500004. Release 1.6 makes
-it as a metal-only change on release 1.5's base, signed off at the
-117.5 MHz grade; it misses the 135 MHz grade in metal by 0.574 ns:
-``rtl/``, the testbench and the model stay revision 3, and ``eco/rtl.patch``,
-``eco/bench.patch`` and ``eco/tests.patch`` hold the change
-(``runs/eco_1_6.rst``). Where every window completes at least 2,380 cycles
-after the one before, no window starts late, so there revision 4 equals
-revision 3 in every cycle at every port, ``IDENT`` aside.
+   * - Revision, ``IDENT``
+     - Change
+     - Releases
+   * - 2, 0x4B500002
+     - writing ``CPI_STATE`` sets the count of the next CPI (design review,
+       R20)
+     - 1.2 in metal, 1.3
+   * - 3, 0x4B500003
+     - a CPI whose last window would start 65 or more cycles late is dropped
+       (R24)
+     - 1.4 in metal, 1.5
+   * - 4, 0x4B500004
+     - every window that would start 65 or more cycles late is dropped, with
+       its CPI where that CPI could still report (R31, R36 to R40)
+     - 1.6 in metal, 117.5 MHz only
+   * - 5, 0x4B500005
+     - a strobe in the cycle of a window's last sample is taken after that
+       window, the compute reset asserts on a ``clk`` edge, and a write is
+       acknowledged with read data 0 (R41 to R43)
+     - 1.7, both grades
