@@ -13,7 +13,10 @@ R31 from the late-window sweep of revision 3, and R32 to R35 from one
 fresh review of the plan for the 135 MHz grade (specification, Clocking
 budget at 7.40 ns), with the first layouts at 7.40 ns. R36 to R40 came from
 one fresh review of the revision 4 plan (specification, Late last window)
-against its RTL, by cases worked cycle by cycle and simulated.
+against its RTL, by cases worked cycle by cycle and simulated. R41 to R44
+were found in releases 1.5 and 1.6 after layout, by cases worked against the
+interface description and the integration notes, and are mended in
+revision 5 on a new base (release 1.7).
 Where the design already handled such a case, the fix column says so and the
 case got a directed test. The last column names the bench run (``+test=NAME``
 of the top-level testbench) or the flow run that covers the fault. The status of each run is in the README's
@@ -492,3 +495,45 @@ results table.
      - minor
      - The specification states that the early CPI's count is taken.
      - the sequencer's unit test
+   * - R41
+     - The top copy of a column got ``tbi_pulse`` with ``tbi_cpi`` in the
+       cycle of the 16th window's last sample, which the arrival rule
+       allows. The strobe counted as one inside an open window: the copy set
+       ``STROBE_IGNORED`` and lost CPI n+1, while the copies below took it
+       one to three cycles later. A plain ``tbi_pulse`` there lost one pulse.
+     - serious
+     - A window ends in the cycle of its last sample, ahead of a strobe in
+       that cycle. The load pointer, the free-buffer test, the new CPI's
+       half, ``CPI_EARLY``, ``PULSE_EXTRA``, the drop and the discard all
+       see that order, and a window's CPI is judged from its completion
+       cycle.
+     - ``tests/late_window`` runs ``*_at_last``, ``tests/chain``
+       ``cpi_at_last`` and ``pulse_at_last``
+   * - R42
+     - A compute reset whose clear reached ``host_addr`` and ``host_wdata``
+       0.3 ns before the replica RAM's launch edge and ``host_req`` 0.2 ns
+       after it wrote 0 into ``REPLICA_A[0]`` with no flag. The RAM's pin
+       registers have no reset, and no timing check covers a clear's
+       assertion.
+     - serious
+     - ``rst_n`` asserts on a ``clk`` edge through its synchronizer, and
+       the registers that drive the replica RAM's pin registers and clock
+       gate reset on that edge alone, with the gates held open in reset.
+     - ``tests/unit`` ``tb_replica_reset``, and the reset assertion check on
+       the routed layout
+   * - R43
+     - A write of ``WINDOW[3]`` was acknowledged with ``reg_rdata``
+       0x00007FFF, the register's old value.
+     - minor
+     - A write of a local register returns read data 0.
+     - the bench's port monitor in every run, and ``tb_regs`` and
+       ``tb_cfg_port``
+   * - R44
+     - Release 1.5, the 135 MHz part, is revision 3, so a CPI inside the
+       operating condition after an overrun CPI was dropped (R31). Revision
+       4 missed 7.40 ns in metal.
+     - serious
+     - Revision 5 holds revision 4's rule and is laid out anew, signed off
+       at both grades.
+     - ``tests/late_window`` ``carry_overrun`` and ``carry_drop``, and the
+       sign-off at 7.40 ns

@@ -62,24 +62,20 @@ Test and equivalence
   against a model of the rule.
 * A late forward start in the ``jitter`` run shows only as
   ``WINDOW_LATE``, since the last window is kept up to 64 cycles late.
-  Revision 3 drops a CPI whose last window would start 65 or more cycles
-  late (design review, R24). The release 1.3 layout and ``rtl/`` stay
-  revision 2, where such a CPI can send wrong reports.
-* Revision 4 (release 1.6, metal-only) drops every window that would
-  start 65 or more cycles late, so a next CPI inside the operating
-  condition no longer inherits lateness (design review, R31). In revision
-  3, which ``rtl/`` and release 1.5 hold, ``carry_drop`` and
-  ``carry_overrun`` stay known misses. Both revisions still need the next
-  CPI's first strobe at least 340 cycles after a late CPI's last sample
-  (R28), and revision 4 also bounds the lead of its next three strobes at
-  48 cycles (R37). Both bounds were found by directed runs of
-  ``tests/late_window`` and a probe of one plan each, not by proof.
+* The next CPI's first strobe must come at least 340 cycles after a late
+  CPI's last sample (R28), and its next three strobes may lead their
+  windows by at most 48 cycles (R37). Both bounds were found by directed
+  runs of ``tests/late_window`` and a probe of one plan each, not by proof.
+* The strobe in the cycle of a window's last sample (R41) is placed by
+  eight late-window runs and two chained runs, at lead 4 with the
+  ``workload`` case. No stress run and no netlist run places one there, and
+  none places one after a CPI that lost a pulse.
 * The bench cannot place a last window's drop and an early ``tbi_cpi`` in
   one cycle (R40), which only the sequencer's unit test runs. Flags are
   checked with 8 cycles of slack, so the cycle in which ``CPI_EARLY`` or
   ``CPI_DROPPED`` rises is not checked at the ports.
-* Revision 3 leaves its rule out of a one-range-unit build (R26).
-  Revision 4 refuses to elaborate one (``tests/unit/run_one_unit.sh``). No
+* A one-range-unit build refuses to elaborate, since the late-window rule
+  was not worked out for it (R26, ``tests/unit/run_one_unit.sh``). No
   one-unit build was simulated.
 * The sign-off's bench takes twelve runs, so the bench's ``late_kept`` and
   ``late_dropped`` runs run only in the unmutated check of
@@ -151,50 +147,25 @@ Chained copies and the CPI count
   window and threshold that it gave the other copies, because reads return
   the staging values.
 
-Spare cells and the metal-only change
--------------------------------------
+Spare cells and resets
+----------------------
 
-* The spare flip-flops are off the scan chains, so logic that a later
-  change builds on one is tested in function only. Revision 4's ten new
-  registers (the lateness LFSR, ``due_late``, ``due_same`` and
-  ``discard``) are therefore off the chains in release 1.6. ``reg_clk`` has
-  no spare flip-flop.
-* ``eco/derive_patch.py`` finds the changed registers and checks its patch
-  by random simulation (1,048,576 vectors), not by proof. A leaf that
-  matches the new netlist by its values can differ in states that no
-  vector hits, and one such patch of revision 3 left the equivalence proof
-  without an answer. The patched layout is proved against the new netlist
-  and the patched RTL by the sign-off's ``equiv`` and ``rtl`` checks and by
-  ``make eco-equivalence``, which names the spare flip-flops in use after
-  their registers in its copy of the netlist.
-* Release 1.2's change rewired 27 nets and release 1.4's 113, both on
-  Metal1 to Metal5 and Via1 to Via4, so nine masks changed each time. No
-  lower metal was held, because every touched net's old wiring is taken up
-  whole and routed again.
-* Release 1.4 built revision 3's new registers on spare flip-flops off the
-  scan chains. Release 1.5 synthesizes them with the rest of the RTL, so
-  they are on the chains there.
-* The ECO stage times the touched nets on the router's extraction and the
-  others on the base's sign-off parasitics (``make eco-timing``). The ECO's
-  whole sign-off run extracts the ECO'd layout itself.
-* The metal-only procedure starts from release 1.5's base, whose digests
-  are in ``runs/eco_base.sha256``, and signs a change off at both grades
-  (``signoff/kippen_pcd_eco.toml``, ``signoff/kippen_pcd_eco_135.toml``).
-* Revision 4 misses the 135 MHz grade in metal: at 7.40 ns its ECO'd
-  layout fails setup at slow by 0.574 ns on six endpoints, on paths
-  through spares 300 to 600 um from the sequencer (``runs/eco_1_6.rst``).
-  The whole run of ``signoff/kippen_pcd_eco_135.toml`` fails its ``slack``
-  check, and ``make signoff`` and ``make release`` report it. Release 1.6
-  is signed off at 117.5 MHz only, and the 135 MHz grade stays revision 3
-  (release 1.5) until a new base folds revision 4 in (design review,
-  R35).
-* The spare mapping orders the gates by the base slack of the registers
-  that they feed and shortens their wires by a greedy search. It does not
-  time the paths that the patch itself creates, such as
-  ``due_running`` to ``unit0_step[1]`` in release 1.6.
-* The GDS of a rebuilt base differs from the recorded one in the dates of
-  writing in its headers. ``make check-base`` compares it by a digest that
-  leaves them out, and the DEF and the routed database byte for byte.
+* The 500 spare cells are off the scan chains, so logic that a later
+  metal-only change builds on a spare flip-flop is tested in function only.
+  ``reg_clk`` has no spare flip-flop. The scripts of release 1.6's
+  metal-only change stand at tag ``v1.6``.
+* The compute reset asserts on a ``clk`` edge (R42). The sign-off times
+  neither a clear's assertion nor the clear arcs, so the project's own
+  check (``make check-reset-assert``) turns them on and finds no path from
+  a clear into the replica RAM's pin registers or clock gate. It does not
+  time clear paths into the other registers without reset, such as the
+  pin registers of the work and corner-turn RAMs, whose content a compute
+  reset discards.
+* For the two ``clk`` edges before the compute reset acts, the domain runs
+  on, and at power-up on whatever state it starts in. The benches hold the
+  RTL's assertions over those edges, and no RAM content is kept over
+  power-up. ``rst_n`` must stay low for at least three rising edges of a
+  running ``clk``.
 
 Power
 -----
