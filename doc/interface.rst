@@ -251,8 +251,8 @@ The port is a four-phase level handshake on ``reg_clk``.
 1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``, and holds all four until it sees ``reg_ack`` high.
 2. The port performs the access in the compute domain and raises ``reg_ack``
-   at the 4th to 8th rising edge of ``reg_clk`` after the one at which
-   ``reg_req`` is first high.
+   at the 4th to 8th rising edge of ``reg_clk`` after you raise
+   ``reg_req``.
    For a read, ``reg_rdata`` is valid from that edge while ``reg_ack`` is high,
    and for a write it is 0.
 3. The host lowers ``reg_req``.
