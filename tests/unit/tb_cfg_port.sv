@@ -541,6 +541,34 @@ module tb_cfg_port;
     end
   endtask
 
+  // write every named register and two unused addresses, and check the read
+  // data that comes with each acknowledge
+  task automatic write_ack_case(input string name, input logic [9:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    access(1'b1, addr, wdata, rdata);
+    check($sformatf("reg_rdata with the acknowledge of a write of %s (%h)", name, addr), rdata, 32'd0);
+  endtask
+
+  task automatic write_acknowledges();
+    $display("port: read data of write acknowledges");
+    host_delay = 5;
+    for (int p = 0; p < 16; p++) begin
+      write_ack_case($sformatf("WINDOW[%0d]", p), 10'h200 + 10'(p), window_value(p));
+    end
+    write_ack_case("THRESHOLD", 10'h210, 32'h0000_0ABC);
+    write_ack_case("CONTROL", 10'h211, 32'd1);
+    pulse_status(6'b00_0101);
+    write_ack_case("STATUS", 10'h212, 32'h0000_00FF);
+    write_ack_case("CPI_STATE", 10'h213, 32'h0000_000F);
+    write_ack_case("IDENT", 10'h214, 32'hFFFF_FFFF);
+    write_ack_case("REPLICA_A[7]", 10'h007, {8'd0, replica[9'h007]});
+    write_ack_case("REPLICA_B[7]", 10'h107, {8'd0, replica[9'h107]});
+    write_ack_case("unused", 10'h215, 32'hFFFF_FFFF);
+    write_ack_case("unused", 10'h3FF, 32'hFFFF_FFFF);
+    expect_reg(10'h211, 32'd1);
+    expect_reg(10'h214, 32'h4B50_0004);
+  endtask
+
   task automatic run_all(input realtime clk_period, input realtime reg_period);
     logic [31:0] rdata;
     clk_half = clk_period / 2;
@@ -571,6 +599,7 @@ module tb_cfg_port;
     write_reg(10'h211, 32'd1);
     expect_reg(10'h211, 32'd1);
     expect_reg(10'h215, 32'd0);
+    write_acknowledges();
     for (int k = 0; k < 512; k += 17) begin
       host_delay = k % 70;
       write_reg(10'(k), 32'h00A5_0000 + 32'(k));

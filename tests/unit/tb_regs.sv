@@ -211,6 +211,30 @@ module tb_regs;
     expect_reg(10'h214, 32'h4B50_0005);
     expect_reg(10'h211, 32'd0);
 
+    $display("regs: read data of write completions");
+    begin
+      logic [9:0] targets [24] = '{10'h200, 10'h201, 10'h202, 10'h203, 10'h204, 10'h205, 10'h206, 10'h207,
+                                   10'h208, 10'h209, 10'h20A, 10'h20B, 10'h20C, 10'h20D, 10'h20E, 10'h20F,
+                                   10'h210, 10'h211, 10'h212, 10'h213, 10'h214, 10'h215, 10'h3FF, 10'h103};
+      logic [31:0] values [24];
+      for (int i = 0; i < 24; i++) begin
+        values[i] = (i == 17) ? 32'd0 : 32'h0000_7FFF;
+      end
+      values[16] = 32'h0000_00C0;
+      values[23] = {8'd0, replica[9'h103]};
+      @(posedge clk);
+      #1;
+      status_set = 6'b00_0011;
+      @(posedge clk);
+      #1;
+      status_set = 6'd0;
+      values[18] = 32'h0000_0003;
+      for (int i = 0; i < 24; i++) begin
+        access(1'b1, targets[i], values[i], rdata);
+        check($sformatf("acc_rdata with the completion of a write of %h", targets[i]), rdata, 32'd0);
+      end
+    end
+
     $display("regs: window and threshold");
     staged = window_of(16'h1200);
     for (int p = 0; p < 16; p++) begin
