@@ -47,6 +47,7 @@ logic [11:0] staged_threshold = THRESHOLD_RESET;
 logic ack_last = 1'b0;
 logic req_last = 1'b0;
 logic [31:0] rdata_last = '0;
+bit write_rdata_seen = 1'b0;
 
 task automatic host_acquire();
   while (host_lock)
@@ -252,8 +253,16 @@ always @(posedge reg_clk) begin
         fail("reg_ack fell while reg_req was still high");
       if (ack_last && reg_ack === 1'b1 && reg_we === 1'b0 && reg_rdata !== rdata_last)
         fail("reg_rdata changed while reg_ack stayed high");
+
+      // one message for each write acknowledge whose read data is not 0
+      if (reg_ack === 1'b1 && reg_we === 1'b1 && reg_rdata !== 32'h0 && !write_rdata_seen) begin
+        fail($sformatf("reg_rdata is %08h with the acknowledge of a write of %03h, expected 0", reg_rdata, reg_addr));
+        write_rdata_seen = 1'b1;
+      end
     end
   end
+  if (reg_ack !== 1'b1)
+    write_rdata_seen = 1'b0;
   ack_last = reg_ack === 1'b1;
   req_last = reg_req === 1'b1;
   rdata_last = reg_rdata;
