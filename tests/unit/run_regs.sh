@@ -1,5 +1,5 @@
 #!/bin/sh
-# Register, port, wrapper, sequencer and smoke unit tests
+# Register, port, wrapper, sequencer, smoke and replica reset unit tests
 #
 # Usage: run_regs.sh [BUILD_DIR]
 # Builds each testbench with Verilator into BUILD_DIR (build/regs by
@@ -11,7 +11,7 @@ mkdir -p "$build"
 status=0
 
 for bench in regs:tb_regs cfg_port:tb_cfg_port sram_wrappers:tb_sram_wrappers \
-             sequencer:sequencer_tb smoke:smoke_tb; do
+             sequencer:sequencer_tb smoke:smoke_tb replica_reset:tb_replica_reset; do
   list=${bench%%:*}
   top=${bench##*:}
   echo "unit: building $top"
