@@ -1070,13 +1070,31 @@ module kippen_pcd_chain_tb;
   // Assert the reset copy's rst_n and watch its ports.
   task automatic assert_compute(input string when);
     copy_rst_n[RESET_COPY] = 1'b0;
+    $display("[%0d] copy %0d: rst_n asserted %s, reg_ack %b", cycle, RESET_COPY, when, reg_ack[RESET_COPY]);
+    fork
+      enter_compute_reset();
+    join_none
+  endtask
+
+  // The synchronizer puts the domain into reset just after the second clk
+  // edge that samples rst_n low, and a shorter pulse leaves it running. The
+  // checks of a domain in reset and the cut of its reports start there.
+  task automatic enter_compute_reset();
+    repeat (2) begin
+      @(posedge clk);
+      if (copy_rst_n[RESET_COPY] !== 1'b0) begin
+        $display("[%0d] copy %0d: rst_n rose before its compute domain entered reset", cycle, RESET_COPY);
+        return;
+      end
+    end
+    #1.0;
     compute_blocked = 1'b1;
     compute_assert_edge = reg_edges;
     if (cut_cycle < 0)
       cut_cycle = cycle;
     if (wrong != "first")
       shadow_threshold[RESET_COPY] = THRESHOLD_RESET;
-    $display("[%0d] copy %0d: rst_n asserted %s, reg_ack %b", cycle, RESET_COPY, when, reg_ack[RESET_COPY]);
+    $display("[%0d] copy %0d: compute domain in reset", cycle, RESET_COPY);
   endtask
 
   // Release the reset copy's rst_n and time the acknowledge of a request that
