@@ -23,6 +23,7 @@ module tb_replica_reset;
   logic        rst_n = 1'b1;
   logic        reg_clk = 1'b0;
   logic        reg_rst_n = 1'b1;
+  logic        test_mode = 1'b0;
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
   logic [9:0]  reg_addr = '0;
@@ -70,7 +71,7 @@ module tb_replica_reset;
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (9'd0),
     .scan_out  (scan_out)
@@ -106,11 +107,13 @@ module tb_replica_reset;
     end
   end
 
-  // Model the skew of the reset tree. Each register of the replica path keeps
-  // its value for its own delay after the synchronizer's output falls, then
-  // takes its reset value. The force is released while the reset still
-  // holds the register at that value.
-  `define SKEWED_CLEAR(NAME, PATH, WIDTH, DELAY)                          \
+  // Model the skew of the reset tree. Each register of the replica path that
+  // clears asynchronously keeps its value for its own delay after the
+  // synchronizer's output falls, then takes its reset value. The force is
+  // released while the reset still holds the register at that value. A
+  // register that resets on the clk edge is left alone, because its clear
+  // comes through its data input and the reset tree's skew is timed there.
+  `define SKEWED_CLEAR(NAME, PATH, WIDTH, INDEX)                          \
     logic [WIDTH-1:0] NAME``_before;                                      \
     logic [WIDTH-1:0] NAME``_hold;                                        \
     always @(PATH) begin                                                  \
@@ -119,32 +122,47 @@ module tb_replica_reset;
       end                                                                 \
     end                                                                   \
     always @(negedge dut.core_rst_n) begin                                \
-      if (DELAY > 0.0) begin                                              \
+      if (classifying) begin                                              \
+        #(0.05);                                                          \
+        if (NAME``_before !== '0 && PATH === '0) begin                    \
+          cleared_seen[INDEX] = 1'b1;                                     \
+        end                                                               \
+        if (NAME``_before !== '0 && PATH === NAME``_before) begin         \
+          held_seen[INDEX] = 1'b1;                                        \
+        end                                                               \
+      end else if (clear_delay[INDEX] > 0.0 && async_clear[INDEX]) begin  \
         NAME``_hold = NAME``_before;                                      \
         force PATH = NAME``_hold;                                         \
-        #(DELAY);                                                         \
+        #(clear_delay[INDEX]);                                            \
         NAME``_hold = '0;                                                 \
         #(0.01);                                                          \
         release PATH;                                                     \
       end                                                                 \
     end
 
-  // Delays of the clear in ns, one profile a row: host_addr, host_wdata,
-  // host_req, host_we, host_wait, host_ack.
+  // Delays of the clear in ns, one profile a row, in the order of the
+  // registers below.
+  localparam int REGISTERS = 6;
   localparam int PROFILES = 3;
-  localparam realtime CLEAR_DELAYS [PROFILES][6] = '{
+  string   register_names [REGISTERS] = '{"host_addr", "host_wdata", "host_req", "host_we", "host_wait",
+                                         "host_ack"};
+  localparam realtime CLEAR_DELAYS [PROFILES][REGISTERS] = '{
     '{0.0, 0.0, 0.5, 0.5, 0.0, 0.0},
     '{0.0, 0.0, 0.5, 0.5, 0.3, 0.4},
     '{0.5, 0.5, 0.0, 0.0, 0.2, 0.0}
   };
-  realtime clear_delay [6];
+  realtime clear_delay [REGISTERS];
+  bit      classifying = 1'b0;
+  bit      async_clear [REGISTERS];
+  bit      cleared_seen [REGISTERS];
+  bit      held_seen [REGISTERS];
 
-  `SKEWED_CLEAR(host_addr, dut.u_regs.host_addr, 9, clear_delay[0])
-  `SKEWED_CLEAR(host_wdata, dut.u_regs.host_wdata, 24, clear_delay[1])
-  `SKEWED_CLEAR(host_req, dut.u_regs.host_req, 1, clear_delay[2])
-  `SKEWED_CLEAR(host_we, dut.u_regs.host_we, 1, clear_delay[3])
-  `SKEWED_CLEAR(host_wait, dut.u_replica_ram.host_wait, 2, clear_delay[4])
-  `SKEWED_CLEAR(host_ack, dut.u_replica_ram.host_ack, 1, clear_delay[5])
+  `SKEWED_CLEAR(host_addr, dut.u_regs.host_addr, 9, 0)
+  `SKEWED_CLEAR(host_wdata, dut.u_regs.host_wdata, 24, 1)
+  `SKEWED_CLEAR(host_req, dut.u_regs.host_req, 1, 2)
+  `SKEWED_CLEAR(host_we, dut.u_regs.host_we, 1, 3)
+  `SKEWED_CLEAR(host_wait, dut.u_replica_ram.host_wait, 2, 4)
+  `SKEWED_CLEAR(host_ack, dut.u_replica_ram.host_ack, 1, 5)
 
   // note that the compute domain entered reset
   always @(negedge dut.core_rst_n) begin
@@ -209,7 +227,10 @@ module tb_replica_reset;
   endfunction
 
   function automatic string offset_text(input realtime offset);
-    return $sformatf("%s%.1f", offset > 0.0 ? "+" : "", offset);
+    if (offset > 0.0) begin
+      return $sformatf("+%.1f", offset);
+    end
+    return $sformatf("%.1f", offset);
   endfunction
 
   function automatic logic [23:0] pattern(input logic [8:0] word);
@@ -394,13 +415,62 @@ module tb_replica_reset;
              failed_offsets > 0 ? {":", failed_list, " ns"} : "");
   endtask
 
+  // Find which registers clear asynchronously. With test_mode high the pin
+  // reaches the domain at once, so rst_n falls in mid-cycle, 2 ns after an
+  // edge, once while the write waits for its start and once while it is
+  // being acknowledged, when each register holds a value other than 0.
+  task automatic classify();
+    bit    passed;
+    string outcome;
+    string kinds;
+
+    cleared_seen = '{default: 1'b0};
+    held_seen = '{default: 1'b0};
+    classifying = 1'b1;
+    test_mode = 1'b1;
+    for (int point = 0; point < 2; point++) begin
+      trial(2.0 + 4.0 * CLK_HALF * point, passed, outcome);
+      if (!passed) begin
+        $display("ERROR replica reset: mid-cycle reset %0d with test_mode high: %s", point, outcome);
+        errors++;
+      end
+    end
+    test_mode = 1'b0;
+    classifying = 1'b0;
+    kinds = "";
+    for (int index = 0; index < REGISTERS; index++) begin
+      async_clear[index] = cleared_seen[index];
+      if (cleared_seen[index] == held_seen[index]) begin
+        $display("ERROR replica reset: %s neither clears at once nor holds in a mid-cycle reset, or does both",
+                 register_names[index]);
+        errors++;
+      end
+      if (async_clear[index]) begin
+        kinds = {kinds, " ", register_names[index], " at once,"};
+      end else begin
+        kinds = {kinds, " ", register_names[index], " on the edge,"};
+      end
+    end
+    $display("replica reset: registers clear%s", kinds.substr(0, kinds.len() - 2));
+    if (async_clear.sum() with (int'(item)) == 0) begin
+      $display("replica reset: no register of the replica path clears at once, so the skew acts on none");
+    end
+  endtask
+
   initial begin
+    bit    passed;
+    string outcome;
 
     // fill the array with distinct words
     for (int line = 0; line < 256; line++) begin
       expected[line] = {pattern(9'(line)), pattern(9'(256 + line))};
       dut.u_replica_ram.u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[line] = expected[line];
     end
+
+    $display("replica reset: calibration without a reset");
+    calibrated_launch = -1.0;
+    trial(-2000.0, passed, outcome);
+    classify();
 
     for (int profile = 0; profile < PROFILES; profile++) begin
       clear_delay = CLEAR_DELAYS[profile];
