@@ -52,9 +52,9 @@ function automatic longint report_slot(input int r, input logic [31:0] data);
   return rc_last_sample[r] + REPORT_OFFSET + 129 * int'(data[27:24]) + int'(data[23:17]);
 endfunction
 
-// A compute reset cuts the reports of every open CPI. The report register may
-// or may not load in the cycle of the assertion, so slots within one cycle of
-// the cut are free either way.
+// A compute reset cuts the reports of every open CPI at the cycle in which
+// the domain enters reset. The report register may or may not load in that
+// cycle, so slots within one cycle of the cut are free either way.
 function automatic void cut_reports(input longint at);
   for (int r = 0; r < run_cpis; r++) begin
     if (!rc_closed[r] && rc_cut[r] < 0)
@@ -199,6 +199,24 @@ function automatic longint largest_latency();
   return largest;
 endfunction
 
+// The compute domain enters reset just after the second clk edge that
+// samples rst_n low and leaves it just after the second that samples it high.
+// The bench follows rst_n by the same rule, so a report may still leave in
+// the two cycles after rst_n falls.
+logic core_sampled = 1'b0;
+logic core_running = 1'b0;
+
+always @(posedge clk) begin
+  core_sampled <= rst_n;
+  core_running <= core_sampled;
+end
+
+// cycle of the first clk edge at which the domain is in reset, for a fall
+// of rst_n now, between two edges
+function automatic longint reset_entry_cycle();
+  return cycle + 2;
+endfunction
+
 // clk-domain monitor
 always @(posedge clk) begin
   // last sample of a checked CPI
@@ -220,7 +238,7 @@ always @(posedge clk) begin
     if (rpt_valid === 1'b1) begin
       if ($isunknown(rpt_data))
         fail("rpt_data is unknown while rpt_valid is high");
-      if (rst_n !== 1'b1)
+      if (core_running !== 1'b1)
         fail("report during compute reset");
       check_report(rpt_data, cycle);
     end
