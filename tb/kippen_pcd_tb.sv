@@ -114,9 +114,16 @@ module kippen_pcd_tb;
   // A two-state simulator starts the reset synchronizers at 0, so only the
   // second pulse gives a falling edge inside, which registers behind a closed
   // clock gate need.
+  // The compute reset acts at the second clk edge that samples rst_n low,
+  // and a four-state simulator sees unknown enables before it, so the
+  // design's own assertions wait for that edge.
   initial begin
+    $assertoff;
     #1.0;
     rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1.0;
+    $asserton;
   end
 
   initial begin
