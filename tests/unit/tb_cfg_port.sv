@@ -75,11 +75,20 @@ module tb_cfg_port;
   int           raised_after = 0;
   int           waited_min;
   int           waited_max;
+  bit           pulse_watch = 1'b0;
+  realtime      pulse_edges [$];
+  int           low_edges;
+  bit           domain_reset;
+  int           pulses_reset = 0;
+  int           pulses_filtered = 0;
 
   always #(clk_half) clk = ~clk;
   always #(reg_half) reg_clk = ~reg_clk;
 
-  kp_reset_sync u_rst_sync (
+  // synchronize the resets as the top does
+  kp_reset_sync #(
+    .ASSERT_ON_EDGE (1'b1)
+  ) u_rst_sync (
     .clk       (clk),
     .rst_n_in  (rst_pin_n),
     .test_mode (1'b0),
@@ -356,19 +365,66 @@ module tb_cfg_port;
     check($sformatf("across compute reset, phase %0d ps, length %0d ps", phase_ps, length_ps), rdata, want);
   endtask
 
-  // reset the compute side with the port idle and access it at once
+  // count the clk edges that sample the compute reset pin low, and note
+  // whether the domain behind the synchronizer entered reset
+  always @(posedge clk) begin
+    if (pulse_watch) begin
+      pulse_edges.push_back($realtime);
+      if (rst_pin_n === 1'b0) begin
+        low_edges++;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (pulse_watch) begin
+      domain_reset = 1'b1;
+    end
+  end
+
+  // Reset the compute side with the port idle and access it at once. The
+  // domain enters reset only when two clk edges sample the pin low, and
+  // keeps the window value it had otherwise.
   task automatic compute_reset_idle(input int length_ps);
     logic [31:0] rdata;
     int          cycles;
+    realtime     fell_at;
+    realtime     rose_at;
+    bit          on_edge;
+    write_reg(10'h20A, 32'h0000_2A0A);
     @(posedge reg_clk);
+    pulse_edges.delete();
+    low_edges = 0;
+    domain_reset = 1'b0;
+    pulse_watch = 1'b1;
     #(length_ps * 1ps % 7000 * 1ps);
     rst_pin_n = 1'b0;
+    fell_at = $realtime;
     #(length_ps * 1ps);
     rst_pin_n = 1'b1;
+    rose_at = $realtime;
+    repeat (3) @(posedge clk);
+    pulse_watch = 1'b0;
+    on_edge = 1'b0;
+    foreach (pulse_edges[i]) begin
+      if (pulse_edges[i] == fell_at || pulse_edges[i] == rose_at) begin
+        on_edge = 1'b1;
+      end
+    end
+    if (!on_edge && domain_reset != (low_edges >= 2)) begin
+      $display("ERROR %t: a compute reset pulse of %0d ps sampled low by %0d clk edges %s the domain", $realtime,
+               length_ps, low_edges, domain_reset ? "reset" : "did not reset");
+      errors++;
+    end
+    if (domain_reset) begin
+      pulses_reset++;
+    end else begin
+      pulses_filtered++;
+    end
     raise(1'b0, 10'h1F0, 32'd0);
     finish(rdata, cycles);
     check("first access after compute reset", rdata, {8'd0, replica[9'h1F0]});
-    expect_reg(10'h20A, 32'h0000_7FFF);
+    expect_reg(10'h20A, domain_reset ? 32'h0000_7FFF : 32'h0000_2A0A);
   endtask
 
   // measure the handshake latency of local reads
@@ -623,6 +679,8 @@ module tb_cfg_port;
     for (int length = 1_000; length < 200_000; length += 23_000) begin
       compute_reset_idle(length);
     end
+    $display("port: %0d idle compute reset pulses reset the domain so far, %0d left it running", pulses_reset,
+             pulses_filtered);
   endtask
 
   initial begin
