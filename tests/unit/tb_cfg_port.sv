@@ -622,7 +622,7 @@ module tb_cfg_port;
     write_ack_case("unused", 10'h215, 32'hFFFF_FFFF);
     write_ack_case("unused", 10'h3FF, 32'hFFFF_FFFF);
     expect_reg(10'h211, 32'd1);
-    expect_reg(10'h214, 32'h4B50_0004);
+    expect_reg(10'h214, 32'h4B50_0005);
   endtask
 
   task automatic run_all(input realtime clk_period, input realtime reg_period);
