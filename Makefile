@@ -11,7 +11,7 @@ include tools/views.mk
 include tools/handoff.mk
 include tools/count.mk
 
-.PHONY: test ci model cases unit chain chain-sim function function-135 design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture signoff release drc-extra check-reset-assert check-reset-assert-negative
+.PHONY: test ci model cases unit chain chain-sim function function-135 design-135 check-design-135 check-capture check-capture-negative netlist-tests early spare-report placed-gate layout-check readme-picture spare-picture signoff release drc-extra check-reset-assert check-reset-assert-negative
 
 # Everything that CI runs, with one summary line at the end
 test: ci
@@ -62,6 +62,13 @@ layout-check: check-layout
 # the DEF: macros labelled, cells as boxes, signal wiring left out
 readme-picture: final-def
 	python3 $(PROJECT_DIR)/flow/picture_layout.py --def $(RESULTS)/6_final.def --png $(PROJECT_DIR)/runs/layout.png --width 640 \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+# Picture of the spare cells of the routed layout, for a later metal-only
+# change
+spare-picture: final-def
+	python3 $(PROJECT_DIR)/flow/picture_layout.py --def $(RESULTS)/6_final.def --png $(PROJECT_DIR)/runs/spares.png \
+	  --width 1280 --spares spare_ \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # The views include the constraints of each mode, the parasitics of each
