@@ -321,8 +321,9 @@ run. Edges are counted from the moment the pin rises or falls.
      - unchanged
    * - ``reg_ack``, ``reg_rdata``
      - an access that the compute domain performed before the reset can still
-       be acknowledged up to the second ``reg_clk`` edge after ``rst_n`` falls.
-       After that no acknowledge rises until ``rst_n`` rises. A request held by
+       be acknowledged up to the second ``reg_clk`` edge after the domain
+       enters reset, at the second ``clk`` edge after ``rst_n`` falls. After
+       that no acknowledge rises until ``rst_n`` rises. A request held by
        the reset is acknowledged at most 10 ``reg_clk`` cycles after ``rst_n``
        rises, with the read data after the reset
      - ``reg_ack`` stays low up to the second ``reg_clk`` edge after
