@@ -71,7 +71,7 @@ mutate() {
       edit kp_sequencer.sv "s/start_too_late = !SINGLE & post_running$/start_too_late = !SINGLE/"
       ;;
     drop_keeps_post_running)
-      edit kp_sequencer.sv "/if (fwd_drop) begin/{n;/post_running <= 1'b0;/d;}"
+      edit kp_sequencer.sv "/if (last_drop) begin/{n;/post_running <= 1'b0;/d;}"
       ;;
     drop_step_forward)
       edit kp_sequencer.sv "/end else if (fwd_drop) begin/{n;s/unit0_step <= S_MULT;/unit0_step <= S_FWD;/;}"
@@ -86,7 +86,7 @@ mutate() {
       edit kp_sequencer.sv "s/rtu0_start <= fwd_run |/rtu0_start <= fwd_go |/"
       ;;
     dropped_without_early)
-      edit kp_sequencer.sv "s/cpi_dropped <= fwd_drop | cpi_early;/cpi_dropped <= fwd_drop;/"
+      edit kp_sequencer.sv "s/cpi_dropped <= last_drop | cpi_drop | cpi_early;/cpi_dropped <= last_drop | cpi_drop;/"
       ;;
     lost_half_inverted)
       edit kp_sequencer.sv "s/lost_half = \(.*\);/lost_half = ~(\1);/"
@@ -107,10 +107,10 @@ mutate() {
       edit kp_regs.sv "s/{20'd0, dropped_cpi, status}/{19'd0, dropped_cpi, 1'b0, status}/"
       ;;
     ident_revision_2)
-      edit kp_regs.sv "s/32'h4B50_0003;/32'h4B50_0002;/"
+      edit kp_regs.sv "s/32'h4B50_0004;/32'h4B50_0002;/"
       ;;
     control_rewritten_run)
-      edit kp_sequencer.sv "s/fwd_run = fwd_go & ~start_too_late;/fwd_run = ~(~fwd_go | start_too_late);/"
+      edit kp_sequencer.sv "s/fwd_run = fwd_go & ~due_late;/fwd_run = ~(~fwd_go | due_late);/"
       ;;
     *)
       echo "mutant $1: ERROR, no such mutant"
@@ -133,14 +133,14 @@ build_bench() {
   } > bench.f
   verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Itb \
-    --top-module kippen_pcd_tb -Mdir bench -j 4 --threads 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module kippen_pcd_tb -Mdir bench -j 3 --threads 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -f bench.f > bench.build.log 2>&1
 }
 
 # build one unit testbench as tests/unit/run_regs.sh does
 build_unit() {
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -f "tests/unit/$1.f" --top "$2" \
-    -Mdir "unit_$1" -j 4 --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" > "$2.build.log" 2>&1
+    -Mdir "unit_$1" -j 3 --threads 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" > "$2.build.log" 2>&1
 }
 
 # Run every test of one mutant in its copy and set killers to the tests
