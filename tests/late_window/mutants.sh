@@ -107,7 +107,7 @@ mutate() {
       edit kp_regs.sv "s/{20'd0, dropped_cpi, status}/{19'd0, dropped_cpi, 1'b0, status}/"
       ;;
     ident_revision_2)
-      edit kp_regs.sv "s/32'h4B50_0004;/32'h4B50_0002;/"
+      edit kp_regs.sv "s/32'h4B50_0005;/32'h4B50_0002;/"
       ;;
     control_rewritten_run)
       edit kp_sequencer.sv "s/fwd_run = fwd_go & ~due_late;/fwd_run = ~(~fwd_go | due_late);/"

@@ -176,7 +176,7 @@ mutate() {
       edit kp_sequencer.sv "s/if (!discard) begin/if (1'b1) begin/"
       ;;
     ident_revision_3)
-      edit kp_regs.sv "s/32'h4B50_0004;/32'h4B50_0003;/"
+      edit kp_regs.sv "s/32'h4B50_0005;/32'h4B50_0003;/"
       ;;
     one_unit_accepted)
       edit kp_sequencer.sv "/\$fatal(1, \"kp_sequencer: the late-window rule/d"
