@@ -47,12 +47,13 @@ step doppler-ties sh tools/bench_sim.sh saturation:doppler_ties
 step gates sh power/check_gates.sh
 step gates-negative sh power/check_gates.sh --negative
 
-# Late windows must pass, with the two runs of design review R31 as known
-# misses. The mutant script first runs framing, late_kept, late_dropped and
-# the sequencer and register unit tests on an unmutated copy, which is the
-# only place in CI where late_kept and late_dropped run.
+# Late windows must pass. Each mutant script first runs its tests on an
+# unmutated copy, which is the only place in CI where the bench's late_kept
+# and late_dropped runs are made. The second holds the mutants of the drop,
+# the discard, the strobe order and the edge resets.
 step late-window sh tests/late_window/run.sh --strict --no-revision2
 step mutants-late-window sh tests/late_window/mutants.sh
+step mutants-revision5 sh tests/late_window/mutants_revision5.sh
 
 step place make --no-print-directory place-def
 step placed-gate make --no-print-directory placed-gate
