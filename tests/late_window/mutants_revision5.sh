@@ -28,6 +28,12 @@ mutants="late_bound_lower late_bound_higher late_seed_zero timer_not_restarted
   host_ack_not_reset rtu_busy_not_reset rtu0_start_not_reset unit0_step_not_reset"
 selected=${*:-$mutants}
 
+# The edge-reset mutants show only from a power-up state, so they try the
+# power-up bench and the four-state reset check first.
+edge_mutants="rtu0_gate_shut_in_reset rtu1_gate_shut_in_reset replica_gate_shut_in_reset host_req_not_reset
+  host_ack_not_reset rtu_busy_not_reset rtu0_start_not_reset unit0_step_not_reset"
+power_up_seeds=64
+
 # The testbench's late runs, and its reset runs for the edge resets
 bench_runs="framing late_kept late_dropped resets port_reset"
 
@@ -47,6 +53,9 @@ unobservable() {
       ;;
     started_without_running)
       echo "the due count rests at 2 without running only after a discarded window, and no window waits for unit 0 from then until the next window completes, which restarts due_late: windows complete at least 2,048 cycles apart and a drop comes at most about 430 cycles after the dropped window's last sample, so the discarded window is the only one after the drop (Kippen-PCD specification, section Late last window)"
+      ;;
+    rtu1_gate_shut_in_reset)
+      echo "busy is the only register of range unit 1 that resets on the clk edge alone, and it is a term of the gate's enable, so a busy unit 1 still takes the reset edge and an idle one has busy at 0 already; its other registers clear asynchronously or are data-path registers without reset, which the unit loads after each start before any result that depends on them is written, as it must after every earlier transform"
       ;;
   esac
 }
@@ -382,6 +391,42 @@ run_units() {
   fi
 }
 
+# run the power-up bench from every seed, once with register traffic and
+# once with a window after the release
+run_powerup() {
+  if ! build_unit power_up tb_power_up; then
+    error="tb_power_up does not build, see $copy/tb_power_up.build.log"
+    return
+  fi
+  : > tb_power_up.log
+  for seed in $(seq 1 $power_up_seeds); do
+    for run in port window; do
+      status=0
+      timeout 60 unit_power_up/Vtb_power_up +verilator+rand+reset+2 "+verilator+seed+$seed" "+$run" < /dev/null \
+        > power_up.run.log 2>&1 || status=$?
+      cat power_up.run.log >> tb_power_up.log
+      if [ $status -ne 0 ] || ! grep -q "^power-up: PASS$" power_up.run.log; then
+        add_killer "tb_power_up seed $seed $run" $status
+        return
+      fi
+    done
+  done
+}
+
+# Run the four-state reset check on the RTL. Its simulator takes four
+# threads, so it runs on two cores under the lock of the late-window build.
+run_xcheck() {
+  status=0
+  flock "$work/build.lock" taskset -c 0,1 timeout 600 sh tools/xcheck.sh rtl/files.f > xcheck.log 2>&1 || status=$?
+  if grep -q "^xcheck: files passed$" xcheck.log && [ $status -eq 0 ]; then
+    return
+  elif grep -q "^xcheck: FAIL with" build/xcheck/files/sim.log 2>/dev/null || grep -q "^ERROR: .*xcheck: FAIL" build/xcheck/files/sim.log 2>/dev/null; then
+    add_killer xcheck $status
+  else
+    error="the four-state reset check (exit $status) gave no verdict, see $copy/xcheck.log"
+  fi
+}
+
 # run the chained copies' strobe runs, built with one job
 run_chain() {
   status=0
@@ -408,6 +453,9 @@ run_chain() {
 judge_one() {
   name=${1%@*}
   groups="sweep bench units chain"
+  if echo " $(echo $edge_mutants) " | grep -qF " $name "; then
+    groups="powerup xcheck $groups"
+  fi
   copy=$work/$name
   if [ "$1" != "$name" ]; then
     groups=${1#*@}
@@ -415,7 +463,7 @@ judge_one() {
   fi
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r rtl tb tests model "$copy"/
+  cp -r rtl tb tests model tools "$copy"/
   if ! mutate "$name" > "$copy/mutate.log"; then
     echo "mutant $name: ERROR, $(cat "$copy/mutate.log")"
     echo error > "$copy/verdict"
@@ -438,7 +486,7 @@ judge_one() {
   killers=$(cat "$copy/killers" 2>/dev/null)
   error=$(cat "$copy/error" 2>/dev/null || echo "no result, see $copy")
   took=$(($(date +%s) - start))
-  rm -rf "$copy/bench" "$copy"/unit_* "$copy/one_unit" "$copy/build/late_window/rtl/obj" "$copy/chain/verilator/obj"
+  rm -rf "$copy/bench" "$copy"/unit_* "$copy/one_unit" "$copy/build/xcheck" "$copy/build/late_window/rtl/obj" "$copy/chain/verilator/obj"
 
   # the unmutated copy must pass every killer
   if [ "$name" = none ]; then
@@ -475,7 +523,8 @@ judge_one() {
 # take the late-window runs of the current rule
 run_list=tests/late_window/run.sh
 for file in rtl/files.f rtl/kp_sequencer.sv tb/kippen_pcd_tb.sv tests/unit/sequencer.f tests/unit/regs.f \
-            tests/unit/run_one_unit.sh $run_list tests/chain/run_chain.sh tests/chain/runs.txt; do
+            tests/unit/run_one_unit.sh $run_list tests/chain/run_chain.sh tests/chain/runs.txt \
+            tests/unit/power_up.f tests/unit/tb_power_up.sv tools/xcheck.sh tests/xcheck/xcheck_tb.sv; do
   if [ ! -s "$file" ]; then
     echo "mutants: $file not found, so the killers cannot run"
     exit 1
@@ -522,8 +571,8 @@ lanes() {
 }
 
 # check the sources without a mutant first
-lanes none@sweep none@bench none@units none@chain
-for group in sweep bench units chain; do
+lanes none@sweep none@bench none@units none@chain none@powerup none@xcheck
+for group in sweep bench units chain powerup xcheck; do
   if [ "$(cat "$work/none_$group/verdict" 2>/dev/null)" != pass ]; then
     echo "mutants: the unmutated copy fails, see $work/none_$group"
     exit 1
