@@ -296,7 +296,7 @@ NS = 1e9
 WARNING = re.compile(r"^\[WARNING [A-Z]+-\d+\] ")
 
 
-def read_clock_pins(path):
+def read_clock_pins(path, gates=False):
     ports = {}
     sinks = defaultdict(dict)
     with open(path, newline="") as handle:
@@ -315,6 +315,11 @@ def read_clock_pins(path):
                 "port": row["pin"], "times": times,
                 "slew": {"rise": float(row["rise_slew_ns"]), "fall": float(row["fall_slew_ns"])},
             }
+        elif row["port"] == "2":
+            # a clock gate's clock pin, which only the ends of paths into
+            # its enable look up
+            if gates:
+                sinks[row["clock"]][row["instance"]] = times
         else:
             sinks[row["clock"]][row["instance"]] = times
     for clock in sinks:
@@ -335,7 +340,7 @@ def design_arcs(directory, load, pin_capacitance):
     skipped = defaultdict(int)
 
     # Inputs to registers
-    ports, sinks = read_clock_pins(directory / "clock_pins_derated.tsv")
+    ports, sinks = read_clock_pins(directory / "clock_pins_derated.tsv", gates=True)
     port_of_clock = {clock: entry["port"] for clock, entry in ports.items()}
     instance_clock = {}
     for clock, instances in sinks.items():

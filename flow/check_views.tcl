@@ -39,6 +39,16 @@ if {[info exists ::env(TIMER_SETUP_TCL)] && $::env(TIMER_SETUP_TCL) ne ""} {
 read_spef $::env(SPEF_FILE)
 puts "check_views: $corner, mode $mode, stage $stage, layout and extracted wires read"
 
+# Find the clock pins of the clock gates once
+set ::gate_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} continue
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin ne ""} {
+    lappend ::gate_clock_pins $pin [get_full_name [get_property $pin clocks]]
+  }
+}
+
 # Write the arrival of both clock edges at the clock ports and at every
 # register clock pin
 proc write_clock_pins {file} {
@@ -53,9 +63,15 @@ proc write_clock_pins {file} {
     foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
       lappend pins $pin 0
     }
+    # clock gates, whose enables end paths too, are listed apart
+    foreach {pin gate_clock} $::gate_clock_pins {
+      if {$gate_clock eq $clock_name} {
+        lappend pins $pin 2
+      }
+    }
     foreach {pin is_port} $pins {
       set vertex [lindex [$pin vertices] 0]
-      set instance [expr {$is_port ? "" : [get_full_name [$pin instance]]}]
+      set instance [expr {$is_port == 1 ? "" : [get_full_name [$pin instance]]}]
       set row [list $clock_name [get_full_name $pin] $instance $is_port]
       foreach edge {rise fall} {
         foreach min_max {max min} {
@@ -67,7 +83,7 @@ proc write_clock_pins {file} {
           }
         }
       }
-      if {$is_port} {
+      if {$is_port == 1} {
         lappend row [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
       } else {
         lappend row - -
