@@ -34,13 +34,35 @@ foreach line [split $output "\n"] {
 puts "check_placed: constraints read, [llength [all_clocks]] clocks"
 
 # Check that every endpoint is timed and every register clocked
+# An endpoint that only the set_max_delay of an asynchronous input bounds,
+# such as the first stage of the compute reset's synchronizer, counts as
+# timed, and the count line that names it goes with it.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
 set output [string trim [utl::redirectStringEnd]]
-if {$output ne ""} {
-  foreach line [lrange [split $output "\n"] 0 20] {
-    fail "timing: [string trim $line]"
+set lines {}
+set bounded 0
+foreach line [split $output "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] == 1} {
+    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {[llength $ends] == 1 && [[lindex $ends 0] is_path_delay]} {
+      incr bounded
+      continue
+    }
   }
+  lappend lines $line
+}
+if {$bounded && [llength $lines] == 1 && [regexp {There (is|are) (\d+) unconstrained endpoint} [lindex $lines 0] -> _ count] && $count == $bounded} {
+  set lines {}
+}
+if {$bounded} {
+  puts "check_placed: $bounded endpoints bounded by set_max_delay alone"
+}
+foreach line [lrange $lines 0 20] {
+  fail "timing: $line"
 }
 puts "check_placed: endpoints checked"
 
