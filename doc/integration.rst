@@ -6,16 +6,16 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-Release 1.5 folds revision 3 into the sources and lays the block out anew,
-once, for two speed grades: 117.5 MHz (``clk`` 8.51 ns) and 135 MHz
-(7.40 ns). It keeps the outline, every pin's layer, place and shape, and
-the pin-order file of releases 1.2 to 1.4 (``make check-pins`` compares
-them), so it drops into their place in the column.
+Release 1.7 is revision 5 of the RTL, laid out anew, once, for two speed
+grades: 117.5 MHz (``clk`` 8.51 ns) and 135 MHz (7.40 ns). It keeps the
+outline, every pin's layer, place and shape, and the pin-order file of
+releases 1.2 to 1.6 (``make check-pins`` compares them), so it drops into
+their place in the column.
 
-The measured figures below come from release 1.5's two whole sign-off
+The measured figures below come from release 1.7's two whole sign-off
 runs with ``--record`` and from the project's own checks on its layout
-(``runs/speed_1_5.rst``), unless they name release 1.3. Time and test the
-chip with release 1.5's own views and chain file.
+(``runs/release_1_7.rst``), unless they name release 1.3. Time and test
+the chip with release 1.7's own views and chain file.
 
 Views
 -----
@@ -129,7 +129,7 @@ straps, parallel to them, and nowhere else.
 The block holds no metal fill and no fill for Activ or GatPoly beyond its
 filler cells. The chip's fill must cover the block's area, and the density
 rules are checked at the chip. The kit's DRC, with its extra rules, found
-no marker in the GDS of releases 1.3, 1.4 and 1.5.
+no marker in the GDS of releases 1.3, 1.4, 1.5 and 1.7.
 
 Stacking the copies
 -------------------
@@ -144,17 +144,18 @@ A window starts with the first sample whose ``smp_valid`` is high in a cycle
 after the cycle in which ``tbi_pulse`` is high at that copy's input. Drive
 ``tbi_pulse`` into the top copy at least 4 cycles before the window's first
 sample and in or after the cycle of the previous sample. The bottom copy
-then sees the strobe at least one cycle before the sample. All four copies
-then frame the same sample, and their reports leave in the same cycle,
+then sees the strobe at least one cycle before the sample. A strobe in the
+cycle of the previous window's last sample is taken after that window by
+every copy. All four copies then frame the same sample, and their reports
+leave in the same cycle,
 exactly 8,896 + 22 + 129 b + g cycles after the CPI's last sample for bin b
 and gate g.
 
 If you reset one copy alone, it rejoins the column at the next CPI it
 takes, in the same report slots, but its CPI count restarts at 0 and its
 window and threshold return to their reset values. The interface
-description (Resets) gives the exact rule. In revision 2 the host
-re-aligns that copy through its register port, after its ``rst_n`` has
-been released:
+description (Resets) gives the exact rule. The host re-aligns that copy
+through its register port, after its ``rst_n`` has been released:
 
 #. Write the copy's ``WINDOW`` words and ``THRESHOLD`` with the values that
    the other copies use for the next CPI, and write 1 to ``APPLY``. Reads
@@ -170,14 +171,12 @@ been released:
 The copy then reports exactly as the other copies do from the next CPI
 that starts after the last write. Step 4 is safe because a read and the
 following write take far longer than the column's strobe skew of at most
-3 cycles. A copy of revision 1 (``IDENT`` 0x4B500001) ignores the count
-write, so reset all four copies together when their counts must agree.
+3 cycles.
 
-A copy of revision 3 (``IDENT`` 0x4B500003, releases 1.4 and 1.5) drops a
-CPI that it cannot keep whole, so that a report never leaves wrong: a CPI
-whose last window would start its forward transform 65 or more cycles
-late, because the windows came closer together than the operating
-condition allows, and a CPI cut short by an early ``tbi_cpi``. All four copies drop the same CPI.
+A copy drops a CPI that it cannot keep whole, so that a report never leaves
+wrong: a CPI with a window that would start its forward transform 65 or
+more cycles late, because the windows came closer together than the
+operating condition allows, and a CPI cut short by an early ``tbi_cpi``. All four copies drop the same CPI.
 Read ``STATUS`` of each copy at least 500 cycles after each CPI's last
 sample. If ``CPI_DROPPED`` (bit 7) is set, treat the CPI whose count
 ``DROPPED_CPI`` (bits 11:8) gives as missing on that channel, write 1 to
@@ -192,8 +191,8 @@ Clocks and timing
 Every port budget counts from the mean arrival of the clock at the block's
 registers. The specification holds the ``clk`` insertion delay to at most
 2.7 ns and its skew to at most 0.6 ns at every corner, and neither depends
-on the grade. Release 1.3's insertion delays, on its routed block with
-extracted parasitics, were:
+on the grade. Release 1.7's insertion delays, on its routed block with
+extracted parasitics (``make clock-report``), are:
 
 .. list-table::
    :header-rows: 1
@@ -204,26 +203,24 @@ extracted parasitics, were:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.770
-     - 1.888
-     - 0.437
-     - 0.763
+     - 1.695
+     - 1.808
+     - 0.400
+     - 0.860
    * - typical
-     - 1.130
-     - 1.212
-     - 0.284
-     - 0.479
+     - 1.088
+     - 1.154
+     - 0.246
+     - 0.549
    * - fast
-     - 0.766
-     - 0.823
-     - 0.193
-     - 0.320
+     - 0.740
+     - 0.789
+     - 0.165
+     - 0.361
 
-The mean insertion comes from the sign-off run, the latest arrival and the
-skew from the clock report (``make clock-report``), whose extraction differs
-slightly. Release 1.5's ``clk`` tree has 5,011 sinks and 43 clock gates,
-and the figures are the same at both grades. Balance the chip's tree to
-them; the Liberty views carry them in their arcs.
+Release 1.7's ``clk`` tree has 5,021 sinks and 43 clock gates, and the
+figures are the same at both grades. Balance the chip's tree to them; the
+Liberty views carry them in their arcs.
 
 The four copies are identical, so each has the same insertion delays. Balance
 the chip's tree so that the ``clk`` pins of the four copies see the same
@@ -251,8 +248,8 @@ Power
 Strap the chip's grid to every TopMetal2 strap of the block. The sign-off
 holds the block to at most 25.7 mW at 117.5 MHz and 28.5 mW at 135 MHz in
 the sustained workload, and power grows with the clock rate, so plan the
-chip's grid for the grade that it runs. Release 1.5 takes 23.563 mW at
-117.5 MHz and 26.685 mW at 135 MHz. Release 1.3 took 23.6 mW at
+chip's grid for the grade that it runs. Release 1.7 takes 23.556 mW at
+117.5 MHz and 26.677 mW at 135 MHz. Release 1.3 took 23.6 mW at
 117.5 MHz (3.7 mW of it in the clock tree, 6.5 mW in the SRAMs), against
 30.3 mW for release 1.2. That figure is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
 at a pulse interval of 2,400 cycles, with 586 register accesses) on the routed
@@ -263,32 +260,36 @@ at the supply, release 1.3's own static drop was at most 0.036% (0.43 mV).
 That is under 2% of the specification's 3% per rail (36 mV at 1.2 V), so
 the chip's grid could drop up to 35.5 mV, 2.96%, on the way to the block's
 straps. Every segment of its grid lay within the kit's DC current density
-(worst at 8.7% of its limit, ``make check-em``). Release 1.5's own static
-drop is at most 0.047% at 117.5 MHz and 0.053% (0.64 mV) at 135 MHz, and
-at 135 MHz, the higher load, its worst segment (a ``VSS`` Metal1 rail)
-carries 19.5% of its limit. ``make signoff`` checks the current density
+(worst at 8.7% of its limit, ``make check-em``). Release 1.7's own static
+drop is at most 0.036% at 117.5 MHz and 0.041% (0.49 mV) at 135 MHz, and
+at 135 MHz, the higher load, its worst segment (a ``VDD`` Metal1 rail)
+carries 11.0% of its limit. ``make signoff`` checks the current density
 on the 135 MHz run.
 The block has no power ring and no pad.
 
-Nothing that the chip sees at the pins changed from release 1.2 to
-release 1.5: the outline, pins, pin-order file, port budgets, resets and
-scan ports are the same, and the scan chains keep their ports and clocks.
+The outline, pins, pin-order file, port budgets and scan ports are those
+of release 1.2, and the scan chains keep their ports and clocks. Revision 5
+changes three things at the pins: ``rst_n`` acts two ``clk`` edges after it
+falls, a strobe in the cycle of a window's last sample is taken, and a
+write is acknowledged with read data 0.
 The new views must replace the old ones, because a new layout moves
 insertion, clock-to-output and the scan chains' lengths.
 
 Resets and the register port
 ----------------------------
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-synchronizers inside the block. ``test_mode`` bypasses both synchronizers and
-must be 0 in operation. What each reset does at the ports, alone or while
+``reg_rst_n`` is asserted asynchronously and released through a synchronizer
+inside the block. ``rst_n`` is taken on ``clk`` edges at both of its edges:
+the compute domain enters reset at the second ``clk`` edge after it falls,
+so hold it low for at least three edges of a running ``clk``. ``test_mode``
+bypasses both synchronizers and must be 0 in operation. What each reset does at the ports, alone or while
 the other copies run, is in the interface description (Resets).
 
 Scan and test
 -------------
 
 Every flip-flop of the block is on one of nine scan chains, in shift order
-as ``kippen_pcd.chains`` gives them. Release 1.5's chains have the
+as ``kippen_pcd.chains`` gives them. Release 1.7's chains have the
 lengths below, at both grades (the chain file of either views folder).
 
 .. list-table::
@@ -297,15 +298,19 @@ lengths below, at both grades (the chain file of either views folder).
    * - Chains
      - Clock
      - Length (flip-flops)
-   * - 0 to 7
+   * - 0 and 1
      - ``clk``, rising edge
-     - 620 each
+     - 622 each
+   * - 2 to 7
+     - ``clk``, rising edge
+     - 621 each
    * - 8
      - ``reg_clk``, rising edge
      - 75
 
 ``test_mode`` at 1 takes the reset synchronizers out of the path, so that
-``rst_n`` and ``reg_rst_n`` reach the flip-flops directly. ``scan_en`` at 1
+``rst_n`` and ``reg_rst_n`` reach the asynchronous clears directly. The
+registers that feed the replica RAM reset on a ``clk`` edge instead. ``scan_en`` at 1
 selects the scan inputs of the flip-flops and holds every clock gate open.
 Shift at 25 MHz (40 ns) on both clocks. The sign-off times mode ``shift``
 at that rate at all three corners.
@@ -316,8 +321,8 @@ Apply a pattern in this order:
 #. Pull ``rst_n`` and ``reg_rst_n`` low and release them, then keep both
    high while you shift and capture.
 #. Set ``scan_en`` to 1 and give as many pulses of ``clk`` as its longest
-   chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (620
-   and 75 in release 1.5).
+   chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (622
+   and 75 in release 1.7).
 #. Set ``scan_en`` to 0 and give the capture pulse.
 #. Set ``scan_en`` to 1 and shift the result out while the next pattern
    shifts in.
@@ -338,84 +343,12 @@ the spare cells of the base layout with metal and via layers only
 (specification, Spare cells; ``runs/spares.png`` shows the clusters). The
 RTL and the scripts of the base stay as they are, so that make rebuilds the
 base, and the change is a patch that make applies to a copy of the sources.
-The ECO'd layout has its own sign-off configuration,
-``signoff/kippen_pcd_eco.toml``, with the same limits and a ``[frozen]``
-table that holds every cell, the ports, pins, outline and clock tree, and
-the grid's own layers of the base.
-
-Revision 2 (the host-set CPI count) was made this way on release 1.2's
-base, and revision 3 (dropped CPIs) on release 1.3's, as release 1.4
-(``runs/eco_1_4.rst``). Release 1.4 is rebuilt from commit d98a501, which
-holds its patches and scripts. Release 1.5 folds revision 3 into the
-sources and is the base for the next change, laid out as taped out: its
-DEF, database and GDS digests stand in ``runs/eco_base.sha256``, and ``make
-check-base`` compares a rebuilt base with them (``make signoff`` starts
-with it).
-
-Revision 4 (late windows, specification, Late last window) is made on that
-base as release 1.6 (``runs/eco_1_6.rst``). It changes nine masks, Metal1
-to Metal5 and Via1 to Via4, and keeps TopVia1 to TopMetal2 and every
-placed cell. Release 1.6 is signed off at 117.5 MHz only: use the views
-in ``build/views_eco`` with ``kippen_pcd_func.sdc`` and
-``kippen_pcd_shift.sdc`` of that folder, written at 8.51 ns, and
-``signoff/kippen_pcd_eco.toml``. The 135 MHz grade of revision 4 misses
-setup by 0.574 ns at slow, so ``build/views_eco_135`` and
-``signoff/kippen_pcd_eco_135.toml`` record that miss and are no hand-off;
-a 135 MHz chip takes release 1.5 (revision 3). A change on release 1.5 is
-made as follows:
-
-#. Put the RTL change into ``eco/`` as a patch against ``rtl/``, and the
-   test changes as a patch against ``tb/``, ``tests/`` and ``model/``.
-   ``make eco-source`` applies every ``eco/*.patch`` to a copy in
-   ``build/eco/src``.
-#. ``make eco-synth`` synthesizes the copy with the base's own script and
-   settings.
-#. ``make eco-patch`` runs ``eco/derive_patch.py``. It finds the registers
-   whose next state changed, builds each new next state from nets that the
-   base already has with as few spare gates as it can, and checks the
-   patched base against the new netlist by random simulation with a second
-   seed (about a million vectors each). A target that fails that check is
-   derived again from register and port outputs alone. A register that the
-   new netlist adds takes a spare flip-flop, whose reset pin moves to a
-   reset net of its unit and whose clock pin stays on its clock leaf. It
-   must end in ``PASS``.
-#. ``make eco-edits`` runs ``eco/map_spares.py``, which gives each gate the
-   nearest free spare of its cell, the gates that feed registers with the
-   least setup slack in the base first (``flow/endpoint_slack.tcl`` times
-   the base at 7.40 ns). It then moves and swaps gates wherever that
-   shortens their nets, with those gates' nets weighted more. A spare
-   whose output drives a net is taken. It stops when a cell runs out. A
-   net that would drive more than eight loads is split by a spare buffer.
-#. ``make eco-final-def`` rewires the spares on a copy of the base's routed
-   database and routes the touched nets again (``flow/metal_eco.tcl``). It
-   stops if a cell would be added, moved or resized, or if an antenna rule
-   would break, since a diode would be a new cell. It then writes the final
-   database, netlist and GDS.
-#. ``make eco-timing`` times the result at every corner and mode, on the
-   base's sign-off parasitics for every net that the patch left alone and
-   on the router's extraction for the touched ones, with ``clk`` at
-   8.51 ns and at 7.40 ns. Mend a miss with a spare buffer or delay cell in
-   the patch.
-#. ``make metal-eco`` also checks that the base equals the one recorded in
-   ``runs/eco_base.sha256``. Run the ECO's sign-off configuration, its
-   views (``make eco-views``, ``make eco-check-views``), ``make
-   eco-equivalence`` and the tests that the change's patch adds
-   (``make eco-tests``). ``make signoff`` runs all of them on the change
-   at both grades (``scripts/signoff.sh``), and ``make signoff-base`` the
-   base's own sign-off of release 1.5.
-
-Each grade has its own configuration of the change on the same ECO'd
-layout and ``[frozen]`` table: ``signoff/kippen_pcd_eco.toml`` at 8.51 ns
-and ``signoff/kippen_pcd_eco_135.toml`` at 7.40 ns. ``make eco-views
-VIEW_GRADE=117`` writes the views of the 117.5 MHz grade into
-``build/views_eco``, and ``VIEW_GRADE=135`` those of the 135 MHz grade into
-``build/views_eco_135``. Both take the sign-off's extraction of the ECO'd
-layout, and only their constraints differ.
-
-For a second change on top of the first, the ECO'd layout becomes the base: set
-``ECO_BASE_RESULTS`` to its results, record its digests and start the
-``[frozen]`` table from its DEF. The spares that the first change took then
-drive nets, so the next patch cannot take them.
+Release 1.6 made revision 4 this way on release 1.5's base, with nine
+masks changed (Metal1 to Metal5 and Via1 to Via4), and met 117.5 MHz but
+not 135 MHz (``runs/eco_1_6.rst``). Its scripts, which derive the patch,
+map it onto the spares, rewire and route the touched nets, and sign the
+result off with a ``[frozen]`` table of the base, stand at tag ``v1.6``
+(commit 0dff19a) and serve a later change on this base.
 
 Either kind of change needs the views and this note rebuilt, and the chip
 timed again with the new views.

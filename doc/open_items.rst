@@ -45,13 +45,16 @@ Test and equivalence
 * Equivalence and the sign-off's netlist comparisons hold ``scan_en`` and
   ``test_mode`` at 0. Scan is covered by the shift simulation of all nine
   chains only. Capture mode and ATPG coverage are not checked.
-* Five of the sign-off's 50 drawn mutants survive on release 1.3's RTL.
-  Two drop the reset of ``post_half`` and ``due_buffer`` in the sequencer,
-  whose use always starts with a load, so no stale value reaches a port.
-  One holds range unit 0's clock gate open. One loads unit 0's
-  ``inverse_q`` every cycle, but with two range units that input is always
-  0. One keeps unit 0 reading through the 8 drain cycles of each stage,
-  whose read data no butterfly takes. These five were judged unobservable
+* Six of the sign-off's 50 drawn mutants survive on release 1.7's RTL
+  (27 of 30 and 17 of 20 caught in the whole runs). Two drop the reset of ``post_half`` and ``due_buffer`` in
+  the sequencer, whose use always starts with a load, so no stale value
+  reaches a port. One holds range unit 0's clock gate open. One loads unit
+  0's ``inverse_q`` every cycle, but with two range units that input is
+  always 0. One keeps unit 0 reading through the 8 drain cycles of each
+  stage, whose read data no butterfly takes. One writes an even Doppler
+  bin's magnitude into the odd slot of its word as well, which the odd bin
+  writes over later in the same pass, since the bins leave the pass in
+  bit-reversed order, even bins first. These six were judged unobservable
   at the ports by reading the RTL, not by proof. Seven more were set aside
   by the sign-off's rule for SRAM pins and unused reads, without proof.
 * The four-state simulations run without delays.
@@ -115,13 +118,19 @@ Speed grades
   one clock gate behind it. No register is skewed on purpose.
   ``make check-capture`` fails a layout whose tree reverses that order
   (design review, R33).
+* ``make check-capture`` fails on release 1.7's layout, on the replica RAM
+  alone: 47 of its 48 data outputs each drive one buffer that timing-driven
+  global placement inserted, which the capture placement moved to the pin
+  with its register, instead of the register's D pin. The capture clock
+  still comes after the macro's (by 0.035 ns), and the sign-off's setup
+  and hold pass at both grades, so the read path is timed with the buffer.
+  The buffers were not removed, because a new layout would have needed the
+  whole sign-off again. The other seven macros pass.
 * Both grades share one Liberty view per corner and mode: the arcs do not
   depend on the period, and the views of the two grades were written in
   separate runs and are equal. Only the constraints differ. The router's
   second opinion on the views (``make check-views-router``) runs in
-  ``make signoff`` at the 117.5 MHz grade only; it was run once at the
-  135 MHz grade in the clean checkout of release 1.5 and passed
-  (``runs/release.rst``).
+  ``make signoff`` at both grades.
 * CI runs the early sign-off (constraints and taps on the placed layout)
   at both grades, but the whole runs, the views and the capture check of
   the 135 MHz grade run only in ``make signoff``.

@@ -345,3 +345,37 @@ measured in that run.
      - 0
      - 59%
      - ``runs/eco_1_6.rst``; ``runs/signoff.csv``; ``runs/release.rst``
+   * - revision 5, first cut (release 1.7, layout A)
+     - 27,050 synthesized
+     - routed, then ``slack``, ``clocks`` and ``electrical`` at 7.40 ns
+     - +0.151 after the tree; +0.162 at 7.40 ns (sign-off)
+     - 0
+     - +0.131 (sign-off)
+     -
+     - 0
+     - 59%
+     - ``runs/release_1_7.rst``: a clear path into the replica RAM's clock
+       gate missed by 0.121 ns at slow
+   * - revision 5, edge resets into the replica RAM (release 1.7, layout B)
+     - 27,050 synthesized
+     - whole sign-off at 7.40 ns, ``crossings`` failed
+     - +0.240 after the tree; +0.246 at 7.40 ns (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     -
+     - 0
+     - 59%
+     - ``runs/release_1_7.rst``: a scan chain ended on a reset
+       synchronizer
+   * - revision 5 (release 1.7, layout C, the release's layout)
+     - 27,093 synthesized
+     - whole sign-off at both grades with ``--record``, SIGNOFF PASS at
+       both
+     - +0.248 after the tree; +0.194 at 7.40 ns, +1.304 at 8.51 ns
+       (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     -
+     - 0
+     - 59%
+     - ``runs/release_1_7.rst``; ``runs/signoff.csv``; ``runs/release.rst``
