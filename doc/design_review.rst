@@ -327,12 +327,11 @@ results table.
      - The rule is built for two range units only (a constant in
        ``kp_sequencer``), and the drop passes the buffer through unit 0's
        usual release. Revision 3 keeps revision 2's behaviour in a one-unit
-       build. Revision 4 stops a one-unit build at elaboration with a
-       message that names this row.
-     - ``tests/unit/run_one_unit.sh`` on revision 4 (CI and
-       ``make eco-tests``): the linter and the synthesis front end must
-       both stop on one unit with the message and pass on two. It fails on
-       revision 3
+       build. Revisions 4 and 5 stop a one-unit build at elaboration with
+       a message that names this row.
+     - ``tests/unit/run_one_unit.sh`` (CI): the linter and the synthesis
+       front end must both stop on one unit with the message and pass on
+       two. It fails on revision 3
    * - R27
      - The same review found that a drop could leave a buffer's due bit set,
        so that a later window started early, and that a drop decided on the
@@ -436,13 +435,10 @@ results table.
        digests, so ``make check-base`` would fail on the new base, and its
        configuration signs a change off at 8.51 ns only.
      - serious
-     - The 1.5 base's digests are recorded after both grades signed off.
-       ``signoff/kippen_pcd_eco_135.toml`` signs a change on that base off
-       at 7.40 ns, beside ``signoff/kippen_pcd_eco.toml`` at 8.51 ns.
-       Revision 4 misses 7.40 ns in metal by 0.574 ns at slow
-       (``runs/eco_1_6.rst``), so that grade stays open for it.
-     - ``make check-base`` and both whole runs of the change in
-       ``make signoff``
+     - Release 1.6 recorded the 1.5 base's digests and signed its change
+       off at both grades. Revision 4 missed 7.40 ns in metal by 0.574 ns
+       at slow (``runs/eco_1_6.rst``). Revision 5 is laid out anew (R44).
+     - release 1.6's ``make signoff`` (tag ``v1.6``)
    * - R36
      - The fresh review of the revision 4 plan found that when a CPI is
        dropped at an earlier window, the window that is already loading is
@@ -472,8 +468,8 @@ results table.
        described revision 4.
      - moderate
      - The interface description gives revision 4's flags, drops and
-       ``IDENT``, and this table, ``eco/bench.patch`` and
-       ``eco/tests.patch`` hold revision 4.
+       ``IDENT``, and the bench and tests hold revision 4, now in ``tb/``
+       and ``tests/``.
      - ``tests/late_window`` and the bench's runs, written from the
        interface description
    * - R39
