@@ -1278,6 +1278,17 @@ module kippen_pcd_chain_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The compute reset acts at the second clk edge that samples rst_n low,
+  // and a four-state simulator sees unknown enables before it, so the
+  // design's own assertions wait for that edge.
+  initial begin
+    $assertoff;
+    #1.0;
+    repeat (3) @(posedge clk);
+    #1.0;
+    $asserton;
+  end
+
   // reg_clk at 40 ns, started at an unrelated phase
   initial begin
     #13.7;
