@@ -309,9 +309,9 @@ run. Edges are counted from the moment the pin rises or falls.
        of that CPI leaves
      - unchanged
    * - ``smp_valid``, ``smp_i``, ``smp_q``
-     - samples up to the second ``clk`` edge after ``rst_n`` falls are still
-       framed. After that no sample is framed, also not at the first ``clk``
-       edge after the release
+     - a sample taken at the first ``clk`` edge after ``rst_n`` falls is
+       still framed. From the second edge on no sample is framed, also not
+       at the first ``clk`` edge after the release
      - unchanged
    * - ``tbi_*``, ``tbo_*``
      - ``tbo_*`` keeps following ``tbi_*``. A ``tbi_cpi`` that the copy samples
