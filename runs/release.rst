@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 was checked from clean checkouts with empty build folders:
+``make signoff`` and then ``make release`` of commit b2ded31 in one clone,
+CI of commit b932aa8 in another. The commits after b2ded31 change the
+chained bench (its assertions wait for the reset, which CI's four-state run
+of it needed), documents and these records, and no script of the layout or
+the sign-off.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 20 steps in 3,006 s. It now
+runs the bench at both grades in the background, the unit tests with the
+replica reset sweep (428 offsets) and the power-up bench (64 seeds), both
+chained runners, and the mutants of the drop, the discard, the strobe order
+and the edge resets:
+
+.. code-block:: text
+
+   ci: unit passed in 118 s
+   ci: chain passed in 71 s
+   ci: chain-four-state passed in 178 s
+   ci: late-window passed in 43 s
+   45 passed, 0 failed
+   ci: mutants-late-window passed in 761 s
+   17 of 18 killed
+   ci: mutants-revision5 passed in 1515 s
+   50 of 54 killed, 0 survived or failed
+   ci: function passed
+   ci: function-135 passed
+   20 passed, 0 failed
+
+The survivor of the first mutant set (``next_start_1024``) and the four of
+the second (``started_without_running``, ``due_same_on_discard``,
+``discard_on_window_open``, ``rtu1_gate_shut_in_reset``) are listed as
+unobservable with their reasons, judged by reading the RTL
+(``tests/late_window/README.rst``). A first CI of commit b2ded31 was
+stopped after its four-state chained run failed on the RTL's assertions
+before the reset acted, which commit b932aa8 mends in the chained bench.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` built the layout from synthesis to GDS (229 s), wrote the
+views of both grades, ran the whole sign-off runs at both grades and the
+project's checks: 30 steps passed and one failed, the capture check's
+listed miss on the replica RAM, in 3,716 s (exit 2).
+
+.. code-block:: text
+
+   signoff: signoff-run passed in 732 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: signoff-run-135 passed in 663 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: placed-gate passed in 4 s
+   signoff: views-match passed in 620 s
+   signoff: views-match-135 passed in 637 s
+   signoff: views-router passed in 34 s
+   signoff: views-router-135 passed in 34 s
+   signoff: late-window-netlists passed in 332 s
+   signoff: capture FAILED in 24 s
+   u_replica_ram.u_ram.u_macro   48   0   18.5   1.537   1.572   0.035  FAIL
+   #   A_DOUT[24] drives rebuffer6269/A, not a register's D pin
+   signoff: reset-assert passed in 70 s
+   signoff: reset-assert-negative passed in 71 s
+   30 passed, 1 failed
+
+Both whole runs matched all 17 recorded figures and every goal. Each of the
+four view comparisons (both grades, each timer) passed all six corners and
+modes with 25,438 comparisons each and no failure, the largest
+clock-to-output difference 11.6 ps. The reset assertion check found no path
+from ``rst_n`` and none through a clear into the replica RAM's pins or gate
+at the three corners, and its negative check failed as it must. The
+late-window sweep passed on the synthesized and the routed netlist (44 runs
+each), the equivalence checker proved the synthesized, placed and routed
+netlists, the LEF's 177 pins equal release 1.2's, and the current density
+stays at 11.0% of its limit at worst. The clock report gives ``clk``
+insertion 1.808 / 1.154 / 0.789 ns and skew 0.400 / 0.246 / 0.165 ns at
+slow, typ and fast over 5,021 sinks. The capture check passed seven macros
+and failed the replica RAM on structure, as the open items give.
+
+The clone's synthesized netlist, routed DEF, database and netlist are byte
+for byte those of the workspace in which the figures were recorded. The
+lock check has nothing to compare in a clone outside the project's
+workspace; it passed in both recorded runs in the workspace.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, on the
+layout that it built, in 1,413 s (exit 0). Both grades passed their release
+bars, nothing open, every goal met and every recorded figure matched:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+``make drc-extra`` ran the kit's deck with its extra rules on the
+workspace's build of the same layout (its DEF byte for byte the clean
+clone's): 862 rules, no marker, in 4,852 s on 3 threads. Density was not
+checked, since fill is the chip's.
+
 Release 1.6
 -----------
 
