@@ -170,6 +170,16 @@ Spare cells and resets
   time clear paths into the other registers without reset, such as the
   pin registers of the work and corner-turn RAMs, whose content a compute
   reset discards.
+* The reset's own tests have limits. The replica reset sweep runs no CPI,
+  so a reset during a multiply's replica reads is not swept, and its held
+  request is always performed after the reset. On revision 5 its skew model
+  has no register left to act on, since the replica path's registers reset
+  on the edge. The top bench's check of reports in the two cycles after
+  ``rst_n`` falls has not been seen to fail, because no run has a report
+  there. The power-up bench forces a synchronizer output that starts low
+  high for 0.7 ns, so that the two-state simulator sees a falling edge, and
+  reads range unit 0's start and busy inside the design. A pending request
+  left by the power-up state shows only in the four-state reset check.
 * For the two ``clk`` edges before the compute reset acts, the domain runs
   on, and at power-up on whatever state it starts in. The benches hold the
   RTL's assertions over those edges, and no RAM content is kept over
