@@ -113,14 +113,17 @@ CPI depends on where the window stands:
   CFAR passes do not start and none of its reports leaves.
 - An earlier window of the CPI that is being framed, with no ``tbi_cpi``
   since the window completed. The CPI is dropped at once and its framing
-  ends, so it ends early and sets ``CPI_EARLY`` in that cycle. Its later
-  ``tbi_pulse`` strobes are not framed and set no flag, as before the first
-  ``tbi_cpi`` after reset, and the next ``tbi_cpi`` starts a new CPI in the
-  same corner-turn half without a second ``CPI_EARLY``. The window
-  that is loading at the drop, or that a ``tbi_pulse`` without ``tbi_cpi``
-  frames in the drop's own cycle, is discarded: when it completes, its buffer returns to free
-  without a transform or a turn in the units, and it sets no flag (design
-  review, R36).
+  ends, so it ends early and sets ``CPI_EARLY`` in that cycle. While the
+  window discarded at the drop (below) is open, ``tbi_pulse`` and
+  ``tbi_cpi`` are ignored and set ``STROBE_IGNORED``, as in any open window.
+  Once it has ended, the CPI's later ``tbi_pulse`` strobes are not framed
+  and set no flag, as before the first ``tbi_cpi`` after reset, and the next
+  ``tbi_cpi`` starts a new CPI in the same corner-turn half without a second
+  ``CPI_EARLY``. The window that is loading at the drop, or that a
+  ``tbi_pulse`` without ``tbi_cpi`` frames in the drop's own cycle, is
+  discarded: when it completes, its buffer returns to free without a
+  transform or a turn in the units, and it sets no flag (design review,
+  R36).
 - A window of a CPI that a later ``tbi_cpi`` has already ended
   (``CPI_EARLY`` or ``WAVE_RESERVED``). The window is dropped, and
   ``CPI_DROPPED`` is not set again.
@@ -431,7 +434,7 @@ last window stops the post-CPI timeline of a CPI that has already completed.
      - the pulse is not framed
      - ``PULSE_EXTRA``
    * - ``tbi_pulse`` before the first ``tbi_cpi`` after reset, or after the
-       CPI being framed was dropped
+       CPI being framed was dropped and the discarded window has ended
      - the pulse is not framed
      - none
    * - ``tbi_cpi`` before 16 windows of the CPI completed, or the drop of an
