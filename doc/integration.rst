@@ -347,8 +347,9 @@ Release 1.6 made revision 4 this way on release 1.5's base, with nine
 masks changed (Metal1 to Metal5 and Via1 to Via4), and met 117.5 MHz but
 not 135 MHz (``runs/eco_1_6.rst``). Its scripts, which derive the patch,
 map it onto the spares, rewire and route the touched nets, and sign the
-result off with a ``[frozen]`` table of the base, stand at tag ``v1.6``
-(commit 0dff19a) and serve a later change on this base.
+result off with a ``[frozen]`` table of the base, are in ``eco_1_6/``,
+outside the build. They run in a checkout of commit 0dff19a and serve as
+the pattern of a later change on this base.
 
 Either kind of change needs the views and this note rebuilt, and the chip
 timed again with the new views.

@@ -162,7 +162,7 @@ Spare cells and resets
 * The 500 spare cells are off the scan chains, so logic that a later
   metal-only change builds on a spare flip-flop is tested in function only.
   ``reg_clk`` has no spare flip-flop. The scripts of release 1.6's
-  metal-only change stand at tag ``v1.6``.
+  metal-only change are in ``eco_1_6/`` and run at commit 0dff19a.
 * The compute reset asserts on a ``clk`` edge (R42). The sign-off times
   neither a clear's assertion nor the clear arcs, so the project's own
   check (``make check-reset-assert``) turns them on and finds no path from
