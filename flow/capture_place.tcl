@@ -4,7 +4,9 @@
 # register that captures each data output must sit at its pin. After global
 # placement, every flip-flop whose D input an SRAM output drives is moved
 # to just outside the macro's edge, below or above the pin; detailed
-# placement then legalizes it there. The macros and registers are found by
+# placement then legalizes it there. A buffer that timing-driven placement
+# put between the pin and its register is removed, so that the output
+# drives the register's D pin alone. The macros and registers are found by
 # query, not by name.
 
 global block dbu
@@ -42,6 +44,7 @@ proc capture_loads {net macro depth} {
 
 set moved 0
 set macros 0
+set buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -74,6 +77,7 @@ foreach inst [$block getInsts] {
       $reg setLocation $left $bottom
       $reg setPlacementStatus PLACED
       if {$kind eq "register"} { incr count }
+      if {$kind eq "buffer"} { lappend buffers [$reg getName] }
     }
   }
   puts [format "capture_place: %-40s %3d capture registers at its data pins" [$inst getName] $count]
@@ -83,3 +87,17 @@ if {$macros == 0 || $moved == 0} {
   error "capture_place: found $macros macros and $moved capture registers"
 }
 puts "capture_place: moved $moved capture registers beside $macros macros"
+
+# Remove the buffers in front of the registers. remove_buffers with no
+# argument would remove every buffer, the clock tree's too, so it is called
+# only with names.
+set buffers [lsort -unique $buffers]
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+  foreach name $buffers {
+    if {[$block findInst $name] ne "NULL"} {
+      error "capture_place: buffer $name is still in the design"
+    }
+  }
+}
+puts "capture_place: removed [llength $buffers] buffers between SRAM data outputs and their registers"
