@@ -45,7 +45,7 @@ Test and equivalence
 * Equivalence and the sign-off's netlist comparisons hold ``scan_en`` and
   ``test_mode`` at 0. Scan is covered by the shift simulation of all nine
   chains only. Capture mode and ATPG coverage are not checked.
-* Six of the sign-off's 50 drawn mutants survive on release 1.7's RTL
+* Six of the sign-off's 50 drawn mutants survive on revision 5's RTL
   (27 of 30 and 17 of 20 caught in the whole runs). Two drop the reset of ``post_half`` and ``due_buffer`` in
   the sequencer, whose use always starts with a load, so no stale value
   reaches a port. One holds range unit 0's clock gate open. One loads unit
@@ -113,24 +113,31 @@ Speed grades
   transistor-level transient of each macro at slow with back-to-back
   accesses at 7.40 ns was not run (design review, R34). Until it is, the
   135 MHz grade rests on the kit's views alone.
-* The corner-turn read meets 7.40 ns by about 0.3 ns, of which about
-  0.15 ns is the capture registers' clock arriving after the macro's,
-  one clock gate behind it. No register is skewed on purpose.
-  ``make check-capture`` fails a layout whose tree reverses that order
-  (design review, R33).
-* ``make check-capture`` fails on release 1.7's layout, on the replica RAM
-  alone: 47 of its 48 data outputs each drive one buffer that timing-driven
-  global placement inserted, which the capture placement moved to the pin
-  with its register, instead of the register's D pin. The capture clock
-  still comes after the macro's (by 0.035 ns), and the sign-off's setup
-  and hold pass at both grades, so the read path is timed with the buffer.
-  The buffers were not removed, because a new layout would have needed the
-  whole sign-off again. The other seven macros pass.
+* The corner-turn read meets 7.40 ns by 0.21 ns at least
+  (``scripts/path_classes.sh`` on release 1.8's whole run at 7.40 ns), and
+  the capture registers' clock arrives 0.06 to 0.12 ns after each bank's,
+  one clock gate behind it (``make check-capture``). No register is skewed
+  on purpose. ``make check-capture`` fails a layout whose tree reverses
+  that order (design review, R33).
 * Both grades share one Liberty view per corner and mode: the arcs do not
   depend on the period, and the views of the two grades were written in
   separate runs and are equal. Only the constraints differ. The router's
   second opinion on the views (``make check-views-router``) runs in
   ``make signoff`` at both grades.
+* ``make check-views`` fails at both grades on one of 25,438 comparisons
+  (listed in ``signoff/pending`` as ``views-match``): in mode ``shift`` at
+  slow, the setup arc from ``reg_rst_n`` to ``reg_clk`` with 2.5 ns slews
+  is 1.0716 ns in the view and 1.0943 ns in OpenROAD's timing, 22.7 ps
+  against the 21.9 ps allowed there. The check gives every input the
+  point's data slew, ``test_mode`` too, which the shift mode holds at 1.
+  OpenROAD carries that slew from the reset bypass multiplexer's select
+  pin to its output (0.109 ns there, against 0.078 ns with a 0.01 ns slew
+  on ``test_mode``), and the next inverter is 20 ps slower for it; the
+  router, which wrote the view, takes no slew from a pin held constant.
+  The data path from ``reg_rst_n`` alone is 1.8094 ns in both timers. A
+  held ``test_mode`` has no edge in use, so the view's value is the one
+  that the chip sees, but the check stands as written and the row stays
+  until a layout or view meets it.
 * CI runs the early sign-off (constraints and taps on the placed layout)
   at both grades, but the whole runs, the views and the capture check of
   the 135 MHz grade run only in ``make signoff``.

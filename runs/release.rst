@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 was checked from clean checkouts of commit 3091c7a with empty
+build folders: ``make signoff`` and then ``make release`` in one clone, CI
+in another. The commits after 3091c7a change documents, these records and
+``signoff/pending``, and no script of the layout or the sign-off.
+
+CI
+~~
+
+``bash .ci/run`` with an empty ``HOME`` passed 20 steps in 5,535 s, with
+the same steps as release 1.7 (``ci: mutants-revision5 passed in 2853 s``,
+``20 passed, 0 failed``). It ran beside ``make signoff``, so its times are
+longer than release 1.7's.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` built the layout from synthesis to GDS (339 s), wrote the
+views of both grades, ran the whole sign-off runs at both grades and the
+project's checks: 29 steps passed and two failed, in 6,712 s (exit 2).
+
+.. code-block:: text
+
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: views-match FAILED in 1125 s
+   # shift_slow: 25438 comparisons at 26 points, 1 failures, FAIL
+   c2.5074_d2.5074_l0.3   setup reg_rst_n rise to reg_clk rise   1.07161   1.09430   -22.7  FAIL
+   signoff: views-match-135 FAILED in 1201 s
+   signoff: views-router passed in 66 s
+   signoff: views-router-135 passed in 78 s
+   signoff: capture passed in 27 s
+   signoff: capture-negative passed in 33 s
+   29 passed, 2 failed
+
+Both whole runs matched all 17 recorded figures and every goal. The capture
+check passed all eight macros (the replica RAM's 48 outputs each drive
+their register's D pin) and its negative check failed as it must.
+
+The two failures are one comparison of the views check with OpenROAD's
+timer, the same in both grades' views: in mode ``shift`` at slow, the
+setup arc from ``reg_rst_n`` to ``reg_clk`` with 2.5 ns slews on both pins
+is 22.7 ps (2.07%) below OpenROAD's timing of the block, where 2% or 20 ps
+(21.9 ps here) is allowed. The router's timing of the same point gives
+1.07164 ns, 0.03 ps from the view, and the router's comparisons of both
+grades passed with no failure. Every other point of that arc is within
+4.4 ps, except the other points at a 2.5 ns slew on ``reg_rst_n``, which
+differ by 22.0 to 22.6 ps and pass on their larger values. In release
+1.7 the same arc passed with 22.1 ps. The miss stands in
+``signoff/pending`` under ``views-match``.
+
+The other checks passed: the reset assertion check found no path from
+``rst_n`` or through a clear into the replica RAM's pins or gate, the
+late-window sweep passed on the synthesized and routed netlists, the
+equivalence checker proved the synthesized, placed and routed netlists,
+the LEF's 177 pins equal release 1.2's, and the current density stays at
+13.8% of its limit at worst (a ``VDD`` Metal1 rail). The clock report gives
+``clk`` insertion 1.676 / 1.075 / 0.735 ns and skew 0.351 / 0.226 /
+0.156 ns at slow, typ and fast over 5,021 sinks.
+
+The clone's routed DEF and database are byte for byte those of the
+workspace in which the figures were recorded.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, in 2,454 s
+(exit 0), before ``signoff/pending`` held the ``views-match`` row. Both
+grades passed their release bars:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Commit fc5120a, which adds the ``views-match`` row to ``signoff/pending``
+and changes no script, was checked again from a clean checkout with an
+empty build folder, on a faster machine: ``make signoff`` ended as at
+3091c7a, 29 steps passed and ``views-match`` and ``views-match-135`` failed
+on the same comparison (2,796 s, exit 2); ``make release`` passed both
+grades' bars again (1,034 s, exit 0, ``goals`` 5 of 5 and ``record`` 17 of
+17 at 7.40 ns). The sign-off command reads no row under a key without a
+colon, so its bars pass with the row standing: the block is not signed off
+while the row stands, since a project check fails.
+
+``make drc-extra`` in the same clone ran the kit's extra DRC rules on the
+routed GDS in 3,655 s: ``PASS drc 3 of 3 items passed``, with the SRAMs
+as the kit's black boxes and density not checked by that run.
+
 Release 1.7
 -----------
 

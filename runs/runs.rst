@@ -367,7 +367,7 @@ measured in that run.
      - 59%
      - ``runs/release_1_7.rst``: a scan chain ended on a reset
        synchronizer
-   * - revision 5 (release 1.7, layout C, the release's layout)
+   * - revision 5 (release 1.7, layout C)
      - 27,093 synthesized
      - whole sign-off at both grades with ``--record``, SIGNOFF PASS at
        both
@@ -379,3 +379,16 @@ measured in that run.
      - 0
      - 59%
      - ``runs/release_1_7.rst``; ``runs/signoff.csv``; ``runs/release.rst``
+   * - revision 5, capture buffers removed (release 1.8, layout D, the
+       release's layout)
+     - 27,093 synthesized
+     - whole sign-off at both grades with ``--record``, SIGNOFF PASS at
+       both
+     - +0.193 after the tree; +0.168 at 7.40 ns, +1.278 at 8.51 ns
+       (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 3, all with free tracks
+     - 0
+     - 59%
+     - ``runs/release_1_8.rst``; ``runs/signoff.csv``; ``runs/release.rst``
