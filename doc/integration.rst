@@ -6,16 +6,16 @@ receive channel. This note gives what you need to place, connect, time,
 power and test the copies. Ports, registers and the handshake are in the
 interface description.
 
-Release 1.7 is revision 5 of the RTL, laid out anew, once, for two speed
+Release 1.8 is revision 5 of the RTL, laid out anew, once, for two speed
 grades: 117.5 MHz (``clk`` 8.51 ns) and 135 MHz (7.40 ns). It keeps the
 outline, every pin's layer, place and shape, and the pin-order file of
-releases 1.2 to 1.6 (``make check-pins`` compares them), so it drops into
+releases 1.2 to 1.7 (``make check-pins`` compares them), so it drops into
 their place in the column.
 
-The measured figures below come from release 1.7's two whole sign-off
+The measured figures below come from release 1.8's two whole sign-off
 runs with ``--record`` and from the project's own checks on its layout
-(``runs/release_1_7.rst``), unless they name release 1.3. Time and test
-the chip with release 1.7's own views and chain file.
+(``runs/release_1_8.rst``), unless they name release 1.3. Time and test
+the chip with release 1.8's own views and chain file.
 
 Views
 -----
@@ -191,7 +191,7 @@ Clocks and timing
 Every port budget counts from the mean arrival of the clock at the block's
 registers. The specification holds the ``clk`` insertion delay to at most
 2.7 ns and its skew to at most 0.6 ns at every corner, and neither depends
-on the grade. Release 1.7's insertion delays, on its routed block with
+on the grade. Release 1.8's insertion delays, on its routed block with
 extracted parasitics (``make clock-report``), are:
 
 .. list-table::
@@ -203,22 +203,22 @@ extracted parasitics (``make clock-report``), are:
      - ``clk`` skew (ns)
      - ``reg_clk`` mean insertion (ns)
    * - slow
-     - 1.695
-     - 1.808
-     - 0.400
-     - 0.860
+     - 1.620
+     - 1.676
+     - 0.351
+     - 0.850
    * - typical
-     - 1.088
-     - 1.154
-     - 0.246
-     - 0.549
+     - 1.043
+     - 1.075
+     - 0.226
+     - 0.542
    * - fast
-     - 0.740
-     - 0.789
-     - 0.165
-     - 0.361
+     - 0.709
+     - 0.735
+     - 0.156
+     - 0.356
 
-Release 1.7's ``clk`` tree has 5,021 sinks and 43 clock gates, and the
+Release 1.8's ``clk`` tree has 5,021 sinks and 43 clock gates, and the
 figures are the same at both grades. Balance the chip's tree to them; the
 Liberty views carry them in their arcs.
 
@@ -248,8 +248,8 @@ Power
 Strap the chip's grid to every TopMetal2 strap of the block. The sign-off
 holds the block to at most 25.7 mW at 117.5 MHz and 28.5 mW at 135 MHz in
 the sustained workload, and power grows with the clock rate, so plan the
-chip's grid for the grade that it runs. Release 1.7 takes 23.556 mW at
-117.5 MHz and 26.677 mW at 135 MHz. Release 1.3 took 23.6 mW at
+chip's grid for the grade that it runs. Release 1.8 takes 23.530 mW at
+117.5 MHz and 26.645 mW at 135 MHz. Release 1.3 took 23.6 mW at
 117.5 MHz (3.7 mW of it in the clock tree, 6.5 mW in the SRAMs), against
 30.3 mW for release 1.2. That figure is the sign-off's: the testbench's ``workload`` run (four CPIs of 16 pulses
 at a pulse interval of 2,400 cycles, with 586 register accesses) on the routed
@@ -260,10 +260,10 @@ at the supply, release 1.3's own static drop was at most 0.036% (0.43 mV).
 That is under 2% of the specification's 3% per rail (36 mV at 1.2 V), so
 the chip's grid could drop up to 35.5 mV, 2.96%, on the way to the block's
 straps. Every segment of its grid lay within the kit's DC current density
-(worst at 8.7% of its limit, ``make check-em``). Release 1.7's own static
-drop is at most 0.036% at 117.5 MHz and 0.041% (0.49 mV) at 135 MHz, and
+(worst at 8.7% of its limit, ``make check-em``). Release 1.8's own static
+drop is at most 0.042% at 117.5 MHz and 0.048% (0.57 mV) at 135 MHz, and
 at 135 MHz, the higher load, its worst segment (a ``VDD`` Metal1 rail)
-carries 11.0% of its limit. ``make signoff`` checks the current density
+carries 13.8% of its limit. ``make signoff`` checks the current density
 on the 135 MHz run.
 The block has no power ring and no pad.
 
@@ -289,7 +289,7 @@ Scan and test
 -------------
 
 Every flip-flop of the block is on one of nine scan chains, in shift order
-as ``kippen_pcd.chains`` gives them. Release 1.7's chains have the
+as ``kippen_pcd.chains`` gives them. Release 1.8's chains have the
 lengths below, at both grades (the chain file of either views folder).
 
 .. list-table::
@@ -322,7 +322,7 @@ Apply a pattern in this order:
    high while you shift and capture.
 #. Set ``scan_en`` to 1 and give as many pulses of ``clk`` as its longest
    chain has flip-flops, and as many of ``reg_clk`` as chain 8 has (622
-   and 75 in release 1.7).
+   and 75 in release 1.8).
 #. Set ``scan_en`` to 0 and give the capture pulse.
 #. Set ``scan_en`` to 1 and shift the result out while the next pattern
    shifts in.
