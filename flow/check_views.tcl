@@ -30,6 +30,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Inputs that the mode holds, which get no transition at any point
+source [file join [file dirname [info script]] held_inputs.tcl]
+set ::held_ports [held_inputs]
+puts "check_views: mode $mode holds [llength $::held_ports] inputs with no transition: [join $::held_ports { }]"
+
 # Timer settings of this timer's own, from a file that the make rules
 # give (TIMER_SETUP_TCL), before the extracted wires are read
 if {[info exists ::env(TIMER_SETUP_TCL)] && $::env(TIMER_SETUP_TCL) ne ""} {
@@ -163,17 +168,25 @@ foreach clock [all_clocks] {
 # Drive every input and load every output as one point gives
 # A timer may count an input driver's delay at the port or at its loads,
 # so the ports are driven ideally, and every arc then starts at its port.
+# The timer carries a held pin's slew into the pin that it drives, so the
+# inputs that the mode holds get no transition (0 ns) at every point.
 proc apply_slews {point} {
   lassign $point name clock_slew data_slew load
   if {$name eq "driver"} {
     foreach {port rise fall} $::driver_slews {
+      if {$port in $::held_ports} {
+        set_input_transition 0 [get_ports $port]
+        continue
+      }
       set_input_transition -rise $rise [get_ports $port]
       set_input_transition -fall $fall [get_ports $port]
     }
     return
   }
   foreach port [all_inputs] {
-    if {[get_full_name $port] in $::clock_ports} {
+    if {[get_full_name $port] in $::held_ports} {
+      set_input_transition 0 $port
+    } elseif {[get_full_name $port] in $::clock_ports} {
       set_input_transition $clock_slew $port
     } else {
       set_input_transition $data_slew $port

@@ -35,8 +35,14 @@ read_spef $::env(SPEF_FILE)
 
 set port [get_ports $::env(PORT)]
 set clock_port $::env(CLOCK_PORT)
+# The inputs that the mode holds get no transition, as in the views check
+source [file join [file dirname [info script]] held_inputs.tcl]
+set held_ports [held_inputs]
+puts "port_arc_report: held inputs with no transition: [join $held_ports { }]"
 foreach input [all_inputs] {
-  if {[get_full_name $input] eq $clock_port} {
+  if {[get_full_name $input] in $held_ports} {
+    set_input_transition 0 $input
+  } elseif {[get_full_name $input] eq $clock_port} {
     set_input_transition $::env(CLOCK_SLEW) $input
   } else {
     set_input_transition $::env(DATA_SLEW) $input

@@ -68,6 +68,7 @@ step views-router make --no-print-directory check-views-router VIEW_GRADE=117
 step views-router-135 make --no-print-directory check-views-router VIEW_GRADE=135
 step views-negative make --no-print-directory check-views-negative
 step views-negative-entry make --no-print-directory check-views-negative-entry
+step views-negative-reset make --no-print-directory check-views-negative-reset
 step current-density make --no-print-directory check-em SIGNOFF_DIR=$out_135
 step equivalence make --no-print-directory equivalence
 step pins make --no-print-directory check-pins
