@@ -79,6 +79,7 @@ VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds $(V
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-views-$(call VIEW_TAG_$(mode),$(corner))))
 
 .PHONY: views views-liberty views-lef check-views check-views-router port-arc-report check-views-negative check-views-negative-entry \
+  check-views-negative-reset \
   check-em check-em-negative $(VIEW_CHECKS)
 
 views: views-liberty views-lef $(VIEW_COPIES)
@@ -279,6 +280,32 @@ check-views-negative-entry: $(VIEW_SLOW_REFERENCE)
 	  echo "check-views-negative-entry: FAIL, the check did not name the edited arc at its one point"; exit 1; \
 	fi
 	@echo "check-views-negative-entry: PASS, the edited entry failed at its own point alone"
+
+# A shift slow view whose setup arc from reg_rst_n to reg_clk is 25 ps late,
+# beyond the limit, must fail there and nowhere else. That arc passes the
+# reset bypass multiplexer, whose select, test_mode, the mode holds.
+VIEW_SHIFT_SLOW_REFERENCE = $(VIEW_CHECK_DIR)/shift_slow/points.tsv
+$(VIEW_SHIFT_SLOW_REFERENCE):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-shift_slow VIEW_CHECK_TIMER=$(VIEW_CHECK_TIMER)
+
+check-views-negative-reset: $(VIEW_SHIFT_SLOW_REFERENCE)
+	@mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON) $(PROJECT_DIR)/flow/check_views_edit.py --liberty $(call VIEW_MODE_LIBERTY,slow,shift) \
+	  --pin reg_rst_n --timing-type setup_rising --add-ns 0.025 \
+	  --output $(VIEW_BAD_DIR)/$(DESIGN_NAME)_shift_slow_reset.lib
+	if $(PYTHON) $(PROJECT_DIR)/flow/check_views.py --liberty $(VIEW_BAD_DIR)/$(DESIGN_NAME)_shift_slow_reset.lib \
+	  --reference $(VIEW_CHECK_DIR)/shift_slow --corner shift_slow --cell $(DESIGN_NAME) $(VIEW_LIMITS) \
+	  --report $(VIEW_BAD_DIR)/views_shift_slow_reset.rpt > $(VIEW_BAD_DIR)/views_shift_slow_reset.log; then \
+	  echo "check-views-negative-reset: FAIL, the edited view passed"; exit 1; \
+	fi
+	@grep -v '^#' $(VIEW_BAD_DIR)/views_shift_slow_reset.rpt | grep ' FAIL' > $(VIEW_BAD_DIR)/views_shift_slow_reset.fail || true
+	@head -5 $(VIEW_BAD_DIR)/views_shift_slow_reset.fail
+	@echo "check-views-negative-reset: $$(wc -l < $(VIEW_BAD_DIR)/views_shift_slow_reset.fail) failures"
+	@if [ ! -s $(VIEW_BAD_DIR)/views_shift_slow_reset.fail ] || \
+	  grep -v ' setup reg_rst_n rise to reg_clk rise ' $(VIEW_BAD_DIR)/views_shift_slow_reset.fail | grep -q .; then \
+	  echo "check-views-negative-reset: FAIL, the failures are not the edited arc's alone"; exit 1; \
+	fi
+	@echo "check-views-negative-reset: PASS, the edited arc failed"
 
 # Current density of the power grid from a sign-off run's IR analysis
 SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/kippen_pcd
