@@ -1,13 +1,74 @@
 Releases
 ========
 
+Release 1.8 with the corrected views check
+------------------------------------------
+
+Commit 7f8685a keeps release 1.8's RTL, constraints and layout and
+corrects the views check: the inputs that a mode's constraints hold get no
+transition at any point (``runs/release_1_8.rst``, The views check). Since
+3091c7a no script that builds the layout or that the sign-off command
+reads changed.
+
+make signoff
+~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout of 7f8685a, with an empty build folder
+and ``HOME``, built the layout from synthesis to GDS (334 s), wrote the
+views of both grades, ran the whole sign-off runs at both grades and the
+project's checks: all 32 steps passed, in 6,211 s (exit 0).
+
+.. code-block:: text
+
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: views-match passed in 973 s
+   signoff: views-match-135 passed in 1031 s
+   signoff: views-router passed in 73 s
+   signoff: views-router-135 passed in 66 s
+   signoff: views-negative passed in 7 s
+   signoff: views-negative-entry passed in 7 s
+   signoff: views-negative-reset passed in 6 s
+   32 passed, 0 failed
+
+Each of the six views of each grade passed its 25,438 comparisons with no
+failure, with OpenROAD and with the router as the timer. The negative
+check of the shift slow view, with the ``reg_rst_n`` setup arc 25 ps late,
+failed on that arc at 22 of its 26 points and nowhere else. The whole
+runs gave the recorded figures of release 1.8 (8.51 ns: setup +1.2777 ns,
+hold +0.10779 ns, 23.53 mW; 7.40 ns: setup +0.16775 ns, 26.645 mW; 3,440
+excepted endpoints), and the routed DEF and database are byte for byte
+those of a rebuild in the workspace.
+
+make release
+~~~~~~~~~~~~
+
+``make release`` ran in the same clone after ``make signoff``, in 2,657 s
+(exit 0), beside CI in another clone. Both grades passed their release
+bars:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kippen_pcd_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The extra DRC rules (``make drc-extra``) were not run on this rebuild. No
+script of the layout changed since fc5120a, whose rebuild passed them, and
+the whole runs match every recorded figure, but that the GDS equals that
+rebuild's byte for byte was not checked.
+
 Release 1.8
 -----------
 
 Release 1.8 was checked from clean checkouts of commit 3091c7a with empty
 build folders: ``make signoff`` and then ``make release`` in one clone, CI
-in another. The commits after 3091c7a change documents, these records and
-``signoff/pending``, and no script of the layout or the sign-off.
+in another. The commits from 3091c7a to 40692a3 change documents, these
+records and ``signoff/pending``, and no script of the layout or the
+sign-off.
 
 CI
 ~~

@@ -144,6 +144,44 @@ check sets it, the reset bypass multiplexer ``_42720_`` (``sg13g2_mux2_1``,
 select ``test_mode``, held at 1 in shift) has an output slew of 0.109 ns
 in place of 0.078 ns, and the inverter after it takes 0.195 ns in place of
 0.175 ns. OpenROAD thus carries the slew of the held select input to the
-output; the router does not. The row ``views-match`` in
-``signoff/pending`` stands for it. These timings were run by hand on the
-clone of fc5120a and are not a make target.
+output; the router does not. These timings were run by hand on the
+clone of fc5120a and are not a make target. The row ``views-match`` in
+``signoff/pending`` stood for the miss until the check was corrected.
+
+A held input has no edge, so its transition is no part of the macro's
+timing. Commit 26f8760 gives the inputs that a mode's constraints hold
+(``set_case_analysis``: ``test_mode`` and ``scan_en`` in both modes) a 0 ns
+transition at every point of the check's reference, found from the
+constraints' case values in the timer, and leaves every other input, the
+points, the limits and the comparisons as they were; the one-arc report
+of both timers drives its ports the same way. On release 1.8's layout,
+rebuilt from the sources, ``make check-views`` and ``make
+check-views-router`` then passed at both grades, each view with its
+25,438 comparisons and no failure, in the workspace and again in the
+clean checkout of 7f8685a, with the same figures at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - largest setup or hold difference
+     - largest difference
+     - worst against its limit
+   * - OpenROAD
+     - 1.9 ps (slow, ``reg_wdata[22]`` hold)
+     - 11.7 ps (typ, ``scan_out[6]`` rise transition)
+     - 58%
+   * - router
+     - 1.4 ps
+     - 7.8 ps
+     - 29%
+
+The failing point now reads 1.07187 ns in OpenROAD against the view's
+1.07161 ns (0.3 ps). Commit 7f8685a adds ``make
+check-views-negative-reset``: the shift slow view with its ``reg_rst_n``
+setup arc 25 ps late fails at 22 of 26 points, on that arc alone, so the
+corrected reference still finds a miss of the arc that passes through the
+reset bypass multiplexer. The check of that negative was seen to fail with
+the arc left in place and with another arc moved. ``make signoff`` and
+``make release`` in a clean checkout of 7f8685a passed every step
+(``runs/release.rst``).
