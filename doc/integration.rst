@@ -100,9 +100,9 @@ these, because the timing changed with the new layout.
 
 The Liberty views and the SPEF are the ones to time the copies with, in
 OpenROAD or any timer that reads SPEF with its ``*C_UNIT`` scale: the SPEF
-is the sign-off's own extraction. Release 1.3's views passed within
-12.0 ps in mode ``func`` and 22.7 ps (at most 86% of an arc's limit) in
-mode ``shift`` of OpenROAD's timing of the routed block on it. They
+is the sign-off's own extraction. Release 1.8's views are within 11.7 ps
+of OpenROAD's timing of the routed block on it in both modes, at most 58%
+of an arc's limit (``make signoff`` in a clean checkout of 7f8685a). They
 carry the clock insertion delay in their arcs. Each port that switches has
 its own buffer within 36 um of its pin, so the pin capacitance of an input
 is that buffer's input and a short stub, and an output's transition is

@@ -25,6 +25,10 @@ Layout and decks
   (``make compare-handoff-spef``). The hand-off SPEF is the sign-off's own.
   The written SDCs were compared with the project's constraints at slow
   only.
+* ``make signoff`` compares that extraction with the 7.40 ns whole run's,
+  not the 8.51 ns run's that its step names: its script sets one folder
+  variable for both runs. The two runs' SPEF files differ only in their
+  date line (clean checkout of 7f8685a).
 
 Views
 -----
@@ -124,20 +128,6 @@ Speed grades
   separate runs and are equal. Only the constraints differ. The router's
   second opinion on the views (``make check-views-router``) runs in
   ``make signoff`` at both grades.
-* ``make check-views`` fails at both grades on one of 25,438 comparisons
-  (listed in ``signoff/pending`` as ``views-match``): in mode ``shift`` at
-  slow, the setup arc from ``reg_rst_n`` to ``reg_clk`` with 2.5 ns slews
-  is 1.0716 ns in the view and 1.0943 ns in OpenROAD's timing, 22.7 ps
-  against the 21.9 ps allowed there. The check gives every input the
-  point's data slew, ``test_mode`` too, which the shift mode holds at 1.
-  OpenROAD carries that slew from the reset bypass multiplexer's select
-  pin to its output (0.109 ns there, against 0.078 ns with a 0.01 ns slew
-  on ``test_mode``), and the next inverter is 20 ps slower for it; the
-  router, which wrote the view, takes no slew from a pin held constant.
-  The data path from ``reg_rst_n`` alone is 1.8094 ns in both timers. A
-  held ``test_mode`` has no edge in use, so the view's value is the one
-  that the chip sees, but the check stands as written and the row stays
-  until a layout or view meets it.
 * CI runs the early sign-off (constraints and taps on the placed layout)
   at both grades, but the whole runs, the views and the capture check of
   the 135 MHz grade run only in ``make signoff``.

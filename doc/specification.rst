@@ -1016,8 +1016,11 @@ unchanged. The views of mode ``shift`` are valid only while ``scan_en`` and
 ``shift``. ``make check-views`` has OpenROAD, the sign-off's timer, time the
 routed block at the same corner and mode on the same SPEF, and compares
 every delay, transition, setup and hold arc of the view with it, and each
-input's capacitance with the port's own net. An arc passes within 2% or
-20 ps, whichever is larger, and a capacitance within 2% or 0.01 fF. The
+input's capacitance with the port's own net. Each point gives every input
+one transition, except the inputs that the mode's constraints hold
+(``test_mode`` and ``scan_en``), which have no edge and get none. An arc
+passes within 2% or 20 ps, whichever is larger, and a capacitance within
+2% or 0.01 fF. The
 router's timer repeats the comparison (``make check-views-router``) as a
 second opinion, to the same limits.
 
