@@ -10,6 +10,13 @@ transition at any point (``runs/release_1_8.rst``, The views check). Since
 3091c7a no script that builds the layout or that the sign-off command
 reads changed.
 
+CI
+~~
+
+``bash .ci/run`` in a clean checkout of 7f8685a with an empty ``HOME``
+passed 20 steps in 5,082 s (``20 passed, 0 failed``), beside ``make
+release`` in another clone. No step of CI runs the views check.
+
 make signoff
 ~~~~~~~~~~~~
 
